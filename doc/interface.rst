@@ -1,0 +1,478 @@
+VLSU interface specification
+============================
+
+The VLSU takes decoded vector memory operations from issue, checks every
+element against the capability of the base register, and moves data between
+the vector register file and the L1. This document gives what is seen at the
+ports and registers of the top level ``vlsu`` and of the lane partition
+``vlsu_lane``. Sizes come from ``rtl/vlsu_pkg.sv``: eight lanes, sixteen L1
+ports, ``REQ_ENTRIES`` tracking entries per lane, 2-bit operation numbers,
+11-bit element counts and 43-bit tag-line addresses.
+
+Unless a rule says otherwise, a transfer on a valid/ready pair takes place in a
+cycle in which both are high at the rising edge of its clock. A valid request
+that has not been accepted keeps its valid high and its payload unchanged,
+except through a reset.
+
+Operations
+----------
+
+Architectural parameters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+VLEN is 1024 bits. Element widths (EEW) are 8, 16, 32 and 64 bits, and a
+capability element is 128 bits with a tag. With LMUL up to 8 an operation has
+at most 1024 elements (``vl`` from 0 to 1024) and moves at most 1 KiB.
+Addresses are 64 bits. Tags cover memory below 2^53, one tag per 16-byte
+granule.
+
+Element placement
+~~~~~~~~~~~~~~~~~
+
+The register file is lane-sliced. A register row is 128 bytes, word ``p``
+(0 to 15) of a row is bytes ``8p`` to ``8p+7``, and word ``p`` belongs to slot
+``p mod 2`` of lane ``p / 2``. Port number ``p`` below means that slot.
+
+For an element width of ``w`` bytes, element ``i`` lies in row
+``floor(i*w/128)``, word ``floor((i*w mod 128)/8)``, at byte ``(i*w) mod 8`` of
+the word. A capability element ``i`` lies in row ``floor(i/8)`` of lane
+``i mod 8``, with its low 64 bits in slot 0 and its high 64 bits in slot 1.
+
+Kinds
+~~~~~
+
+========  ======  ===============================================================
+kind      code    element addresses
+========  ======  ===============================================================
+unit      0       ``addr + i*w``; each slot moves its 8-byte word of each row
+strided   1       ``addr + i*stride``, one element per slot per cycle
+indexed   2       ``addr + index[i]``, one element per slot per cycle
+reserved  3       none; completes at once with cause ILLEGAL at element 0
+========  ======  ===============================================================
+
+``addr`` is the address field of the base capability (``iss_cap[63:0]``). For
+capability elements ``w`` is 16 and both slots of the element's lane serve it.
+``stride`` is a signed byte stride. ``index[i]`` is an unsigned 64-bit byte
+offset, zero-extended by the register file whatever the index width.
+
+Checks
+~~~~~~
+
+Every element is checked on its own. The first failing check in the table
+gives the element's cause.
+
+=====  ================  ========================================================
+code   cause             the element fails when
+=====  ================  ========================================================
+1      TAG               the base capability's tag is 0
+2      SEAL              the base capability is sealed (object type not 0x3FFFF)
+3      PERM_LOAD         a load, and the capability lacks PERMIT_LOAD
+4      PERM_STORE        a store, and the capability lacks PERMIT_STORE
+5      PERM_STORE_CAP    a capability store of an element whose tag is 1, and the
+                         capability lacks PERMIT_STORE_CAP
+7      ALIGN             the element address is not a multiple of ``w``
+8      RANGE             any of address bits 63:53 is set in the element's bytes
+6      BOUNDS            the bytes ``[a, a+w)`` are not all in ``[base, top)``
+9      ILLEGAL           kind 3
+=====  ================  ========================================================
+
+Causes 1 to 4 and 9 fail every element of the operation. A masked-off element
+is never checked and never fails. A capability load through a capability that
+lacks PERMIT_LOAD_CAP returns every loaded tag as 0 and is not a fault.
+
+A failing element never reaches the L1 or the tag controller, changes no
+tag-cache state, returns nothing to the register file, and delays no other
+element: every other element completes in the same cycle as it would if the
+failing element had passed. Elements after a failing one still complete.
+
+Capability decode
+~~~~~~~~~~~~~~~~~
+
+``iss_cap`` is the register form of a 128-bit compressed capability, as given
+in the CHERI Instruction-Set Architecture (Version 9), section "CHERI
+Concentrate": ``[127:64]`` is the metadata and ``[63:0]`` the address. The
+register form is not XORed with the null-capability mask that the memory form
+uses.
+
+============  =========  ====================================================
+bits          field      use here
+============  =========  ====================================================
+127:124       uperms     not used
+123:112       perms      bit 114 PERMIT_LOAD, 115 PERMIT_STORE, 116
+                         PERMIT_LOAD_CAP, 117 PERMIT_STORE_CAP
+111:110       reserved   not used
+109           flags      not used
+108:91        otype      0x3FFFF is unsealed; any other value is sealed
+90            IE         internal exponent
+89:78         T[11:0]    top mantissa bits
+77:64         B[13:0]    bottom mantissa
+============  =========  ====================================================
+
+Base (64 bits) and top (65 bits) follow that section's decoding with a
+mantissa width of 14 and an exponent of at most 52: with IE set the exponent is
+``{T[2:0], B[2:0]}`` and the low three bits of both mantissas read as 0; the
+top two bits of T come from B with the carry of ``T[11:0] < B[11:0]`` plus IE;
+the upper address bits take the corrections against ``R = B - 2^12``; and
+where the exponent is below 51 and the top's two upper bits exceed the base's
+bit 63 by more than one, top bit 64 is inverted. The reference model
+(``model/cap.py``) is the executable form of this section.
+
+Fault-only-first and completion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Operations complete in issue order, one report per operation on
+``iss_cpl_*``. Let ``k`` be the lowest failing element.
+
+* No failing element: ``vl`` unchanged, ``fault`` 0.
+* Fault-only-first load with ``k > 0``: ``vl`` is ``k`` and ``fault`` is 0.
+* Otherwise: ``fault`` 1, ``elem`` is ``k`` and ``cause`` is its cause; ``vl``
+  unchanged.
+
+A load completes after its last register-file beat, a store after every L1
+write and tag write it made has been acknowledged. Beats of elements at or past
+a trimmed ``vl`` may still be written; the register file treats them as tail
+elements. ``vl`` of 0 completes without any beat or request.
+
+Top level ``vlsu``
+------------------
+
+Clocks, resets and status
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ===  =====  ================================================
+port               dir  width  function
+=================  ===  =====  ================================================
+clk                in   1      core clock, 800 MHz
+rst_n              in   1      core reset, active low, asynchronous assertion
+ctl_rst_n          in   1      control reset, active low
+clk_div_phase      out  1      high in the clk cycle in which ctl_clk rises
+tc_active          out  1      low while the clk domain is in reset
+scan_clk           in   1      200 MHz shift clock, asynchronous to clk
+scan_en            in   1      shift enable
+scan_mode          in   1      scan mode; 0 in functional operation
+scan_in            in   176    chain inputs (``SCAN_CHAINS``)
+scan_out           out  176    chain outputs
+=================  ===  =====  ================================================
+
+``ctl_clk`` is clk divided by 2 inside the unit. The AXI4-Lite ports are timed
+against it, and ``clk_div_phase`` marks its rising edges to the outside.
+
+Issue (``iss_``)
+~~~~~~~~~~~~~~~~
+
+================  ===  =====  ==================================================
+port              dir  width  function
+================  ===  =====  ==================================================
+iss_valid         in   1      an operation is offered
+iss_ready         out  1      the operation is accepted
+iss_kind          in   2      unit 0, strided 1, indexed 2, reserved 3
+iss_store         in   1      1 for a store
+iss_eew           in   2      element width 8, 16, 32, 64 bits as 0 to 3
+iss_cap_elem      in   1      128-bit capability elements; ``iss_eew`` ignored
+iss_masked        in   1      elements carry mask bits from the register file
+iss_fof           in   1      fault-only-first; loads only, ignored for stores
+iss_vl            in   11     element count, 0 to 1024
+iss_stride        in   64     byte stride, two's complement, strided only
+iss_cap           in   128    base register's capability (register form)
+iss_cap_tag       in   1      its tag
+iss_cpl_valid     out  1      an operation completes, in issue order
+iss_cpl_vl        out  11     resulting vl
+iss_cpl_fault     out  1      an exception is raised
+iss_cpl_cause     out  4      cause of element ``iss_cpl_elem``
+iss_cpl_elem      out  11     lowest failing element
+================  ===  =====  ==================================================
+
+The unit accepts one operation per cycle while fewer than four are in flight
+and ``CTRL.ENABLE`` is 1. Completion has no ready; the issue side always takes
+it.
+
+Register file (``vrf_``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the sixteen slots has one input channel and one output channel. At the
+top the ports are the slots' ports concatenated, slot ``p`` at bit
+``p*width``.
+
+=================  ===  ==========  ============================================
+port               dir  width       function
+=================  ===  ==========  ============================================
+vrf_in_valid       in   16          a beat is offered to slot ``p``
+vrf_in_ready       out  16          the beat is taken
+vrf_in_index       in   16 x 64     element index, indexed operations
+vrf_in_data        in   16 x 64     register word, stores
+vrf_in_mask        in   16 x 8      element mask bits, masked operations
+vrf_in_tag         in   16          capability tag, capability stores (slot 0)
+vrf_out_valid      out  16          a load beat for slot ``p``
+vrf_out_data       out  16 x 64     data at its register-word byte positions
+vrf_out_be         out  16 x 8      bytes to write
+vrf_out_tag        out  16          capability tag, capability loads
+vrf_out_opn        out  16 x 2      operation number of the beat
+vrf_out_elem       out  16 x 11     element of the beat (unit: the word's first)
+=================  ===  ==========  ============================================
+
+A slot takes input beats only for operations that are stores, indexed or
+masked, and then exactly one beat for each unit of work in element order: one
+for each row in which the slot holds element bytes (unit), or one for each of
+its elements (strided, indexed, and each capability element on both slots of
+its lane). Data is the whole register word, so a strided store of bytes takes
+the same word eight times. Mask bit ``b`` is the active flag of the element
+that starts at byte ``b`` of the word (unit), or bit 0 of the beat's element
+(strided, indexed, capability). The tag of a capability store is on slot 0.
+
+Output beats go to the register file in element order within each slot,
+operations in issue order, and have no ready. Masked-off and failing elements
+give no bytes, and a beat with no byte to write is not sent. For a capability
+load both slots of the lane send a beat with the element's tag.
+
+L1 ports (``l1_``)
+~~~~~~~~~~~~~~~~~~
+
+================  ===  ==========  =============================================
+port              dir  width       function
+================  ===  ==========  =============================================
+l1_req_valid      out  16          request on port ``p``
+l1_req_ready      in   16          the L1 accepts it
+l1_req_addr       out  16 x 64     8-byte aligned address
+l1_req_we         out  16          1 for a write
+l1_req_be         out  16 x 8      bytes read or written
+l1_req_wdata      out  16 x 64     write data
+l1_req_id         out  16 x 4      tracking entry
+l1_req_gen        out  16          reset generation
+l1_req_pair       out  16          one half of a 16-byte capability access
+l1_rsp_valid      in   16          response on port ``p``
+l1_rsp_id         in   16 x 4      entry of the request
+l1_rsp_gen        in   16          generation of the request
+l1_rsp_rdata      in   16 x 64     read data; ignored for writes
+================  ===  ==========  =============================================
+
+Every accepted request gets exactly one response on its own port, at least one
+cycle later, in any order with respect to other entries. Writes are answered
+once they are ordered in the L1. A response whose generation differs from the
+unit's current generation is dropped. The two halves of a capability element
+are offered on both ports of the lane with ``l1_req_pair`` set, and the L1
+accepts a pair only as a whole (both readies in one cycle) and orders it as one
+16-byte access. The unit offers pairs only on the two ports of one lane, slot 0
+carrying the lower address.
+
+The unit needs these L1 rules: requests to one address are served in the order
+they are accepted, whatever the port; the hit latency, from acceptance to the
+response at the port, is at most ``REQ_ENTRIES/2`` cycles for the rate
+figures.
+
+Tag controller (``tc_``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ===  =====  ==================================================
+port              dir  width  function
+================  ===  =====  ==================================================
+tc_req_valid      out  1      message to the controller
+tc_req_ready      in   1      accepted
+tc_req_kind       out  2      MISS 0, WRITE 1, INV_ACK 2
+tc_req_line       out  43     line address, address bits 52:10
+tc_req_mask       out  64     WRITE: granules written
+tc_req_value      out  64     WRITE: their new tags
+tc_req_gen        out  1      reset generation (MISS, WRITE)
+tc_rsp_valid      in   1      message from the controller
+tc_rsp_ready      out  1      accepted
+tc_rsp_kind       in   2      FILL 0, INVALIDATE 1, WRITE_ACK 2
+tc_rsp_line       in   43     line address
+tc_rsp_data       in   64     FILL: the line's 64 tags
+tc_rsp_gen        in   1      FILL, WRITE_ACK: generation of the request
+================  ===  =====  ==================================================
+
+A tag line holds the 64 tags of 1 KiB, bit ``g`` for the granule at byte
+``16g`` of the line. Responses come on one ordered channel and the unit
+applies them in arrival order.
+
+* MISS asks for a line. The controller answers with a FILL of that line, with
+  the generation echoed. Fills may come in any order among themselves. A fill
+  that no bank waits for, or of an old generation, is dropped.
+* WRITE sets the tags under ``mask`` to ``value``. Writes of different lines
+  may be outstanding together. WRITE_ACKs return in the order of the writes.
+* INVALIDATE of a line is answered by exactly one INV_ACK of that line once
+  every bank has dropped it and every capability-load element that had read a
+  tag of that line and not yet completed is marked for replay. INV_ACKs return
+  in the order of the invalidations. The controller sends no INVALIDATE while
+  ``tc_active`` is low, and applies no tag change of a line before every
+  active unit has acknowledged its invalidation.
+
+Control (``ctl_``, AXI4-Lite on ``ctl_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave has the AXI4-Lite channels ``ctl_aw*`` (``awvalid``, ``awready``,
+``awaddr[11:0]``), ``ctl_w*`` (``wvalid``, ``wready``, ``wdata[31:0]``,
+``wstrb[3:0]``), ``ctl_b*`` (``bvalid``, ``bready``, ``bresp[1:0]``),
+``ctl_ar*`` (``arvalid``, ``arready``, ``araddr[11:0]``) and ``ctl_r*``
+(``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``). Every response is
+OKAY. Unmapped addresses read 0 and ignore writes. A write changes only the
+bytes whose strobe is set.
+
+=======  ============  ======  =================================================
+offset   register      access  fields
+=======  ============  ======  =================================================
+0x00     CTRL          rw      [0] ENABLE, reset 1; [1] FLUSH, write 1 to
+                               invalidate every tag-cache line, reads 0
+0x04     STATUS        ro      [0] BUSY, operations in flight; [1]
+                               FLUSH_PENDING
+0x08     FAULT         rw1c    [0] VALID, sticky, written 1 to clear; [7:4]
+                               CAUSE; [26:16] ELEM; kept from the first faulting
+                               completion after a clear
+0x0C     OPS           ro      completed operations, wrapping
+0x10     FAULTS        ro      completions with ``iss_cpl_fault`` set
+0x14     TAG_MISSES    ro      MISS messages sent to the controller
+0x18     ID            ro      0x564C5355
+=======  ============  ======  =================================================
+
+With ENABLE at 0 the unit accepts no operation and finishes those in flight.
+A flush waits until no operation is in flight, holds ``iss_ready`` low, clears
+every valid bit in one cycle, and then clears FLUSH_PENDING.
+
+Lane partition ``vlsu_lane``
+----------------------------
+
+The lane has one clock port ``clk`` and every port on its south edge. Its
+``vrf_`` and ``l1_`` ports are those of its two slots, as at the top with a
+width of two. Its other ports connect to the spine.
+
+===================  ===  =====  ===============================================
+port                 dir  width  function
+===================  ===  =====  ===============================================
+clk                  in   1      core clock, or its scan phase in shift
+rst_n                in   1      synchronous reset from the top's synchronizer
+scan_en              in   1      shift enable
+scan_mode            in   1      scan mode
+scan_in              in   20     chain inputs (``LANE_SCAN_CHAINS``)
+scan_out             out  20     chain outputs
+seq_valid            in   1      operation broadcast
+seq_opn              in   2      its operation number
+seq_kind             in   2      kind
+seq_store            in   1      store
+seq_eew              in   2      element width
+seq_cap_elem         in   1      capability elements
+seq_masked           in   1      masked
+seq_vl               in   11     element count
+seq_base             in   64     base address (the capability's address)
+seq_stride           in   64     byte stride
+seq_lo               in   64     capability base
+seq_top              in   65     capability top
+seq_cause            in   4      operation-wide cause (1 to 4, 9), else 0
+seq_load_cap         in   1      PERMIT_LOAD_CAP
+seq_store_cap        in   1      PERMIT_STORE_CAP
+seq_us_first         in   11     unit: first element inside bounds and range
+seq_us_end           in   11     unit: first element past them
+seq_us_cause         in   4      unit: cause of elements outside that window
+seq_gen              in   1      current reset generation
+seq_flush            in   1      invalidate every tag-cache line
+seq_req_done         in   4      operation n has all L1 requests accepted in
+                                 every lane
+seq_op_done          in   4      operation n is complete in every lane
+seq_lane_req         out  1      this lane has all requests of an operation
+                                 accepted
+seq_lane_req_opn     out  2      its operation number
+seq_lane_done        out  1      this lane has completed an operation
+seq_lane_done_opn    out  2      its operation number
+flt_valid            out  1      fault record
+flt_opn              out  2      its operation number
+flt_elem             out  11     failing element
+flt_cause            out  4      its cause
+tag_req_valid        out  1      tag message toward the link
+tag_req_ready        in   1      taken
+tag_req_kind         out  2      MISS, WRITE, INV_ACK
+tag_req_line         out  43     line
+tag_req_mask         out  64     WRITE mask
+tag_req_value        out  64     WRITE value
+tag_rsp_valid        in   1      broadcast from the link
+tag_rsp_ready        out  1      this lane can take a broadcast
+tag_rsp_kind         in   2      FILL, INVALIDATE, WRITE_ACK
+tag_rsp_line         in   43     line
+tag_rsp_data         in   64     FILL tags
+tag_rsp_ack          in   1      WRITE_ACK: this lane's oldest write is done
+===================  ===  =====  ===============================================
+
+The sequencer broadcasts an operation to all eight lanes in one cycle and only
+when its operation number is free in every lane, so a lane always takes it.
+For unit-stride operations the sequencer checks the range once: elements in
+``[seq_us_first, seq_us_end)`` pass the bounds and range checks and the others
+fail with ``seq_us_cause``. Each lane reports ``seq_lane_req`` once per
+operation when every L1 request of it is accepted (or none was needed), and
+``seq_lane_done`` once its last register-file beat has been sent, or its last
+store and tag write acknowledged, and after its last fault record for that
+operation.
+
+A lane sends at most one fault record per cycle. Where both slots fail in one
+cycle, the record takes the older operation, then the lower element, and the
+other slot's record waits, so no fault is lost. The sequencer keeps, per
+operation number, the lowest failing element and its cause.
+
+The link delivers a broadcast when every lane's ``tag_rsp_ready`` is high.
+It merges MISS and WRITE messages of one line from several lanes into one
+message to the controller, and a FILL is taken by every bank that waits for
+its line. ``tag_rsp_ack`` is set in each lane whose write the acknowledged
+message contained. A lane answers INVALIDATE with an INV_ACK of the line, and
+the link sends one INV_ACK to the controller once all eight lanes have.
+
+Ordering
+--------
+
+These are the outcomes where requests meet on one address or resource.
+
+* Operations of one kind overlap. Within one operation, elements on one
+  address complete in any order, and so do the indexed and strided elements
+  of a store that write one address (the order is free).
+* A load's L1 requests wait until every earlier store has had all its L1
+  requests accepted in every lane, so a load returns the data of every earlier
+  store.
+* A store's L1 requests wait until every earlier operation has had all its L1
+  requests accepted in every lane and every earlier load has completed. Of two
+  stores to one address, the later one's data remains.
+* A capability load, and a store that reads tags, waits until every earlier
+  tag write of this unit is acknowledged.
+* A data store that clears a tag sends its L1 write only after the tag write
+  is acknowledged. A capability store that sets a tag sends the tag write only
+  after the L1 acknowledges its data.
+* Two slots of a lane on one tag bank and different lines conflict, and the
+  younger element waits one cycle. Two slots on the same line share one read.
+* A fill that waits for its bank's SRAM port holds later responses behind it.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``ctl_rst_n`` the ctl_clk domain. Each is
+asserted asynchronously and released through a two-flop synchronizer on clk.
+
+While the clk domain is in reset, ``iss_ready``, ``vrf_in_ready``,
+``tc_rsp_ready``, ``tc_active``, every ``l1_req_valid``, ``tc_req_valid``,
+``vrf_out_valid`` and ``iss_cpl_valid`` are low. Operations in flight are
+dropped without completion, every tag-cache line becomes invalid, the
+counters and FAULT clear, and the reset generation toggles, so L1 responses
+and controller messages of requests sent before the reset are dropped when
+they arrive after it. ``iss_ready`` rises within three clk cycles of the
+release of ``rst_n``, and an operation offered in the first cycle in which it
+is high is accepted. A core reset alone never stops ctl_clk, and AXI
+transfers go on through it; FLUSH written meanwhile is dropped.
+
+While the ctl_clk domain is in reset the AXI4-Lite ready and valid outputs are
+low, and CTRL returns to its reset value. Operations go on with ENABLE at 1.
+``ctl_rst_n`` also resets the ctl_clk divider and the reset generation, so both
+resets are asserted together at power-up.
+
+Scan
+----
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
+1, and ``scan_clk`` yields four phases of 20 ns, ``scan_phase0`` to
+``scan_phase3``, rising 0, 5, 10 and 15 ns after a ``scan_clk`` edge. Lanes
+``p`` and ``p+4`` shift on phase ``p``, and the top's own chains are in four
+groups, one per phase. The top's chains are ``scan_in[15:0]``; lane ``l``'s
+are ``scan_in[16+20l+19 : 16+20l]``. Chain ``c`` shifts from ``scan_in[c]`` to
+``scan_out[c]``. Each chain holds at most 250 flops.
+
+Integration rules
+-----------------
+
+* The register file delivers each index to the lane of its data element,
+  zero-extended to 64 bits, whatever the index width.
+* The L1 serves one address in acceptance order and a capability pair as one
+  16-byte access.
+* The tag controller leaves a unit with ``tc_active`` low out of invalidation
+  rounds, and changes a line's tags only after every active unit's INV_ACK.
