@@ -64,6 +64,7 @@ gives the element's cause.
 =====  ================  ========================================================
 code   cause             the element fails when
 =====  ================  ========================================================
+9      ILLEGAL           kind 3, ahead of every other cause, even with ``vl`` 0
 1      TAG               the base capability's tag is 0
 2      SEAL              the base capability is sealed (object type not 0x3FFFF)
 3      PERM_LOAD         a load, and the capability lacks PERMIT_LOAD
@@ -73,10 +74,9 @@ code   cause             the element fails when
 7      ALIGN             the element address is not a multiple of ``w``
 8      RANGE             any of address bits 63:53 is set in the element's bytes
 6      BOUNDS            the bytes ``[a, a+w)`` are not all in ``[base, top)``
-9      ILLEGAL           kind 3
 =====  ================  ========================================================
 
-Causes 1 to 4 and 9 fail every element of the operation. A masked-off element
+Causes 9 and 1 to 4 fail every element of the operation. A masked-off element
 is never checked and never fails. A capability load through a capability that
 lacks PERMIT_LOAD_CAP returns every loaded tag as 0 and is not a fault.
 
@@ -314,9 +314,10 @@ offset   register      access  fields
                                invalidate every tag-cache line, reads 0
 0x04     STATUS        ro      [0] BUSY, operations in flight; [1]
                                FLUSH_PENDING
-0x08     FAULT         rw1c    [0] VALID, sticky, written 1 to clear; [7:4]
-                               CAUSE; [26:16] ELEM; kept from the first faulting
-                               completion after a clear
+0x08     FAULT         rw1c    [0] VALID, sticky, written 1 to clear together
+                               with CAUSE and ELEM; [7:4] CAUSE; [26:16] ELEM;
+                               kept from the first faulting completion after a
+                               clear
 0x0C     OPS           ro      completed operations, wrapping
 0x10     FAULTS        ro      completions with ``iss_cpl_fault`` set
 0x14     TAG_MISSES    ro      MISS messages sent to the controller
@@ -339,6 +340,7 @@ port                 dir  width  function
 ===================  ===  =====  ===============================================
 clk                  in   1      core clock, or its scan phase in shift
 rst_n                in   1      synchronous reset from the top's synchronizer
+lane_number          in   3      position in the row, tied at the top (0 west)
 scan_en              in   1      shift enable
 scan_mode            in   1      scan mode
 scan_in              in   20     chain inputs (``LANE_SCAN_CHAINS``)
@@ -393,7 +395,11 @@ The sequencer broadcasts an operation to all eight lanes in one cycle and only
 when its operation number is free in every lane, so a lane always takes it.
 For unit-stride operations the sequencer checks the range once: elements in
 ``[seq_us_first, seq_us_end)`` pass the bounds and range checks and the others
-fail with ``seq_us_cause``. Each lane reports ``seq_lane_req`` once per
+fail with ``seq_us_cause``. Elements below and above the window can fail
+for different causes (RANGE or BOUNDS); the sequencer gives the completion
+the cause of the lowest failing element itself. ``seq_req_done`` and
+``seq_op_done`` can still show an old operation in the cycle in which its
+number is broadcast again, and a lane takes the new broadcast first. Each lane reports ``seq_lane_req`` once per
 operation when every L1 request of it is accepted (or none was needed), and
 ``seq_lane_done`` once its last register-file beat has been sent, or its last
 store and tag write acknowledged, and after its last fault record for that
@@ -453,8 +459,12 @@ transfers go on through it; FLUSH written meanwhile is dropped.
 
 While the ctl_clk domain is in reset the AXI4-Lite ready and valid outputs are
 low, and CTRL returns to its reset value. Operations go on with ENABLE at 1.
-``ctl_rst_n`` also resets the ctl_clk divider and the reset generation, so both
-resets are asserted together at power-up.
+``ctl_rst_n`` also resets the ctl_clk divider. The reset generation is cleared
+only while both resets are asserted, as at power-up, and toggles at every
+release of ``rst_n``. While ``ctl_rst_n`` is asserted, ctl_clk runs at the clk
+rate, so that the control registers take their synchronous reset, and
+``clk_div_phase`` is high in every cycle; the AXI4-Lite outputs are low from at
+most one clk cycle after the assertion.
 
 Scan
 ----

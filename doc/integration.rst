@@ -1,0 +1,117 @@
+VLSU integration notes
+======================
+
+The top level ``vlsu`` is a row of eight lane partitions above a spine of
+shared logic. The register file and the L1 crossbar abut its south edge, and
+the tag controller, the control bus and the scan tester reach its north edge.
+This document gives what you need to place the block: its outline, the order
+of its pins, and its power feed. What the ports do is in the interface
+specification (``doc/interface.rst``).
+
+Outline
+-------
+
+The outline follows the lane's abstract. The row holds ``u_lane0`` at the
+west end to ``u_lane7`` at the east end, all in orientation R0, with equal
+channels between the lanes and at both ends. Lane origins lie on a 0.576 um
+period, so that the lanes' M3, M5 and M7 tracks fall on the top's.
+
+==================  =========================================================
+item                size
+==================  =========================================================
+spine               30.24 um along the south edge
+lane row            one lane height, starting at y = 30.24 um
+north strip         at most 12 um, above the row
+channels            at most 12 um (about 11 um now)
+die width           8 lane widths and 9 channels
+==================  =========================================================
+
+With the lane at 139.37 x 139.59 um, from its floorplan, the die is
+1213.65 x 181.71 um. The plan's 96 um lane gives about 870 x 140 um.
+
+South edge
+----------
+
+Every ``vrf_`` and ``l1_`` pin lies directly below the lane pin that it
+connects to, on the same layer (M3 or M5), so you find the order under a lane
+in the lane's own pin order. Under lane ``l``, from west to east:
+
+#. the bits of slot ``2l``, in the order of the table below,
+#. a gap above which the lane has its spine ports (no top pin),
+#. the bits of slot ``2l + 1``, in the same order.
+
+Within each bus the lowest bit is westmost. At the top, slot ``p``'s bits of
+a bus of width ``w`` per slot are bits ``p*w`` to ``p*w + w - 1``.
+
+==================  =====  ==================================================
+bus                 width  note
+==================  =====  ==================================================
+vrf_in_valid        1
+vrf_in_ready        1
+vrf_in_index        64
+vrf_in_data         64
+vrf_in_mask         8
+vrf_in_tag          1
+vrf_out_valid       1
+vrf_out_data        64
+vrf_out_be          8
+vrf_out_tag         1
+vrf_out_opn         2
+vrf_out_elem        11
+l1_req_valid        1
+l1_req_ready        1
+l1_req_addr         64
+l1_req_we           1
+l1_req_be           8
+l1_req_wdata        64
+l1_req_id           4
+l1_req_gen          1
+l1_req_pair         1
+l1_rsp_valid        1
+l1_rsp_id           4
+l1_rsp_gen          1
+l1_rsp_rdata        64
+==================  =====  ==================================================
+
+With the current lane, slot ``2l``'s bits span 1.09 to 39.76 um from the
+lane's west edge and slot ``2l + 1``'s 99.51 to 138.18 um.
+
+``clk`` and ``rst_n`` lie at the middle of the south edge, in the channel
+between lanes 3 and 4, with the ``iss_`` pins on both sides of them in name
+order, each bus lowest bit first.
+
+North edge
+----------
+
+==================================  ==========================================
+pins                                place
+==================================  ==========================================
+``tc_``, ``tc_active``              centred on the channel between lanes 3
+                                    and 4
+``scan_in`` and ``scan_out`` of     above lane ``l``, centred on it
+lane ``l`` (chains 16 + 20l to
+16 + 20l + 19)
+``ctl_``, ``ctl_rst_n``,            above the middle of lane 3
+``clk_div_phase``
+``scan_clk``, ``scan_en``,          above the middle of lane 4
+``scan_mode``, chains 0 to 15
+==================================  ==========================================
+
+Each group is in name order from west to east, lowest bit first.
+
+Pins
+----
+
+Every signal pin is 0.2 um long on M3 or M5, on every second track of its
+layer (0.072 um apart on M3, 0.096 um on M5). Top signals route on M2 to M7.
+M7 runs north-south over the lanes, which block M1 to M6, so every east-west
+top wire runs in the spine or the north strip.
+
+Power
+-----
+
+M8 and M9 carry only power. The mesh has M7 straps of 0.544 um every 10.8 um,
+which join each lane's M6 grid pins, and M8 and M9 straps of 1.6 um every
+12.5 um, VDD and VSS alternating. You feed it from VDD and VSS bumps on a
+50 um grid, alternating in both directions, each landing on the M9 straps
+under its pad. The top's pins are its M9 straps.

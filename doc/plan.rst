@@ -1,0 +1,212 @@
+VLSU design plan
+================
+
+The VLSU is the capability-checked vector load/store unit of one core of a
+64-core server processor. It takes decoded vector memory operations from
+issue, checks every element against the 128-bit capability of the base
+register, and moves data between the vector register file and the L1 at up to
+128 bytes per cycle. It is built in ASAP7 at 800 MHz as two levels: the top
+``vlsu`` with its spine of shared logic along the south edge, and eight copies
+of the hardened lane partition ``vlsu_lane`` (``u_lane0`` to ``u_lane7``, lane
+0 at the west end) in one row above it.
+
+What is seen at the ports and registers is specified in the interface
+specification (``doc/interface.rst``). This document gives the structure, the
+pipeline, the clocking and the floorplan, and derives the main sizes and
+margins.
+
+Units
+-----
+
+==================  =====  ====================================================
+unit                level  function
+==================  =====  ====================================================
+vlsu_seq            top    skid buffer, capability decode, unit-stride range
+                           check, broadcast, trim registers, completion
+vlsu_cap_decode     top    bounds and permissions of the base capability
+vlsu_fault_reduce   top    lowest failing element per operation over the eight
+                           lane records, into the trim registers
+vlsu_tag_link       top    merges lane tag messages by line, ordered returns
+vlsu_ctl            top    AXI4-Lite slave and registers
+vlsu_clocks         top    ctl_clk divider, scan phases, clock muxes, reset
+                           synchronizers
+lane_slot (x2)      lane   element address, bound, alignment, permission and
+                           range checks
+lane_tracker        lane   tracking entries, L1 request and response matching,
+                           replay, reset generation
+tag_bank (x2)       lane   256 lines of 64 tags: address tags, tag bits, valid
+                           flops, misses and fills
+return_buffer       lane   two 64x64 register files and an entry state per
+                           word, restoring element order
+lane_ctrl           lane   operation queue, element counters, store data,
+                           fault records
+==================  =====  ====================================================
+
+SRAMs, clock gates, clock muxes, synchronizers and lockup latches each sit
+behind a wrapper module (``sram_256x34``, ``sram_256x64``, ``rf_64x64``,
+``cell_clock_gate``, ``cell_clock_mux``, ``cell_sync``, ``cell_reset_sync``,
+``cell_lockup``).
+
+The sizing parameter is ``REQ_ENTRIES``, the tracking entries of a lane. An
+entry is allocated when the L1 accepts its request and freed in the cycle the
+response arrives, so it is held exactly the hit latency H. Two requests per
+cycle then need 2H entries, and the gather rate holds while H is at most
+``REQ_ENTRIES/2``. The value is 8, chosen within the accepted 4 to 12.
+
+Pipeline
+--------
+
+The sequencer accepts one operation per cycle into a two-entry skid buffer,
+decodes the capability over S1 and S2, sets the operation up in S3 (including
+the unit-stride range check), and broadcasts it from the S4 register to all
+lanes. Decode of the next operation overlaps the current one. Each operation
+gets a 2-bit number, and at most four are in flight.
+
+Each lane generates its own element addresses and runs on its own, with its
+own stalls, but never more than four operations ahead of the slowest lane,
+since an operation number is reused only after every lane has completed it.
+
+The slot pipeline is counted from E0, the cycle in which an index or store
+word is registered at the partition input.
+
+=====  =========================================================================
+stage  work
+=====  =========================================================================
+E1     address add (base + index, or the stride accumulator)
+E2     bound, alignment, permission and range checks
+E3     passing elements only: tag-bank arbitration and SRAM read; L1 request of
+       a data load
+E4     tag compare, fault record; L1 request of a capability load or a store
+E5     fault record and tag bit registered at the partition outputs
+=====  =========================================================================
+
+An indexed element's check and tag bit thus leave the partition at E5, within
+the six cycles required. A failing element takes its slot's cycle and goes no
+further: it never reaches a tag bank, allocates no entry and sends nothing, so
+nothing after it moves.
+
+Each lane registers one fault record per cycle. ``vlsu_fault_reduce`` takes the
+minimum per operation over the eight records and that operation's trim
+register as a flat all-pairs comparison and writes the trim register in the
+same cycle. This path and the broadcast register each cross the row in one
+cycle, about 430 um from the centre of the spine.
+
+Clocks and modes
+----------------
+
+==============  ==========================================  ========  =======
+clock           source                                      period    mode
+==============  ==========================================  ========  =======
+clk             port ``clk``                                1.25 ns   func
+ctl_clk         clk divided by 2, on the clock gate output  2.5 ns    func
+scan_clk        port ``scan_clk``, asynchronous to clk      5 ns      shift
+scan_phase0-3   scan_clk divided by 4, 0/5/10/15 ns         20 ns     shift
+==============  ==========================================  ========  =======
+
+Mode ``func`` has ``scan_mode`` and ``scan_en`` at 0, mode ``shift`` both at 1.
+A partition has one clock port, ``clk``, at 1.25 ns in func and 20 ns in shift.
+Clock muxes in the spine give lanes ``p`` and ``p+4`` the phase
+``scan_phase<p>`` in shift, so each phase spreads over both halves of the row.
+The top's own registers form four clock groups, one per phase, and the
+ctl_clk registers belong to group 0. The ctl_clk gate has its test enable on
+``scan_mode``, so in shift it passes ``scan_phase0``. The phase generator and
+the ctl_clk divider are not scanned, because scanning them would stop the
+clocks that shift depends on.
+
+Floorplan
+---------
+
+Lane partition
+~~~~~~~~~~~~~~
+
+===========================  ==========  ===========
+item                         area (um2)  source
+===========================  ==========  ===========
+2 x fakeram7_256x34          750         8.93 x 42 um each
+2 x fakeram_256x64           1,404       16.72 x 42 um each
+2 x fakeregfile_64x64        468         8.36 x 28 um each
+standard cells (estimate)    2,300       21,000 cells
+total                        4,923
+core at 53 % utilization     9,289       96.4 um square
+===========================  ==========  ===========
+
+The six SRAMs stand in a row along the north edge, 68 um of the 96 um, mirrored
+in pairs so that their west-edge pins face narrow channels of logic. The
+registers that drive SRAM inputs are placed beside those pins. The logic fills
+the southern half, next to the pin edge. Signals use M2 to M6. The grid has M1
+and M2 rails and M5 and M6 straps, with its pins on M6.
+
+Every port is on the south edge, in the spine's bit order. With about 1,550
+signal pins on M3 (36 nm pitch) and M5 (48 nm pitch), the 96 um edge offers
+1,333 slots on M3 and 1,000 on M5 at two-track spacing, so about two thirds of
+them are used.
+
+Top level
+~~~~~~~~~
+
+The row is eight partitions of 96.4 um with nine channels of at most 12 um,
+about 870 um. The outline is about 870 x 140 um: a north strip of at most
+12 um, the row of partitions, and a spine of about 30 um on the south edge.
+The strip holds the north port buffers and the AXI4-Lite registers. The spine
+holds the sequencer, fault reduction and tag link at its centre and the port
+buffers of each lane's buses under that lane. M7 is vertical and the
+partitions block M2 to M6, so every east-west top wire runs in the spine or
+the strip. Top signals use up to M7; M8 and M9 form the power mesh, fed from
+VDD and VSS bumps alternating on a 50 um grid.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+A partition's ``vrf_`` and ``l1_`` ports pass through the spine to the top's
+ports. Their budgets at the partition are the top's external delays plus about
+60 ps of spine feedthrough. The ``seq_`` inputs and ``flt_`` outputs go
+straight to or from registers in both levels, and ``tag_`` ports likewise.
+
+=========  ===============  ===================  =====================
+ports      top external     partition outside    partition inside
+=========  ===============  ===================  =====================
+vrf_       560 ps           620 ps               595 ps
+l1_        500 ps           560 ps               655 ps
+seq_       n/a              1,100 ps             115 ps
+flt_       n/a              1,100 ps             115 ps
+tag_       n/a              900 ps               315 ps
+=========  ===============  ===================  =====================
+
+The inside figure is the 1.25 ns period less the outside delay and the 35 ps
+setup uncertainty.
+
+IR drop
+~~~~~~~
+
+The limit is 3 % per rail at 1.25 times the heaviest load, which is 2.4 % at
+the workload's load. The drops of the two levels add, so the limit is shared
+out as 0.4 % in the partition and 2.0 % in the top. A partition's SRAMs draw
+19 mW at full rate (2 x 4, 2 x 2.5 and 2 x 3 mW) and 1.8 mW in shift; these
+are estimates from the specification, since the macros' views carry no power.
+
+Cells, Vt and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is planned at 21,000 cells and the top at 17,000 of its own,
+185,000 in all. Sign-off's size setting is twice each estimate (42,000 and
+34,000), since synthesis settings alone move the count by half; the runs
+report the count against the estimate. SLVT cells may make up at most 25 % of
+the cells. Hold buffers stay under 8 % of cell area, about 184 um2 or 1,500
+buffers a partition. They are held down by clocking the SRAMs from the
+register tree, by freeing the kit's hold-buffer cells for hold repair, and by
+placing SRAM input registers at the macro pins.
+
+Scan
+----
+
+Every flop but the synchronizers, the phase generator and the ctl_clk divider
+is replaced by SDFHx1 after floorplan, and chains are stitched by location
+after global placement. A chain holds at most 250 flops and stays inside one
+phase. A lockup latch (DLLx1) goes wherever a chain crosses between phases.
+Each partition's chains run between its own scan ports, and the top's chains
+stay in their clock group, so each phase holds two partitions and a quarter of
+the top, about 25 % of the scan flops. Shift hold buffers go on SI pins only,
+so that they do not load flops that close 800 MHz setup.

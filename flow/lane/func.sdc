@@ -1,0 +1,57 @@
+# Lane partition, functional mode
+
+# Core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Scan off
+# Functional operation holds both scan pins at 0. The flow's own constraints
+# leave them free, so that repair also sees the shift paths.
+if {![info exists ::scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM derates
+# The kit's SRAM views are typical only, so the macros take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64 */fakeregfile_64x64}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+source flow/port_budget.tcl
+set outside [at_mean_arrival clk]
+
+# Register file and L1 slices
+# The spine passes these through to the top's ports, adding about 60 ps to
+# the top's external delays of 560 and 500 ps.
+port_budget $outside vrf_* 620
+port_budget $outside l1_* 560
+
+# Spine registers
+port_budget $outside seq_* 1100
+port_budget $outside flt_* 1100
+port_budget $outside tag_* 900
+
+# Reset from the top's synchronizer
+port_budget $outside rst_n 625
+
+# Lane number
+# The spine ties it off, so it never switches.
+port_budget $outside lane_number 100
+
+# Scan ports
+# The chains' end flops also serve the function, so their outputs are timed
+# like any other register's.
+port_budget $outside {scan_in* scan_out*} 625

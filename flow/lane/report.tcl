@@ -1,0 +1,46 @@
+# Lane timing and cell report
+
+# Load a stage's database with the functional constraints
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+read_sdc flow/lane/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(REPORT_STAGE) ne "1_synth"} {
+    estimate_parasitics -placement
+}
+
+# Report slack at each corner
+foreach corner {slow fast} {
+    set setup [sta::worst_slack -max -scene $corner]
+    set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
+    set hold [sta::worst_slack -min -scene $corner]
+    puts [format "lane %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $::env(REPORT_STAGE) $corner $setup $total $hold]
+}
+
+# List the worst setup endpoints and paths at the slow corner
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -format full_clock_expanded
+
+# Count cells by kind and threshold flavour
+set counts [dict create L 0 R 0 SL 0]
+set cells 0
+set area 0.0
+set flops 0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+    }
+    if {[$master isSequential]} {
+        incr flops
+    }
+}
+puts [format "lane %s cells: %d (%d sequential), %.0f um2, LVT %d, RVT %d, SLVT %d (%.1f%%)" $::env(REPORT_STAGE) \
+    $cells $flops $area [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]

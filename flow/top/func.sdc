@@ -1,0 +1,68 @@
+# Top level, functional mode
+
+# Core clock
+create_clock -name clk -period 1250 [get_ports clk]
+
+# Control clock
+# The clock gate in vlsu_clocks passes every second pulse of clk, so ctl_clk
+# keeps clk's high time. It is created on the gate's output, since the tree
+# builder stops at a clock created on a divider's own register.
+set ctl_gate [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *u_ctl_gate*]
+create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $ctl_gate -filter "direction == output"]
+
+# Idle scan clock
+# The scan phase generator is held in reset in functional mode, but its
+# registers stay clocked so that every register has a clock.
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 35 [get_clocks {clk ctl_clk scan_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ctl_clk scan_clk}]
+
+# Scan off
+# Functional operation holds both scan pins at 0, so the clock muxes select
+# clk. The flow's own constraints leave them free for the shift paths' repair.
+if {![info exists ::scan_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 5 [get_ports -filter "direction == output" {iss_* vrf_* l1_*}]
+
+# Budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+source flow/port_budget.tcl
+set core [at_mean_arrival clk]
+set control [at_mean_arrival ctl_clk]
+
+# South buses
+port_budget $core {iss_* vrf_*} 560
+port_budget $core l1_* 500
+
+# Tag controller link
+port_budget $core tc_* 680
+
+# AXI4-Lite slave
+port_budget $control {ctl_aw* ctl_w* ctl_b* ctl_ar* ctl_rvalid ctl_rready ctl_rdata* ctl_rresp*} 1250
+
+# Clock phase marker
+port_budget $core clk_div_phase 625
+
+# Scan ports
+# The chains' end flops also serve the function, so their outputs are timed
+# like any other register's.
+port_budget $core {scan_in* scan_out*} 625
+
+# Asynchronous resets
+# Both resets assert asynchronously and are released through synchronizers
+# on clk, so they are bounded to one clk period with no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -1,0 +1,176 @@
+# Top pin placement
+
+namespace eval pins {
+  variable block [ord::get_db_block]
+  variable die [$block getDieArea]
+  variable die_left [ord::dbu_to_microns [$die xMin]]
+  variable die_right [ord::dbu_to_microns [$die xMax]]
+  variable die_top [ord::dbu_to_microns [$die yMax]]
+
+  # Pin slots every second track on M3 and M5
+  variable slot_layers {M3 M5}
+  variable slot_pitch [dict create M3 0.072 M5 0.096]
+  variable slot_offset [dict create M3 0.009 M5 0.012]
+  variable pin_width [dict create M3 0.018 M5 0.024]
+  variable pin_length 0.2
+  variable taken [dict create south {} north {}]
+
+  # Find the lanes west to east
+  variable lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vlsu_lane"} {
+      regexp {(\d+)} [$inst getName] -> index
+      lappend lanes [list $index $inst]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+}
+
+proc pins::lane_centre {lane} {
+  variable lanes
+  set box [[lindex $lanes $lane 1] getBBox]
+  return [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+proc pins::bus_bit {name} {
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+    return [list $bus $bit]
+  }
+  return [list $name 0]
+}
+
+# Find the lane pin behind a top port, through the netlist or else by name
+proc pins::lane_pin_of {bterm bus_widths} {
+  variable lanes
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "vlsu_lane"} {
+        return $iterm
+      }
+    }
+  }
+  lassign [bus_bit [$bterm getName]] bus bit
+  set per_lane [expr {[dict get $bus_widths $bus] / 8}]
+  set inst [lindex $lanes [expr {$bit / $per_lane}] 1]
+  set name [expr {$per_lane == 1 ? $bus : "$bus\[[expr {$bit % $per_lane}]\]"}]
+  return [$inst findITerm $name]
+}
+
+proc pins::iterm_layer {iterm} {
+  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+  return [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+}
+
+proc pins::place_one {name layer x edge} {
+  variable pin_width
+  variable pin_length
+  variable die_top
+  variable taken
+
+  set y [expr {$edge eq "south" ? 0.0 : $die_top}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list [dict get $pin_width $layer] $pin_length] -force_to_die_boundary
+  dict lappend taken $edge [list $layer $x]
+}
+
+# List the slots that keep two tracks from every placed pin
+proc pins::free_slots {edge} {
+  variable taken
+  variable slot_layers
+  variable slot_pitch
+  variable slot_offset
+  variable die_left
+  variable die_right
+
+  set used [dict create]
+  foreach entry [dict get $taken $edge] {
+    lassign $entry layer x
+    dict lappend used $layer $x
+  }
+  set slots {}
+  foreach layer $slot_layers {
+    set pitch [dict get $slot_pitch $layer]
+    set near [lsort -real [expr {[dict exists $used $layer] ? [dict get $used $layer] : {}}]]
+    set index 0
+    for {set x [expr {$die_left + [dict get $slot_offset $layer] + 4 * $pitch}]} {$x < $die_right - 4 * $pitch} \
+        {set x [expr {$x + $pitch}]} {
+      while {$index < [llength $near] && [lindex $near $index] < $x - $pitch + 0.001} {
+        incr index
+      }
+      if {$index < [llength $near] && [lindex $near $index] < $x + $pitch - 0.001} {
+        continue
+      }
+      lappend slots [list $layer [format %.3f $x]]
+    }
+  }
+  return $slots
+}
+
+# Place a group on the free slots nearest its centre, by name west to east
+proc pins::place_group {names edge centre} {
+  set slots {}
+  foreach slot [free_slots $edge] {
+    lappend slots [list {*}$slot [expr {abs([lindex $slot 1] - $centre)}]]
+  }
+  set chosen [lrange [lsort -real -index 2 $slots] 0 [expr {[llength $names] - 1}]]
+  if {[llength $chosen] < [llength $names]} {
+    utl::error FLW 20 "no room for [llength $names] pins on the $edge edge"
+  }
+  foreach name [lsort -dictionary $names] slot [lsort -real -index 1 $chosen] {
+    place_one $name [lindex $slot 0] [lindex $slot 1] $edge
+  }
+}
+
+# Group the ports by edge
+set bus_widths [dict create]
+set under_lanes {}
+set south_centre {}
+set north_groups [dict create]
+foreach bterm [$pins::block getBTerms] {
+  set name [$bterm getName]
+  lassign [pins::bus_bit $name] bus bit
+  dict incr bus_widths $bus
+  if {[regexp {^(vrf|l1)_} $name]} {
+    lappend under_lanes $bterm
+  } elseif {[regexp {^(iss_|clk$|rst_n$)} $name]} {
+    lappend south_centre $name
+  } elseif {[regexp {^tc_} $name]} {
+    dict lappend north_groups tag_link $name
+  } elseif {[regexp {^scan_(in|out)$} $bus] && $bit >= 16} {
+    dict lappend north_groups "lane[expr {($bit - 16) / 20}]" $name
+  } elseif {[regexp {^scan_} $name]} {
+    dict lappend north_groups top_scan $name
+  } else {
+    dict lappend north_groups control $name
+  }
+}
+
+# Place each lane's register-file and L1 pins straight below the lane pin
+foreach bterm $under_lanes {
+  set iterm [pins::lane_pin_of $bterm $bus_widths]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  pins::place_one [$bterm getName] [pins::iterm_layer $iterm] $x south
+}
+utl::info FLW 21 "placed [llength $under_lanes] register-file and L1 pins under their lanes"
+
+# Place clock and reset at the south centre, and the issue pins around them
+set centre [expr {($pins::die_left + $pins::die_right) / 2.0}]
+set clock_pins [lsearch -all -inline -regexp $south_centre {^(clk|rst_n)$}]
+pins::place_group $clock_pins south $centre
+pins::place_group [lsearch -all -inline -not -regexp $south_centre {^(clk|rst_n)$}] south $centre
+utl::info FLW 22 "placed [llength $south_centre] issue, clock and reset pins at the south centre"
+
+# Place the tag link over the centre channel, then each lane's chains over it
+set north_order [list tag_link $centre]
+for {set lane 0} {$lane < [llength $pins::lanes]} {incr lane} {
+  lappend north_order lane$lane [pins::lane_centre $lane]
+}
+lappend north_order control [pins::lane_centre 3] top_scan [pins::lane_centre 4]
+foreach {group group_centre} $north_order {
+  if {[dict exists $north_groups $group]} {
+    pins::place_group [dict get $north_groups $group] north $group_centre
+    utl::info FLW 23 "placed [llength [dict get $north_groups $group]] pins of $group on the north edge"
+  }
+}

@@ -1,0 +1,61 @@
+# Top level, shift mode
+
+# Scan clock
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+
+# Scan phases
+# The phase generator in vlsu_clocks counts scan_clk in a ring of registers,
+# so each phase has half duty and rises 5 ns after the one before. A phase is
+# created where it enters its clock muxes, those of the top's register group p
+# and of lanes p and p+4, so that its register and buffers count in its
+# latency whatever polarity synthesis gave the register.
+foreach phase {0 1 2 3} edges {{1 5 9} {3 7 11} {5 9 13} {7 11 15}} {
+    set inputs {}
+    foreach mux [get_cells -hierarchical -filter "ref_name == AO22x1_ASAP7_75t_R" *u_mux*] {
+        set name [get_full_name $mux]
+        if {[regexp {g_group\[(\d+)\]} $name -> index] && $index == $phase || [regexp {g_lane\[(\d+)\]} $name -> index] && $index % 4 == $phase} {
+            lappend inputs [get_pins -of_objects $mux -filter "lib_pin_name == B1"]
+        }
+    }
+    create_generated_clock -name scan_phase$phase -source [get_ports scan_clk] -edges $edges $inputs
+}
+
+set_clock_uncertainty -setup 600 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Shift
+# The tester holds both scan pins at 1 and both resets released while it
+# shifts. The ctl_clk gate's test enable then passes scan_phase0.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ctl_rst_n]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+source flow/port_budget.tcl
+set tester [at_mean_arrival scan_clk]
+
+# Functional ports
+# Every register takes its scan input in shift, so these carry no data. They
+# keep their functional budgets against the tester's clock.
+port_budget $tester {iss_* vrf_*} 560
+port_budget $tester l1_* 500
+port_budget $tester tc_* 680
+port_budget $tester {ctl_aw* ctl_w* ctl_b* ctl_ar* ctl_rvalid ctl_rready ctl_rdata* ctl_rresp*} 1250
+port_budget $tester clk_div_phase 625
+
+# Scan chains
+# The tester drives and samples the chains on scan_clk and leaves 3 ns of
+# each 5 ns period to the paths inside.
+port_budget $tester {scan_in* scan_out*} 2000

@@ -1,0 +1,48 @@
+# Lane partition flow
+
+LANE_WORK = $(CURDIR)/build/lane
+LANE_THREADS = 6
+
+# Run ORFS on the lane
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 is barred because it has no scan twin.
+LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+	WORK_HOME=$(LANE_WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(LANE_THREADS) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-early lane-report lane-picture
+
+lane-synth:
+	$(LANE_FLOW) synth
+
+lane-floorplan:
+	$(LANE_FLOW) floorplan
+
+lane-place:
+	$(LANE_FLOW) place
+	ln -sf results/asap7/vlsu_lane/base/3_place.odb $(LANE_WORK)/placed.odb
+
+lane-cts: lane-place
+	$(LANE_FLOW) cts
+
+lane-route: lane-cts
+	$(LANE_FLOW) route
+
+lane-final: lane-route
+	$(LANE_FLOW) finish
+
+# Hold the placed lane's constraints and taps to the limits
+lane-early: lane-place
+	signoff run signoff/vlsu_lane.toml -j $(LANE_THREADS) --early build/lane/placed.odb --out build/flow_scratch/early
+
+# Report timing and cells of the placed lane
+lane-report: lane-place
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=lane_report_place
+
+# Draw the placed lane
+lane-picture: lane-place
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/picture.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=lane_picture
+	klayout -zz -rd boxes=$(LANE_WORK)/objects/asap7/vlsu_lane/base/3_place_boxes.txt -rd picture=runs/lane_place.png -r flow/lane/picture.py

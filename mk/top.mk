@@ -1,0 +1,66 @@
+# Top level flow
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_WORK = $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/vlsu/base
+TOP_CORES ?= 4
+
+# Bar DFFHQx4, which has no scan twin, besides the platform's own list
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Lane views, written from the lane's placed database
+LANE_PLACED ?= build/lane/placed.odb
+LANE_VIEWS = $(TOP_WORK)/lane_views
+
+# Run ORFS from the project root, where the constraints find their sources
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base \
+  LANE_LEF=$(LANE_VIEWS)/vlsu_lane.lef \
+  NUM_CORES=$(TOP_CORES) OMP_NUM_THREADS=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: top-synth top-place top-clean top-lane-views top-report top-congestion top-picture top-bumps
+
+# Write the lane's abstract and slow-corner model from its placed database
+# The model is written in a session with one corner, since a session with
+# several gives every view the slow clock-to-output.
+top-lane-views: $(LANE_VIEWS)/vlsu_lane.lef
+
+$(LANE_VIEWS)/vlsu_lane.lef: $(LANE_PLACED)
+	@echo "top: lane views from $(LANE_PLACED)"
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+	  WORK_HOME=$(LANE_VIEWS) FLOW_VARIANT=base NUM_CORES=$(TOP_CORES) CORNERS= \
+	  LANE_VIEW_ODB=$(abspath $(LANE_PLACED)) LANE_VIEW_DIR=$(LANE_VIEWS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/top/lane_views.tcl RUN_LOG_NAME_STEM=lane_views run
+
+top-synth:
+	@echo "top: synthesis with the lanes as black boxes"
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
+	@grep -m1 " cells$$" $(TOP_WORK)/reports/asap7/vlsu/base/synth_stat.txt
+
+top-place: top-synth top-lane-views
+	@echo "top: floorplan, lanes, pins, grid and global placement"
+	$(TOP_ORFS) place
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
+
+# Report timing, cells and paths of the placed top
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=top_report_place
+
+# Route the placed top globally for its congestion map
+top-congestion:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report.tcl REPORT_STAGE=3_place REPORT_ROUTE=1 RUN_LOG_NAME_STEM=top_congestion_place
+
+# List the bumps' feed points on the top's grid for the power check
+top-bumps:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/bumps.tcl BUMPS_FILE=$(CURDIR)/signoff/vlsu_bumps.toml \
+	  RUN_LOG_NAME_STEM=top_bumps
+
+# Draw the placed top
+top-picture:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/picture.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=top_picture
+	klayout -zz -rd boxes=$(TOP_WORK)/objects/asap7/vlsu/base/3_place_boxes.txt -rd picture=runs/top_place.png \
+	  -rd width=1400 -r flow/top/picture.py
+
+top-clean:
+	rm -rf $(TOP_WORK)

@@ -1,0 +1,1 @@
+"""VLSU reference model package"""

@@ -1,0 +1,1014 @@
+// Tag lookup and L1 requests
+
+module lane_access
+  import vlsu_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    generation,
+
+  // E2 results of both slots
+  input  logic [1:0]              e2_valid,
+  input  logic [1:0][OPN_W-1:0]   e2_opn,
+  input  logic [1:0][ELEM_W-1:0]  e2_elem,
+  input  logic [1:0]              e2_store,
+  input  logic [1:0]              e2_capability,
+  input  logic [1:0]              e2_load_cap,
+  input  logic [1:0]              e2_request,
+  input  logic [1:0][63:0]        e2_address,
+  input  logic [1:0][7:0]         e2_register_be,
+  input  logic [1:0][7:0]         e2_memory_be,
+  input  logic [1:0][2:0]         e2_rotate,
+  input  logic [1:0][63:0]        e2_write_data,
+  input  logic                    e2_store_tag,
+  input  logic [1:0][7:0]         e2_clear_rows,
+  output logic                    advance,
+
+  // units leaving E4 without a request
+  output logic [1:0]              drop_valid,
+  output logic [1:0][OPN_W-1:0]   drop_opn,
+
+  // L1 request ports
+  output logic [1:0]              l1_req_valid,
+  input  logic [1:0]              l1_req_ready,
+  output logic [127:0]            l1_req_addr,
+  output logic [1:0]              l1_req_we,
+  output logic [15:0]             l1_req_be,
+  output logic [127:0]            l1_req_wdata,
+  output logic [7:0]              l1_req_id,
+  output logic [1:0]              l1_req_gen,
+  output logic [1:0]              l1_req_pair,
+  output logic [1:0]              accept_valid,
+  output logic [1:0][OPN_W-1:0]   accept_opn,
+
+  // tracking entries
+  input  logic [1:0]              free_valid,
+  input  logic [1:0][ENTRY_W-1:0] free_id,
+  input  logic [1:0]              recycle,
+  input  logic [7:0]              l1_rsp_id,
+  output logic [1:0]              take_valid,
+  output logic [1:0][ENTRY_W-1:0] take_id,
+  output logic                    take_pair,
+  output logic [1:0]              take_load,
+  output logic [1:0]              take_set_tag,
+  output logic [1:0]              take_tag_read,
+  output logic [1:0][OPN_W-1:0]   take_opn,
+  output logic [1:0][5:0]         take_seq,
+  output logic [1:0][2:0]         take_rotate,
+  output logic [1:0][48:0]        take_granule,
+  input  logic [1:0]              set_tag_done,
+  output logic                    invalidate_valid,
+  output logic [LINE_W-1:0]       invalidate_line,
+  input  logic                    replay_valid,
+  input  logic [ENTRY_W-1:0]      replay_id,
+  input  logic [1:0][5:0]         replay_seq,
+  input  logic [48:0]             replay_granule,
+  output logic                    replay_take,
+  output logic                    replay_sent,
+
+  // return buffer sequence numbers
+  input  logic [1:0][5:0]         alloc_seq,
+  input  logic [1:0]              alloc_space,
+  output logic [1:0]              alloc_valid,
+  output logic [1:0][7:0]         alloc_be,
+  output logic [1:0]              alloc_tag,
+  output logic [1:0][ELEM_W-1:0]  alloc_elem,
+  output logic [1:0][OPN_W-1:0]   alloc_opn,
+  output logic                    retag_valid,
+  output logic [1:0][5:0]         retag_seq,
+  output logic                    retag_tag,
+
+  // tag link
+  output logic                    tag_req_valid,
+  input  logic                    tag_req_ready,
+  output logic [1:0]              tag_req_kind,
+  output logic [LINE_W-1:0]       tag_req_line,
+  output logic [63:0]             tag_req_mask,
+  output logic [63:0]             tag_req_value,
+  input  logic                    tag_rsp_valid,
+  output logic                    tag_rsp_ready,
+  input  logic [1:0]              tag_rsp_kind,
+  input  logic [LINE_W-1:0]       tag_rsp_line,
+  input  logic [63:0]             tag_rsp_data,
+  input  logic                    tag_rsp_ack,
+  input  logic                    flush,
+  output logic                    tag_idle
+);
+
+  // Responses from the link, registered at the port
+  logic              response_valid;
+  logic [1:0]        response_kind;
+  logic [LINE_W-1:0] response_line;
+  logic [63:0]       response_data;
+  logic              response_ack;
+  logic              response_taken;
+  logic              fill_seen;
+  logic              invalidate_seen;
+  logic              ack_seen;
+
+  // Acknowledgement of an invalidation waiting for the request port
+  logic              inv_ack_pending;
+  logic [LINE_W-1:0] inv_ack_line;
+  logic              inv_ack_sent;
+
+  assign response_taken = !(response_kind == TRSP_INVALIDATE && inv_ack_pending);
+  assign tag_rsp_ready = rst_n && (!response_valid || response_taken);
+  assign fill_seen = response_valid && response_kind == TRSP_FILL;
+  assign invalidate_seen = response_valid && response_kind == TRSP_INVALIDATE && !inv_ack_pending;
+  assign ack_seen = response_valid && response_kind == TRSP_WRITE_ACK && response_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else if (tag_rsp_ready) begin
+      response_valid <= tag_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_rsp_ready) begin
+      response_kind <= tag_rsp_kind;
+      response_line <= tag_rsp_line;
+      response_data <= tag_rsp_data;
+      response_ack <= tag_rsp_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_ack_pending <= 1'b0;
+    end else if (invalidate_seen) begin
+      inv_ack_pending <= 1'b1;
+    end else if (inv_ack_sent) begin
+      inv_ack_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (invalidate_seen) begin
+      inv_ack_line <= response_line;
+    end
+  end
+
+  assign invalidate_valid = invalidate_seen;
+  assign invalidate_line = response_line;
+
+  // Tag write in flight: one at a time, because every store and capability
+  // load waits for the previous one's acknowledgement anyway
+  logic              write_pending;
+  logic              write_sent;
+  logic [1:0]        write_wait;
+  logic [LINE_W-1:0] write_line;
+  logic [7:0]   write_rows [2];
+  logic [5:0]   write_granule [2];
+  logic              write_set;
+  logic              write_create;
+  logic [LINE_W-1:0] create_line;
+  logic [7:0]   create_rows [2];
+  logic [5:0]   create_granule [2];
+  logic              create_set;
+  logic [1:0]        create_wait;
+  logic              write_go;
+
+  assign tag_idle = !write_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_sent <= 1'b0;
+      write_wait <= '0;
+    end else if (write_create) begin
+      write_pending <= 1'b1;
+      write_sent <= 1'b0;
+      write_wait <= create_wait;
+    end else begin
+      if (ack_seen) begin
+        write_pending <= 1'b0;
+      end
+      if (write_go) begin
+        write_sent <= 1'b1;
+      end
+      write_wait <= write_wait - 2'(set_tag_done[0]) - 2'(set_tag_done[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_create) begin
+      write_line <= create_line;
+      for (int slot = 0; slot < 2; slot++) begin
+        write_rows[slot] <= create_rows[slot];
+        write_granule[slot] <= create_granule[slot];
+      end
+      write_set <= create_set;
+    end
+  end
+
+  // Tag banks
+  logic [1:0]             bank_lookup;
+  logic [1:0][7:0]        bank_lookup_index;
+  logic [1:0][33:0]       bank_read_tag;
+  logic [1:0][63:0]       bank_read_bits;
+  logic [1:0]             bank_read_line_valid;
+  logic [1:0]             bank_miss;
+  logic [1:0][LINE_W-1:0] bank_miss_line;
+  logic [1:0]             bank_miss_sent;
+  logic [1:0][LINE_W-1:0] bank_wait_line;
+  logic [1:0]             bank_miss_unsent;
+  logic [1:0]             bank_fill_taken;
+  logic [1:0]             bank_drop;
+  logic [7:0]             drop_index;
+
+  // Last fill taken, so that elements that read just before it lands still see it
+  logic                   recent_valid;
+  logic [LINE_W-1:0]      recent_line;
+  logic [63:0]            recent_bits;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    tag_bank u_bank (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .lookup_valid     (bank_lookup[bank]),
+      .lookup_index     (bank_lookup_index[bank]),
+      .read_tag         (bank_read_tag[bank]),
+      .read_bits        (bank_read_bits[bank]),
+      .read_line_valid  (bank_read_line_valid[bank]),
+      .miss_valid       (bank_miss[bank]),
+      .miss_line        (bank_miss_line[bank]),
+      .miss_sent        (bank_miss_sent[bank]),
+      .wait_line        (bank_wait_line[bank]),
+      .miss_unsent      (bank_miss_unsent[bank]),
+      .fill_valid       (fill_seen),
+      .fill_line        (response_line),
+      .fill_data        (response_data),
+      .fill_taken       (bank_fill_taken[bank]),
+      .invalidate_valid (invalidate_seen && response_line[0] == 1'(bank)),
+      .invalidate_index (response_line[8:1]),
+      .drop_valid       (bank_drop[bank]),
+      .drop_index       (drop_index),
+      .flush            (flush)
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      recent_valid <= 1'b0;
+    end else if (bank_fill_taken != 2'b00) begin
+      recent_valid <= 1'b1;
+    end else if ((invalidate_seen && response_line == recent_line) ||
+                 (write_create && create_line == recent_line)) begin
+      recent_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_fill_taken != 2'b00) begin
+      recent_line <= response_line;
+      recent_bits <= response_data;
+    end
+  end
+
+  // E2 elements that need a tag: stores and capability loads that may load tags
+  logic [1:0]              need2;
+  logic [63:0]        address2 [2];
+  logic [1:0]              request2;
+  logic [7:0]         memory_be2 [2];
+  logic [7:0]         register_be2 [2];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      address2[slot] = e2_address[slot];
+      request2[slot] = e2_request[slot];
+      memory_be2[slot] = e2_memory_be[slot];
+      register_be2[slot] = e2_register_be[slot];
+    end
+    // The upper half of a capability follows the lower slot
+    if (e2_capability[1]) begin
+      address2[1] = e2_address[0] | 64'd8;
+      request2[1] = e2_request[0];
+      memory_be2[1] = e2_memory_be[0];
+      register_be2[1] = e2_register_be[0];
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      need2[slot] = e2_valid[slot] && request2[slot] && !(e2_capability[slot] && slot == 1) &&
+                    (e2_store[slot] || (e2_capability[slot] && e2_load_cap[slot]));
+    end
+  end
+
+  // E3 registers
+  logic [1:0]              e3_valid;
+  logic [OPN_W-1:0]   e3_opn [2];
+  logic [ELEM_W-1:0]  e3_elem [2];
+  logic [1:0]              e3_store;
+  logic [1:0]              e3_capability;
+  logic [1:0]              e3_load_cap;
+  logic [1:0]              e3_request;
+  logic [1:0]              e3_need;
+  logic [52:3]        e3_address [2];
+  logic [7:0]         e3_register_be [2];
+  logic [7:0]         e3_memory_be [2];
+  logic [2:0]         e3_rotate [2];
+  logic [63:0]        e3_write_data [2];
+  logic [1:0]              e3_store_tag;
+  logic [7:0]         e3_clear_rows [2];
+  logic [1:0]              e3_looked;
+  logic [1:0]              e3_hit;
+  logic [1:0]              e3_bit;
+  logic [1:0]              e3_reading;
+  logic [1:0]              e3_fresh;
+
+  // E4 registers
+  logic [1:0]              e4_valid;
+  logic [OPN_W-1:0]   e4_opn [2];
+  logic [ELEM_W-1:0]  e4_elem [2];
+  logic [1:0]              e4_store;
+  logic [1:0]              e4_capability;
+  logic [1:0]              e4_load_cap;
+  logic [1:0]              e4_request;
+  logic [1:0]              e4_need;
+  logic [52:3]        e4_address [2];
+  logic [7:0]         e4_register_be [2];
+  logic [7:0]         e4_memory_be [2];
+  logic [2:0]         e4_rotate [2];
+  logic [63:0]        e4_write_data [2];
+  logic [1:0]              e4_store_tag;
+  logic [7:0]         e4_clear_rows [2];
+  logic [1:0]              e4_looked;
+  logic [1:0]              e4_hit;
+  logic [1:0]              e4_bit;
+  logic [1:0]              e4_fresh;
+  logic [1:0]              e4_stale;
+  logic [1:0]              e4_cleared;
+  logic [1:0]              e4_tag_done;
+  logic [1:0]              e4_tag;
+  logic [1:0]              e4_set_tag;
+
+  // Compare the banks' last reads against an element's line
+  function automatic logic [1:0] compare(input logic [52:3] address,
+                                         input logic [33:0] tag_low,
+                                         input logic [33:0] tag_high,
+                                         input logic [63:0] bits_low,
+                                         input logic [63:0] bits_high,
+                                         input logic [1:0] line_valid);
+    logic [33:0] tag;
+    logic [63:0] bits;
+    tag = address[10] ? tag_high : tag_low;
+    bits = address[10] ? bits_high : bits_low;
+    compare[1] = line_valid[address[10]] && tag == address[52:19];
+    compare[0] = bits[address[9:4]];
+  endfunction
+
+  logic [1:0] e3_compare [2];
+  logic [1:0] e4_compare [2];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      e3_compare[slot] = compare(e3_address[slot], bank_read_tag[0], bank_read_tag[1], bank_read_bits[0],
+                                 bank_read_bits[1], bank_read_line_valid);
+      e4_compare[slot] = compare(e4_address[slot], bank_read_tag[0], bank_read_tag[1], bank_read_bits[0],
+                                 bank_read_bits[1], bank_read_line_valid);
+    end
+  end
+
+  // E3 is done once its lookup is read or saved
+  logic [1:0] e3_done;
+  logic       e4_empty_next;
+  logic [1:0] e4_leave;
+  logic       e3_advance;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      e3_done[slot] = !e3_valid[slot] || !e3_need[slot] || e3_looked[slot] || e3_fresh[slot] || e3_reading[slot];
+    end
+  end
+
+  assign e4_empty_next = (!e4_valid[0] || e4_leave[0]) && (!e4_valid[1] || e4_leave[1]);
+  assign e3_advance = e3_done[0] && e3_done[1] && e4_empty_next;
+  assign advance = e3_advance;
+
+  // Look up entering elements when E3 moves, else the waiting ones.
+  // The lower slot goes first on a bank conflict.
+  logic [1:0]              candidate;
+  logic [52:3]        candidate_address [2];
+  logic [1:0]              served;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (e3_advance) begin
+        candidate[slot] = need2[slot];
+        candidate_address[slot] = address2[slot][52:3];
+      end else begin
+        candidate[slot] = e3_valid[slot] && e3_need[slot] && !e3_looked[slot] && !e3_fresh[slot] &&
+                          !e3_reading[slot];
+        candidate_address[slot] = e3_address[slot];
+      end
+    end
+    bank_lookup = '0;
+    bank_lookup_index = '0;
+    served = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      logic bank;
+      bank = candidate_address[slot][10];
+      if (candidate[slot]) begin
+        if (!bank_lookup[bank]) begin
+          bank_lookup[bank] = 1'b1;
+          bank_lookup_index[bank] = candidate_address[slot][18:11];
+          served[slot] = !bank_fill_taken[bank];
+        end else if (slot == 1 && candidate_address[0][52:10] == candidate_address[1][52:10]) begin
+          served[slot] = !bank_fill_taken[bank];
+        end
+      end
+    end
+  end
+
+  // A cleared line makes every saved lookup of it stale
+  logic [1:0] e3_invalidated;
+  logic [1:0] e4_invalidated;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      e3_invalidated[slot] = invalidate_seen && e3_address[slot][52:10] == response_line;
+      e4_invalidated[slot] = invalidate_seen && e4_address[slot][52:10] == response_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e3_valid <= '0;
+      e3_reading <= '0;
+      e3_fresh <= '0;
+      e3_looked <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (e3_advance) begin
+          e3_valid[slot] <= e2_valid[slot];
+          e3_looked[slot] <= 1'b0;
+          e3_fresh[slot] <= 1'b0;
+          e3_reading[slot] <= served[slot];
+        end else begin
+          e3_reading[slot] <= served[slot];
+          e3_fresh[slot] <= e3_reading[slot];
+          if (e3_fresh[slot]) begin
+            e3_looked[slot] <= 1'b1;
+          end
+          if (e3_invalidated[slot]) begin
+            e3_looked[slot] <= 1'b0;
+            e3_fresh[slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (e3_advance) begin
+        e3_opn[slot] <= e2_opn[slot];
+        e3_elem[slot] <= e2_elem[slot];
+        e3_store[slot] <= e2_store[slot];
+        e3_capability[slot] <= e2_capability[slot];
+        e3_load_cap[slot] <= e2_load_cap[slot];
+        e3_request[slot] <= request2[slot];
+        e3_need[slot] <= need2[slot];
+        e3_address[slot] <= address2[slot][52:3];
+        e3_register_be[slot] <= register_be2[slot];
+        e3_memory_be[slot] <= memory_be2[slot];
+        e3_rotate[slot] <= e2_rotate[slot];
+        e3_write_data[slot] <= e2_write_data[slot];
+        e3_store_tag[slot] <= e2_store_tag;
+        e3_clear_rows[slot] <= e2_clear_rows[slot];
+      end else if (e3_fresh[slot]) begin
+        e3_hit[slot] <= e3_compare[slot][1];
+        e3_bit[slot] <= e3_compare[slot][0];
+      end
+    end
+  end
+
+  // Lookup result in E4: the bank's read in the first cycle, else the saved one
+  logic [1:0] result_hit;
+  logic [1:0] result_bit;
+  logic [1:0] recent_match;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      recent_match[slot] = recent_valid && recent_line == e4_address[slot][52:10];
+      if (e4_fresh[slot]) begin
+        result_hit[slot] = e4_compare[slot][1];
+        result_bit[slot] = e4_compare[slot][0];
+      end else begin
+        result_hit[slot] = e4_looked[slot] && e4_hit[slot];
+        result_bit[slot] = e4_bit[slot];
+      end
+      if (recent_match[slot] && !result_hit[slot]) begin
+        result_hit[slot] = 1'b1;
+        result_bit[slot] = recent_bits[e4_address[slot][9:4]];
+      end
+      if (e4_stale[slot]) begin
+        result_hit[slot] = recent_match[slot];
+        result_bit[slot] = recent_bits[e4_address[slot][9:4]];
+      end
+    end
+  end
+
+  // Tag handling in E4
+  logic [1:0] tag_wait;
+  logic [1:0] miss_wanted;
+  logic [1:0] clear_wanted;
+  logic [1:0] set_wanted;
+  logic [1:0] tag_ready;
+  logic [1:0] tag_value;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      tag_wait[slot] = 1'b0;
+      miss_wanted[slot] = 1'b0;
+      clear_wanted[slot] = 1'b0;
+      set_wanted[slot] = 1'b0;
+      tag_ready[slot] = !e4_need[slot] || e4_tag_done[slot];
+      tag_value[slot] = e4_tag[slot];
+      if (e4_valid[slot] && e4_need[slot] && !e4_tag_done[slot]) begin
+        if (e4_cleared[slot]) begin
+          tag_wait[slot] = write_pending;
+          tag_ready[slot] = !write_pending && !e4_invalidated[slot];
+          tag_value[slot] = 1'b0;
+        end else if (write_pending) begin
+          tag_wait[slot] = 1'b1;
+        end else if (!result_hit[slot] || e4_invalidated[slot]) begin
+          miss_wanted[slot] = !e4_invalidated[slot];
+        end else if (e4_store[slot] && result_bit[slot] && !(e4_capability[slot] && e4_store_tag[slot])) begin
+          clear_wanted[slot] = 1'b1;
+        end else begin
+          tag_ready[slot] = 1'b1;
+          tag_value[slot] = result_bit[slot];
+          set_wanted[slot] = e4_store[slot] && e4_capability[slot] && e4_store_tag[slot] && !result_bit[slot];
+        end
+      end
+    end
+  end
+
+  // A lookup decided in an earlier cycle keeps its outcome
+  logic [1:0] set_flag;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      set_flag[slot] = e4_tag_done[slot] ? e4_set_tag[slot] : set_wanted[slot];
+    end
+  end
+
+  // Clears of both slots on one line go out as one write
+  logic [1:0] clear_now;
+
+  always_comb begin
+    clear_now = '0;
+    if (clear_wanted[0]) begin
+      clear_now[0] = 1'b1;
+      clear_now[1] = clear_wanted[1] && e4_address[1][52:10] == e4_address[0][52:10];
+    end else if (clear_wanted[1]) begin
+      clear_now[1] = 1'b1;
+    end
+  end
+
+  // Replayed capability loads, one pair at a time
+  logic              replay_active;
+  logic              replay_looked;
+  logic              replay_bit;
+  logic [ENTRY_W-1:0] replay_entry;
+  logic [1:0][5:0]   replay_sequence;
+  logic [48:0]       replay_address;
+  logic              replay_recent;
+  logic              replay_push;
+  logic              replay_miss;
+
+  assign replay_recent = recent_valid && recent_line == replay_address[48:6];
+  assign replay_take = replay_valid && !replay_active;
+  assign replay_miss = replay_active && !replay_looked && !replay_recent && !write_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_active <= 1'b0;
+      replay_looked <= 1'b0;
+    end else if (replay_take) begin
+      replay_active <= 1'b1;
+      replay_looked <= 1'b0;
+    end else if (replay_push) begin
+      replay_active <= 1'b0;
+    end else if (invalidate_seen && response_line == replay_address[48:6]) begin
+      replay_looked <= 1'b0;
+    end else if (replay_active && !replay_looked && replay_recent && !write_pending) begin
+      replay_looked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_take) begin
+      replay_entry <= replay_id;
+      replay_sequence <= replay_seq;
+      replay_address <= replay_granule;
+    end
+    if (replay_active && !replay_looked && replay_recent) begin
+      replay_bit <= recent_bits[replay_address[5:0]];
+    end
+  end
+
+  // Misses go out one per bank
+  always_comb begin
+    bank_miss = '0;
+    bank_miss_line = '0;
+    for (int slot = 1; slot >= 0; slot--) begin
+      if (miss_wanted[slot]) begin
+        bank_miss[e4_address[slot][10]] = 1'b1;
+        bank_miss_line[e4_address[slot][10]] = e4_address[slot][52:10];
+      end
+    end
+    if (replay_miss && !bank_miss[replay_address[6]]) begin
+      bank_miss[replay_address[6]] = 1'b1;
+      bank_miss_line[replay_address[6]] = replay_address[48:6];
+    end
+  end
+
+  // L1 port registers
+  logic [1:0]              port_valid;
+  logic [1:0]              port_bound;
+  logic [1:0][52:3]        port_address;
+  logic [1:0]              port_write;
+  logic [1:0][7:0]         port_be;
+  logic [1:0][63:0]        port_data;
+  logic [1:0][ENTRY_W-1:0] port_id;
+  logic [1:0]              port_pair;
+  logic [1:0][OPN_W-1:0]   port_opn;
+  logic [1:0][5:0]         port_seq;
+  logic [1:0][2:0]         port_rotate;
+  logic [1:0]              port_set_tag;
+  logic [1:0]              port_tag_read;
+  logic [1:0]              port_replay;
+  logic [1:0]              port_free;
+  logic [1:0]              port_offer;
+  logic [1:0]              port_accept;
+
+  // Bind a tracking entry as a request is first offered: an idle one, or when all
+  // are busy, the one whose response arrives on the same port in this cycle. That
+  // reuse in the response's own cycle is what lets REQ_ENTRIES entries carry two
+  // requests per cycle at a hit latency of REQ_ENTRIES/2, and it costs a path of
+  // two gates from l1_rsp_valid, l1_rsp_gen and l1_rsp_id to l1_req_valid and l1_req_id.
+  logic [1:0]              bind_idle;
+  logic [1:0]              bind_recycle;
+  logic [1:0][ENTRY_W-1:0] bind_id;
+  always_comb begin
+    bind_idle = '0;
+    bind_recycle = '0;
+    bind_id[0] = free_id[0];
+    bind_id[1] = free_id[1];
+    if (port_valid[0] && !port_bound[0] && port_pair[0]) begin
+      bind_idle = {2{free_valid[0]}};
+      bind_id[1] = free_id[0];
+    end else begin
+      if (port_valid[0] && !port_bound[0]) begin
+        if (free_valid[0]) begin
+          bind_idle[0] = 1'b1;
+        end else begin
+          bind_recycle[0] = recycle[0];
+          bind_id[0] = l1_rsp_id[3:0];
+        end
+      end
+      if (port_valid[1] && !port_bound[1]) begin
+        if (bind_idle[0] ? free_valid[1] : free_valid[0]) begin
+          bind_idle[1] = 1'b1;
+          bind_id[1] = bind_idle[0] ? free_id[1] : free_id[0];
+        end else begin
+          bind_recycle[1] = recycle[1];
+          bind_id[1] = l1_rsp_id[7:4];
+        end
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    assign port_offer[port] = port_valid[port] && (port_bound[port] || bind_idle[port] || bind_recycle[port]);
+    assign port_accept[port] = port_offer[port] && l1_req_ready[port];
+    assign port_free[port] = !port_valid[port] || port_accept[port];
+    assign l1_req_valid[port] = port_offer[port] && rst_n;
+    assign l1_req_addr[port*64 +: 64] = {11'd0, port_address[port], 3'b000};
+    assign l1_req_we[port] = port_write[port];
+    assign l1_req_be[port*8 +: 8] = port_be[port];
+    assign l1_req_wdata[port*64 +: 64] = port_data[port];
+    assign l1_req_id[port*4 +: 4] = 4'(port_bound[port] ? port_id[port] : bind_id[port]);
+    assign l1_req_gen[port] = generation;
+    assign l1_req_pair[port] = port_pair[port];
+    assign accept_valid[port] = port_accept[port] && !port_replay[port];
+    assign accept_opn[port] = port_opn[port];
+    assign take_granule[port] = port_pair[0] ? port_address[0][52:4] : port_address[port][52:4];
+  end
+
+  // Take the entry with the request's own fields
+  always_comb begin
+    take_pair = port_pair[0] && bind_idle[0];
+    for (int port = 0; port < 2; port++) begin
+      take_valid[port] = port_valid[port] && !port_bound[port] && (bind_idle[port] || bind_recycle[port]);
+      take_id[port] = bind_id[port];
+      take_load[port] = !port_write[port];
+      take_set_tag[port] = port_set_tag[port];
+      take_tag_read[port] = port_tag_read[port];
+      take_opn[port] = port_opn[port];
+      take_seq[port] = port_seq[port];
+      take_rotate[port] = port_rotate[port];
+    end
+  end
+
+  // Decide which E4 units leave this cycle
+  logic [1:0]         push;
+  logic               tags_blocked;
+  logic               capability_pair;
+
+  assign tags_blocked = invalidate_seen || replay_push;
+  assign capability_pair = e4_valid[0] && e4_capability[0];
+
+  // A replay goes first, with its own entries
+  assign replay_push = replay_active && replay_looked && !write_pending && port_free == 2'b11 && !invalidate_seen;
+
+  always_comb begin
+    push = '0;
+    e4_leave = '0;
+    drop_valid = '0;
+    alloc_valid = '0;
+
+    if (capability_pair) begin
+      // Capability element on both ports
+      if (!e4_request[0]) begin
+        e4_leave = 2'b11;
+        drop_valid = 2'b11;
+      end else if (tag_ready[0] && !replay_push && !(tags_blocked && e4_need[0]) &&
+                   port_free == 2'b11 && !(set_flag[0] && write_pending) &&
+                   (e4_store[0] || alloc_space == 2'b11)) begin
+        e4_leave = 2'b11;
+        push = 2'b11;
+        alloc_valid = e4_store[0] ? 2'b00 : 2'b11;
+      end
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (e4_valid[slot]) begin
+          if (!e4_request[slot]) begin
+            e4_leave[slot] = 1'b1;
+            drop_valid[slot] = 1'b1;
+          end else if (tag_ready[slot] && !(tags_blocked && e4_need[slot]) && port_free[slot] &&
+                       !replay_push && (e4_store[slot] || alloc_space[slot])) begin
+            e4_leave[slot] = 1'b1;
+            push[slot] = 1'b1;
+            alloc_valid[slot] = !e4_store[slot];
+          end
+        end
+      end
+    end
+  end
+
+  assign replay_sent = replay_push;
+  assign retag_valid = replay_push;
+  assign retag_seq = replay_sequence;
+  assign retag_tag = replay_bit;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      drop_opn[slot] = e4_opn[slot];
+      alloc_be[slot] = e4_register_be[slot];
+      alloc_tag[slot] = capability_pair && tag_value[0] && e4_load_cap[0];
+      alloc_elem[slot] = e4_elem[slot];
+      alloc_opn[slot] = e4_opn[slot];
+    end
+  end
+
+  // Load the port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+      port_bound <= '0;
+      port_replay <= '0;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        if (replay_push || push[port]) begin
+          port_valid[port] <= 1'b1;
+          port_bound[port] <= replay_push;
+          port_replay[port] <= replay_push;
+        end else if (port_accept[port]) begin
+          port_valid[port] <= 1'b0;
+        end else if (take_valid[port]) begin
+          port_bound[port] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (replay_push) begin
+        port_address[port] <= {replay_address[48:0], 1'(port)};
+        port_write[port] <= 1'b0;
+        port_be[port] <= 8'hFF;
+        port_id[port] <= replay_entry;
+        port_pair[port] <= 1'b1;
+        port_opn[port] <= '0;
+      end else if (push[port]) begin
+        port_address[port] <= capability_pair ? {e4_address[0][52:4], 1'(port)} : e4_address[port];
+        port_write[port] <= e4_store[port];
+        port_be[port] <= e4_memory_be[port];
+        port_data[port] <= e4_write_data[port];
+        port_pair[port] <= capability_pair;
+        port_opn[port] <= e4_opn[port];
+        port_seq[port] <= alloc_seq[port];
+        port_rotate[port] <= e4_rotate[port];
+        port_set_tag[port] <= capability_pair && set_flag[0];
+        port_tag_read[port] <= capability_pair && e4_need[0];
+      end else if (take_valid[port]) begin
+        port_id[port] <= bind_id[port];
+      end
+    end
+  end
+
+  // Create tag writes, clears before the L1 write and sets after its acknowledgement
+  always_comb begin
+    write_create = 1'b0;
+    create_line = e4_address[0][52:10];
+    create_rows[0] = '0;
+    create_rows[1] = '0;
+    create_granule[0] = e4_address[0][9:4];
+    create_granule[1] = e4_address[1][9:4];
+    create_set = 1'b0;
+    create_wait = '0;
+    bank_drop = '0;
+    drop_index = '0;
+    if (clear_now[0]) begin
+      write_create = 1'b1;
+      create_rows[0] = e4_clear_rows[0];
+      create_rows[1] = clear_now[1] ? e4_clear_rows[1] : 8'd0;
+    end else if (clear_now[1]) begin
+      write_create = 1'b1;
+      create_line = e4_address[1][52:10];
+      create_rows[1] = e4_clear_rows[1];
+    end else if (push[0] && capability_pair && set_flag[0]) begin
+      write_create = 1'b1;
+      create_rows[0] = 8'd1;
+      create_set = 1'b1;
+      create_wait = 2'd2;
+    end
+    if (write_create) begin
+      bank_drop[create_line[0]] = 1'b1;
+      drop_index = create_line[8:1];
+    end
+  end
+
+  // E4 registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e4_valid <= '0;
+      e4_fresh <= '0;
+      e4_looked <= '0;
+      e4_stale <= '0;
+      e4_cleared <= '0;
+      e4_tag_done <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (e3_advance) begin
+          e4_valid[slot] <= e3_valid[slot];
+          e4_fresh[slot] <= e3_reading[slot];
+          e4_looked[slot] <= (e3_looked[slot] || e3_fresh[slot] || !e3_need[slot]) && !e3_invalidated[slot];
+          e4_stale[slot] <= 1'b0;
+          e4_cleared[slot] <= 1'b0;
+          e4_tag_done[slot] <= 1'b0;
+        end else begin
+          if (e4_leave[slot]) begin
+            e4_valid[slot] <= 1'b0;
+          end
+          e4_fresh[slot] <= 1'b0;
+          if (e4_fresh[slot] || recent_match[slot]) begin
+            e4_looked[slot] <= 1'b1;
+          end
+          if (tag_wait[slot] || e4_invalidated[slot]) begin
+            e4_stale[slot] <= !e4_cleared[slot];
+            e4_tag_done[slot] <= 1'b0;
+          end else if (recent_match[slot]) begin
+            e4_stale[slot] <= 1'b0;
+          end
+          if (clear_now[slot]) begin
+            e4_cleared[slot] <= 1'b1;
+          end
+          if (tag_ready[slot] && e4_need[slot] && !e4_tag_done[slot]) begin
+            e4_tag_done[slot] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (e3_advance) begin
+        e4_opn[slot] <= e3_opn[slot];
+        e4_elem[slot] <= e3_elem[slot];
+        e4_store[slot] <= e3_store[slot];
+        e4_capability[slot] <= e3_capability[slot];
+        e4_load_cap[slot] <= e3_load_cap[slot];
+        e4_request[slot] <= e3_request[slot];
+        e4_need[slot] <= e3_need[slot];
+        e4_address[slot] <= e3_address[slot];
+        e4_register_be[slot] <= e3_register_be[slot];
+        e4_memory_be[slot] <= e3_memory_be[slot];
+        e4_rotate[slot] <= e3_rotate[slot];
+        e4_write_data[slot] <= e3_write_data[slot];
+        e4_store_tag[slot] <= e3_store_tag[slot];
+        e4_clear_rows[slot] <= e3_clear_rows[slot];
+        e4_hit[slot] <= e3_fresh[slot] ? e3_compare[slot][1] : e3_hit[slot];
+        e4_bit[slot] <= e3_fresh[slot] ? e3_compare[slot][0] : e3_bit[slot];
+      end else begin
+        if (e4_fresh[slot] || recent_match[slot]) begin
+          e4_hit[slot] <= result_hit[slot];
+          e4_bit[slot] <= result_bit[slot];
+        end
+        if (tag_ready[slot] && !e4_tag_done[slot]) begin
+          e4_tag[slot] <= tag_value[slot];
+          e4_set_tag[slot] <= set_wanted[slot];
+        end
+      end
+    end
+  end
+
+  // Pick the link request, acknowledgements first and misses last
+  logic              link_free;
+  logic              link_valid;
+  logic              link_load;
+  logic [1:0]        link_kind;
+  logic [LINE_W-1:0] link_line;
+
+  assign link_free = !link_valid || tag_req_ready;
+
+  always_comb begin
+    link_load = 1'b0;
+    link_kind = TREQ_MISS;
+    link_line = bank_wait_line[0];
+    inv_ack_sent = 1'b0;
+    write_go = 1'b0;
+    bank_miss_sent = '0;
+    if (link_free) begin
+      if (inv_ack_pending) begin
+        link_load = 1'b1;
+        link_kind = TREQ_INV_ACK;
+        link_line = inv_ack_line;
+        inv_ack_sent = 1'b1;
+      end else if (write_pending && !write_sent && write_wait == 2'd0) begin
+        link_load = 1'b1;
+        link_kind = TREQ_WRITE;
+        link_line = write_line;
+        write_go = 1'b1;
+      end else if (bank_miss_unsent[0]) begin
+        link_load = 1'b1;
+        link_line = bank_wait_line[0];
+        bank_miss_sent[0] = 1'b1;
+      end else if (bank_miss_unsent[1]) begin
+        link_load = 1'b1;
+        link_line = bank_wait_line[1];
+        bank_miss_sent[1] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+    end else if (link_free) begin
+      link_valid <= link_load;
+    end
+  end
+
+  // Outputs drop as soon as reset is asserted, without waiting for a clock edge
+  assign tag_req_valid = link_valid && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (link_load) begin
+      tag_req_kind <= link_kind;
+      tag_req_line <= link_line;
+    end
+  end
+
+  // The write registers hold still until the acknowledgement, so they drive the mask and value
+  logic [63:0] write_mask;
+
+  // Each row further on is eight granules on in the line
+  always_comb begin
+    write_mask = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int k = 0; k < 8; k++) begin
+        write_mask = write_mask | (64'(write_rows[slot][k]) << (write_granule[slot] + 6'(8 * k)));
+      end
+    end
+  end
+
+  assign tag_req_mask = tag_req_kind == TREQ_WRITE ? write_mask : '0;
+  assign tag_req_value = tag_req_kind == TREQ_WRITE && write_set ? write_mask : '0;
+
+  // No tag lookup and no L1 request carries an element that failed its checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        assert (!(e3_advance && need2[slot]) || request2[slot]);
+        assert (!push[slot] || (e4_request[slot] && e4_memory_be[slot] != 8'd0));
+      end
+    end
+  end
+
+endmodule

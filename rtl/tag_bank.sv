@@ -1,0 +1,137 @@
+// Tag cache bank
+
+module tag_bank
+  import vlsu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // lookup, read in the next cycle
+  input  logic              lookup_valid,
+  input  logic [7:0]        lookup_index,
+  output logic [33:0]       read_tag,
+  output logic [63:0]       read_bits,
+  output logic              read_line_valid,
+
+  // miss toward the tag controller
+  input  logic              miss_valid,
+  input  logic [LINE_W-1:0] miss_line,
+  input  logic              miss_sent,
+  output logic [LINE_W-1:0] wait_line,
+  output logic              miss_unsent,
+
+  // fill from the ordered response channel
+  input  logic              fill_valid,
+  input  logic [LINE_W-1:0] fill_line,
+  input  logic [63:0]       fill_data,
+  output logic              fill_taken,
+
+  // line drops by index
+  input  logic              invalidate_valid,
+  input  logic [7:0]        invalidate_index,
+  input  logic              drop_valid,
+  input  logic [7:0]        drop_index,
+  input  logic              flush
+);
+
+  logic [255:0] line_valid;
+  logic         waiting;
+  logic         sent;
+  logic [7:0]   read_index;
+
+  // SRAM input registers
+  logic         memory_enable;
+  logic         memory_write;
+  logic [7:0]   memory_index;
+  logic [33:0]  memory_tag;
+  logic [63:0]  memory_bits;
+
+  assign fill_taken = fill_valid && waiting && (fill_line == wait_line);
+
+  // Fill writes take the port ahead of lookups
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_enable <= fill_taken || lookup_valid;
+      memory_write <= fill_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_taken) begin
+      memory_index <= fill_line[8:1];
+      memory_tag <= fill_line[42:9];
+      memory_bits <= fill_data;
+    end else if (lookup_valid) begin
+      memory_index <= lookup_index;
+    end
+  end
+
+  sram_256x34 u_address_tags (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_index),
+    .write_data (memory_tag),
+    .read_data  (read_tag)
+  );
+
+  sram_256x64 u_tag_bits (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_index),
+    .write_data (memory_bits),
+    .read_data  (read_bits)
+  );
+
+  // Index of the last read
+  always_ff @(posedge clk) begin
+    read_index <= memory_index;
+  end
+
+  assign read_line_valid = line_valid[read_index];
+
+  // Set a valid bit as its line is written, so an older read never hits on it.
+  // Drops win over that set because they arrived later.
+  logic [255:0] set_lines;
+  logic [255:0] clear_lines;
+
+  assign set_lines = 256'(memory_enable && memory_write) << memory_index;
+  assign clear_lines = (256'(invalidate_valid) << invalidate_index) | (256'(drop_valid) << drop_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= (line_valid | set_lines) & ~clear_lines;
+    end
+  end
+
+  // Miss state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      sent <= 1'b0;
+    end else if (fill_taken) begin
+      waiting <= 1'b0;
+      sent <= 1'b0;
+    end else if (!waiting && miss_valid) begin
+      waiting <= 1'b1;
+      sent <= 1'b0;
+    end else if (miss_sent) begin
+      sent <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!waiting && miss_valid) begin
+      wait_line <= miss_line;
+    end
+  end
+
+  assign miss_unsent = waiting && !sent;
+
+endmodule

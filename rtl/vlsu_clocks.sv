@@ -1,0 +1,120 @@
+// Clocks and resets
+
+module vlsu_clocks
+  import vlsu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 ctl_rst_n,
+  input  logic                 scan_clk,
+  input  logic                 scan_mode,
+  output logic [NUM_LANES-1:0] lane_clk,
+  output logic [3:0]           group_clk,
+  output logic                 ctl_clk,
+  output logic                 clk_div_phase,
+  output logic                 core_run,
+  output logic                 ctl_run,
+  output logic                 generation
+);
+
+  logic       scan_run;
+  logic [3:0] scan_phase;
+  logic       divide;
+  logic       divide_enable;
+  logic       core_run_last;
+
+  // Scan phase generator
+  cell_reset_sync u_scan_reset (
+    .clk        (scan_clk),
+    .reset_in_n (scan_mode),
+    .reset_out_n(scan_run)
+  );
+
+  // Phases 2 and 3 are flops of their own, equal to the inverse of phases 0
+  // and 1, to make every phase a register output for the clock definitions.
+  // These flops are not scanned.
+  always_ff @(posedge scan_clk or negedge scan_run) begin
+    if (!scan_run) begin
+      scan_phase <= 4'b1100;
+    end else begin
+      scan_phase[0] <= ~scan_phase[1];
+      scan_phase[1] <= scan_phase[0];
+      scan_phase[2] <= scan_phase[1];
+      scan_phase[3] <= ~scan_phase[0];
+    end
+  end
+
+  // Clock muxes
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    cell_clock_mux u_mux (
+      .clk0   (clk),
+      .clk1   (scan_phase[group]),
+      .select (scan_mode),
+      .clk_out(group_clk[group])
+    );
+  end
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+    cell_clock_mux u_mux (
+      .clk0   (clk),
+      .clk1   (scan_phase[lane % 4]),
+      .select (scan_mode),
+      .clk_out(lane_clk[lane])
+    );
+  end
+
+  // Reset synchronizers
+  cell_reset_sync u_core_reset (
+    .clk        (group_clk[0]),
+    .reset_in_n (rst_n),
+    .reset_out_n(core_run)
+  );
+
+  cell_reset_sync u_ctl_reset (
+    .clk        (group_clk[0]),
+    .reset_in_n (ctl_rst_n),
+    .reset_out_n(ctl_run)
+  );
+
+  // Control clock divider
+  always_ff @(posedge group_clk[0]) begin
+    if (!ctl_run) begin
+      divide <= 1'b0;
+    end else begin
+      divide <= ~divide;
+    end
+  end
+
+  // The gate passes every clk edge while the control domain is in reset,
+  // for its registers to take their synchronous reset.
+  assign divide_enable = divide | ~ctl_run;
+
+  cell_clock_gate u_ctl_gate (
+    .clk        (group_clk[0]),
+    .enable     (divide_enable),
+    .test_enable(scan_mode),
+    .gated_clk  (ctl_clk)
+  );
+
+  // Mark the cycle in which ctl_clk rises
+  always_ff @(posedge group_clk[0]) begin
+    clk_div_phase <= divide_enable;
+  end
+
+  // Reset generation
+  always_ff @(posedge group_clk[0]) begin
+    core_run_last <= core_run;
+  end
+
+  // The control reset clears the generation only together with the core
+  // reset, as at power-up. Alone it must leave it, since L1 responses of
+  // running operations carry it.
+  always_ff @(posedge group_clk[0]) begin
+    if (!ctl_run && !core_run) begin
+      generation <= 1'b0;
+    end else if (core_run && !core_run_last) begin
+      generation <= ~generation;
+    end
+  end
+
+endmodule

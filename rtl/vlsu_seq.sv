@@ -1,0 +1,574 @@
+// Sequencer
+
+module vlsu_seq
+  import vlsu_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              decode_clk,
+  input  logic                              core_run,
+  input  logic                              enable,
+  input  logic                              flush_request,
+  output logic                              busy,
+  output logic                              flush_pending,
+
+  input  logic                              iss_valid,
+  output logic                              iss_ready,
+  input  logic [1:0]                        iss_kind,
+  input  logic                              iss_store,
+  input  logic [1:0]                        iss_eew,
+  input  logic                              iss_cap_elem,
+  input  logic                              iss_masked,
+  input  logic                              iss_fof,
+  input  logic [ELEM_W-1:0]                 iss_vl,
+  input  logic [63:0]                       iss_stride,
+  input  logic [127:0]                      iss_cap,
+  input  logic                              iss_cap_tag,
+  output logic                              iss_cpl_valid,
+  output logic [ELEM_W-1:0]                 iss_cpl_vl,
+  output logic                              iss_cpl_fault,
+  output logic [3:0]                        iss_cpl_cause,
+  output logic [ELEM_W-1:0]                 iss_cpl_elem,
+
+  output logic                              seq_valid,
+  output logic [OPN_W-1:0]                  seq_opn,
+  output logic [1:0]                        seq_kind,
+  output logic                              seq_store,
+  output logic [1:0]                        seq_eew,
+  output logic                              seq_cap_elem,
+  output logic                              seq_masked,
+  output logic [ELEM_W-1:0]                 seq_vl,
+  output logic [63:0]                       seq_base,
+  output logic [63:0]                       seq_stride,
+  output logic [63:0]                       seq_lo,
+  output logic [64:0]                       seq_top,
+  output logic [3:0]                        seq_cause,
+  output logic                              seq_load_cap,
+  output logic                              seq_store_cap,
+  output logic [ELEM_W-1:0]                 seq_us_first,
+  output logic [ELEM_W-1:0]                 seq_us_end,
+  output logic [3:0]                        seq_us_cause,
+  output logic                              seq_flush,
+  output logic [3:0]                        seq_req_done,
+  output logic [3:0]                        seq_op_done,
+
+  input  logic [NUM_LANES-1:0]              lane_req,
+  input  logic [NUM_LANES-1:0][OPN_W-1:0]   lane_req_opn,
+  input  logic [NUM_LANES-1:0]              lane_done,
+  input  logic [NUM_LANES-1:0][OPN_W-1:0]   lane_done_opn,
+  input  logic [NUM_LANES-1:0]              flt_valid,
+  input  logic [NUM_LANES-1:0][OPN_W-1:0]   flt_opn,
+  input  logic [NUM_LANES-1:0][ELEM_W-1:0]  flt_elem,
+  input  logic [NUM_LANES-1:0][3:0]         flt_cause
+);
+
+  typedef struct packed {
+    logic [1:0]        kind;
+    logic              store;
+    logic [1:0]        eew;
+    logic              cap_elem;
+    logic              masked;
+    logic              fof;
+    logic [ELEM_W-1:0] vl;
+    logic [63:0]       stride;
+    logic              tag;
+  } operation_t;
+
+  localparam logic [65:0] RANGE_LIMIT = 66'h0_0020_0000_0000_0000;
+
+  // Issue buffer
+  operation_t        issue_entry;
+  operation_t [1:0]  issue_operation;
+  logic [1:0][127:0] issue_capability;
+  logic              issue_read;
+  logic              issue_write;
+  logic [1:0]        issue_count;
+  logic              issue_push;
+  logic              issue_pop;
+
+  // Pipeline stages
+  operation_t        first_operation;
+  operation_t        second_operation;
+  operation_t        third_operation;
+  logic              first_valid;
+  logic              second_valid;
+  logic              third_valid;
+  logic              first_load;
+  logic              second_load;
+  logic              third_load;
+  logic              first_advance;
+  logic              second_advance;
+  logic              third_advance;
+
+  // Decoded capability
+  logic [63:0]       decoded_address;
+  logic [63:0]       decoded_base;
+  logic [64:0]       decoded_top;
+  logic              decoded_load;
+  logic              decoded_store;
+  logic              decoded_load_cap;
+  logic              decoded_store_cap;
+  logic              decoded_sealed;
+
+  // Set-up stage
+  logic [3:0]        operation_cause;
+  logic [53:0]       upper_limit;
+  logic [65:0]       signed_address;
+  logic [63:0]       third_address;
+  logic [63:0]       third_base;
+  logic [64:0]       third_top;
+  logic [3:0]        third_cause;
+  logic              third_load_cap;
+  logic              third_store_cap;
+  logic              third_local;
+  logic [2:0]        element_shift;
+  logic [65:0]       element_width;
+  logic [11:0]       first_count;
+  logic [11:0]       end_count;
+  logic [11:0]       low_count;
+  logic [11:0]       high_count;
+  logic [ELEM_W-1:0] window_first;
+  logic [ELEM_W-1:0] window_end;
+  logic [ELEM_W-1:0] range_low;
+  logic [ELEM_W-1:0] range_high;
+  logic              window_empty;
+  logic              low_cause;
+  logic              end_cause;
+  logic [ELEM_W-1:0] setup_first;
+  logic [ELEM_W-1:0] setup_end;
+  logic [3:0]        setup_cause;
+  logic              unit_kind;
+
+  // Operations in flight
+  logic [3:0]                       opn_busy;
+  logic [OPN_W-1:0]                 opn_tail;
+  logic [OPN_W-1:0]                 opn_head;
+  logic                             opn_free;
+  logic [3:0]                       allocate;
+  logic                             complete;
+  logic [3:0][NUM_LANES-1:0]        lanes_requested;
+  logic [3:0][NUM_LANES-1:0]        lanes_done;
+  logic [3:0][NUM_LANES-1:0]        lanes_requested_seen;
+  logic [3:0][NUM_LANES-1:0]        lanes_done_seen;
+  logic [3:0][NUM_LANES-1:0]        lanes_requested_next;
+  logic [3:0][NUM_LANES-1:0]        lanes_done_next;
+  logic [3:0][ELEM_W-1:0]           op_vl;
+  logic [3:0]                       op_trim;
+  logic [3:0]                       op_unit;
+  logic [3:0][ELEM_W-1:0]           op_range_low;
+  logic [3:0][ELEM_W-1:0]           op_range_high;
+  logic [3:0]                       trim_valid;
+  logic [3:0][ELEM_W-1:0]           trim_elem;
+  logic [3:0][3:0]                  trim_cause;
+  logic [3:0]                       reduced_valid;
+  logic [3:0][ELEM_W-1:0]           reduced_elem;
+  logic [3:0][3:0]                  reduced_cause;
+
+  // Completion
+  logic              head_fault;
+  logic [ELEM_W-1:0] head_elem;
+  logic [3:0]        head_cause;
+  logic [3:0]        head_exact_cause;
+  logic              head_trimmed;
+  logic              completion_valid;
+  logic              idle;
+
+  // Turn a byte distance into elements, 0 below zero and 2048 above 2047
+  function automatic logic [11:0] saturate_count(logic [65:0] distance, logic [2:0] shift);
+    logic [65:0] quotient;
+    quotient = distance >> shift;
+    if (distance[65]) begin
+      return '0;
+    end else if (|quotient[65:11]) begin
+      return 12'h800;
+    end else begin
+      return {1'b0, quotient[10:0]};
+    end
+  endfunction
+
+  // Limit an element count to vl
+  function automatic logic [ELEM_W-1:0] clamp_count(logic [11:0] count, logic [ELEM_W-1:0] vl);
+    if (count >= {1'b0, vl}) begin
+      return vl;
+    end else begin
+      return count[ELEM_W-1:0];
+    end
+  endfunction
+
+  // Accept operations
+  assign iss_ready = core_run && enable && !flush_pending && issue_count != 2'd2;
+  assign issue_push = iss_valid & iss_ready;
+  assign issue_pop = issue_count != 2'd0 && first_load;
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      issue_read <= 1'b0;
+      issue_write <= 1'b0;
+      issue_count <= '0;
+    end else begin
+      issue_read <= issue_read ^ issue_pop;
+      issue_write <= issue_write ^ issue_push;
+      issue_count <= issue_count + 2'(issue_push) - 2'(issue_pop);
+    end
+  end
+
+  // Pack the issue fields
+  always_comb begin
+    issue_entry.kind = iss_kind;
+    issue_entry.store = iss_store;
+    issue_entry.eew = iss_eew;
+    issue_entry.cap_elem = iss_cap_elem;
+    issue_entry.masked = iss_masked;
+    issue_entry.fof = iss_fof;
+    issue_entry.vl = iss_vl;
+    issue_entry.stride = iss_stride;
+    issue_entry.tag = iss_cap_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_push) begin
+      issue_operation[issue_write] <= issue_entry;
+      issue_capability[issue_write] <= iss_cap;
+    end
+  end
+
+  // Advance the pipeline
+  // Only the set-up stage waits, for a free operation number.
+  assign third_advance = third_valid & opn_free;
+  assign third_load = ~third_valid | third_advance;
+  assign second_advance = second_valid & third_load;
+  assign second_load = ~second_valid | second_advance;
+  assign first_advance = first_valid & second_load;
+  assign first_load = ~first_valid | first_advance;
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+      third_valid <= 1'b0;
+    end else begin
+      if (first_load) begin
+        first_valid <= issue_count != 2'd0;
+      end
+      if (second_load) begin
+        second_valid <= first_valid;
+      end
+      if (third_load) begin
+        third_valid <= second_valid;
+      end
+    end
+  end
+
+  // Decode the capability in stages 1 and 2
+  vlsu_cap_decode u_decode (
+    .clk             (decode_clk),
+    .load_first      (issue_pop),
+    .load_second     (first_advance),
+    .capability      (issue_capability[issue_read]),
+    .address         (decoded_address),
+    .base            (decoded_base),
+    .top             (decoded_top),
+    .permit_load     (decoded_load),
+    .permit_store    (decoded_store),
+    .permit_load_cap (decoded_load_cap),
+    .permit_store_cap(decoded_store_cap),
+    .sealed          (decoded_sealed)
+  );
+
+  always_ff @(posedge clk) begin
+    if (issue_pop) begin
+      first_operation <= issue_operation[issue_read];
+    end
+    if (first_advance) begin
+      second_operation <= first_operation;
+    end
+  end
+
+  // Check the whole operation in stage 3
+  // A reserved kind reports ILLEGAL ahead of any capability fault.
+  always_comb begin
+    if (second_operation.kind == KIND_RESERVED) begin
+      operation_cause = CAUSE_ILLEGAL;
+    end else if (!second_operation.tag) begin
+      operation_cause = CAUSE_TAG;
+    end else if (decoded_sealed) begin
+      operation_cause = CAUSE_SEAL;
+    end else if (!second_operation.store && !decoded_load) begin
+      operation_cause = CAUSE_PERM_LOAD;
+    end else if (second_operation.store && !decoded_store) begin
+      operation_cause = CAUSE_PERM_STORE;
+    end else begin
+      operation_cause = CAUSE_NONE;
+    end
+  end
+
+  // Find unit-stride limits in stage 3
+  // The address is taken as signed, so that elements which wrap past the
+  // top of the address space, or start above bit 63, lie below zero.
+  // Adding the width less one before the shift rounds the first element at
+  // or above the base, and the first at or above zero, upwards.
+  assign signed_address = {{2{decoded_address[63]}}, decoded_address};
+  assign upper_limit = (|decoded_top[64:53]) ? 54'h20_0000_0000_0000 : {1'b0, decoded_top[52:0]};
+  assign element_shift = second_operation.cap_elem ? 3'd4 : {1'b0, second_operation.eew};
+  assign element_width = 66'd1 << element_shift;
+
+  always_ff @(posedge clk) begin
+    if (second_advance) begin
+      third_operation <= second_operation;
+      third_address <= decoded_address;
+      third_base <= decoded_base;
+      third_top <= decoded_top;
+      third_cause <= operation_cause;
+      third_load_cap <= decoded_load_cap;
+      third_store_cap <= decoded_store_cap;
+      third_local <= second_operation.kind == KIND_RESERVED || second_operation.vl == '0;
+      first_count <= saturate_count({2'b00, decoded_base} + ~signed_address + element_width, element_shift);
+      end_count <= saturate_count(66'(upper_limit) - signed_address, element_shift);
+      low_count <= saturate_count(~signed_address + element_width, element_shift);
+      high_count <= saturate_count(RANGE_LIMIT - signed_address, element_shift);
+    end
+  end
+
+  // Clamp the window to vl
+  assign window_first = clamp_count(first_count, third_operation.vl);
+  assign window_end = clamp_count(end_count, third_operation.vl);
+  assign range_low = clamp_count(low_count, third_operation.vl);
+  assign range_high = clamp_count(high_count, third_operation.vl);
+  assign unit_kind = third_operation.kind == KIND_UNIT;
+
+  // Compare before clamping to vl, to keep the path to the broadcast short
+  assign window_empty = end_count <= first_count || first_count >= {1'b0, third_operation.vl};
+  assign low_cause = low_count != '0 || high_count == '0;
+  assign end_cause = (end_count < low_count && end_count < {1'b0, third_operation.vl})
+                     || (high_count < {1'b0, third_operation.vl} ? end_count >= high_count
+                                                                 : end_count >= {1'b0, third_operation.vl});
+
+  // Give the cause of the lowest element outside the window
+  always_comb begin
+    setup_first = window_empty ? '0 : window_first;
+    setup_end = window_empty ? '0 : window_end;
+    if (window_empty || first_count != '0) begin
+      setup_cause = low_cause ? CAUSE_RANGE : CAUSE_BOUNDS;
+    end else begin
+      setup_cause = end_cause ? CAUSE_RANGE : CAUSE_BOUNDS;
+    end
+    if (!unit_kind) begin
+      setup_first = '0;
+      setup_end = '0;
+      setup_cause = CAUSE_NONE;
+    end
+  end
+
+  // Broadcast in stage 4
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      seq_valid <= 1'b0;
+    end else begin
+      seq_valid <= third_advance & ~third_local;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (third_advance) begin
+      seq_opn <= opn_tail;
+      seq_kind <= third_operation.kind;
+      seq_store <= third_operation.store;
+      seq_eew <= third_operation.eew;
+      seq_cap_elem <= third_operation.cap_elem;
+      seq_masked <= third_operation.masked;
+      seq_vl <= third_operation.vl;
+      seq_base <= third_address;
+      seq_stride <= third_operation.stride;
+      seq_lo <= third_base;
+      seq_top <= third_top;
+      seq_cause <= third_cause;
+      seq_load_cap <= third_load_cap;
+      seq_store_cap <= third_store_cap;
+      seq_us_first <= setup_first;
+      seq_us_end <= setup_end;
+      seq_us_cause <= setup_cause;
+    end
+  end
+
+  // Allocate operation numbers in issue order
+  assign opn_free = ~opn_busy[opn_tail] | complete;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      allocate[n] = third_advance && opn_tail == OPN_W'(n);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      opn_busy <= '0;
+      opn_tail <= '0;
+      opn_head <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (allocate[n]) begin
+          opn_busy[n] <= 1'b1;
+        end else if (complete && opn_head == OPN_W'(n)) begin
+          opn_busy[n] <= 1'b0;
+        end
+      end
+      opn_tail <= opn_tail + OPN_W'(third_advance);
+      opn_head <= opn_head + OPN_W'(complete);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (allocate[n]) begin
+        op_vl[n] <= third_operation.vl;
+        op_trim[n] <= third_operation.fof & ~third_operation.store;
+        op_unit[n] <= unit_kind;
+        op_range_low[n] <= range_low;
+        op_range_high[n] <= range_high;
+      end
+    end
+  end
+
+  // Collect lane reports
+  for (genvar n = 0; n < 4; n++) begin : g_report
+    for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
+      assign lanes_requested_seen[n][lane] = lanes_requested[n][lane]
+                                             | (lane_req[lane] & (lane_req_opn[lane] == OPN_W'(n)));
+      assign lanes_done_seen[n][lane] = lanes_done[n][lane]
+                                        | (lane_done[lane] & (lane_done_opn[lane] == OPN_W'(n)));
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lanes_requested_next[n] = lanes_requested_seen[n];
+      lanes_done_next[n] = lanes_done_seen[n];
+      if (allocate[n]) begin
+        lanes_requested_next[n] = {NUM_LANES{third_local}};
+        lanes_done_next[n] = {NUM_LANES{third_local}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      lanes_requested <= '1;
+      lanes_done <= '1;
+      seq_req_done <= '1;
+      seq_op_done <= '1;
+    end else begin
+      lanes_requested <= lanes_requested_next;
+      lanes_done <= lanes_done_next;
+      for (int n = 0; n < 4; n++) begin
+        seq_req_done[n] <= &lanes_requested_next[n];
+        seq_op_done[n] <= &lanes_done_seen[n];
+      end
+    end
+  end
+
+  // Reduce fault records into the trim registers
+  vlsu_fault_reduce u_fault_reduce (
+    .record_valid(flt_valid),
+    .record_opn  (flt_opn),
+    .record_elem (flt_elem),
+    .record_cause(flt_cause),
+    .trim_valid  (trim_valid),
+    .trim_elem   (trim_elem),
+    .trim_cause  (trim_cause),
+    .next_valid  (reduced_valid),
+    .next_elem   (reduced_elem),
+    .next_cause  (reduced_cause)
+  );
+
+  // A reserved kind faults at element 0 without reaching the lanes
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      trim_valid <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (allocate[n]) begin
+          trim_valid[n] <= third_operation.kind == KIND_RESERVED;
+        end else begin
+          trim_valid[n] <= reduced_valid[n];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (allocate[n]) begin
+        trim_elem[n] <= '0;
+        trim_cause[n] <= third_cause;
+      end else begin
+        trim_elem[n] <= reduced_elem[n];
+        trim_cause[n] <= reduced_cause[n];
+      end
+    end
+  end
+
+  // Complete in issue order
+  // The head completes in the cycle its last lane report arrives, and its
+  // number can be broadcast again in the next. A lane reports done only
+  // after its last fault record, which leaves the trim register final.
+  assign complete = opn_busy[opn_head] & (&lanes_done_seen[opn_head]);
+  assign head_fault = trim_valid[opn_head];
+  assign head_elem = trim_elem[opn_head];
+  assign head_cause = trim_cause[opn_head];
+
+  // Lanes give every element outside a unit-stride window the same cause.
+  // The lowest one's own cause is worked out again from the range limits.
+  always_comb begin
+    head_exact_cause = head_cause;
+    if (op_unit[opn_head] && (head_cause == CAUSE_RANGE || head_cause == CAUSE_BOUNDS)) begin
+      if (head_elem < op_range_low[opn_head] || head_elem >= op_range_high[opn_head]) begin
+        head_exact_cause = CAUSE_RANGE;
+      end else begin
+        head_exact_cause = CAUSE_BOUNDS;
+      end
+    end
+  end
+
+  assign head_trimmed = head_fault && op_trim[opn_head] && head_elem != '0;
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      completion_valid <= 1'b0;
+      iss_cpl_fault <= 1'b0;
+    end else begin
+      completion_valid <= complete;
+      if (complete) begin
+        iss_cpl_fault <= head_fault & ~head_trimmed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      iss_cpl_vl <= head_trimmed ? head_elem : op_vl[opn_head];
+      iss_cpl_cause <= (head_fault && !head_trimmed) ? head_exact_cause : CAUSE_NONE;
+      iss_cpl_elem <= (head_fault && !head_trimmed) ? head_elem : '0;
+    end
+  end
+
+  assign iss_cpl_valid = completion_valid & core_run;
+
+  // Flush once nothing is in flight
+  assign idle = issue_count == 2'd0 && !first_valid && !second_valid && !third_valid
+                && opn_busy == '0;
+  assign busy = ~idle;
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      flush_pending <= 1'b0;
+      seq_flush <= 1'b0;
+    end else begin
+      seq_flush <= flush_pending & idle & ~seq_flush;
+      if (flush_request) begin
+        flush_pending <= 1'b1;
+      end else if (seq_flush) begin
+        flush_pending <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,405 @@
+// Tag-controller link
+
+module vlsu_tag_link
+  import vlsu_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              core_run,
+  input  logic                              generation,
+
+  input  logic [NUM_LANES-1:0]              lane_req_valid,
+  output logic [NUM_LANES-1:0]              lane_req_ready,
+  input  logic [NUM_LANES-1:0][1:0]         lane_req_kind,
+  input  logic [NUM_LANES-1:0][LINE_W-1:0]  lane_req_line,
+  input  logic [NUM_LANES-1:0][63:0]        lane_req_mask,
+  input  logic [NUM_LANES-1:0][63:0]        lane_req_value,
+  output logic                              lane_rsp_valid,
+  input  logic [NUM_LANES-1:0]              lane_rsp_ready,
+  output logic [1:0]                        lane_rsp_kind,
+  output logic [LINE_W-1:0]                 lane_rsp_line,
+  output logic [63:0]                       lane_rsp_data,
+  output logic [NUM_LANES-1:0]              lane_rsp_ack,
+
+  output logic                              tc_req_valid,
+  input  logic                              tc_req_ready,
+  output logic [1:0]                        tc_req_kind,
+  output logic [LINE_W-1:0]                 tc_req_line,
+  output logic [63:0]                       tc_req_mask,
+  output logic [63:0]                       tc_req_value,
+  output logic                              tc_req_gen,
+  input  logic                              tc_rsp_valid,
+  output logic                              tc_rsp_ready,
+  input  logic [1:0]                        tc_rsp_kind,
+  input  logic [LINE_W-1:0]                 tc_rsp_line,
+  input  logic [63:0]                       tc_rsp_data,
+  input  logic                              tc_rsp_gen,
+
+  output logic [31:0]                       tag_misses
+);
+
+  localparam int MISS_ENTRIES = 8;
+  localparam int ACK_ENTRIES = 8;
+  localparam int INVALIDATE_ENTRIES = 4;
+
+  // Lane grants
+  logic [NUM_LANES-1:0]                granted;
+  logic [NUM_LANES-1:0]                candidate;
+  logic [NUM_LANES-1:0]                acknowledge_candidate;
+  logic [NUM_LANES-1:0]                message_candidate;
+  logic                                write_room;
+  logic [NUM_LANES-1:0][NUM_LANES-1:0] same_line;
+  logic [2:0]                          pointer;
+  logic [2:0]                          winner;
+  logic                                winner_found;
+  logic [NUM_LANES-1:0]                next_group;
+  logic                                group_choose;
+  logic                                group_valid;
+  logic [NUM_LANES-1:0]                group;
+  logic [2:0]                          group_winner;
+  logic [1:0]                          group_kind;
+  logic                                group_push;
+  logic [NUM_LANES-1:0]                grant;
+  logic [63:0]                         merged_mask;
+  logic [63:0]                         merged_value;
+
+  // Outstanding misses
+  logic [MISS_ENTRIES-1:0]             miss_valid;
+  logic [MISS_ENTRIES-1:0][LINE_W-1:0] miss_line;
+  logic                                head_duplicate;
+  logic [MISS_ENTRIES-1:0]             miss_free;
+  logic [MISS_ENTRIES-1:0]             miss_insert;
+  logic [MISS_ENTRIES-1:0]             miss_filled;
+
+  // Invalidation acknowledgements
+  logic [NUM_LANES-1:0][2:0]           acknowledge_count;
+  logic                                acknowledge_all;
+  logic [INVALIDATE_ENTRIES-1:0][LINE_W-1:0] invalidate_line;
+  logic [1:0]                          invalidate_read;
+  logic [1:0]                          invalidate_write;
+  logic [2:0]                          invalidate_count;
+  logic [2:0]                          invalidate_count_next;
+  logic                                invalidate_push;
+  logic                                invalidate_pop;
+
+  // Write acknowledgement lane masks
+  logic [ACK_ENTRIES-1:0][NUM_LANES-1:0] ack_group;
+  logic [2:0]                          ack_read;
+  logic [2:0]                          ack_write;
+  logic [3:0]                          ack_count;
+  logic                                ack_push;
+  logic                                ack_pop;
+
+  // Request queue toward the controller
+  logic [1:0][1:0]                     request_kind;
+  logic [1:0][LINE_W-1:0]              request_line;
+  logic [1:0][63:0]                    request_mask;
+  logic [1:0][63:0]                    request_value;
+  logic [1:0]                          request_gen;
+  logic                                request_read;
+  logic                                request_write;
+  logic [1:0]                          request_count;
+  logic                                request_push;
+  logic                                request_pop;
+  logic [1:0]                          push_kind;
+  logic [LINE_W-1:0]                   push_line;
+  logic [63:0]                         push_mask;
+  logic [63:0]                         push_value;
+
+  // Response queue from the controller
+  logic [1:0][1:0]                     response_kind;
+  logic [1:0][LINE_W-1:0]              response_line;
+  logic [1:0][63:0]                    response_data;
+  logic                                response_read;
+  logic                                response_write;
+  logic [1:0]                          response_count;
+  logic [1:0]                          response_count_next;
+  logic                                response_ready;
+  logic                                response_take;
+  logic                                response_stale;
+  logic                                response_push;
+  logic                                response_pop;
+
+  // Lane requests
+  // A lane's request stays valid and unchanged until it is taken. A group of
+  // lanes is chosen in one cycle, merged from the same requests in the next,
+  // and granted from a register in the cycle after. Lanes in the chosen
+  // group or granted in the last cycle are left out of the choice.
+  assign lane_req_ready = granted;
+  assign candidate = lane_req_valid & ~granted & ~(group & {NUM_LANES{group_valid}});
+  assign write_room = 4'(ack_count) + 4'(group_valid && group_kind == TREQ_WRITE) < 4'(ACK_ENTRIES);
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      acknowledge_candidate[lane] = candidate[lane] && lane_req_kind[lane] == TREQ_INV_ACK
+                                    && acknowledge_count[lane] != 3'd7;
+      message_candidate[lane] = candidate[lane]
+                                && (lane_req_kind[lane] == TREQ_MISS
+                                    || (lane_req_kind[lane] == TREQ_WRITE && write_room));
+    end
+  end
+
+  // Compare every pair of lines once
+  for (genvar i = 0; i < NUM_LANES; i++) begin : g_row
+    for (genvar j = 0; j < NUM_LANES; j++) begin : g_column
+      if (i < j) begin : g_compare
+        assign same_line[i][j] = lane_req_kind[i] == lane_req_kind[j] && lane_req_line[i] == lane_req_line[j];
+      end else if (i > j) begin : g_mirror
+        assign same_line[i][j] = same_line[j][i];
+      end else begin : g_self
+        assign same_line[i][j] = 1'b1;
+      end
+    end
+  end
+
+  // Choose a winner round-robin
+  always_comb begin
+    winner = pointer;
+    winner_found = 1'b0;
+    for (int step = 0; step < NUM_LANES; step++) begin
+      if (!winner_found && message_candidate[3'(pointer + 3'(step))]) begin
+        winner = 3'(pointer + 3'(step));
+        winner_found = 1'b1;
+      end
+    end
+  end
+
+  // Group every lane with the winner's kind and line
+  assign next_group = message_candidate & same_line[winner];
+  assign group_choose = winner_found & (~group_valid | group_push);
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      group_valid <= 1'b0;
+      pointer <= '0;
+    end else if (group_choose) begin
+      group_valid <= 1'b1;
+      pointer <= winner + 3'd1;
+    end else if (group_push) begin
+      group_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_choose) begin
+      group <= next_group;
+      group_winner <= winner;
+      group_kind <= lane_req_kind[winner];
+    end
+  end
+
+  // Merge the group's masks and values
+  always_comb begin
+    merged_mask = '0;
+    merged_value = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (group[lane]) begin
+        merged_mask = merged_mask | lane_req_mask[lane];
+        merged_value = merged_value | (lane_req_value[lane] & lane_req_mask[lane]);
+      end
+    end
+  end
+
+  // Decide this cycle's message
+  // A collected invalidation acknowledgement goes first, since the
+  // controller waits on it before it changes any tag.
+  always_comb begin
+    acknowledge_all = invalidate_count != 3'd0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (acknowledge_count[lane] == 3'd0) begin
+        acknowledge_all = 1'b0;
+      end
+    end
+  end
+
+  assign group_push = group_valid && request_count != 2'd2 && !acknowledge_all;
+  assign invalidate_pop = acknowledge_all && request_count != 2'd2;
+  assign request_push = group_push | invalidate_pop;
+  assign ack_push = group_push && group_kind == TREQ_WRITE;
+  assign push_kind = acknowledge_all ? TREQ_INV_ACK : group_kind;
+  assign push_line = acknowledge_all ? invalidate_line[invalidate_read] : lane_req_line[group_winner];
+  assign push_mask = acknowledge_all ? '0 : merged_mask;
+  assign push_value = acknowledge_all ? '0 : merged_value;
+  assign grant = acknowledge_candidate | (group & {NUM_LANES{group_push}});
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      granted <= '0;
+    end else begin
+      granted <= grant;
+    end
+  end
+
+  // Count acknowledgements of each lane
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (!core_run) begin
+        acknowledge_count[lane] <= '0;
+      end else begin
+        acknowledge_count[lane] <= acknowledge_count[lane] + 3'(acknowledge_candidate[lane])
+                                   - 3'(invalidate_pop);
+      end
+    end
+  end
+
+  // Record misses sent
+  // The lookup is made at the head of the request queue, off the path from
+  // the lanes. A miss for a line already outstanding is dropped there.
+  always_comb begin
+    head_duplicate = 1'b0;
+    miss_insert = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (miss_valid[entry] && miss_line[entry] == tc_req_line) begin
+        head_duplicate = tc_req_kind == TREQ_MISS;
+      end
+      miss_free[entry] = ~miss_valid[entry];
+      for (int other = 0; other < MISS_ENTRIES; other++) begin
+        if (other < entry) begin
+          miss_free[entry] = miss_free[entry] & miss_valid[other];
+        end
+      end
+      if (tc_req_valid && tc_req_ready && tc_req_kind == TREQ_MISS) begin
+        miss_insert[entry] = miss_free[entry];
+      end
+      miss_filled[entry] = miss_valid[entry] && lane_rsp_valid
+                           && lane_rsp_kind == TRSP_FILL && lane_rsp_line == miss_line[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      miss_valid <= '0;
+    end else begin
+      miss_valid <= (miss_valid & ~miss_filled) | miss_insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (miss_insert[entry]) begin
+        miss_line[entry] <= tc_req_line;
+      end
+    end
+  end
+
+  // Request queue
+  assign request_pop = request_count != 2'd0 && ((tc_req_ready && core_run) || head_duplicate);
+  assign tc_req_valid = request_count != 2'd0 && core_run && !head_duplicate;
+  assign tc_req_kind = request_kind[request_read];
+  assign tc_req_line = request_line[request_read];
+  assign tc_req_mask = request_mask[request_read];
+  assign tc_req_value = request_value[request_read];
+  assign tc_req_gen = request_gen[request_read];
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      request_read <= 1'b0;
+      request_write <= 1'b0;
+      request_count <= '0;
+    end else begin
+      request_read <= request_read ^ request_pop;
+      request_write <= request_write ^ request_push;
+      request_count <= request_count + 2'(request_push) - 2'(request_pop);
+    end
+  end
+
+  // Keep kind and generation known while the queue is empty
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      request_kind <= '0;
+      request_gen <= '0;
+    end else if (request_push) begin
+      request_kind[request_write] <= push_kind;
+      request_gen[request_write] <= generation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_push) begin
+      request_line[request_write] <= push_line;
+      request_mask[request_write] <= push_mask;
+      request_value[request_write] <= push_value;
+    end
+  end
+
+  // Count misses sent
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      tag_misses <= '0;
+    end else if (tc_req_valid && tc_req_ready && tc_req_kind == TREQ_MISS) begin
+      tag_misses <= tag_misses + 32'd1;
+    end
+  end
+
+  // Write acknowledgement queue
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      ack_read <= '0;
+      ack_write <= '0;
+      ack_count <= '0;
+    end else begin
+      ack_read <= ack_read + 3'(ack_pop);
+      ack_write <= ack_write + 3'(ack_push);
+      ack_count <= ack_count + 4'(ack_push) - 4'(ack_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_push) begin
+      ack_group[ack_write] <= group;
+    end
+  end
+
+  // Response queue
+  // Ready is a register. It is set only when the queues could take one more
+  // response after this cycle's.
+  assign tc_rsp_ready = response_ready & core_run;
+  assign response_take = tc_rsp_valid & tc_rsp_ready;
+  assign response_stale = tc_rsp_kind != TRSP_INVALIDATE && tc_rsp_gen != generation;
+  assign response_push = response_take & ~response_stale;
+  assign invalidate_push = response_push & (tc_rsp_kind == TRSP_INVALIDATE);
+  assign response_count_next = response_count + 2'(response_push) - 2'(response_pop);
+  assign invalidate_count_next = invalidate_count + 3'(invalidate_push) - 3'(invalidate_pop);
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      response_read <= 1'b0;
+      response_write <= 1'b0;
+      response_count <= '0;
+      response_ready <= 1'b0;
+      invalidate_read <= '0;
+      invalidate_write <= '0;
+      invalidate_count <= '0;
+    end else begin
+      response_read <= response_read ^ response_pop;
+      response_write <= response_write ^ response_push;
+      response_count <= response_count_next;
+      response_ready <= response_count_next != 2'd2
+                        && invalidate_count_next != 3'(INVALIDATE_ENTRIES);
+      invalidate_read <= invalidate_read + 2'(invalidate_pop);
+      invalidate_write <= invalidate_write + 2'(invalidate_push);
+      invalidate_count <= invalidate_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_push) begin
+      response_kind[response_write] <= tc_rsp_kind;
+      response_line[response_write] <= tc_rsp_line;
+      response_data[response_write] <= tc_rsp_data;
+    end
+    if (invalidate_push) begin
+      invalidate_line[invalidate_write] <= tc_rsp_line;
+    end
+  end
+
+  // Broadcast to the lanes
+  // The valid waits for every lane's ready, and each lane takes exactly once.
+  assign lane_rsp_valid = response_count != 2'd0 && (&lane_rsp_ready);
+  assign lane_rsp_kind = response_kind[response_read];
+  assign lane_rsp_line = response_line[response_read];
+  assign lane_rsp_data = response_data[response_read];
+  assign response_pop = lane_rsp_valid;
+  assign ack_pop = response_pop && lane_rsp_kind == TRSP_WRITE_ACK && ack_count != 4'd0;
+  assign lane_rsp_ack = (lane_rsp_kind == TRSP_WRITE_ACK && ack_count != 4'd0) ? ack_group[ack_read] : '0;
+
+endmodule

@@ -1,0 +1,104 @@
+# Lane partition sign-off
+
+include = "signoff/vlsu_lane.limits.toml"
+design = "designs/vlsu_lane.json"
+
+[files]
+synth = "build/lane/results/asap7/vlsu_lane/base/1_2_yosys.v"
+odb = "build/lane/results/asap7/vlsu_lane/base/6_final.odb"
+gds = "build/lane/results/asap7/vlsu_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lane/shift.sdc"]
+
+# SRAMs, with models that have the LEF's pins and overwrite on a write
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/macros/fakeram7_256x34.*v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.*v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.*v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplan and global placement"
+
+# Port budgets, from the plan's partition budgets
+# The register-file and L1 slices pass through the spine, which adds about
+# 60 ps to the top's external delays.
+[[timing.port]]
+name = ["vrf_*"]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.620]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["l1_*"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Broadcast in and fault record out, straight from and to spine registers
+[[timing.port]]
+name = ["seq_*", "flt_*"]
+input_ns = [0.0, 1.100]
+output_ns = [0.0, 1.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Merged tag request out, fills and invalidations in
+[[timing.port]]
+name = ["tag_*"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Synchronized core reset, across the row from the spine's center
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Lane number, tied off in the spine
+[[timing.port]]
+name = ["lane_number"]
+input_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

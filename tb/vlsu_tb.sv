@@ -1,0 +1,2364 @@
+// VLSU top-level testbench
+
+`timescale 1ns / 1ps
+
+module vlsu_tb;
+
+  import vlsu_pkg::*;
+
+  // memory map, as in model/gen_cases.py
+  localparam logic [63:0] DATA_BASE = 64'h0010_0000;
+  localparam logic [63:0] GUARD_ABOVE = 64'h0020_0000;
+  localparam logic [63:0] TAGGED_BASE = 64'h0018_0000;
+  localparam logic [63:0] TAGGED_TOP = 64'h0019_0000;
+
+  // capability table rows
+  localparam int CAP_DATA = 0;
+  localparam int CAP_WHOLE = 8;
+
+  // vector groups
+  localparam int GROUP_LOADS = 1;
+  localparam int GROUP_INDEX_WIDTHS = 2;
+  localparam int GROUP_STORES = 3;
+  localparam int GROUP_TAGGED_STORES = 4;
+  localparam int GROUP_CAPABILITY = 5;
+  localparam int GROUP_CAUSES = 6;
+  localparam int GROUP_FAULT_ONLY_FIRST = 7;
+  localparam int GROUP_TWO_SLOT_FAULTS = 8;
+  localparam int GROUP_RANDOM = 9;
+
+  localparam int NO_ELEMENT = 'h7FF;
+
+  // ---------------------------------------------------------------------------
+  // Clock, resets and ports
+
+  real period_ns;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ctl_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  logic clk_div_phase;
+  logic tc_active;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic iss_valid = 1'b0;
+  logic iss_ready;
+  logic [1:0] iss_kind = '0;
+  logic iss_store = 1'b0;
+  logic [1:0] iss_eew = '0;
+  logic iss_cap_elem = 1'b0;
+  logic iss_masked = 1'b0;
+  logic iss_fof = 1'b0;
+  logic [10:0] iss_vl = '0;
+  logic [63:0] iss_stride = '0;
+  logic [127:0] iss_cap = '0;
+  logic iss_cap_tag = 1'b0;
+  logic iss_cpl_valid;
+  logic [10:0] iss_cpl_vl;
+  logic iss_cpl_fault;
+  logic [3:0] iss_cpl_cause;
+  logic [10:0] iss_cpl_elem;
+
+  logic [15:0] vrf_in_valid = '0;
+  logic [15:0] vrf_in_ready;
+  logic [16*64-1:0] vrf_in_index = '0;
+  logic [16*64-1:0] vrf_in_data = '0;
+  logic [16*8-1:0] vrf_in_mask = '0;
+  logic [15:0] vrf_in_tag = '0;
+  logic [15:0] vrf_out_valid;
+  logic [16*64-1:0] vrf_out_data;
+  logic [16*8-1:0] vrf_out_be;
+  logic [15:0] vrf_out_tag;
+  logic [16*2-1:0] vrf_out_opn;
+  logic [16*11-1:0] vrf_out_elem;
+
+  logic [15:0] l1_req_valid;
+  logic [15:0] l1_req_ready;
+  logic [16*64-1:0] l1_req_addr;
+  logic [15:0] l1_req_we;
+  logic [16*8-1:0] l1_req_be;
+  logic [16*64-1:0] l1_req_wdata;
+  logic [16*4-1:0] l1_req_id;
+  logic [15:0] l1_req_gen;
+  logic [15:0] l1_req_pair;
+  logic [15:0] l1_rsp_valid = '0;
+  logic [16*4-1:0] l1_rsp_id = '0;
+  logic [15:0] l1_rsp_gen = '0;
+  logic [16*64-1:0] l1_rsp_rdata = '0;
+
+  logic tc_req_valid;
+  logic tc_req_ready = 1'b0;
+  logic [1:0] tc_req_kind;
+  logic [42:0] tc_req_line;
+  logic [63:0] tc_req_mask;
+  logic [63:0] tc_req_value;
+  logic tc_req_gen;
+  logic tc_rsp_valid = 1'b0;
+  logic tc_rsp_ready;
+  logic [1:0] tc_rsp_kind = '0;
+  logic [42:0] tc_rsp_line = '0;
+  logic [63:0] tc_rsp_data = '0;
+  logic tc_rsp_gen = 1'b0;
+
+  logic ctl_awvalid = 1'b0;
+  logic ctl_awready;
+  logic [11:0] ctl_awaddr = '0;
+  logic ctl_wvalid = 1'b0;
+  logic ctl_wready;
+  logic [31:0] ctl_wdata = '0;
+  logic [3:0] ctl_wstrb = '0;
+  logic ctl_bvalid;
+  logic ctl_bready = 1'b1;
+  logic [1:0] ctl_bresp;
+  logic ctl_arvalid = 1'b0;
+  logic ctl_arready;
+  logic [11:0] ctl_araddr = '0;
+  logic ctl_rvalid;
+  logic ctl_rready = 1'b1;
+  logic [31:0] ctl_rdata;
+  logic [1:0] ctl_rresp;
+
+  vlsu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ctl_rst_n(ctl_rst_n),
+    .clk_div_phase(clk_div_phase),
+    .tc_active(tc_active),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .iss_valid(iss_valid),
+    .iss_ready(iss_ready),
+    .iss_kind(iss_kind),
+    .iss_store(iss_store),
+    .iss_eew(iss_eew),
+    .iss_cap_elem(iss_cap_elem),
+    .iss_masked(iss_masked),
+    .iss_fof(iss_fof),
+    .iss_vl(iss_vl),
+    .iss_stride(iss_stride),
+    .iss_cap(iss_cap),
+    .iss_cap_tag(iss_cap_tag),
+    .iss_cpl_valid(iss_cpl_valid),
+    .iss_cpl_vl(iss_cpl_vl),
+    .iss_cpl_fault(iss_cpl_fault),
+    .iss_cpl_cause(iss_cpl_cause),
+    .iss_cpl_elem(iss_cpl_elem),
+    .vrf_in_valid(vrf_in_valid),
+    .vrf_in_ready(vrf_in_ready),
+    .vrf_in_index(vrf_in_index),
+    .vrf_in_data(vrf_in_data),
+    .vrf_in_mask(vrf_in_mask),
+    .vrf_in_tag(vrf_in_tag),
+    .vrf_out_valid(vrf_out_valid),
+    .vrf_out_data(vrf_out_data),
+    .vrf_out_be(vrf_out_be),
+    .vrf_out_tag(vrf_out_tag),
+    .vrf_out_opn(vrf_out_opn),
+    .vrf_out_elem(vrf_out_elem),
+    .l1_req_valid(l1_req_valid),
+    .l1_req_ready(l1_req_ready),
+    .l1_req_addr(l1_req_addr),
+    .l1_req_we(l1_req_we),
+    .l1_req_be(l1_req_be),
+    .l1_req_wdata(l1_req_wdata),
+    .l1_req_id(l1_req_id),
+    .l1_req_gen(l1_req_gen),
+    .l1_req_pair(l1_req_pair),
+    .l1_rsp_valid(l1_rsp_valid),
+    .l1_rsp_id(l1_rsp_id),
+    .l1_rsp_gen(l1_rsp_gen),
+    .l1_rsp_rdata(l1_rsp_rdata),
+    .tc_req_valid(tc_req_valid),
+    .tc_req_ready(tc_req_ready),
+    .tc_req_kind(tc_req_kind),
+    .tc_req_line(tc_req_line),
+    .tc_req_mask(tc_req_mask),
+    .tc_req_value(tc_req_value),
+    .tc_req_gen(tc_req_gen),
+    .tc_rsp_valid(tc_rsp_valid),
+    .tc_rsp_ready(tc_rsp_ready),
+    .tc_rsp_kind(tc_rsp_kind),
+    .tc_rsp_line(tc_rsp_line),
+    .tc_rsp_data(tc_rsp_data),
+    .tc_rsp_gen(tc_rsp_gen),
+    .ctl_awvalid(ctl_awvalid),
+    .ctl_awready(ctl_awready),
+    .ctl_awaddr(ctl_awaddr),
+    .ctl_wvalid(ctl_wvalid),
+    .ctl_wready(ctl_wready),
+    .ctl_wdata(ctl_wdata),
+    .ctl_wstrb(ctl_wstrb),
+    .ctl_bvalid(ctl_bvalid),
+    .ctl_bready(ctl_bready),
+    .ctl_bresp(ctl_bresp),
+    .ctl_arvalid(ctl_arvalid),
+    .ctl_arready(ctl_arready),
+    .ctl_araddr(ctl_araddr),
+    .ctl_rvalid(ctl_rvalid),
+    .ctl_rready(ctl_rready),
+    .ctl_rdata(ctl_rdata),
+    .ctl_rresp(ctl_rresp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Knobs of the environment
+
+  int l1_ready_percent = 100;
+  int l1_latency_min = 4;
+  int l1_latency_max = 4;
+  int tc_ready_percent = 100;
+  int tc_latency_min = 3;
+  int tc_latency_max = 3;
+  int slow_latency = 300;
+  int rf_valid_percent = 100;
+  int issue_gap_percent = 0;
+  bit slow_lines [logic [63:0]];
+
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  int stall_limit = 4000;
+  longint last_progress = 0;
+
+  // ---------------------------------------------------------------------------
+  // Checks and reporting
+
+  int errors = 0;
+  int check_errors = 0;
+  int printed = 0;
+  string check_name = "setup";
+
+  function automatic void fail(string message);
+    errors++;
+    check_errors++;
+    if (printed < 60) begin
+      $display("ERROR [%s] cycle %0d: %s", check_name, cycle, message);
+      printed++;
+    end
+  endfunction
+
+  function automatic void begin_check(string name);
+    check_name = name;
+    check_errors = 0;
+  endfunction
+
+  function automatic void end_check(string detail);
+    $display("check %-34s %s%s", check_name, check_errors == 0 ? "PASS" : $sformatf("FAIL (%0d errors)", check_errors),
+             detail == "" ? "" : {"  ", detail});
+    check_name = "between checks";
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Capability table and operation vectors from the model
+
+  logic [263:0] cap_table [0:15];
+  logic [575:0] op_table [0:511];
+  int op_table_size = 0;
+
+  function automatic logic [127:0] cap_word(int c);
+    return cap_table[c][263:136];
+  endfunction
+
+  function automatic bit cap_tag_of(int c);
+    return cap_table[c][135];
+  endfunction
+
+  function automatic logic [63:0] cap_base(int c);
+    return cap_table[c][134:71];
+  endfunction
+
+  function automatic logic [64:0] cap_top(int c);
+    return cap_table[c][70:6];
+  endfunction
+
+  function automatic bit cap_perm_load(int c);
+    return cap_table[c][5];
+  endfunction
+
+  function automatic bit cap_perm_store(int c);
+    return cap_table[c][4];
+  endfunction
+
+  function automatic bit cap_perm_load_cap(int c);
+    return cap_table[c][3];
+  endfunction
+
+  function automatic bit cap_perm_store_cap(int c);
+    return cap_table[c][2];
+  endfunction
+
+  function automatic bit cap_sealed(int c);
+    return cap_table[c][1];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Operations
+
+  typedef struct {
+    logic [1:0] kind;
+    bit store;
+    logic [1:0] eew;
+    bit cap_elem;
+    bit masked;
+    bit fof;
+    int vl;
+    int cap;
+    logic [63:0] address;
+    logic [63:0] stride;
+    logic [63:0] index_base;
+    logic [63:0] index_step;
+    int bad_element;
+    logic [63:0] bad_index;
+    logic [63:0] mask_pattern;
+    logic [63:0] tag_pattern;
+    int seed;
+    bit vector;
+    bit vector_fault;
+    logic [3:0] vector_cause;
+    int vector_vl;
+    int vector_elem;
+    int vector_passing;
+    bit fault;
+    logic [3:0] cause;
+    int result_vl;
+    int elem;
+    int passing;
+    int beats_left;
+    int opn;
+    longint issued_at;
+    longint completed_at;
+    bit done;
+  } op_t;
+
+  op_t ops[$];
+  logic [63:0] index_override [longint];
+
+  function automatic op_t blank_op();
+    op_t op;
+    op.kind = KIND_UNIT;
+    op.store = 0;
+    op.eew = 2'd3;
+    op.cap_elem = 0;
+    op.masked = 0;
+    op.fof = 0;
+    op.vl = 16;
+    op.cap = CAP_DATA;
+    op.address = DATA_BASE;
+    op.stride = 64'd8;
+    op.index_base = '0;
+    op.index_step = 64'd8;
+    op.bad_element = NO_ELEMENT;
+    op.bad_index = '0;
+    op.mask_pattern = '1;
+    op.tag_pattern = '0;
+    op.seed = $urandom_range(65535);
+    op.vector = 0;
+    op.vector_fault = 0;
+    op.vector_cause = '0;
+    op.vector_vl = 0;
+    op.vector_elem = 0;
+    op.vector_passing = 0;
+    op.fault = 0;
+    op.cause = '0;
+    op.result_vl = 0;
+    op.elem = 0;
+    op.passing = 0;
+    op.beats_left = 0;
+    op.opn = -1;
+    op.issued_at = -1;
+    op.completed_at = -1;
+    op.done = 0;
+    return op;
+  endfunction
+
+  function automatic op_t vector_op(int row);
+    op_t op = blank_op();
+    logic [575:0] v = op_table[row];
+    op.kind = v[567:566];
+    op.store = v[565];
+    op.eew = v[564:563];
+    op.cap_elem = v[562];
+    op.masked = v[561];
+    op.fof = v[560];
+    op.vl = int'(v[559:544]);
+    op.cap = int'(v[543:536]);
+    op.address = v[535:472];
+    op.stride = v[471:408];
+    op.index_base = v[407:344];
+    op.index_step = v[343:280];
+    op.bad_element = int'(v[279:264]);
+    op.bad_index = v[263:200];
+    op.mask_pattern = v[199:136];
+    op.tag_pattern = v[135:72];
+    op.seed = int'(v[71:56]);
+    op.vector = 1;
+    op.vector_fault = v[52];
+    op.vector_cause = v[51:48];
+    op.vector_vl = int'(v[47:32]);
+    op.vector_elem = int'(v[31:16]);
+    op.vector_passing = int'(v[15:0]);
+    return op;
+  endfunction
+
+  function automatic int op_width(int n);
+    return ops[n].cap_elem ? 16 : (1 << ops[n].eew);
+  endfunction
+
+  function automatic bit op_active(int n, int i);
+    return !ops[n].masked || ops[n].mask_pattern[i % 64];
+  endfunction
+
+  function automatic bit op_store_tag(int n, int i);
+    return ops[n].tag_pattern[i % 64];
+  endfunction
+
+  function automatic logic [63:0] op_index(int n, int i);
+    longint key = longint'(n) * 2048 + longint'(i);
+    if (index_override.exists(key)) return index_override[key];
+    if (i == ops[n].bad_element) return ops[n].bad_index;
+    return ops[n].index_base + ops[n].index_step * 64'(i);
+  endfunction
+
+  function automatic logic [63:0] op_address(int n, int i);
+    case (ops[n].kind)
+      KIND_UNIT: return ops[n].address + 64'(i) * 64'(op_width(n));
+      KIND_STRIDED: return ops[n].address + 64'(i) * ops[n].stride;
+      default: return ops[n].address + op_index(n, i);
+    endcase
+  endfunction
+
+  function automatic logic [3:0] op_cause(int n);
+    int c = ops[n].cap;
+    if (ops[n].kind == KIND_RESERVED) return CAUSE_ILLEGAL;
+    if (!cap_tag_of(c)) return CAUSE_TAG;
+    if (cap_sealed(c)) return CAUSE_SEAL;
+    if (!ops[n].store && !cap_perm_load(c)) return CAUSE_PERM_LOAD;
+    if (ops[n].store && !cap_perm_store(c)) return CAUSE_PERM_STORE;
+    return CAUSE_NONE;
+  endfunction
+
+  function automatic logic [3:0] element_cause(int n, int i);
+    int c = ops[n].cap;
+    int w = op_width(n);
+    logic [63:0] a = op_address(n, i);
+    logic [64:0] last = {1'b0, a} + 65'(w);
+    logic [3:0] common = op_cause(n);
+    if (common != CAUSE_NONE) return common;
+    if (ops[n].store && ops[n].cap_elem && op_store_tag(n, i) && !cap_perm_store_cap(c)) return CAUSE_PERM_STORE_CAP;
+    if ((a & 64'(w - 1)) != 0) return CAUSE_ALIGN;
+    if (last > 65'h20_0000_0000_0000) return CAUSE_RANGE;
+    if (a < cap_base(c) || last > cap_top(c)) return CAUSE_BOUNDS;
+    return CAUSE_NONE;
+  endfunction
+
+  function automatic logic [7:0] register_byte(int seed, int position);
+    return 8'(seed + position * 37 + (position >> 8) * 11);
+  endfunction
+
+  function automatic logic [63:0] register_word(int seed, int position);
+    logic [63:0] word;
+    for (int b = 0; b < 8; b++) word[8*b +: 8] = register_byte(seed, position + b);
+    return word;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Memories: the L1's, the tag controller's and the scoreboard's own
+
+  logic [63:0] l1_mem [logic [63:0]];
+  logic [63:0] tc_tags [logic [63:0]];
+  logic [63:0] shadow_mem [logic [63:0]];
+  logic [63:0] shadow_tags [logic [63:0]];
+
+  function automatic logic [63:0] initial_word(logic [63:0] word_address);
+    return (word_address * 64'h9E37_79B9_7F4A_7C15) ^ 64'h0123_4567_89AB_CDEF;
+  endfunction
+
+  function automatic logic [63:0] initial_tags(logic [63:0] line);
+    logic [63:0] pattern = 64'h96C3_5AF0_0FA5_3C69;
+    int shift = int'(line[5:0]);
+    if (line < (TAGGED_BASE >> 10) || line >= (TAGGED_TOP >> 10)) return '0;
+    if (shift == 0) return pattern;
+    return (pattern << shift) | (pattern >> (64 - shift));
+  endfunction
+
+  function automatic logic [63:0] l1_word(logic [63:0] word_address);
+    return l1_mem.exists(word_address) ? l1_mem[word_address] : initial_word(word_address);
+  endfunction
+
+  function automatic logic [63:0] shadow_word(logic [63:0] word_address);
+    return shadow_mem.exists(word_address) ? shadow_mem[word_address] : initial_word(word_address);
+  endfunction
+
+  function automatic logic [63:0] tc_line(logic [63:0] line);
+    return tc_tags.exists(line) ? tc_tags[line] : initial_tags(line);
+  endfunction
+
+  function automatic logic [63:0] shadow_line(logic [63:0] line);
+    return shadow_tags.exists(line) ? shadow_tags[line] : initial_tags(line);
+  endfunction
+
+  function automatic logic [7:0] shadow_byte(logic [63:0] address);
+    logic [63:0] word = shadow_word(address >> 3);
+    return word[8*address[2:0] +: 8];
+  endfunction
+
+  function automatic void shadow_write_byte(logic [63:0] address, logic [7:0] value);
+    logic [63:0] word = shadow_word(address >> 3);
+    word[8*address[2:0] +: 8] = value;
+    shadow_mem[address >> 3] = word;
+  endfunction
+
+  function automatic bit shadow_tag(logic [63:0] address);
+    logic [63:0] tags = shadow_line(address >> 10);
+    return tags[address[9:4]];
+  endfunction
+
+  function automatic void shadow_set_tag(logic [63:0] address, bit value);
+    logic [63:0] tags = shadow_line(address >> 10);
+    tags[address[9:4]] = value;
+    shadow_tags[address >> 10] = tags;
+  endfunction
+
+  function automatic bit tc_tag(logic [63:0] address);
+    logic [63:0] tags = tc_line(address >> 10);
+    return tags[address[9:4]];
+  endfunction
+
+  // environment writes, applied to the L1, the controller and the scoreboard alike
+  function automatic void preset_word(logic [63:0] address, logic [63:0] value);
+    l1_mem[address >> 3] = value;
+    shadow_mem[address >> 3] = value;
+  endfunction
+
+  function automatic void preset_tag(logic [63:0] address, bit value);
+    logic [63:0] tags = tc_line(address >> 10);
+    tags[address[9:4]] = value;
+    tc_tags[address >> 10] = tags;
+    shadow_tags[address >> 10] = tags;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard queues
+
+  typedef struct {
+    int op;
+    int elem;
+    logic [63:0] data;
+    logic [7:0] required;
+    logic [7:0] allowed;
+    bit tag;
+    bit check_tag;
+    bit alternate;
+    logic [63:0] alt_data;
+    bit alt_tag;
+    logic [63:0] address;
+  } beat_t;
+
+  typedef struct {
+    logic [63:0] index;
+    logic [63:0] data;
+    logic [7:0] mask;
+    bit tag;
+  } input_t;
+
+  beat_t expected_beats [16][$];
+  input_t input_beats [16][$];
+  int issue_queue[$];
+  int inflight[$];
+
+  // words and lines that in-flight operations may touch
+  int permit_word [logic [63:0]];
+  int permit_line [logic [63:0]];
+
+  function automatic bit permitted(int number);
+    return inflight.size() > 0 && number >= inflight[0];
+  endfunction
+
+  function automatic void expect_beat(int p, int n, int elem, logic [63:0] data, logic [7:0] required,
+                                      logic [7:0] allowed, bit tag, bit check_tag, logic [63:0] address);
+    beat_t beat;
+    beat.op = n;
+    beat.elem = elem;
+    beat.data = data;
+    beat.required = required;
+    beat.allowed = allowed;
+    beat.tag = tag;
+    beat.check_tag = check_tag;
+    beat.alternate = 0;
+    beat.alt_data = '0;
+    beat.alt_tag = 0;
+    beat.address = address;
+    expected_beats[p].push_back(beat);
+    if (required != 0) ops[n].beats_left++;
+  endfunction
+
+  function automatic void give_input(int p, logic [63:0] index, logic [63:0] data, logic [7:0] mask, bit tag);
+    input_t beat;
+    beat.index = index;
+    beat.data = data;
+    beat.mask = mask;
+    beat.tag = tag;
+    input_beats[p].push_back(beat);
+  endfunction
+
+  // Work out everything an operation must do, in issue order, against the
+  // scoreboard's memory.
+  function automatic void on_issue(int n);
+    int w = op_width(n);
+    int vl = ops[n].vl;
+    int first = -1;
+    int passing = 0;
+    bit trimmed;
+    bit load_cap = cap_perm_load_cap(ops[n].cap);
+    logic [3:0] causes[];
+
+    ops[n].issued_at = cycle;
+    ops[n].beats_left = 0;
+    causes = new[vl > 0 ? vl : 1];
+
+    // element checks
+    for (int i = 0; i < vl; i++) begin
+      causes[i] = CAUSE_NONE;
+      if (op_active(n, i)) begin
+        causes[i] = element_cause(n, i);
+        if (causes[i] != CAUSE_NONE && first < 0) first = i;
+        if (causes[i] == CAUSE_NONE) passing++;
+      end
+    end
+
+    // completion report
+    ops[n].passing = passing;
+    ops[n].result_vl = vl;
+    ops[n].fault = 0;
+    ops[n].cause = CAUSE_NONE;
+    ops[n].elem = 0;
+    if (ops[n].kind == KIND_RESERVED) begin
+      ops[n].fault = 1;
+      ops[n].cause = CAUSE_ILLEGAL;
+      ops[n].passing = 0;
+      passing = 0;
+      first = 0;
+    end else if (first > 0 && ops[n].fof && !ops[n].store) begin
+      ops[n].result_vl = first;
+    end else if (first >= 0) begin
+      ops[n].fault = 1;
+      ops[n].cause = causes[first];
+      ops[n].elem = first;
+    end
+    trimmed = ops[n].fof && !ops[n].store && !ops[n].fault && first > 0;
+
+    // agreement with the model's vector
+    if (ops[n].vector) begin
+      if (ops[n].vector_fault != ops[n].fault || ops[n].vector_vl != ops[n].result_vl ||
+          (ops[n].fault && (ops[n].vector_cause != ops[n].cause || ops[n].vector_elem != ops[n].elem)) ||
+          (ops[n].kind != KIND_RESERVED && ops[n].vector_passing != passing))
+        fail($sformatf("op %0d: bench and model disagree: bench fault %0d cause %0d elem %0d vl %0d passing %0d, model fault %0d cause %0d elem %0d vl %0d passing %0d",
+                       n, ops[n].fault, ops[n].cause, ops[n].elem, ops[n].result_vl, passing, ops[n].vector_fault,
+                       ops[n].vector_cause, ops[n].vector_elem, ops[n].vector_vl, ops[n].vector_passing));
+    end
+
+    if (ops[n].kind == KIND_RESERVED) return;
+
+    // register-file input beats
+    if (ops[n].store || ops[n].kind == KIND_INDEXED || ops[n].masked) begin
+      if (ops[n].cap_elem) begin
+        for (int i = 0; i < vl; i++)
+          for (int half = 0; half < 2; half++)
+            give_input(2 * (i % 8) + half, op_index(n, i), register_word(ops[n].seed, 16 * i + 8 * half),
+                       {7'b0, op_active(n, i)}, half == 0 ? op_store_tag(n, i) : 1'b0);
+      end else if (ops[n].kind == KIND_UNIT) begin
+        for (int start = 0; start < vl * w; start += 8) begin
+          logic [7:0] mask = '0;
+          for (int b = 0; b < 8; b += w)
+            if (start + b < vl * w) mask[b] = op_active(n, (start + b) / w);
+          give_input((start % 128) / 8, '0, register_word(ops[n].seed, start), mask, 1'b0);
+        end
+      end else begin
+        for (int i = 0; i < vl; i++)
+          give_input(((i * w) % 128) / 8, op_index(n, i), register_word(ops[n].seed, (i * w) & ~7),
+                     {7'b0, op_active(n, i)}, 1'b0);
+      end
+    end
+
+    // permitted words and lines
+    for (int i = 0; i < vl; i++) begin
+      if (causes[i] == CAUSE_NONE && op_active(n, i)) begin
+        logic [63:0] a = op_address(n, i);
+        for (logic [63:0] word = a >> 3; word <= (a + 64'(w) - 1) >> 3; word++) permit_word[word] = n;
+        if (ops[n].store || ops[n].cap_elem) permit_line[a >> 10] = n;
+      end
+    end
+
+    // expected beats of loads
+    if (!ops[n].store) begin
+      if (ops[n].cap_elem) begin
+        for (int i = 0; i < vl; i++) begin
+          if (causes[i] == CAUSE_NONE && op_active(n, i)) begin
+            logic [63:0] a = op_address(n, i);
+            bit tag = shadow_tag(a) & load_cap;
+            logic [7:0] required = (trimmed && i >= ops[n].result_vl) ? 8'h00 : 8'hFF;
+            expect_beat(2 * (i % 8), n, i, shadow_word(a >> 3), required, 8'hFF, tag, 1'b1, a);
+            expect_beat(2 * (i % 8) + 1, n, i, shadow_word((a >> 3) + 1), required, 8'hFF, tag, 1'b1, a + 8);
+          end
+        end
+      end else if (ops[n].kind == KIND_UNIT) begin
+        for (int start = 0; start < vl * w; start += 8) begin
+          logic [63:0] data = '0;
+          logic [7:0] required = '0;
+          logic [7:0] allowed = '0;
+          for (int b = 0; b < 8; b++) begin
+            int e = (start + b) / w;
+            if (start + b < vl * w && op_active(n, e) && causes[e] == CAUSE_NONE) begin
+              data[8*b +: 8] = shadow_byte(ops[n].address + 64'(start + b));
+              allowed[b] = 1'b1;
+              required[b] = !(trimmed && e >= ops[n].result_vl);
+            end
+          end
+          if (allowed != 0)
+            expect_beat((start % 128) / 8, n, start / w, data, required, allowed, 1'b0, 1'b0, ops[n].address + 64'(start));
+        end
+      end else begin
+        for (int i = 0; i < vl; i++) begin
+          if (causes[i] == CAUSE_NONE && op_active(n, i)) begin
+            logic [63:0] a = op_address(n, i);
+            int offset = (i * w) % 8;
+            logic [63:0] data = '0;
+            logic [7:0] enables = 8'((1 << w) - 1) << offset;
+            for (int b = 0; b < w; b++) data[8*(offset + b) +: 8] = shadow_byte(a + 64'(b));
+            expect_beat(((i * w) % 128) / 8, n, i, data, (trimmed && i >= ops[n].result_vl) ? 8'h00 : enables,
+                        enables, 1'b0, 1'b0, a);
+          end
+        end
+      end
+    end
+
+    // store effects on the scoreboard's memory and tags
+    if (ops[n].store) begin
+      for (int i = 0; i < vl; i++) begin
+        if (causes[i] == CAUSE_NONE && op_active(n, i)) begin
+          logic [63:0] a = op_address(n, i);
+          bit tag = ops[n].cap_elem ? op_store_tag(n, i) : 1'b0;
+          for (int b = 0; b < w; b++) shadow_write_byte(a + 64'(b), register_byte(ops[n].seed, i * w + b));
+          for (logic [63:0] g = a & ~64'hF; g < a + 64'(w); g += 16) shadow_set_tag(g, tag);
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Snapshot of the unit's outputs, taken where they are stable
+
+  logic s_iss_ready = '0;
+  logic s_iss_cpl_valid = '0;
+  logic [10:0] s_iss_cpl_vl = '0;
+  logic s_iss_cpl_fault = '0;
+  logic [3:0] s_iss_cpl_cause = '0;
+  logic [10:0] s_iss_cpl_elem = '0;
+  logic [15:0] s_vrf_in_ready = '0;
+  logic [15:0] s_vrf_out_valid = '0;
+  logic [16*64-1:0] s_vrf_out_data = '0;
+  logic [16*8-1:0] s_vrf_out_be = '0;
+  logic [15:0] s_vrf_out_tag = '0;
+  logic [16*2-1:0] s_vrf_out_opn = '0;
+  logic [16*11-1:0] s_vrf_out_elem = '0;
+  logic [15:0] s_l1_req_valid = '0;
+  logic [15:0] s_l1_req_ready = '0;
+  logic [16*64-1:0] s_l1_req_addr = '0;
+  logic [15:0] s_l1_req_we = '0;
+  logic [16*8-1:0] s_l1_req_be = '0;
+  logic [16*64-1:0] s_l1_req_wdata = '0;
+  logic [16*4-1:0] s_l1_req_id = '0;
+  logic [15:0] s_l1_req_gen = '0;
+  logic [15:0] s_l1_req_pair = '0;
+  logic s_tc_req_valid = '0;
+  logic [1:0] s_tc_req_kind = '0;
+  logic [42:0] s_tc_req_line = '0;
+  logic [63:0] s_tc_req_mask = '0;
+  logic [63:0] s_tc_req_value = '0;
+  logic s_tc_req_gen = '0;
+  logic s_tc_rsp_ready = '0;
+  logic s_tc_active = '0;
+  logic s_clk_div_phase = '0;
+  logic s_ctl_awready = '0;
+  logic s_ctl_wready = '0;
+  logic s_ctl_bvalid = '0;
+  logic [1:0] s_ctl_bresp = '0;
+  logic s_ctl_arready = '0;
+  logic s_ctl_rvalid = '0;
+  logic [31:0] s_ctl_rdata = '0;
+  logic [1:0] s_ctl_rresp = '0;
+
+  always @(negedge clk) begin
+    s_iss_ready <= iss_ready;
+    s_iss_cpl_valid <= iss_cpl_valid;
+    s_iss_cpl_vl <= iss_cpl_vl;
+    s_iss_cpl_fault <= iss_cpl_fault;
+    s_iss_cpl_cause <= iss_cpl_cause;
+    s_iss_cpl_elem <= iss_cpl_elem;
+    s_vrf_in_ready <= vrf_in_ready;
+    s_vrf_out_valid <= vrf_out_valid;
+    s_vrf_out_data <= vrf_out_data;
+    s_vrf_out_be <= vrf_out_be;
+    s_vrf_out_tag <= vrf_out_tag;
+    s_vrf_out_opn <= vrf_out_opn;
+    s_vrf_out_elem <= vrf_out_elem;
+    s_l1_req_valid <= l1_req_valid;
+    s_l1_req_ready <= l1_req_ready;
+    s_l1_req_addr <= l1_req_addr;
+    s_l1_req_we <= l1_req_we;
+    s_l1_req_be <= l1_req_be;
+    s_l1_req_wdata <= l1_req_wdata;
+    s_l1_req_id <= l1_req_id;
+    s_l1_req_gen <= l1_req_gen;
+    s_l1_req_pair <= l1_req_pair;
+    s_tc_req_valid <= tc_req_valid;
+    s_tc_req_kind <= tc_req_kind;
+    s_tc_req_line <= tc_req_line;
+    s_tc_req_mask <= tc_req_mask;
+    s_tc_req_value <= tc_req_value;
+    s_tc_req_gen <= tc_req_gen;
+    s_tc_rsp_ready <= tc_rsp_ready;
+    s_tc_active <= tc_active;
+    s_clk_div_phase <= clk_div_phase;
+    s_ctl_awready <= ctl_awready;
+    s_ctl_wready <= ctl_wready;
+    s_ctl_bvalid <= ctl_bvalid;
+    s_ctl_bresp <= ctl_bresp;
+    s_ctl_arready <= ctl_arready;
+    s_ctl_rvalid <= ctl_rvalid;
+    s_ctl_rdata <= ctl_rdata;
+    s_ctl_rresp <= ctl_rresp;
+  end
+
+  // ---------------------------------------------------------------------------
+  // L1 ready: random per port, and a pair only as a whole
+
+  logic [15:0] l1_port_chance = '0;
+  logic [7:0] l1_lane_chance = '0;
+  logic [63:0] hold_granule = '0;
+  bit hold_active = 0;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      logic whole_pair;
+      whole_pair = l1_req_valid[p] && l1_req_pair[p] && l1_req_valid[p ^ 1] && l1_req_pair[p ^ 1];
+      l1_req_ready[p] = l1_req_pair[p] ? (l1_lane_chance[p / 2] && whole_pair) : l1_port_chance[p];
+      if (hold_active && (l1_req_addr[64*p +: 64] >> 4) == hold_granule) l1_req_ready[p] = 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Environment state
+
+  typedef struct {
+    logic [3:0] id;
+    bit gen;
+    logic [63:0] rdata;
+    longint due;
+    bit we;
+    bit pair;
+    logic [63:0] address;
+  } l1_response_t;
+
+  typedef struct {
+    logic [42:0] line;
+    bit gen;
+    longint due;
+  } fill_t;
+
+  typedef struct {
+    logic [42:0] line;
+    bit gen;
+    longint due;
+  } ack_t;
+
+  // a tag change waiting for its invalidation round: this unit's WRITE, or
+  // another agent's capability store
+  typedef struct {
+    bit write;
+    logic [63:0] address;
+    logic [63:0] low;
+    logic [63:0] high;
+    bit tag;
+    logic [63:0] mask;
+    logic [63:0] value;
+    bit gen;
+    bit applied;
+  } change_t;
+
+  l1_response_t l1_pending [16][$];
+  fill_t fills[$];
+  ack_t acks[$];
+  change_t changes[$];
+  int invalidate_requests[$];
+  int invalidations_out[$];
+  int pair_acked [logic [63:0]];
+
+  // offered messages, held until taken
+  logic [1:0] tc_offer_kind = 2'd3;
+  int tc_offer_index;
+  logic [63:0] l1_held_addr [16];
+  logic [7:0] l1_held_be [16];
+  logic [63:0] l1_held_wdata [16];
+  logic [15:0] l1_held = '0;
+
+  // a read address that the races wait for
+  logic [63:0] watch_address = '0;
+  bit watch_armed = 0;
+
+  // the held granule's change is requested once
+  bit hold_triggered = 0;
+
+  // statistics
+  longint total_completions = 0;
+  longint total_faults = 0;
+  longint total_misses = 0;
+  longint pairs_whole = 0;
+  longint pair_alone_cycles = 0;
+  longint stale_l1_responses = 0;
+  longint stale_tc_responses = 0;
+  bit current_gen = 0;
+  longint inv_acks = 0;
+  longint invalidations_sent = 0;
+  longint tag_writes = 0;
+  longint l1_accepted = 0;
+  int most_in_flight = 0;
+
+  // rate measurement
+  bit measuring = 0;
+  int rate_log[$];
+  // 0 elements, 1 capability elements, 2 load bytes, 3 store bytes
+  int rate_kind = 0;
+
+  // completion timing records
+  bit recording = 0;
+  int record_base = 0;
+  longint record_start = 0;
+  longint record_times [longint];
+
+  // reset tracking
+  bit in_reset = 1;
+  int reset_cycles = 0;
+  int since_release = -1;
+  int ready_after_release = -1;
+
+  // AXI4-Lite master
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+  } axi_request_t;
+
+  axi_request_t axi_queue[$];
+  logic [31:0] axi_results[$];
+  int axi_state = 0;
+  bit axi_aw_done;
+  bit axi_w_done;
+  longint axi_done = 0;
+
+  // ---------------------------------------------------------------------------
+  // Clean environment after a core reset
+
+  function automatic void core_reset_entered();
+    for (int p = 0; p < 16; p++) begin
+      expected_beats[p].delete();
+      input_beats[p].delete();
+    end
+    foreach (inflight[k]) ops[inflight[k]].done = 1;
+    inflight.delete();
+    issue_queue.delete();
+    permit_word.delete();
+    permit_line.delete();
+  endfunction
+
+  // Partial effects of dropped operations stay in memory, so the scoreboard
+  // takes the L1's and the controller's contents as they are.
+  function automatic void sync_shadows();
+    shadow_mem.delete();
+    shadow_tags.delete();
+    foreach (l1_mem[k]) shadow_mem[k] = l1_mem[k];
+    foreach (tc_tags[k]) shadow_tags[k] = tc_tags[k];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Tag changes, applied once the unit has acknowledged their invalidation
+
+  function automatic void apply_change(int k);
+    logic [63:0] a = changes[k].address;
+    if (changes[k].applied) return;
+    changes[k].applied = 1;
+
+    // this unit's tag write, acknowledged in write order
+    if (changes[k].write) begin
+      ack_t ack;
+      logic [63:0] tags = tc_line(a >> 10);
+      tc_tags[a >> 10] = (tags & ~changes[k].mask) | (changes[k].value & changes[k].mask);
+      ack.line = a[52:10];
+      ack.gen = changes[k].gen;
+      ack.due = cycle + longint'($urandom_range(tc_latency_max, tc_latency_min));
+      acks.push_back(ack);
+      return;
+    end
+
+    if ((a >> 4) == hold_granule) hold_active = 0;
+    l1_mem[a >> 3] = changes[k].low;
+    l1_mem[(a >> 3) + 1] = changes[k].high;
+    shadow_mem[a >> 3] = changes[k].low;
+    shadow_mem[(a >> 3) + 1] = changes[k].high;
+    begin
+      logic [63:0] tags = tc_line(a >> 10);
+      tags[a[9:4]] = changes[k].tag;
+      tc_tags[a >> 10] = tags;
+      shadow_set_tag(a, changes[k].tag);
+    end
+
+    // loads still in flight may return either side of the change
+    for (int p = 0; p < 16; p++)
+      foreach (expected_beats[p][j])
+        if (expected_beats[p][j].check_tag && (expected_beats[p][j].address >> 4) == (a >> 4)) begin
+          expected_beats[p][j].alternate = 1;
+          expected_beats[p][j].alt_data = p % 2 ? changes[k].high : changes[k].low;
+          expected_beats[p][j].alt_tag = changes[k].tag && cap_perm_load_cap(ops[expected_beats[p][j].op].cap);
+        end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Handshakes at each rising edge
+
+  function automatic void take_completion();
+    int n;
+    if (inflight.size() == 0) begin
+      fail("completion with no operation in flight");
+      return;
+    end
+    n = inflight.pop_front();
+    ops[n].done = 1;
+    ops[n].completed_at = cycle;
+    total_completions++;
+    last_progress = cycle;
+    if (s_iss_cpl_fault) total_faults++;
+    if (s_iss_cpl_fault != ops[n].fault || int'(s_iss_cpl_vl) != ops[n].result_vl ||
+        (ops[n].fault && (s_iss_cpl_cause != ops[n].cause || int'(s_iss_cpl_elem) != ops[n].elem)))
+      fail($sformatf("op %0d completion: fault %0d cause %0d elem %0d vl %0d, expected fault %0d cause %0d elem %0d vl %0d",
+                     n, s_iss_cpl_fault, s_iss_cpl_cause, s_iss_cpl_elem, s_iss_cpl_vl, ops[n].fault, ops[n].cause,
+                     ops[n].elem, ops[n].result_vl));
+    if (ops[n].beats_left != 0)
+      fail($sformatf("op %0d completed with %0d register-file beats missing", n, ops[n].beats_left));
+
+    // a store completes only once its L1 writes and tag writes are acknowledged
+    if (ops[n].store) begin
+      for (int p = 0; p < 16; p++)
+        foreach (l1_pending[p][k])
+          if (l1_pending[p][k].we && permit_word.exists(l1_pending[p][k].address >> 3) &&
+              permit_word[l1_pending[p][k].address >> 3] == n)
+            fail($sformatf("op %0d completed before its L1 write to %016h was acknowledged", n,
+                           l1_pending[p][k].address));
+      foreach (acks[k])
+        if (permit_line.exists(64'(acks[k].line)) && permit_line[64'(acks[k].line)] == n)
+          fail($sformatf("op %0d completed before its tag write of line %h was acknowledged", n, acks[k].line));
+      foreach (changes[k])
+        if (changes[k].write && !changes[k].applied && permit_line.exists(changes[k].address >> 10) &&
+            permit_line[changes[k].address >> 10] == n)
+          fail($sformatf("op %0d completed before its tag write of line %h was acknowledged", n,
+                         changes[k].address >> 10));
+    end
+  endfunction
+
+  function automatic bit beat_matches(beat_t expected, logic [63:0] data, logic [7:0] be, bit tag, int elem);
+    logic [63:0] lanes;
+    bit main_ok;
+    bit alt_ok;
+    for (int b = 0; b < 8; b++) lanes[8*b +: 8] = {8{be[b]}};
+    if (elem != expected.elem || be == 0 || (be & ~expected.allowed) != 0) return 0;
+    main_ok = ((data ^ expected.data) & lanes) == 0 && (!expected.check_tag || tag == expected.tag);
+    alt_ok = expected.alternate && ((data ^ expected.alt_data) & lanes) == 0 && tag == expected.alt_tag;
+    return main_ok || alt_ok;
+  endfunction
+
+  // A word may come in more than one beat (a unit-stride base that is not
+  // 8-byte aligned runs in two passes), so bytes are ticked off as they come.
+  function automatic void take_beat(int p);
+    logic [63:0] data = s_vrf_out_data[64*p +: 64];
+    logic [7:0] be = s_vrf_out_be[8*p +: 8];
+    bit tag = s_vrf_out_tag[p];
+    int elem = int'(s_vrf_out_elem[11*p +: 11]);
+    int opn = int'(s_vrf_out_opn[2*p +: 2]);
+    int n;
+
+    // skip words whose required bytes are all in, and optional ones
+    while (expected_beats[p].size() > 0 && expected_beats[p][0].required == 0 &&
+           !beat_matches(expected_beats[p][0], data, be, tag, elem))
+      void'(expected_beats[p].pop_front());
+    if (expected_beats[p].size() == 0) begin
+      fail($sformatf("unexpected register-file beat on slot %0d: elem %0d be %02h data %016h", p, elem, be, data));
+      return;
+    end
+
+    n = expected_beats[p][0].op;
+    if (!beat_matches(expected_beats[p][0], data, be, tag, elem)) begin
+      beat_t expected = expected_beats[p].pop_front();
+      fail($sformatf("op %0d slot %0d beat: elem %0d be %02h data %016h tag %0d, expected elem %0d be %02h/%02h data %016h tag %0d%s",
+                     n, p, elem, be, data, tag, expected.elem, expected.required, expected.allowed, expected.data,
+                     expected.tag, expected.alternate ? " or the changed capability" : ""));
+      if (expected.required != 0) ops[n].beats_left--;
+    end else begin
+      bit had_required = expected_beats[p][0].required != 0;
+      expected_beats[p][0].required &= ~be;
+      expected_beats[p][0].allowed &= ~be;
+      if (had_required && expected_beats[p][0].required == 0) ops[n].beats_left--;
+      if (expected_beats[p][0].allowed == 0) void'(expected_beats[p].pop_front());
+    end
+
+    if (ops[n].opn < 0) ops[n].opn = opn;
+    else if (ops[n].opn != opn)
+      fail($sformatf("op %0d slot %0d beat carries operation number %0d, earlier beats %0d", n, p, opn, ops[n].opn));
+    if (recording) record_times[longint'(n - record_base) * 65536 + longint'(elem) * 16 + p] = cycle - record_start;
+  endfunction
+
+  function automatic void check_held_request(int p);
+    // an offered request keeps its payload until taken
+    if (l1_held[p] && s_l1_req_valid[p]) begin
+      if (s_l1_req_addr[64*p +: 64] != l1_held_addr[p] || s_l1_req_be[8*p +: 8] != l1_held_be[p] ||
+          (s_l1_req_we[p] && s_l1_req_wdata[64*p +: 64] != l1_held_wdata[p]))
+        fail($sformatf("L1 port %0d changed a request that was not accepted", p));
+    end else if (l1_held[p] && !s_l1_req_valid[p]) begin
+      fail($sformatf("L1 port %0d withdrew a request that was not accepted", p));
+    end
+  endfunction
+
+  function automatic void take_l1_request(int p);
+    logic [63:0] a = s_l1_req_addr[64*p +: 64];
+    logic [7:0] be = s_l1_req_be[8*p +: 8];
+    logic [63:0] wdata = s_l1_req_wdata[64*p +: 64];
+    bit we = s_l1_req_we[p];
+    bit pair = s_l1_req_pair[p];
+    l1_response_t response;
+    int latency;
+
+    l1_accepted++;
+    current_gen = s_l1_req_gen[p];
+    if (watch_armed && !we && a == watch_address) watch_armed = 0;
+    if (a[2:0] != 0 || be == 0) fail($sformatf("L1 port %0d request address %016h be %02h malformed", p, a, be));
+    if (!permit_word.exists(a >> 3) || !permitted(permit_word[a >> 3]))
+      fail($sformatf("L1 port %0d request to %016h, which no passing element of an operation in flight covers", p, a));
+
+    // pair halves accepted together and forming one 16-byte access
+    if (pair) begin
+      int partner = p ^ 1;
+      logic [63:0] other = s_l1_req_addr[64*partner +: 64];
+      if (!(s_l1_req_valid[partner] && s_l1_req_ready[partner] && s_l1_req_pair[partner]))
+        fail($sformatf("L1 port %0d pair half accepted without its partner", p));
+      if (s_l1_req_we[partner] != we) fail($sformatf("L1 port %0d pair halves differ in direction", p));
+      if (p % 2 == 0) begin
+        if (a[3] != 1'b0 || other != a + 64'd8)
+          fail($sformatf("L1 lane %0d pair at %016h and %016h is not one aligned 16-byte access", p / 2, a, other));
+        pairs_whole++;
+      end
+    end
+
+    // write applied in acceptance order
+    if (we) begin
+      logic [63:0] word = l1_word(a >> 3);
+
+      // The controller clears a tag only after the invalidation round, so a
+      // tag still set means the write did not wait for the clear.
+      if (!pair && tc_tag(a))
+        fail($sformatf("data write to %016h while its granule's tag is still set", a));
+      for (int b = 0; b < 8; b++) if (be[b]) word[8*b +: 8] = wdata[8*b +: 8];
+      l1_mem[a >> 3] = word;
+    end
+
+    latency = $urandom_range(l1_latency_max, l1_latency_min);
+    response.id = s_l1_req_id[4*p +: 4];
+    response.gen = s_l1_req_gen[p];
+    response.rdata = l1_word(a >> 3);
+    response.due = cycle + longint'(latency);
+    response.we = we;
+    response.pair = pair;
+    response.address = a;
+    l1_pending[p].push_back(response);
+  endfunction
+
+  function automatic int due_response(int p);
+    int pick = -1;
+    foreach (l1_pending[p][k])
+      if (l1_pending[p][k].due <= cycle + 1 && (pick < 0 || l1_pending[p][k].due < l1_pending[p][pick].due)) pick = k;
+    return pick;
+  endfunction
+
+  function automatic void take_tc_request();
+    logic [63:0] line = 64'(s_tc_req_line);
+    if (s_tc_req_kind != TREQ_INV_ACK) current_gen = s_tc_req_gen;
+    case (s_tc_req_kind)
+      TREQ_MISS: begin
+        fill_t fill;
+        total_misses++;
+        if (!permit_line.exists(line) || !permitted(permit_line[line]))
+          fail($sformatf("MISS of line %h, which no capability load or store in flight uses", line));
+        fill.line = s_tc_req_line;
+        fill.gen = s_tc_req_gen;
+        fill.due = cycle + longint'(slow_lines.exists(line) ? slow_latency : $urandom_range(tc_latency_max, tc_latency_min));
+        fills.push_back(fill);
+      end
+      TREQ_WRITE: begin
+        change_t change;
+        tag_writes++;
+        if (!permit_line.exists(line) || !permitted(permit_line[line]))
+          fail($sformatf("WRITE of line %h, which no store in flight uses", line));
+        for (int g = 0; g < 64; g++) begin
+          logic [63:0] granule = {line[53:0], 6'(g)};
+          if (s_tc_req_mask[g] && s_tc_req_value[g]) begin
+            if (!pair_acked.exists(granule) || pair_acked[granule] == 0)
+              fail($sformatf("tag set of granule %h before the L1 acknowledged its capability data", granule << 4));
+            else
+              pair_acked[granule]--;
+          end
+        end
+
+        // every active unit, this one too, drops the line before the change
+        change.write = 1;
+        change.address = line << 10;
+        change.low = '0;
+        change.high = '0;
+        change.tag = 0;
+        change.mask = s_tc_req_mask;
+        change.value = s_tc_req_value;
+        change.gen = s_tc_req_gen;
+        change.applied = 0;
+        changes.push_back(change);
+        if (s_tc_active) invalidate_requests.push_back(changes.size() - 1);
+        else apply_change(changes.size() - 1);
+      end
+      TREQ_INV_ACK: begin
+        inv_acks++;
+        if (invalidations_out.size() == 0) begin
+          fail($sformatf("INV_ACK of line %h with no invalidation outstanding", line));
+        end else begin
+          int k = invalidations_out.pop_front();
+          if ((changes[k].address >> 10) != line)
+            fail($sformatf("INV_ACK of line %h, oldest invalidation is of line %h", line, changes[k].address >> 10));
+          apply_change(k);
+        end
+      end
+      default: fail($sformatf("tag request of unknown kind %0d", s_tc_req_kind));
+    endcase
+  endfunction
+
+  function automatic void tc_response_taken();
+    if (tc_offer_kind != TRSP_INVALIDATE && tc_rsp_gen != current_gen) stale_tc_responses++;
+    case (tc_offer_kind)
+      TRSP_FILL: ;
+      TRSP_WRITE_ACK: void'(acks.pop_front());
+      TRSP_INVALIDATE: begin
+        invalidations_out.push_back(tc_offer_index);
+        invalidations_sent++;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit in_round(logic [63:0] line);
+    foreach (changes[k]) if (!changes[k].applied && (changes[k].address >> 10) == line) return 1;
+    return 0;
+  endfunction
+
+  function automatic void offer_tc_response();
+    int pick = -1;
+
+    // invalidation rounds only for an active unit
+    if (s_tc_active && invalidate_requests.size() > 0) begin
+      int k = invalidate_requests.pop_front();
+      tc_rsp_valid <= 1'b1;
+      tc_rsp_kind <= TRSP_INVALIDATE;
+      tc_rsp_line <= changes[k].address[52:10];
+      tc_rsp_data <= '0;
+      tc_rsp_gen <= 1'b0;
+      tc_offer_kind = TRSP_INVALIDATE;
+      tc_offer_index = k;
+      return;
+    end
+
+    // A miss of a line in an invalidation round is held until the round
+    // ends, or its fill would bring back the tags the round removes.
+    foreach (fills[k])
+      if (fills[k].due <= cycle + 1 && !in_round(64'(fills[k].line)) && (pick < 0 || fills[k].due < fills[pick].due))
+        pick = k;
+    if (pick >= 0) begin
+      fill_t fill = fills[pick];
+      fills.delete(pick);
+      tc_rsp_valid <= 1'b1;
+      tc_rsp_kind <= TRSP_FILL;
+      tc_rsp_line <= fill.line;
+      tc_rsp_data <= tc_line(64'(fill.line));
+      tc_rsp_gen <= fill.gen;
+      tc_offer_kind = TRSP_FILL;
+      return;
+    end
+
+    if (acks.size() > 0 && acks[0].due <= cycle + 1) begin
+      tc_rsp_valid <= 1'b1;
+      tc_rsp_kind <= TRSP_WRITE_ACK;
+      tc_rsp_line <= acks[0].line;
+      tc_rsp_data <= '0;
+      tc_rsp_gen <= acks[0].gen;
+      tc_offer_kind = TRSP_WRITE_ACK;
+      return;
+    end
+
+    tc_rsp_valid <= 1'b0;
+    tc_offer_kind = 2'd3;
+  endfunction
+
+  function automatic void drive_issue(int n);
+    logic [127:0] word = cap_word(ops[n].cap);
+    iss_valid <= 1'b1;
+    iss_kind <= ops[n].kind;
+    iss_store <= ops[n].store;
+    iss_eew <= ops[n].eew;
+    iss_cap_elem <= ops[n].cap_elem;
+    iss_masked <= ops[n].masked;
+    iss_fof <= ops[n].fof;
+    iss_vl <= 11'(ops[n].vl);
+    iss_stride <= ops[n].stride;
+    iss_cap <= {word[127:64], ops[n].address};
+    iss_cap_tag <= cap_tag_of(ops[n].cap);
+  endfunction
+
+  // AXI4-Lite master, stepped at each ctl_clk rising edge
+  function automatic void step_axi();
+    case (axi_state)
+      0: if (axi_queue.size() > 0) begin
+        axi_request_t request = axi_queue[0];
+        if (request.write) begin
+          ctl_awvalid <= 1'b1;
+          ctl_awaddr <= request.address;
+          ctl_wvalid <= 1'b1;
+          ctl_wdata <= request.data;
+          ctl_wstrb <= request.strobe;
+          axi_aw_done = 0;
+          axi_w_done = 0;
+          axi_state = 1;
+        end else begin
+          ctl_arvalid <= 1'b1;
+          ctl_araddr <= request.address;
+          axi_state = 2;
+        end
+      end
+      1: begin
+        if (ctl_awvalid && s_ctl_awready) begin
+          ctl_awvalid <= 1'b0;
+          axi_aw_done = 1;
+        end
+        if (ctl_wvalid && s_ctl_wready) begin
+          ctl_wvalid <= 1'b0;
+          axi_w_done = 1;
+        end
+        if (s_ctl_bvalid) begin
+          if (!(axi_aw_done && axi_w_done)) fail("AXI write response before its address and data were taken");
+          if (s_ctl_bresp != 2'b00) fail($sformatf("AXI write response %0d, expected OKAY", s_ctl_bresp));
+          void'(axi_queue.pop_front());
+          axi_results.push_back('0);
+          axi_done++;
+          axi_state = 0;
+        end
+      end
+      2: begin
+        if (ctl_arvalid && s_ctl_arready) ctl_arvalid <= 1'b0;
+        if (s_ctl_rvalid) begin
+          if (ctl_arvalid && !s_ctl_arready) fail("AXI read data before its address was taken");
+          if (s_ctl_rresp != 2'b00) fail($sformatf("AXI read response %0d, expected OKAY", s_ctl_rresp));
+          void'(axi_queue.pop_front());
+          axi_results.push_back(s_ctl_rdata);
+          axi_done++;
+          axi_state = 0;
+        end
+      end
+      default: axi_state = 0;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // watchdogs
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if ((inflight.size() > 0 || issue_queue.size() > 0) && cycle - last_progress > longint'(stall_limit)) begin
+      fail($sformatf("watchdog: no progress for %0d cycles, %0d operations in flight, %0d waiting to issue",
+                     stall_limit, inflight.size(), issue_queue.size()));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // AXI runs on ctl_clk whatever the core reset does
+    if (!s_clk_div_phase) step_axi();
+
+    if (!rst_n) begin
+      if (!in_reset) core_reset_entered();
+      in_reset = 1;
+      reset_cycles++;
+      since_release = -1;
+      iss_valid <= 1'b0;
+      vrf_in_valid <= '0;
+      l1_held <= '0;
+      last_progress = cycle;
+
+      // every ready and valid output low in reset
+      if (reset_cycles > 2 && (s_iss_ready || s_vrf_in_ready != 0 || s_tc_rsp_ready || s_tc_active ||
+                               s_l1_req_valid != 0 || s_tc_req_valid || s_vrf_out_valid != 0 || s_iss_cpl_valid))
+        fail("an output is not low while rst_n is asserted");
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        reset_cycles = 0;
+        since_release = 0;
+        ready_after_release = -1;
+        sync_shadows();
+      end
+      if (since_release >= 0) begin
+        since_release++;
+        if (s_iss_ready && ready_after_release < 0) ready_after_release = since_release;
+      end
+
+      // completions first, so beats of the same cycle count
+      for (int p = 0; p < 16; p++) if (s_vrf_out_valid[p]) take_beat(p);
+      if (measuring) begin
+        automatic int amount = 0;
+        for (int p = 0; p < 16; p++) begin
+          if (rate_kind == 3 && s_l1_req_valid[p] && s_l1_req_ready[p] && s_l1_req_we[p])
+            amount += $countones(s_l1_req_be[8*p +: 8]);
+          else if (rate_kind < 3 && s_vrf_out_valid[p])
+            amount += rate_kind == 2 ? $countones(s_vrf_out_be[8*p +: 8]) : 1;
+        end
+        rate_log.push_back(amount);
+      end
+
+      // L1 requests, after the beats they may allow
+      for (int p = 0; p < 16; p++) begin
+        if (hold_active && !hold_triggered && s_l1_req_valid[p] && (s_l1_req_addr[64*p +: 64] >> 4) == hold_granule) begin
+          logic [63:0] a = hold_granule << 4;
+          void'(external_change(a, {$urandom, $urandom}, {$urandom, $urandom}, !tc_tag(a)));
+          hold_triggered = 1;
+        end
+        check_held_request(p);
+        if (s_l1_req_valid[p] && s_l1_req_pair[p] && !(s_l1_req_valid[p ^ 1] && s_l1_req_pair[p ^ 1]))
+          pair_alone_cycles++;
+        if (s_l1_req_valid[p] && s_l1_req_ready[p]) take_l1_request(p);
+      end
+      for (int p = 0; p < 16; p++) begin
+        l1_held[p] <= s_l1_req_valid[p] && !s_l1_req_ready[p];
+        l1_held_addr[p] <= s_l1_req_addr[64*p +: 64];
+        l1_held_be[p] <= s_l1_req_be[8*p +: 8];
+        l1_held_wdata[p] <= s_l1_req_wdata[64*p +: 64];
+      end
+
+      if (s_iss_cpl_valid) take_completion();
+
+      // issue
+      if (iss_valid && s_iss_ready) begin
+        automatic int n = issue_queue.pop_front();
+        on_issue(n);
+        inflight.push_back(n);
+        if (inflight.size() > most_in_flight) most_in_flight = inflight.size();
+        last_progress = cycle;
+      end
+      if ((!iss_valid || s_iss_ready) && issue_queue.size() > 0 && $urandom_range(99) >= issue_gap_percent)
+        drive_issue(issue_queue[0]);
+      else if (!iss_valid || s_iss_ready)
+        iss_valid <= 1'b0;
+
+      // register-file input beats
+      for (int p = 0; p < 16; p++) begin
+        automatic bit taken = vrf_in_valid[p] && s_vrf_in_ready[p];
+        if (taken) void'(input_beats[p].pop_front());
+        if ((!vrf_in_valid[p] || taken) && input_beats[p].size() > 0 && $urandom_range(99) < rf_valid_percent) begin
+          vrf_in_valid[p] <= 1'b1;
+          vrf_in_index[64*p +: 64] <= input_beats[p][0].index;
+          vrf_in_data[64*p +: 64] <= input_beats[p][0].data;
+          vrf_in_mask[8*p +: 8] <= input_beats[p][0].mask;
+          vrf_in_tag[p] <= input_beats[p][0].tag;
+        end else if (!vrf_in_valid[p] || taken) begin
+          vrf_in_valid[p] <= 1'b0;
+        end
+      end
+    end
+
+    // L1 responses go on through a reset, so stale ones arrive after it
+    for (int p = 0; p < 16; p++) begin
+      automatic int k = due_response(p);
+      if (k >= 0) begin
+        automatic l1_response_t response = l1_pending[p][k];
+        l1_pending[p].delete(k);
+        l1_rsp_valid[p] <= 1'b1;
+        if (!in_reset && response.gen != current_gen) stale_l1_responses++;
+        l1_rsp_id[4*p +: 4] <= response.id;
+        l1_rsp_gen[p] <= response.gen;
+        l1_rsp_rdata[64*p +: 64] <= response.rdata;
+        if (response.we && response.pair) begin
+          automatic logic [63:0] granule = response.address >> 4;
+          pair_acked[granule] = pair_acked.exists(granule) ? pair_acked[granule] + 1 : 1;
+        end
+      end else begin
+        l1_rsp_valid[p] <= 1'b0;
+        l1_rsp_rdata[64*p +: 64] <= {$urandom, $urandom};
+      end
+      l1_port_chance[p] <= $urandom_range(99) < l1_ready_percent;
+      if (p < 8) l1_lane_chance[p] <= $urandom_range(99) < l1_ready_percent;
+    end
+
+    // tag controller
+    if (tc_req_ready && s_tc_req_valid) take_tc_request();
+    tc_req_ready <= $urandom_range(99) < tc_ready_percent;
+    if (!s_tc_active) begin
+      // an inactive unit is left out of invalidation rounds
+      while (invalidations_out.size() > 0) apply_change(invalidations_out.pop_front());
+      if (tc_rsp_valid && tc_offer_kind == TRSP_INVALIDATE) begin
+        invalidate_requests.push_front(tc_offer_index);
+        tc_rsp_valid <= 1'b0;
+        tc_offer_kind = 2'd3;
+      end
+    end
+    if (tc_rsp_valid && s_tc_rsp_ready && tc_offer_kind != 2'd3) begin
+      tc_response_taken();
+      offer_tc_response();
+    end else if (!tc_rsp_valid || tc_offer_kind == 2'd3) begin
+      offer_tc_response();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequencing helpers for the runs, stepped on falling edges
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic int add_op(op_t op);
+    ops.push_back(op);
+    issue_queue.push_back(ops.size() - 1);
+    return ops.size() - 1;
+  endfunction
+
+  task automatic wait_idle();
+    while (issue_queue.size() > 0 || inflight.size() > 0) @(negedge clk);
+    idle(4);
+  endtask
+
+  task automatic wait_quiet();
+    longint start;
+    wait_idle();
+    start = cycle;
+    while (acks.size() > 0 || fills.size() > 0 || invalidations_out.size() > 0 || invalidate_requests.size() > 0) begin
+      if (cycle - start > 5000) begin
+        fail($sformatf("watchdog: %0d write acks, %0d fills and %0d invalidations still open", acks.size(),
+                       fills.size(), invalidations_out.size() + invalidate_requests.size()));
+        break;
+      end
+      @(negedge clk);
+    end
+    idle(20);
+  endtask
+
+  task automatic wait_issued(int n);
+    while (ops[n].issued_at < 0 && !ops[n].done) @(negedge clk);
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    axi_request_t request;
+    longint target = axi_done + longint'(axi_queue.size()) + 1;
+    request.write = 1;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    axi_queue.push_back(request);
+    while (axi_done < target) @(negedge clk);
+    void'(axi_results.pop_front());
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    axi_request_t request;
+    longint target = axi_done + longint'(axi_queue.size()) + 1;
+    request.write = 0;
+    request.address = address;
+    request.data = '0;
+    request.strobe = '0;
+    axi_queue.push_back(request);
+    while (axi_done < target) @(negedge clk);
+    data = axi_results.pop_front();
+  endtask
+
+  task automatic check_memory();
+    foreach (shadow_mem[k])
+      if (l1_word(k) != shadow_mem[k])
+        fail($sformatf("memory word %016h holds %016h, expected %016h", k << 3, l1_word(k), shadow_mem[k]));
+    foreach (l1_mem[k])
+      if (!shadow_mem.exists(k) && l1_mem[k] != initial_word(k))
+        fail($sformatf("memory word %016h written to %016h unexpectedly", k << 3, l1_mem[k]));
+    foreach (shadow_tags[k])
+      if (tc_line(k) != shadow_tags[k])
+        fail($sformatf("tag line %h holds %016h, expected %016h", k, tc_line(k), shadow_tags[k]));
+    foreach (tc_tags[k])
+      if (!shadow_tags.exists(k) && tc_tags[k] != initial_tags(k))
+        fail($sformatf("tag line %h changed to %016h unexpectedly", k, tc_tags[k]));
+  endtask
+
+  function automatic void stress(int l1_ready, int l1_low, int l1_high, int tc_ready, int tc_low, int tc_high,
+                                 int rf_valid, int issue_gap);
+    l1_ready_percent = l1_ready;
+    l1_latency_min = l1_low;
+    l1_latency_max = l1_high;
+    tc_ready_percent = tc_ready;
+    tc_latency_min = tc_low;
+    tc_latency_max = tc_high;
+    rf_valid_percent = rf_valid;
+    issue_gap_percent = issue_gap;
+  endfunction
+
+  function automatic void ideal();
+    stress(100, 4, 4, 100, 3, 3, 100, 0);
+  endfunction
+
+  task automatic replay_group(int group, int limit = 1000);
+    int count = 0;
+    for (int row = 0; row < op_table_size && count < limit; row++)
+      if (int'(op_table[row][575:568]) == group) begin
+        void'(add_op(vector_op(row)));
+        count++;
+      end
+  endtask
+
+  function automatic int group_size(int group);
+    int count = 0;
+    for (int row = 0; row < op_table_size; row++) if (int'(op_table[row][575:568]) == group) count++;
+    return count;
+  endfunction
+
+  // a run of completions counted against the model's vectors
+  task automatic vector_check(string name, int group);
+    int count = group_size(group);
+    begin_check(name);
+    replay_group(group);
+    wait_quiet();
+    check_memory();
+    end_check($sformatf("%0d operations from the model", count));
+  endtask
+
+  function automatic real window_rate();
+    longint total = 0;
+    longint running = 0;
+    int low = -1;
+    int high = -1;
+    longint low_count = 0;
+    longint high_count = 0;
+    foreach (rate_log[k]) total += rate_log[k];
+    foreach (rate_log[k]) begin
+      running += rate_log[k];
+      if (low < 0 && running * 5 >= total) begin
+        low = k;
+        low_count = running;
+      end
+      if (high < 0 && running * 5 >= total * 4) begin
+        high = k;
+        high_count = running;
+      end
+    end
+    if (low < 0 || high <= low) return 0.0;
+
+    // capability elements take two beats
+    return real'(high_count - low_count) / real'(high - low) / (rate_kind == 1 ? 2.0 : 1.0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  // index overrides are keyed by op number, so gathers are added one by one
+  function automatic int add_gather(bit cap_elem, int vl, logic [63:0] region, int region_size);
+    op_t op = blank_op();
+    int n;
+    int width = cap_elem ? 16 : 8;
+    op.kind = KIND_INDEXED;
+    op.cap_elem = cap_elem;
+    op.vl = vl;
+    op.address = DATA_BASE;
+    n = add_op(op);
+    for (int i = 0; i < vl; i++)
+      index_override[longint'(n) * 2048 + longint'(i)] =
+          region - DATA_BASE + 64'($urandom_range(region_size / width - 1) * width);
+    return n;
+  endfunction
+
+  task automatic gather_rate(bit cap_elem, int count, int vl, logic [63:0] region, int region_size, output real rate);
+    rate_log.delete();
+    rate_kind = cap_elem ? 1 : 0;
+    measuring = 1;
+    for (int k = 0; k < count; k++) void'(add_gather(cap_elem, vl, region, region_size));
+    wait_idle();
+    measuring = 0;
+    rate = window_rate();
+  endtask
+
+  task automatic stream_rate(logic [1:0] kind, bit store, int count, logic [63:0] region, logic [63:0] stride,
+                             int kind_code, output real rate);
+    rate_log.delete();
+    rate_kind = kind_code;
+    measuring = 1;
+    for (int k = 0; k < count; k++) begin
+      op_t op = blank_op();
+      op.kind = kind;
+      op.store = store;
+      op.vl = 128;
+      op.address = region + 64'(k % 8) * 64'h400;
+      op.stride = stride;
+      void'(add_op(op));
+    end
+    wait_idle();
+    measuring = 0;
+    rate = window_rate();
+  endtask
+
+  task automatic run_workload();
+    real cap_rate;
+    real indexed_rate;
+    real strided_rate;
+    real unit_rate;
+    realtime gather_start;
+    realtime gather_end;
+    ideal();
+
+    begin_check("workload.warm_tag_cache");
+    for (int k = 0; k < 8; k++) begin
+      op_t op = blank_op();
+      op.kind = KIND_UNIT;
+      op.cap_elem = 1;
+      op.vl = 512;
+      op.address = TAGGED_BASE + 64'(k) * 64'h2000;
+      void'(add_op(op));
+    end
+    wait_idle();
+    end_check("");
+
+    begin_check("workload.capability_gather");
+    gather_start = $realtime;
+    gather_rate(1, 24, 128, TAGGED_BASE, 32'h10000, cap_rate);
+    gather_end = $realtime;
+    end_check($sformatf("%0.2f capability elements per cycle", cap_rate));
+
+    // DR-2: the rate at a hit latency of REQ_ENTRIES/2
+    begin_check("workload.indexed_rate");
+    gather_rate(0, 24, 128, DATA_BASE + 64'h10000, 32'h40000, indexed_rate);
+    if (indexed_rate < 16.0) fail($sformatf("indexed gather at %0.2f elements per cycle, below 16", indexed_rate));
+    end_check($sformatf("%0.2f elements per cycle at hit latency %0d", indexed_rate, REQ_ENTRIES / 2));
+
+    begin_check("workload.strided_rate");
+    stream_rate(KIND_STRIDED, 0, 24, DATA_BASE + 64'h60000, 64'd24, 0, strided_rate);
+    if (strided_rate < 16.0) fail($sformatf("strided loads at %0.2f elements per cycle, below 16", strided_rate));
+    end_check($sformatf("%0.2f elements per cycle", strided_rate));
+
+    begin_check("workload.unit_stride_rate");
+    stream_rate(KIND_UNIT, 0, 24, DATA_BASE + 64'h70000, 64'd8, 2, unit_rate);
+    if (unit_rate < 128.0) fail($sformatf("unit-stride loads at %0.2f bytes per cycle, below 128", unit_rate));
+    end_check($sformatf("%0.2f bytes per cycle", unit_rate));
+
+    $display("FIGURE indexed_elements_per_cycle %0.2f", indexed_rate);
+    $display("FIGURE strided_elements_per_cycle %0.2f", strided_rate);
+    $display("FIGURE unit_stride_bytes_per_cycle %0.2f", unit_rate);
+    $display("capability gather: %0.2f elements per cycle (%0.1f bytes per cycle)", cap_rate, cap_rate * 16.0);
+
+    // window of the gather, for the power run
+    $display("FIGURE gather_start_ns %0.2f", gather_start);
+    $display("FIGURE gather_end_ns %0.2f", gather_end);
+  endtask
+
+  task automatic run_loads();
+    stress(70, 1, 12, 80, 2, 20, 80, 20);
+    vector_check("loads.every_kind_and_width", GROUP_LOADS);
+    vector_check("loads.dr6_index_width", GROUP_INDEX_WIDTHS);
+  endtask
+
+  task automatic run_stores();
+    real rate;
+    stress(70, 1, 12, 80, 2, 20, 80, 20);
+    vector_check("stores.every_kind_and_width", GROUP_STORES);
+
+    // DR-8, and masked unit-stride stores keep the tags of granules they skip
+    vector_check("stores.dr8_unit_over_tagged_masked", GROUP_TAGGED_STORES);
+    ideal();
+    begin_check("stores.unit_over_tagged_lines");
+    stream_rate(KIND_UNIT, 1, 16, TAGGED_BASE + 64'h8000, 64'd8, 3, rate);
+    wait_quiet();
+    check_memory();
+    end_check($sformatf("%0.2f bytes per cycle", rate));
+  endtask
+
+  task automatic run_capability();
+    stress(60, 1, 10, 70, 2, 16, 80, 10);
+    vector_check("capability.loads_and_stores", GROUP_CAPABILITY);
+    begin_check("capability.pairs_accepted_whole");
+    if (pairs_whole == 0) fail("no capability pair reached the L1");
+    end_check($sformatf("%0d pairs accepted as a whole, %0d cycles with a half offered alone", pairs_whole,
+                        pair_alone_cycles));
+  endtask
+
+  task automatic run_faults();
+    stress(70, 1, 12, 80, 2, 20, 80, 20);
+    vector_check("faults.every_cause", GROUP_CAUSES);
+    vector_check("faults.fault_only_first_and_masked", GROUP_FAULT_ONLY_FIRST);
+
+    // both slots of a lane failing on different operations, so no fault is lost
+    vector_check("faults.two_slots_on_two_operations", GROUP_TWO_SLOT_FAULTS);
+    check_failing_element_timing();
+    check_held_lane_fault();
+  endtask
+
+  // DR-3: a failing element changes no other element's timing
+  task automatic check_failing_element_timing();
+    longint first_times [longint];
+    int compared = 0;
+    begin_check("faults.dr3_failing_element_timing");
+    ideal();
+    for (int pass = 0; pass < 3; pass++) begin
+      int base_op;
+      wait_quiet();
+      idle(8);
+      while (s_clk_div_phase) @(negedge clk);
+      record_times.delete();
+      base_op = ops.size();
+      record_base = base_op;
+      record_start = cycle;
+      recording = pass > 0;
+      for (int k = 0; k < 4; k++) begin
+        int n = add_gather(k % 2 == 0, 48, TAGGED_BASE + 64'h1000, 32'h800);
+        // same indices in every pass
+        for (int i = 0; i < 48; i++)
+          index_override[longint'(n) * 2048 + longint'(i)] = TAGGED_BASE - DATA_BASE + 64'h1000 + 64'((i * 7 + k * 3) % 128) * 16;
+        if (pass == 2 && k == 1) index_override[longint'(n) * 2048 + 9] = GUARD_ABOVE - DATA_BASE + 64'h400 + 64'h10;
+        if (pass == 2 && k == 2) index_override[longint'(n) * 2048 + 20] = 64'h00FF_0000 - DATA_BASE;
+      end
+      wait_idle();
+      recording = 0;
+      if (pass == 1) first_times = record_times;
+    end
+    foreach (first_times[key]) begin
+      bit failing = (key / 65536 == 1 && (key % 65536) / 16 == 9) || (key / 65536 == 2 && (key % 65536) / 16 == 20);
+      if (failing) continue;
+      compared++;
+      if (!record_times.exists(key)) fail($sformatf("beat %0d missing in the pass with failing elements", key));
+      else if (record_times[key] != first_times[key])
+        fail($sformatf("op +%0d elem %0d slot %0d at cycle %0d with a failing element, %0d without", key / 65536,
+                       (key % 65536) / 16, key % 16, record_times[key], first_times[key]));
+    end
+    end_check($sformatf("%0d beats compared", compared));
+  endtask
+
+  // DR-9: fault in a lane held back while another lane reports a later op's fault
+  task automatic check_held_lane_fault();
+    int a;
+    int b;
+    begin_check("faults.dr9_held_lane_fault");
+    stress(100, 2, 6, 100, 3, 3, 100, 0);
+    slow_lines[(TAGGED_BASE + 64'hF000) >> 10] = 1;
+    a = add_gather(1, 32, TAGGED_BASE + 64'hE000, 32'h400);
+    ops[a].fof = 1;
+    index_override[longint'(a) * 2048 + 5] = TAGGED_BASE + 64'hF000 - DATA_BASE;
+    index_override[longint'(a) * 2048 + 13] = GUARD_ABOVE - DATA_BASE + 64'h800;
+    b = add_gather(0, 16, DATA_BASE + 64'h20000, 32'h1000);
+    index_override[longint'(b) * 2048 + 3] = GUARD_ABOVE - DATA_BASE + 64'h900;
+    wait_idle();
+    if (ops[a].result_vl != 13 || ops[b].elem != 3) fail("scenario set up wrongly");
+    slow_lines.delete();
+    end_check($sformatf("op A trimmed to vl %0d, op B fault at element %0d", ops[a].result_vl, ops[b].elem));
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    int n;
+    begin_check("reset_core.mid_traffic");
+    stress(80, 20, 90, 80, 10, 40, 90, 0);
+    replay_group(GROUP_RANDOM, 20);
+    for (int k = 0; k < 3; k++) void'(add_gather(1, 64, TAGGED_BASE, 32'h10000));
+    idle(150);
+
+    // assert between edges, with traffic and AXI reads running
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    fork
+      begin
+        axi_read(12'h018, value);
+        if (value != 32'h564C_5355) fail($sformatf("ID read during core reset gave %08h", value));
+        axi_write(12'h000, 32'h0000_0001);
+      end
+      idle(30);
+    join
+    @(negedge clk);
+    rst_n = 1'b1;
+    end_check("reset held 30 cycles, AXI went on through it");
+
+    // DR-1: stale responses land in the new generation's entries
+    begin_check("reset_core.first_cycle_access");
+    n = add_gather(1, 64, TAGGED_BASE, 32'h10000);
+    for (int k = 0; k < 6; k++) void'(add_gather(k % 2 == 0, 64, TAGGED_BASE, 32'h10000));
+    wait_idle();
+    if (ready_after_release < 0 || ready_after_release > 4)
+      fail($sformatf("iss_ready rose %0d cycles after the release", ready_after_release));
+    if (ops[n].issued_at < 0) fail("the operation offered at release was not accepted");
+    end_check($sformatf("iss_ready after %0d cycles, %0d stale L1 responses after the release", ready_after_release,
+                        stale_l1_responses));
+
+    begin_check("reset_core.dr1_stale_fill_and_ack");
+    stress(100, 2, 4, 100, 60, 60, 100, 0);
+    begin
+      // line B shares bank and index with line A, with other tags
+      logic [63:0] line_a = 64'h0030_0000;
+      logic [63:0] line_b = line_a + 64'h8_0000;
+      for (int g = 0; g < 64; g++) preset_tag(line_b + 64'(g) * 16, 1'b1);
+      slow_latency = 100;
+      n = add_gather(1, 8, line_a, 32'h400);
+      ops[n].cap = CAP_WHOLE;
+      n = add_op(blank_op());
+      ops[n].store = 1;
+      ops[n].kind = KIND_UNIT;
+      ops[n].cap = CAP_WHOLE;
+      ops[n].address = line_b + 64'h200;
+      ops[n].vl = 8;
+      idle(20);
+      #(period_ns * 0.6);
+      rst_n = 1'b0;
+      idle(3);
+      rst_n = 1'b1;
+      stress(100, 2, 4, 100, 2, 4, 100, 0);
+      slow_lines[line_b >> 10] = 1;
+      n = add_gather(1, 8, line_b, 32'h400);
+      ops[n].cap = CAP_WHOLE;
+      n = add_op(blank_op());
+      ops[n].store = 1;
+      ops[n].kind = KIND_UNIT;
+      ops[n].cap = CAP_WHOLE;
+      ops[n].address = line_b;
+      ops[n].vl = 16;
+      n = add_gather(1, 16, line_b, 32'h400);
+      ops[n].cap = CAP_WHOLE;
+    end
+    wait_quiet();
+    check_memory();
+    slow_lines.delete();
+    slow_latency = 300;
+    if (stale_tc_responses == 0) fail("no stale fill or write acknowledgement reached the unit after the reset");
+    end_check($sformatf("%0d stale tag-controller responses after the release", stale_tc_responses));
+  endtask
+
+  task automatic run_reset_ctl();
+    logic [31:0] value;
+    int held;
+    begin_check("reset_ctl.mid_traffic");
+    stress(80, 2, 12, 80, 2, 12, 90, 0);
+    replay_group(GROUP_RANDOM, 25);
+    idle(60);
+
+    // ENABLE at 0 holds issue until the control reset restores it
+    axi_write(12'h000, 32'h0000_0000);
+    idle(20);
+    held = issue_queue.size();
+    #(period_ns * 0.7);
+    ctl_rst_n = 1'b0;
+    idle(4);
+    repeat (12) begin
+      @(negedge clk);
+      if (ctl_awready || ctl_wready || ctl_bvalid || ctl_arready || ctl_rvalid)
+        fail("an AXI4-Lite ready or valid output is high in ctl reset");
+    end
+    ctl_rst_n = 1'b1;
+    if (held == 0) fail("no operation was waiting on ENABLE at the control reset");
+    wait_idle();
+    end_check($sformatf("%0d operations waited on ENABLE and went on after the control reset", held));
+
+    begin_check("reset_ctl.first_cycle_access");
+    axi_read(12'h018, value);
+    if (value != 32'h564C_5355) fail($sformatf("ID read right after the control reset gave %08h", value));
+    axi_read(12'h000, value);
+    if (value[0] != 1'b1) fail("CTRL.ENABLE is not 1 after the control reset");
+    wait_quiet();
+    check_memory();
+    end_check("");
+  endtask
+
+  // another agent changes a capability; this unit must answer the invalidation
+  function automatic int external_change(logic [63:0] address, logic [63:0] low, logic [63:0] high, bit tag);
+    change_t change;
+    change.write = 0;
+    change.address = address;
+    change.low = low;
+    change.high = high;
+    change.tag = tag;
+    change.mask = '0;
+    change.value = '0;
+    change.gen = 0;
+    change.applied = 0;
+    changes.push_back(change);
+    invalidate_requests.push_back(changes.size() - 1);
+    return changes.size() - 1;
+  endfunction
+
+  task automatic run_tag_races();
+    int changed = 0;
+    begin_check("tag_races.invalidations_under_gather");
+    stress(80, 6, 20, 80, 2, 12, 100, 0);
+    for (int k = 0; k < 30; k++) begin
+      int n = add_gather(1, 64, TAGGED_BASE, 32'h4000);
+
+      // change a granule just after its element has read the tag and sent the L1 read
+      for (int j = 0; j < 3; j++) begin
+        logic [63:0] a = op_address(n, $urandom_range(63));
+        watch_address = a;
+        watch_armed = 1;
+        while (watch_armed && !ops[n].done) @(negedge clk);
+        watch_armed = 0;
+        void'(external_change(a, {$urandom, $urandom}, {$urandom, $urandom}, !tc_tag(a)));
+        changed++;
+      end
+    end
+    wait_quiet();
+    check_memory();
+    if (inv_acks != invalidations_sent)
+      fail($sformatf("%0d INV_ACKs for %0d invalidations", inv_acks, invalidations_sent));
+    end_check($sformatf("%0d changes by another agent, %0d invalidations acknowledged", changed, inv_acks));
+
+    // The L1 holds a read whose element has its tag until the change is
+    // applied, so the element must be replayed to stay consistent.
+    begin_check("tag_races.invalidation_while_read_waits");
+    changed = 0;
+    for (int k = 0; k < 12; k++) begin
+      int n = add_gather(1, 32, TAGGED_BASE + 64'h4000, 32'h2000);
+      hold_granule = op_address(n, $urandom_range(31)) >> 4;
+      hold_triggered = 0;
+      hold_active = 1;
+      while (hold_active && !ops[n].done) @(negedge clk);
+      if (hold_triggered) changed++;
+      hold_active = 0;
+      wait_idle();
+    end
+    if (changed == 0) fail("no held read met its invalidation");
+    end_check($sformatf("%0d held reads met their invalidation", changed));
+
+    // a replayed load must not see this unit's younger store
+    begin_check("tag_races.replay_before_younger_store");
+    stress(100, 20, 20, 100, 3, 3, 100, 0);
+    begin
+      logic [63:0] a = TAGGED_BASE + 64'h5000;
+      int load;
+      int store;
+      load = add_op(blank_op());
+      ops[load].kind = KIND_UNIT;
+      ops[load].cap_elem = 1;
+      ops[load].vl = 16;
+      ops[load].address = a;
+      store = add_op(blank_op());
+      ops[store].kind = KIND_UNIT;
+      ops[store].store = 1;
+      ops[store].cap_elem = 1;
+      ops[store].vl = 16;
+      ops[store].address = a;
+      ops[store].tag_pattern = 64'h5555;
+      wait_issued(load);
+      idle(8);
+      // another granule of the same line, so the store and the change never meet
+      void'(external_change(a + 64'h280, 64'h1111_2222_3333_4444, 64'h5555_6666_7777_8888, 1'b1));
+      wait_quiet();
+    end
+    check_memory();
+    end_check("");
+
+    begin_check("tag_races.flush");
+    begin
+      logic [31:0] value;
+      longint misses_before;
+      void'(add_gather(1, 64, TAGGED_BASE + 64'h8000, 32'h400));
+      wait_quiet();
+      misses_before = total_misses;
+      axi_write(12'h000, 32'h0000_0003);
+      do axi_read(12'h004, value); while (value[1]);
+      void'(add_gather(1, 64, TAGGED_BASE + 64'h8000, 32'h400));
+      wait_quiet();
+      if (total_misses == misses_before) fail("no MISS after a flush of the tag caches");
+      end_check($sformatf("%0d misses after the flush", total_misses - misses_before));
+    end
+  endtask
+
+  // one store held back in one lane by a slow tag miss
+  task automatic run_ordering();
+    logic [63:0] x = DATA_BASE + 64'h30000;
+    logic [63:0] slow = TAGGED_BASE + 64'hC000;
+    int s;
+    int l;
+    stress(100, 2, 4, 100, 3, 3, 100, 0);
+    slow_latency = 200;
+
+    // DR-7: store then load of one address, the store held back in lane 3
+    begin_check("ordering.dr7_store_then_load");
+    slow_lines[slow >> 10] = 1;
+    s = add_op(blank_op());
+    ops[s].kind = KIND_INDEXED;
+    ops[s].store = 1;
+    ops[s].vl = 32;
+    ops[s].address = DATA_BASE;
+    for (int i = 0; i < 32; i++) index_override[longint'(s) * 2048 + i] = x - DATA_BASE + 64'h1000 + 64'(i) * 8;
+    index_override[longint'(s) * 2048 + 6] = slow - DATA_BASE;
+    index_override[longint'(s) * 2048 + 22] = x - DATA_BASE;
+    l = add_op(blank_op());
+    ops[l].kind = KIND_UNIT;
+    ops[l].vl = 16;
+    ops[l].address = x - 64'd80;
+    wait_quiet();
+    check_memory();
+    end_check("");
+
+    // load then store, the load held back in lane 3
+    begin_check("ordering.dr7_load_then_store");
+    slow_lines.delete();
+    slow_lines[(slow + 64'h400) >> 10] = 1;
+    l = add_gather(1, 16, TAGGED_BASE + 64'h3000, 32'h100);
+    index_override[longint'(l) * 2048 + 3] = slow + 64'h400 - DATA_BASE;
+    index_override[longint'(l) * 2048 + 11] = TAGGED_BASE + 64'h3800 - DATA_BASE;
+    s = add_op(blank_op());
+    ops[s].kind = KIND_UNIT;
+    ops[s].store = 1;
+    ops[s].vl = 16;
+    ops[s].address = TAGGED_BASE + 64'h3800 - 64'd80;
+    wait_quiet();
+    check_memory();
+    end_check("");
+
+    // an older store must not overwrite a younger one
+    begin_check("ordering.older_store_after_younger");
+    slow_lines.delete();
+    slow_lines[(slow + 64'h800) >> 10] = 1;
+    s = add_op(blank_op());
+    ops[s].kind = KIND_INDEXED;
+    ops[s].store = 1;
+    ops[s].vl = 32;
+    ops[s].address = DATA_BASE;
+    for (int i = 0; i < 32; i++) index_override[longint'(s) * 2048 + i] = x - DATA_BASE + 64'h2000 + 64'(i) * 8;
+    index_override[longint'(s) * 2048 + 6] = slow + 64'h800 - DATA_BASE;
+    index_override[longint'(s) * 2048 + 22] = x + 64'h100 - DATA_BASE;
+    l = add_op(blank_op());
+    ops[l].kind = KIND_UNIT;
+    ops[l].store = 1;
+    ops[l].vl = 16;
+    ops[l].address = x + 64'h100 - 64'd80;
+    wait_quiet();
+    check_memory();
+    end_check("");
+
+    // a data store racing a tag-setting capability store
+    begin_check("ordering.data_store_and_tag_set");
+    slow_lines.delete();
+    stress(70, 1, 15, 70, 1, 15, 90, 0);
+    for (int k = 0; k < 48; k++) begin
+      logic [63:0] a = TAGGED_BASE + 64'hA000 + 64'(k) * 64'h40;
+      op_t capability_store = blank_op();
+      op_t data_store = blank_op();
+      capability_store.kind = KIND_STRIDED;
+      capability_store.store = 1;
+      capability_store.cap_elem = 1;
+      capability_store.vl = 4;
+      capability_store.stride = 64'h10;
+      capability_store.address = a;
+      capability_store.tag_pattern = '1;
+      data_store.kind = KIND_UNIT;
+      data_store.store = 1;
+      data_store.eew = 2'd2;
+      data_store.vl = 2;
+      data_store.address = a + 64'h10 * 64'(k % 4);
+
+      // even rounds set the tag first, odd rounds clear it first
+      if (k % 2 == 0) begin
+        void'(add_op(capability_store));
+        void'(add_op(data_store));
+      end else begin
+        void'(add_op(data_store));
+        void'(add_op(capability_store));
+      end
+    end
+    wait_quiet();
+    check_memory();
+    end_check("");
+    slow_latency = 300;
+  endtask
+
+  // DR-5: long miss under back-to-back operations
+  task automatic run_long_miss();
+    int n;
+    begin_check("long_miss.return_buffer_wrap");
+    stress(90, 2, 6, 100, 3, 3, 100, 0);
+    slow_lines[(TAGGED_BASE + 64'hD000) >> 10] = 1;
+    n = add_gather(1, 8, TAGGED_BASE, 32'h400);
+    index_override[longint'(n) * 2048 + 0] = TAGGED_BASE + 64'hD000 - DATA_BASE;
+    for (int k = 0; k < 5; k++) begin
+      op_t op = blank_op();
+      op.kind = KIND_INDEXED;
+      op.eew = 2'd0;
+      op.vl = 1024;
+      op.address = DATA_BASE + 64'h40000;
+      op.index_base = 64'(k) * 64'h400;
+      op.index_step = 64'd1;
+      op.masked = k >= 3;
+      op.mask_pattern = {$urandom, $urandom};
+      if (k == 4) begin
+        op.bad_element = 700;
+        op.bad_index = GUARD_ABOVE - op.address;
+      end
+      void'(add_op(op));
+    end
+    wait_quiet();
+    check_memory();
+    slow_lines.delete();
+    end_check($sformatf("slot 0 of lane 0 waited %0d cycles on a tag fill", slow_latency));
+
+    begin_check("long_miss.masked_and_failing");
+    stress(60, 1, 30, 60, 1, 40, 70, 10);
+    for (int k = 0; k < 16; k++) begin
+      op_t op = blank_op();
+      op.kind = k % 3 == 0 ? KIND_STRIDED : KIND_INDEXED;
+      op.cap_elem = k % 4 == 1;
+      op.eew = 2'(k % 4);
+      op.vl = 64;
+      op.address = TAGGED_BASE + 64'(k) * 64'h400;
+      op.stride = op.cap_elem ? 64'd32 : 64'(1 << op.eew);
+      op.index_step = op.cap_elem ? 64'd16 : 64'(1 << op.eew);
+      op.masked = 1;
+      op.mask_pattern = {$urandom, $urandom};
+      op.bad_element = k;
+      op.bad_index = GUARD_ABOVE - op.address;
+      op.store = k % 5 == 2;
+      void'(add_op(op));
+    end
+    wait_quiet();
+    check_memory();
+    end_check("");
+  endtask
+
+  task automatic run_control();
+    logic [31:0] value;
+    int n;
+    begin_check("control.id_and_unmapped");
+    axi_read(12'h018, value);
+    if (value != 32'h564C_5355) fail($sformatf("ID reads %08h", value));
+    axi_read(12'h100, value);
+    if (value != 0) fail($sformatf("unmapped address reads %08h", value));
+    axi_write(12'h000, 32'h0, 4'h0);
+    axi_read(12'h000, value);
+    if (value[0] != 1'b1) fail("a write with no strobe changed CTRL");
+    end_check("");
+
+    begin_check("control.enable_holds_issue");
+    axi_write(12'h000, 32'h0);
+    n = add_op(blank_op());
+    idle(40);
+    if (ops[n].issued_at >= 0) fail("an operation was accepted with ENABLE at 0");
+    axi_write(12'h000, 32'h1);
+    wait_idle();
+    end_check("");
+
+    begin_check("control.counters_and_fault");
+    axi_read(12'h008, value);
+    if (value[0]) axi_write(12'h008, 32'h1);
+    replay_group(GROUP_CAUSES, 12);
+    wait_quiet();
+    axi_read(12'h00C, value);
+    if (longint'(value) != total_completions) fail($sformatf("OPS reads %0d, %0d completions seen", value, total_completions));
+    axi_read(12'h010, value);
+    if (longint'(value) != total_faults) fail($sformatf("FAULTS reads %0d, %0d faults seen", value, total_faults));
+    axi_read(12'h014, value);
+    if (longint'(value) != total_misses) fail($sformatf("TAG_MISSES reads %0d, %0d MISS messages seen", value, total_misses));
+    axi_read(12'h008, value);
+    begin
+      int first = -1;
+      foreach (ops[k]) if (first < 0 && ops[k].done && ops[k].fault) first = k;
+      if (first < 0 || !value[0] || value[7:4] != ops[first].cause || int'(value[26:16]) != ops[first].elem)
+        fail($sformatf("FAULT reads %08h", value));
+    end
+    axi_write(12'h008, 32'h1);
+    axi_read(12'h008, value);
+    if (value[0]) fail("FAULT.VALID did not clear on a write of 1");
+    axi_read(12'h004, value);
+    if (value[0]) fail("STATUS.BUSY set while idle");
+    end_check("");
+  endtask
+
+  task automatic run_random();
+    for (int round = 0; round < 2; round++) begin
+      stress($urandom_range(100, 40), 1, $urandom_range(30, 2), $urandom_range(100, 40), 1, $urandom_range(30, 2),
+             $urandom_range(100, 50), $urandom_range(30));
+      vector_check($sformatf("random.round%0d", round), GROUP_RANDOM);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Top sequence
+
+  initial begin
+    string test;
+    int seed;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($value$plusargs("stall_limit=%d", stall_limit)) cycle_limit = 100 * longint'(stall_limit);
+
+    foreach (cap_table[k]) cap_table[k] = '0;
+    foreach (op_table[k]) op_table[k] = '0;
+    $readmemh("tests/cases/caps.hex", cap_table);
+    $readmemh("tests/cases/ops.hex", op_table);
+    while (op_table_size < 512 && op_table[op_table_size][575:568] != 0) op_table_size++;
+    $display("run %s: %0d capabilities, %0d operation vectors", test, 12, op_table_size);
+
+    // both resets at power-up
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    idle(6);
+    ctl_rst_n = 1'b1;
+    rst_n = 1'b1;
+    idle(6);
+
+    begin_check("power_up");
+    if (op_table_size == 0 || cap_word(CAP_DATA) == '0) fail("test vectors not found in tests/cases");
+    end_check("");
+
+    case (test)
+      "workload": run_workload();
+      "loads": run_loads();
+      "stores": run_stores();
+      "capability": run_capability();
+      "faults": run_faults();
+      "reset_core": run_reset_core();
+      "reset_ctl": run_reset_ctl();
+      "tag_races": run_tag_races();
+      "ordering": run_ordering();
+      "long_miss": run_long_miss();
+      "control": run_control();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_quiet();
+    $display("run %s: %0d cycles, %0d operations (at most %0d accepted and not complete), %0d L1 requests, %0d tag misses, %0d tag writes, %0d errors",
+             test, cycle, total_completions, most_in_flight, l1_accepted, total_misses, tag_writes, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
