@@ -12,9 +12,11 @@
     "top": "vlsu_tb",
     "files": ["tb/vlsu_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=loads", "+test=stores", "+test=capability", "+test=faults",
+                 "+test=reset_core", "+test=reset_ctl", "+test=tag_races", "+test=ordering", "+test=long_miss",
+                 "+test=control", "+test=random +seed=7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/vlsu_model.py",

@@ -11,7 +11,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=loads", "+test=stores", "+test=faults", "+test=timing", "+test=misses",
+                 "+test=invalidate", "+test=reset", "+test=longmiss", "+test=twofaults", "+test=order", "+test=random"]
   },
   "spec": "doc/interface.rst",
   "model": "model/vlsu_model.py",

@@ -26,8 +26,8 @@ channels            at most 12 um (about 11 um now)
 die width           8 lane widths and 9 channels
 ==================  =========================================================
 
-With the lane at 139.37 x 139.59 um, from its floorplan, the die is
-1213.65 x 181.71 um. The plan's 96 um lane gives about 870 x 140 um.
+With the lane at 137.70 um square, from its first placement, the die is
+1199.88 x 179.82 um. The plan's 96 um lane gives about 870 x 140 um.
 
 South edge
 ----------
@@ -73,8 +73,8 @@ l1_rsp_gen          1
 l1_rsp_rdata        64
 ==================  =====  ==================================================
 
-With the current lane, slot ``2l``'s bits span 1.09 to 39.76 um from the
-lane's west edge and slot ``2l + 1``'s 99.51 to 138.18 um.
+With the current lane, slot ``2l``'s bits span 1.09 to 39.32 um from the
+lane's west edge and slot ``2l + 1``'s 98.29 to 136.52 um.
 
 ``clk`` and ``rst_n`` lie at the middle of the south edge, in the channel
 between lanes 3 and 4, with the ``iss_`` pins on both sides of them in name

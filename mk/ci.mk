@@ -1,7 +1,8 @@
 # Continuous integration
 
 CI_DIR = build/ci
-CI_THREADS = 4
+CI_THREADS ?= 4
+CI_JOBS ?= 4
 CI_LEVELS = vlsu vlsu_lane
 
 # Set CI_MUTANTS to no to leave the mutants out while a bench still fails
@@ -10,6 +11,9 @@ CI_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 comma = ,
 
 CI_STEPS = $(addprefix signoff-,$(CI_LEVELS)) lane-flow lane-early top-early floorplan floorplan-case model
+
+# ORFS's own makefile runs its steps one at a time, so the flow steps start
+# their makes with -j1 and keep their threads in NUM_CORES.
 
 # Run one step, keep its log and record its verdict
 # A step never stops make, so that every step runs and is counted.
@@ -34,7 +38,7 @@ ci:
 	@mkdir -p $(CI_DIR)/status
 	@echo "ci: steps $(CI_STEPS)"
 	@date +%s > $(CI_DIR)/start
-	@$(MAKE) --no-print-directory -j 4 ci-steps
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps
 	@echo "ci: all steps took $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
 	@passed=$$(grep -lx passed $(CI_DIR)/status/* | wc -l); \
 	failed=$$(grep -Lx passed $(CI_DIR)/status/* | wc -l); \
@@ -47,19 +51,19 @@ ci:
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 # Function checks of both levels
-ci-signoff-%:
+$(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
 	$(call ci_step,signoff-$*,signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/$*)
 
 # Lane flow through global placement, held to its logs
 ci-lane-flow:
-	$(call ci_step,lane-flow,$(MAKE) --no-print-directory lane-place && scripts/check_flow_logs.sh build/lane/logs/asap7/vlsu_lane/base)
+	$(call ci_step,lane-flow,$(MAKE) --no-print-directory -j1 lane-place && scripts/check_flow_logs.sh build/lane/logs/asap7/vlsu_lane/base)
 
 # Early sign-off of the placed lane and the synthesized top
 ci-lane-early: ci-lane-flow
 	$(call ci_step,lane-early,$(call ci_needs,lane-flow) && signoff run signoff/vlsu_lane.toml -j $(CI_THREADS) --early build/lane/placed.odb --out $(CI_DIR)/vlsu_lane.early)
 
 ci-top-early:
-	$(call ci_step,top-early,$(MAKE) --no-print-directory top-synth && signoff run signoff/vlsu.toml -j $(CI_THREADS) --early build/top/synth.v --out $(CI_DIR)/vlsu.early)
+	$(call ci_step,top-early,$(MAKE) --no-print-directory -j1 top-synth && signoff run signoff/vlsu.toml -j $(CI_THREADS) --early build/top/synth.v --out $(CI_DIR)/vlsu.early)
 
 # Floorplan and scan targets of the placed lane, and the check's failing case
 ci-floorplan: ci-lane-flow

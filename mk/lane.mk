@@ -35,14 +35,14 @@ lane-final: lane-route
 	$(LANE_FLOW) finish
 
 # Hold the placed lane's constraints and taps to the limits
-lane-early: lane-place
+lane-early:
 	signoff run signoff/vlsu_lane.toml -j $(LANE_THREADS) --early build/lane/placed.odb --out build/flow_scratch/early
 
 # Report timing and cells of the placed lane
-lane-report: lane-place
+lane-report:
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=lane_report_place
 
 # Draw the placed lane
-lane-picture: lane-place
+lane-picture:
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/picture.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=lane_picture
 	klayout -zz -rd boxes=$(LANE_WORK)/objects/asap7/vlsu_lane/base/3_place_boxes.txt -rd picture=runs/lane_place.png -r flow/lane/picture.py

@@ -223,7 +223,6 @@ ruleset in0 : Input; in1 : Input; done0 : boolean; done1 : boolean do
     invalidate : boolean;
     invalidate_line : Line;
     winner : SlotIndex;
-    start_e4 : array [SlotIndex] of Element;
     cycle_start_valid : boolean;
     cycle_start_line : Line;
     cycle_start_tag : boolean;
@@ -240,7 +239,6 @@ ruleset in0 : Input; in1 : Input; done0 : boolean; done1 : boolean do
       undefine cycle_start_line;
       undefine cycle_start_tag;
     end;
-    start_e4 := e4;
     fill_written := false;
     invalidate := false;
     undefine invalidate_line;

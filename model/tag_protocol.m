@@ -1169,8 +1169,8 @@ ruleset g : Granule; cap : boolean do
   end;
 
   rule "other agent starts a tag change"
-    other_step = OTHER_IDLE & other_left > 0 & mem_tag[g] != cap & tc_count < QUEUE_DEPTH
-    & (!HOLD_MISS_IN_ROUND | tc_state = TC_IDLE)
+    other_step = OTHER_IDLE & other_left > 0 & tc_count < QUEUE_DEPTH
+    & (RESERVE_LINE | (mem_tag[g] != cap & (!HOLD_MISS_IN_ROUND | tc_state = TC_IDLE)))
   ==>
   var
     mask : Tags;
@@ -1264,7 +1264,8 @@ invariant "plain data is never tagged"
 -- makes progress is either the finished one or a deadlock, which the checker
 -- reports. This rule keeps the finished state from looking like one.
 rule "everything finished"
-  !ops[0].valid & !ops[1].valid & tc_state = TC_IDLE & tc_count = 0
+  ops_left = 0 & other_left = 0 & resets_left = 0 & active
+  & !ops[0].valid & !ops[1].valid & tc_state = TC_IDLE & tc_count = 0
   & other_step = OTHER_IDLE
 ==>
 begin

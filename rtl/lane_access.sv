@@ -45,6 +45,7 @@ module lane_access
   input  logic [1:0]              free_valid,
   input  logic [1:0][ENTRY_W-1:0] free_id,
   input  logic [1:0]              recycle,
+  input  logic                    recycle_pair,
   input  logic [7:0]              l1_rsp_id,
   output logic [1:0]              take_valid,
   output logic [1:0][ENTRY_W-1:0] take_id,
@@ -159,30 +160,43 @@ module lane_access
   logic              write_sent;
   logic [1:0]        write_wait;
   logic [LINE_W-1:0] write_line;
-  logic [7:0]   write_rows [2];
-  logic [5:0]   write_granule [2];
+  logic [7:0]        write_rows [2];
+  logic [5:0]        write_granule [2];
   logic              write_set;
+  logic [63:0]       write_mask;
+  logic              write_acked;
   logic              write_create;
   logic [LINE_W-1:0] create_line;
-  logic [7:0]   create_rows [2];
-  logic [5:0]   create_granule [2];
+  logic [7:0]        create_rows [2];
+  logic [5:0]        create_granule [2];
+  logic [63:0]       create_mask;
   logic              create_set;
   logic [1:0]        create_wait;
   logic              write_go;
+  logic [1:0]        bank_update;
+  logic [1:0]        bank_update_busy;
+  logic [1:0]        bank_port_busy;
 
   assign tag_idle = !write_pending;
 
+  // The write stays pending until its acknowledgement and the own bank's update
+  // are both done, so lookups after it need no correction
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      write_acked <= 1'b0;
       write_sent <= 1'b0;
       write_wait <= '0;
     end else if (write_create) begin
       write_pending <= 1'b1;
+      write_acked <= 1'b0;
       write_sent <= 1'b0;
       write_wait <= create_wait;
     end else begin
       if (ack_seen) begin
+        write_acked <= 1'b1;
+      end
+      if ((ack_seen || write_acked) && bank_update_busy == 2'b00) begin
         write_pending <= 1'b0;
       end
       if (write_go) begin
@@ -215,8 +229,6 @@ module lane_access
   logic [1:0][LINE_W-1:0] bank_wait_line;
   logic [1:0]             bank_miss_unsent;
   logic [1:0]             bank_fill_taken;
-  logic [1:0]             bank_drop;
-  logic [7:0]             drop_index;
 
   // Last fill taken, so that elements that read just before it lands still see it
   logic                   recent_valid;
@@ -243,8 +255,12 @@ module lane_access
       .fill_taken       (bank_fill_taken[bank]),
       .invalidate_valid (invalidate_seen && response_line[0] == 1'(bank)),
       .invalidate_index (response_line[8:1]),
-      .drop_valid       (bank_drop[bank]),
-      .drop_index       (drop_index),
+      .update_valid     (bank_update[bank]),
+      .update_line      (create_line),
+      .update_mask      (create_mask),
+      .update_set       (create_set),
+      .update_busy      (bank_update_busy[bank]),
+      .port_busy        (bank_port_busy[bank]),
       .flush            (flush)
     );
   end
@@ -369,6 +385,17 @@ module lane_access
     end
   end
 
+  // Correct lookups of a line that this unit's pending write changes
+  logic [1:0] e3_patch;
+  logic [1:0] e4_patch;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      e3_patch[slot] = write_pending && e3_address[slot][52:10] == write_line && write_mask[e3_address[slot][9:4]];
+      e4_patch[slot] = write_pending && e4_address[slot][52:10] == write_line && write_mask[e4_address[slot][9:4]];
+    end
+  end
+
   // E3 is done once its lookup is read or saved
   logic [1:0] e3_done;
   logic       e4_empty_next;
@@ -412,9 +439,9 @@ module lane_access
         if (!bank_lookup[bank]) begin
           bank_lookup[bank] = 1'b1;
           bank_lookup_index[bank] = candidate_address[slot][18:11];
-          served[slot] = !bank_fill_taken[bank];
+          served[slot] = !bank_port_busy[bank];
         end else if (slot == 1 && candidate_address[0][52:10] == candidate_address[1][52:10]) begin
-          served[slot] = !bank_fill_taken[bank];
+          served[slot] = !bank_port_busy[bank];
         end
       end
     end
@@ -478,7 +505,9 @@ module lane_access
         e3_clear_rows[slot] <= e2_clear_rows[slot];
       end else if (e3_fresh[slot]) begin
         e3_hit[slot] <= e3_compare[slot][1];
-        e3_bit[slot] <= e3_compare[slot][0];
+        e3_bit[slot] <= e3_patch[slot] ? write_set : e3_compare[slot][0];
+      end else if (e3_patch[slot]) begin
+        e3_bit[slot] <= write_set;
       end
     end
   end
@@ -505,6 +534,9 @@ module lane_access
       if (e4_stale[slot]) begin
         result_hit[slot] = recent_match[slot];
         result_bit[slot] = recent_bits[e4_address[slot][9:4]];
+      end
+      if (e4_patch[slot]) begin
+        result_bit[slot] = write_set;
       end
     end
   end
@@ -644,40 +676,48 @@ module lane_access
   logic [1:0]              port_offer;
   logic [1:0]              port_accept;
 
-  // Bind a tracking entry as a request is first offered: an idle one, or when all
-  // are busy, the one whose response arrives on the same port in this cycle. That
-  // reuse in the response's own cycle is what lets REQ_ENTRIES entries carry two
-  // requests per cycle at a hit latency of REQ_ENTRIES/2, and it costs a path of
-  // two gates from l1_rsp_valid, l1_rsp_gen and l1_rsp_id to l1_req_valid and l1_req_id.
+  // Bind a tracking entry as a request is first offered, an idle one or else one
+  // that a response frees in this same cycle. Reuse in the response's own cycle is
+  // what lets REQ_ENTRIES entries carry two requests per cycle at a hit latency of
+  // REQ_ENTRIES/2. It leaves a short path from l1_rsp_valid, l1_rsp_gen and
+  // l1_rsp_id to l1_req_valid and l1_req_id, which the port budgets must allow.
   logic [1:0]              bind_idle;
   logic [1:0]              bind_recycle;
   logic [1:0][ENTRY_W-1:0] bind_id;
+  logic [3:0]              source_valid;
+  logic [3:0][ENTRY_W-1:0] source_id;
+  logic [3:0]              source_used;
+  logic [3:0]              open_sources;
+  logic [3:0]              chosen;
+
+  // Candidates: the two idle entries, then the entries freed by this cycle's responses
   always_comb begin
+    source_valid = {recycle[1], recycle[0] || recycle_pair, free_valid[1], free_valid[0]};
+    source_id = {l1_rsp_id[7:4], l1_rsp_id[3:0], free_id[1], free_id[0]};
+    source_used = '0;
     bind_idle = '0;
     bind_recycle = '0;
-    bind_id[0] = free_id[0];
-    bind_id[1] = free_id[1];
-    if (port_valid[0] && !port_bound[0] && port_pair[0]) begin
-      bind_idle = {2{free_valid[0]}};
-      bind_id[1] = free_id[0];
-    end else begin
-      if (port_valid[0] && !port_bound[0]) begin
-        if (free_valid[0]) begin
-          bind_idle[0] = 1'b1;
-        end else begin
-          bind_recycle[0] = recycle[0];
-          bind_id[0] = l1_rsp_id[3:0];
+    bind_id = '0;
+    for (int port = 0; port < 2; port++) begin
+      open_sources = source_valid & ~source_used;
+      chosen = open_sources & (~open_sources + 4'd1);
+      if (port_valid[port] && !port_bound[port] && !(port == 1 && port_pair[1])) begin
+        for (int source = 0; source < 4; source++) begin
+          if (chosen[source]) begin
+            bind_idle[port] = source < 2;
+            bind_recycle[port] = source >= 2;
+            bind_id[port] = source_id[source];
+          end
         end
+        source_used = source_used | chosen;
       end
-      if (port_valid[1] && !port_bound[1]) begin
-        if (bind_idle[0] ? free_valid[1] : free_valid[0]) begin
-          bind_idle[1] = 1'b1;
-          bind_id[1] = bind_idle[0] ? free_id[1] : free_id[0];
-        end else begin
-          bind_recycle[1] = recycle[1];
-          bind_id[1] = l1_rsp_id[7:4];
-        end
-      end
+    end
+
+    // Both halves of a pair go out with one entry
+    if (port_pair[0] && port_valid[0] && !port_bound[0]) begin
+      bind_idle[1] = bind_idle[0];
+      bind_recycle[1] = bind_recycle[0];
+      bind_id[1] = bind_id[0];
     end
   end
 
@@ -700,7 +740,7 @@ module lane_access
 
   // Take the entry with the request's own fields
   always_comb begin
-    take_pair = port_pair[0] && bind_idle[0];
+    take_pair = port_pair[0] && (bind_idle[0] || bind_recycle[0]);
     for (int port = 0; port < 2; port++) begin
       take_valid[port] = port_valid[port] && !port_bound[port] && (bind_idle[port] || bind_recycle[port]);
       take_id[port] = bind_id[port];
@@ -831,8 +871,7 @@ module lane_access
     create_granule[1] = e4_address[1][9:4];
     create_set = 1'b0;
     create_wait = '0;
-    bank_drop = '0;
-    drop_index = '0;
+    bank_update = '0;
     if (clear_now[0]) begin
       write_create = 1'b1;
       create_rows[0] = e4_clear_rows[0];
@@ -848,8 +887,7 @@ module lane_access
       create_wait = 2'd2;
     end
     if (write_create) begin
-      bank_drop[create_line[0]] = 1'b1;
-      drop_index = create_line[8:1];
+      bank_update[create_line[0]] = 1'b1;
     end
   end
 
@@ -879,7 +917,7 @@ module lane_access
           if (e4_fresh[slot] || recent_match[slot]) begin
             e4_looked[slot] <= 1'b1;
           end
-          if (tag_wait[slot] || e4_invalidated[slot]) begin
+          if (e4_invalidated[slot]) begin
             e4_stale[slot] <= !e4_cleared[slot];
             e4_tag_done[slot] <= 1'b0;
           end else if (recent_match[slot]) begin
@@ -914,11 +952,13 @@ module lane_access
         e4_store_tag[slot] <= e3_store_tag[slot];
         e4_clear_rows[slot] <= e3_clear_rows[slot];
         e4_hit[slot] <= e3_fresh[slot] ? e3_compare[slot][1] : e3_hit[slot];
-        e4_bit[slot] <= e3_fresh[slot] ? e3_compare[slot][0] : e3_bit[slot];
+        e4_bit[slot] <= e3_patch[slot] ? write_set : e3_fresh[slot] ? e3_compare[slot][0] : e3_bit[slot];
       end else begin
         if (e4_fresh[slot] || recent_match[slot]) begin
           e4_hit[slot] <= result_hit[slot];
           e4_bit[slot] <= result_bit[slot];
+        end else if (e4_patch[slot]) begin
+          e4_bit[slot] <= write_set;
         end
         if (tag_ready[slot] && !e4_tag_done[slot]) begin
           e4_tag[slot] <= tag_value[slot];
@@ -985,19 +1025,19 @@ module lane_access
     end
   end
 
-  // The write registers hold still until the acknowledgement, so they drive the mask and value
-  logic [63:0] write_mask;
-
-  // Each row further on is eight granules on in the line
+  // Expand write masks, each row further on being eight granules on in the line
   always_comb begin
     write_mask = '0;
+    create_mask = '0;
     for (int slot = 0; slot < 2; slot++) begin
       for (int k = 0; k < 8; k++) begin
         write_mask = write_mask | (64'(write_rows[slot][k]) << (write_granule[slot] + 6'(8 * k)));
+        create_mask = create_mask | (64'(create_rows[slot][k]) << (create_granule[slot] + 6'(8 * k)));
       end
     end
   end
 
+  // The write registers hold still until the acknowledgement, so they drive the mask and value
   assign tag_req_mask = tag_req_kind == TREQ_WRITE ? write_mask : '0;
   assign tag_req_value = tag_req_kind == TREQ_WRITE && write_set ? write_mask : '0;
 

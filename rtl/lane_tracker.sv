@@ -11,6 +11,7 @@ module lane_tracker
   output logic [1:0]              free_valid,
   output logic [1:0][ENTRY_W-1:0] free_id,
   output logic [1:0]              recycle,
+  output logic                    recycle_pair,
 
   // entries taken as requests are first offered, one for a capability pair
   input  logic [1:0]              take_valid,
@@ -134,9 +135,11 @@ module lane_tracker
   // request path reads this with the response's own id, so it must be settled
   // before the cycle starts.
   logic [ENTRIES-1:0] last_half [2];
+  logic [ENTRIES-1:0] whole_pair;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      whole_pair[entry] = state[entry] == BUSY && waiting[entry] == 2'b11 && !replay[entry];
       for (int p = 0; p < 2; p++) begin
         last_half[p][entry] = state[entry] == BUSY && waiting[entry] == 2'(1 << p) && !replay[entry];
       end
@@ -144,6 +147,10 @@ module lane_tracker
     for (int p = 0; p < 2; p++) begin
       recycle[p] = rsp_valid[p] && rsp_gen[p] == generation && last_half[p][index(rsp_id[p])];
     end
+
+    // Both halves of a pair in one cycle free its entry for either port
+    recycle_pair = rsp_valid == 2'b11 && rsp_gen[0] == generation && rsp_gen[1] == generation &&
+                   rsp_id[0] == rsp_id[1] && whole_pair[index(rsp_id[0])];
   end
 
   // Replay one held pair at a time

@@ -26,11 +26,21 @@ module tag_bank
   input  logic [63:0]       fill_data,
   output logic              fill_taken,
 
-  // line drops by index
+  // this unit's own tag write, applied to a cached line by read, modify and write
+  input  logic              update_valid,
+  input  logic [LINE_W-1:0] update_line,
+  input  logic [63:0]       update_mask,
+  input  logic              update_set,
+  output logic              update_busy,
+
+  // lookups wait while fills and updates hold the port
+  output logic              port_busy,
+
+  // invalidation by index, without comparing
   input  logic              invalidate_valid,
   input  logic [7:0]        invalidate_index,
-  input  logic              drop_valid,
-  input  logic [7:0]        drop_index,
+
+  // every line invalid
   input  logic              flush
 );
 
@@ -42,20 +52,89 @@ module tag_bank
   // SRAM input registers
   logic         memory_enable;
   logic         memory_write;
+  logic         memory_fill;
   logic [7:0]   memory_index;
   logic [33:0]  memory_tag;
   logic [63:0]  memory_bits;
 
   assign fill_taken = fill_valid && waiting && (fill_line == wait_line);
 
-  // Fill writes take the port ahead of lookups
+  // Own tag writes: read the line, then write it back changed if it is still cached
+  typedef enum logic [1:0] {
+    UPDATE_IDLE,
+    UPDATE_READ,
+    UPDATE_WAIT,
+    UPDATE_WRITE
+  } update_state_t;
+
+  update_state_t     update_state;
+  logic [LINE_W-1:0] update_target;
+  logic [63:0]       update_bits_mask;
+  logic              update_value;
+  logic              update_read_now;
+  logic              update_write_now;
+  logic              update_hit;
+  logic [63:0]       updated_bits;
+
+  assign update_busy = update_state != UPDATE_IDLE;
+  assign update_read_now = update_state == UPDATE_READ && !fill_taken;
+  assign update_hit = line_valid[update_target[8:1]] && read_tag == update_target[42:9];
+  assign update_write_now = update_state == UPDATE_WRITE && !fill_taken && update_hit;
+  assign updated_bits = (read_bits & ~update_bits_mask) | (update_value ? update_bits_mask : 64'd0);
+  assign port_busy = fill_taken || update_read_now || update_write_now;
+
+  // A fill between the read and the write may change the line, so the update starts over
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_state <= UPDATE_IDLE;
+    end else begin
+      case (update_state)
+        UPDATE_IDLE: begin
+          if (update_valid) begin
+            update_state <= UPDATE_READ;
+          end
+        end
+        UPDATE_READ: begin
+          if (update_read_now) begin
+            update_state <= UPDATE_WAIT;
+          end
+        end
+        UPDATE_WAIT: begin
+          if (fill_taken) begin
+            update_state <= UPDATE_READ;
+          end else begin
+            update_state <= UPDATE_WRITE;
+          end
+        end
+        default: begin
+          if (fill_taken) begin
+            update_state <= UPDATE_READ;
+          end else begin
+            update_state <= UPDATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_state == UPDATE_IDLE && update_valid) begin
+      update_target <= update_line;
+      update_bits_mask <= update_mask;
+      update_value <= update_set;
+    end
+  end
+
+  // Fills take the port ahead of updates, and updates ahead of lookups
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
+      memory_fill <= 1'b0;
     end else begin
-      memory_enable <= fill_taken || lookup_valid;
-      memory_write <= fill_taken;
+      memory_enable <= fill_taken || update_read_now || update_write_now || lookup_valid;
+      memory_write <= fill_taken || update_write_now;
+      memory_fill <= fill_taken;
     end
   end
 
@@ -64,6 +143,12 @@ module tag_bank
       memory_index <= fill_line[8:1];
       memory_tag <= fill_line[42:9];
       memory_bits <= fill_data;
+    end else if (update_read_now) begin
+      memory_index <= update_target[8:1];
+    end else if (update_write_now) begin
+      memory_index <= update_target[8:1];
+      memory_tag <= update_target[42:9];
+      memory_bits <= updated_bits;
     end else if (lookup_valid) begin
       memory_index <= lookup_index;
     end
@@ -94,13 +179,13 @@ module tag_bank
 
   assign read_line_valid = line_valid[read_index];
 
-  // Set a valid bit as its line is written, so an older read never hits on it.
-  // Drops win over that set because they arrived later.
+  // Set a valid bit as a fill is written, so an older read never hits on it.
+  // An invalidation wins over that set because it arrived later.
   logic [255:0] set_lines;
   logic [255:0] clear_lines;
 
-  assign set_lines = 256'(memory_enable && memory_write) << memory_index;
-  assign clear_lines = (256'(invalidate_valid) << invalidate_index) | (256'(drop_valid) << drop_index);
+  assign set_lines = 256'(memory_enable && memory_fill) << memory_index;
+  assign clear_lines = 256'(invalidate_valid) << invalidate_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin

@@ -163,6 +163,7 @@ module vlsu_lane
   logic [1:0]              free_valid;
   logic [1:0][ENTRY_W-1:0] free_id;
   logic [1:0]              recycle;
+  logic                    recycle_pair;
   logic [1:0]              take_valid;
   logic [1:0][ENTRY_W-1:0] take_id;
   logic                    take_pair;
@@ -366,6 +367,7 @@ module vlsu_lane
     .free_valid      (free_valid),
     .free_id         (free_id),
     .recycle         (recycle),
+    .recycle_pair    (recycle_pair),
     .l1_rsp_id       (l1_rsp_id),
     .take_valid      (take_valid),
     .take_id         (take_id),
@@ -419,6 +421,7 @@ module vlsu_lane
     .free_valid       (free_valid),
     .free_id          (free_id),
     .recycle          (recycle),
+    .recycle_pair     (recycle_pair),
     .take_valid       (take_valid),
     .take_id          (take_id),
     .take_pair        (take_pair),

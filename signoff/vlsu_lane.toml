@@ -102,3 +102,10 @@ load_ff = 5
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Sustained capability gather; SRAM power at full rate is an estimate from the specification
+[power]
+workload = "test=workload"
+from_ns = "gather_start_ns"
+to_ns = "gather_end_ns"
+macro_mw = { fakeram_256x64 = 4.0, fakeram7_256x34 = 2.5, fakeregfile_64x64 = 3.0 }

@@ -251,6 +251,7 @@ module vlsu_lane_tb;
     bit alt;
     bit [63:0] alt_data;
     bit alt_tag;
+    bit alt_untagged;
   } out_beat_t;
 
   typedef struct {
@@ -346,6 +347,7 @@ module vlsu_lane_tb;
   // Change by another writer, applied at an invalidation acknowledgement
   bit [63:0] armed_line = '1;
   bit armed = 1'b0;
+  bit armed_sets = 1'b0;
   localparam logic [63:0] CHANGE = 64'h5A5A_0F0F_C3C3_9696;
 
   // Timing records
@@ -358,6 +360,7 @@ module vlsu_lane_tb;
   int phase_start = 0;
   int misses_seen[bit [63:0]];
   int count_miss = 0;
+  bit [63:0] last_miss_line = '0;
   int count_write = 0;
   int count_fill = 0;
   int count_beats = 0;
@@ -705,7 +708,8 @@ module vlsu_lane_tb;
           out.check_tag = 1'b1;
           out.alt = armed && ((address >> 10) == armed_line);
           out.alt_data = out.data ^ CHANGE;
-          out.alt_tag = 1'b0;
+          out.alt_tag = armed_sets;
+          out.alt_untagged = armed_sets;
           push_out(op, s, out);
         end
       end
@@ -783,6 +787,7 @@ module vlsu_lane_tb;
         out.alt = 1'b0;
         out.alt_data = '0;
         out.alt_tag = 1'b0;
+        out.alt_untagged = 1'b0;
         push_out(op, slot, out);
       end
     end
@@ -895,6 +900,7 @@ module vlsu_lane_tb;
           out.alt = 1'b0;
           out.alt_data = '0;
           out.alt_tag = 1'b0;
+          out.alt_untagged = 1'b0;
           push_out(op, s, out);
         end
       end
@@ -969,21 +975,26 @@ module vlsu_lane_tb;
     queue_tag(message);
   endfunction
 
-  // Another writer changes the line once every unit has dropped it
-  function automatic void apply_change(bit [63:0] line);
-    bit [63:0] granule;
+  function automatic void change_data(bit [63:0] line);
     bit [63:0] word;
-    for (int g = 0; g < 64; g++) begin
-      granule = (line << 6) + 64'(g);
-      controller_tags[granule] = 1'b0;
-      acknowledged_tags[granule] = 1'b0;
-      expected_tags[granule] = 1'b0;
-    end
     for (int k = 0; k < 128; k++) begin
       word = (line << 7) + 64'(k);
       l1_mem[word] = l1_word(word) ^ CHANGE;
       expected_mem[word] = expected_word(word) ^ CHANGE;
     end
+  endfunction
+
+  // Another writer changes the line once every unit has dropped it
+  function automatic void apply_change(bit [63:0] line);
+    bit [63:0] granule;
+    for (int g = 0; g < 64; g++) begin
+      granule = (line << 6) + 64'(g);
+      controller_tags[granule] = armed_sets;
+      acknowledged_tags[granule] = armed_sets;
+      expected_tags[granule] = armed_sets;
+    end
+    if (!armed_sets)
+      change_data(line);
   endfunction
 
   function automatic void accept_tag_request();
@@ -997,6 +1008,7 @@ module vlsu_lane_tb;
     case (tag_req_kind)
       TREQ_MISS: begin
         count_miss++;
+        last_miss_line = line;
         if (misses_seen.exists(line))
           misses_seen[line]++;
         else
@@ -1301,7 +1313,8 @@ module vlsu_lane_tb;
     end
     mask = byte_mask(beat.be);
     main_ok = ((data ^ beat.data) & mask) == 0 && (!beat.check_tag || tag == beat.tag);
-    alt_ok = beat.alt && ((data ^ beat.alt_data) & mask) == 0 && (!beat.check_tag || tag == beat.alt_tag);
+    alt_ok = beat.alt && ((data ^ beat.alt_data) & mask) == 0 &&
+             (!beat.check_tag || tag == beat.alt_tag || (beat.alt_untagged && !tag));
     if (opn != 2'(op.opn) || elem != beat.elem || be != beat.be || !(main_ok || alt_ok))
       fail($sformatf("slot %0d beat op %0d elem %0d be %h data %h tag %0d, expected op %0d elem %0d be %h data %h tag %0d",
                      slot, opn, elem, be, data, tag, op.opn, beat.elem, beat.be, beat.data & mask, beat.tag));
@@ -2111,6 +2124,24 @@ module vlsu_lane_tb;
       issue(op);
     end
 
+    $display("unit-stride windows ending at each element of the first word");
+    for (int k = 0; k < 3; k++) begin
+      for (int b = 1 << k; b < 8; b += 1 << k) begin
+        op = make_op(KIND_UNIT, 1'b0, 1 << k, 1'b0, 64 >> k, TAGGED + 64'hB000 + 64'(k) * 64'h400 + 64'(b) * 64'h40, '0);
+        op.top = {1'b0, op.base} + 65'(b);
+        issue(op);
+      end
+    end
+
+    $display("unit-stride stores over tagged lines, with windows starting and ending inside a word");
+    for (int k = 0; k < 2; k++) begin
+      set_line_tags((TAGGED + 64'hD_0000 + 64'(k) * 64'h800) >> 10, 1'b1);
+      op = make_op(KIND_UNIT, 1'b1, 1 << k, 1'b0, 1024 >> k, TAGGED + 64'hD_0000 + 64'(k) * 64'h800, '0);
+      op.lo = op.base + 64'(256 + 6);
+      op.top = {1'b0, op.base} + 65'(768 + 2 + 8 * k);
+      issue(op);
+    end
+
     $display("misaligned unit-stride base");
     issue(make_op(KIND_UNIT, 1'b0, 8, 1'b0, 128, TAGGED + 64'h8004, '0));
 
@@ -2233,6 +2264,7 @@ module vlsu_lane_tb;
   task automatic run_misses();
     operation op;
     bit [63:0] stray;
+    int misses_before;
     loose_timing();
     fill_latency_min = 5;
     fill_latency_max = 40;
@@ -2277,8 +2309,11 @@ module vlsu_lane_tb;
     op = make_op(KIND_INDEXED, 1'b1, 8, 1'b0, 64, TAGGED + 64'h68_0000, '0);
     for (int i = 0; i < 64; i++)
       op.index[i] = 64'((i % 16 == 1) ? 64'h800 * ((i / 16) * 2 + 1) + 64'h10 : 64'h800 * ((i / 16) * 2) + 64'(8 * (i % 16)));
+    misses_before = count_miss;
     issue(op);
     wait_idle();
+    if (count_miss != misses_before)
+      fail($sformatf("%0d tag misses on cached lines under bank conflicts, last of line %h", count_miss - misses_before, last_miss_line));
 
     $display("flush, then every tag-cache row again");
     fill_latency_min = 2;
@@ -2354,12 +2389,57 @@ module vlsu_lane_tb;
       if (armed)
         fail("invalidation was never acknowledged");
 
-      // Read the line again; it holds the new tags
+      // Read the line again, now with the new tags
       issue(make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 64, line << 10, 64'd16));
       wait_idle();
       line = line + 64'd3;
       set_line_tags(line, 1'b1);
     end
+
+    // Another writer's capability store: its data reaches the L1 before the
+    // invalidation, and its tags are set after the acknowledgement. The new
+    // data without its tag is a state that memory passes through, so a load
+    // may return it. Old data with the new tag would be a forged capability.
+    // The tag link is held after the invalidation so that loads that read
+    // their tags before it reach the L1 in that window.
+    for (int round = 0; round < 4; round++) begin
+      $display("invalidation for a capability store, round %0d", round);
+      set_line_tags(line, 1'b0);
+      issue(make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 64, line << 10, 64'd16));
+      wait_idle();
+      armed_line = line;
+      armed = 1'b1;
+      armed_sets = 1'b1;
+      for (int n = 0; n < 3; n++)
+        issue(make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 64, line << 10, 64'(16 * (n + 1))));
+      tick(6 + 2 * round);
+      change_data(line);
+      tag_ready_percent = 0;
+      invalidations.push_back(line);
+      send_message(TRSP_INVALIDATE, line, '0, 1'b0);
+      tick(20);
+      tag_ready_percent = 100;
+      while (invalidations.size() != 0)
+        @(negedge clk);
+      wait_idle();
+      armed_sets = 1'b0;
+      if (armed)
+        fail("invalidation was never acknowledged");
+      issue(make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 64, line << 10, 64'd16));
+      wait_idle();
+      line = line + 64'd3;
+    end
+
+    $display("invalidation of every tag-cache row");
+    fill_latency_min = 2;
+    fill_latency_max = 4;
+    warm_rows(TAGGED + 64'h200_0000);
+    for (int k = 0; k < 512; k++) begin
+      invalidations.push_back(((TAGGED + 64'h200_0000) >> 10) + 64'(k));
+      send_message(TRSP_INVALIDATE, ((TAGGED + 64'h200_0000) >> 10) + 64'(k), '0, 1'b0);
+    end
+    wait_idle();
+    check_rows_missed(TAGGED + 64'h200_0000, "their invalidations");
 
     $display("invalidation of a line that is not cached");
     invalidations.push_back(64'h123);

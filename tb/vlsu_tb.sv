@@ -1521,8 +1521,8 @@ module vlsu_tb;
       if (p < 8) l1_lane_chance[p] <= $urandom_range(99) < l1_ready_percent;
     end
 
-    // tag controller
-    if (tc_req_ready && s_tc_req_valid) take_tc_request();
+    // tag controller, with no transfer once rst_n has fallen since the snapshot
+    if (rst_n && tc_req_ready && s_tc_req_valid) take_tc_request();
     tc_req_ready <= $urandom_range(99) < tc_ready_percent;
     if (!s_tc_active) begin
       // an inactive unit is left out of invalidation rounds
@@ -1533,7 +1533,7 @@ module vlsu_tb;
         tc_offer_kind = 2'd3;
       end
     end
-    if (tc_rsp_valid && s_tc_rsp_ready && tc_offer_kind != 2'd3) begin
+    if (rst_n && tc_rsp_valid && s_tc_rsp_ready && tc_offer_kind != 2'd3) begin
       tc_response_taken();
       offer_tc_response();
     end else if (!tc_rsp_valid || tc_offer_kind == 2'd3) begin
@@ -2313,6 +2313,7 @@ module vlsu_tb;
   initial begin
     string test;
     int seed;
+    int caps_loaded = 0;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -2323,7 +2324,8 @@ module vlsu_tb;
     $readmemh("tests/cases/caps.hex", cap_table);
     $readmemh("tests/cases/ops.hex", op_table);
     while (op_table_size < 512 && op_table[op_table_size][575:568] != 0) op_table_size++;
-    $display("run %s: %0d capabilities, %0d operation vectors", test, 12, op_table_size);
+    foreach (cap_table[k]) if (cap_table[k] != '0) caps_loaded++;
+    $display("run %s: %0d capabilities, %0d operation vectors", test, caps_loaded, op_table_size);
 
     // both resets at power-up
     rst_n = 1'b0;

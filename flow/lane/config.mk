@@ -19,8 +19,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
-# The slow corner sets the mapping. The stock adder map and ABC's own pass
-# before the flow's gave slow carry chains at this clock.
+# Map at the slow corner with all three flavours. The stock adder map and
+# Yosys's own ABC pass are left out, because both favour area on the carry
+# chains that limit this clock.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
@@ -50,8 +51,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Repair
-# The floorplan's repair on unplaced cells ran for over ten minutes without
-# gain, so the synthesis buffers are removed there instead. Later repair works
+# The floorplan's repair on unplaced cells ran for over ten minutes on this
+# design, so the synthesis buffers are removed there instead. Later repair works
 # on the worst 5% of endpoints, which bounds its run time.
 export REMOVE_ABC_BUFFERS = 1
 export TNS_END_PERCENT = 5

@@ -6,7 +6,7 @@ import pya
 layout = pya.Layout()
 layout.dbu = 0.001
 canvas = layout.create_cell("lane")
-styles = {"pin": 0xc00000, "macro": 0x707070, "flop": 0x2050b0, "cell": 0x9fb8e0, "supply": 0xf0c890, "die": 0x000000}
+styles = {"die": 0x000000, "supply": 0xf0c890, "cell": 0x9fb8e0, "flop": 0x2050b0, "macro": 0x707070, "pin": 0xc00000}
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(styles)}
 
 with open(boxes) as text:
@@ -14,7 +14,7 @@ with open(boxes) as text:
         kind, *corners = line.split()
         canvas.shapes(layers[kind]).insert(pya.DBox(*map(float, corners)))
 
-# Draw pins, macros, flops and cells over the supply pins, inside the die's frame
+# Draw the die's frame, then supply pins, cells, flops, macros and pins, each over the one before
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

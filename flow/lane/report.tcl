@@ -18,9 +18,16 @@ foreach corner {slow fast} {
     puts [format "lane %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $::env(REPORT_STAGE) $corner $setup $total $hold]
 }
 
-# List the worst setup endpoints and paths at the slow corner
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -format full_clock_expanded
+# List the worst setup endpoints and paths at the slow corner, by kind
+group_path -name feedthrough -from [all_inputs] -to [all_outputs]
+group_path -name inputs -from [all_inputs] -to [all_registers -data_pins]
+group_path -name outputs -from [all_registers -clock_pins] -to [all_outputs]
+group_path -name internal -from [all_registers -clock_pins] -to [all_registers -data_pins]
+foreach group {feedthrough inputs outputs internal} {
+    puts "Worst $group"
+    report_checks -path_delay max -scenes slow -path_group $group -group_path_count 15 -format end
+    report_checks -path_delay max -scenes slow -path_group $group -group_path_count 1 -fields {fanout capacitance slew} -format full_clock_expanded
+}
 
 # Count cells by kind and threshold flavour
 set counts [dict create L 0 R 0 SL 0]

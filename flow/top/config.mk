@@ -29,10 +29,13 @@ TOP_SDC ?= $(PROJECT_ROOT)/flow/top/func.sdc
 export SDC_FILE = $(TOP_SDC)
 
 # Synthesis for 800 MHz at the slow corner
+# RVT first with the stock adder map left the fault reduction a ripple of MAJ
+# cells, 400 ps short after placement. LVT first, with SLVT allowed and no
+# ABC pass inside Yosys's own script, gained 330 ps there.
 export CORNER = WC
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export ABC_AREA = 0
+export SYNTH_ARGS = -noabc
 
 # Outline from the lane size
 export DIE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl $(LANE_LEF) 2>/dev/null)

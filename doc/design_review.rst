@@ -1,0 +1,267 @@
+Design review
+=============
+
+The plan was reviewed against the requirements (findings DR), and reviewed
+again once the interface specification stood (R2). The tag protocol models
+then added the findings marked M. Each row gives the case that fails, its
+severity, the fix now in the plan or the specification (or why there is none),
+and the test or run that covers it. The model runs are described in the tag
+protocol models document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR-1
+     - A miss for line A is out at a core reset. After the reset the bank
+       misses on B and takes A's late fill as B's, so a capability load
+       returns a tag that memory does not hold. Late L1 responses and write
+       acknowledgements land the same way, and a unit held in reset never
+       answers an invalidation.
+     - high
+     - Reset generation on every L1 request and tag-link message, checked on
+       return. Fills carry their line and are dropped when no bank waits.
+       Ready and acknowledgement outputs low in reset, ``tc_active`` low, banks
+       empty after reset.
+     - tb/vlsu_tb.sv run test=reset_core, checks
+       reset_core.dr1_stale_fill_and_ack, reset_core.mid_traffic and
+       reset_core.first_cycle_access. make model, tag_protocol.m, run
+       tag_case_generation.
+   * - DR-2
+     - Entries allocated in E3 and freed after the registered response are
+       held H+2 cycles, so 8 entries at H = 4 give 10.7 to 12.8 elements per
+       cycle instead of 16.
+     - high
+     - Allocate on L1 acceptance, free in the cycle the response arrives with
+       reuse in that cycle. H counts from acceptance to response.
+     - tb/vlsu_tb.sv run test=workload, check workload.indexed_rate at
+       H = REQ_ENTRIES/2, FIGURE indexed_elements_per_cycle of 16.
+       tb/vlsu_lane_tb.sv run test=workload.
+   * - DR-3
+     - A failing element arbitrated for the tag bank before its check, so it
+       delayed a passing element on the same bank and drove the SRAM with an
+       unchecked address.
+     - high
+     - Only passing elements arbitrate and read, in E3 after the check. The
+       compare is in E4 and the outputs in E5.
+     - tb/vlsu_tb.sv run test=faults, check
+       faults.dr3_failing_element_timing. tb/vlsu_lane_tb.sv run test=timing.
+       make model, lane_pipeline.m (a failing element never waits).
+   * - DR-4
+     - The scanned phase generator stops the shift clocks when scan_en rises,
+       and a core reset stopped ctl_clk in the middle of an AXI transfer.
+     - high
+     - Phase generator and divider not scanned. The ctl_clk gate's test enable
+       is on scan_mode. The divider is reset by ctl_rst_n alone.
+     - Scan shift simulation of every chain in all four phases on the final
+       netlist. tb/vlsu_tb.sv run test=reset_core, check
+       reset_core.mid_traffic with AXI transfers through the reset.
+   * - DR-5
+     - A long miss lets a later element overwrite the return-buffer entry of an
+       earlier one, and a failing or masked element leaves the in-order reader
+       waiting for ever.
+     - high
+     - Entry state empty, data or skip. Failing and masked elements mark skip
+       in E4. A slot stops issuing while its next entry is unread.
+     - tb/vlsu_tb.sv run test=long_miss, checks long_miss.return_buffer_wrap
+       and long_miss.masked_and_failing. tb/vlsu_lane_tb.sv run
+       test=longmiss.
+   * - DR-6
+     - With an index width different from the data width, an element's index
+       sits in another lane than its data.
+     - high
+     - The register file delivers each index to its data element's lane,
+       zero-extended to 64 bits (integration rule).
+     - tb/vlsu_tb.sv run test=loads, check loads.dr6_index_width against the
+       reference model.
+   * - DR-7
+     - A store held back by a tag miss in one lane is overtaken by a later
+       load of the same address in another lane, which returns old data.
+     - high
+     - Loads wait until every earlier store has all L1 requests accepted in
+       every lane, and stores likewise. The L1 serves one address in
+       acceptance order.
+     - tb/vlsu_tb.sv run test=ordering, checks ordering.dr7_store_then_load
+       and ordering.dr7_load_then_store, one lane held by a tag miss.
+   * - DR-8
+     - A unit-stride store over tagged memory sent a tag write per lane per
+       row, and eight missing lanes sent eight misses, on a link of one
+       message per cycle.
+     - high
+     - Tag messages carry a line and a granule mask. The link merges misses
+       and tag changes of one line. A fill is written into every waiting bank.
+       Tag changes of different lines are pipelined. The sequencer's per-line
+       write is withdrawn by R2-6.
+     - tb/vlsu_tb.sv run test=stores, checks
+       stores.dr8_unit_over_tagged_masked and stores.unit_over_tagged_lines.
+       make model, tag_protocol.m (merged misses and reservations).
+   * - DR-9
+     - A fault-only-first load fails at element 5 in a slow lane while another
+       lane reports element 3 of the next operation, and one trim register
+       trims the first operation to 3.
+     - high
+     - Operation number in every fault record, one trim register per operation
+       in flight, lanes at most four operations apart.
+     - tb/vlsu_tb.sv run test=faults, check faults.dr9_held_lane_fault.
+   * - DR-10
+     - The row of partitions did not fit the 840 um outline, and the east-west
+       top wiring exceeded the spine and north strip.
+     - high
+     - Merged lane requests, tag link at the spine center with its buses
+       through the center channel, outline about 870 x 140 um, spine about
+       30 um.
+     - runs/ first top floorplan and global route with its congestion map.
+       Floorplan check in CI (channel widths, pin sides).
+   * - DR-11
+     - Hold repair at 520 SRAM inputs per partition, plus scan, reaches about
+       10% of cell area against 8%.
+     - high
+     - SRAM clock pins joined to the register tree after CTS, hold cells freed
+       for repair, SRAM input registers at the macro pins, about 1,500 hold
+       buffers per partition budgeted.
+     - Hold-buffer share script on every routed partition run in runs/.
+   * - DR-12
+     - A comparator tree over 16 fault records needed about 2.1 ns at SS, and
+       the partition ports had no budgets to time the levels apart.
+     - medium
+     - Lanes pre-reduce their slots, a flat all-pairs minimum over eight
+       records, register-direct ``seq_`` and ``flt_`` with 1.10 ns outside,
+       ``tag_`` with 0.90 ns.
+     - runs/ placed top timing at SS with the reduction path reported. Flat
+       timing script at the first full pass.
+   * - DR-13
+     - The IR-drop split left the top no margin for the SRAM power density.
+     - medium (estimate)
+     - 0.4% in the partition and 2.0% in the top, bumps modelled as pad
+       footprints, straps sized for the measured density.
+     - runs/ first full pass, IR at 1.25x in both modes at each level.
+   * - DR-14
+     - Sign-off allows 1.5 times the cells setting, so a partition far over the
+       21,000 estimate would still pass.
+     - medium
+     - Not adopted. The setting is the specification's ceiling at twice the
+       estimate, and the estimate is held by REQ_ENTRIES and by reporting the
+       count against it.
+     - runs/ cell counts against 21,000 and 17,000 at each synthesis.
+   * - R2-1
+     - A data store that read tag 0 writes its plain data between another
+       agent's capability write and that agent's tag write, and the tag is
+       then set over plain data. Only capability loads were replayed.
+     - high
+     - A store that changes tags reserves the line across its tag and data
+       writes. On an invalidation, stores that read the old tag, have no
+       reservation and no accepted L1 write repeat their lookup.
+     - make model, tag_protocol.m, runs tag_case_reserve and
+       tag_case_replay_stores. tb/vlsu_tb.sv run test=ordering, check
+       ordering.data_store_and_tag_set, and run test=tag_races.
+   * - R2-2
+     - The two halves of a capability, sent as separate L1 requests, can mix
+       with another writer's halves into a third valid capability.
+     - high
+     - A capability is one 16-byte L1 access (``l1_req_pair``, both ports
+       accepted together), already in the interface specification.
+     - tb/vlsu_tb.sv run test=capability, check
+       capability.pairs_accepted_whole. The models treat a capability as one
+       access.
+   * - R2-3
+     - With independent lanes, an older store to an address can land after a
+       younger one.
+     - high
+     - A store waits until every earlier operation has all L1 requests
+       accepted in every lane (interface specification).
+     - tb/vlsu_tb.sv run test=ordering, check
+       ordering.older_store_after_younger.
+   * - R2-4
+     - A capability load replayed by an invalidation reads again after a
+       younger store has written the same address.
+     - high
+     - A store waits until every earlier load has completed.
+     - make model, tag_protocol.m, run tag_case_store_order. tb/vlsu_tb.sv run
+       test=tag_races, check tag_races.replay_before_younger_store.
+   * - R2-5
+     - A lane with both slots failing on different operations keeps one record
+       and loses the other.
+     - high
+     - The specification's fix, in which the other slot waits, makes a failing
+       element delay the elements behind it (lane_case_fault). Instead a lane
+       holds one record per operation number and sends one a cycle, oldest
+       first.
+     - make model, lane_pipeline.m, run lane_case_fault. tb/vlsu_tb.sv run
+       test=faults, check faults.two_slots_on_two_operations.
+       tb/vlsu_lane_tb.sv run test=twofaults.
+   * - R2-6
+     - A masked unit-stride store clears the tags of granules it does not
+       write, because the sequencer's per-line tag write ignores the mask.
+     - high
+     - Lanes send tag changes only for granules with active elements, merged
+       per line by the link. The sequencer sends none.
+     - make model, tag_protocol.m, run tag_case_masked_store. tb/vlsu_tb.sv
+       run test=stores, check stores.dr8_unit_over_tagged_masked.
+   * - M-1
+     - A MISS answered during another agent's invalidation round delivers the
+       old tags behind the INVALIDATE, and the bank keeps them.
+     - high
+     - The controller holds a MISS of a line during its round or reservation
+       and answers with the new tags (controller rule).
+     - make model, tag_protocol.m, run tag_case_hold_miss.
+   * - M-2
+     - A store that reserves the line before its L1 write may go waits for an
+       earlier capability load whose miss the reservation holds.
+     - high
+     - A store sends RESERVE only once its L1 write may go.
+     - make model, tag_protocol.m, run tag_case_gate.
+   * - M-3
+     - An INVALIDATE left queued at a core reset is answered after it, when the
+       controller has counted the unit out, and the late INV_ACK meets the
+       next round.
+     - high
+     - The controller drops the INVALIDATEs that the unit has not accepted
+       when ``tc_active`` falls.
+     - make model, tag_protocol.m, run tag_case_reset_invalidate.
+   * - M-4
+     - A reservation granted to a unit that was reset meanwhile is never
+       released.
+     - high
+     - The controller drops a reset unit's queued reservations and releases
+       the line it holds.
+     - make model, tag_protocol.m, run tag_case_reset_release.
+   * - M-5
+     - A reservation merged from two lanes is released by the first lane's
+       WRITE, and the second lane's WRITE finds none.
+     - high
+     - The line stays reserved until WRITEs have covered every reserved
+       granule.
+     - make model, tag_protocol.m (no WRITE outside a reservation).
+   * - M-6
+     - A lookup in the cycle in which an INVALIDATE is applied reads the old
+       valid flop and tag, is not marked, and returns the old tag.
+     - high
+     - The invalidation also marks elements that read the bank in that cycle.
+     - make model, lane_pipeline.m, run lane_case_mark. tb/vlsu_lane_tb.sv
+       run test=invalidate, a lookup in the cycle of the invalidation.
+   * - M-7
+     - An element that misses at E4 in the cycle its line's fill is written
+       waits for a fill that never comes.
+     - high
+     - The fill wakes every entry waiting for a fill, including one taken in
+       that cycle.
+     - make model, lane_pipeline.m, run lane_case_fill_wake.
+       tb/vlsu_lane_tb.sv run test=misses, a miss in the cycle of its fill.
+   * - M-8
+     - Lookups keep the SRAM port from a waiting fill for as long as they
+       arrive, and the invalidations behind the fill wait with it.
+     - medium
+     - A fill that has waited one cycle takes the port, and E3 waits.
+     - make model, lane_pipeline.m, run lane_case_fill_port.
+       tb/vlsu_lane_tb.sv run test=misses, a fill under back-to-back lookups.
+   * - M-9
+     - Replayed elements that re-enter at E3 deadlock the lane, with E4
+       waiting for a free entry while the entries wait for E3.
+     - high
+     - The tracking entry repeats the lookup itself through the SRAM port.
+     - make model, lane_pipeline.m (deadlock check).
