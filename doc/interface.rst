@@ -410,7 +410,16 @@ cycle, the record takes the older operation, then the lower element, and the
 other slot's record waits, so no fault is lost. The sequencer keeps, per
 operation number, the lowest failing element and its cause.
 
-The link delivers a broadcast when every lane's ``tag_rsp_ready`` is high.
+Every lane output is driven from a register, so that the spine sees it early
+in the cycle. The one exception is the path from ``l1_rsp_valid``,
+``l1_rsp_gen`` and ``l1_rsp_id`` to ``l1_req_valid`` and ``l1_req_id``, which
+lets an entry freed by a response take a new request in the same cycle. It is
+kept to a few gates.
+
+``tag_rsp_ready`` is registered at the lane and again at the link, so the link
+may still deliver broadcasts in the two cycles after a lane lowers it. A lane
+therefore lowers it while it has room for fewer than three messages. The link
+delivers a broadcast when every lane's ready, as it saw it, is high.
 It merges MISS and WRITE messages of one line from several lanes into one
 message to the controller, and a FILL is taken by every bank that waits for
 its line. ``tag_rsp_ack`` is set in each lane whose write the acknowledged
@@ -432,7 +441,9 @@ These are the outcomes where requests meet on one address or resource.
   requests accepted in every lane and every earlier load has completed. Of two
   stores to one address, the later one's data remains.
 * A capability load, and a store that reads tags, waits until every earlier
-  tag write of this unit is acknowledged.
+  tag write of this unit is acknowledged. A store also looks up its tags only
+  once every earlier store of the unit has completed, so that it sees the tags
+  that those stores set.
 * A data store that clears a tag sends its L1 write only after the tag write
   is acknowledged. A capability store that sets a tag sends the tag write only
   after the L1 acknowledges its data.

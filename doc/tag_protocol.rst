@@ -29,27 +29,27 @@ not report its expected error, or when any run goes past 300 s. Both models
 use two threads. The counterexample runs use one thread, so that the first
 error found, and its trace, is the same on every run.
 
-The runs and their results on the last full pass, which took 10.5 minutes:
+The runs and their results on the last full pass, which took 13.5 minutes:
 
-=========================  ===================================================  =========  =====
-run                        result                                               states     time
-=========================  ===================================================  =========  =====
-tag_protocol               no error, every cover reached                        6,773,462  82 s
-lane_pipeline              no error, every cover reached                        5,174,884  112 s
-tag_case_reserve           plain data is never tagged                           458,300    8 s
-tag_case_replay_stores     plain data is never tagged                           518,409    11 s
-tag_case_store_order       load sees the data of a younger store                1,350,773  27 s
-tag_case_masked_store      tag lost by a store that does not write its granule  496,612    10 s
-tag_case_hold_miss         plain data is never tagged                           736,021    14 s
-tag_case_gate              deadlock                                             910,542    18 s
-tag_case_reset_invalidate  INVALIDATE while an INV_ACK is owed                  167,550    3 s
-tag_case_reset_release     deadlock                                             608,592    11 s
-tag_case_generation        plain data is never tagged                           464,586    8 s
-lane_case_mark             tag returned that memory does not hold               1,274,849  39 s
-lane_case_fill_wake        deadlock                                             3,118,286  112 s
-lane_case_fill_port        fill waits at most one cycle for the SRAM port       447,363    11 s
-lane_case_fault            failing element waits for the fault record           34,863     1 s
-=========================  ===================================================  =========  =====
+=========================  ===================================================  ==========  =====
+run                        result                                               states      time
+=========================  ===================================================  ==========  =====
+tag_protocol               no error, every cover reached                        12,562,228  156 s
+lane_pipeline              no error, every cover reached                        5,174,884   109 s
+tag_case_reserve           plain data is never tagged                           458,300     8 s
+tag_case_replay_stores     plain data is never tagged                           991,726     18 s
+tag_case_store_order       load sees the data of a younger store                2,677,992   48 s
+tag_case_masked_store      tag lost by a store that does not write its granule  951,050     18 s
+tag_case_hold_miss         plain data is never tagged                           1,422,657   24 s
+tag_case_gate              deadlock                                             1,931,465   38 s
+tag_case_reset_invalidate  INVALIDATE while an INV_ACK is owed                  308,074     5 s
+tag_case_reset_release     deadlock                                             1,390,927   27 s
+tag_case_generation        plain data is never tagged                           859,321     18 s
+lane_case_mark             tag returned that memory does not hold               1,274,849   42 s
+lane_case_fill_wake        deadlock                                             3,118,286   136 s
+lane_case_fill_port        fill waits at most one cycle for the SRAM port       447,363     11 s
+lane_case_fault            failing element waits for the fault record           34,863      0 s
+=========================  ===================================================  ==========  =====
 
 Message model
 -------------

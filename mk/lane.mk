@@ -13,7 +13,7 @@ LANE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LANE_THREADS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*"
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-early lane-report lane-picture
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-early lane-report lane-picture
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -33,6 +33,13 @@ lane-route: lane-cts
 
 lane-final: lane-route
 	$(LANE_FLOW) finish
+
+# Write the lane's abstract and a timing model for each corner
+lane-views: lane-final
+	for corner in slow typical fast; do \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl VIEW_CORNER=$$corner \
+	    LANE_VIEWS=$(LANE_WORK)/views RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
+	done
 
 # Hold the placed lane's constraints and taps to the limits
 lane-early:

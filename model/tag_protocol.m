@@ -572,10 +572,10 @@ begin
   ResetUnit();
 end;
 
--- issue
+-- new operations
 
 ruleset k : OpKind; l : Lane; g : Granule do
-  rule "issue one element"
+  rule "new single-element operation"
     active & ops_left > 0 & k != UNIT_STORE & !(ops[0].valid & ops[1].valid)
   ==>
   var
@@ -590,7 +590,7 @@ ruleset k : OpKind; l : Lane; g : Granule do
 end;
 
 ruleset m0 : boolean; m1 : boolean do
-  rule "issue masked unit-stride store"
+  rule "new masked unit-stride store"
     active & ops_left > 0 & (m0 | m1) & !(ops[0].valid & ops[1].valid)
   ==>
   var

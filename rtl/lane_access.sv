@@ -686,30 +686,31 @@ module lane_access
   logic [1:0][ENTRY_W-1:0] bind_id;
   logic [3:0]              source_valid;
   logic [3:0][ENTRY_W-1:0] source_id;
-  logic [3:0]              source_used;
-  logic [3:0]              open_sources;
-  logic [3:0]              chosen;
+  logic [1:0]              bind_wanted;
+  logic [3:0]              open_first;
+  logic [3:0]              open_second;
+  logic [3:0]              chosen_first;
+  logic [3:0]              chosen_second;
 
   // Candidates: the two idle entries, then the entries freed by this cycle's responses
   always_comb begin
     source_valid = {recycle[1], recycle[0] || recycle_pair, free_valid[1], free_valid[0]};
     source_id = {l1_rsp_id[7:4], l1_rsp_id[3:0], free_id[1], free_id[0]};
-    source_used = '0;
-    bind_idle = '0;
-    bind_recycle = '0;
+    bind_wanted[0] = port_valid[0] && !port_bound[0];
+    bind_wanted[1] = port_valid[1] && !port_bound[1] && !port_pair[1];
+    open_first = bind_wanted[0] ? source_valid : 4'd0;
+    chosen_first = open_first & (~open_first + 4'd1);
+    open_second = bind_wanted[1] ? source_valid & ~chosen_first : 4'd0;
+    chosen_second = open_second & (~open_second + 4'd1);
+    bind_idle = {|chosen_second[1:0], |chosen_first[1:0]};
+    bind_recycle = {|chosen_second[3:2], |chosen_first[3:2]};
     bind_id = '0;
-    for (int port = 0; port < 2; port++) begin
-      open_sources = source_valid & ~source_used;
-      chosen = open_sources & (~open_sources + 4'd1);
-      if (port_valid[port] && !port_bound[port] && !(port == 1 && port_pair[1])) begin
-        for (int source = 0; source < 4; source++) begin
-          if (chosen[source]) begin
-            bind_idle[port] = source < 2;
-            bind_recycle[port] = source >= 2;
-            bind_id[port] = source_id[source];
-          end
-        end
-        source_used = source_used | chosen;
+    for (int source = 0; source < 4; source++) begin
+      if (chosen_first[source]) begin
+        bind_id[0] = source_id[source];
+      end
+      if (chosen_second[source]) begin
+        bind_id[1] = source_id[source];
       end
     end
 

@@ -53,5 +53,9 @@ port_budget $outside lane_number 100
 
 # Scan ports
 # The chains' end flops also serve the function, so their outputs are timed
-# like any other register's.
+# like any other register's. Where the flow leaves the scan pins free, they
+# get half a period outside.
 port_budget $outside {scan_in* scan_out*} 625
+if {[info exists ::scan_free]} {
+    port_budget $outside {scan_en scan_mode} 625
+}

@@ -58,8 +58,12 @@ port_budget $core clk_div_phase 625
 
 # Scan ports
 # The chains' end flops also serve the function, so their outputs are timed
-# like any other register's.
+# like any other register's. Where the flow leaves the scan pins free, they
+# get half a period outside.
 port_budget $core {scan_in* scan_out*} 625
+if {[info exists ::scan_free]} {
+    port_budget $core {scan_en scan_mode} 625
+}
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through synchronizers
