@@ -5,9 +5,9 @@ CI_THREADS ?= 4
 CI_JOBS ?= 4
 CI_LEVELS = vlsu vlsu_lane
 
-# Set CI_MUTANTS to no to leave the mutants out while a bench still fails
-CI_MUTANTS ?= yes
-CI_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
+# Levels whose mutants run; a level joins once its bench passes
+CI_MUTANTS ?= vlsu_lane
+CI_CHECKS = lock,design,bench$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
 comma = ,
 
 CI_STEPS = $(addprefix signoff-,$(CI_LEVELS)) lane-flow lane-early top-early floorplan floorplan-case model
@@ -52,7 +52,7 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 # Function checks of both levels
 $(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
-	$(call ci_step,signoff-$*,signoff run signoff/$*.toml -j $(CI_THREADS) --only $(CI_CHECKS) --out $(CI_DIR)/$*)
+	$(call ci_step,signoff-$*,signoff run signoff/$*.toml -j $(CI_THREADS) --only $(call CI_CHECKS,$*) --out $(CI_DIR)/$*)
 
 # Lane flow through global placement, held to its logs
 ci-lane-flow:

@@ -45,9 +45,10 @@ lane-views: lane-final
 lane-early:
 	signoff run signoff/vlsu_lane.toml -j $(LANE_THREADS) --early build/lane/placed.odb --out build/flow_scratch/early
 
-# Report timing and cells of the placed lane
+# Report timing and cells of a stage, the placed lane by default
+LANE_STAGE ?= 3_place
 lane-report:
-	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/report.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=lane_report_place
+	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/report.tcl REPORT_STAGE=$(LANE_STAGE) RUN_LOG_NAME_STEM=lane_report_$(LANE_STAGE)
 
 # Draw the placed lane
 lane-picture:

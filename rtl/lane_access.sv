@@ -5,6 +5,7 @@ module lane_access
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    generation,
 
   // E2 results of both slots
@@ -57,6 +58,7 @@ module lane_access
   output logic [1:0][5:0]         take_seq,
   output logic [1:0][2:0]         take_rotate,
   output logic [1:0][48:0]        take_granule,
+  output logic [1:0]              take_stale,
   input  logic [1:0]              set_tag_done,
   output logic                    invalidate_valid,
   output logic [LINE_W-1:0]       invalidate_line,
@@ -96,7 +98,20 @@ module lane_access
   output logic                    tag_idle
 );
 
-  // Responses from the link, registered at the port
+  // Responses from the link, queued at the port
+  // Ready is a register and falls while fewer than three of the four entries
+  // are free. A message is taken in a cycle in which ready is high.
+  localparam int RESPONSE_ENTRIES = 4;
+
+  logic [RESPONSE_ENTRIES-1:0]            queue_valid;
+  logic [RESPONSE_ENTRIES-1:0][1:0]        queue_kind;
+  logic [RESPONSE_ENTRIES-1:0][LINE_W-1:0] queue_line;
+  logic [RESPONSE_ENTRIES-1:0][63:0]       queue_data;
+  logic [RESPONSE_ENTRIES-1:0]            queue_ack;
+  logic [RESPONSE_ENTRIES-1:0]            queue_next;
+  logic                                   queue_push;
+  logic                                   queue_pop;
+
   logic              response_valid;
   logic [1:0]        response_kind;
   logic [LINE_W-1:0] response_line;
@@ -112,26 +127,59 @@ module lane_access
   logic [LINE_W-1:0] inv_ack_line;
   logic              inv_ack_sent;
 
+  assign response_valid = queue_valid[0];
+  assign response_kind = queue_kind[0];
+  assign response_line = queue_line[0];
+  assign response_data = queue_data[0];
+  assign response_ack = queue_ack[0];
   assign response_taken = !(response_kind == TRSP_INVALIDATE && inv_ack_pending);
-  assign tag_rsp_ready = rst_n && (!response_valid || response_taken);
   assign fill_seen = response_valid && response_kind == TRSP_FILL;
   assign invalidate_seen = response_valid && response_kind == TRSP_INVALIDATE && !inv_ack_pending;
   assign ack_seen = response_valid && response_kind == TRSP_WRITE_ACK && response_ack;
+  assign queue_push = tag_rsp_valid && tag_rsp_ready;
+  assign queue_pop = response_valid && response_taken;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_valid <= 1'b0;
-    end else if (tag_rsp_ready) begin
-      response_valid <= tag_rsp_valid;
+  // Shift toward the head, so the head fields come straight from flops
+  always_comb begin
+    queue_next = queue_pop ? queue_valid >> 1 : queue_valid;
+    if (queue_push) begin
+      queue_next = (queue_next << 1) | 4'b0001;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_rsp_ready) begin
-      response_kind <= tag_rsp_kind;
-      response_line <= tag_rsp_line;
-      response_data <= tag_rsp_data;
-      response_ack <= tag_rsp_ack;
+    if (!rst_n) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= queue_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RESPONSE_ENTRIES; entry++) begin
+      logic [RESPONSE_ENTRIES-1:0] kept;
+      logic                        load;
+      kept = queue_pop ? queue_valid >> 1 : queue_valid;
+      load = queue_push && (entry == 0 ? !kept[0] : kept[entry - 1] && !kept[entry]);
+      if (load) begin
+        queue_kind[entry] <= tag_rsp_kind;
+        queue_line[entry] <= tag_rsp_line;
+        queue_data[entry] <= tag_rsp_data;
+        queue_ack[entry] <= tag_rsp_ack;
+      end else if (queue_pop && entry < RESPONSE_ENTRIES - 1) begin
+        queue_kind[entry] <= queue_kind[entry + 1];
+        queue_line[entry] <= queue_line[entry + 1];
+        queue_data[entry] <= queue_data[entry + 1];
+        queue_ack[entry] <= queue_ack[entry + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      tag_rsp_ready <= 1'b0;
+    end else begin
+      tag_rsp_ready <= !queue_next[1];
     end
   end
 
@@ -160,8 +208,6 @@ module lane_access
   logic              write_sent;
   logic [1:0]        write_wait;
   logic [LINE_W-1:0] write_line;
-  logic [7:0]        write_rows [2];
-  logic [5:0]        write_granule [2];
   logic              write_set;
   logic [63:0]       write_mask;
   logic              write_acked;
@@ -209,10 +255,7 @@ module lane_access
   always_ff @(posedge clk) begin
     if (write_create) begin
       write_line <= create_line;
-      for (int slot = 0; slot < 2; slot++) begin
-        write_rows[slot] <= create_rows[slot];
-        write_granule[slot] <= create_granule[slot];
-      end
+      write_mask <= create_mask;
       write_set <= create_set;
     end
   end
@@ -657,8 +700,34 @@ module lane_access
     end
   end
 
-  // L1 port registers
+  // L1 ports, two entries each
+  // The head offers its request, and the spare takes E4's push while the head
+  // waits. E4 then looks only at the spare's registered state, so neither
+  // l1_req_ready nor the responses reach the pipeline's advance.
+  typedef struct packed {
+    logic               bound;
+    logic               replay;
+    logic [52:3]        address;
+    logic               write;
+    logic [7:0]         be;
+    logic [63:0]        data;
+    logic [ENTRY_W-1:0] id;
+    logic               pair;
+    logic [OPN_W-1:0]   opn;
+    logic [5:0]         seq;
+    logic [2:0]         rotate;
+    logic               set_tag;
+    logic               tag_read;
+    logic               stale;
+  } port_entry_t;
+
   logic [1:0]              port_valid;
+  port_entry_t [1:0]       port_head;
+  logic [1:0]              spare_valid;
+  port_entry_t [1:0]       spare;
+  port_entry_t [1:0]       incoming;
+  logic                    head_pair;
+
   logic [1:0]              port_bound;
   logic [1:0][52:3]        port_address;
   logic [1:0]              port_write;
@@ -672,78 +741,140 @@ module lane_access
   logic [1:0]              port_set_tag;
   logic [1:0]              port_tag_read;
   logic [1:0]              port_replay;
-  logic [1:0]              port_free;
+  logic [1:0]              port_space;
   logic [1:0]              port_offer;
   logic [1:0]              port_accept;
 
-  // Bind a tracking entry as a request is first offered, an idle one or else one
-  // that a response frees in this same cycle. Reuse in the response's own cycle is
-  // what lets REQ_ENTRIES entries carry two requests per cycle at a hit latency of
-  // REQ_ENTRIES/2. It leaves a short path from l1_rsp_valid, l1_rsp_gen and
-  // l1_rsp_id to l1_req_valid and l1_req_id, which the port budgets must allow.
-  logic [1:0]              bind_idle;
-  logic [1:0]              bind_recycle;
-  logic [1:0][ENTRY_W-1:0] bind_id;
-  logic [3:0]              source_valid;
-  logic [3:0][ENTRY_W-1:0] source_id;
-  logic [1:0]              bind_wanted;
-  logic [3:0]              open_first;
-  logic [3:0]              open_second;
-  logic [3:0]              chosen_first;
-  logic [3:0]              chosen_second;
-
-  // Candidates: the two idle entries, then the entries freed by this cycle's responses
   always_comb begin
-    source_valid = {recycle[1], recycle[0] || recycle_pair, free_valid[1], free_valid[0]};
-    source_id = {l1_rsp_id[7:4], l1_rsp_id[3:0], free_id[1], free_id[0]};
-    bind_wanted[0] = port_valid[0] && !port_bound[0];
-    bind_wanted[1] = port_valid[1] && !port_bound[1] && !port_pair[1];
-    open_first = bind_wanted[0] ? source_valid : 4'd0;
-    chosen_first = open_first & (~open_first + 4'd1);
-    open_second = bind_wanted[1] ? source_valid & ~chosen_first : 4'd0;
-    chosen_second = open_second & (~open_second + 4'd1);
-    bind_idle = {|chosen_second[1:0], |chosen_first[1:0]};
-    bind_recycle = {|chosen_second[3:2], |chosen_first[3:2]};
-    bind_id = '0;
-    for (int source = 0; source < 4; source++) begin
-      if (chosen_first[source]) begin
-        bind_id[0] = source_id[source];
-      end
-      if (chosen_second[source]) begin
-        bind_id[1] = source_id[source];
-      end
+    for (int port = 0; port < 2; port++) begin
+      port_bound[port] = port_head[port].bound;
+      port_address[port] = port_head[port].address;
+      port_write[port] = port_head[port].write;
+      port_be[port] = port_head[port].be;
+      port_data[port] = port_head[port].data;
+      port_id[port] = port_head[port].id;
+      port_pair[port] = port_head[port].pair;
+      port_opn[port] = port_head[port].opn;
+      port_seq[port] = port_head[port].seq;
+      port_rotate[port] = port_head[port].rotate;
+      port_set_tag[port] = port_head[port].set_tag;
+      port_tag_read[port] = port_head[port].tag_read;
+      port_replay[port] = port_head[port].replay;
+      port_space[port] = !spare_valid[port];
+    end
+  end
+
+  // A pair goes out once both halves are at the heads
+  assign head_pair = port_valid == 2'b11 && port_pair == 2'b11;
+
+  // Capability loads that wait here for an entry have read their tags, so an
+  // invalidation of their line marks them, and the entry they take replays
+  function automatic logic hit_line(input port_entry_t entry, input logic [LINE_W-1:0] line);
+    hit_line = entry.pair && entry.tag_read && !entry.write && entry.address[52:10] == line;
+  endfunction
+
+  logic [1:0] head_stale;
+  logic [1:0] spare_stale;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      head_stale[port] = port_head[port].stale || (invalidate_seen && hit_line(port_head[port], response_line));
+      spare_stale[port] = spare[port].stale || (invalidate_seen && hit_line(spare[port], response_line));
+      take_stale[port] = head_stale[port];
+    end
+  end
+
+  // Bind a tracking entry as a request is first offered: the head's own entry
+  // once bound, else one of the two lowest idle entries, else an entry that a
+  // response frees in this same cycle. That reuse lets REQ_ENTRIES entries
+  // carry two requests per cycle at a hit latency of REQ_ENTRIES/2. It is the
+  // one path from inputs to outputs, so it is kept short: everything but the
+  // freed entry comes from registers, and l1_rsp_valid, l1_rsp_gen and
+  // l1_rsp_id only pass the tracker's match and the last mux.
+  logic [1:0]              want;
+  logic [1:0]              need;
+  logic [1:0]              held;
+  logic [1:0][ENTRY_W-1:0] held_id;
+  logic                    freed_first;
+  logic                    freed_second;
+  logic [1:0]              reuse;
+  logic [1:0][ENTRY_W-1:0] reuse_id;
+  logic [1:0]              bound_now;
+  logic [1:0][ENTRY_W-1:0] bind_id;
+  logic [1:0]              offer_held;
+  logic [1:0][ENTRY_W-1:0] offer_id;
+  logic [1:0][ENTRY_W-1:0] offer_reuse_id;
+
+  // Entries known at the start of the cycle: port 0 takes the lowest idle one
+  always_comb begin
+    want[0] = port_valid[0] && !port_bound[0] && (!port_pair[0] || head_pair);
+    want[1] = port_valid[1] && !port_bound[1] && !port_pair[1];
+    held[0] = want[0] && free_valid[0];
+    held_id[0] = free_id[0];
+    held[1] = want[1] && (want[0] ? free_valid[1] : free_valid[0]);
+    held_id[1] = want[0] ? free_id[1] : free_id[0];
+    need[0] = want[0] && !held[0];
+    need[1] = want[1] && !held[1];
+  end
+
+  // Entries freed by this cycle's responses, each taken by one port
+  always_comb begin
+    freed_first = recycle[0] || recycle_pair;
+    freed_second = recycle[1];
+    reuse[0] = freed_first || freed_second;
+    reuse_id[0] = freed_first ? l1_rsp_id[3:0] : l1_rsp_id[7:4];
+    reuse[1] = (freed_second && !(need[0] && !freed_first)) || (freed_first && !need[0]);
+    reuse_id[1] = freed_second && !(need[0] && !freed_first) ? l1_rsp_id[7:4] : l1_rsp_id[3:0];
+  end
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      bound_now[port] = held[port] || (need[port] && reuse[port]);
+      bind_id[port] = held[port] ? held_id[port] : reuse_id[port];
     end
 
     // Both halves of a pair go out with one entry
-    if (port_pair[0] && port_valid[0] && !port_bound[0]) begin
-      bind_idle[1] = bind_idle[0];
-      bind_recycle[1] = bind_recycle[0];
+    if (port_pair[0] && want[0]) begin
+      bound_now[1] = bound_now[0];
       bind_id[1] = bind_id[0];
     end
   end
 
+  // What the port offers, with the registered choice ahead of the freed entry
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      offer_held[port] = port_bound[port] || held[port];
+      offer_id[port] = port_bound[port] ? port_id[port] : held_id[port];
+      offer_reuse_id[port] = reuse_id[port];
+    end
+    if (port_pair[0] && want[0]) begin
+      offer_held[1] = held[0];
+      offer_id[1] = held_id[0];
+      offer_reuse_id[1] = reuse_id[0];
+    end
+  end
+
   for (genvar port = 0; port < 2; port++) begin : g_port
-    assign port_offer[port] = port_valid[port] && (port_bound[port] || bind_idle[port] || bind_recycle[port]);
+    assign port_offer[port] = port_valid[port] && (offer_held[port] || bound_now[port]) && (!port_pair[port] || head_pair);
     assign port_accept[port] = port_offer[port] && l1_req_ready[port];
-    assign port_free[port] = !port_valid[port] || port_accept[port];
-    assign l1_req_valid[port] = port_offer[port] && rst_n;
+    assign l1_req_valid[port] = port_offer[port];
     assign l1_req_addr[port*64 +: 64] = {11'd0, port_address[port], 3'b000};
     assign l1_req_we[port] = port_write[port];
     assign l1_req_be[port*8 +: 8] = port_be[port];
     assign l1_req_wdata[port*64 +: 64] = port_data[port];
-    assign l1_req_id[port*4 +: 4] = 4'(port_bound[port] ? port_id[port] : bind_id[port]);
+    assign l1_req_id[port*4 +: 4] = offer_held[port] ? offer_id[port] : offer_reuse_id[port];
     assign l1_req_gen[port] = generation;
     assign l1_req_pair[port] = port_pair[port];
     assign accept_valid[port] = port_accept[port] && !port_replay[port];
     assign accept_opn[port] = port_opn[port];
-    assign take_granule[port] = port_pair[0] ? port_address[0][52:4] : port_address[port][52:4];
+    assign take_granule[port] = head_pair ? port_address[0][52:4] : port_address[port][52:4];
   end
 
   // Take the entry with the request's own fields
   always_comb begin
-    take_pair = port_pair[0] && (bind_idle[0] || bind_recycle[0]);
+    take_pair = port_pair[0] && want[0] && bound_now[0];
     for (int port = 0; port < 2; port++) begin
-      take_valid[port] = port_valid[port] && !port_bound[port] && (bind_idle[port] || bind_recycle[port]);
+      take_valid[port] = port_valid[port] && !port_bound[port] && bound_now[port];
       take_id[port] = bind_id[port];
       take_load[port] = !port_write[port];
       take_set_tag[port] = port_set_tag[port];
@@ -763,7 +894,7 @@ module lane_access
   assign capability_pair = e4_valid[0] && e4_capability[0];
 
   // A replay goes first, with its own entries
-  assign replay_push = replay_active && replay_looked && !write_pending && port_free == 2'b11 && !invalidate_seen;
+  assign replay_push = replay_active && replay_looked && !write_pending && port_space == 2'b11 && !invalidate_seen;
 
   always_comb begin
     push = '0;
@@ -777,7 +908,7 @@ module lane_access
         e4_leave = 2'b11;
         drop_valid = 2'b11;
       end else if (tag_ready[0] && !replay_push && !(tags_blocked && e4_need[0]) &&
-                   port_free == 2'b11 && !(set_flag[0] && write_pending) &&
+                   port_space == 2'b11 && !(set_flag[0] && write_pending) &&
                    (e4_store[0] || alloc_space == 2'b11)) begin
         e4_leave = 2'b11;
         push = 2'b11;
@@ -789,7 +920,7 @@ module lane_access
           if (!e4_request[slot]) begin
             e4_leave[slot] = 1'b1;
             drop_valid[slot] = 1'b1;
-          end else if (tag_ready[slot] && !(tags_blocked && e4_need[slot]) && port_free[slot] &&
+          end else if (tag_ready[slot] && !(tags_blocked && e4_need[slot]) && port_space[slot] &&
                        !replay_push && (e4_store[slot] || alloc_space[slot])) begin
             e4_leave[slot] = 1'b1;
             push[slot] = 1'b1;
@@ -815,22 +946,54 @@ module lane_access
     end
   end
 
-  // Load the port registers
+  // Entries that E4 or a replay pushes
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      incoming[port] = '0;
+      if (replay_push) begin
+        incoming[port].bound = 1'b1;
+        incoming[port].replay = 1'b1;
+        incoming[port].address = {replay_address[48:0], 1'(port)};
+        incoming[port].be = 8'hFF;
+        incoming[port].id = replay_entry;
+        incoming[port].pair = 1'b1;
+      end else begin
+        incoming[port].address = capability_pair ? {e4_address[0][52:4], 1'(port)} : e4_address[port];
+        incoming[port].write = e4_store[port];
+        incoming[port].be = e4_memory_be[port];
+        incoming[port].data = e4_write_data[port];
+        incoming[port].pair = capability_pair;
+        incoming[port].opn = e4_opn[port];
+        incoming[port].seq = alloc_seq[port];
+        incoming[port].rotate = e4_rotate[port];
+        incoming[port].set_tag = capability_pair && set_flag[0];
+        incoming[port].tag_read = capability_pair && e4_need[0];
+      end
+    end
+  end
+
+  // Move the queues
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       port_valid <= '0;
-      port_bound <= '0;
-      port_replay <= '0;
     end else begin
       for (int port = 0; port < 2; port++) begin
-        if (replay_push || push[port]) begin
-          port_valid[port] <= 1'b1;
-          port_bound[port] <= replay_push;
-          port_replay[port] <= replay_push;
-        end else if (port_accept[port]) begin
-          port_valid[port] <= 1'b0;
-        end else if (take_valid[port]) begin
-          port_bound[port] <= 1'b1;
+        if (!port_valid[port] || port_accept[port]) begin
+          port_valid[port] <= spare_valid[port] || replay_push || push[port];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= '0;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        if (!port_valid[port] || port_accept[port]) begin
+          spare_valid[port] <= 1'b0;
+        end else if (replay_push || push[port]) begin
+          spare_valid[port] <= 1'b1;
         end
       end
     end
@@ -838,26 +1001,20 @@ module lane_access
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      if (replay_push) begin
-        port_address[port] <= {replay_address[48:0], 1'(port)};
-        port_write[port] <= 1'b0;
-        port_be[port] <= 8'hFF;
-        port_id[port] <= replay_entry;
-        port_pair[port] <= 1'b1;
-        port_opn[port] <= '0;
-      end else if (push[port]) begin
-        port_address[port] <= capability_pair ? {e4_address[0][52:4], 1'(port)} : e4_address[port];
-        port_write[port] <= e4_store[port];
-        port_be[port] <= e4_memory_be[port];
-        port_data[port] <= e4_write_data[port];
-        port_pair[port] <= capability_pair;
-        port_opn[port] <= e4_opn[port];
-        port_seq[port] <= alloc_seq[port];
-        port_rotate[port] <= e4_rotate[port];
-        port_set_tag[port] <= capability_pair && set_flag[0];
-        port_tag_read[port] <= capability_pair && e4_need[0];
-      end else if (take_valid[port]) begin
-        port_id[port] <= bind_id[port];
+      if (!port_valid[port] || port_accept[port]) begin
+        port_head[port] <= spare_valid[port] ? spare[port] : incoming[port];
+        port_head[port].stale <= spare_valid[port] && spare_stale[port];
+      end else begin
+        port_head[port].stale <= head_stale[port];
+        if (take_valid[port]) begin
+          port_head[port].bound <= 1'b1;
+          port_head[port].id <= bind_id[port];
+        end
+      end
+      if (replay_push || push[port]) begin
+        spare[port] <= incoming[port];
+      end else begin
+        spare[port].stale <= spare_stale[port];
       end
     end
   end
@@ -1009,42 +1166,43 @@ module lane_access
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       link_valid <= 1'b0;
     end else if (link_free) begin
       link_valid <= link_load;
     end
   end
 
-  // Outputs drop as soon as reset is asserted, without waiting for a clock edge
-  assign tag_req_valid = link_valid && rst_n;
+  assign tag_req_valid = link_valid;
 
   always_ff @(posedge clk) begin
     if (link_load) begin
       tag_req_kind <= link_kind;
       tag_req_line <= link_line;
+      tag_req_mask <= link_kind == TREQ_WRITE ? write_mask : '0;
+      tag_req_value <= link_kind == TREQ_WRITE && write_set ? write_mask : '0;
     end
   end
 
-  // Expand write masks, each row further on being eight granules on in the line
+  // Expand the write mask, each row further on being eight granules on in the line
   always_comb begin
-    write_mask = '0;
     create_mask = '0;
     for (int slot = 0; slot < 2; slot++) begin
+      logic [63:0] granule;
+      granule = 64'd1 << create_granule[slot];
       for (int k = 0; k < 8; k++) begin
-        write_mask = write_mask | (64'(write_rows[slot][k]) << (write_granule[slot] + 6'(8 * k)));
-        create_mask = create_mask | (64'(create_rows[slot][k]) << (create_granule[slot] + 6'(8 * k)));
+        if (create_rows[slot][k]) begin
+          create_mask = create_mask | (granule << (8 * k)) | (granule >> (64 - 8 * k));
+        end
       end
     end
   end
 
-  // The write registers hold still until the acknowledgement, so they drive the mask and value
-  assign tag_req_mask = tag_req_kind == TREQ_WRITE ? write_mask : '0;
-  assign tag_req_value = tag_req_kind == TREQ_WRITE && write_set ? write_mask : '0;
 
   // No tag lookup and no L1 request carries an element that failed its checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(queue_push && queue_valid[RESPONSE_ENTRIES-1] && !queue_pop));
       for (int slot = 0; slot < 2; slot++) begin
         assert (!(e3_advance && need2[slot]) || request2[slot]);
         assert (!push[slot] || (e4_request[slot] && e4_memory_be[slot] != 8'd0));

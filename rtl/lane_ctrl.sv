@@ -5,6 +5,7 @@ module lane_ctrl
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
   input  logic [2:0]             lane_number,
 
   // operation broadcast
@@ -55,12 +56,12 @@ module lane_ctrl
   output logic [3:0][63:0]       op_base,
   output logic [3:0][63:0]       op_stride,
   output logic [3:0][63:0]       op_jump,
-  output logic [3:0][63:0]       op_lo,
-  output logic [3:0][64:0]       op_limit,
+  output logic [3:0][53:0]       op_lo,
+  output logic [3:0][53:0]       op_limit,
   output logic [3:0]             op_limit_low,
 
   // element counters toward the slots
-  input  logic                   advance,
+  input  logic                   room,
   input  logic [1:0]             beat_valid,
   output logic [1:0]             issue,
   output logic [1:0]             issue_pop,
@@ -146,25 +147,17 @@ module lane_ctrl
     capture_us_cause <= seq_us_cause;
   end
 
-  // Set up the strided start address and row jump over three cycles
+  // Set up the strided start address and row jump over two cycles
   logic [63:0]      stride_unit;
   logic [63:0]      jump_minuend;
   logic [63:0]      jump_subtrahend;
   logic [63:0]      jump_addend;
   logic [64:0]      width_bytes;
 
-  logic             setup1_valid;
-  logic [OPN_W-1:0] setup1_opn;
-  logic             setup1_strided;
-  logic [63:0]      setup1_low_product;
-  logic [63:0]      setup1_high_product;
-  logic [63:0]      setup1_jump_difference;
-  logic [63:0]      setup1_jump_addend;
-
-  logic             setup2_valid;
-  logic [OPN_W-1:0] setup2_opn;
-  logic             setup2_strided;
-  logic [63:0]      setup2_product;
+  logic             setup_valid;
+  logic [OPN_W-1:0] setup_opn;
+  logic             setup_strided;
+  logic [63:0]      setup_product;
 
   logic [3:0]       ready;
 
@@ -202,25 +195,24 @@ module lane_ctrl
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      setup1_valid <= 1'b0;
-      setup2_valid <= 1'b0;
+      setup_valid <= 1'b0;
     end else begin
-      setup1_valid <= capture_valid;
-      setup2_valid <= setup1_valid;
+      setup_valid <= capture_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    setup1_opn <= capture_opn;
-    setup1_strided <= capture_kind == KIND_STRIDED;
-    setup1_low_product <= (lane_number[0] ? stride_unit : '0) + (lane_number[1] ? stride_unit << 1 : '0);
-    setup1_high_product <= lane_number[2] ? stride_unit << 2 : '0;
-    setup1_jump_difference <= jump_minuend - jump_subtrahend;
-    setup1_jump_addend <= jump_addend;
-    setup2_opn <= setup1_opn;
-    setup2_strided <= setup1_strided;
-    setup2_product <= setup1_low_product + setup1_high_product;
+    setup_opn <= capture_opn;
+    setup_strided <= capture_kind == KIND_STRIDED;
+    setup_product <= (lane_number[0] ? stride_unit : '0) + (lane_number[1] ? stride_unit << 1 : '0) +
+                     (lane_number[2] ? stride_unit << 2 : '0);
   end
+
+  // Bounds kept below 2^53, one above the highest address that passes the
+  // range check, because the range check comes first
+  logic [64:0] limit;
+
+  assign limit = capture_top - width_bytes;
 
   // Operation table
   always_ff @(posedge clk) begin
@@ -238,17 +230,17 @@ module lane_ctrl
       op_us_end[capture_opn] <= capture_us_end;
       op_us_cause[capture_opn] <= capture_us_cause;
       op_stride[capture_opn] <= capture_stride;
-      op_lo[capture_opn] <= capture_lo;
-      op_limit[capture_opn] <= capture_top - width_bytes;
+      op_lo[capture_opn] <= capture_lo[63:53] != '0 ? 54'd1 << 53 : {1'b0, capture_lo[52:0]};
+      op_limit[capture_opn] <= limit[64:53] != '0 ? 54'd1 << 53 : {1'b0, limit[52:0]};
     end
-    if (setup1_valid) begin
-      op_jump[setup1_opn] <= setup1_jump_difference + setup1_jump_addend;
+    if (capture_valid) begin
+      op_jump[capture_opn] <= jump_minuend - jump_subtrahend + jump_addend;
     end
     if (capture_valid) begin
       op_base[capture_opn] <= capture_base;
     end
-    if (setup2_valid && setup2_strided) begin
-      op_base[setup2_opn] <= op_base[setup2_opn] + setup2_product;
+    if (setup_valid && setup_strided) begin
+      op_base[setup_opn] <= op_base[setup_opn] + setup_product;
     end
   end
 
@@ -266,7 +258,7 @@ module lane_ctrl
       for (int n = 0; n < 4; n++) begin
         if (capture_valid && capture_opn == n[1:0]) begin
           ready[n] <= capture_kind != KIND_STRIDED;
-        end else if (setup2_valid && setup2_opn == n[1:0]) begin
+        end else if (setup_valid && setup_opn == n[1:0]) begin
           ready[n] <= 1'b1;
         end
       end
@@ -362,7 +354,9 @@ module lane_ctrl
     end
   end
 
-  // Loads wait for earlier stores' requests, stores for every earlier request and load
+  // Loads wait for earlier stores' requests, stores for every earlier request
+  // and operation. A store looks up tags from its first element on, so it
+  // starts only once earlier stores have completed and their tag writes are in.
   always_comb begin
     head_clear = ready[head];
     for (int n = 0; n < 4; n++) begin
@@ -370,7 +364,7 @@ module lane_ctrl
         if ((op_store[n] || op_store[head]) && !req_seen[n]) begin
           head_clear = 1'b0;
         end
-        if (op_store[head] && !op_store[n] && !done_seen[n]) begin
+        if (op_store[head] && !done_seen[n]) begin
           head_clear = 1'b0;
         end
       end
@@ -517,7 +511,7 @@ module lane_ctrl
   // Both halves of a capability element issue together
   always_comb begin
     issue = '0;
-    if (head_active && advance) begin
+    if (head_active && room) begin
       if (head_capability) begin
         issue = {2{can_issue[0] && can_issue[1]}};
       end else begin
@@ -548,6 +542,48 @@ module lane_ctrl
   logic [1:0][ELEM_W-1:0] fault_record_elem [4];
   logic [1:0][3:0]        fault_record_cause [4];
 
+  // Count every change a cycle late, from registers, because issue settles
+  // late and the others come from the L1 ports. The operation's issued flag
+  // waits with its units, and every other change comes at least four cycles
+  // after a unit's issue.
+  logic [1:0]             counted_issue;
+  logic                   counted_finish;
+  logic [OPN_W-1:0]       counted_opn;
+  logic [1:0]             counted_drop;
+  logic [1:0]             counted_accept;
+  logic [1:0]             counted_store;
+  logic [1:0]             counted_beat;
+  logic [1:0][OPN_W-1:0]  counted_drop_opn;
+  logic [1:0][OPN_W-1:0]  counted_accept_opn;
+  logic [1:0][OPN_W-1:0]  counted_store_opn;
+  logic [1:0][OPN_W-1:0]  counted_beat_opn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted_issue <= '0;
+      counted_finish <= 1'b0;
+      counted_drop <= '0;
+      counted_accept <= '0;
+      counted_store <= '0;
+      counted_beat <= '0;
+    end else begin
+      counted_issue <= issue;
+      counted_finish <= head_finish;
+      counted_drop <= drop_valid;
+      counted_accept <= accept_valid;
+      counted_store <= store_done;
+      counted_beat <= beat_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_opn <= issue_opn;
+    counted_drop_opn <= drop_opn;
+    counted_accept_opn <= accept_opn;
+    counted_store_opn <= store_opn;
+    counted_beat_opn <= beat_opn;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_request <= '0;
@@ -559,21 +595,21 @@ module lane_ctrl
         request_change = '0;
         done_change = '0;
         for (int slot = 0; slot < 2; slot++) begin
-          if (issue[slot] && issue_opn == n[1:0]) begin
+          if (counted_issue[slot] && counted_opn == n[1:0]) begin
             request_change = request_change + 8'd1;
             done_change = done_change + 8'd1;
           end
-          if (drop_valid[slot] && drop_opn[slot] == n[1:0]) begin
+          if (counted_drop[slot] && counted_drop_opn[slot] == n[1:0]) begin
             request_change = request_change - 8'd1;
             done_change = done_change - 8'd1;
           end
-          if (accept_valid[slot] && accept_opn[slot] == n[1:0]) begin
+          if (counted_accept[slot] && counted_accept_opn[slot] == n[1:0]) begin
             request_change = request_change - 8'd1;
           end
-          if (store_done[slot] && store_opn[slot] == n[1:0]) begin
+          if (counted_store[slot] && counted_store_opn[slot] == n[1:0]) begin
             done_change = done_change - 8'd1;
           end
-          if (beat_done[slot] && beat_opn[slot] == n[1:0]) begin
+          if (counted_beat[slot] && counted_beat_opn[slot] == n[1:0]) begin
             done_change = done_change - 8'd1;
           end
         end
@@ -590,7 +626,7 @@ module lane_ctrl
       for (int n = 0; n < 4; n++) begin
         if (capture_valid && capture_opn == n[1:0]) begin
           issued[n] <= 1'b0;
-        end else if (head_finish && head == n[1:0]) begin
+        end else if (counted_finish && counted_opn == n[1:0]) begin
           issued[n] <= 1'b1;
         end
       end
@@ -660,7 +696,7 @@ module lane_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       flt_valid <= 1'b0;
     end else begin
       flt_valid <= pick_valid;
@@ -700,14 +736,20 @@ module lane_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      req_reported <= '0;
-      done_reported <= '0;
+    if (!port_rst_n) begin
       seq_lane_req <= 1'b0;
       seq_lane_done <= 1'b0;
     end else begin
       seq_lane_req <= req_pick_valid;
       seq_lane_done <= done_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_reported <= '0;
+      done_reported <= '0;
+    end else begin
       for (int n = 0; n < 4; n++) begin
         if (capture_valid && capture_opn == n[1:0]) begin
           req_reported[n] <= 1'b0;

@@ -7,6 +7,7 @@ module lane_slot
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
   input  logic [2:0]             lane_number,
 
   // register file beats (E0)
@@ -42,12 +43,14 @@ module lane_slot
   input  logic [3:0][63:0]       op_base,
   input  logic [3:0][63:0]       op_stride,
   input  logic [3:0][63:0]       op_jump,
-  input  logic [3:0][63:0]       op_lo,
-  input  logic [3:0][64:0]       op_limit,
+  input  logic [3:0][53:0]       op_lo,
+  input  logic [3:0][53:0]       op_limit,
   input  logic [3:0]             op_limit_low,
 
-  // pipeline moves from E1 to E2 and from E2 on
+  // pipeline moves from the spare and E1 on, and units may issue
   input  logic                   advance,
+  input  logic                   room,
+  output logic                   spare_busy,
 
   // E2 results
   output logic                   e2_valid,
@@ -85,23 +88,35 @@ module lane_slot
   logic [1:0][63:0] queue_data;
   logic [1:0][7:0]  queue_mask;
   logic [1:0]       queue_tag;
+  logic [1:0]       queue_next;
   logic             push;
   logic             pop;
 
-  assign vrf_in_ready = rst_n && !queue_valid[1];
   assign push = vrf_in_valid && vrf_in_ready;
   assign pop = issue && issue_pop;
   assign beat_valid = queue_valid[0];
+
+  always_comb begin
+    case ({push, pop})
+      2'b10: queue_next = {queue_valid[0], 1'b1};
+      2'b01: queue_next = {1'b0, queue_valid[1]};
+      default: queue_next = queue_valid;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
     end else begin
-      case ({push, pop})
-        2'b10: queue_valid <= {queue_valid[0], 1'b1};
-        2'b01: queue_valid <= {1'b0, queue_valid[1]};
-        default: queue_valid <= queue_valid;
-      endcase
+      queue_valid <= queue_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      vrf_in_ready <= 1'b0;
+    end else begin
+      vrf_in_ready <= !queue_next[1];
     end
   end
 
@@ -157,25 +172,79 @@ module lane_slot
     endcase
   end
 
+  // Spare E1 entry
+  // A unit issues whenever both spares are empty, which the lane registers as
+  // room. It goes into E1 as the pipeline advances, and into the spare while it
+  // stalls, so the late advance only moves registers and never reaches the
+  // element counters.
+  logic              spare_valid;
+  logic [OPN_W-1:0]  spare_opn;
+  logic [ELEM_W-1:0] spare_elem;
+  logic              spare_pass;
+  logic              spare_from_base;
+  logic [63:0]       spare_operand;
+  logic [63:0]       spare_data;
+  logic [7:0]        spare_mask;
+  logic              spare_tag;
+  logic              issue_from_base;
+  logic [63:0]       issue_operand;
+
+  assign spare_busy = spare_valid;
+  assign issue_from_base = issue_step == STEP_START || issue_step == STEP_UNIT || issue_step == STEP_SECOND ||
+                           op_kind[issue_opn] == KIND_INDEXED;
+  assign issue_operand = op_kind[issue_opn] == KIND_INDEXED ? queue_index[0] : step;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e1_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else if (advance) begin
-      e1_valid <= issue;
+      e1_valid <= spare_valid || issue;
+      spare_valid <= 1'b0;
+    end else if (issue) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  // Take the operation number whether or not this slot issues, so both slots
+  // hold the same number and share one read of the operation table
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      e1_opn <= room ? issue_opn : spare_opn;
+    end else if (room) begin
+      spare_opn <= issue_opn;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && issue) begin
-      e1_opn <= issue_opn;
+    if (advance && spare_valid) begin
+      e1_elem <= spare_elem;
+      e1_pass <= spare_pass;
+      e1_from_base <= spare_from_base;
+      e1_operand <= spare_operand;
+      e1_data <= spare_data;
+      e1_mask <= spare_mask;
+      e1_tag <= spare_tag;
+    end else if (advance && issue) begin
       e1_elem <= issue_elem;
       e1_pass <= issue_pass;
-      e1_from_base <= issue_step == STEP_START || issue_step == STEP_UNIT || issue_step == STEP_SECOND ||
-                      op_kind[issue_opn] == KIND_INDEXED;
-      e1_operand <= op_kind[issue_opn] == KIND_INDEXED ? queue_index[0] : step;
+      e1_from_base <= issue_from_base;
+      e1_operand <= issue_operand;
       e1_data <= queue_data[0];
       e1_mask <= queue_mask[0];
       e1_tag <= queue_tag[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!advance && issue) begin
+      spare_elem <= issue_elem;
+      spare_pass <= issue_pass;
+      spare_from_base <= issue_from_base;
+      spare_operand <= issue_operand;
+      spare_data <= queue_data[0];
+      spare_mask <= queue_mask[0];
+      spare_tag <= queue_tag[0];
     end
   end
 
@@ -206,9 +275,14 @@ module lane_slot
   end
 
   always_ff @(posedge clk) begin
+    if (advance) begin
+      e2_opn <= e1_opn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (advance && e1_valid) begin
       address <= next_address;
-      e2_opn <= e1_opn;
       e2_elem <= e1_elem;
       e2_pass <= e1_pass;
       e2_data <= e1_data;
@@ -251,7 +325,8 @@ module lane_slot
   assign align_mask = capability ? 4'hF : 4'((1 << eew) - 1);
   assign store_cap_fault = capability && op_store[e2_opn] && e2_tag && !op_store_cap[e2_opn];
   assign range_fault = |address[63:53];
-  assign bounds_fault = address < op_lo[e2_opn] || {1'b0, address} > op_limit[e2_opn] || op_limit_low[e2_opn];
+  assign bounds_fault = {1'b0, address[52:0]} < op_lo[e2_opn] || {1'b0, address[52:0]} > op_limit[e2_opn] ||
+                        op_limit_low[e2_opn];
   assign register_byte = capability ? 3'd0 : 3'(e2_elem << eew);
 
   // Check unit-stride alignment on the base, other kinds on the element
@@ -371,21 +446,23 @@ module lane_slot
   assign pass_high = op_us_end[e2_opn] < vl ? {1'b0, op_us_end[e2_opn]} : {1'b0, vl};
   assign whole_line = kind == KIND_UNIT && !capability && !op_masked[e2_opn] && offset == 3'd0;
 
-  logic [7:0][ELEM_W:0] row_first;
-  logic [7:0][ELEM_W:0] row_end;
+  // Rows k of the line start k * (128 / w) elements on, so the bounds on k
+  // come from two differences instead of a sum and compare per row
+  logic signed [ELEM_W+1:0] high_room;
+  logic signed [ELEM_W+1:0] low_room;
+  logic signed [ELEM_W+1:0] high_row;
+  logic signed [ELEM_W+1:0] low_row;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      row_first[k] = {1'b0, e2_elem} + ((ELEM_W + 1)'(k * 128) >> eew);
-      row_end[k] = row_first[k] + ((ELEM_W + 1)'(8) >> eew);
-    end
-  end
+  assign high_room = $signed({1'b0, pass_high}) - $signed({2'b00, e2_elem}) - 13'sd1;
+  assign low_room = $signed({1'b0, pass_low}) - $signed({2'b00, e2_elem}) - $signed(13'(4'd8 >> eew));
+  assign high_row = high_room >>> (3'd7 - {1'b0, eew});
+  assign low_row = low_room >>> (3'd7 - {1'b0, eew});
 
   always_comb begin
     e2_clear_rows = 8'd1;
     if (whole_line) begin
       for (int k = 1; k < 8; k++) begin
-        e2_clear_rows[k] = k <= 7 - int'(address[9:7]) && row_first[k] < pass_high && row_end[k] > pass_low;
+        e2_clear_rows[k] = k <= 7 - int'(address[9:7]) && k <= int'(high_row) && k > int'(low_row);
       end
     end
   end

@@ -24,6 +24,7 @@ module lane_tracker
   input  logic [1:0][5:0]         take_seq,
   input  logic [1:0][2:0]         take_rotate,
   input  logic [1:0][48:0]        take_granule,
+  input  logic [1:0]              take_stale,
 
   // responses, one port per slot
   input  logic [1:0]              rsp_valid,
@@ -110,7 +111,7 @@ module lane_tracker
     end
   end
 
-  // Pick two idle entries, lowest first
+  // Pick two idle entries, lowest first, from the state registers alone
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       available[entry] = state[entry] == IDLE;
@@ -201,7 +202,7 @@ module lane_tracker
       for (int t = 0; t < 2; t++) begin
         if (take_valid[t]) begin
           state[index(take_id[t])] <= BUSY;
-          replay[index(take_id[t])] <= 1'b0;
+          replay[index(take_id[t])] <= take_stale[t];
         end
       end
       if (take_pair && take_valid[0]) begin

@@ -5,6 +5,7 @@ module return_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,
 
   // sequence numbers given in E4, in element order per slot
   input  logic [1:0]             alloc_valid,
@@ -44,7 +45,8 @@ module return_buffer
 );
 
   // Sequence numbers in flight per slot, at most the macro depth
-  localparam int WINDOW = 16;
+  localparam int WINDOW = 8;
+  localparam int WINDOW_W = $clog2(WINDOW);
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
 
@@ -56,7 +58,7 @@ module return_buffer
     logic [WINDOW-1:0][ELEM_W-1:0] entry_elem;
     logic [WINDOW-1:0][OPN_W-1:0]  entry_opn;
     logic [5:0]              in_flight;
-    logic [3:0]              read_entry;
+    logic [WINDOW_W-1:0]     read_entry;
     logic                    read_now;
 
     // Write registers at the macro
@@ -79,7 +81,7 @@ module return_buffer
     assign in_flight = allocate_pointer - read_pointer;
     assign alloc_space[slot] = in_flight < 6'(WINDOW);
     assign alloc_seq[slot] = allocate_pointer;
-    assign read_entry = read_pointer[3:0];
+    assign read_entry = read_pointer[WINDOW_W-1:0];
     assign read_now = (in_flight != 6'd0) && arrived[read_entry];
 
     // Allocate in order
@@ -93,13 +95,13 @@ module return_buffer
 
     always_ff @(posedge clk) begin
       if (alloc_valid[slot]) begin
-        entry_be[allocate_pointer[3:0]] <= alloc_be[slot];
-        entry_tag[allocate_pointer[3:0]] <= alloc_tag[slot];
-        entry_elem[allocate_pointer[3:0]] <= alloc_elem[slot];
-        entry_opn[allocate_pointer[3:0]] <= alloc_opn[slot];
+        entry_be[allocate_pointer[WINDOW_W-1:0]] <= alloc_be[slot];
+        entry_tag[allocate_pointer[WINDOW_W-1:0]] <= alloc_tag[slot];
+        entry_elem[allocate_pointer[WINDOW_W-1:0]] <= alloc_elem[slot];
+        entry_opn[allocate_pointer[WINDOW_W-1:0]] <= alloc_opn[slot];
       end
       if (retag_valid) begin
-        entry_tag[retag_seq[slot][3:0]] <= retag_tag;
+        entry_tag[retag_seq[slot][WINDOW_W-1:0]] <= retag_tag;
       end
     end
 
@@ -107,9 +109,9 @@ module return_buffer
     logic [WINDOW-1:0] set_entries;
     logic [WINDOW-1:0] clear_entries;
 
-    assign set_entries = (WINDOW'(write_valid[slot] && write_mark[slot]) << write_seq[slot][3:0]) |
-                         (WINDOW'(pair_mark[0]) << pair_seq[0][slot][3:0]) |
-                         (WINDOW'(pair_mark[1]) << pair_seq[1][slot][3:0]);
+    assign set_entries = (WINDOW'(write_valid[slot] && write_mark[slot]) << write_seq[slot][WINDOW_W-1:0]) |
+                         (WINDOW'(pair_mark[0]) << pair_seq[0][slot][WINDOW_W-1:0]) |
+                         (WINDOW'(pair_mark[1]) << pair_seq[1][slot][WINDOW_W-1:0]);
     assign clear_entries = WINDOW'(read_now) << read_entry;
 
     always_ff @(posedge clk) begin
@@ -190,16 +192,41 @@ module return_buffer
       end
     end
 
-    // Send the beat as the macro read lands, straight from its outputs
-    assign vrf_out_valid[slot] = stage_valid[1] && rst_n;
-    assign vrf_out_data[slot*64 +: 64] = read_word;
-    assign vrf_out_be[slot*8 +: 8] = stage_be[1];
-    assign vrf_out_tag[slot] = stage_tag[1];
-    assign vrf_out_opn[slot*2 +: 2] = stage_opn[1];
-    assign vrf_out_elem[slot*11 +: 11] = stage_elem[1];
+    // Register the beat, so the macro's output stays inside the lane
+    logic              beat_out;
+    logic [63:0]       beat_data;
+    logic [7:0]        beat_be;
+    logic              beat_tag;
+    logic [OPN_W-1:0]  beat_number;
+    logic [ELEM_W-1:0] beat_elem;
 
-    assign beat_valid[slot] = stage_valid[1];
-    assign beat_opn[slot] = stage_opn[1];
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        beat_out <= 1'b0;
+      end else begin
+        beat_out <= stage_valid[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[1]) begin
+        beat_data <= read_word;
+        beat_be <= stage_be[1];
+        beat_tag <= stage_tag[1];
+        beat_number <= stage_opn[1];
+        beat_elem <= stage_elem[1];
+      end
+    end
+
+    assign vrf_out_valid[slot] = beat_out;
+    assign vrf_out_data[slot*64 +: 64] = beat_data;
+    assign vrf_out_be[slot*8 +: 8] = beat_be;
+    assign vrf_out_tag[slot] = beat_tag;
+    assign vrf_out_opn[slot*2 +: 2] = beat_number;
+    assign vrf_out_elem[slot*11 +: 11] = beat_elem;
+
+    assign beat_valid[slot] = beat_out;
+    assign beat_opn[slot] = beat_number;
 
   end
 

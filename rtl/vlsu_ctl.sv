@@ -210,20 +210,18 @@ module vlsu_ctl
   end
 
   // Counters
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      operation_count <= '0;
-    end else if (completion_valid) begin
-      operation_count <= operation_count + 32'd1;
-    end
-  end
+  vlsu_counter u_operations (
+    .clk  (clk),
+    .clear(!core_run),
+    .count(completion_valid),
+    .value(operation_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      fault_count <= '0;
-    end else if (completion_valid && completion_fault) begin
-      fault_count <= fault_count + 32'd1;
-    end
-  end
+  vlsu_counter u_faults (
+    .clk  (clk),
+    .clear(!core_run),
+    .count(completion_valid & completion_fault),
+    .value(fault_count)
+  );
 
 endmodule

@@ -99,6 +99,20 @@ module vlsu_lane
     generation <= seq_gen;
   end
 
+  // Local copy of the reset
+  // The logic inside resets from this flop, so the port's own budget only has
+  // to reach one register. The flops behind the ready and valid outputs also
+  // take the port itself, so that those outputs are low from the first clock
+  // edge in reset.
+  logic local_rst_n;
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
+  assign port_rst_n = rst_n && local_rst_n;
+
   // Operation table
   logic [3:0][1:0]        op_kind;
   logic [3:0]             op_store;
@@ -115,12 +129,14 @@ module vlsu_lane
   logic [3:0][63:0]       op_base;
   logic [3:0][63:0]       op_stride;
   logic [3:0][63:0]       op_jump;
-  logic [3:0][63:0]       op_lo;
-  logic [3:0][64:0]       op_limit;
+  logic [3:0][53:0]       op_lo;
+  logic [3:0][53:0]       op_limit;
   logic [3:0]             op_limit_low;
 
   // Issue
   logic                   advance;
+  logic                   room;
+  logic [1:0]             spare_busy;
   logic [1:0]             beat_valid;
   logic [1:0]             issue;
   logic [1:0]             issue_pop;
@@ -174,6 +190,7 @@ module vlsu_lane
   logic [1:0][5:0]         take_seq;
   logic [1:0][2:0]         take_rotate;
   logic [1:0][48:0]        take_granule;
+  logic [1:0]              take_stale;
   logic [1:0]              set_tag_done;
   logic                    invalidate_valid;
   logic [LINE_W-1:0]       invalidate_line;
@@ -204,7 +221,8 @@ module vlsu_lane
 
   lane_ctrl u_ctrl (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (local_rst_n),
+    .port_rst_n         (port_rst_n),
     .lane_number        (lane_number),
     .seq_valid          (seq_valid),
     .seq_opn            (seq_opn),
@@ -252,7 +270,7 @@ module vlsu_lane
     .op_lo              (op_lo),
     .op_limit           (op_limit),
     .op_limit_low       (op_limit_low),
-    .advance            (advance),
+    .room               (room),
     .beat_valid         (beat_valid),
     .issue              (issue),
     .issue_pop          (issue_pop),
@@ -275,10 +293,14 @@ module vlsu_lane
     .tag_idle           (tag_idle)
   );
 
+  // Units issue while both slots' spare E1 entries are empty
+  assign room = spare_busy == 2'b00;
+
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     lane_slot #(.SLOT(slot)) u_slot (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (local_rst_n),
+      .port_rst_n     (port_rst_n),
       .lane_number    (lane_number),
       .vrf_in_valid   (vrf_in_valid[slot]),
       .vrf_in_ready   (vrf_in_ready[slot]),
@@ -312,6 +334,8 @@ module vlsu_lane
       .op_limit       (op_limit),
       .op_limit_low   (op_limit_low),
       .advance        (advance),
+      .room           (room),
+      .spare_busy     (spare_busy[slot]),
       .e2_valid       (e2_valid[slot]),
       .e2_opn         (e2_opn[slot]),
       .e2_elem        (e2_elem[slot]),
@@ -334,7 +358,8 @@ module vlsu_lane
 
   lane_access u_access (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (local_rst_n),
+    .port_rst_n      (port_rst_n),
     .generation      (generation),
     .e2_valid        (e2_valid),
     .e2_opn          (e2_opn),
@@ -379,6 +404,7 @@ module vlsu_lane
     .take_seq        (take_seq),
     .take_rotate     (take_rotate),
     .take_granule    (take_granule),
+    .take_stale      (take_stale),
     .set_tag_done    (set_tag_done),
     .invalidate_valid(invalidate_valid),
     .invalidate_line (invalidate_line),
@@ -416,7 +442,7 @@ module vlsu_lane
 
   lane_tracker u_tracker (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (local_rst_n),
     .generation       (generation),
     .free_valid       (free_valid),
     .free_id          (free_id),
@@ -432,6 +458,7 @@ module vlsu_lane
     .take_seq         (take_seq),
     .take_rotate      (take_rotate),
     .take_granule     (take_granule),
+    .take_stale       (take_stale),
     .rsp_valid        (l1_rsp_valid),
     .rsp_id           (l1_rsp_id),
     .rsp_gen          (l1_rsp_gen),
@@ -457,7 +484,8 @@ module vlsu_lane
 
   return_buffer u_return (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (local_rst_n),
+    .port_rst_n    (port_rst_n),
     .alloc_valid   (alloc_valid),
     .alloc_be      (alloc_be),
     .alloc_tag     (alloc_tag),

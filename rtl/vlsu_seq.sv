@@ -82,8 +82,11 @@ module vlsu_seq
   logic              issue_read;
   logic              issue_write;
   logic [1:0]        issue_count;
+  logic [1:0]        issue_count_next;
+  logic              issue_open;
   logic              issue_push;
   logic              issue_pop;
+  logic              flush_pending_next;
 
   // Pipeline stages
   operation_t        first_operation;
@@ -145,6 +148,10 @@ module vlsu_seq
   logic                             opn_free;
   logic [3:0]                       allocate;
   logic                             complete;
+  logic [NUM_LANES-1:0]             report_req;
+  logic [NUM_LANES-1:0][OPN_W-1:0]  report_req_opn;
+  logic [NUM_LANES-1:0]             report_done;
+  logic [NUM_LANES-1:0][OPN_W-1:0]  report_done_opn;
   logic [3:0][NUM_LANES-1:0]        lanes_requested;
   logic [3:0][NUM_LANES-1:0]        lanes_done;
   logic [3:0][NUM_LANES-1:0]        lanes_requested_seen;
@@ -173,15 +180,39 @@ module vlsu_seq
   logic              idle;
 
   // Turn a byte distance into elements, 0 below zero and 2048 above 2047
+  // Only eleven bits of the quotient are kept, so the shift selects them
+  // and the bits above are only tested for zero.
   function automatic logic [11:0] saturate_count(logic [65:0] distance, logic [2:0] shift);
-    logic [65:0] quotient;
-    quotient = distance >> shift;
+    logic [10:0] quotient;
+    logic        above;
+    case (shift)
+      3'd0: begin
+        quotient = distance[10:0];
+        above = |distance[64:11];
+      end
+      3'd1: begin
+        quotient = distance[11:1];
+        above = |distance[64:12];
+      end
+      3'd2: begin
+        quotient = distance[12:2];
+        above = |distance[64:13];
+      end
+      3'd3: begin
+        quotient = distance[13:3];
+        above = |distance[64:14];
+      end
+      default: begin
+        quotient = distance[14:4];
+        above = |distance[64:15];
+      end
+    endcase
     if (distance[65]) begin
       return '0;
-    end else if (|quotient[65:11]) begin
+    end else if (above) begin
       return 12'h800;
     end else begin
-      return {1'b0, quotient[10:0]};
+      return {1'b0, quotient};
     end
   endfunction
 
@@ -195,19 +226,24 @@ module vlsu_seq
   endfunction
 
   // Accept operations
-  assign iss_ready = core_run && enable && !flush_pending && issue_count != 2'd2;
+  // The ready is a register, set for the next cycle from the next count. It
+  // follows ENABLE one cycle late.
+  assign iss_ready = issue_open & core_run;
   assign issue_push = iss_valid & iss_ready;
   assign issue_pop = issue_count != 2'd0 && first_load;
+  assign issue_count_next = issue_count + 2'(issue_push) - 2'(issue_pop);
 
   always_ff @(posedge clk) begin
     if (!core_run) begin
       issue_read <= 1'b0;
       issue_write <= 1'b0;
       issue_count <= '0;
+      issue_open <= enable;
     end else begin
       issue_read <= issue_read ^ issue_pop;
       issue_write <= issue_write ^ issue_push;
-      issue_count <= issue_count + 2'(issue_push) - 2'(issue_pop);
+      issue_count <= issue_count_next;
+      issue_open <= enable && !flush_pending_next && issue_count_next != 2'd2;
     end
   end
 
@@ -224,8 +260,9 @@ module vlsu_seq
     issue_entry.tag = iss_cap_tag;
   end
 
+  // Capture the offer whenever the free entry is open, valid or not
   always_ff @(posedge clk) begin
-    if (issue_push) begin
+    if (issue_open) begin
       issue_operation[issue_write] <= issue_entry;
       issue_capability[issue_write] <= iss_cap;
     end
@@ -428,13 +465,29 @@ module vlsu_seq
     end
   end
 
+  // Register lane reports as they arrive from the row
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      report_req <= '0;
+      report_done <= '0;
+    end else begin
+      report_req <= lane_req;
+      report_done <= lane_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_req_opn <= lane_req_opn;
+    report_done_opn <= lane_done_opn;
+  end
+
   // Collect lane reports
   for (genvar n = 0; n < 4; n++) begin : g_report
     for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
       assign lanes_requested_seen[n][lane] = lanes_requested[n][lane]
-                                             | (lane_req[lane] & (lane_req_opn[lane] == OPN_W'(n)));
+                                             | (report_req[lane] & (report_req_opn[lane] == OPN_W'(n)));
       assign lanes_done_seen[n][lane] = lanes_done[n][lane]
-                                        | (lane_done[lane] & (lane_done_opn[lane] == OPN_W'(n)));
+                                        | (report_done[lane] & (report_done_opn[lane] == OPN_W'(n)));
     end
   end
 
@@ -466,6 +519,8 @@ module vlsu_seq
   end
 
   // Reduce fault records into the trim registers
+  // A reserved kind faults at element 0 without reaching the lanes, so its
+  // trim register is loaded valid when its number is allocated.
   vlsu_fault_reduce u_fault_reduce (
     .record_valid(flt_valid),
     .record_opn  (flt_opn),
@@ -474,41 +529,31 @@ module vlsu_seq
     .trim_valid  (trim_valid),
     .trim_elem   (trim_elem),
     .trim_cause  (trim_cause),
+    .trim_load   (allocate),
+    .load_valid  (third_operation.kind == KIND_RESERVED),
+    .load_cause  (third_cause),
     .next_valid  (reduced_valid),
     .next_elem   (reduced_elem),
     .next_cause  (reduced_cause)
   );
 
-  // A reserved kind faults at element 0 without reaching the lanes
+  // Take the reduction into the trim registers
   always_ff @(posedge clk) begin
     if (!core_run) begin
       trim_valid <= '0;
     end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (allocate[n]) begin
-          trim_valid[n] <= third_operation.kind == KIND_RESERVED;
-        end else begin
-          trim_valid[n] <= reduced_valid[n];
-        end
-      end
+      trim_valid <= reduced_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++) begin
-      if (allocate[n]) begin
-        trim_elem[n] <= '0;
-        trim_cause[n] <= third_cause;
-      end else begin
-        trim_elem[n] <= reduced_elem[n];
-        trim_cause[n] <= reduced_cause[n];
-      end
-    end
+    trim_elem <= reduced_elem;
+    trim_cause <= reduced_cause;
   end
 
   // Complete in issue order
-  // The head completes in the cycle its last lane report arrives, and its
-  // number can be broadcast again in the next. A lane reports done only
+  // The head completes in the cycle after its last lane report arrives, and
+  // its number can be broadcast again in the next. A lane reports done only
   // after its last fault record, which leaves the trim register final.
   assign complete = opn_busy[opn_head] & (&lanes_done_seen[opn_head]);
   assign head_fault = trim_valid[opn_head];
@@ -557,17 +602,22 @@ module vlsu_seq
                 && opn_busy == '0;
   assign busy = ~idle;
 
+  always_comb begin
+    flush_pending_next = flush_pending;
+    if (flush_request) begin
+      flush_pending_next = 1'b1;
+    end else if (seq_flush) begin
+      flush_pending_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_run) begin
       flush_pending <= 1'b0;
       seq_flush <= 1'b0;
     end else begin
       seq_flush <= flush_pending & idle & ~seq_flush;
-      if (flush_request) begin
-        flush_pending <= 1'b1;
-      end else if (seq_flush) begin
-        flush_pending <= 1'b0;
-      end
+      flush_pending <= flush_pending_next;
     end
   end
 

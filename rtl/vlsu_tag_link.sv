@@ -41,31 +41,40 @@ module vlsu_tag_link
   localparam int ACK_ENTRIES = 8;
   localparam int INVALIDATE_ENTRIES = 4;
 
+  // Lane requests as the spine registers them
+  logic [NUM_LANES-1:0]                seen_valid;
+  logic [NUM_LANES-1:0][1:0]           seen_kind;
+  logic [NUM_LANES-1:0][NUM_LANES-1:0] same_line;
+
   // Lane grants
   logic [NUM_LANES-1:0]                granted;
   logic [NUM_LANES-1:0]                candidate;
   logic [NUM_LANES-1:0]                acknowledge_candidate;
   logic [NUM_LANES-1:0]                message_candidate;
   logic                                write_room;
-  logic [NUM_LANES-1:0][NUM_LANES-1:0] same_line;
   logic [2:0]                          pointer;
   logic [2:0]                          winner;
   logic                                winner_found;
   logic [NUM_LANES-1:0]                next_group;
-  logic                                group_choose;
-  logic                                group_valid;
-  logic [NUM_LANES-1:0]                group;
-  logic [2:0]                          group_winner;
-  logic [1:0]                          group_kind;
-  logic                                group_push;
   logic [NUM_LANES-1:0]                grant;
-  logic [63:0]                         merged_mask;
-  logic [63:0]                         merged_value;
+
+  // Merged message
+  logic                                merge_valid;
+  logic [1:0]                          merge_kind;
+  logic [NUM_LANES-1:0]                merge_group;
+  logic [LINE_W-1:0]                   merge_line;
+  logic [63:0]                         merge_mask;
+  logic [63:0]                         merge_value;
+  logic                                merge_load;
+  logic                                merge_move;
+  logic                                merge_duplicate;
+  logic [LINE_W-1:0]                   group_line;
+  logic [63:0]                         group_mask;
+  logic [63:0]                         group_value;
 
   // Outstanding misses
   logic [MISS_ENTRIES-1:0]             miss_valid;
   logic [MISS_ENTRIES-1:0][LINE_W-1:0] miss_line;
-  logic                                head_duplicate;
   logic [MISS_ENTRIES-1:0]             miss_free;
   logic [MISS_ENTRIES-1:0]             miss_insert;
   logic [MISS_ENTRIES-1:0]             miss_filled;
@@ -98,8 +107,10 @@ module vlsu_tag_link
   logic                                request_read;
   logic                                request_write;
   logic [1:0]                          request_count;
+  logic                                request_room;
   logic                                request_push;
   logic                                request_pop;
+  logic                                miss_sent;
   logic [1:0]                          push_kind;
   logic [LINE_W-1:0]                   push_line;
   logic [63:0]                         push_mask;
@@ -119,35 +130,54 @@ module vlsu_tag_link
   logic                                response_push;
   logic                                response_pop;
 
-  // Lane requests
-  // A lane's request stays valid and unchanged until it is taken. A group of
-  // lanes is chosen in one cycle, merged from the same requests in the next,
-  // and granted from a register in the cycle after. Lanes in the chosen
-  // group or granted in the last cycle are left out of the choice.
-  assign lane_req_ready = granted;
-  assign candidate = lane_req_valid & ~granted & ~(group & {NUM_LANES{group_valid}});
-  assign write_room = 4'(ack_count) + 4'(group_valid && group_kind == TREQ_WRITE) < 4'(ACK_ENTRIES);
-
-  always_comb begin
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      acknowledge_candidate[lane] = candidate[lane] && lane_req_kind[lane] == TREQ_INV_ACK
-                                    && acknowledge_count[lane] != 3'd7;
-      message_candidate[lane] = candidate[lane]
-                                && (lane_req_kind[lane] == TREQ_MISS
-                                    || (lane_req_kind[lane] == TREQ_WRITE && write_room));
+  // Register lane requests at the spine
+  // A lane's request stays valid and unchanged until it is granted, so the
+  // registered kind and line comparisons hold for the lane's live payload.
+  // The request of a lane granted in this cycle is left out, since the
+  // lane may show its next one in the cycle after.
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      seen_valid <= '0;
+    end else begin
+      seen_valid <= lane_req_valid & ~granted;
     end
   end
 
-  // Compare every pair of lines once
+  always_ff @(posedge clk) begin
+    seen_kind <= lane_req_kind;
+  end
+
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_row
     for (genvar j = 0; j < NUM_LANES; j++) begin : g_column
       if (i < j) begin : g_compare
-        assign same_line[i][j] = lane_req_kind[i] == lane_req_kind[j] && lane_req_line[i] == lane_req_line[j];
+        logic same;
+
+        always_ff @(posedge clk) begin
+          same <= lane_req_kind[i] == lane_req_kind[j] && lane_req_line[i] == lane_req_line[j];
+        end
+
+        assign same_line[i][j] = same;
       end else if (i > j) begin : g_mirror
         assign same_line[i][j] = same_line[j][i];
       end else begin : g_self
         assign same_line[i][j] = 1'b1;
       end
+    end
+  end
+
+  // Find candidates
+  // Lanes granted in this cycle are left out.
+  assign lane_req_ready = granted;
+  assign candidate = seen_valid & ~granted;
+  assign write_room = 4'(ack_count) + 4'(merge_valid && merge_kind == TREQ_WRITE) < 4'(ACK_ENTRIES);
+
+  always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      acknowledge_candidate[lane] = candidate[lane] && seen_kind[lane] == TREQ_INV_ACK
+                                    && acknowledge_count[lane] != 3'd7;
+      message_candidate[lane] = candidate[lane]
+                                && (seen_kind[lane] == TREQ_MISS
+                                    || (seen_kind[lane] == TREQ_WRITE && write_room));
     end
   end
 
@@ -165,37 +195,57 @@ module vlsu_tag_link
 
   // Group every lane with the winner's kind and line
   assign next_group = message_candidate & same_line[winner];
-  assign group_choose = winner_found & (~group_valid | group_push);
+  assign merge_load = winner_found & (~merge_valid | merge_move);
 
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      group_valid <= 1'b0;
       pointer <= '0;
-    end else if (group_choose) begin
-      group_valid <= 1'b1;
+    end else if (merge_load) begin
       pointer <= winner + 3'd1;
-    end else if (group_push) begin
-      group_valid <= 1'b0;
+    end
+  end
+
+  // Merge the group's payloads straight from the lanes
+  // Every lane in the group holds the same line, so an OR selects it.
+  always_comb begin
+    group_line = '0;
+    group_mask = '0;
+    group_value = '0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      group_line = group_line | ({LINE_W{next_group[lane]}} & lane_req_line[lane]);
+      group_mask = group_mask | ({64{next_group[lane]}} & lane_req_mask[lane]);
+      group_value = group_value | ({64{next_group[lane]}} & lane_req_value[lane] & lane_req_mask[lane]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_choose) begin
-      group <= next_group;
-      group_winner <= winner;
-      group_kind <= lane_req_kind[winner];
+    if (!core_run) begin
+      merge_valid <= 1'b0;
+    end else if (merge_load) begin
+      merge_valid <= 1'b1;
+    end else if (merge_move) begin
+      merge_valid <= 1'b0;
     end
   end
 
-  // Merge the group's masks and values
-  always_comb begin
-    merged_mask = '0;
-    merged_value = '0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      if (group[lane]) begin
-        merged_mask = merged_mask | lane_req_mask[lane];
-        merged_value = merged_value | (lane_req_value[lane] & lane_req_mask[lane]);
-      end
+  always_ff @(posedge clk) begin
+    if (merge_load) begin
+      merge_kind <= seen_kind[winner];
+      merge_group <= next_group;
+      merge_line <= group_line;
+      merge_mask <= group_mask;
+      merge_value <= group_value;
+    end
+  end
+
+  // Grant the merged lanes and acknowledgements
+  assign grant = acknowledge_candidate | (next_group & {NUM_LANES{merge_load}});
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      granted <= '0;
+    end else begin
+      granted <= grant;
     end
   end
 
@@ -211,23 +261,15 @@ module vlsu_tag_link
     end
   end
 
-  assign group_push = group_valid && request_count != 2'd2 && !acknowledge_all;
-  assign invalidate_pop = acknowledge_all && request_count != 2'd2;
-  assign request_push = group_push | invalidate_pop;
-  assign ack_push = group_push && group_kind == TREQ_WRITE;
-  assign push_kind = acknowledge_all ? TREQ_INV_ACK : group_kind;
-  assign push_line = acknowledge_all ? invalidate_line[invalidate_read] : lane_req_line[group_winner];
-  assign push_mask = acknowledge_all ? '0 : merged_mask;
-  assign push_value = acknowledge_all ? '0 : merged_value;
-  assign grant = acknowledge_candidate | (group & {NUM_LANES{group_push}});
-
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      granted <= '0;
-    end else begin
-      granted <= grant;
-    end
-  end
+  assign request_room = request_count != 2'd2;
+  assign invalidate_pop = acknowledge_all & request_room;
+  assign merge_move = merge_valid & request_room & ~acknowledge_all;
+  assign request_push = invalidate_pop | (merge_move & ~merge_duplicate);
+  assign ack_push = merge_move && merge_kind == TREQ_WRITE;
+  assign push_kind = acknowledge_all ? TREQ_INV_ACK : merge_kind;
+  assign push_line = acknowledge_all ? invalidate_line[invalidate_read] : merge_line;
+  assign push_mask = acknowledge_all ? '0 : merge_mask;
+  assign push_value = acknowledge_all ? '0 : merge_value;
 
   // Count acknowledgements of each lane
   always_ff @(posedge clk) begin
@@ -241,23 +283,28 @@ module vlsu_tag_link
     end
   end
 
-  // Record misses sent
-  // The lookup is made at the head of the request queue, off the path from
-  // the lanes. A miss for a line already outstanding is dropped there.
+  // Record misses as they enter the queue
+  // A miss for a line already outstanding is dropped, and its lanes wait
+  // for the fill of the first one.
   always_comb begin
-    head_duplicate = 1'b0;
+    merge_duplicate = 1'b0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (miss_valid[entry] && miss_line[entry] == merge_line) begin
+        merge_duplicate = merge_kind == TREQ_MISS;
+      end
+    end
+  end
+
+  always_comb begin
     miss_insert = '0;
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      if (miss_valid[entry] && miss_line[entry] == tc_req_line) begin
-        head_duplicate = tc_req_kind == TREQ_MISS;
-      end
       miss_free[entry] = ~miss_valid[entry];
       for (int other = 0; other < MISS_ENTRIES; other++) begin
         if (other < entry) begin
           miss_free[entry] = miss_free[entry] & miss_valid[other];
         end
       end
-      if (tc_req_valid && tc_req_ready && tc_req_kind == TREQ_MISS) begin
+      if (merge_move && !merge_duplicate && merge_kind == TREQ_MISS) begin
         miss_insert[entry] = miss_free[entry];
       end
       miss_filled[entry] = miss_valid[entry] && lane_rsp_valid
@@ -276,14 +323,15 @@ module vlsu_tag_link
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       if (miss_insert[entry]) begin
-        miss_line[entry] <= tc_req_line;
+        miss_line[entry] <= merge_line;
       end
     end
   end
 
   // Request queue
-  assign request_pop = request_count != 2'd0 && ((tc_req_ready && core_run) || head_duplicate);
-  assign tc_req_valid = request_count != 2'd0 && core_run && !head_duplicate;
+  // The controller sees the queue's registers through one multiplexer.
+  assign tc_req_valid = request_count != 2'd0 && core_run;
+  assign request_pop = tc_req_valid & tc_req_ready;
   assign tc_req_kind = request_kind[request_read];
   assign tc_req_line = request_line[request_read];
   assign tc_req_mask = request_mask[request_read];
@@ -322,13 +370,22 @@ module vlsu_tag_link
   end
 
   // Count misses sent
+  // The count follows the handshake by a cycle, to keep the controller's
+  // ready off the counter's carry.
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      tag_misses <= '0;
-    end else if (tc_req_valid && tc_req_ready && tc_req_kind == TREQ_MISS) begin
-      tag_misses <= tag_misses + 32'd1;
+      miss_sent <= 1'b0;
+    end else begin
+      miss_sent <= request_pop && tc_req_kind == TREQ_MISS;
     end
   end
+
+  vlsu_counter u_misses (
+    .clk  (clk),
+    .clear(!core_run),
+    .count(miss_sent),
+    .value(tag_misses)
+  );
 
   // Write acknowledgement queue
   always_ff @(posedge clk) begin
@@ -345,7 +402,7 @@ module vlsu_tag_link
 
   always_ff @(posedge clk) begin
     if (ack_push) begin
-      ack_group[ack_write] <= group;
+      ack_group[ack_write] <= merge_group;
     end
   end
 

@@ -2,4 +2,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 lane_synth_1,lane,synthesis,-811.3,-2882741.9,-20.4,,,9305,54180,lane_synth_1.rst
 lane_place_1,lane,placement,-597.9,-1485306.5,-13.6,0.0997,,9887,53020,lane_place_1.rst
 top_synth_1,top,synthesis,,,,,,3348,27131,top_place_1.rst
-top_place_1,top,placement,-889.3,-645571.9,33.2,,,4934,43221,top_place_1.rst
+top_place_1,top,placement,-889.3,-645571.9,33.2,0.0999,,4934,43221,top_place_1.rst
+lane_cts_1,lane,clock tree (stopped in repair),-393.3,,,,,10143,,lane_cts_1.rst
+top_place_2,top,placement,-475.9,-52928.2,34.2,0.0987,,4862,42188,top_place_2.rst
+top_place_2,top,global route,-1149.7,-521005.6,,160477,,4862,42188,top_place_2.rst
+lane_place_2,lane,placement,-604.6,-1492237.1,-11.3,0.0999,,9779,56451,lane_place_2.rst
+lane_cts_2,lane,clock tree,-420.2,-1281255.3,-39.8,,,10570,60871,lane_cts_2.rst

@@ -251,27 +251,37 @@ verdict [expr {$min_layer eq [dict get $target min_layer] && $max_layer eq [dict
   "flow/$level/config.mk routes signals on $min_layer to $max_layer, target [dict get $target min_layer] to [dict get $target max_layer]"
 
 # Follow each scan chain from its input port through SI pins
-proc next_stage {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[string match SDF* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop $inst]
-      }
-      if {[regexp {^(BUF|INV|HB|DLL)} $cell]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            return [list pass [$output getNet]]
+# Repair may have buffered a flop's output, so the search passes through
+# buffers, inverters and lockup latches on every branch, nearest first.
+proc next_stage {start} {
+  set nets [list $start]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match SDF* $cell] && [[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst]
+        }
+        if {[regexp {^(BUF|INV|HB|DLL)} $cell]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend further [$output getNet]
+            }
           }
         }
       }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list end $bterm]
+        }
+      }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      return [list end $bterm]
-    }
+    set nets $further
   }
   return {}
 }
@@ -300,8 +310,6 @@ foreach bterm [$block getBTerms] {
       if {$net eq "NULL"} {
         break
       }
-    } elseif {$kind eq "pass"} {
-      set net $object
     } else {
       set ending [$object getName]
       break

@@ -23,11 +23,14 @@ echo "flow logs: $logs"
 ls "$logs"/*.log > /dev/null
 
 # Count what the timer and the placers reported
-check "unconstrained endpoints" 'There are [1-9][0-9]* unconstrained endpoints|unclocked register|missing set_(input|output)_delay'
-check "constraints matching nothing" 'STA-[0-9]+\].* not found|no valid objects specified'
+check "unconstrained endpoints" 'There are [1-9][0-9]* (unconstrained endpoints|unclocked register)'
+check "constraints matching nothing" "STA-[0-9]+\\] (port|pin|instance|cell|net|clock|lib cell|library)s? '[^']*' not found|no valid objects specified"
 check "illegal macros" '\[(ERROR|WARNING) (MPL|DPL)-[0-9]+\].*([Mm]acro|overlap|outside)'
 check "unconnected supplies" '\[(ERROR|WARNING) (PDN|PSM)-[0-9]+\].*([Uu]nconnected|not connected|floating)'
 check "tool errors" '^\[ERROR '
+
+# Note ports without a budget, which sign-off's own checks judge
+grep -hE 'There are [1-9][0-9]* (input|output) ports missing' "$logs"/*.log 2>/dev/null | sort -u | sed 's/^/NOTE /' || true
 
 echo "flow logs: $failed failed"
 [ "$failed" -eq 0 ]

@@ -51,6 +51,10 @@ estimate_parasitics -placement
 # Free the kit's hold buffers for hold repair
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-repair_timing_helper
+# Repair setup within a bounded number of moves, then hold
+# Paths that leave the lane less time than a gate delay would otherwise take
+# every move that repair has.
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -1,14 +1,19 @@
 # Lane timing and cell report
 
-# Load a stage's database with the functional constraints
+# Load a stage's database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
-read_sdc flow/lane/func.sdc
+
+# Estimate wires, then read the functional constraints
+# The constraints measure the clock's arrival at the registers, so the wires
+# come first.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(REPORT_STAGE) ne "1_synth"} {
     estimate_parasitics -placement
 }
+set ::clock_tree_built [string match {[4-6]_*} $::env(REPORT_STAGE)]
+read_sdc flow/lane/func.sdc
 
 # Report slack at each corner
 foreach corner {slow fast} {
@@ -16,6 +21,13 @@ foreach corner {slow fast} {
     set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
     set hold [sta::worst_slack -min -scene $corner]
     puts [format "lane %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $::env(REPORT_STAGE) $corner $setup $total $hold]
+}
+
+# Report the tree's skew and latency once it is built
+if {$::clock_tree_built} {
+    report_clock_skew -setup -scenes slow
+    report_clock_skew -hold -scenes fast
+    report_clock_latency -scenes slow
 }
 
 # List the worst setup endpoints and paths at the slow corner, by kind

@@ -46,13 +46,17 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# Scan flops after the floorplan, chains by clock group after placement
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
 # Power mesh up to M9
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # Routing layers

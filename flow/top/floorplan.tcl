@@ -22,3 +22,17 @@ utl::info FLW 2 [format "die %.3f x %.3f um, lane %.3f x %.3f um, channel %.3f u
 if {$channel > 12.0 || $north > 12.0} {
   utl::error FLW 3 "channel or north strip wider than 12 um"
 }
+
+# Keep logic out of the channels beside the lanes
+# The lanes block M2 to M6, so a cell in a channel reaches the spine only by
+# a detour through the channel's few east-west tracks. The blockages are soft,
+# so that repair can still buffer the tag link's buses in the centre channel.
+set lane_bottom $::outline::spine_height
+set lane_top [expr {$::outline::spine_height + $lane_height}]
+set channel_left 0.0
+foreach origin [dict get $outline origins] {
+  set lane_left [lindex $origin 0]
+  create_blockage -region [list $channel_left $lane_bottom $lane_left $lane_top] -soft
+  set channel_left [expr {$lane_left + $lane_width}]
+}
+create_blockage -region [list $channel_left $lane_bottom $die_width $lane_top] -soft

@@ -15,6 +15,7 @@ create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} [get
 # registers stay clocked so that every register has a clock.
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 
+# Uncertainty
 set_clock_uncertainty -setup 35 [get_clocks {clk ctl_clk scan_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ctl_clk scan_clk}]
 

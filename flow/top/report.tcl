@@ -64,7 +64,7 @@ puts [format "top %s: %d cells (%d flops, %d buffers), %.0f um2, SLVT %.1f%%, LV
 # Route globally for the congestion map of the spine
 if {[env_var_equals REPORT_ROUTE 1]} {
   source $::env(FASTROUTE_TCL)
-  global_route -verbose -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt -allow_congestion
+  global_route -verbose -congestion_iterations 5 -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt -allow_congestion
   estimate_parasitics -global_routing
   set setup [sta::worst_slack -max]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

@@ -20,6 +20,7 @@ foreach phase {0 1 2 3} edges {{1 5 9} {3 7 11} {5 9 13} {7 11 15}} {
     create_generated_clock -name scan_phase$phase -source [get_ports scan_clk] -edges $edges $inputs
 }
 
+# Uncertainty
 set_clock_uncertainty -setup 600 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

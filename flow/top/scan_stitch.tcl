@@ -1,0 +1,141 @@
+# Top scan chain stitching
+
+set block [ord::get_db_block]
+set chains 16
+set longest 250
+
+# Find the net that a port drives, past its input buffer
+proc chain_start {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  set sinks [$net getITerms]
+  if {[llength $sinks] == 1} {
+    set buffer [[lindex $sinks 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      return [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Find the pin that feeds a port, before its output buffer
+proc chain_end {block name} {
+  set bterm [$block findBTerm $name]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
+      return [$buffer findITerm A]
+    }
+  }
+  return $bterm
+}
+
+# Move a pin to a chain net, and remove the tie cell it leaves idle
+proc rewire {pin net} {
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  if {$old eq "NULL" || [llength [$old getBTerms]]} {
+    return
+  }
+  set left [$old getITerms]
+  if {[llength $left] == 1} {
+    set tie [[lindex $left 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+# Find a flop's clock group from the clock mux or gate that drives it
+# The ctl_clk gate hangs off group 0's clock, so its registers shift with
+# group 0.
+proc clock_group {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set name [$driver getName]
+    if {[regexp {g_group\\?\[(\d)} $name -> group]} {
+      return $group
+    }
+    if {[string match {*u_ctl_gate*} $name]} {
+      return 0
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+  error "top scan stitch: no clock group for [$flop getName]"
+}
+
+# Sort the scan flops into their groups, with their places
+set groups [dict create 0 {} 1 {} 2 {} 3 {}]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend groups [clock_group $inst] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$inst getName] $inst]
+  }
+}
+
+# Give each group the chains it needs, and the spare ones to the longest
+set share [dict create]
+set given 0
+dict for {group flops} $groups {
+  dict set share $group [expr {max(1, ([llength $flops] + $longest - 1) / $longest)}]
+  incr given [dict get $share $group]
+}
+if {$given > $chains} {
+  error "top scan stitch: the clock groups need $given chains of at most $longest, and the top has $chains"
+}
+for {} {$given < $chains} {incr given} {
+  set fullest [lindex [lsort -real -decreasing -index 1 [lmap {group flops} $groups {
+    list $group [expr {double([llength $flops]) / [dict get $share $group]}]
+  }]] 0 0]
+  dict incr share $fullest
+}
+
+# Thread each chain from scan_in through SI and QN to scan_out, west to east
+set description {}
+set chain 0
+dict for {group flops} $groups {
+  set flops [lsort -integer -index 0 $flops]
+  set count [dict get $share $group]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * [llength $flops] / $count}]
+    set last [expr {($part + 1) * [llength $flops] / $count - 1}]
+    set net [chain_start $block "scan_in\[$chain\]"]
+    set names {}
+    foreach flop [lrange $flops $first $last] {
+      set inst [lindex $flop 2]
+      rewire [$inst findITerm SI] $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $net
+      }
+      lappend names [$inst getName]
+    }
+    rewire [chain_end $block "scan_out\[$chain\]"] $net
+    lappend description "chain $chain group $group [llength $names] [join $names { }]"
+    puts "Top scan stitch: chain $chain, group $group, [llength $names] flops"
+    incr chain
+  }
+}
+
+# Write the chain description
+# Every flop gives QN to the next SI, so the data inverts at each stage.
+set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $file [join $description "\n"]
+close $file
