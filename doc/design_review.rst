@@ -59,15 +59,18 @@ protocol models document.
      - Phase generator and divider not scanned. The ctl_clk gate's test enable
        is on scan_mode. The divider is reset by ctl_rst_n alone.
      - Scan shift simulation of every chain in all four phases on the final
-       netlist. tb/vlsu_tb.sv run test=reset_core, check
-       reset_core.mid_traffic with AXI transfers through the reset.
+       netlist, not run yet (no final netlist). tb/vlsu_tb.sv run
+       test=reset_core, check reset_core.mid_traffic with AXI transfers
+       through the reset.
    * - DR-5
      - A long miss lets a later element overwrite the return-buffer entry of an
        earlier one, and a failing or masked element leaves the in-order reader
        waiting for ever.
      - high
-     - Entry state empty, data or skip. Failing and masked elements mark skip
-       in E4. A slot stops issuing while its next entry is unread.
+     - Only elements that return data take a sequence number, so failing and
+       masked elements hold no entry and the reader never waits for them. A
+       slot stops issuing while the entry at its next sequence number is
+       unread.
      - tb/vlsu_tb.sv run test=long_miss, checks long_miss.return_buffer_wrap
        and long_miss.masked_and_failing. tb/vlsu_lane_tb.sv run
        test=longmiss.
@@ -115,8 +118,10 @@ protocol models document.
      - Merged lane requests, tag link at the spine center with its buses
        through the center channel, outline about 870 x 140 um, spine about
        30 um.
-     - runs/ first top floorplan and global route with its congestion map.
-       Floorplan check in CI (channel widths, pin sides).
+     - runs/top_place_3.rst: global route of the placed top with its
+       congestion map, 315,552 overflows in the spine centre, so still open.
+       Floorplan check in CI holds the lane's pin sides; the top's channel
+       widths are set in flow/top/floorplan.tcl.
    * - DR-11
      - Hold repair at 520 SRAM inputs per partition, plus scan, reaches about
        10% of cell area against 8%.
@@ -124,7 +129,8 @@ protocol models document.
      - SRAM clock pins joined to the register tree after CTS, hold cells freed
        for repair, SRAM input registers at the macro pins, about 1,500 hold
        buffers per partition budgeted.
-     - Hold-buffer share script on every routed partition run in runs/.
+     - Hold-buffer share script on every routed partition run in runs/, not
+       run yet (no routed partition).
    * - DR-12
      - A comparator tree over 16 fault records needed about 2.1 ns at SS, and
        the partition ports had no budgets to time the levels apart.
@@ -132,14 +138,15 @@ protocol models document.
      - Lanes pre-reduce their slots, a flat all-pairs minimum over eight
        records, register-direct ``seq_`` and ``flt_`` with 1.10 ns outside,
        ``tag_`` with 0.90 ns.
-     - runs/ placed top timing at SS with the reduction path reported. Flat
-       timing script at the first full pass.
+     - runs/top_place_3.rst: placed top timing at SS, the reduction path at
+       +19 ps. The flat timing script is not written yet.
    * - DR-13
      - The IR-drop split left the top no margin for the SRAM power density.
      - medium (estimate)
      - 0.4% in the partition and 2.0% in the top, bumps modelled as pad
        footprints, straps sized for the measured density.
-     - runs/ first full pass, IR at 1.25x in both modes at each level.
+     - IR at 1.25 times load in both modes at each level, not run yet (no
+       routed level).
    * - DR-14
      - Sign-off allows 1.5 times the cells setting, so a partition far over the
        21,000 estimate would still pass.
@@ -157,8 +164,11 @@ protocol models document.
        writes. On an invalidation, stores that read the old tag, have no
        reservation and no accepted L1 write repeat their lookup.
      - make model, tag_protocol.m, runs tag_case_reserve and
-       tag_case_replay_stores. tb/vlsu_tb.sv run test=ordering, check
-       ordering.data_store_and_tag_set, and run test=tag_races.
+       tag_case_replay_stores. Open: the reservation is not built, so the race
+       between two units stands. The same race inside one unit is closed by
+       the rule that a store looks up its tags only after every earlier store
+       has completed: tb/vlsu_tb.sv run test=ordering, check
+       ordering.data_store_and_tag_set.
    * - R2-2
      - The two halves of a capability, sent as separate L1 requests, can mix
        with another writer's halves into a third valid capability.
@@ -188,9 +198,9 @@ protocol models document.
        and loses the other.
      - high
      - The specification's fix, in which the other slot waits, makes a failing
-       element delay the elements behind it (lane_case_fault). Instead a lane
-       holds one record per operation number and sends one a cycle, oldest
-       first.
+       element delay the elements behind it (lane_case_fault). The model's
+       alternative, one record per operation number sent oldest first, is not
+       built; the RTL follows the specification's rule.
      - make model, lane_pipeline.m, run lane_case_fault. tb/vlsu_tb.sv run
        test=faults, check faults.two_slots_on_two_operations.
        tb/vlsu_lane_tb.sv run test=twofaults.
@@ -208,13 +218,16 @@ protocol models document.
      - high
      - The controller holds a MISS of a line during its round or reservation
        and answers with the new tags (controller rule).
-     - make model, tag_protocol.m, run tag_case_hold_miss.
+     - make model, tag_protocol.m, run tag_case_hold_miss. An integration
+       rule of the interface specification; the top bench's controller
+       follows it.
    * - M-2
      - A store that reserves the line before its L1 write may go waits for an
        earlier capability load whose miss the reservation holds.
      - high
      - A store sends RESERVE only once its L1 write may go.
-     - make model, tag_protocol.m, run tag_case_gate.
+     - make model, tag_protocol.m, run tag_case_gate. Not built, with the
+       reservation.
    * - M-3
      - An INVALIDATE left queued at a core reset is answered after it, when the
        controller has counted the unit out, and the late INV_ACK meets the
@@ -222,46 +235,50 @@ protocol models document.
      - high
      - The controller drops the INVALIDATEs that the unit has not accepted
        when ``tc_active`` falls.
-     - make model, tag_protocol.m, run tag_case_reset_invalidate.
+     - make model, tag_protocol.m, run tag_case_reset_invalidate. An
+       integration rule of the interface specification.
    * - M-4
      - A reservation granted to a unit that was reset meanwhile is never
        released.
      - high
      - The controller drops a reset unit's queued reservations and releases
        the line it holds.
-     - make model, tag_protocol.m, run tag_case_reset_release.
+     - make model, tag_protocol.m, run tag_case_reset_release. Not built,
+       with the reservation.
    * - M-5
      - A reservation merged from two lanes is released by the first lane's
        WRITE, and the second lane's WRITE finds none.
      - high
      - The line stays reserved until WRITEs have covered every reserved
        granule.
-     - make model, tag_protocol.m (no WRITE outside a reservation).
+     - make model, tag_protocol.m (no WRITE outside a reservation). Not
+       built, with the reservation.
    * - M-6
      - A lookup in the cycle in which an INVALIDATE is applied reads the old
        valid flop and tag, is not marked, and returns the old tag.
      - high
      - The invalidation also marks elements that read the bank in that cycle.
-     - make model, lane_pipeline.m, run lane_case_mark. tb/vlsu_lane_tb.sv
-       run test=invalidate, a lookup in the cycle of the invalidation.
+     - make model, lane_pipeline.m, run lane_case_mark. Not yet compared with
+       the RTL, and no bench check aims at this cycle.
    * - M-7
      - An element that misses at E4 in the cycle its line's fill is written
        waits for a fill that never comes.
      - high
      - The fill wakes every entry waiting for a fill, including one taken in
        that cycle.
-     - make model, lane_pipeline.m, run lane_case_fill_wake.
-       tb/vlsu_lane_tb.sv run test=misses, a miss in the cycle of its fill.
+     - make model, lane_pipeline.m, run lane_case_fill_wake. Not yet compared
+       with the RTL, and no bench check aims at this cycle.
    * - M-8
      - Lookups keep the SRAM port from a waiting fill for as long as they
        arrive, and the invalidations behind the fill wait with it.
      - medium
      - A fill that has waited one cycle takes the port, and E3 waits.
-     - make model, lane_pipeline.m, run lane_case_fill_port.
-       tb/vlsu_lane_tb.sv run test=misses, a fill under back-to-back lookups.
+     - make model, lane_pipeline.m, run lane_case_fill_port. Not yet compared
+       with the RTL.
    * - M-9
      - Replayed elements that re-enter at E3 deadlock the lane, with E4
        waiting for a free entry while the entries wait for E3.
      - high
      - The tracking entry repeats the lookup itself through the SRAM port.
-     - make model, lane_pipeline.m (deadlock check).
+     - make model, lane_pipeline.m (deadlock check). Not yet compared with the
+       RTL; the lane benches' watchdogs have not seen a deadlock.

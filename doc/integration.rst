@@ -2,11 +2,9 @@ VLSU integration notes
 ======================
 
 The top level ``vlsu`` is a row of eight lane partitions above a spine of
-shared logic. The register file and the L1 crossbar abut its south edge, and
+common logic. The register file and the L1 crossbar abut its south edge, and
 the tag controller, the control bus and the scan tester reach its north edge.
-This document gives what you need to place the block: its outline, the order
-of its pins, and its power feed. What the ports do is in the interface
-specification (``doc/interface.rst``).
+What the ports do is given in the VLSU interface specification.
 
 Outline
 -------
@@ -22,12 +20,12 @@ item                size
 spine               30.24 um along the south edge
 lane row            one lane height, starting at y = 30.24 um
 north strip         at most 12 um, above the row
-channels            at most 12 um (about 11 um now)
+channels            at most 12 um (11.25 to 11.52 um now)
 die width           8 lane widths and 9 channels
 ==================  =========================================================
 
-With the lane at 137.70 um square, from its first placement, the die is
-1199.88 x 179.82 um. The plan's 96 um lane gives about 870 x 140 um.
+With the lane at 140.24 x 140.40 um, from its latest placement, the die is
+1223.69 x 182.52 um. The plan's 96 um lane gives about 870 x 140 um.
 
 South edge
 ----------
@@ -43,9 +41,9 @@ in the lane's own pin order. Under lane ``l``, from west to east:
 Within each bus the lowest bit is westmost. At the top, slot ``p``'s bits of
 a bus of width ``w`` per slot are bits ``p*w`` to ``p*w + w - 1``.
 
-==================  =====  ==================================================
-bus                 width  note
-==================  =====  ==================================================
+==================  =====
+bus                 width
+==================  =====
 vrf_in_valid        1
 vrf_in_ready        1
 vrf_in_index        64
@@ -71,12 +69,12 @@ l1_rsp_valid        1
 l1_rsp_id           4
 l1_rsp_gen          1
 l1_rsp_rdata        64
-==================  =====  ==================================================
+==================  =====
 
-With the current lane, slot ``2l``'s bits span 1.09 to 39.32 um from the
-lane's west edge and slot ``2l + 1``'s 98.29 to 136.52 um.
+With the current lane, slot ``2l``'s bits span 1.09 to 40.04 um from the
+lane's west edge and slot ``2l + 1``'s 100.14 to 139.04 um.
 
-``clk`` and ``rst_n`` lie at the middle of the south edge, in the channel
+``clk`` and ``rst_n`` lie at the middle of the south edge, below the channel
 between lanes 3 and 4, with the ``iss_`` pins on both sides of them in name
 order, each bus lowest bit first.
 
@@ -107,6 +105,30 @@ layer (0.072 um apart on M3, 0.096 um on M5). Top signals route on M2 to M7.
 M7 runs north-south over the lanes, which block M1 to M6, so every east-west
 top wire runs in the spine or the north strip.
 
+Scan chains
+-----------
+
+Each of the top's 16 chains stays within one clock group, so it shifts on
+that group's phase. The top flow gives every group the chains it needs for at
+most 250 flops each, and the spare ones to the fullest. With the current RTL
+the chains are:
+
+==========  ===========  ============  ============
+chains      clock group  shift phase   flops each
+==========  ===========  ============  ============
+0           0            scan_phase0   139
+1 to 7      1            scan_phase1   224 or 225
+8 to 13     2            scan_phase2   247 or 248
+14 and 15   3            scan_phase3   217
+==========  ===========  ============  ============
+
+Group 0 includes the registers on ``ctl_clk``. The ctl_clk divider, the
+scan phase generator and the reset synchronizers are not scanned. Every
+stage inverts, since the scan flops have only a QN output. The flow writes
+each chain's flops in order to ``scan_chains.txt`` beside its placed
+database. Lane ``l``'s chains are the lane's own, on ``scan_in`` and
+``scan_out`` bits 16 + 20l to 16 + 20l + 19.
+
 Power
 -----
 
@@ -114,4 +136,5 @@ M8 and M9 carry only power. The mesh has M7 straps of 0.544 um every 10.8 um,
 which join each lane's M6 grid pins, and M8 and M9 straps of 1.6 um every
 12.5 um, VDD and VSS alternating. You feed it from VDD and VSS bumps on a
 50 um grid, alternating in both directions, each landing on the M9 straps
-under its pad. The top's pins are its M9 straps.
+under its pad. The top's pins are its M9 straps. ``make top-bumps`` lists
+every bump's feed points on the straps for the power check.

@@ -150,8 +150,8 @@ tc_active          out  1      low while the clk domain is in reset
 scan_clk           in   1      200 MHz shift clock, asynchronous to clk
 scan_en            in   1      shift enable
 scan_mode          in   1      scan mode; 0 in functional operation
-scan_in            in   176    chain inputs (``SCAN_CHAINS``)
-scan_out           out  176    chain outputs
+scan_in            in   304    chain inputs (``SCAN_CHAINS``)
+scan_out           out  304    chain outputs
 =================  ===  =====  ================================================
 
 ``ctl_clk`` is clk divided by 2 inside the unit. The AXI4-Lite ports are timed
@@ -343,8 +343,8 @@ rst_n                in   1      synchronous reset from the top's synchronizer
 lane_number          in   3      position in the row, tied at the top (0 west)
 scan_en              in   1      shift enable
 scan_mode            in   1      scan mode
-scan_in              in   20     chain inputs (``LANE_SCAN_CHAINS``)
-scan_out             out  20     chain outputs
+scan_in              in   36     chain inputs (``LANE_SCAN_CHAINS``)
+scan_out             out  36     chain outputs
 seq_valid            in   1      operation broadcast
 seq_opn              in   2      its operation number
 seq_kind             in   2      kind
@@ -412,14 +412,17 @@ operation number, the lowest failing element and its cause.
 
 Every lane output is driven from a register, so that the spine sees it early
 in the cycle. The one exception is the path from ``l1_rsp_valid``,
-``l1_rsp_gen`` and ``l1_rsp_id`` to ``l1_req_valid`` and ``l1_req_id``, which
+``l1_rsp_gen`` and ``l1_rsp_id`` to ``l1_req_valid``, which
 lets an entry freed by a response take a new request in the same cycle. It is
 kept to a few gates.
 
-``tag_rsp_ready`` is registered at the lane and again at the link, so the link
-may still deliver broadcasts in the two cycles after a lane lowers it. A lane
-therefore lowers it while it has room for fewer than three messages. The link
-delivers a broadcast when every lane's ready, as it saw it, is high.
+``tag_rsp_ready`` is registered at the lane and again at the link. Every
+cycle in which ``tag_rsp_valid`` is high is one delivery, whatever the lane's
+ready is in that cycle. The link delivers in cycle t only if every lane's
+ready was high in cycle t-1 or t-2, and never while the lanes are in reset,
+so a lane may still receive broadcasts in the two cycles after it lowers its
+ready. A lane therefore lowers it while it has room for fewer than three
+messages.
 It merges MISS and WRITE messages of one line from several lanes into one
 message to the controller, and a FILL is taken by every bank that waits for
 its line. ``tag_rsp_ack`` is set in each lane whose write the acknowledged
@@ -485,7 +488,7 @@ In functional mode ``scan_mode`` and ``scan_en`` are 0. In shift mode both are
 ``scan_phase3``, rising 0, 5, 10 and 15 ns after a ``scan_clk`` edge. Lanes
 ``p`` and ``p+4`` shift on phase ``p``, and the top's own chains are in four
 groups, one per phase. The top's chains are ``scan_in[15:0]``; lane ``l``'s
-are ``scan_in[16+20l+19 : 16+20l]``. Chain ``c`` shifts from ``scan_in[c]`` to
+are ``scan_in[16+36l+35 : 16+36l]``. Chain ``c`` shifts from ``scan_in[c]`` to
 ``scan_out[c]``. Each chain holds at most 250 flops.
 
 Integration rules
@@ -497,3 +500,19 @@ Integration rules
   16-byte access.
 * The tag controller leaves a unit with ``tc_active`` low out of invalidation
   rounds, and changes a line's tags only after every active unit's INV_ACK.
+  The unit that sent the WRITE is invalidated like any other.
+* The tag controller answers no MISS of a line while an invalidation round of
+  that line is in progress. It takes the MISS at once and answers it with the
+  new tags afterwards, because a fill of the old tags arriving behind the
+  INVALIDATE would stay in the bank.
+* When ``tc_active`` falls, the tag controller counts the unit out of the
+  round in progress and drops every INVALIDATE that the unit has not yet
+  taken. FILL and WRITE_ACK messages of earlier requests may still arrive
+  after the reset; the unit drops them by their generation, so they must
+  arrive before the end of the next reset.
+
+The tag controller protocol has no line reservation yet. A store of this unit
+that finds no tag to change is therefore not protected against another unit's
+capability store to the same granule between its tag lookup and its L1 write
+(the tag protocol models, counterexample ``tag_case_reserve``). The rules that
+close this race are given in ``doc/tag_protocol.rst`` and are not built.

@@ -6,14 +6,11 @@ CI_JOBS ?= 4
 CI_LEVELS = vlsu vlsu_lane
 
 # Levels whose mutants run; a level joins once its bench passes
-CI_MUTANTS ?= vlsu_lane
+CI_MUTANTS ?= vlsu_lane vlsu
 CI_CHECKS = lock,design,bench$(if $(filter $(1),$(CI_MUTANTS)),$(comma)mutants)
 comma = ,
 
 CI_STEPS = $(addprefix signoff-,$(CI_LEVELS)) lane-flow lane-early top-early floorplan floorplan-case model
-
-# ORFS's own makefile runs its steps one at a time, so the flow steps start
-# their makes with -j1 and keep their threads in NUM_CORES.
 
 # Run one step, keep its log and record its verdict
 # A step never stops make, so that every step runs and is counted.
@@ -41,7 +38,7 @@ ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps
 	@echo "ci: all steps took $$(( $$(date +%s) - $$(cat $(CI_DIR)/start) )) s"
 	@passed=$$(grep -lx passed $(CI_DIR)/status/* | wc -l); \
-	failed=$$(grep -Lx passed $(CI_DIR)/status/* | wc -l); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	for step in $(CI_STEPS); do \
 	  printf '%-20s %s\n' $$step "$$(cat $(CI_DIR)/status/$$step 2>/dev/null || echo missing)"; \
 	done; \
@@ -55,6 +52,8 @@ $(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
 	$(call ci_step,signoff-$*,signoff run signoff/$*.toml -j $(CI_THREADS) --only $(call CI_CHECKS,$*) --out $(CI_DIR)/$*)
 
 # Lane flow through global placement, held to its logs
+# ORFS's own makefile runs its steps one at a time, so the flow steps start
+# their makes with -j1 and keep their threads in NUM_CORES.
 ci-lane-flow:
 	$(call ci_step,lane-flow,$(MAKE) --no-print-directory -j1 lane-place && scripts/check_flow_logs.sh build/lane/logs/asap7/vlsu_lane/base)
 

@@ -32,6 +32,10 @@ $(LANE_VIEWS)/vlsu_lane.lef: $(LANE_PLACED)
 	  LANE_VIEW_ODB=$(abspath $(LANE_PLACED)) LANE_VIEW_DIR=$(LANE_VIEWS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/top/lane_views.tcl RUN_LOG_NAME_STEM=lane_views run
 
+# Place the lane first where its database is missing
+build/lane/placed.odb:
+	$(MAKE) --no-print-directory -j1 lane-place
+
 top-synth:
 	@echo "top: synthesis with the lanes as black boxes"
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v

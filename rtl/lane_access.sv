@@ -43,13 +43,13 @@ module lane_access
   output logic [1:0][OPN_W-1:0]   accept_opn,
 
   // tracking entries
-  input  logic [1:0]              free_valid,
-  input  logic [1:0][ENTRY_W-1:0] free_id,
-  input  logic [1:0]              recycle,
-  input  logic                    recycle_pair,
-  input  logic [7:0]              l1_rsp_id,
+  input  logic [1:0][ENTRY_W-1:0] next_id,
+  input  logic [1:0]              next_free,
+  input  logic [1:0]              next_own,
+  input  logic                    next_upper,
+  input  logic                    next_pair,
+  input  logic [1:0][1:0]         next_match,
   output logic [1:0]              take_valid,
-  output logic [1:0][ENTRY_W-1:0] take_id,
   output logic                    take_pair,
   output logic [1:0]              take_load,
   output logic [1:0]              take_set_tag,
@@ -100,7 +100,8 @@ module lane_access
 
   // Responses from the link, queued at the port
   // Ready is a register and falls while fewer than three of the four entries
-  // are free. A message is taken in a cycle in which ready is high.
+  // are free. The link sees it a cycle later still, so it may send in the two
+  // cycles after ready falls, and every message offered is taken.
   localparam int RESPONSE_ENTRIES = 4;
 
   logic [RESPONSE_ENTRIES-1:0]            queue_valid;
@@ -136,7 +137,7 @@ module lane_access
   assign fill_seen = response_valid && response_kind == TRSP_FILL;
   assign invalidate_seen = response_valid && response_kind == TRSP_INVALIDATE && !inv_ack_pending;
   assign ack_seen = response_valid && response_kind == TRSP_WRITE_ACK && response_ack;
-  assign queue_push = tag_rsp_valid && tag_rsp_ready;
+  assign queue_push = tag_rsp_valid;
   assign queue_pop = response_valid && response_taken;
 
   // Shift toward the head, so the head fields come straight from flops
@@ -299,9 +300,9 @@ module lane_access
       .invalidate_valid (invalidate_seen && response_line[0] == 1'(bank)),
       .invalidate_index (response_line[8:1]),
       .update_valid     (bank_update[bank]),
-      .update_line      (create_line),
-      .update_mask      (create_mask),
-      .update_set       (create_set),
+      .update_line      (write_line),
+      .update_mask      (write_mask),
+      .update_set       (write_set),
       .update_busy      (bank_update_busy[bank]),
       .port_busy        (bank_port_busy[bank]),
       .flush            (flush)
@@ -650,21 +651,25 @@ module lane_access
   logic [1:0][5:0]   replay_sequence;
   logic [48:0]       replay_address;
   logic              replay_recent;
-  logic              replay_push;
   logic              replay_miss;
+  logic              replay_wanted;
+  logic              replay_offered;
+  logic              replay_offer;
+  logic              replay_accept;
 
   assign replay_recent = recent_valid && recent_line == replay_address[48:6];
   assign replay_take = replay_valid && !replay_active;
   assign replay_miss = replay_active && !replay_looked && !replay_recent && !write_pending;
 
+  // Clear with the port reset, since an offered replay drives l1_req_valid
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       replay_active <= 1'b0;
       replay_looked <= 1'b0;
     end else if (replay_take) begin
       replay_active <= 1'b1;
       replay_looked <= 1'b0;
-    end else if (replay_push) begin
+    end else if (replay_accept) begin
       replay_active <= 1'b0;
     end else if (invalidate_seen && response_line == replay_address[48:6]) begin
       replay_looked <= 1'b0;
@@ -706,7 +711,6 @@ module lane_access
   // l1_req_ready nor the responses reach the pipeline's advance.
   typedef struct packed {
     logic               bound;
-    logic               replay;
     logic [52:3]        address;
     logic               write;
     logic [7:0]         be;
@@ -740,9 +744,7 @@ module lane_access
   logic [1:0][2:0]         port_rotate;
   logic [1:0]              port_set_tag;
   logic [1:0]              port_tag_read;
-  logic [1:0]              port_replay;
   logic [1:0]              port_space;
-  logic [1:0]              port_offer;
   logic [1:0]              port_accept;
 
   always_comb begin
@@ -759,7 +761,6 @@ module lane_access
       port_rotate[port] = port_head[port].rotate;
       port_set_tag[port] = port_head[port].set_tag;
       port_tag_read[port] = port_head[port].tag_read;
-      port_replay[port] = port_head[port].replay;
       port_space[port] = !spare_valid[port];
     end
   end
@@ -784,98 +785,114 @@ module lane_access
     end
   end
 
-  // Bind a tracking entry as a request is first offered: the head's own entry
-  // once bound, else one of the two lowest idle entries, else an entry that a
-  // response frees in this same cycle. That reuse lets REQ_ENTRIES entries
-  // carry two requests per cycle at a hit latency of REQ_ENTRIES/2. It is the
-  // one path from inputs to outputs, so it is kept short: everything but the
-  // freed entry comes from registers, and l1_rsp_valid, l1_rsp_gen and
-  // l1_rsp_id only pass the tracker's match and the last mux.
-  logic [1:0]              want;
-  logic [1:0]              need;
-  logic [1:0]              held;
-  logic [1:0][ENTRY_W-1:0] held_id;
-  logic                    freed_first;
-  logic                    freed_second;
-  logic [1:0]              reuse;
-  logic [1:0][ENTRY_W-1:0] reuse_id;
-  logic [1:0]              bound_now;
-  logic [1:0][ENTRY_W-1:0] bind_id;
-  logic [1:0]              offer_held;
-  logic [1:0][ENTRY_W-1:0] offer_id;
-  logic [1:0][ENTRY_W-1:0] offer_reuse_id;
-
-  // Entries known at the start of the cycle: port 0 takes the lowest idle one
-  always_comb begin
-    want[0] = port_valid[0] && !port_bound[0] && (!port_pair[0] || head_pair);
-    want[1] = port_valid[1] && !port_bound[1] && !port_pair[1];
-    held[0] = want[0] && free_valid[0];
-    held_id[0] = free_id[0];
-    held[1] = want[1] && (want[0] ? free_valid[1] : free_valid[0]);
-    held_id[1] = want[0] ? free_id[1] : free_id[0];
-    need[0] = want[0] && !held[0];
-    need[1] = want[1] && !held[1];
-  end
-
-  // Entries freed by this cycle's responses, each taken by one port
-  always_comb begin
-    freed_first = recycle[0] || recycle_pair;
-    freed_second = recycle[1];
-    reuse[0] = freed_first || freed_second;
-    reuse_id[0] = freed_first ? l1_rsp_id[3:0] : l1_rsp_id[7:4];
-    reuse[1] = (freed_second && !(need[0] && !freed_first)) || (freed_first && !need[0]);
-    reuse_id[1] = freed_second && !(need[0] && !freed_first) ? l1_rsp_id[7:4] : l1_rsp_id[3:0];
-  end
+  // Requests whose pair, if any, is whole at both heads
+  logic [1:0]              pending;
+  logic [1:0]              entry_ready;
+  logic [1:0]              head_valid;
+  logic [1:0]              claim;
+  logic [1:0][ENTRY_W-1:0] claim_id;
+  logic                    replay_hold;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      bound_now[port] = held[port] || (need[port] && reuse[port]);
-      bind_id[port] = held[port] ? held_id[port] : reuse_id[port];
-    end
-
-    // Both halves of a pair go out with one entry
-    if (port_pair[0] && want[0]) begin
-      bound_now[1] = bound_now[0];
-      bind_id[1] = bind_id[0];
+      pending[port] = port_valid[port] && (!port_pair[port] || head_pair);
     end
   end
 
-  // What the port offers, with the registered choice ahead of the freed entry
+  // Find whether each port's next entry is free, or freed by this cycle's responses
+  always_comb begin
+    entry_ready[0] = next_free[0] || (next_own[0] && next_match[0][0]) || (next_upper && next_match[0][1]) ||
+                     (next_pair && next_match[0][0] && next_match[0][1]);
+    entry_ready[1] = next_free[1] || (next_own[1] && next_match[1][1]);
+  end
+
+  // Replay a held pair straight from its registers, with its own entry
+  // A replay must not queue behind a head that waits for an entry, because
+  // that entry may be the held one. So new heads take no entry while a replay
+  // waits, and the replay goes out once neither head holds an entry.
+  assign replay_wanted = replay_active && replay_looked && !write_pending && !invalidate_seen;
+  assign replay_hold = replay_wanted || replay_offered;
+  assign replay_offer = replay_offered ||
+                        (replay_wanted && !(port_valid[0] && port_bound[0]) && !(port_valid[1] && port_bound[1]));
+  assign replay_accept = replay_offer && l1_req_ready == 2'b11;
+  assign replay_sent = replay_offer && !replay_offered;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      replay_offered <= 1'b0;
+    end else begin
+      replay_offered <= replay_offer && !replay_accept;
+    end
+  end
+
+  // Split each valid into register terms and response matches
+  // The upper half of a pair uses port 0's entry.
+  logic [1:0] claimable;
+  logic       single;
+  logic       upper_half;
+  logic [1:0] early;
+  logic [1:0] on_own;
+  logic       on_lower;
+  logic [1:0] on_upper;
+  logic [1:0] on_pair;
+
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      offer_held[port] = port_bound[port] || held[port];
-      offer_id[port] = port_bound[port] ? port_id[port] : held_id[port];
-      offer_reuse_id[port] = reuse_id[port];
+      claimable[port] = pending[port] && !port_bound[port] && !replay_hold;
     end
-    if (port_pair[0] && want[0]) begin
-      offer_held[1] = held[0];
-      offer_id[1] = held_id[0];
-      offer_reuse_id[1] = reuse_id[0];
-    end
+    single = claimable[1] && !port_pair[1];
+    upper_half = claimable[1] && port_pair[1];
+
+    early[0] = replay_offer || (pending[0] && port_bound[0]) || (claimable[0] && next_free[0]);
+    on_own[0] = claimable[0] && next_own[0];
+    on_upper[0] = claimable[0] && next_upper;
+    on_pair[0] = claimable[0] && next_pair;
+
+    early[1] = replay_offer || (pending[1] && port_bound[1]) || (single && next_free[1]) ||
+               (upper_half && next_free[0]);
+    on_own[1] = single && next_own[1];
+    on_lower = upper_half && next_own[0];
+    on_upper[1] = upper_half && next_upper;
+    on_pair[1] = upper_half && next_pair;
   end
+
+  // A response that frees the port's next entry lets a new request take it in
+  // the same cycle, which the rate needs at a hit latency of REQ_ENTRIES/2.
+  // This is the lane's one path from inputs to outputs, so it is kept to a
+  // compare and an AND-OR, with every other term a register.
+  assign l1_req_valid[0] = early[0] || (on_own[0] && next_match[0][0]) || (on_upper[0] && next_match[0][1]) ||
+                           (on_pair[0] && next_match[0][0] && next_match[0][1]);
+  assign l1_req_valid[1] = early[1] || (on_own[1] && next_match[1][1]) || (on_lower && next_match[0][0]) ||
+                           (on_upper[1] && next_match[0][1]) || (on_pair[1] && next_match[0][0] && next_match[0][1]);
 
   for (genvar port = 0; port < 2; port++) begin : g_port
-    assign port_offer[port] = port_valid[port] && (offer_held[port] || bound_now[port]) && (!port_pair[port] || head_pair);
-    assign port_accept[port] = port_offer[port] && l1_req_ready[port];
-    assign l1_req_valid[port] = port_offer[port];
-    assign l1_req_addr[port*64 +: 64] = {11'd0, port_address[port], 3'b000};
-    assign l1_req_we[port] = port_write[port];
-    assign l1_req_be[port*8 +: 8] = port_be[port];
+    assign head_valid[port] = l1_req_valid[port] && !replay_offer;
+    assign port_accept[port] = head_valid[port] && l1_req_ready[port];
+    assign l1_req_addr[port*64 +: 64] = replay_offer ? {11'd0, replay_address, 1'(port), 3'b000} :
+                                                       {11'd0, port_address[port], 3'b000};
+    assign l1_req_we[port] = !replay_offer && port_write[port];
+    assign l1_req_be[port*8 +: 8] = replay_offer ? 8'hFF : port_be[port];
     assign l1_req_wdata[port*64 +: 64] = port_data[port];
-    assign l1_req_id[port*4 +: 4] = offer_held[port] ? offer_id[port] : offer_reuse_id[port];
+    assign l1_req_id[port*4 +: 4] = replay_offer ? replay_entry :
+                                    port_bound[port] ? port_id[port] :
+                                    port_pair[port] ? next_id[0] : next_id[port];
     assign l1_req_gen[port] = generation;
-    assign l1_req_pair[port] = port_pair[port];
-    assign accept_valid[port] = port_accept[port] && !port_replay[port];
+    assign l1_req_pair[port] = replay_offer || port_pair[port];
+    assign accept_valid[port] = port_accept[port];
     assign accept_opn[port] = port_opn[port];
     assign take_granule[port] = head_pair ? port_address[0][52:4] : port_address[port][52:4];
   end
 
   // Take the entry with the request's own fields
   always_comb begin
-    take_pair = port_pair[0] && want[0] && bound_now[0];
+    take_valid[0] = pending[0] && !port_bound[0] && !replay_hold && entry_ready[0];
+    take_valid[1] = pending[1] && !port_pair[1] && !port_bound[1] && !replay_hold && entry_ready[1];
+    take_pair = take_valid[0] && port_pair[0];
+    claim[0] = take_valid[0];
+    claim_id[0] = next_id[0];
+    claim[1] = take_valid[1] || take_pair;
+    claim_id[1] = take_pair ? next_id[0] : next_id[1];
     for (int port = 0; port < 2; port++) begin
-      take_valid[port] = port_valid[port] && !port_bound[port] && bound_now[port];
-      take_id[port] = bind_id[port];
       take_load[port] = !port_write[port];
       take_set_tag[port] = port_set_tag[port];
       take_tag_read[port] = port_tag_read[port];
@@ -890,11 +907,8 @@ module lane_access
   logic               tags_blocked;
   logic               capability_pair;
 
-  assign tags_blocked = invalidate_seen || replay_push;
+  assign tags_blocked = invalidate_seen || replay_sent;
   assign capability_pair = e4_valid[0] && e4_capability[0];
-
-  // A replay goes first, with its own entries
-  assign replay_push = replay_active && replay_looked && !write_pending && port_space == 2'b11 && !invalidate_seen;
 
   always_comb begin
     push = '0;
@@ -907,7 +921,7 @@ module lane_access
       if (!e4_request[0]) begin
         e4_leave = 2'b11;
         drop_valid = 2'b11;
-      end else if (tag_ready[0] && !replay_push && !(tags_blocked && e4_need[0]) &&
+      end else if (tag_ready[0] && !replay_sent && !(tags_blocked && e4_need[0]) &&
                    port_space == 2'b11 && !(set_flag[0] && write_pending) &&
                    (e4_store[0] || alloc_space == 2'b11)) begin
         e4_leave = 2'b11;
@@ -921,7 +935,7 @@ module lane_access
             e4_leave[slot] = 1'b1;
             drop_valid[slot] = 1'b1;
           end else if (tag_ready[slot] && !(tags_blocked && e4_need[slot]) && port_space[slot] &&
-                       !replay_push && (e4_store[slot] || alloc_space[slot])) begin
+                       !replay_sent && (e4_store[slot] || alloc_space[slot])) begin
             e4_leave[slot] = 1'b1;
             push[slot] = 1'b1;
             alloc_valid[slot] = !e4_store[slot];
@@ -931,8 +945,7 @@ module lane_access
     end
   end
 
-  assign replay_sent = replay_push;
-  assign retag_valid = replay_push;
+  assign retag_valid = replay_sent;
   assign retag_seq = replay_sequence;
   assign retag_tag = replay_bit;
 
@@ -946,29 +959,20 @@ module lane_access
     end
   end
 
-  // Entries that E4 or a replay pushes
+  // Entries that E4 pushes
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       incoming[port] = '0;
-      if (replay_push) begin
-        incoming[port].bound = 1'b1;
-        incoming[port].replay = 1'b1;
-        incoming[port].address = {replay_address[48:0], 1'(port)};
-        incoming[port].be = 8'hFF;
-        incoming[port].id = replay_entry;
-        incoming[port].pair = 1'b1;
-      end else begin
-        incoming[port].address = capability_pair ? {e4_address[0][52:4], 1'(port)} : e4_address[port];
-        incoming[port].write = e4_store[port];
-        incoming[port].be = e4_memory_be[port];
-        incoming[port].data = e4_write_data[port];
-        incoming[port].pair = capability_pair;
-        incoming[port].opn = e4_opn[port];
-        incoming[port].seq = alloc_seq[port];
-        incoming[port].rotate = e4_rotate[port];
-        incoming[port].set_tag = capability_pair && set_flag[0];
-        incoming[port].tag_read = capability_pair && e4_need[0];
-      end
+      incoming[port].address = capability_pair ? {e4_address[0][52:4], 1'(port)} : e4_address[port];
+      incoming[port].write = e4_store[port];
+      incoming[port].be = e4_memory_be[port];
+      incoming[port].data = e4_write_data[port];
+      incoming[port].pair = capability_pair;
+      incoming[port].opn = e4_opn[port];
+      incoming[port].seq = alloc_seq[port];
+      incoming[port].rotate = e4_rotate[port];
+      incoming[port].set_tag = capability_pair && set_flag[0];
+      incoming[port].tag_read = capability_pair && e4_need[0];
     end
   end
 
@@ -979,7 +983,7 @@ module lane_access
     end else begin
       for (int port = 0; port < 2; port++) begin
         if (!port_valid[port] || port_accept[port]) begin
-          port_valid[port] <= spare_valid[port] || replay_push || push[port];
+          port_valid[port] <= spare_valid[port] || push[port];
         end
       end
     end
@@ -992,7 +996,7 @@ module lane_access
       for (int port = 0; port < 2; port++) begin
         if (!port_valid[port] || port_accept[port]) begin
           spare_valid[port] <= 1'b0;
-        end else if (replay_push || push[port]) begin
+        end else if (push[port]) begin
           spare_valid[port] <= 1'b1;
         end
       end
@@ -1006,12 +1010,12 @@ module lane_access
         port_head[port].stale <= spare_valid[port] && spare_stale[port];
       end else begin
         port_head[port].stale <= head_stale[port];
-        if (take_valid[port]) begin
+        if (claim[port]) begin
           port_head[port].bound <= 1'b1;
-          port_head[port].id <= bind_id[port];
+          port_head[port].id <= claim_id[port];
         end
       end
-      if (replay_push || push[port]) begin
+      if (push[port]) begin
         spare[port] <= incoming[port];
       end else begin
         spare[port].stale <= spare_stale[port];

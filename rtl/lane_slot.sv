@@ -173,10 +173,9 @@ module lane_slot
   end
 
   // Spare E1 entry
-  // A unit issues whenever both spares are empty, which the lane registers as
-  // room. It goes into E1 as the pipeline advances, and into the spare while it
-  // stalls, so the late advance only moves registers and never reaches the
-  // element counters.
+  // A unit issues whenever both slots' spares are empty (room). It goes into
+  // E1 as the pipeline advances, and into the spare while it stalls, so the
+  // late advance only moves registers and never reaches the element counters.
   logic              spare_valid;
   logic [OPN_W-1:0]  spare_opn;
   logic [ELEM_W-1:0] spare_elem;

@@ -7,15 +7,17 @@ module lane_tracker
   input  logic                    rst_n,
   input  logic                    generation,
 
-  // two idle entries, and the responses that free their entry in this cycle
-  output logic [1:0]              free_valid,
-  output logic [1:0][ENTRY_W-1:0] free_id,
-  output logic [1:0]              recycle,
-  output logic                    recycle_pair,
+  // each port's next entry, what would free it, and this cycle's responses
+  // that answer it
+  output logic [1:0][ENTRY_W-1:0] next_id,
+  output logic [1:0]              next_free,
+  output logic [1:0]              next_own,
+  output logic                    next_upper,
+  output logic                    next_pair,
+  output logic [1:0][1:0]         next_match,
 
-  // entries taken as requests are first offered, one for a capability pair
+  // next entries taken as requests are first offered, port 0's for a pair
   input  logic [1:0]              take_valid,
-  input  logic [1:0][ENTRY_W-1:0] take_id,
   input  logic                    take_pair,
   input  logic [1:0]              take_load,
   input  logic [1:0]              take_set_tag,
@@ -59,6 +61,7 @@ module lane_tracker
 );
 
   localparam int ENTRIES = REQ_ENTRIES;
+  localparam int PORT_ENTRIES = REQ_ENTRIES / 2;
   localparam int INDEX_W = $clog2(ENTRIES);
 
   function automatic logic [INDEX_W-1:0] index(input logic [ENTRY_W-1:0] id);
@@ -86,11 +89,16 @@ module lane_tracker
   logic [1:0][2:0]                rotate [ENTRIES];
   logic [48:0]                    granule [ENTRIES];
 
+  entry_state_t                   state_next [ENTRIES];
+  logic [1:0]                     waiting_next [ENTRIES];
+  logic [ENTRIES-1:0]             replay_next;
+  logic [1:0][ENTRY_W-1:0]        next_entry;
+  logic [1:0][ENTRY_W-1:0]        next_entry_next;
+
   logic [1:0]                     rsp_live;
   logic [1:0]                     answered [ENTRIES];
   logic [ENTRIES-1:0]             complete;
   logic [ENTRIES-1:0]             freed;
-  logic [ENTRIES-1:0]             available;
 
   // Accept responses of this generation for halves still out
   always_comb begin
@@ -111,47 +119,20 @@ module lane_tracker
     end
   end
 
-  // Pick two idle entries, lowest first, from the state registers alone
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      available[entry] = state[entry] == IDLE;
-    end
-    free_valid = '0;
-    free_id = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (available[entry]) begin
-        free_valid[0] = 1'b1;
-        free_id[0] = ENTRY_W'(entry);
-      end
-    end
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (available[entry] && free_id[0] != ENTRY_W'(entry)) begin
-        free_valid[1] = 1'b1;
-        free_id[1] = ENTRY_W'(entry);
-      end
-    end
-  end
-
-  // Mark entries that wait for one last response, on the port it comes on. The
-  // request path reads this with the response's own id, so it must be settled
-  // before the cycle starts.
-  logic [ENTRIES-1:0] last_half [2];
-  logic [ENTRIES-1:0] whole_pair;
+  // Next entry of each port
+  // Port p owns entries p*PORT_ENTRIES up, taken round-robin in request order,
+  // so a request's id is always a register. The flags say, from the previous
+  // cycle, whether that entry is idle or which responses would free it: its
+  // own port's alone, the upper half's on port 1 alone, or both halves of a
+  // pair. Port 1's entries never hold a pair.
+  assign next_id = next_entry;
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      whole_pair[entry] = state[entry] == BUSY && waiting[entry] == 2'b11 && !replay[entry];
-      for (int p = 0; p < 2; p++) begin
-        last_half[p][entry] = state[entry] == BUSY && waiting[entry] == 2'(1 << p) && !replay[entry];
-      end
-    end
     for (int p = 0; p < 2; p++) begin
-      recycle[p] = rsp_valid[p] && rsp_gen[p] == generation && last_half[p][index(rsp_id[p])];
+      for (int q = 0; q < 2; q++) begin
+        next_match[p][q] = rsp_valid[q] && rsp_gen[q] == generation && index(rsp_id[q]) == index(next_entry[p]);
+      end
     end
-
-    // Both halves of a pair in one cycle free its entry for either port
-    recycle_pair = rsp_valid == 2'b11 && rsp_gen[0] == generation && rsp_gen[1] == generation &&
-                   rsp_id[0] == rsp_id[1] && whole_pair[index(rsp_id[0])];
   end
 
   // Replay one held pair at a time
@@ -168,66 +149,125 @@ module lane_tracker
     replay_granule = granule[index(replay_id)];
   end
 
+  // Entries taken this cycle
+  logic [ENTRIES-1:0] taken [2];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        taken[t][entry] = take_valid[t] && index(next_entry[t]) == INDEX_W'(entry);
+      end
+    end
+  end
+
+  // Entry state in the next cycle
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      state_next[entry] = state[entry];
+      waiting_next[entry] = waiting[entry] & ~answered[entry];
+      replay_next[entry] = replay[entry];
+
+      if (freed[entry]) begin
+        state_next[entry] = IDLE;
+      end else if (complete[entry]) begin
+        state_next[entry] = HELD;
+        replay_next[entry] = 1'b0;
+      end
+
+      // Mark a capability load whose tags the invalidation takes away
+      if (invalidate_valid && state[entry] == BUSY && !complete[entry] && load[entry] && pair[entry] &&
+          tag_read[entry] && granule[entry][48:6] == invalidate_line) begin
+        replay_next[entry] = 1'b1;
+      end
+
+      if (replay_take && ENTRY_W'(entry) == replay_id) begin
+        state_next[entry] = REISSUE;
+      end
+      if (replay_sent && state[entry] == REISSUE) begin
+        state_next[entry] = BUSY;
+        waiting_next[entry] = 2'b11;
+      end
+
+      for (int t = 0; t < 2; t++) begin
+        if (taken[t][entry]) begin
+          state_next[entry] = BUSY;
+          replay_next[entry] = take_stale[t];
+          waiting_next[entry] = take_pair && t == 0 ? 2'b11 : 2'(1 << t);
+        end
+      end
+    end
+
+    // Step each port's next entry, wrapping inside its own range
+    for (int p = 0; p < 2; p++) begin
+      next_entry_next[p] = next_entry[p];
+      if (take_valid[p]) begin
+        if (next_entry[p] == ENTRY_W'(p * PORT_ENTRIES + PORT_ENTRIES - 1)) begin
+          next_entry_next[p] = ENTRY_W'(p * PORT_ENTRIES);
+        end else begin
+          next_entry_next[p] = next_entry[p] + 1'b1;
+        end
+      end
+    end
+  end
+
   // Entry state updates
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         state[entry] <= IDLE;
-      end
-      replay <= '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
         waiting[entry] <= 2'b00;
       end
+      replay <= '0;
+      for (int p = 0; p < 2; p++) begin
+        next_entry[p] <= ENTRY_W'(p * PORT_ENTRIES);
+      end
+      next_free <= 2'b11;
+      next_own <= '0;
+      next_upper <= 1'b0;
+      next_pair <= 1'b0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        waiting[entry] <= waiting[entry] & ~answered[entry];
-        if (freed[entry]) begin
-          state[entry] <= IDLE;
-        end else if (complete[entry]) begin
-          state[entry] <= HELD;
-          replay[entry] <= 1'b0;
-        end
-        if (invalidate_valid && state[entry] == BUSY && !complete[entry] && load[entry] && pair[entry] &&
-            tag_read[entry] && granule[entry][48:6] == invalidate_line) begin
-          replay[entry] <= 1'b1;
-        end
-        if (replay_take && ENTRY_W'(entry) == replay_id) begin
-          state[entry] <= REISSUE;
-        end
-        if (replay_sent && state[entry] == REISSUE) begin
-          state[entry] <= BUSY;
-          waiting[entry] <= 2'b11;
-        end
+        state[entry] <= state_next[entry];
+        waiting[entry] <= waiting_next[entry];
       end
-      for (int t = 0; t < 2; t++) begin
-        if (take_valid[t]) begin
-          state[index(take_id[t])] <= BUSY;
-          replay[index(take_id[t])] <= take_stale[t];
-        end
-      end
-      if (take_pair && take_valid[0]) begin
-        waiting[index(take_id[0])] <= 2'b11;
-      end else begin
-        for (int t = 0; t < 2; t++) begin
-          if (take_valid[t]) begin
-            waiting[index(take_id[t])] <= 2'(1 << t);
-          end
+      replay <= replay_next;
+      next_entry <= next_entry_next;
+
+      // Register what the next entries wait for, so a response meets only a compare
+      for (int p = 0; p < 2; p++) begin
+        logic [INDEX_W-1:0] entry;
+        logic               plain;
+        entry = index(next_entry_next[p]);
+        plain = state_next[entry] == BUSY && !replay_next[entry];
+        next_free[p] <= state_next[entry] == IDLE;
+        next_own[p] <= plain && waiting_next[entry] == 2'(1 << p);
+        if (p == 0) begin
+          next_upper <= plain && waiting_next[entry] == 2'b10;
+          next_pair <= plain && waiting_next[entry] == 2'b11;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
-      if (take_valid[t]) begin
-        pair[index(take_id[t])] <= take_pair;
-        load[index(take_id[t])] <= take_load[t];
-        set_tag[index(take_id[t])] <= take_set_tag[t];
-        tag_read[index(take_id[t])] <= take_tag_read[t];
-        opn[index(take_id[t])] <= take_opn[t];
-        seq[index(take_id[t])][t] <= take_seq[t];
-        rotate[index(take_id[t])][t] <= take_rotate[t];
-        granule[index(take_id[t])] <= take_granule[t];
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int t = 0; t < 2; t++) begin
+        if (taken[t][entry]) begin
+          pair[entry] <= take_pair && t == 0;
+          load[entry] <= take_load[t];
+          set_tag[entry] <= take_set_tag[t];
+          tag_read[entry] <= take_tag_read[t];
+          opn[entry] <= take_opn[t];
+          seq[entry][t] <= take_seq[t];
+          rotate[entry][t] <= take_rotate[t];
+          granule[entry] <= take_granule[t];
+        end
+      end
+
+      // A pair's upper half rides in the same entry
+      if (take_pair && taken[0][entry]) begin
+        seq[entry][1] <= take_seq[1];
+        rotate[entry][1] <= take_rotate[1];
       end
     end
   end

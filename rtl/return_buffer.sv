@@ -44,8 +44,11 @@ module return_buffer
   output logic [1:0][OPN_W-1:0]  beat_opn
 );
 
-  // Sequence numbers in flight per slot, at most the macro depth
-  localparam int WINDOW = 8;
+  // Sequence numbers in flight per slot
+  // The window covers a hit latency of REQ_ENTRIES/2 and four cycles of port
+  // and read stages around it, which the gather rate needs, and no more,
+  // since every entry keeps its beat fields in flops.
+  localparam int WINDOW = 2 ** $clog2(REQ_ENTRIES / 2 + 4);
   localparam int WINDOW_W = $clog2(WINDOW);
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot

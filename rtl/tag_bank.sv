@@ -26,7 +26,8 @@ module tag_bank
   input  logic [63:0]       fill_data,
   output logic              fill_taken,
 
-  // this unit's own tag write, applied to a cached line by read, modify and write
+  // this unit's own tag write, applied to a cached line by read, modify and
+  // write; the line, mask and value hold still from the cycle after update_valid
   input  logic              update_valid,
   input  logic [LINE_W-1:0] update_line,
   input  logic [63:0]       update_mask,
@@ -68,9 +69,6 @@ module tag_bank
   } update_state_t;
 
   update_state_t     update_state;
-  logic [LINE_W-1:0] update_target;
-  logic [63:0]       update_bits_mask;
-  logic              update_value;
   logic              update_read_now;
   logic              update_write_now;
   logic              update_hit;
@@ -78,9 +76,9 @@ module tag_bank
 
   assign update_busy = update_state != UPDATE_IDLE;
   assign update_read_now = update_state == UPDATE_READ && !fill_taken;
-  assign update_hit = line_valid[update_target[8:1]] && read_tag == update_target[42:9];
+  assign update_hit = line_valid[update_line[8:1]] && read_tag == update_line[42:9];
   assign update_write_now = update_state == UPDATE_WRITE && !fill_taken && update_hit;
-  assign updated_bits = (read_bits & ~update_bits_mask) | (update_value ? update_bits_mask : 64'd0);
+  assign updated_bits = (read_bits & ~update_mask) | (update_set ? update_mask : 64'd0);
   assign port_busy = fill_taken || update_read_now || update_write_now;
 
   // A fill between the read and the write may change the line, so the update starts over
@@ -117,13 +115,6 @@ module tag_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_state == UPDATE_IDLE && update_valid) begin
-      update_target <= update_line;
-      update_bits_mask <= update_mask;
-      update_value <= update_set;
-    end
-  end
 
   // Fills take the port ahead of updates, and updates ahead of lookups
   always_ff @(posedge clk) begin
@@ -144,10 +135,10 @@ module tag_bank
       memory_tag <= fill_line[42:9];
       memory_bits <= fill_data;
     end else if (update_read_now) begin
-      memory_index <= update_target[8:1];
+      memory_index <= update_line[8:1];
     end else if (update_write_now) begin
-      memory_index <= update_target[8:1];
-      memory_tag <= update_target[42:9];
+      memory_index <= update_line[8:1];
+      memory_tag <= update_line[42:9];
       memory_bits <= updated_bits;
     end else if (lookup_valid) begin
       memory_index <= lookup_index;

@@ -113,6 +113,17 @@ module vlsu_lane
 
   assign port_rst_n = rst_n && local_rst_n;
 
+  // Register the flush before it clears the valid bits of both banks
+  logic flush;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= seq_flush;
+    end
+  end
+
   // Operation table
   logic [3:0][1:0]        op_kind;
   logic [3:0]             op_store;
@@ -176,12 +187,13 @@ module vlsu_lane
   logic                    tag_idle;
 
   // Tracking entries
-  logic [1:0]              free_valid;
-  logic [1:0][ENTRY_W-1:0] free_id;
-  logic [1:0]              recycle;
-  logic                    recycle_pair;
+  logic [1:0][ENTRY_W-1:0] next_id;
+  logic [1:0]              next_free;
+  logic [1:0]              next_own;
+  logic                    next_upper;
+  logic                    next_pair;
+  logic [1:0][1:0]         next_match;
   logic [1:0]              take_valid;
-  logic [1:0][ENTRY_W-1:0] take_id;
   logic                    take_pair;
   logic [1:0]              take_load;
   logic [1:0]              take_set_tag;
@@ -389,13 +401,13 @@ module vlsu_lane
     .l1_req_pair     (l1_req_pair),
     .accept_valid    (accept_valid),
     .accept_opn      (accept_opn),
-    .free_valid      (free_valid),
-    .free_id         (free_id),
-    .recycle         (recycle),
-    .recycle_pair    (recycle_pair),
-    .l1_rsp_id       (l1_rsp_id),
+    .next_id         (next_id),
+    .next_free       (next_free),
+    .next_own        (next_own),
+    .next_upper      (next_upper),
+    .next_pair       (next_pair),
+    .next_match      (next_match),
     .take_valid      (take_valid),
-    .take_id         (take_id),
     .take_pair       (take_pair),
     .take_load       (take_load),
     .take_set_tag    (take_set_tag),
@@ -436,7 +448,7 @@ module vlsu_lane
     .tag_rsp_line    (tag_rsp_line),
     .tag_rsp_data    (tag_rsp_data),
     .tag_rsp_ack     (tag_rsp_ack),
-    .flush           (seq_flush),
+    .flush           (flush),
     .tag_idle        (tag_idle)
   );
 
@@ -444,12 +456,13 @@ module vlsu_lane
     .clk              (clk),
     .rst_n            (local_rst_n),
     .generation       (generation),
-    .free_valid       (free_valid),
-    .free_id          (free_id),
-    .recycle          (recycle),
-    .recycle_pair     (recycle_pair),
+    .next_id          (next_id),
+    .next_free        (next_free),
+    .next_own         (next_own),
+    .next_upper       (next_upper),
+    .next_pair        (next_pair),
+    .next_match       (next_match),
     .take_valid       (take_valid),
-    .take_id          (take_id),
     .take_pair        (take_pair),
     .take_load        (take_load),
     .take_set_tag     (take_set_tag),

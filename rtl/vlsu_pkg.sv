@@ -12,7 +12,7 @@ package vlsu_pkg;
   localparam int LINE_W = 43;
 
   // scan chains per level
-  localparam int LANE_SCAN_CHAINS = 20;
+  localparam int LANE_SCAN_CHAINS = 36;
   localparam int TOP_SCAN_CHAINS = 16;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_LANES * LANE_SCAN_CHAINS;
 

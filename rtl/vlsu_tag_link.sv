@@ -130,6 +130,14 @@ module vlsu_tag_link
   logic                                response_push;
   logic                                response_pop;
 
+  // Broadcast toward the lanes
+  logic                                lanes_ready;
+  logic                                broadcast_valid;
+  logic [1:0]                          broadcast_kind;
+  logic [LINE_W-1:0]                   broadcast_line;
+  logic [63:0]                         broadcast_data;
+  logic [NUM_LANES-1:0]                broadcast_ack;
+
   // Register lane requests at the spine
   // A lane's request stays valid and unchanged until it is granted, so the
   // registered kind and line comparisons hold for the lane's live payload.
@@ -147,6 +155,7 @@ module vlsu_tag_link
     seen_kind <= lane_req_kind;
   end
 
+  // Compare the kind and line of every pair of lanes once
   for (genvar i = 0; i < NUM_LANES; i++) begin : g_row
     for (genvar j = 0; j < NUM_LANES; j++) begin : g_column
       if (i < j) begin : g_compare
@@ -408,7 +417,8 @@ module vlsu_tag_link
 
   // Response queue
   // Ready is a register. It is set only when the queues could take one more
-  // response after this cycle's.
+  // response after this cycle's. The free entries take every offer, so that
+  // the controller's valid only moves the pointers.
   assign tc_rsp_ready = response_ready & core_run;
   assign response_take = tc_rsp_valid & tc_rsp_ready;
   assign response_stale = tc_rsp_kind != TRSP_INVALIDATE && tc_rsp_gen != generation;
@@ -439,24 +449,51 @@ module vlsu_tag_link
   end
 
   always_ff @(posedge clk) begin
-    if (response_push) begin
+    if (response_ready) begin
       response_kind[response_write] <= tc_rsp_kind;
       response_line[response_write] <= tc_rsp_line;
       response_data[response_write] <= tc_rsp_data;
-    end
-    if (invalidate_push) begin
       invalidate_line[invalidate_write] <= tc_rsp_line;
     end
   end
 
-  // Broadcast to the lanes
-  // The valid waits for every lane's ready, and each lane takes exactly once.
-  assign lane_rsp_valid = response_count != 2'd0 && (&lane_rsp_ready);
-  assign lane_rsp_kind = response_kind[response_read];
-  assign lane_rsp_line = response_line[response_read];
-  assign lane_rsp_data = response_data[response_read];
-  assign response_pop = lane_rsp_valid;
-  assign ack_pop = response_pop && lane_rsp_kind == TRSP_WRITE_ACK && ack_count != 4'd0;
-  assign lane_rsp_ack = (lane_rsp_kind == TRSP_WRITE_ACK && ack_count != 4'd0) ? ack_group[ack_read] : '0;
+  // Register the lanes' readies
+  // Each lane registers its ready, and the link registers their AND again,
+  // so a lane may still receive broadcasts in the two cycles after it
+  // lowers its ready.
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      lanes_ready <= 1'b0;
+    end else begin
+      lanes_ready <= &lane_rsp_ready;
+    end
+  end
+
+  // Broadcast to the lanes from registers
+  assign response_pop = response_count != 2'd0 && lanes_ready;
+  assign ack_pop = response_pop && response_kind[response_read] == TRSP_WRITE_ACK && ack_count != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      broadcast_valid <= 1'b0;
+    end else begin
+      broadcast_valid <= response_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_pop) begin
+      broadcast_kind <= response_kind[response_read];
+      broadcast_line <= response_line[response_read];
+      broadcast_data <= response_data[response_read];
+      broadcast_ack <= ack_pop ? ack_group[ack_read] : '0;
+    end
+  end
+
+  assign lane_rsp_valid = broadcast_valid;
+  assign lane_rsp_kind = broadcast_kind;
+  assign lane_rsp_line = broadcast_line;
+  assign lane_rsp_data = broadcast_data;
+  assign lane_rsp_ack = broadcast_ack;
 
 endmodule

@@ -52,5 +52,6 @@ M1 and M2 rails follow the rows. M5 straps (0.12 um) and M6 straps
 (0.288 um) run at a 5.4 um pitch, and the M6 straps are the lane's supply
 pins. The SRAMs' M4 supply bars join the M5 straps above them. pdngen left
 110 places without an M4 to M5 via (PDN-0110) where a strap only grazes an
-array's edge. Whether every SRAM supply pin reaches the grid is judged by the
-sign-off check ``macros``, which has not run yet.
+array's edge. The floorplan check found every supply pin connected and VDD
+and VSS each in one piece on the second placement. The sign-off checks
+``macros`` and ``grid`` have not run yet.

@@ -8,3 +8,8 @@ top_place_2,top,placement,-475.9,-52928.2,34.2,0.0987,,4862,42188,top_place_2.rs
 top_place_2,top,global route,-1149.7,-521005.6,,160477,,4862,42188,top_place_2.rst
 lane_place_2,lane,placement,-604.6,-1492237.1,-11.3,0.0999,,9779,56451,lane_place_2.rst
 lane_cts_2,lane,clock tree,-420.2,-1281255.3,-39.8,,,10570,60871,lane_cts_2.rst
+lane_grt_1,lane,global route,-426.0,,,0,,10933,,lane_grt_1.rst
+top_place_3,top,synthesis,,,,,,3653,29408,top_place_3.rst
+top_place_3,top,placement,-579.5,-83479.8,5.1,0.0991,,5351,43817,top_place_3.rst
+top_place_3,top,global route,-1252.6,-170145.5,,315552,,5351,43817,top_place_3.rst
+top_spine_40,top,global route,-1289.0,-166419.5,,192685,,5399,44126,top_place_3.rst

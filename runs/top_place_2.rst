@@ -63,7 +63,7 @@ edges of 2D report), which is the centre of the spine that DR-10 of the
 design review is about. Over the lanes near the centre (x = 545 to 645 um),
 gcells with no east-west capacity at all carry 12,384 overflowed edges. These
 belong to nets of cells that the placer put into the centre channel and the
-north strip, where only the channel's 11 um of M2, M4 and M6 lead back to the
+north strip, where only the channel's 11 um of M2, M4 and M6 run back to the
 spine. M7, the only layer over the lanes, is 3% used.
 
 Fix that followed: soft placement blockages over every channel, so that

@@ -181,6 +181,7 @@ module vlsu_lane_tb;
   int ack_latency_min = 4;
   int ack_latency_max = 4;
   int tag_ready_percent = 100;
+  int link_recent_percent = 0;
   int vrf_gap_percent = 0;
   bit hold_broadcast = 1'b0;
 
@@ -292,6 +293,11 @@ module vlsu_lane_tb;
     bit [63:0] value;
   } tag_write_t;
 
+  typedef struct {
+    bit [63:0] line;
+    int cycle;
+  } delivery_t;
+
   // Bench state
   int cycle = 0;
   int errors = 0;
@@ -328,6 +334,14 @@ module vlsu_lane_tb;
   tag_write_t tag_writes[$];
   bit [63:0] invalidations[$];
   int last_acknowledge_due = 0;
+
+  // Tag link as the spine sees it
+  bit [1:0] ready_seen = '0;
+  bit reset_next = 1'b0;
+  delivery_t delivered_invalidations[$];
+  int quiet_cycles = 0;
+  localparam int INV_ACK_LIMIT = 300;
+  localparam int STALL_LIMIT = 400;
 
   // Memories as the L1 and tag controller hold them, and in program order
   bit [63:0] l1_mem[bit [63:0]];
@@ -370,6 +384,8 @@ module vlsu_lane_tb;
   int count_stale = 0;
   int count_stall = 0;
   int count_starve = 0;
+  int count_broadcast = 0;
+  int count_low_ready = 0;
 
   // Reporting
 
@@ -1053,12 +1069,15 @@ module vlsu_lane_tb;
         queue_tag(message);
       end
       TREQ_INV_ACK: begin
-        if (invalidations.size() == 0)
-          fail($sformatf("INV_ACK of line %h with no invalidation outstanding", line));
+        if (delivered_invalidations.size() == 0)
+          fail($sformatf("INV_ACK of line %h with no delivered INVALIDATE unanswered", line));
         else begin
-          if (invalidations[0] != line)
-            fail($sformatf("INV_ACK of line %h, expected line %h", line, invalidations[0]));
-          void'(invalidations.pop_front());
+          if (delivered_invalidations[0].line != line)
+            fail($sformatf("INV_ACK of line %h, expected line %h of the INVALIDATE delivered in cycle %0d",
+                           line, delivered_invalidations[0].line, delivered_invalidations[0].cycle));
+          void'(delivered_invalidations.pop_front());
+          if (invalidations.size() != 0)
+            void'(invalidations.pop_front());
           if (armed && line == armed_line) begin
             apply_change(line);
             armed = 1'b0;
@@ -1085,10 +1104,21 @@ module vlsu_lane_tb;
   function automatic void accept_tag_response();
     tag_msg_t message;
     tag_write_t write;
+    delivery_t delivery;
     message = tag_queue.pop_front();
     tag_shown = 1'b0;
+    count_broadcast++;
+    if (!tag_rsp_ready)
+      count_low_ready++;
     if (message.kind == TRSP_FILL)
       count_fill++;
+
+    // Expect exactly one INV_ACK for each INVALIDATE, in order
+    if (message.kind == TRSP_INVALIDATE) begin
+      delivery.line = message.line;
+      delivery.cycle = cycle;
+      delivered_invalidations.push_back(delivery);
+    end
 
     // Let every unfinished capability load of the line repeat its read
     if (message.kind == TRSP_INVALIDATE) begin
@@ -1449,7 +1479,9 @@ module vlsu_lane_tb;
       accept_tag_request();
       last_progress = cycle;
     end
-    if (tag_rsp_valid && tag_rsp_ready) begin
+
+    // Every cycle with valid high delivers one broadcast, whatever ready is now
+    if (tag_rsp_valid) begin
       accept_tag_response();
       last_progress = cycle;
     end
@@ -1474,6 +1506,7 @@ module vlsu_lane_tb;
     tag_shown = 1'b0;
     tag_writes.delete();
     invalidations.delete();
+    delivered_invalidations.delete();
     miss_ok.delete();
     tag_write_ok.delete();
     replay_ok.delete();
@@ -1589,10 +1622,20 @@ module vlsu_lane_tb;
     end
   endtask
 
+  // The link registers the lane's ready and may register its own valid, so it
+  // delivers on the ready of two cycles back. Each message is shown for one
+  // cycle only, because the lane must take it.
   task automatic drive_tag();
     bit show;
+    bit ready_ok;
     tag_req_ready <= (reset_request == 0) && ($urandom_range(99, 0) < tag_ready_percent);
-    show = tag_shown || (tag_queue.size() != 0 && tag_queue[0].due <= cycle + 1);
+
+    // Pick the ready of two cycles back, or now and then of the last cycle
+    if ($urandom_range(99, 0) < link_recent_percent)
+      ready_ok = ready_seen[0];
+    else
+      ready_ok = ready_seen[1];
+    show = !reset_next && ready_ok && tag_queue.size() != 0 && tag_queue[0].due <= cycle + 1;
     if (show && !tag_queue[0].filled) begin
       for (int g = 0; g < 64; g++)
         tag_queue[0].data[g] = controller_tag((tag_queue[0].line << 6) + 64'(g));
@@ -1607,6 +1650,30 @@ module vlsu_lane_tb;
     end
     tag_shown = show;
   endtask
+
+  function automatic bit bench_owes();
+    return tag_queue.size() != 0 || l1_pending0.size() != 0 || l1_pending1.size() != 0 ||
+           response_shown[0] || response_shown[1] || l1_hold || hold_broadcast;
+  endfunction
+
+  // Catch a broadcast that the lane dropped or never acted on
+  function automatic void check_link();
+    if (delivered_invalidations.size() != 0 && cycle - delivered_invalidations[0].cycle == INV_ACK_LIMIT)
+      fail($sformatf("INVALIDATE of line %h delivered in cycle %0d has no INV_ACK after %0d cycles",
+                     delivered_invalidations[0].line, delivered_invalidations[0].cycle, INV_ACK_LIMIT));
+
+    // A lost FILL or WRITE_ACK leaves the lane waiting with nothing owed to it
+    if (busy_state() && !bench_owes() && last_progress != cycle)
+      quiet_cycles++;
+    else
+      quiet_cycles = 0;
+    if (quiet_cycles == STALL_LIMIT) begin
+      fail($sformatf("lane stalled %0d cycles with operations in flight and no message or response owed to it (%0d of %0d broadcasts came while tag_rsp_ready was low)",
+                     STALL_LIMIT, count_low_ready, count_broadcast));
+      dump_state();
+      finish_run();
+    end
+  endfunction
 
   // Free operation numbers whose completion the sequencer has seen
   function automatic void retire_ops();
@@ -1630,6 +1697,10 @@ module vlsu_lane_tb;
 
   always @(posedge clk) begin
     retire_responses();
+
+    // Register the lane's ready as the link does, cleared in reset
+    ready_seen = rst_n ? {ready_seen[0], tag_rsp_ready} : 2'b00;
+
     if (!rst_n) begin
       high_count = 0;
       if (reset_edges == 0) begin
@@ -1644,10 +1715,12 @@ module vlsu_lane_tb;
       high_count++;
       was_running = 1'b1;
       monitor();
+      check_link();
     end
     retire_ops();
 
     // Drive the reset
+    reset_next = (reset_request > 0);
     if (reset_request > 0) begin
       rst_n <= 1'b0;
       reset_request--;
@@ -1735,6 +1808,9 @@ module vlsu_lane_tb;
     end
     if (inflight.size() != 0 || script.size() != 0)
       fail($sformatf("%0d operations did not complete", inflight.size() + script.size()));
+    if (delivered_invalidations.size() != 0)
+      fail($sformatf("%0d delivered INVALIDATEs never acknowledged, first of line %h",
+                     delivered_invalidations.size(), delivered_invalidations[0].line));
 
     // Compare memory and tags with program order
     foreach (expected_mem[word])
@@ -1752,6 +1828,7 @@ module vlsu_lane_tb;
 
     $display("run %s: %0d cycles, %0d beats, %0d L1 requests (%0d replayed), %0d fault records, %0d misses, %0d fills, %0d tag writes",
              test_name, cycle, count_beats, count_l1, count_replay, count_faults, count_miss, count_fill, count_write);
+    $display("tag link: %0d broadcasts, %0d of them while tag_rsp_ready was low", count_broadcast, count_low_ready);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
     else
@@ -1804,6 +1881,7 @@ module vlsu_lane_tb;
     ack_latency_min = 2;
     ack_latency_max = 12;
     tag_ready_percent = 80;
+    link_recent_percent = 25;
     vrf_gap_percent = 20;
   endfunction
 
@@ -2353,6 +2431,8 @@ module vlsu_lane_tb;
   task automatic run_invalidate();
     bit [63:0] line;
     operation op;
+    int misses_before;
+    int low_before;
     loose_timing();
     l1_latency_min = 6;
     l1_latency_max = 12;
@@ -2440,6 +2520,39 @@ module vlsu_lane_tb;
     end
     wait_idle();
     check_rows_missed(TAGGED + 64'h200_0000, "their invalidations");
+
+    // Hold back INV_ACKs so that the lane's queue fills while the link still
+    // delivers on the ready it saw two cycles earlier. The controller's own
+    // fill comes late, so the load waits for the one in the burst.
+    $display("back-to-back broadcasts as tag_rsp_ready falls");
+    link_recent_percent = 0;
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    line = (TAGGED + 64'h300_0000) >> 10;
+    set_line_tags(line, 1'b1);
+    misses_before = count_miss;
+    issue(make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 64, line << 10, 64'd16));
+    while (count_miss == misses_before)
+      @(negedge clk);
+    tag_ready_percent = 0;
+    low_before = count_low_ready;
+    for (int k = 0; k < 8; k++) begin
+      if (k == 2)
+        send_fill(line, 0);
+      else if (k == 4)
+        send_message(TRSP_WRITE_ACK, line + 64'd1, '0, 1'b0);
+      else begin
+        invalidations.push_back(line + 64'd8 + 64'(k));
+        send_message(TRSP_INVALIDATE, line + 64'd8 + 64'(k), '0, 1'b0);
+      end
+    end
+    tick(30);
+    tag_ready_percent = 100;
+    wait_idle();
+    if (count_low_ready == low_before)
+      fail("no broadcast of the burst came while tag_rsp_ready was low");
+    else
+      $display("%0d broadcasts of the burst came while tag_rsp_ready was low", count_low_ready - low_before);
 
     $display("invalidation of a line that is not cached");
     invalidations.push_back(64'h123);

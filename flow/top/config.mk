@@ -54,12 +54,16 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.30
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Skip the stock metric reports
+# scan_mode selects the clocks ahead of their reference pins, and the reports'
+# paths from the inputs then never end.
 export SKIP_REPORT_METRICS = 1

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] outline.tcl]
 
+# Find the lane's abstract
 set block [ord::get_db_block]
 set lane_master [[ord::get_db] findMaster vlsu_lane]
 if {$lane_master eq "NULL"} {
@@ -23,16 +24,33 @@ if {$channel > 12.0 || $north > 12.0} {
   utl::error FLW 3 "channel or north strip wider than 12 um"
 }
 
-# Keep logic out of the channels beside the lanes
-# The lanes block M2 to M6, so a cell in a channel reaches the spine only by
-# a detour through the channel's few east-west tracks. The blockages are soft,
-# so that repair can still buffer the tag link's buses in the centre channel.
-set lane_bottom $::outline::spine_height
-set lane_top [expr {$::outline::spine_height + $lane_height}]
-set channel_left 0.0
-foreach origin [dict get $outline origins] {
-  set lane_left [lindex $origin 0]
-  create_blockage -region [list $channel_left $lane_bottom $lane_left $lane_top] -soft
-  set channel_left [expr {$lane_left + $lane_width}]
+# Keep rows in the lane band only in the centre channel
+# The lanes block M2 to M6 and M7 runs north-south, so a cell in a side
+# channel reaches the spine only through the channel's few east-west tracks.
+# The tag link's buses pass the centre channel, which keeps its rows for
+# their buffers under a soft blockage that keeps other logic out.
+set dbu [$block getDbUnitsPerMicron]
+set lane_bottom [expr {round($::outline::spine_height * $dbu)}]
+set lane_top [expr {round(($::outline::spine_height + $lane_height) * $dbu)}]
+set origins [dict get $outline origins]
+set centre_left [expr {round(([lindex $origins 3 0] + $lane_width) * $dbu)}]
+set centre_right [expr {round([lindex $origins 4 0] * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $lane_bottom || [$box yMax] > $lane_top} {
+    continue
+  }
+  set site [$row getSite]
+  set width [$site getWidth]
+  set first [expr {[$box xMin] + (($centre_left - [$box xMin] + $width - 1) / $width) * $width}]
+  set sites [expr {($centre_right - $first) / $width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $first [$box yMin] $orient HORIZONTAL $sites $width
+  incr cut
 }
-create_blockage -region [list $channel_left $lane_bottom $die_width $lane_top] -soft
+create_blockage -region [list [expr {$centre_left / double($dbu)}] [expr {$lane_bottom / double($dbu)}] \
+  [expr {$centre_right / double($dbu)}] [expr {$lane_top / double($dbu)}]] -soft
+utl::info FLW 4 "kept $cut rows of the lane band in the centre channel only"

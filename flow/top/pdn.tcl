@@ -18,8 +18,8 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 
 # Join the layers
-# The kit's deck wants V6 cuts 45 nm apart and V8 cuts wider than pdngen's
-# default arrays, so both connections get an explicit cut pitch.
+# pdngen's default via arrays from M6 to M7 and from M8 to M9 break the
+# kit's spacing rules, so both connections get an explicit cut pitch.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -155,12 +155,12 @@ foreach bterm $under_lanes {
 }
 utl::info FLW 21 "placed [llength $under_lanes] register-file and L1 pins under their lanes"
 
-# Place clock and reset at the south centre, and the issue pins around them
+# Place clock and reset at the south centre, and the iss_ pins around them
 set centre [expr {($pins::die_left + $pins::die_right) / 2.0}]
 set clock_pins [lsearch -all -inline -regexp $south_centre {^(clk|rst_n)$}]
 pins::place_group $clock_pins south $centre
 pins::place_group [lsearch -all -inline -not -regexp $south_centre {^(clk|rst_n)$}] south $centre
-utl::info FLW 22 "placed [llength $south_centre] issue, clock and reset pins at the south centre"
+utl::info FLW 22 "placed [llength $south_centre] iss_, clock and reset pins at the south centre"
 
 # Place the tag link over the centre channel, then each lane's chains over it
 set north_order [list tag_link $centre]

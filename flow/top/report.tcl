@@ -20,17 +20,28 @@ puts [format "top %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -fields {fanout capacitance slew} -format full_clock_expanded
 
+# List the worst paths that end at the top's own registers and at the lanes
+# Paths from a port through a lane to a port are the lane's own, and would
+# hide these.
+puts "top $stage: top registers"
+report_checks -path_delay max -to [all_registers -data_pins] -group_path_count 10 -format end
+report_checks -path_delay max -to [all_registers -data_pins] -fields {fanout capacitance} -format full
+puts "top $stage: lane inputs"
+set lanes [get_cells -filter "ref_name == vlsu_lane" *]
+report_checks -path_delay max -to [get_pins -of_objects $lanes -filter "direction == input"] -group_path_count 10 -format end
+
 # Read the two paths that cross the row in one cycle
 # The broadcast runs from the sequencer's register to every lane's seq_
 # inputs, and the fault reduction from the lanes' flt_ outputs to the trim
 # registers.
-set lanes [get_cells -filter "ref_name == vlsu_lane" *]
 puts "top $stage: capability broadcast"
-report_checks -path_delay max -through [get_pins -of_objects $lanes -filter "name =~ seq_*"] -fields {fanout capacitance} -format full
-report_checks -path_delay max -through [get_pins -of_objects $lanes -filter "name =~ seq_*"] -group_path_count 8 -format end
+set broadcast [get_pins -of_objects $lanes -filter "direction == input && name =~ seq_*"]
+report_checks -path_delay max -to $broadcast -fields {fanout capacitance} -format full
+report_checks -path_delay max -to $broadcast -group_path_count 8 -format end
 puts "top $stage: first-fault reduction"
-report_checks -path_delay max -through [get_pins -of_objects $lanes -filter "name =~ flt_*"] -fields {fanout capacitance} -format full
-report_checks -path_delay max -through [get_pins -of_objects $lanes -filter "name =~ flt_*"] -group_path_count 8 -format end
+set faults [get_pins -of_objects $lanes -filter "direction == output && name =~ flt_*"]
+report_checks -path_delay max -through $faults -fields {fanout capacitance} -format full
+report_checks -path_delay max -through $faults -group_path_count 8 -format end
 
 # Count cells by kind and threshold flavour
 set block [ord::get_db_block]
