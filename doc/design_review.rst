@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements (findings DR), and reviewed
 again once the interface specification stood (R2). The tag protocol models
-then added the findings marked M. Each row gives the case that fails, its
+then added the findings marked M, and synthesis, placement and the benches
+the findings marked L. Each row gives the case that fails, its
 severity, the fix now in the plan or the specification (or why there is none),
 and the test or run that covers it. The model runs are described in the tag
 protocol models document.
@@ -282,3 +283,29 @@ protocol models document.
      - The tracking entry repeats the lookup itself through the SRAM port.
      - make model, lane_pipeline.m (deadlock check). Not yet compared with the
        RTL; the lane benches' watchdogs have not seen a deadlock.
+   * - L-1
+     - Same-cycle reuse of a freed tracking entry (DR-2) puts a path from
+       ``l1_rsp_valid``, ``l1_rsp_gen`` and ``l1_rsp_id`` to ``l1_req_valid``.
+       With 500 ps outside on each side at the top and about 60 ps of spine
+       each way, about 95 ps remain inside the lane, and the shortest form of
+       the path (8 cells: compare, and-or) takes about 320 ps at SS.
+     - high
+     - None yet. Registering the response costs one cycle per entry, so the
+       rate would need 2(H+1) entries, which the rate rule at H =
+       REQ_ENTRIES/2 does not allow. An early response hint from the L1, one
+       cycle ahead of the response, would let the lane register the decision;
+       that changes the L1 interface and is not built.
+     - runs/lane_place_2.rst (-605 ps on this path before the round-robin
+       entries), lane synthesis after them (-226 ps). Listed in
+       signoff/pending.
+   * - L-2
+     - A replayed capability pair waited behind queued requests for a port
+       entry that the replay itself held, and the lane stopped (lane bench,
+       test=invalidate, watchdog), once entries became round-robin per port.
+     - high
+     - A replayed pair goes to the L1 from the replay registers with its own
+       entry once neither port's head holds one, and new heads take no entry
+       while a replay waits. This changes the plan's replay path and has not
+       had a review of its own yet.
+     - tb/vlsu_lane_tb.sv run test=invalidate; tb/vlsu_tb.sv run
+       test=tag_races.

@@ -87,8 +87,8 @@ pins                                place
 ``tc_``, ``tc_active``              centred on the channel between lanes 3
                                     and 4
 ``scan_in`` and ``scan_out`` of     above lane ``l``, centred on it
-lane ``l`` (chains 16 + 20l to
-16 + 20l + 19)
+lane ``l`` (chains 16 + 36l to
+16 + 36l + 35)
 ``ctl_``, ``ctl_rst_n``,            above the middle of lane 3
 ``clk_div_phase``
 ``scan_clk``, ``scan_en``,          above the middle of lane 4
@@ -126,8 +126,8 @@ Group 0 includes the registers on ``ctl_clk``. The ctl_clk divider, the
 scan phase generator and the reset synchronizers are not scanned. Every
 stage inverts, since the scan flops have only a QN output. The flow writes
 each chain's flops in order to ``scan_chains.txt`` beside its placed
-database. Lane ``l``'s chains are the lane's own, on ``scan_in`` and
-``scan_out`` bits 16 + 20l to 16 + 20l + 19.
+database. Lane ``l``'s 36 chains are the lane's own, on ``scan_in`` and
+``scan_out`` bits 16 + 36l to 16 + 36l + 35.
 
 Power
 -----

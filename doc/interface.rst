@@ -254,10 +254,15 @@ accepts a pair only as a whole (both readies in one cycle) and orders it as one
 16-byte access. The unit offers pairs only on the two ports of one lane, slot 0
 carrying the lower address.
 
+Slot ``s`` of a lane numbers its requests with entries ``s*REQ_ENTRIES/2`` to
+``(s+1)*REQ_ENTRIES/2 - 1``, in turn, and a capability pair carries slot 0's
+entry on both ports. A port waits at an entry that is still busy, so a long
+miss holds its port once the port's entries come round to it.
+
 The unit needs these L1 rules: requests to one address are served in the order
 they are accepted, whatever the port; the hit latency, from acceptance to the
-response at the port, is at most ``REQ_ENTRIES/2`` cycles for the rate
-figures.
+response at the port, is at most ``REQ_ENTRIES/2`` cycles, with responses in
+order, for the rate figures.
 
 Tag controller (``tc_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~

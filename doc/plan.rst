@@ -47,11 +47,13 @@ behind a wrapper module (``sram_256x34``, ``sram_256x64``, ``rf_64x64``,
 ``cell_clock_gate``, ``cell_clock_mux``, ``cell_sync``, ``cell_reset_sync``,
 ``cell_lockup``).
 
-The sizing parameter is ``REQ_ENTRIES``, the tracking entries of a lane. An
-entry is allocated when the L1 accepts its request and freed in the cycle the
-response arrives, so it is held exactly the hit latency H. Two requests per
-cycle then need 2H entries, and the gather rate holds while H is at most
-``REQ_ENTRIES/2``. The value is 8, chosen within the accepted 4 to 12.
+The sizing parameter is ``REQ_ENTRIES``, the tracking entries of a lane. Each
+L1 port owns half of them and takes them in turn. An entry is held from the
+request until the cycle its response arrives, when the port's next request can
+take it, so it is held the hit latency H. Two requests per cycle then need 2H
+entries, and the gather rate holds while responses return in order with H at
+most ``REQ_ENTRIES/2``. A long miss holds its port once the port's entries
+come round to it. The value is 8, chosen within the accepted 4 to 12.
 
 Pipeline
 --------
@@ -130,7 +132,12 @@ total                        4,923
 core at 53 % utilization     9,289       96.4 um square
 ===========================  ==========  ===========
 
-The six SRAMs stand in a row along the north edge, 68 um of the 96 um, mirrored
+The RTL as it stands is far larger than this estimate. The lane's synthesis
+gives about 57,600 cells and 7,100 um2 of cells with 8,080 flops, so at 53 %
+the core is about 140 um square (runs/lane_place_2.rst). The outline is fixed
+from the measured area at RTL freeze, which has not been declared.
+
+The six SRAMs stand in a row along the north edge, mirrored
 in pairs so that their west-edge pins face narrow channels of logic. The
 registers that drive SRAM inputs are placed beside those pins. The logic fills
 the southern half, next to the pin edge. Signals use M2 to M6. The grid has M1
@@ -145,7 +152,9 @@ Top level
 ~~~~~~~~~
 
 The row is eight partitions of 96.4 um with nine channels of at most 12 um,
-about 870 um. The outline is about 870 x 140 um: a north strip of at most
+about 870 um. With the measured lane of about 140 um the row is about
+1,224 um and the die about 1,224 x 183 um (runs/top_place_3.rst). The planned
+outline is about 870 x 140 um: a north strip of at most
 12 um, the row of partitions, and a spine of about 30 um on the south edge.
 The strip holds the north port buffers and the AXI4-Lite registers. The spine
 holds the sequencer, fault reduction and tag link at its centre and the port

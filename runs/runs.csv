@@ -13,3 +13,5 @@ top_place_3,top,synthesis,,,,,,3653,29408,top_place_3.rst
 top_place_3,top,placement,-579.5,-83479.8,5.1,0.0991,,5351,43817,top_place_3.rst
 top_place_3,top,global route,-1252.6,-170145.5,,315552,,5351,43817,top_place_3.rst
 top_spine_40,top,global route,-1289.0,-166419.5,,192685,,5399,44126,top_place_3.rst
+lane_route_1,lane,detailed route and final report,-431.9,-1352047.5,-35.8,0,0,10933,,lane_route_1.rst
+lane_place_3,lane,placement,-389.4,-116716.8,-11.4,,,10388,56793,lane_place_3.rst

@@ -122,23 +122,34 @@ proc pins::place_group {names edge centre} {
   }
 }
 
-# Group the ports by edge
+# Count each bus and the lane's own scan chains
 set bus_widths [dict create]
+foreach bterm [$pins::block getBTerms] {
+  dict incr bus_widths [lindex [pins::bus_bit [$bterm getName]] 0]
+}
+set lane_chains 0
+foreach mterm [[[lindex $pins::lanes 0 1] getMaster] getMTerms] {
+  if {[string match {scan_in*} [$mterm getName]]} {
+    incr lane_chains
+  }
+}
+set top_chains [expr {[dict get $bus_widths scan_in] - [llength $pins::lanes] * $lane_chains}]
+
+# Group the ports by edge
 set under_lanes {}
 set south_centre {}
 set north_groups [dict create]
 foreach bterm [$pins::block getBTerms] {
   set name [$bterm getName]
   lassign [pins::bus_bit $name] bus bit
-  dict incr bus_widths $bus
   if {[regexp {^(vrf|l1)_} $name]} {
     lappend under_lanes $bterm
   } elseif {[regexp {^(iss_|clk$|rst_n$)} $name]} {
     lappend south_centre $name
   } elseif {[regexp {^tc_} $name]} {
     dict lappend north_groups tag_link $name
-  } elseif {[regexp {^scan_(in|out)$} $bus] && $bit >= 16} {
-    dict lappend north_groups "lane[expr {($bit - 16) / 20}]" $name
+  } elseif {[regexp {^scan_(in|out)$} $bus] && $bit >= $top_chains} {
+    dict lappend north_groups "lane[expr {($bit - $top_chains) / $lane_chains}]" $name
   } elseif {[regexp {^scan_} $name]} {
     dict lappend north_groups top_scan $name
   } else {

@@ -1,7 +1,6 @@
 # Top scan chain stitching
 
 set block [ord::get_db_block]
-set chains 16
 set longest 250
 
 # Find the net that a port drives, past its input buffer
@@ -87,6 +86,21 @@ foreach inst [$block getInsts] {
     dict lappend groups [clock_group $inst] [list [expr {([$box xMin] + [$box xMax]) / 2}] [$inst getName] $inst]
   }
 }
+
+# Count the top's own chains, the scan ports that no lane takes
+set ports 0
+set lanes 0
+foreach bterm [$block getBTerms] {
+  incr ports [regexp {^scan_in\[\d+\]$} [$bterm getName]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vlsu_lane"} {
+    set lane_master [$inst getMaster]
+    incr lanes
+  }
+}
+set lane_chains [llength [lsearch -all -glob [lmap mterm [$lane_master getMTerms] {$mterm getName}] {scan_in*}]]
+set chains [expr {$ports - $lanes * $lane_chains}]
 
 # Give each group the chains it needs, and the spare ones to the longest
 set share [dict create]
