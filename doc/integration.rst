@@ -20,12 +20,12 @@ item                size
 spine               30.24 um along the south edge
 lane row            one lane height, starting at y = 30.24 um
 north strip         at most 12 um, above the row
-channels            at most 12 um (11.25 to 11.52 um now)
+channels            at most 12 um (11.11 um now)
 die width           8 lane widths and 9 channels
 ==================  =========================================================
 
-With the lane at 140.24 x 140.40 um, from its latest placement, the die is
-1223.69 x 182.52 um. The plan's 96 um lane gives about 870 x 140 um.
+With the lane at 141.53 x 141.75 um, from its latest placement, the die is
+1231.90 x 183.87 um. The plan's 96 um lane gives about 870 x 140 um.
 
 South edge
 ----------
@@ -71,8 +71,8 @@ l1_rsp_gen          1
 l1_rsp_rdata        64
 ==================  =====
 
-With the current lane, slot ``2l``'s bits span 1.09 to 40.04 um from the
-lane's west edge and slot ``2l + 1``'s 100.14 to 139.04 um.
+With the current lane, slot ``2l``'s bits span 1.09 to 39.61 um from the
+lane's west edge and slot ``2l + 1``'s 101.82 to 140.34 um.
 
 ``clk`` and ``rst_n`` lie at the middle of the south edge, below the channel
 between lanes 3 and 4, with the ``iss_`` pins on both sides of them in name
@@ -108,19 +108,24 @@ top wire runs in the spine or the north strip.
 Scan chains
 -----------
 
-Each of the top's 16 chains stays within one clock group, so it shifts on
-that group's phase. The top flow gives every group the chains it needs for at
-most 250 flops each, and the spare ones to the fullest. With the current RTL
-the chains are:
+The top's 16 chains hold at most 250 flops each. The top flow gives every
+clock group the chains it needs and keeps each chain within its group, so
+that it shifts on that group's phase. Where the groups need more than 16
+chains, the flow cuts the flops in group order into 16 equal chains instead,
+and a chain that passes from one group to the next gets a lockup latch
+(DLLx1) on the clock of the group it leaves. The RTL of this writing needs
+17 chains within groups, so its chains are:
 
-==========  ===========  ============  ============
-chains      clock group  shift phase   flops each
-==========  ===========  ============  ============
-0           0            scan_phase0   139
-1 to 7      1            scan_phase1   224 or 225
-8 to 13     2            scan_phase2   247 or 248
-14 and 15   3            scan_phase3   217
-==========  ===========  ============  ============
+==========  ===========  ======================  ============
+chain       groups       shift phases            flops
+==========  ===========  ======================  ============
+0           0, then 1    scan_phase0, then 1     234
+1 to 6      1            scan_phase1             234
+7           1, then 2    scan_phase1, then 2     235
+8 to 13     2            scan_phase2             234
+14          2, then 3    scan_phase2, then 3     234
+15          3            scan_phase3             235
+==========  ===========  ======================  ============
 
 Group 0 includes the registers on ``ctl_clk``. The ctl_clk divider, the
 scan phase generator and the reset synchronizers are not scanned. Every

@@ -15,3 +15,5 @@ top_place_3,top,global route,-1252.6,-170145.5,,315552,,5351,43817,top_place_3.r
 top_spine_40,top,global route,-1289.0,-166419.5,,192685,,5399,44126,top_place_3.rst
 lane_route_1,lane,detailed route and final report,-431.9,-1352047.5,-35.8,0,0,10933,,lane_route_1.rst
 lane_place_3,lane,placement,-389.4,-116716.8,-11.4,,,10388,56793,lane_place_3.rst
+top_place_4,top,synthesis,,,,,,3747,30288,top_place_4.rst
+top_place_4,top,placement,-379.0,-29063.8,9.5,0.0998,,5758,46884,top_place_4.rst

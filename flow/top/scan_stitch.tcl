@@ -102,15 +102,12 @@ foreach inst [$block getInsts] {
 set lane_chains [llength [lsearch -all -glob [lmap mterm [$lane_master getMTerms] {$mterm getName}] {scan_in*}]]
 set chains [expr {$ports - $lanes * $lane_chains}]
 
-# Give each group the chains it needs, and the spare ones to the longest
+# Give each group the chains it needs, and the spare ones to the fullest
 set share [dict create]
 set given 0
 dict for {group flops} $groups {
   dict set share $group [expr {max(1, ([llength $flops] + $longest - 1) / $longest)}]
   incr given [dict get $share $group]
-}
-if {$given > $chains} {
-  error "top scan stitch: the clock groups need $given chains of at most $longest, and the top has $chains"
 }
 for {} {$given < $chains} {incr given} {
   set fullest [lindex [lsort -real -decreasing -index 1 [lmap {group flops} $groups {
@@ -119,34 +116,76 @@ for {} {$given < $chains} {incr given} {
   dict incr share $fullest
 }
 
-# Thread each chain from scan_in through SI and QN to scan_out, west to east
-set description {}
-set chain 0
-dict for {group flops} $groups {
-  set flops [lsort -integer -index 0 $flops]
-  set count [dict get $share $group]
-  for {set part 0} {$part < $count} {incr part} {
-    set first [expr {$part * [llength $flops] / $count}]
-    set last [expr {($part + 1) * [llength $flops] / $count - 1}]
-    set net [chain_start $block "scan_in\[$chain\]"]
-    set names {}
-    foreach flop [lrange $flops $first $last] {
-      set inst [lindex $flop 2]
-      rewire [$inst findITerm SI] $net
-      set output [$inst findITerm QN]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan"]
-        $output connect $net
-      }
-      lappend names [$inst getName]
+# Cut each group into its chains, west to east
+# Where the groups need more chains than the top has, the flops are cut in
+# group order into equal chains instead, and a chain that passes from one
+# group to the next gets a lockup latch there.
+set parts {}
+if {$given <= $chains} {
+  dict for {group flops} $groups {
+    set flops [lmap flop [lsort -integer -index 0 $flops] {list $group {*}$flop}]
+    set count [dict get $share $group]
+    for {set part 0} {$part < $count} {incr part} {
+      lappend parts [lrange $flops [expr {$part * [llength $flops] / $count}] [expr {($part + 1) * [llength $flops] / $count - 1}]]
     }
-    rewire [chain_end $block "scan_out\[$chain\]"] $net
-    lappend description "chain $chain group $group [llength $names] [join $names { }]"
-    puts "Top scan stitch: chain $chain, group $group, [llength $names] flops"
-    incr chain
+  }
+} else {
+  utl::warn FLW 31 "top scan stitch: the clock groups need $given chains of at most $longest, and the top has $chains, so chains cross groups through lockup latches"
+  set ordered {}
+  dict for {group flops} $groups {
+    lappend ordered {*}[lmap flop [lsort -integer -index 0 $flops] {list $group {*}$flop}]
+  }
+  for {set part 0} {$part < $chains} {incr part} {
+    lappend parts [lrange $ordered [expr {$part * [llength $ordered] / $chains}] [expr {($part + 1) * [llength $ordered] / $chains - 1}]]
   }
 }
+
+# Hold a chain's data through a lockup latch on the clock of the flop before
+proc lockup {block flop net} {
+  regexp {_(ASAP7_75t_\w+)$} [[$flop getMaster] getName] -> flavour
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_$flavour] "[$flop getName]_lockup"]
+  lassign [$flop getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect $net
+  set output [odb::dbNet_create $block "[$flop getName]_lockup"]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+# Thread each chain from scan_in through SI and QN to scan_out
+set description {}
+set chain 0
+set latches 0
+foreach part $parts {
+  set net [chain_start $block "scan_in\[$chain\]"]
+  set names {}
+  set previous {}
+  foreach flop $part {
+    lassign $flop group x name inst
+    if {[llength $previous] && [lindex $previous 0] != $group} {
+      set net [lockup $block [lindex $previous 1] $net]
+      lappend names lockup
+      incr latches
+    }
+    rewire [$inst findITerm SI] $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "${name}_scan"]
+      $output connect $net
+    }
+    lappend names $name
+    set previous [list $group $inst]
+  }
+  rewire [chain_end $block "scan_out\[$chain\]"] $net
+  set groups_in [lsort -unique [lmap flop $part {lindex $flop 0}]]
+  lappend description "chain $chain groups [join $groups_in ,] [llength $part] [join $names { }]"
+  puts "Top scan stitch: chain $chain, groups [join $groups_in ,], [llength $part] flops"
+  incr chain
+}
+puts "Top scan stitch: $chain chains, $latches lockup latches"
 
 # Write the chain description
 # Every flop gives QN to the next SI, so the data inverts at each stage.

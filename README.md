@@ -19,7 +19,8 @@ protocol models in `doc/tag_protocol.rst`, and the run records in `runs/`.
 
 Bench figures come from `signoff run --only design,bench` on commit
 9d5b27f. Layout figures come from the runs named (`runs/` gives the RTL of
-each; runs/lane_place_3.rst is on 9d5b27f, the top's runs on earlier RTL); figures that involve SRAM timing or power
+each; runs/lane_place_3.rst is on 9d5b27f and runs/top_place_4.rst on the
+same RTL); figures that involve SRAM timing or power
 rest on the kit's typical-only SRAM views and are estimates.
 
 | target | specification | measured | run |
@@ -29,21 +30,21 @@ rest on the kit's typical-only SRAM views and are estimates.
 | indexed rate | 16 elements/cycle | 16 (capability gather 8, two slots each) | tb/vlsu_tb.sv test=workload |
 | index to check at the lane outputs | at most 6 cycles | 4 | tb/vlsu_lane_tb.sv test=workload |
 | bench runs | all pass | 12 of 12 at each level | both benches |
-| mutants, lane | 85% of 30, 70% of 20 | 26 of 30, 19 of 20 | signoff mutants, lane |
-| mutants, top | 85% of 30, 70% of 20 | 23 of 30 (miss), control passes | signoff mutants, top |
+| mutants, lane | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | signoff mutants, lane |
+| mutants, top | 85% of 30, 70% of 20 | 23 of 30 (miss), 17 of 20 | signoff mutants, top |
 | lane cells | 21,000 planned (setting 42,000) | 56,793 at placement | runs/lane_place_3.rst |
-| top cells of its own | 17,000 planned (setting 34,000) | 29,408 at synthesis | runs/top_place_3.rst |
+| top cells of its own | 17,000 planned (setting 34,000) | 30,288 at synthesis | runs/top_place_4.rst |
 | setup at SS, lane | WNS no worse than -62 ps at placement | -389 ps (L1 response to request) | runs/lane_place_3.rst |
-| setup at SS, top | WNS no worse than -62 ps at placement | -580 ps (through the lanes) | runs/top_place_3.rst |
-| first-fault reduction | one cycle | +19 ps at placement | runs/top_place_3.rst |
-| capability broadcast | one cycle | +159 ps at placement | runs/top_place_3.rst |
+| setup at SS, top | WNS no worse than -62 ps at placement | -379 ps through a lane, -91 ps between the top's own registers | runs/top_place_4.rst |
+| first-fault reduction | one cycle | -24 ps at placement | runs/top_place_4.rst |
+| capability broadcast | one cycle | +276 ps at placement | runs/top_place_4.rst |
 | lane utilization | 53% | 53.4% (141.5 um square) | runs/lane_place_3.rst |
 | lane global route | no overflow | 0 | runs/lane_grt_1.rst |
 | lane detailed route | no violation | 0, WNS -432 ps routed | runs/lane_route_1.rst |
-| top global route | no overflow | 192,685 in the spine centre | runs/top_place_3.rst |
-| SLVT share | at most 25% of cells | lane 11.4%, top 7.2% at placement | runs/lane_place_3.rst, runs/top_place_3.rst |
+| top global route | no overflow | 192,685 in the spine centre (earlier RTL) | runs/top_place_3.rst |
+| SLVT share | at most 25% of cells | lane 11.4%, top 6.9% at placement | runs/lane_place_3.rst, runs/top_place_4.rst |
 | hold buffers | under 8% of cell area | lane 4.3% after the clock tree | runs/lane_cts_2.rst |
-| scan chains | at most 250 flops | lane 36 chains, longest 225; top 16 chains, longest 248 | runs/lane_place_3.rst, runs/top_place_3.rst |
+| scan chains | at most 250 flops | lane 36 chains, longest 225; top 16 chains, longest 235, 3 lockup latches | runs/lane_place_3.rst, runs/top_place_4.rst |
 | static IR drop | 3% at 1.25x, 0.4% lane share | not measured by sign-off; the flow's own estimate 1.08% on the routed lane | runs/lane_route_1.rst |
 | skew | 80 ps lane, 100 ps top | not measured by the project's script yet | |
 | phase shares | 20 to 30% of scan flops | not measured yet | |
@@ -86,12 +87,13 @@ both levels, and both benches passing with the rate figures.
 Open, each with its record in `runs/` or its row in `signoff/pending` and
 `doc/design_review.rst`:
 
-- Timing at placement misses by 389 ps in the lane and 580 ps at the top. The lane's worst
+- Timing at placement misses by 389 ps in the lane and 379 ps at the top. The lane's worst
   path is the L1 response-to-request path that same-cycle entry reuse needs
   (review row L-1): the locked L1 budgets leave about 95 ps for it inside the
-  lane. The top's worst paths pass through the lanes.
+  lane. The top's worst paths pass through the lanes; between its own
+  registers it misses by 91 ps.
 - The lane is 2.7 times and the top 1.7 times their planned cell counts, so
-  the lane is about 140 um square and the top about 1,224 x 183 um.
+  the lane is about 141.5 um square and the top about 1,232 x 184 um.
 - The top's spine overflows at global route.
 - Tag-line reservation across units (review rows R2-1, M-2, M-4, M-5) is not
   built, so a data store of this unit can still race another unit's
