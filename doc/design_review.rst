@@ -199,9 +199,10 @@ protocol models document.
        and loses the other.
      - high
      - The specification's fix, in which the other slot waits, makes a failing
-       element delay the elements behind it (lane_case_fault). The model's
-       alternative, one record per operation number sent oldest first, is not
-       built; the RTL follows the specification's rule.
+       element delay the elements behind it (lane_case_fault) if the slot
+       itself waits. The lane instead keeps one record per operation number
+       and slot, and sends one a cycle, oldest operation first, so only the
+       record waits and the slot goes on.
      - make model, lane_pipeline.m, run lane_case_fault. tb/vlsu_tb.sv run
        test=faults, check faults.two_slots_on_two_operations.
        tb/vlsu_lane_tb.sv run test=twofaults.

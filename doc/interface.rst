@@ -410,9 +410,9 @@ operation when every L1 request of it is accepted (or none was needed), and
 store and tag write acknowledged, and after its last fault record for that
 operation.
 
-A lane sends at most one fault record per cycle. Where both slots fail in one
-cycle, the record takes the older operation, then the lower element, and the
-other slot's record waits, so no fault is lost. The sequencer keeps, per
+A lane sends at most one fault record per cycle. It keeps the lowest failing
+element of each operation number and slot until it is sent, and sends the
+oldest operation's first, so no fault is lost and no slot waits for a record. The sequencer keeps, per
 operation number, the lowest failing element and its cause.
 
 Every lane output is driven from a register, so that the spine sees it early

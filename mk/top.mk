@@ -32,17 +32,16 @@ $(LANE_VIEWS)/vlsu_lane.lef: $(LANE_PLACED)
 	  LANE_VIEW_ODB=$(abspath $(LANE_PLACED)) LANE_VIEW_DIR=$(LANE_VIEWS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/top/lane_views.tcl RUN_LOG_NAME_STEM=lane_views run
 
-# Place the lane first where its database is missing
-build/lane/placed.odb:
-	$(MAKE) --no-print-directory -j1 lane-place
-
 top-synth:
 	@echo "top: synthesis with the lanes as black boxes"
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 	@grep -m1 " cells$$" $(TOP_WORK)/reports/asap7/vlsu/base/synth_stat.txt
 
-top-place: top-synth top-lane-views
+# Bring the lane's own placement up to date first, unless another is given
+top-place: top-synth
+	$(if $(filter build/lane/placed.odb,$(LANE_PLACED)),$(MAKE) --no-print-directory -j1 lane-place)
+	$(MAKE) --no-print-directory top-lane-views
 	@echo "top: floorplan, lanes, pins, grid and global placement"
 	$(TOP_ORFS) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
