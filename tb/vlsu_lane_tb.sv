@@ -1750,7 +1750,7 @@ module vlsu_lane_tb;
     return script.size() != 0 || inflight.size() != 0;
   endfunction
 
-  // Program helpers, called at the falling edge
+  // Program tasks, called at the falling edge
 
   task automatic tick(int count);
     repeat (count) @(negedge clk);

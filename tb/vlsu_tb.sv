@@ -1542,7 +1542,7 @@ module vlsu_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Sequencing helpers for the runs, stepped on falling edges
+  // Sequencing tasks for the runs, stepped on falling edges
 
   task automatic idle(int cycles);
     repeat (cycles) @(negedge clk);
