@@ -30,3 +30,4 @@ lane_route_2,lane,detailed route and sign-off,-13.8,-230.9,9.7,0,0,11048,61846,l
 top_link_1,top,placement (trial),-274.8,-29752,,,,,44632,top_link_1.rst
 lane_eco_1,lane,ECO full reroute,-81.9,,-14.9,0,0,,,lane_eco_1.rst
 lane_eco_2,lane,ECO incremental,-64.7,,-16.1,0,0,,,lane_eco_1.rst
+top_route_1,top,global route (probe on top_place_7a),,,,0,,,,top_route_1.rst

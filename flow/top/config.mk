@@ -65,8 +65,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # Routing layers
+# Signals use M2 to M7. The global router gets M8 as well, with no capacity,
+# so that it keeps M7 open over the lanes (fastroute.tcl), and the detailed
+# router is held to M7 by its own arguments.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5
 
 # Skip the stock metric reports
 # scan_mode selects the clocks ahead of their reference pins, and the reports'
@@ -88,6 +93,15 @@ export PRE_CTS_TCL = $(TOP_FLOW)/place.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export TOP_FLOW_SDC = $(TOP_SDC)
 export HOLD_SLACK_MARGIN = 15
+# Repair aims 15% inside the slew limit, for what routing adds.
+export SLEW_MARGIN = 15
+
+# Streaming
+# The lanes' own GDS goes into the top's. The SRAM models inside it are empty
+# cells, as in the lane's stream.
+LANE_GDS ?= $(PROJECT_ROOT)/build/lane/results/asap7/vlsu_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # Routing
 # M8 and M9 carry no resistance in the platform, which stops the final
