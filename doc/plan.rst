@@ -169,7 +169,19 @@ AXI4-Lite registers at its centre and the port buffers of each lane's buses
 under that lane. M7 is vertical and the
 partitions block M2 to M6, so every east-west top wire runs in the spine or
 the strip. Top signals use up to M7; M8 and M9 form the power mesh, fed from
-VDD and VSS bumps alternating on a 50 um grid.
+VDD and VSS bumps alternating on a 50 um grid. The global router closes the
+top routing layer over a macro that obstructs the layer below it, so it is
+given M8 as well, with no capacity, which keeps M7 open over the lanes for
+the wires between the north edge and the spine (runs/top_route_1.rst).
+
+The tag link registers every lane's request payload (line, mask and masked
+value) at the spine's centre, beside the kind it already registered, and
+merges the chosen group from those registers. A candidate lane's live
+payload equals its registered copy, since a request that is not taken stays
+unchanged, so the messages are the same cycle for cycle. The merge's select
+then fans out only within the link rather than to every lane's wires across
+the spine, which had left the top 366 ps short at placement
+(runs/top_place_7.rst).
 
 Budgets
 -------

@@ -44,6 +44,9 @@ module vlsu_tag_link
   // Lane requests as the spine registers them
   logic [NUM_LANES-1:0]                seen_valid;
   logic [NUM_LANES-1:0][1:0]           seen_kind;
+  logic [NUM_LANES-1:0][LINE_W-1:0]    seen_line;
+  logic [NUM_LANES-1:0][63:0]          seen_mask;
+  logic [NUM_LANES-1:0][63:0]          seen_value;
   logic [NUM_LANES-1:0][NUM_LANES-1:0] same_line;
 
   // Lane grants
@@ -151,8 +154,16 @@ module vlsu_tag_link
     end
   end
 
+  // The payloads are registered too, so that the merge below selects among
+  // registers at the spine's centre rather than among wires from every lane.
+  // A candidate lane's payload equals its registered copy, by the rule above.
   always_ff @(posedge clk) begin
     seen_kind <= lane_req_kind;
+    seen_line <= lane_req_line;
+    seen_mask <= lane_req_mask;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      seen_value[lane] <= lane_req_value[lane] & lane_req_mask[lane];
+    end
   end
 
   // Compare the kind and line of every pair of lanes once
@@ -214,16 +225,16 @@ module vlsu_tag_link
     end
   end
 
-  // Merge the group's payloads straight from the lanes
+  // Merge the group's registered payloads
   // Every lane in the group holds the same line, so an OR selects it.
   always_comb begin
     group_line = '0;
     group_mask = '0;
     group_value = '0;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      group_line = group_line | ({LINE_W{next_group[lane]}} & lane_req_line[lane]);
-      group_mask = group_mask | ({64{next_group[lane]}} & lane_req_mask[lane]);
-      group_value = group_value | ({64{next_group[lane]}} & lane_req_value[lane] & lane_req_mask[lane]);
+      group_line = group_line | ({LINE_W{next_group[lane]}} & seen_line[lane]);
+      group_mask = group_mask | ({64{next_group[lane]}} & seen_mask[lane]);
+      group_value = group_value | ({64{next_group[lane]}} & seen_value[lane]);
     end
   end
 
