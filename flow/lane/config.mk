@@ -59,6 +59,11 @@ export MAX_ROUTING_LAYER = M6
 # on the worst 5% of endpoints, which bounds its run time.
 export REMOVE_ABC_BUFFERS = 1
 export TNS_END_PERCENT = 5
+# The routed lane missed setup by 13.8 ps on the seq_ inputs and left 38 pins
+# over the 0.32 ns slew limit at SS, worst 0.329 ns (runs/lane_route_2.rst).
+# Repair aims 20 ps and 15% inside both, for what routing adds.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 15
 
 # Placement
 export PLACE_DENSITY = 0.62

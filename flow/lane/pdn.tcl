@@ -19,8 +19,15 @@ add_pdn_connect -grid lane -layers {M2 M5}
 add_pdn_connect -grid lane -layers {M5 M6}
 
 # SRAM supplies
-# The arrays' supply pins are M4 bars across their width, joined to the M5
-# straps that cross them.
+# The arrays' supply pins are M4 bars across their width. With only the core's
+# M5 straps crossing them every 5.4 um, the routed lane dropped 1.23% at the
+# return buffer's SRAM against the 0.4% limit, almost all of it along the bars
+# and the thin M5 straps (runs/lane_route_2.rst). Over each SRAM, its own M5
+# straps cross the bars every 1.08 um and meet the M6 straps above, five times
+# as many feed points. Few signals cross the SRAMs, so the M5 tracks they take
+# are spare.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x34 fakeram_256x64 fakeregfile_64x64} \
     -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

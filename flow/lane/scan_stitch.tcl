@@ -3,55 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the net that a port drives, past its input buffer
-proc chain_start {block name} {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    set sinks [$net getITerms]
-    if {[llength $sinks] != 1} {
-        return $net
-    }
-    set buffer [[lindex $sinks 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-        return [[$buffer findITerm Y] getNet]
-    }
-    return $net
-}
-
-# Find the pin that feeds a port, before its output buffer
-proc chain_end {block name} {
-    set bterm [$block findBTerm $name]
-    foreach iterm [[$bterm getNet] getITerms] {
-        set buffer [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-            return [$buffer findITerm A]
-        }
-    }
-    return $bterm
-}
-
-# Move a pin to a chain net, and remove the tie cell it leaves idle
-proc rewire {pin net} {
-    set old [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-    if {$old eq "NULL" || [llength [$old getBTerms]]} {
-        return
-    }
-    set left [$old getITerms]
-    if {[llength $left] != 1} {
-        return
-    }
-    set tie [[lindex $left 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-    }
-}
+source [file join [file dirname [file normalize [info script]]] .. scan_chain.tcl]
 
 # Collect the scan flops with their places
 set flops {}
@@ -74,6 +26,7 @@ if {$longest > 250} {
 # so that it starts and ends near the south edge where its ports are.
 set flops [lsort -integer -index 0 $flops]
 set description {}
+set buffered 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * [llength $flops] / $chains}]
     set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
@@ -92,7 +45,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [[$inst findITerm QN] getNet]
         lappend names [$inst getName]
     }
-    rewire [chain_end $block "scan_out\[$chain\]"] $net
+    set end [chain_end $block "scan_out\[$chain\]"]
+    if {[string match *dbBTerm* $end]} {
+        set end [buffer_port $block $end]
+        incr buffered
+    }
+    rewire $end $net
     lappend description "chain $chain [llength $names] [join $names { }]"
 }
 
@@ -102,4 +60,4 @@ set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $file [join $description "\n"]
 close $file
 
-puts "Scan stitch: [llength $flops] flops in $chains chains of at most $longest"
+puts "Scan stitch: [llength $flops] flops in $chains chains of at most $longest, $buffered scan outputs buffered"

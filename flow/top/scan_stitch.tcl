@@ -3,53 +3,7 @@
 set block [ord::get_db_block]
 set longest 250
 
-# Find the net that a port drives, past its input buffer
-proc chain_start {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  set sinks [$net getITerms]
-  if {[llength $sinks] == 1} {
-    set buffer [[lindex $sinks 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-      return [[$buffer findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
-# Find the pin that feeds a port, before its output buffer
-proc chain_end {block name} {
-  set bterm [$block findBTerm $name]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set buffer [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$buffer getMaster] getName]]} {
-      return [$buffer findITerm A]
-    }
-  }
-  return $bterm
-}
-
-# Move a pin to a chain net, and remove the tie cell it leaves idle
-proc rewire {pin net} {
-  set old [$pin getNet]
-  $pin disconnect
-  $pin connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]]} {
-    return
-  }
-  set left [$old getITerms]
-  if {[llength $left] == 1} {
-    set tie [[lindex $left 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old
-    }
-  }
-}
+source [file join [file dirname [file normalize [info script]]] .. scan_chain.tcl]
 
 # Find a flop's clock group from the clock mux or gate that drives it
 # The ctl_clk gate hangs off group 0's clock, so its registers shift with
@@ -158,6 +112,7 @@ proc lockup {block flop net} {
 set description {}
 set chain 0
 set latches 0
+set buffered 0
 foreach part $parts {
   set net [chain_start $block "scan_in\[$chain\]"]
   set names {}
@@ -179,13 +134,18 @@ foreach part $parts {
     lappend names $name
     set previous [list $group $inst]
   }
-  rewire [chain_end $block "scan_out\[$chain\]"] $net
+  set end [chain_end $block "scan_out\[$chain\]"]
+  if {[string match *dbBTerm* $end]} {
+    set end [buffer_port $block $end]
+    incr buffered
+  }
+  rewire $end $net
   set groups_in [lsort -unique [lmap flop $part {lindex $flop 0}]]
   lappend description "chain $chain groups [join $groups_in ,] [llength $part] [join $names { }]"
   puts "Top scan stitch: chain $chain, groups [join $groups_in ,], [llength $part] flops"
   incr chain
 }
-puts "Top scan stitch: $chain chains, $latches lockup latches"
+puts "Top scan stitch: $chain chains, $latches lockup latches, $buffered scan outputs buffered"
 
 # Write the chain description
 # Every flop gives QN to the next SI, so the data inverts at each stage.
