@@ -90,6 +90,7 @@ module vlsu_tag_link
   logic [1:0]                          invalidate_write;
   logic [2:0]                          invalidate_count;
   logic [2:0]                          invalidate_count_next;
+  logic [2:0]                          invalidate_count_bound;
   logic                                invalidate_push;
   logic                                invalidate_pop;
 
@@ -102,13 +103,19 @@ module vlsu_tag_link
   logic                                ack_pop;
 
   // Request queue toward the controller
-  logic [1:0][1:0]                     request_kind;
-  logic [1:0][LINE_W-1:0]              request_line;
-  logic [1:0][63:0]                    request_mask;
-  logic [1:0][63:0]                    request_value;
-  logic [1:0]                          request_gen;
-  logic                                request_read;
-  logic                                request_write;
+  logic [1:0]                          head_kind;
+  logic [LINE_W-1:0]                   head_line;
+  logic [63:0]                         head_mask;
+  logic [63:0]                         head_value;
+  logic                                head_gen;
+  logic [1:0]                          spare_kind;
+  logic [LINE_W-1:0]                   spare_line;
+  logic [63:0]                         spare_mask;
+  logic [63:0]                         spare_value;
+  logic                                spare_gen;
+  logic                                head_from_push;
+  logic                                head_from_spare;
+  logic                                spare_load;
   logic [1:0]                          request_count;
   logic                                request_room;
   logic                                request_push;
@@ -127,6 +134,7 @@ module vlsu_tag_link
   logic                                response_write;
   logic [1:0]                          response_count;
   logic [1:0]                          response_count_next;
+  logic [1:0]                          response_count_bound;
   logic                                response_ready;
   logic                                response_take;
   logic                                response_stale;
@@ -349,23 +357,31 @@ module vlsu_tag_link
   end
 
   // Request queue
-  // The controller sees the queue's registers through one multiplexer.
+  // Two entries, first in first out. The oldest request sits in the head
+  // registers, which drive the controller's bus with no logic after them,
+  // since the north ports leave 535 ps of the cycle to a path that crosses
+  // the lane row (runs/top_route_2.rst). The spare entry holds a second
+  // request. The controller sees the same requests in the same cycles as
+  // from a two-entry queue read through a multiplexer.
   assign tc_req_valid = request_count != 2'd0 && core_run;
   assign request_pop = tc_req_valid & tc_req_ready;
-  assign tc_req_kind = request_kind[request_read];
-  assign tc_req_line = request_line[request_read];
-  assign tc_req_mask = request_mask[request_read];
-  assign tc_req_value = request_value[request_read];
-  assign tc_req_gen = request_gen[request_read];
+  assign tc_req_kind = head_kind;
+  assign tc_req_line = head_line;
+  assign tc_req_mask = head_mask;
+  assign tc_req_value = head_value;
+  assign tc_req_gen = head_gen;
+
+  // A push goes to the head when the head is free or leaves in this cycle
+  // with no second request behind it; otherwise to the spare entry, which
+  // moves to the head when the head leaves. A full queue takes no push.
+  assign head_from_push = request_push && (request_count == 2'd0 || (request_count == 2'd1 && request_pop));
+  assign head_from_spare = request_pop && request_count == 2'd2;
+  assign spare_load = request_push && !head_from_push;
 
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      request_read <= 1'b0;
-      request_write <= 1'b0;
       request_count <= '0;
     end else begin
-      request_read <= request_read ^ request_pop;
-      request_write <= request_write ^ request_push;
       request_count <= request_count + 2'(request_push) - 2'(request_pop);
     end
   end
@@ -373,19 +389,39 @@ module vlsu_tag_link
   // Keep kind and generation known while the queue is empty
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      request_kind <= '0;
-      request_gen <= '0;
-    end else if (request_push) begin
-      request_kind[request_write] <= push_kind;
-      request_gen[request_write] <= generation;
+      head_kind <= '0;
+      head_gen <= '0;
+      spare_kind <= '0;
+      spare_gen <= '0;
+    end else begin
+      if (head_from_push) begin
+        head_kind <= push_kind;
+        head_gen <= generation;
+      end else if (head_from_spare) begin
+        head_kind <= spare_kind;
+        head_gen <= spare_gen;
+      end
+      if (spare_load) begin
+        spare_kind <= push_kind;
+        spare_gen <= generation;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_push) begin
-      request_line[request_write] <= push_line;
-      request_mask[request_write] <= push_mask;
-      request_value[request_write] <= push_value;
+    if (head_from_push) begin
+      head_line <= push_line;
+      head_mask <= push_mask;
+      head_value <= push_value;
+    end else if (head_from_spare) begin
+      head_line <= spare_line;
+      head_mask <= spare_mask;
+      head_value <= spare_value;
+    end
+    if (spare_load) begin
+      spare_line <= push_line;
+      spare_mask <= push_mask;
+      spare_value <= push_value;
     end
   end
 
@@ -428,8 +464,11 @@ module vlsu_tag_link
 
   // Response queue
   // Ready is a register. It is set only when the queues could take one more
-  // response after this cycle's. The free entries take every offer, so that
-  // the controller's valid only moves the pointers.
+  // response after this cycle's, counting this cycle's as taken whenever
+  // ready is high, so that the controller's valid, kind and generation,
+  // which arrive late from the north edge, reach no more than the pointers
+  // and counts (runs/top_route_2.rst). An idle offer can thus hold ready low
+  // for one cycle. The free entries take every offer.
   assign tc_rsp_ready = response_ready & core_run;
   assign response_take = tc_rsp_valid & tc_rsp_ready;
   assign response_stale = tc_rsp_kind != TRSP_INVALIDATE && tc_rsp_gen != generation;
@@ -437,6 +476,8 @@ module vlsu_tag_link
   assign invalidate_push = response_push & (tc_rsp_kind == TRSP_INVALIDATE);
   assign response_count_next = response_count + 2'(response_push) - 2'(response_pop);
   assign invalidate_count_next = invalidate_count + 3'(invalidate_push) - 3'(invalidate_pop);
+  assign response_count_bound = response_count + 2'(tc_rsp_ready) - 2'(response_pop);
+  assign invalidate_count_bound = invalidate_count + 3'(tc_rsp_ready) - 3'(invalidate_pop);
 
   always_ff @(posedge clk) begin
     if (!core_run) begin
@@ -451,8 +492,8 @@ module vlsu_tag_link
       response_read <= response_read ^ response_pop;
       response_write <= response_write ^ response_push;
       response_count <= response_count_next;
-      response_ready <= response_count_next != 2'd2
-                        && invalidate_count_next != 3'(INVALIDATE_ENTRIES);
+      response_ready <= response_count_bound != 2'd2
+                        && invalidate_count_bound != 3'(INVALIDATE_ENTRIES);
       invalidate_read <= invalidate_read + 2'(invalidate_pop);
       invalidate_write <= invalidate_write + 2'(invalidate_push);
       invalidate_count <= invalidate_count_next;

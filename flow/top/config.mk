@@ -48,7 +48,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Scan flops after the floorplan, chains by clock group after placement
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 
 # Power mesh up to M9
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -62,7 +62,10 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.38
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+# A repair buffer left over a lane must reach a row in the spine or a channel,
+# up to about 70 um away, beyond the legalizer's default reach of 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
 
 # Routing layers
 # Signals use M2 to M7. The global router gets M8 as well, with no capacity,
@@ -71,6 +74,9 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# The first full pass routes in detail whatever global routing leaves, so that
+# every class of violation shows (runs/top_route_2.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5
 
 # Skip the stock metric reports
