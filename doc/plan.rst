@@ -181,7 +181,20 @@ payload equals its registered copy, since a request that is not taken stays
 unchanged, so the messages are the same cycle for cycle. The merge's select
 then fans out only within the link rather than to every lane's wires across
 the spine, which had left the top 366 ps short at placement
-(runs/top_place_7.rst).
+(runs/top_place_7.rst). The link's registers, and the spine's registers of
+the lanes' fault records and done reports, are held on a grid 200 um wide at
+the spine's centre through global placement (flow/top/fence.tcl), since the
+placer otherwise drew each lane's payload register toward its lane.
+
+Three paths that cross the row in one cycle were split or shortened
+(runs/top_route_2.rst). The link's request queue keeps its oldest request in
+head registers that drive the ``tc_`` outputs directly, with a spare entry
+behind them, so the controller sees the same requests in the same cycles.
+The link's response ready counts an offer as taken whenever ready is high,
+so the controller's late valid reaches only the queue's pointers and counts;
+an idle offer can hold ready low for a cycle. And the spine registers the
+lanes' fault records before the first-fault reduction, with the lanes' done
+reports delayed alike, since a lane reports done only after its last record.
 
 Budgets
 -------
@@ -199,7 +212,7 @@ ports      top external     partition outside    partition inside
 =========  ===============  ===================  =====================
 vrf_       560 ps           620 ps               595 ps
 l1_        500 ps           560 ps               655 ps
-seq_       n/a              1,000 ps             215 ps
+seq_       n/a              960 ps               255 ps
 flt_       n/a              1,000 ps             215 ps
 tag_       n/a              800 ps               415 ps
 =========  ===============  ===================  =====================
@@ -210,7 +223,13 @@ the pin took about 155 ps at the slow corner (runs/lane_place_3.rst), so the
 partition keeps 215 ps of the ``seq_`` and ``flt_`` paths rather than the
 115 ps that 1,100 ps outside would leave. The spine's broadcast had 276 ps to
 spare at the top's placement (runs/top_place_4.rst), and flat timing judges
-the fault reduction across both levels. The link's ready enables the 175 flops
+the fault reduction across both levels. The routed lane then missed setup
+by 22 ps at SS on ``seq_`` inputs that go through only the input buffer and
+the hold buffers that the fast corner needs (hold there +5.8 ps), into
+capture registers clocked 30 ps before the mean (runs/lane_route_3.rst),
+while the top's broadcast kept 136 ps at placement (runs/top_route_2.rst).
+The ``seq_`` inputs therefore keep 255 ps inside and the spine 960 ps; flat
+timing judges the broadcast across both levels. The link's ready enables the 175 flops
 of a lane's tag request, which took 340 ps inside the lane
 (runs/lane_place_4.rst), so the ``tag_`` ports keep 415 ps inside. The link
 drives that ready from a register at most about 560 um away.

@@ -214,8 +214,8 @@ module lane_access
   logic              write_acked;
   logic              write_create;
   logic [LINE_W-1:0] create_line;
-  logic [7:0]        create_rows [2];
-  logic [5:0]        create_granule [2];
+  logic [1:0][7:0]   create_rows;
+  logic [1:0][5:0]   create_granule;
   logic [63:0]       create_mask;
   logic              create_set;
   logic [1:0]        create_wait;
@@ -329,10 +329,10 @@ module lane_access
 
   // E2 elements that need a tag: stores and capability loads that may load tags
   logic [1:0]              need2;
-  logic [63:0]        address2 [2];
+  logic [1:0][63:0]        address2;
   logic [1:0]              request2;
-  logic [7:0]         memory_be2 [2];
-  logic [7:0]         register_be2 [2];
+  logic [1:0][7:0]         memory_be2;
+  logic [1:0][7:0]         register_be2;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -356,20 +356,20 @@ module lane_access
 
   // E3 registers
   logic [1:0]              e3_valid;
-  logic [OPN_W-1:0]   e3_opn [2];
-  logic [ELEM_W-1:0]  e3_elem [2];
+  logic [1:0][OPN_W-1:0]   e3_opn;
+  logic [1:0][ELEM_W-1:0]  e3_elem;
   logic [1:0]              e3_store;
   logic [1:0]              e3_capability;
   logic [1:0]              e3_load_cap;
   logic [1:0]              e3_request;
   logic [1:0]              e3_need;
-  logic [52:3]        e3_address [2];
-  logic [7:0]         e3_register_be [2];
-  logic [7:0]         e3_memory_be [2];
-  logic [2:0]         e3_rotate [2];
-  logic [63:0]        e3_write_data [2];
+  logic [1:0][52:3]        e3_address;
+  logic [1:0][7:0]         e3_register_be;
+  logic [1:0][7:0]         e3_memory_be;
+  logic [1:0][2:0]         e3_rotate;
+  logic [1:0][63:0]        e3_write_data;
   logic [1:0]              e3_store_tag;
-  logic [7:0]         e3_clear_rows [2];
+  logic [1:0][7:0]         e3_clear_rows;
   logic [1:0]              e3_looked;
   logic [1:0]              e3_hit;
   logic [1:0]              e3_bit;
@@ -378,20 +378,20 @@ module lane_access
 
   // E4 registers
   logic [1:0]              e4_valid;
-  logic [OPN_W-1:0]   e4_opn [2];
-  logic [ELEM_W-1:0]  e4_elem [2];
+  logic [1:0][OPN_W-1:0]   e4_opn;
+  logic [1:0][ELEM_W-1:0]  e4_elem;
   logic [1:0]              e4_store;
   logic [1:0]              e4_capability;
   logic [1:0]              e4_load_cap;
   logic [1:0]              e4_request;
   logic [1:0]              e4_need;
-  logic [52:3]        e4_address [2];
-  logic [7:0]         e4_register_be [2];
-  logic [7:0]         e4_memory_be [2];
-  logic [2:0]         e4_rotate [2];
-  logic [63:0]        e4_write_data [2];
+  logic [1:0][52:3]        e4_address;
+  logic [1:0][7:0]         e4_register_be;
+  logic [1:0][7:0]         e4_memory_be;
+  logic [1:0][2:0]         e4_rotate;
+  logic [1:0][63:0]        e4_write_data;
   logic [1:0]              e4_store_tag;
-  logic [7:0]         e4_clear_rows [2];
+  logic [1:0][7:0]         e4_clear_rows;
   logic [1:0]              e4_looked;
   logic [1:0]              e4_hit;
   logic [1:0]              e4_bit;
@@ -417,8 +417,8 @@ module lane_access
     compare[0] = bits[address[9:4]];
   endfunction
 
-  logic [1:0] e3_compare [2];
-  logic [1:0] e4_compare [2];
+  logic [1:0][1:0] e3_compare;
+  logic [1:0][1:0] e4_compare;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -459,7 +459,7 @@ module lane_access
   // Look up entering elements when E3 moves, else the waiting ones.
   // The lower slot goes first on a bank conflict.
   logic [1:0]              candidate;
-  logic [52:3]        candidate_address [2];
+  logic [1:0][52:3]        candidate_address;
   logic [1:0]              served;
 
   always_comb begin

@@ -31,3 +31,10 @@ top_link_1,top,placement (trial),-274.8,-29752,,,,,44632,top_link_1.rst
 lane_eco_1,lane,ECO full reroute,-81.9,,-14.9,0,0,,,lane_eco_1.rst
 lane_eco_2,lane,ECO incremental,-64.7,,-16.1,0,0,,,lane_eco_1.rst
 top_route_1,top,global route (probe on top_place_7a),,,,0,,,,top_route_1.rst
+top_place_8,top,placement,-458.7,-64111.5,,,,,47254,top_route_2.rst
+top_place_8,top,clock tree,-302.1,,-0.6,,,,,top_route_2.rst
+top_place_9,top,placement,-372.1,-45113.0,10.6,,,6595,49084,top_route_2.rst
+top_place_9,top,clock tree,-165.1,,7.6,,,,,top_route_2.rst
+top_place_10,top,placement,-177.6,-5182.5,6.0,,,6098,45577,top_route_2.rst
+lane_route_3,lane,detailed route and sign-off,-21.9,,5.8,0,0,11073,62210,lane_route_3.rst
+lane_route_3b,lane,sign-off slack with seq_ at 960 ps,1.6,,5.8,0,0,11073,62210,lane_route_3.rst

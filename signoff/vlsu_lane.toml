@@ -68,9 +68,22 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # Broadcast in and fault record out, straight from and to spine registers
+# The broadcast's inputs carry the fast corner's hold buffers, so the spine
+# keeps 0.96 ns of them (doc/plan.rst, port budgets).
 [[timing.port]]
-name = ["seq_*", "flt_*"]
-input_ns = [0.0, 1.000]
+name = [
+  "seq_valid*", "seq_opn*", "seq_kind*", "seq_store*", "seq_eew*",
+  "seq_cap_elem*", "seq_masked*", "seq_vl*", "seq_base*", "seq_stride*",
+  "seq_lo*", "seq_top*", "seq_cause*", "seq_load_cap*", "seq_store_cap*",
+  "seq_us_first*", "seq_us_end*", "seq_us_cause*", "seq_gen*", "seq_flush*",
+  "seq_req_done*", "seq_op_done*",
+]
+input_ns = [0.0, 0.960]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["seq_lane_*", "flt_*"]
 output_ns = [0.0, 1.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -61,9 +61,11 @@ export REMOVE_ABC_BUFFERS = 1
 export TNS_END_PERCENT = 5
 # The routed lane missed setup by 13.8 ps on the seq_ inputs and left 38 pins
 # over the 0.32 ns slew limit at SS, worst 0.329 ns (runs/lane_route_2.rst).
-# Repair aims 20 ps and 15% inside both, for what routing adds.
+# Repair aims 20 ps inside setup. With 15% inside the slew limit, 10 pins of
+# a 78-load net still reached 0.3225 ns at FF (runs/lane_route_3.rst), which
+# repair does not time, so it aims 25% inside.
 export SETUP_SLACK_MARGIN = 20
-export SLEW_MARGIN = 15
+export SLEW_MARGIN = 25
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -41,9 +41,15 @@ port_budget $outside l1_* 560
 
 # Spine registers
 # A lane register, its buffer and the wire to the pin take about 155 ps, so
-# the spine keeps 1,000 ps of these paths.
-port_budget $outside seq_* 1000
-port_budget $outside flt_* 1000
+# the spine keeps 1,000 ps of the fault records' paths. The broadcast's
+# inputs also carry the hold buffers that the fast corner needs, so the
+# spine keeps 960 ps of those (doc/plan.rst, port budgets).
+set broadcast {seq_valid* seq_opn* seq_kind* seq_store* seq_eew* seq_cap_elem*
+    seq_masked* seq_vl* seq_base* seq_stride* seq_lo* seq_top*
+    seq_cause* seq_load_cap* seq_store_cap* seq_us_first* seq_us_end* seq_us_cause*
+    seq_gen* seq_flush* seq_req_done* seq_op_done*}
+port_budget $outside $broadcast 960
+port_budget $outside {seq_lane_* flt_*} 1000
 # The link's ready reaches the lane's 175 request flops as an enable, which
 # takes about 340 ps inside the lane, and the link drives it from a register
 # at most about 560 um away, so the spine keeps 800 ps of these paths.

@@ -9,10 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rails and straps
 # The M6 straps are the lane's supply pins. The top crosses them with its M7
 # straps, so the pitch of 5.4 um also sets where the top's vias can land.
+# The M5 straps feed the cells' M1 and M2 rails; at a pitch of 5.4 um the
+# lane dropped 0.61% at a clock buffer between SRAMs once the SRAMs had their
+# own straps (runs/lane_route_3.rst), so they stand every 2.7 um.
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
