@@ -16,7 +16,7 @@ LANE_FLOW = $(LANE_ORFS) FLOW_VARIANT=base
 # The ECO works on the routed database and keeps its results apart
 LANE_ECO_FLOW = $(LANE_ORFS) FLOW_VARIANT=eco
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-views lane-early lane-report lane-picture
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-views lane-early lane-report lane-picture lane-route-picture
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -64,3 +64,8 @@ lane-report:
 lane-picture:
 	$(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/picture.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=lane_picture
 	klayout -zz -rd boxes=$(LANE_WORK)/objects/asap7/vlsu_lane/base/3_place_boxes.txt -rd picture=runs/lane_place.png -r flow/lane/picture.py
+
+# Draw the routed lane from its GDS
+lane-route-picture:
+	klayout -zz -rd gds=$(LANE_WORK)/results/asap7/vlsu_lane/base/6_final.gds -rd picture=runs/lane_route.png \
+	  -r flow/gds_picture.py

@@ -18,7 +18,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LANE_LEF=$(LANE_VIEWS)/vlsu_lane.lef \
   NUM_CORES=$(TOP_CORES) OMP_NUM_THREADS=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-place top-clean top-lane-views top-report top-congestion top-picture top-bumps
+.PHONY: top-synth top-place top-clean top-lane-views top-report top-congestion top-picture top-bumps \
+  top-route-picture
 
 # Write the lane's abstract and slow-corner model from its placed database
 # The model is written in a session with one corner, since a session with
@@ -65,6 +66,11 @@ top-picture:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/picture.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=top_picture
 	klayout -zz -rd boxes=$(TOP_WORK)/objects/asap7/vlsu/base/3_place_boxes.txt -rd picture=runs/top_place.png \
 	  -rd width=1400 -r flow/top/picture.py
+
+# Draw the routed top from its GDS, with the lanes' layouts in place
+top-route-picture:
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd picture=runs/top_route.png -rd width=1400 \
+	  -r flow/gds_picture.py
 
 top-clean:
 	rm -rf $(TOP_WORK)

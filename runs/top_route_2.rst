@@ -96,3 +96,31 @@ SLVT / LVT                             7.2% / 51.1%
 The top still misses the -62 ps target at placement by 116 ps. The worst
 output path is a wire of about 150 um over a lane with no row for a buffer,
 which the placement estimate prices with the average layer's resistance.
+
+Global routing of the placed r10, and a wider grid (r11)
+--------------------------------------------------------
+
+After r10's clock tree, global routing (``-allow_congestion``) left 21,794
+and 20,531 overflows after 5 and 10 rounds: horizontal, in the spine
+between x = 500 and 700 um and in the lane band just above it, where the
+router has no horizontal track. It was stopped before detailed routing. A
+global route of r10's placed database alone (10 rounds, 2 threads) read
+40,794. Run r11 placed the same netlist with the grid 400 um wide instead of
+200 um:
+
+=====================================  ==============  ==============
+figure                                 r10 (200 um)    r11 (400 um)
+=====================================  ==============  ==============
+setup WNS / TNS, placement             -177.6 /        -261.6 /
+                                       -5,182.5 ps     -88,401.5 ps
+worst path                             tc_req_value    invalidate count,
+                                       output          merge, spare entry
+global route overflow, placed          40,794          29,510
+=====================================  ==============  ==============
+
+Spreading the grid costs the merge its timing and leaves most of the
+overflow. Every lane's payload and the link's logic meet at the centre; r8,
+whose payload registers lay toward their lanes, left only about 700
+overflows there. The plan's chained tag requests, which merge next to the
+lanes, or a taller spine at the centre are the next steps; the grid stays at
+200 um.
