@@ -123,9 +123,14 @@ protocol models document.
        30 um.
      - runs/top_place_3.rst (315,552 overflows at a 30 um spine),
        runs/top_place_5.rst and runs/top_place_7.rst: a 54 um spine removes
-       the east-west overflow, and 81,288 north-south overflows remain over
-       the lanes, so still open. Floorplan check in CI holds the lane's pin
-       sides; the top's channel widths are set in flow/top/floorplan.tcl.
+       the east-west overflow. The 81,288 north-south overflows over the
+       lanes came from the global router closing M7 over them; with M8 in
+       its range at no capacity, the same placement routes globally with
+       none (runs/top_route_1.rst). The spine's centre then carries about
+       700 overflows with the link's registers free and 40,794 with them
+       held at the centre (runs/top_route_2.rst), so still open. Floorplan
+       check in CI holds the lane's pin sides; the top's channel widths are
+       set in flow/top/floorplan.tcl.
    * - DR-11
      - Hold repair at 520 SRAM inputs per partition, plus scan, reaches about
        10% of cell area against 8%.
@@ -133,8 +138,9 @@ protocol models document.
      - SRAM clock pins joined to the register tree after CTS, hold cells freed
        for repair, SRAM input registers at the macro pins, about 1,500 hold
        buffers per partition budgeted.
-     - make layout-lane-hold: 5.09% of cell area (4,286 buffers) on the
-       routed lane, runs/lane_route_2.rst.
+     - make layout-lane-hold: 5.26% of cell area (4,416 buffers) on the
+       lane routed at freeze, runs/lane_route_4.rst (5.09% on the second
+       route, runs/lane_route_2.rst).
    * - DR-12
      - A comparator tree over 16 fault records needed about 2.1 ns at SS, and
        the partition ports had no budgets to time the levels apart.
@@ -143,19 +149,24 @@ protocol models document.
        records, register-direct ``seq_`` and ``flt_`` with 1.10 ns outside,
        ``tag_`` with 0.90 ns.
      - runs/top_place_7.rst: placed top timing at SS, the reduction path at
-       -75 ps. make layout-top-timing (flat timing over both netlists) waits
-       for a routed top. The partition now keeps 215 ps of ``seq_`` and
-       ``flt_`` and 415 ps of ``tag_`` (plan, Port budgets).
+       -75 ps. runs/top_route_2.rst: with the lanes' records registered at
+       the spine before the reduction, +450 ps at placement (r10). make
+       layout-top-timing (flat timing over both netlists) waits for a
+       routed top of that RTL. The partition keeps 255 ps of ``seq_``
+       inputs, 215 ps of ``flt_`` and 415 ps of ``tag_`` (plan, Port
+       budgets).
    * - DR-13
      - The IR-drop split left the top no margin for the SRAM power density.
      - medium (estimate)
      - 0.4% in the partition and 2.0% in the top, bumps modelled as pad
        footprints, straps sized for the measured density.
      - make layout-lane-ir on the routed lane: 2.43% functional and 0.23%
-       shift at 1.25 times, against the lane's 0.5% share, with the worst
-       drop at the return buffer's SRAM (runs/lane_route_2.rst). Sign-off
-       reads 1.23% at the workload's load. Still open; the top is not
-       routed.
+       shift at 1.25 times on the second route (runs/lane_route_2.rst);
+       with straps over the SRAMs every 1.08 um and cell straps every
+       2.7 um, 1.03% VDD and 1.71% VSS functional and 0.14% shift on the
+       route at freeze, against the lane's 0.5% share; sign-off reads 0.41%
+       and 0.73% at the workload's load (runs/lane_route_4.rst). Still
+       open; the top is not routed.
    * - DR-14
      - Sign-off allows 1.5 times the cells setting, so a partition far over the
        21,000 estimate would still pass.

@@ -136,10 +136,14 @@ total                        4,923
 core at 53 % utilization     9,289       96.4 um square
 ===========================  ==========  ===========
 
-The RTL as it stands is far larger than this estimate. The lane's synthesis
-gives about 57,600 cells and 7,100 um2 of cells with 8,080 flops, so at 53 %
-the core is about 140 um square (runs/lane_place_2.rst). The outline is fixed
-from the measured area at RTL freeze, which has not been declared.
+The RTL is far larger than this estimate. At RTL freeze (commit b9e9c0f) the
+lane synthesizes to 56,931 cells with 8,097 flops (9,603 um2 as Yosys maps
+them, with the buffers that the floorplan then removes). Counted on the
+floorplan with the scan flops that replace the plain ones, the cells take
+7,628 um2 and the six macros 2,623 um2, so 53 % utilization gives a core of
+139.10 x 139.32 um (on the 0.054 um site and 0.27 um row grid) and, with the
+1.08 um margin, a die of 141.264 x 141.480 um (runs/lane_route_4.rst). Before
+freeze the lane was 141.696 x 141.750 um.
 
 The six SRAMs stand in a row along the north edge, mirrored
 in pairs so that their west-edge pins face narrow channels of logic. The

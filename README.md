@@ -9,12 +9,17 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Routed lane partition](runs/lane_route.png)
 
-The design is **not signed off**. The lane partition is routed and has been
-through a whole `signoff` run, which fails on static IR drop, on the RTL
-comparison, on a 14 ps setup miss, on slew and on unbuffered scan outputs.
-An ECO stage on the routed lane fixed the scan outputs but lost setup and
-hold, so it has not replaced the routed lane (runs/lane_eco_1.rst). The
-top level is placed on its designed floorplan but not yet routed.
+The design is **not signed off**. The lane partition, at the RTL freeze, is
+routed with no router or DRC violation and has been through a whole
+`signoff` run (runs/lane_route_4.rst): setup, hold, LVS, equivalence, the
+register comparison with the RTL, coverage and mutants pass, and it fails on
+slew at 23 scan-enable pins, on clock slew at 12 flop clock pins at TT and on
+static IR drop (0.41% VDD and 0.73% VSS against 0.4%). The top level is
+placed with its timing 116 ps short of the placement target (-178 ps against
+-62 ps, runs/top_route_2.rst); its global routing no longer overflows over
+the lanes (runs/top_route_1.rst), but holding the tag link's registers at
+the spine's centre, which its timing needs, overflows the spine there. No
+top level has been routed in detail, streamed or signed off.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -30,33 +35,34 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| unit-stride rate | 128 B/cycle | 128 B/cycle | tb/vlsu_tb.sv test=workload, commit c33190d |
-| strided rate | 16 elements/cycle | 16 | tb/vlsu_tb.sv test=workload |
-| indexed rate | 16 elements/cycle | 16 (capability gather 8, two slots each) | tb/vlsu_tb.sv test=workload |
-| index to check at the lane outputs | at most 6 cycles | 4 | tb/vlsu_lane_tb.sv, runs/lane_route_2.rst |
-| bench runs | all pass | 12 of 12 at each level | both benches |
-| lane coverage | 90% of lines and branches | 100% and 100% | runs/lane_route_2.rst |
-| lane mutants | 85% of all, 70% of control | 100%, 90% | runs/lane_route_2.rst |
-| lane cells | 21,000 planned (setting 42,000) | 57,463 at synthesis, 61,846 routed | runs/lane_route_2.rst |
-| top cells of its own | 17,000 planned (setting 34,000) | about 28,000 at synthesis, 43,015 placed | runs/top_place_7.rst |
-| lane setup at SS, placement | WNS no worse than -62 ps | -98 ps | runs/lane_place_4.rst |
-| lane setup at SS, routed | WNS at least 0 | -13.8 ps (sign-off) | runs/lane_route_2.rst |
-| lane hold at SS and FF | at least 0 | +33.5 ps SS, +9.7 ps FF | runs/lane_route_2.rst |
-| lane shift mode | at least 0 | setup +14 ns, hold +9.7 ps | runs/lane_route_2.rst |
-| top setup at SS, placement | WNS no worse than -62 ps | -366 ps (tag link merge) | runs/top_place_7.rst |
-| first-fault reduction | one cycle | -75 ps at placement | runs/top_place_7.rst |
-| capability broadcast | one cycle | +270 ps at placement | runs/top_place_7.rst |
-| lane utilization | 53% | 57.1% of a 141.7 um square core | runs/lane_route_2.rst |
-| lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_route_2.rst |
-| top global route | no overflow | 81,288 (north-south, over the lanes) | runs/top_place_7.rst |
-| SLVT share | at most 25% of cells | lane 9.2%, top 6.6% at placement | runs/lane_route_2.rst, runs/top_place_7.rst |
-| hold buffers | under 8% of cell area | lane 5.09% | runs/lane_route_2.rst |
-| scan chains | at most 250 flops | lane 36, longest 225; top 16, longest 235 | runs/lane_route_2.rst, runs/top_place_4.rst |
-| scan shift, all four phases | every chain | lane 36 of 36 routed; top 304 of 304 on placed netlists | runs/lane_route_2.rst |
+| unit-stride rate | 128 B/cycle | 128 B/cycle | tb/vlsu_tb.sv test=workload, commit 89c7fc7 |
+| strided rate | 16 elements/cycle | 16 | tb/vlsu_tb.sv test=workload, commit 89c7fc7 |
+| indexed rate | 16 elements/cycle | 16 (capability gather 8, two slots each) | tb/vlsu_tb.sv test=workload, commit 89c7fc7 |
+| index to check at the lane outputs | at most 6 cycles | 4 | tb/vlsu_lane_tb.sv, runs/lane_route_4.rst |
+| bench runs | all pass | all pass at each level | runs/lane_route_4.rst, runs/top_route_2.rst |
+| lane coverage | 90% of lines and branches | 100% and 100% | runs/lane_route_4.rst |
+| lane mutants | 85% of all, 70% of control | 96.7%, 90% | runs/lane_route_4.rst |
+| top coverage and mutants | as the lane | pass (sign-off's coverage and mutants checks) | runs/top_route_2.rst, commit 89c7fc7 |
+| lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,706 routed | runs/lane_route_4.rst |
+| top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
+| lane setup at SS, routed | WNS at least 0 | +1.7 ps (sign-off) | runs/lane_route_4.rst |
+| lane hold at SS and FF | at least 0 | +6.6 ps at FF (sign-off) | runs/lane_route_4.rst |
+| lane shift mode | at least 0 | met at every corner | runs/lane_route_4.rst |
+| lane flat timing | at least 0 | func slow setup +1.7 ps, fast hold +6.6 ps, shift met | runs/lane_route_4.rst |
+| top setup at SS, placement | WNS no worse than -62 ps | -177.6 ps (tc_ outputs over a lane) | runs/top_route_2.rst (r10) |
+| first-fault reduction | one cycle | +450 ps at placement | runs/top_route_2.rst (r10) |
+| capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
+| lane utilization | 53% | 57.2% of a 139.1 x 139.3 um core | runs/lane_route_4.rst |
+| lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_route_4.rst |
+| top global route | no overflow | 0 with the link's registers free (placement of run A); 40,794 with them held at the centre | runs/top_route_1.rst, runs/top_route_2.rst |
+| SLVT share | at most 25% of cells | lane 10.1%, top 7.2% at placement | runs/lane_route_4.rst, runs/top_route_2.rst |
+| hold buffers | under 8% of cell area | lane 5.26% | runs/lane_route_4.rst |
+| scan chains | at most 250 flops | lane 36, longest 225; top 16, longest 235 | runs/lane_route_4.rst, runs/top_place_4.rst |
+| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane; top 304 of 304 on placed netlists | runs/lane_route_4.rst, runs/lane_route_2.rst |
 | phase shares | 20 to 30% of scan flops | 23.8, 26.0, 25.9, 24.3% (placed netlists) | scripts/layout, placed top |
-| skew | 80 ps lane, 100 ps top | lane 44.0 ps | runs/lane_route_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane 2.43% VDD at 1.25x functional, 0.23% shift; sign-off 1.23% at 1x (limit 0.4%) | runs/lane_route_2.rst |
-| four-state reset | no unknown control output | both levels' RTL and the routed lane netlist pass | runs/lane_route_2.rst |
+| skew | 80 ps lane, 100 ps top | lane 51.9 ps | runs/lane_route_4.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane 1.03% VDD, 1.71% VSS at 1.25x functional, 0.14% shift; sign-off 0.41% and 0.73% at 1x (limit 0.4%) | runs/lane_route_4.rst |
+| four-state reset | no unknown control output | both levels' RTL and the routed lane netlist pass | runs/lane_route_4.rst |
 
 ## Using the repository
 
@@ -94,34 +100,44 @@ committed.
 
 ## Status
 
+RTL freeze: commit b9e9c0f. The lane's RTL at that commit synthesizes to
+56,925 cells with 8,097 flops; with scan flops in place its cells take
+7,628 um2 and its six macros 2,623 um2, so 53% utilization gives a
+139.10 x 139.32 um core and a 141.264 x 141.480 um die (doc/plan.rst,
+Lane partition; runs/lane_route_4.rst). After freeze an RTL change needs a
+reason from a report, a review or a failing test.
+
 Closed: the specification, the review table with every finding's test or
 run (findings DR, R2, R3, M and L), both Murphi models under `make model`,
 the reference model with its tests, the full-size RTL of both levels, both
 benches with the rate figures, coverage and mutants at both levels, the
-project's own checks with their failing cases, and the lane routed with no
-router or DRC violation, clean LVS and a whole sign-off run.
+project's own checks with their failing cases, and the lane at freeze
+routed and streamed, with setup, hold, LVS, DRC, equivalence and the
+register comparison passing in a whole sign-off run.
 
 Open, each with its record in `runs/` and its row in `signoff/pending`:
 
-- The lane's static IR drop is 1.23% at the workload's load against 0.4%,
-  at the return buffer's SRAM, whose M4 supply bars meet the M5 straps only
-  every 5.4 um. A denser grid over the SRAMs needs the lane rebuilt from its
-  floorplan.
-- Sign-off's comparison of the lane's netlist with its RTL finds 4 differing
-  and 2,636 unpaired registers, with 363 flops under generated names; the
-  cause is not settled.
-- The routed lane misses setup by 13.8 ps on `seq_` inputs, 38 pins break
-  the slew limit and the 36 `scan_out` ports lack buffers. The ECO stage
-  (`make lane-eco`) buffered the ports but lost setup and hold, since its
-  repairs did not see sign-off's parasitics.
-- The top is placed but not routed. Its global route leaves north-south
-  overflow over the lanes, where the router keeps crossings on M3 and M5
-  instead of M7, and its worst placed path (-366 ps) is the tag link's merge.
-- The lane is 2.7 times and the top 1.6 times their planned cell counts, so
-  the lane is 141.7 um square and the top 1,232 x 208 um against a planned
-  870 x 140 um.
+- The lane fails on slew at 23 scan-enable pins (0.337 ns against 0.32 ns
+  at SS), on clock slew at 12 flop clock pins at TT (81.6 ps against 60 ps)
+  and on static IR drop (0.41% VDD at the return buffer's SRAM and 0.73% VSS
+  at a clock leaf buffer, against 0.4%) (runs/lane_route_4.rst). The ECO
+  stage (`make lane-eco`) is not used: its repairs did not see sign-off's
+  parasitics and lost setup and hold (runs/lane_eco_1.rst).
+- The top is not routed in detail, streamed or signed off, so the top's
+  flat timing, scan shift on its final netlist, IR drop and skew are not
+  measured. Its best placement (r10) is 116 ps short of the -62 ps target,
+  at the `tc_` outputs whose wire crosses a lane with no row for a buffer,
+  and at the link's response counts. Holding the link's registers at the
+  spine's centre, which the merge needs, overflows global routing there
+  (40,794); with the registers free the overflow is about 700 but the merge
+  misses by about 460 ps (runs/top_route_2.rst). The plan's chained tag
+  requests, merging next to the lanes, or a taller centre of the spine are
+  the next steps.
+- The lane is 2.7 times and the top 1.8 times their planned cell counts at
+  synthesis (56,925 and 29,790), so the lane is about 141 um square and the
+  top 1,232 x 208 um against a planned 870 x 140 um.
 - Tag-line reservation across units (review rows R2-1, M-2, M-4, M-5) is not
   built, so a data store of this unit can still race another unit's
   capability store to the same granule. A waiting replay can be held off by
-  a stream of invalidations of other lines (review row R3-3).
-- RTL freeze is not declared.
+  a stream of invalidations of other lines (review row R3-3), and the replay
+  path is not in the lane pipeline model (R3-5).
