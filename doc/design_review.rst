@@ -127,8 +127,9 @@ protocol models document.
        lanes came from the global router closing M7 over them; with M8 in
        its range at no capacity, the same placement routes globally with
        none (runs/top_route_1.rst). The spine's centre then carries about
-       700 overflows with the link's registers free and 40,794 with them
-       held at the centre (runs/top_route_2.rst), so still open. Floorplan
+       700 overflows with the link's registers free, 40,794 with all of
+       them held at the centre and 921 with only the merge's registers held
+       (runs/top_route_2.rst), so still open. Floorplan
        check in CI holds the lane's pin sides; the top's channel widths are
        set in flow/top/floorplan.tcl.
    * - DR-11

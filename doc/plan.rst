@@ -185,10 +185,12 @@ payload equals its registered copy, since a request that is not taken stays
 unchanged, so the messages are the same cycle for cycle. The merge's select
 then fans out only within the link rather than to every lane's wires across
 the spine, which had left the top 366 ps short at placement
-(runs/top_place_7.rst). The link's registers, and the spine's registers of
-the lanes' fault records and done reports, are held on a grid 200 um wide at
-the spine's centre through global placement (flow/top/fence.tcl), since the
-placer otherwise drew each lane's payload register toward its lane.
+(runs/top_place_7.rst). The link's payload and merge registers, and the
+spine's registers of the lanes' fault records and done reports, are held on
+a grid 200 um wide at the spine's centre through global placement
+(flow/top/fence.tcl), since the placer otherwise drew each lane's payload
+register toward its lane. Holding the link's other registers there too
+overflowed global routing at the centre (runs/top_route_2.rst).
 
 Three paths that cross the row in one cycle were split or shortened
 (runs/top_route_2.rst). The link's request queue keeps its oldest request in

@@ -124,3 +124,32 @@ whose payload registers lay toward their lanes, left only about 700
 overflows there. The plan's chained tag requests, which merge next to the
 lanes, or a taller spine at the centre are the next steps; the grid stays at
 200 um.
+
+Run r12: only the merge's registers held
+----------------------------------------
+
+The same netlist as r10, with the grid holding only the link's payload
+(``seen_``) and merge (``merge_``) registers and the spine's fault-record
+and done registers, 1,742 in all, and the request and response queues free:
+
+=====================================  ==============  ==============
+figure                                 r10             r12
+=====================================  ==============  ==============
+registers held                         3,136           1,742
+setup WNS / TNS, placement             -177.6 /        -143.5 /
+                                       -5,182.5 ps     -31,155.2 ps
+worst paths                            tc_req_value    vrf_out_valid[15]
+                                       output          output -144, the
+                                                       tc_req head
+                                                       registers -120 ps
+global route overflow, placed          40,794          921
+cells (flops, buffers)                 45,577          45,042 (5,318,
+                                                       18,229)
+=====================================  ==============  ==============
+
+Holding only the merge keeps its gain and clears most of the centre's
+overflow, so the grid now holds these registers only. The head registers of
+the request queue, now free, sit away from the merge that feeds them, and
+the worst output is lane 7's ``vrf_out_valid[15]``; both are the next
+paths to read. r12 went on to the clock tree and routing at the end of this
+session; its results are not part of this record.

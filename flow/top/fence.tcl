@@ -4,12 +4,15 @@
 # placer drew each lane's registered payload toward that lane, and the merge
 # again spanned the spine: -459 ps at placement, through a 300 ps wire from a
 # request register and a 400 ps select tree (runs/top_route_2.rst). The
-# link's registers are therefore set out on a grid 200 um wide in the spine,
+# merge's registers are therefore set out on a grid 200 um wide in the spine,
 # centred on the channel between lanes 3 and 4, and held there through global
-# placement, so that the link's logic gathers round them; they are freed for
-# legalization and repair afterwards (global_place_post.tcl). A placement
-# region would serve as well, but the global placer counted 15,520 um2 of
-# fixed cells into a 10,260 um2 region and diverged.
+# placement, so that the merge's logic gathers round them; they are freed for
+# legalization and repair afterwards (global_place_post.tcl). Holding every
+# register of the link there as well overflowed global routing at the centre
+# (40,794); holding only the merge's and the fault records' registers left
+# 921 and placed 34 ps better (runs/top_route_2.rst). A placement region
+# would serve as well, but the global placer counted 15,520 um2 of fixed
+# cells into a 10,260 um2 region and diverged.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,9 +25,10 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bottom [expr {[$core yMin] + $row_height}]
 set top [expr {[$west yMin] - round(2.16 * $dbu)}]
 
-# The link's registers, and the spine's registers of the lanes' fault
-# records and done reports, which feed the first-fault reduction beside it
-set held {u_tag_link.* flt_*_q* lane_done*_q*}
+# The link's request payload and merge registers, and the spine's registers
+# of the lanes' fault records and done reports, which feed the first-fault
+# reduction beside it
+set held {u_tag_link.seen_* u_tag_link.merge_* flt_*_q* lane_done*_q*}
 set flops {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
@@ -52,6 +56,6 @@ foreach flop $flops {
   $inst setPlacementStatus FIRM
   incr index
 }
-utl::info FLW 6 [format "tag link and fault records: %d registers held in %d columns from x %.1f to %.1f um, y %.1f to %.1f um" \
+utl::info FLW 6 [format "merge and fault records: %d registers held in %d columns from x %.1f to %.1f um, y %.1f to %.1f um" \
   [llength $flops] $columns [expr {($centre - $half) / double($dbu)}] [expr {($centre + $half) / double($dbu)}] \
   [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]

@@ -15,11 +15,11 @@ routed with no router or DRC violation and has been through a whole
 register comparison with the RTL, coverage and mutants pass, and it fails on
 slew at 23 scan-enable pins, on clock slew at 12 flop clock pins at TT and on
 static IR drop (0.41% VDD and 0.73% VSS against 0.4%). The top level is
-placed with its timing 116 ps short of the placement target (-178 ps against
--62 ps, runs/top_route_2.rst); its global routing no longer overflows over
-the lanes (runs/top_route_1.rst), but holding the tag link's registers at
-the spine's centre, which its timing needs, overflows the spine there. No
-top level has been routed in detail, streamed or signed off.
+placed with its timing 82 ps short of the placement target (-143.5 ps
+against -62 ps, runs/top_route_2.rst); its global routing no longer
+overflows over the lanes (runs/top_route_1.rst) and leaves 921 overflows at
+the spine's centre. No top level has been routed in detail, streamed or
+signed off.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -49,12 +49,12 @@ estimates.
 | lane hold at SS and FF | at least 0 | +6.6 ps at FF (sign-off) | runs/lane_route_4.rst |
 | lane shift mode | at least 0 | met at every corner | runs/lane_route_4.rst |
 | lane flat timing | at least 0 | func slow setup +1.7 ps, fast hold +6.6 ps, shift met | runs/lane_route_4.rst |
-| top setup at SS, placement | WNS no worse than -62 ps | -177.6 ps (tc_ outputs over a lane) | runs/top_route_2.rst (r10) |
+| top setup at SS, placement | WNS no worse than -62 ps | -143.5 ps (lane 7's vrf_ output; r10 -177.6 ps) | runs/top_route_2.rst (r12) |
 | first-fault reduction | one cycle | +450 ps at placement | runs/top_route_2.rst (r10) |
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
 | lane utilization | 53% | 57.2% of a 139.1 x 139.3 um core | runs/lane_route_4.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_route_4.rst |
-| top global route | no overflow | 0 with the link's registers free (placement of run A); 40,794 with them held at the centre | runs/top_route_1.rst, runs/top_route_2.rst |
+| top global route | no overflow | 921 with the merge's registers held at the centre (placed database); 0 on run A's placement | runs/top_route_2.rst (r12), runs/top_route_1.rst |
 | SLVT share | at most 25% of cells | lane 10.1%, top 7.2% at placement | runs/lane_route_4.rst, runs/top_route_2.rst |
 | hold buffers | under 8% of cell area | lane 5.26% | runs/lane_route_4.rst |
 | scan chains | at most 250 flops | lane 36, longest 225; top 16, longest 235 | runs/lane_route_4.rst, runs/top_place_4.rst |
@@ -125,14 +125,12 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   parasitics and lost setup and hold (runs/lane_eco_1.rst).
 - The top is not routed in detail, streamed or signed off, so the top's
   flat timing, scan shift on its final netlist, IR drop and skew are not
-  measured. Its best placement (r10) is 116 ps short of the -62 ps target,
-  at the `tc_` outputs whose wire crosses a lane with no row for a buffer,
-  and at the link's response counts. Holding the link's registers at the
-  spine's centre, which the merge needs, overflows global routing there
-  (40,794); with the registers free the overflow is about 700 but the merge
-  misses by about 460 ps (runs/top_route_2.rst). The plan's chained tag
-  requests, merging next to the lanes, or a taller centre of the spine are
-  the next steps.
+  measured. Its best placement (r12) is 82 ps short of the -62 ps target,
+  at lane 7's `vrf_` outputs and the link's request head registers, with
+  921 global-route overflows at the spine's centre; holding every register
+  of the link there overflowed by 40,794, and with none held the merge
+  missed by about 460 ps (runs/top_route_2.rst). The plan's chained tag
+  requests, merging next to the lanes, are the next step for the merge.
 - The lane is 2.7 times and the top 1.8 times their planned cell counts at
   synthesis (56,925 and 29,790), so the lane is about 141 um square and the
   top 1,232 x 208 um against a planned 870 x 140 um.
