@@ -42,3 +42,4 @@ top_place_11,top,placement (grid 400 um),-261.6,-88401.5,7.9,29510,,6277,46570,t
 top_place_10,top,global route (placed db probe),,,,40794,,,,top_route_2.rst
 lane_route_4,lane,detailed route and sign-off (RTL freeze),1.7,0,6.6,0,0,11016,61706,lane_route_4.rst
 top_place_12,top,placement (merge registers held),-143.5,-31155.2,5.9,921,,6086,45042,top_route_2.rst
+top_place_12,top,clock tree,-139.6,-104287.7,8.3,,,,,top_route_2.rst

@@ -148,8 +148,13 @@ cells (flops, buffers)                 45,577          45,042 (5,318,
 =====================================  ==============  ==============
 
 Holding only the merge keeps its gain and clears most of the centre's
-overflow, so the grid now holds these registers only. The head registers of
+overflow, so the grid now holds these registers only. runs/top_place.png
+shows r12 placed (``make top-picture``), the held grid's columns at the
+spine's centre. The head registers of
 the request queue, now free, sit away from the merge that feeds them, and
 the worst output is lane 7's ``vrf_out_valid[15]``; both are the next
-paths to read. r12 went on to the clock tree and routing at the end of this
-session; its results are not part of this record.
+paths to read. After the clock tree (8 threads), r12 reads setup -139.6 ps
+at ``u_tag_link.spare_mask[52]``, the request queue's spare entry, and hold
++8.3 ps, with 2,600 hold buffers. Its global and detailed routing were
+started at the end of this session; their results are not part of this
+record.
