@@ -77,7 +77,7 @@ top-clean:
 
 # Clock tree, routing and the final database
 # The lane views must come from the routed lane with a model for each corner.
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-final top-post-place
 top-cts: top-place
 	$(TOP_ORFS) cts
 
@@ -86,3 +86,11 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+# Clock tree to GDS on the top as placed, with the lane's final views
+# The top may be placed on the views of the lane's placed database, to start
+# while the lane is routed; the tree and the repairs after it then read the
+# routed lane's models (TOP_LANE_FINAL=1). The stages run without make's
+# date checks, which would otherwise synthesize again for the newer models.
+top-post-place:
+	$(TOP_ORFS) do-cts do-route do-finish do-gds

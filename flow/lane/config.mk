@@ -45,7 +45,12 @@ export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# The core's M5 straps stop 1.08 um below an array and end at the last rail
+# they cross, so the two rows beneath them had rails with no via: a clock
+# buffer there dropped 0.73% below VSS against 0.4%, fed along 11 um of M1
+# and M2 rails (runs/lane_route_4.rst). Rows end 1.62 um below an array,
+# where the straps' vias still reach.
+export MACRO_ROWS_HALO_Y = 1.62
 export TAPCELL_TCL = $(LANE_FLOW)/tapcell.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 

@@ -28,9 +28,11 @@ add_pdn_connect -grid lane -layers {M5 M6}
 # and the thin M5 straps (runs/lane_route_2.rst). Over each SRAM, its own M5
 # straps cross the bars every 1.08 um and meet the M6 straps above, five times
 # as many feed points. Few signals cross the SRAMs, so the M5 tracks they take
-# are spare.
+# are spare. At 0.12 um the straps still left the return buffer's array 0.41%
+# below VDD against 0.4% (runs/lane_route_4.rst), most of it along the straps
+# between the M6 pins, so they are 0.216 um wide, the next width the layer allows.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x34 fakeram_256x64 fakeregfile_64x64} \
     -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -61,3 +61,7 @@ puts $file [join $description "\n"]
 close $file
 
 puts "Scan stitch: [llength $flops] flops in $chains chains of at most $longest, $buffered scan outputs buffered"
+
+# Local leaf buffers on the scan enable, ahead of repair's tree above them
+source [file join [file dirname [file normalize [info script]]] .. scan_enable.tcl]
+scan_enable_leaves $block scan_en BUFx4_ASAP7_75t_L 16 10

@@ -25,7 +25,8 @@ TOP_RTL ?= $(PROJECT_ROOT)/rtl/vlsu_pkg.sv \
 export VERILOG_FILES = $(TOP_RTL)
 export SYNTH_BLACKBOXES = $(if $(LANE_LIB),,vlsu_lane)
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth.tcl
-TOP_SDC ?= $(PROJECT_ROOT)/flow/top/func.sdc
+# The flow's constraints leave scan_en free (flow.sdc); sign-off reads func.sdc.
+TOP_SDC ?= $(PROJECT_ROOT)/flow/top/flow.sdc
 export SDC_FILE = $(TOP_SDC)
 
 # Synthesis for 800 MHz at the slow corner
@@ -75,8 +76,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # The first full pass routes in detail whatever global routing leaves, so that
-# every class of violation shows (runs/top_route_2.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# every class of violation shows (runs/top_route_2.rst). Run r12 spent over a
+# minute a round in the router's extra rounds and had not ended after nine,
+# so ten rounds are given, and the detailed router takes what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Timing is repaired at the clock tree. The repair rounds after global routing
+# re-route every net they touch through the same congested centre, so the
+# first full pass leaves them out.
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5
 
 # Skip the stock metric reports

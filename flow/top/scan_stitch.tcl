@@ -152,3 +152,7 @@ puts "Top scan stitch: $chain chains, $latches lockup latches, $buffered scan ou
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $file [join $description "\n"]
 close $file
+
+# Local leaf buffers on the scan enable, ahead of repair's tree above them
+source [file join [file dirname [file normalize [info script]]] .. scan_enable.tcl]
+scan_enable_leaves $block scan_en BUFx4_ASAP7_75t_L 16 10
