@@ -16,7 +16,7 @@ LANE_FLOW = $(LANE_ORFS) FLOW_VARIANT=base
 # The ECO works on the routed database and keeps its results apart
 LANE_ECO_FLOW = $(LANE_ORFS) FLOW_VARIANT=eco
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-views lane-early lane-report lane-picture lane-route-picture
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-views lane-views-early lane-early lane-report lane-picture lane-route-picture
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -49,6 +49,16 @@ lane-views: lane-final
 	for corner in slow typical fast; do \
 	  $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl VIEW_CORNER=$$corner \
 	    LANE_VIEWS=$(LANE_WORK)/views RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
+	done
+
+# Views from the lane's global route, clock tree built, for an early top
+# The top's tree and repairs can start on them while the lane is routed in
+# detail; the top's sign-off reads the routed lane's views.
+LANE_EARLY_STAGE ?= 5_1_grt
+lane-views-early:
+	for corner in slow fast; do \
+	  $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl VIEW_CORNER=$$corner VIEW_STAGE=$(LANE_EARLY_STAGE) \
+	    LANE_VIEWS=$(LANE_WORK)/views_early RUN_LOG_NAME_STEM=lane_views_early_$$corner || exit 1; \
 	done
 
 # Hold the placed lane's constraints and taps to the limits

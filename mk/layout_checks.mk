@@ -16,7 +16,7 @@ LAYOUT_PACKAGE ?= rtl/vlsu_pkg.sv
 LAYOUT_MACRO_MODELS ?= $(wildcard rtl/macros/*.sv)
 LAYOUT_LANE_BENCH ?= tb/vlsu_lane_tb.sv
 LAYOUT_TOP_BENCH ?= tb/vlsu_tb.sv
-LAYOUT_LANE_LIB ?= build/top/lane_views/vlsu_lane_slow.lib
+LAYOUT_LANE_LIB ?= build/lane/views/vlsu_lane_slow.lib
 
 LAYOUT_RUN = scripts/layout/run_report.sh
 LAYOUT_OPENROAD = openroad -no_init -exit -threads $(LAYOUT_THREADS)
