@@ -4,6 +4,9 @@
 
 all: lane-place top-place
 
+# The lane's database of record: the ECO stage's result on the routed lane
+LANE_VARIANT ?= eco
+
 include $(wildcard mk/*.mk)
 
 clean:

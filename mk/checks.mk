@@ -1,7 +1,7 @@
 # Reset and scan simulations
 
 SIMS_BUILD ?= build/sims
-LANE_FINAL ?= build/lane/results/asap7/vlsu_lane/base
+LANE_FINAL ?= build/lane/results/asap7/vlsu_lane/$(LANE_VARIANT)
 TOP_FINAL ?= build/top/results/asap7/vlsu/base
 
 # Netlists and scan descriptions, the final ones unless given

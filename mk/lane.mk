@@ -16,7 +16,7 @@ LANE_FLOW = $(LANE_ORFS) FLOW_VARIANT=base
 # The ECO works on the routed database and keeps its results apart
 LANE_ECO_FLOW = $(LANE_ORFS) FLOW_VARIANT=eco
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-eco lane-views lane-views-early lane-early lane-report lane-picture lane-route-picture
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-base-parasitics lane-eco lane-views lane-views-early lane-early lane-report lane-picture lane-route-picture
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -37,17 +37,25 @@ lane-route: lane-cts
 lane-final: lane-route
 	$(LANE_FLOW) finish
 
-# Buffer the scan outputs and repair slew and timing on the routed lane
-# Its result goes to the eco variant. It does not yet improve on the routed
-# lane (runs/lane_eco_1.rst), so the views and sign-off take the base one.
-lane-eco: lane-final
-	$(LANE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+# Split slow nets on the routed lane, against sign-off's own extraction
+# The stage reads the parasitics of a sign-off run on the routed lane before
+# it (lane-base-parasitics), splits each net whose loads see slew near the
+# limit, and routes the changed nets again; its result, the eco variant, is
+# the lane of record for the views, sign-off and the top (runs/lane_route_5.rst).
+LANE_ECO_PARASITICS ?= build/signoff/vlsu_lane_base/parasitics
+lane-base-parasitics: lane-final
+	signoff run signoff/vlsu_lane.toml -D variant=base -j $(LANE_THREADS) --only parasitics \
+	  --out build/signoff/vlsu_lane_base
+
+lane-eco: lane-base-parasitics
+	$(LANE_ECO_FLOW) ECO_PARASITICS=$(abspath $(LANE_ECO_PARASITICS)) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
 	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 
 # Write the lane's abstract and a timing model for each corner
-lane-views: lane-final
+lane-views: lane-eco
 	for corner in slow typical fast; do \
-	  $(LANE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl VIEW_CORNER=$$corner \
+	  $(LANE_ORFS) FLOW_VARIANT=$(LANE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl VIEW_CORNER=$$corner \
 	    LANE_VIEWS=$(LANE_WORK)/views RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
 	done
 
@@ -77,5 +85,5 @@ lane-picture:
 
 # Draw the routed lane from its GDS
 lane-route-picture:
-	klayout -zz -rd gds=$(LANE_WORK)/results/asap7/vlsu_lane/base/6_final.gds -rd picture=runs/lane_route.png \
+	klayout -zz -rd gds=$(LANE_WORK)/results/asap7/vlsu_lane/$(LANE_VARIANT)/6_final.gds -rd picture=runs/lane_route.png \
 	  -r flow/gds_picture.py

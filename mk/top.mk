@@ -92,5 +92,6 @@ top-final: top-route
 # while the lane is routed; the tree and the repairs after it then read the
 # routed lane's models (TOP_LANE_FINAL=1). The stages run without make's
 # date checks, which would otherwise synthesize again for the newer models.
+TOP_POST_PLACE_STEPS ?= do-cts do-route do-finish do-gds
 top-post-place:
-	$(TOP_ORFS) do-cts do-route do-finish do-gds
+	$(TOP_ORFS) $(TOP_POST_PLACE_STEPS)

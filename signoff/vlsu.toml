@@ -20,7 +20,7 @@ sdc = ["flow/top/shift.sdc"]
 [[macro]]
 name = "vlsu_lane"
 lef = "build/lane/views/vlsu_lane.lef"
-gds = "build/lane/results/asap7/vlsu_lane/base/6_final.gds"
+gds = "build/lane/results/asap7/vlsu_lane/eco/6_final.gds"
 lib = { slow = "build/lane/views/vlsu_lane_slow.lib", typical = "build/lane/views/vlsu_lane_typical.lib", fast = "build/lane/views/vlsu_lane_fast.lib" }
 
 # SRAMs inside the lanes

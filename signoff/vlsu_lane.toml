@@ -3,10 +3,15 @@
 include = "signoff/vlsu_lane.limits.toml"
 design = "designs/vlsu_lane.json"
 
+# The routed lane after its ECO stage; -D variant=base judges the routed lane
+# before it, whose extraction the ECO reads.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/lane/results/asap7/vlsu_lane/base/1_2_yosys.v"
-odb = "build/lane/results/asap7/vlsu_lane/base/6_final.odb"
-gds = "build/lane/results/asap7/vlsu_lane/base/6_final.gds"
+odb = "build/lane/results/asap7/vlsu_lane/$variant/6_final.odb"
+gds = "build/lane/results/asap7/vlsu_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

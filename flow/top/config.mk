@@ -75,6 +75,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 # The first full pass routes in detail whatever global routing leaves, so that
 # every class of violation shows (runs/top_route_2.rst). Run r12 spent over a
 # minute a round in the router's extra rounds and had not ended after nine,
@@ -112,7 +113,7 @@ export SLEW_MARGIN = 15
 # Streaming
 # The lanes' own GDS goes into the top's. The SRAM models inside it are empty
 # cells, as in the lane's stream.
-LANE_GDS ?= $(PROJECT_ROOT)/build/lane/results/asap7/vlsu_lane/base/6_final.gds
+LANE_GDS ?= $(PROJECT_ROOT)/build/lane/results/asap7/vlsu_lane/eco/6_final.gds
 export ADDITIONAL_GDS = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
