@@ -12,4 +12,3 @@
 set_routing_layers -signal M2-M8 -clock M2-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
-
