@@ -139,9 +139,10 @@ protocol models document.
      - SRAM clock pins joined to the register tree after CTS, hold cells freed
        for repair, SRAM input registers at the macro pins, about 1,500 hold
        buffers per partition budgeted.
-     - make layout-lane-hold: 5.26% of cell area (4,416 buffers) on the
-       lane routed at freeze, runs/lane_route_4.rst (5.09% on the second
-       route, runs/lane_route_2.rst).
+     - make layout-lane-hold: 5.00% of cell area (4,197 buffers) on the
+       fifth route, runs/lane_route_5.rst (5.26% at freeze,
+       runs/lane_route_4.rst; 5.09% on the second route,
+       runs/lane_route_2.rst).
    * - DR-12
      - A comparator tree over 16 fault records needed about 2.1 ns at SS, and
        the partition ports had no budgets to time the levels apart.
@@ -166,8 +167,11 @@ protocol models document.
        with straps over the SRAMs every 1.08 um and cell straps every
        2.7 um, 1.03% VDD and 1.71% VSS functional and 0.14% shift on the
        route at freeze, against the lane's 0.5% share; sign-off reads 0.41%
-       and 0.73% at the workload's load (runs/lane_route_4.rst). Still
-       open; the top is not routed.
+       and 0.73% at the workload's load (runs/lane_route_4.rst). On the
+       fifth route, with rows ending where the core straps' vias reach
+       and 0.216 um straps over the SRAMs, 0.931% VDD and 0.754% VSS
+       functional and 0.09% shift at 1.25 times; sign-off 0.25% and 0.26%
+       (runs/lane_route_5.rst). Still open; the top is not routed.
    * - DR-14
      - Sign-off allows 1.5 times the cells setting, so a partition far over the
        21,000 estimate would still pass.

@@ -43,3 +43,8 @@ top_place_10,top,global route (placed db probe),,,,40794,,,,top_route_2.rst
 lane_route_4,lane,detailed route and sign-off (RTL freeze),1.7,0,6.6,0,0,11016,61706,lane_route_4.rst
 top_place_12,top,placement (merge registers held),-143.5,-31155.2,5.9,921,,6086,45042,top_route_2.rst
 top_place_12,top,clock tree,-139.6,-104287.7,8.3,,,,,top_route_2.rst
+lane_route_5,lane,detailed route and sign-off,-31.1,-662.5,4.2,0,0,11106,61828,lane_route_5.rst
+top_place_13,top,placement (placed lane's model),-79.5,-10094.3,38.4,1595,,6020,44973,top_route_3.rst
+top_place_13,top,clock tree (lane's global-route model),-117.2,-101016.9,0.8,,,,,top_route_3.rst
+top_place_13,top,global route after the clock tree,,,,2866,,,,top_route_3.rst
+lane_route_5_eco,lane,ECO (one net split) and sign-off,-9.0,-36.7,4.2,0,0,11107,61832,lane_route_5.rst
