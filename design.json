@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],

@@ -498,6 +498,12 @@ release of ``rst_n``, and an operation offered in the first cycle in which it
 is high is accepted. A core reset alone never stops ctl_clk, and AXI
 transfers go on through it; FLUSH written meanwhile is dropped.
 
+Each lane's ``vrf_in_ready``, ``vrf_out_valid`` and ``l1_req_valid`` are
+gated by a three-flop synchronizer of that lane's own on ``rst_n``, placed
+beside the lane's ports. The gates close asynchronously with ``rst_n`` and
+open on the third or fourth clk edge after its release, never before the clk
+domain's own two-flop synchronizer releases the lane.
+
 While the ctl_clk domain is in reset the AXI4-Lite ready and valid outputs are
 low, and CTRL returns to its reset value. Operations go on with ENABLE at 1.
 ``ctl_rst_n`` also resets the ctl_clk divider. The reset generation is cleared
@@ -523,7 +529,10 @@ chain of ``n`` flops inverts the shifted data when ``n`` is odd. A chain that
 crosses from one clock group to the next passes a lockup latch clocked by the
 earlier group's phase, and shifts on without an extra slot. During shift the functional inputs may take any value, and
 ``clk``, ``rst_n`` and ``ctl_rst_n`` are held low. The phases start within
-16 ``scan_clk`` cycles after ``scan_mode`` rises. In functional mode
+16 ``scan_clk`` cycles after ``scan_mode`` rises. With ``scan_mode`` at 1
+ctl_clk follows ``scan_phase0`` through its gate's test enable, so with both
+resets released ``clk_div_phase`` turns over at each rising edge of
+``scan_phase0``, every fourth ``scan_clk`` cycle. In functional mode
 ``scan_out`` shows the last flop of each chain and carries no defined value.
 
 Integration rules

@@ -168,9 +168,11 @@ edge. Global routing of a 30 um spine overflowed at its centre
 west, since each lane's merged tag request (175 bits) runs to the link, and
 M4 and M6 give 36.5 tracks a micron, so the spine was widened to 54 um
 (runs/top_place_5.rst). That spine still left 2,866 horizontal overflows at
-its centre after the clock tree (runs/top_route_3.rst), so it is now 70.2 um
-(260 rows) and the die 1,227.6 x 223.6 um, and each lane's registered tag
-request sits on that lane's side of the centre (flow/top/fence.tcl). The strip holds only the north port
+its centre after the clock tree (runs/top_route_3.rst), so it went to 70.2 um
+(260 rows), and each lane's registered tag request sits on that lane's side
+of the centre (flow/top/fence.tcl). That spine left 749 overflows, all at the
+tag link's merge (run r14, runs/top_route_4.rst), so it is now 81.0 um (300
+rows) and the die 1,227.6 x 234.4 um (runs/top_route_5.rst). The strip holds only the north port
 buffers, and the spine holds the sequencer, fault reduction, tag link and
 AXI4-Lite registers at its centre and the port buffers of each lane's buses
 under that lane. M7 is vertical and the

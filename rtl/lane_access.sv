@@ -1204,8 +1204,12 @@ module lane_access
 
 
   // No tag lookup and no L1 request carries an element that failed its checks
+  // Checked once the lane has been reset: the local reset flop, like every
+  // other, holds no known value before the first clock edge, and the port's
+  // reset covers that edge (a gate-level run from random flop values failed
+  // here at its first edge).
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (port_rst_n) begin
       assert (!(queue_push && queue_valid[RESPONSE_ENTRIES-1] && !queue_pop));
       for (int slot = 0; slot < 2; slot++) begin
         assert (!(e3_advance && need2[slot]) || request2[slot]);

@@ -97,6 +97,8 @@ module vlsu
   logic [3:0]           group_clk;
   logic                 ctl_clk;
   logic                 core_run;
+  logic [NUM_LANES-1:0] port_run;
+  logic [NUM_PORTS-1:0] port_open;
   logic                 ctl_run;
   logic                 generation;
 
@@ -176,6 +178,7 @@ module vlsu
     .ctl_clk      (ctl_clk),
     .clk_div_phase(clk_div_phase),
     .core_run     (core_run),
+    .port_run     (port_run),
     .ctl_run      (ctl_run),
     .generation   (generation)
   );
@@ -335,9 +338,15 @@ module vlsu
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   // Keep register-file and L1 handshakes low while the core is in reset
-  assign vrf_in_ready = lane_vrf_in_ready & {NUM_PORTS{core_run}};
-  assign vrf_out_valid = lane_vrf_out_valid & {NUM_PORTS{core_run}};
-  assign l1_req_valid = lane_l1_req_valid & {NUM_PORTS{core_run}};
+  // Each lane's two ports open on its own synchronizer, which releases no
+  // earlier than core_run.
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port_open
+    assign port_open[port] = port_run[port / 2];
+  end
+
+  assign vrf_in_ready = lane_vrf_in_ready & port_open;
+  assign vrf_out_valid = lane_vrf_out_valid & port_open;
+  assign l1_req_valid = lane_l1_req_valid & port_open;
 
   // Lanes, lane 0 at the west end
   vlsu_lane u_lane0 (

@@ -13,6 +13,7 @@ module vlsu_clocks
   output logic                 ctl_clk,
   output logic                 clk_div_phase,
   output logic                 core_run,
+  output logic [NUM_LANES-1:0] port_run,
   output logic                 ctl_run,
   output logic                 generation
 );
@@ -69,6 +70,20 @@ module vlsu_clocks
     .reset_in_n (rst_n),
     .reset_out_n(core_run)
   );
+
+  // Port gates of each lane
+  // Each lane's register-file and L1 handshake outputs are gated by a
+  // synchronizer of their own, which the placer keeps beside that lane's
+  // ports, rather than by core_run from the spine's centre, which reached
+  // the die's ends 106 ps late at placement (runs/top_route_4.rst). Three
+  // flops release the gates no earlier than core_run releases the lane.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_port
+    cell_reset_sync3 u_port_reset (
+      .clk        (group_clk[0]),
+      .reset_in_n (rst_n),
+      .reset_out_n(port_run[lane])
+    );
+  end
 
   cell_reset_sync u_ctl_reset (
     .clk        (group_clk[0]),

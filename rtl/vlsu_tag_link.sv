@@ -125,6 +125,11 @@ module vlsu_tag_link
   logic [63:0]                         stay_mask;
   logic [63:0]                         stay_value;
   logic                                stay_gen;
+  logic [1:0]                          ready_kind;
+  logic [LINE_W-1:0]                   ready_line;
+  logic [63:0]                         ready_mask;
+  logic [63:0]                         ready_value;
+  logic                                ready_gen;
   logic [1:0]                          request_count;
   logic                                request_room;
   logic                                request_push;
@@ -401,6 +406,18 @@ module vlsu_tag_link
   assign stay_value = head_from_push ? push_value : head_value;
   assign stay_gen = head_from_push ? generation : head_gen;
 
+  // The head's value if the controller is ready
+  // The valid is known early, so it picks between the two values before the
+  // ready arrives; the ready then drives only the select of the last
+  // multiplexer. Through the pop, which ANDs the ready with the valid, three
+  // gates lay between the north port and the 170 selects' buffer tree, and
+  // the path missed by 87 ps at placement (run r15).
+  assign ready_kind = tc_req_valid ? pop_kind : stay_kind;
+  assign ready_line = tc_req_valid ? pop_line : stay_line;
+  assign ready_mask = tc_req_valid ? pop_mask : stay_mask;
+  assign ready_value = tc_req_valid ? pop_value : stay_value;
+  assign ready_gen = tc_req_valid ? pop_gen : stay_gen;
+
   always_ff @(posedge clk) begin
     if (!core_run) begin
       request_count <= '0;
@@ -417,8 +434,8 @@ module vlsu_tag_link
       spare_kind <= '0;
       spare_gen <= '0;
     end else begin
-      head_kind <= request_pop ? pop_kind : stay_kind;
-      head_gen <= request_pop ? pop_gen : stay_gen;
+      head_kind <= tc_req_ready ? ready_kind : stay_kind;
+      head_gen <= tc_req_ready ? ready_gen : stay_gen;
       if (spare_load) begin
         spare_kind <= push_kind;
         spare_gen <= generation;
@@ -427,9 +444,9 @@ module vlsu_tag_link
   end
 
   always_ff @(posedge clk) begin
-    head_line <= request_pop ? pop_line : stay_line;
-    head_mask <= request_pop ? pop_mask : stay_mask;
-    head_value <= request_pop ? pop_value : stay_value;
+    head_line <= tc_req_ready ? ready_line : stay_line;
+    head_mask <= tc_req_ready ? ready_mask : stay_mask;
+    head_value <= tc_req_ready ? ready_value : stay_value;
     if (spare_load) begin
       spare_line <= push_line;
       spare_mask <= push_mask;

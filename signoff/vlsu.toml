@@ -3,6 +3,10 @@
 include = "signoff/vlsu.limits.toml"
 design = "design.json"
 
+# The constraint audit steps through about 16,000 ports, which took over
+# the 60 minutes that a patience of 3 gives on the routed top (run r14)
+patience = 6
+
 [files]
 synth = "build/top/results/asap7/vlsu/base/1_2_yosys.v"
 odb = "build/top/results/asap7/vlsu/base/6_final.odb"
@@ -85,16 +89,54 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Both resets assert asynchronously and release through two-flop synchronizers on clk
+# Constant and unread ports
+[[allow]]
+what = "constant_output"
+names = ["ctl_bresp[0]", "ctl_bresp[1]", "ctl_rresp[0]", "ctl_rresp[1]"]
+reason = "every AXI4-Lite transfer ends OKAY; unmapped addresses read 0 and ignore writes (doc/interface.rst, AXI4-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+         "iss_cap[109]", "iss_cap[110]", "iss_cap[111]", "iss_cap[112]", "iss_cap[113]", "iss_cap[118]", "iss_cap[119]",
+         "iss_cap[120]", "iss_cap[121]", "iss_cap[122]", "iss_cap[123]", "iss_cap[124]", "iss_cap[125]", "iss_cap[126]",
+         "iss_cap[127]"]
+reason = "capability fields the unit does not check: uperms, the permissions other than the four load and store ones, the reserved bits and the flag (doc/interface.rst, capability decode)"
+
+[[allow]]
+what = "unread_input"
+names = [
+         "ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]", "ctl_wdata[2]", "ctl_wdata[3]", "ctl_wdata[4]",
+         "ctl_wdata[5]", "ctl_wdata[6]", "ctl_wdata[7]", "ctl_wdata[8]", "ctl_wdata[9]", "ctl_wdata[10]", "ctl_wdata[11]",
+         "ctl_wdata[12]", "ctl_wdata[13]", "ctl_wdata[14]", "ctl_wdata[15]", "ctl_wdata[16]", "ctl_wdata[17]", "ctl_wdata[18]",
+         "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]", "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]",
+         "ctl_wdata[26]", "ctl_wdata[27]", "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]", "ctl_wstrb[1]",
+         "ctl_wstrb[2]", "ctl_wstrb[3]"]
+reason = "AXI4-Lite registers are 32-bit words at word addresses, and the writable fields are ENABLE and FLUSH in bits 1:0 of CTRL, in its lowest byte"
+
+# Both resets assert asynchronously and release through synchronizers on
+# clk: two flops for the core and control domains, three for each lane's
+# port gates, which must open no earlier than the core
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously"
 
-# Sustained capability gather; SRAM power at full rate is an estimate from the specification
+# The lane ties bits 2:0 and 63:53 of each port's L1 address to 0, and its
+# timing model has no arc to those pins, so they look asynchronous here
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.l1_req_addr"]
+to = ["l1_req_addr"]
+modes = ["func"]
+reason = "constant: L1 addresses are 8-byte aligned and tag memory covers 2^53 bytes (the lane's constant_output allowance)"
+
+# Sustained capability gather
+# The SRAMs sit inside the lanes, and each lane counts with its own run's
+# power, SRAM estimates included (signoff/vlsu_lane.toml), so the top names
+# no macro power of its own.
 [power]
 workload = "test=workload"
 from_ns = "gather_start_ns"
 to_ns = "gather_end_ns"
-macro_mw = { fakeram_256x64 = 4.0, fakeram7_256x34 = 2.5, fakeregfile_64x64 = 3.0 }

@@ -38,12 +38,17 @@ module vlsu_tb;
 
   real period_ns;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ctl_rst_n = 1'b0;
+  bit clk_stopped = 0;
+  // Both resets fall 0.1 ns after time 0, before the first clock edge, so
+  // that an asynchronous reset pin sees an edge: a gate-level model of the
+  // reset synchronizers that samples its pins only on their edges otherwise
+  // starts from a random state until the first clock edge.
+  logic rst_n = 1'b1;
+  logic ctl_rst_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = clk_stopped ? 1'b0 : ~clk;
   end
 
   logic clk_div_phase;
@@ -938,6 +943,8 @@ module vlsu_tb;
 
   // other agents' changes requested with each of this unit's tag writes
   int burst_size = 0;
+  int chase_size = 0;
+  int chases = 0;
   int bursts = 0;
 
   // statistics
@@ -1371,7 +1378,15 @@ module vlsu_tb;
     if (tc_offer_kind != TRSP_INVALIDATE && tc_rsp_gen != expected_gen) stale_tc_responses++;
     case (tc_offer_kind)
       TRSP_FILL: ;
-      TRSP_WRITE_ACK: void'(acks.pop_front());
+      TRSP_WRITE_ACK: begin
+        void'(acks.pop_front());
+        // invalidations of other lines right behind the acknowledgement
+        for (int j = 0; j < chase_size; j++) begin
+          logic [63:0] granule = TAGGED_BASE + 64'hF000 + 64'(j) * 64'h400 + 64'(chases % 64) * 64'h10;
+          void'(external_change(granule, {$urandom, $urandom}, {$urandom, $urandom}, !tc_tag(granule)));
+        end
+        if (chase_size > 0) chases++;
+      end
       TRSP_INVALIDATE: begin
         invalidations_out.push_back(tc_offer_index);
         invalidations_sent++;
@@ -2379,6 +2394,35 @@ module vlsu_tb;
     return changes.size() - 1;
   endfunction
 
+  // Three tag-clearing stores from each lane in turn, each with other
+  // agents' changes whose invalidations go out just ahead of its write
+  // acknowledgement (3 to 5 of them) or right behind it (2 to 4)
+  task automatic tag_clears_per_lane(logic [63:0] offset, bit behind);
+    stress(100, 2, 4, 100, 3, 3, 100, 0);
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int round = 0; round < 3; round++) begin
+        logic [63:0] granule = TAGGED_BASE + 64'h6000 + 64'(lane) * 64'h400 + offset + 64'(round) * 64'h10;
+        op_t clear = blank_op();
+        if (behind) chase_size = 2 + round;
+        else burst_size = 3 + round;
+        preset_tag(granule, 1'b1);
+        clear.kind = KIND_INDEXED;
+        clear.store = 1;
+        clear.masked = 1;
+        clear.mask_pattern = 64'd1 << (2 * lane + round % 2);
+        clear.index_base = granule - DATA_BASE;
+        clear.index_step = '0;
+        void'(add_op(clear));
+        wait_quiet();
+      end
+    end
+    burst_size = 0;
+    chase_size = 0;
+    check_memory();
+    if (inv_acks != invalidations_sent)
+      fail($sformatf("%0d INV_ACKs for %0d invalidations", inv_acks, invalidations_sent));
+  endtask
+
   task automatic run_tag_races();
     int changed = 0;
     begin_check("tag_races.invalidations_under_gather");
@@ -2451,28 +2495,17 @@ module vlsu_tb;
     // Invalidations just ahead of a write acknowledgement fill the lane's
     // response queue up to the deliveries it takes after lowering its ready.
     begin_check("tag_races.invalidations_before_write_ack");
-    stress(100, 2, 4, 100, 3, 3, 100, 0);
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int round = 0; round < 3; round++) begin
-        logic [63:0] granule = TAGGED_BASE + 64'h6000 + 64'(lane) * 64'h400 + 64'h40 + 64'(round) * 64'h10;
-        op_t clear = blank_op();
-        burst_size = 3 + round;
-        preset_tag(granule, 1'b1);
-        clear.kind = KIND_INDEXED;
-        clear.store = 1;
-        clear.masked = 1;
-        clear.mask_pattern = 64'd1 << (2 * lane + round % 2);
-        clear.index_base = granule - DATA_BASE;
-        clear.index_step = '0;
-        void'(add_op(clear));
-        wait_quiet();
-      end
-    end
-    burst_size = 0;
-    check_memory();
-    if (inv_acks != invalidations_sent)
-      fail($sformatf("%0d INV_ACKs for %0d invalidations", inv_acks, invalidations_sent));
+    tag_clears_per_lane(64'h40, 0);
     end_check($sformatf("%0d write acknowledgements behind 3 to 5 invalidations", bursts));
+
+    // Invalidations right behind a write acknowledgement reach each lane's
+    // response queue in the cycles after it, while the acknowledgement may
+    // still wait there, so they must not disturb its bits.
+    begin_check("tag_races.invalidations_behind_write_ack");
+    chases = 0;
+    tag_clears_per_lane(64'h80, 1);
+    if (chases == 0) fail("no write acknowledgement had invalidations behind it");
+    end_check($sformatf("%0d write acknowledgements ahead of 2 to 4 invalidations", chases));
 
     begin_check("tag_races.flush");
     begin
@@ -2703,6 +2736,50 @@ module vlsu_tb;
     if (axi_output_changes == 0) fail("no AXI4-Lite output moved, so the ctl_clk phase went unchecked");
     end_check($sformatf("%0d ctl_clk rising edges, %0d cycles with an AXI4-Lite output change", ctl_rises,
                         axi_output_changes));
+
+    // Scan mode with clk stopped, both resets released and both scan pins at
+    // 1, as the shift-mode constraints time it (flow/top/shift.sdc). The phases start within 16 scan_clk cycles, and
+    // scan_phase0 then rises every fourth scan_clk cycle. ctl_clk follows
+    // scan_phase0 through its gate's test enable, and clk_div_phase, the
+    // control domain's divider registered on that clock, turns over at each
+    // of its rising edges.
+    begin_check("control.scan_phases");
+    wait_quiet();
+    begin
+      int turns = 0;
+      int last_turn = -1;
+      int shortest = 1000;
+      int longest = 0;
+      logic last;
+      @(negedge clk);
+      clk_stopped = 1;
+      #(period_ns);
+      scan_mode = 1'b1;
+      scan_en = 1'b1;
+      last = clk_div_phase;
+      for (int k = 0; k < 96; k++) begin
+        #2.5 scan_clk = 1'b1;
+        #2.5 scan_clk = 1'b0;
+        if (clk_div_phase !== last) begin
+          if (last_turn >= 0 && k - last_turn < shortest) shortest = k - last_turn;
+          if (last_turn >= 0 && k - last_turn > longest) longest = k - last_turn;
+          if (last_turn < 0 && k > 16 + 4) fail($sformatf("clk_div_phase first turned over after %0d scan_clk cycles", k));
+          last_turn = k;
+          turns++;
+          last = clk_div_phase;
+        end
+      end
+      scan_en = 1'b0;
+      scan_mode = 1'b0;
+      #(period_ns);
+      clk_stopped = 0;
+      // the divider's phase against clk is new, so its check starts again
+      ctl_run_cycles = 0;
+      if (turns < 18) fail($sformatf("clk_div_phase turned over %0d times in 96 scan_clk cycles", turns));
+      if (shortest != 4 || longest != 4)
+        fail($sformatf("clk_div_phase turned over every %0d to %0d scan_clk cycles, not every 4", shortest, longest));
+      end_check($sformatf("%0d turns of clk_div_phase, every %0d scan_clk cycles", turns, shortest));
+    end
   endtask
 
   task automatic run_random();
@@ -2734,6 +2811,7 @@ module vlsu_tb;
     $display("run %s: %0d capabilities, %0d operation vectors", test, caps_loaded, op_table_size);
 
     // both resets at power-up
+    #0.1;
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
     idle(6);

@@ -50,8 +50,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Scan flops after the floorplan, chains by clock group after placement
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
-# The core reset's port gates get a net of their own before repair
+# Repair buffers scan_mode, which the flow's constraints hold at 0
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize_post.tcl
 
 # Power mesh up to M9
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl

@@ -5,9 +5,11 @@ namespace eval outline {
   # About 1,200 wires a side cross the spine's centre east to west, and M4
   # and M6 give 36.5 tracks a micron. A spine of 200 rows left 2,866
   # horizontal overflows at the centre after global routing
-  # (runs/top_route_3.rst), so it is 260 rows high.
+  # (runs/top_route_3.rst), and one of 260 rows left 749, still all at the
+  # tag link's merge, up to 4 a gcell on M2, M4 and M6 (run r14), so it is
+  # 300 rows high.
   variable channel_target 11.0
-  variable spine_height 70.2
+  variable spine_height 81.0
   variable north_height 11.88
 
   # Keep lane origins on a common M3, M5 and M7 track period
