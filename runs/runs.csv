@@ -55,3 +55,11 @@ top_place_14,top,clock tree (routed lane's model),-61.3,,15.0,,,,,top_route_4.rs
 top_place_14,top,global route after the clock tree,,,,749,,,,top_route_4.rst
 top_place_14,top,detailed route (first round),,,,,30813,,,top_route_4.rst
 top_place_14,top,detailed route (two rounds) and GDS,,,,,5104,,,top_route_4.rst
+top_route_14,top,whole sign-off run (func SS),-677.4,,-168.3,,,,,top_route_5.rst
+top_place_15,top,placement (port gates beside the lanes; spine 300 rows),-86.6,-7398.9,12.6,,,6150,46546,top_route_5.rst
+top_place_15,top,clock tree,-59.9,,13.5,,,,,top_route_5.rst
+top_place_15,top,global route after the clock tree,-264.2,,,7,,,,top_route_5.rst
+top_place_16,top,placement (head selected by the ready alone),-18.0,-134.1,12.8,,,6347,48202,top_route_5.rst
+top_place_16,top,clock tree,-80.5,,15.0,,,,,top_route_5.rst
+top_place_17,top,placement (lane clock multiplexers held under the lanes),-156.7,-16162.8,12.6,,,6266,47732,top_route_5.rst
+top_place_17,top,clock tree,-52.5,,15.0,,,,,top_route_5.rst

@@ -113,3 +113,240 @@ Own checks on run r14
 the routed lane's netlist in each lane (1,016 output checks, no unknown
 bit, 291 s). ``make scan-shift LEVEL=top`` shifted 312 of 312 chains
 through the routed r14 top (899 s). The pending rows of both are removed.
+
+``make layout-top`` on the routed r14 (3 threads) gave:
+
+=================================  ========================================
+report                             result
+=================================  ========================================
+SLVT share                         pass: 3,661 of 50,825 cells, 7.2%
+hold-buffer share                  pass: 2,407 buffers, 245.6 of 6,732.7
+                                   um2, 3.65%
+chains                             pass: top 24 chains of at most 229
+                                   flops inside their groups, lane 36 of
+                                   at most 225
+phase shares                       pass: 23.3, 25.6, 27.3, 23.7%
+skew, func                         **fail**: clk over the top's registers
+                                   249.9 ps slow, 252.6 ps fast (760.6 ps
+                                   at the AXI4-Lite fault registers to
+                                   1,010.5 ps at the link's payload
+                                   registers); each lane 38.0 / 31.0 ps;
+                                   ctl_clk 86.2 / 83.9 ps
+skew, shift                        **fail** through the levels (scan_phase1
+                                   406.5 ps from the top's registers to
+                                   lane 1's)
+flat timing, func                  **fail**: setup -859.7 ps slow (3,686
+                                   endpoints), -254.1 ps fast; hold -168.3
+                                   ps slow, -147.3 ps fast
+flat timing, shift                 setup passes; hold **fails** (-958.7 ps
+                                   slow, 9,224 endpoints), as in sign-off
+IR drop                            the first run stopped: the workload
+                                   script read the top bench's window
+                                   figures as whole numbers, and the top
+                                   prints quarter nanoseconds
+                                   (1653.75); scripts/layout/workload.sh
+                                   now rounds the window inward
+=================================  ========================================
+
+The top's clock groups are four trees behind their multiplexers, and the
+tree balances each but not the four against each other, so the top's own
+registers spread over 250 ps. The flat setup miss ends at the same fill
+broadcast as sign-off's worst path, inside lane 0 at its response queue
+(``u_lane0/u_access.queue_data[189]``, -859.7 ps against sign-off's -677 ps
+at the lane's pin); the difference was not traced.
+
+Run r15: a synchronizer beside each lane's ports, a taller spine
+---------------------------------------------------------------
+
+The core reset's synchronizer at the spine's centre gated every lane's
+``vrf_in_ready``, ``vrf_out_valid`` and ``l1_req_valid``, and reached the
+die's ends 106 ps too late in r14. Each lane now has a three-flop
+synchronizer of its own on ``rst_n`` (``rtl/cell_reset_sync3.sv``,
+``u_clocks.g_port[l]``) for those six outputs. It closes the gates with
+``rst_n`` and opens them on the third or fourth edge after its release, not
+before the core's own synchronizer releases the lane. The lane keeps those
+outputs low itself until it leaves reset, so the opening edge does not show
+at the ports; what the gates add is the asynchronous close. The top bench's
+reset runs, the four-state reset simulation of the RTL and the gate-level
+runs pass on it. flow/top/resize_pre.tcl, which moved r14's port gates to a
+net of their own, now only frees scan_mode for repair
+(``FLW-0043``; repair found 517 slew violations and inserted 938 buffers in
+495 nets).
+
+The spine went from 260 to 300 rows (81.0 um; die 1,227.6 x 234.4 um), for
+r14's 749 overflows at the merge, up to 4 a gcell on M2, M4 and M6.
+
+==================================  ==============  ==============
+figure                              r14             r15
+==================================  ==============  ==============
+placement setup WNS / TNS           -168.3 /        -86.6 /
+                                    -1,379.1 ps     -7,398.9 ps
+worst path                          core reset to   tc_req_ready
+                                    vrf_out_valid   into the head
+capability broadcast                +229.7 ps       +272.3 ps
+first-fault reduction               +533.7 ps       +503.1 ps
+hold WNS                            +11.3 ps        +12.6 ps
+cells (flops, buffers)              47,781          46,546 (5,339,
+                                                    19,045)
+SLVT                                7.1%            7.9%
+clock tree setup, after repair      -61.3 ps        -59.9 ps (112
+                                                    endpoints)
+hold buffers at the clock tree      2,407           1,654
+global route overflow               749             7
+==================================  ==============  ==============
+
+The port gates left the worst paths; what misses now is the controller's
+ready into the link's head registers, through three gates of the pop's
+logic ahead of the selects' buffer tree::
+
+    tc_req_ready (in)                               735.9
+    wire45275/Y (BUFx16f_ASAP7_75t_R)                795.7
+    wire34866/Y (BUFx12f_ASAP7_75t_R)                868.4
+    _40772_/Y (AND3x1_ASAP7_75t_R)                   905.7
+    _40773_/Y (AO21x1_ASAP7_75t_SL)                  921.8
+    _40774_/Y (AO32x2_ASAP7_75t_SL)                  970.6
+    place35310/Y (BUFx10_ASAP7_75t_L)  fanout 60    1026.1
+    ...                                              1234.4
+    u_tag_link.tc_req_line[38]$_DFFE_PP_/D          1266.3   -86.6 slack
+
+Global routing after the clock tree left 7 overflows (M4 1, M6 6) against
+749::
+
+    M2             3634850        915679           25.19%             0 /  0 /  0
+    M4             3472072        772985           22.26%             1 /  0 /  1
+    M6             2138377        399581           18.69%             1 /  0 /  6
+    Total         20450314       4227783           20.67%             2 /  0 /  7
+
+That route was run with the repair rounds after global routing
+(``SKIP_INCREMENTAL_REPAIR=0`` on the command line). Timed on the global
+route, setup stood at -264.2 ps over 657 endpoints, worst at the link's
+merge (``u_tag_link.merge_mask[33]``); repair buffered 910 nets for slew
+and length, and its timing round had moved the worst path between -91 and
+-235 ps after 2,270 moves in 25 minutes, with all 657 endpoints still
+failing, when it was stopped. The route was then run again as committed,
+without those rounds.
+
+Run r16: the controller's ready selects the head alone
+------------------------------------------------------
+
+The link's head registers now take ``tc_req_ready ? ready_x : stay_x``,
+where ``ready_x`` is chosen by the queue's valid before the ready arrives,
+so the ready reaches only the last multiplexer of each of the 170 head
+bits. The head takes the same values as before in every cycle (ready high:
+the pop's value if valid, else the held one; ready low: the held one).
+
+==================================  ==============
+figure (``make top-report``)        r16
+==================================  ==============
+placement setup WNS / TNS           -18.0 / -134.1 ps
+worst path                          tc_rsp_kind[1] to
+                                    invalidate_count[1]
+capability broadcast                +226.1 ps
+first-fault reduction               +507.5 ps
+hold WNS                            +12.8 ps
+cells (flops, buffers)              48,202 (5,339, 19,473)
+SLVT / LVT                          5.9% / 49.6%
+clock tree setup, after repair      -80.5 ps (32 endpoints)
+hold buffers at the clock tree      1,006 (hold +15.0 ps)
+==================================  ==============
+
+Placement now meets the -62 ps target. runs/top_place.png is r16's
+placement. After the clock tree the worst path is an L1 ready into lane 6,
+read from r16's clock-tree database in a session of its own::
+
+    clock to the top's reference register (u_tag_link...same)    989.4
+    input external delay                                         500.0
+    l1_req_ready[12] (in)                                       1516.0
+    input336/Y (BUFx2_ASAP7_75t_SL)                             1558.3
+    u_lane6/l1_req_ready[0]                                     1564.3
+    clock to u_lane6/clk: clk tree, u_clocks.g_lane[6].u_mux,
+      six repair buffers, last wire 69.3 ps, slew 232 ps        1870.6 - 1250
+    library setup time of the lane's model                      -369.9
+                                                                 -98.6 slack
+
+The port's path is 75 ps. The lane's model wants the ready 370 ps before
+its clock pin, and that pin's clock arrives 620 ps into the cycle against
+989 ps at the registers from which the port's budget is counted. Each
+lane's clock leaves its multiplexer at the spine's centre and runs up to
+600 um through repair buffers, reaching the pin with a slew of 232 ps
+against the 60 ps clock-slew target.
+
+Run r17: each lane's clock multiplexer under its clock pin
+----------------------------------------------------------
+
+flow/top/fence.tcl now also holds the two cells of each lane's clock
+multiplexer (``u_clocks.g_lane[l].u_mux``) two rows below that lane's
+clock pin through global placement (``FLW-0010``: 16 cells), so that the
+clock tree carries clk out to the lanes and the multiplexer's output wire
+is short. r17 ran at 5 threads, r16 at 6.
+
+==================================  ==============  ==============
+figure                              r16             r17
+==================================  ==============  ==============
+placement setup WNS / TNS           -18.0 /         -156.7 /
+                                    -134.1 ps       -16,162.8 ps
+worst path at placement             tc_rsp_kind[1]  tc_req_ready
+                                    into the link   into the head
+cells (flops, buffers)              48,202          47,732 (5,339,
+                                                    19,003)
+SLVT                                5.9%            5.9%
+clock tree setup, after repair      -80.5 ps (32)   -52.5 ps (134)
+worst path after the clock tree     u_lane6 /       u_tag_link.
+                                    l1_req_ready    tc_req_line[31]
+hold buffers (hold after repair)    1,006 (+15.0)   2,090 (+15.0)
+==================================  ==============  ==============
+
+The same netlist placed 139 ps worse on the controller's ready into the
+head registers: in r17 that path crosses a port buffer of 82 ps and a
+buffer tree of 69 loads whose last stage takes 110 ps, where r16's worst
+head bit was -12.9 ps. Which of the two differences (the held
+multiplexers or the thread count) moved it was not separated. After the
+clock tree's repair the head paths and the lanes' ready inputs both sit
+near -53 ps, and lane 7's ``l1_req_ready[0]`` is at -53.5 ps (read as for
+r16): the multiplexer now drives the lane's pin directly, and the
+AO22x1's slew there is 153.7 ps, down from 232 ps, still over the 60 ps
+target. A stronger multiplexer output (AO22x2 in
+``rtl/cell_clock_mux.sv``, or a clock buffer after it) is the next step;
+it is not made.
+
+Lane sign-off
+-------------
+
+The lane's RTL changed only in an assertion's guard (rtl/lane_access.sv),
+so its layout is r5's ECO result as before. ``signoff run
+signoff/vlsu_lane.toml -j 6 --record`` on commit ef13a6c printed::
+
+    SIGNOFF PASS vlsu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +2.8 ps at SS and hold +4.2 ps at FF, 0 router violations, DRC
+and LVS passing, 59.9 mW. An earlier whole run on commit 67c5ca9, from a
+checkout without the lock beside it, had printed SIGNOFF PASS with 27
+checks and the lock not compared.
+
+Top mutants
+-----------
+
+With a lane's port-gate synchronizer added, the draw over all modules
+changed, and the top's mutants check caught 25 of 30 (85% needed) on
+commit ef13a6c; control logic passes. Two tests were added for survivors:
+tag writes with invalidations right behind their acknowledgement in every
+lane (``tag_races.invalidations_behind_write_ack``), and a scan-mode run
+that counts ``clk_div_phase`` turning over every fourth ``scan_clk`` cycle
+(``control.scan_phases``). Neither caught its target, and the survivors
+stand, each with its reason in signoff/pending (``vlsu:mutants:all``):
+
+- 14: a lane's port-gate synchronizer's middle stage loses its clear. Only
+  the opening edge moves, and the lane keeps its handshake outputs low
+  until it leaves reset itself, so no port shows it.
+- 12: ``~scan_phase[0]`` stuck at 1 stops ``scan_phase3``, which clocks
+  only group 3 and lanes 3 and 7; the scan-mode run watches
+  ``scan_phase0``.
+- 19: the scan-reset synchronizer's first stage on the falling edge; the
+  phases still start within 16 cycles.
+- 16: lane 6's return-buffer RAM written in every cycle; when idle its
+  address and data registers hold the last write, which is written again.
+- 28: lane 7's last response-queue entry has its load condition
+  inverted, so it takes the bus in the cycles it should hold and skips
+  the one it should take. The bus holds that response while the lane's
+  ready is low, so the entry has it a cycle later; only a pop right after
+  that entry's push would show the difference, and no run made one.

@@ -31,8 +31,10 @@ verilator --binary --timing --timescale 1ns/1ps --trace --trace-underscore -j "$
 echo "workload: first run, $plusargs"
 "$directory/obj/workload" $plusargs > "$directory/window.log" 2>&1 || true
 grep -E "^(BENCH|FIGURE)" "$directory/window.log" | sed 's/^/workload: /'
-from=$(sed -n "s/^FIGURE $from_figure \([0-9]*\)$/\1/p" "$directory/window.log")
-to=$(sed -n "s/^FIGURE $to_figure \([0-9]*\)$/\1/p" "$directory/window.log")
+# The figures may carry decimals (the top bench prints quarter nanoseconds),
+# and the trace takes whole nanoseconds, so the window is rounded inward.
+from=$(sed -n "s/^FIGURE $from_figure \([0-9][0-9.]*\)$/\1/p" "$directory/window.log" | awk '{ n = int($1); if (n < $1) n++; print n }')
+to=$(sed -n "s/^FIGURE $to_figure \([0-9][0-9.]*\)$/\1/p" "$directory/window.log" | awk '{ print int($1) }')
 if [ -z "$from" ] || [ -z "$to" ] || ! grep -q "^BENCH PASS" "$directory/window.log"; then
   echo "workload: the netlist did not pass the workload with its window, see $directory/window.log"
   exit 1

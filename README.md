@@ -11,16 +11,15 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Top, run r14, routed with 5,104 violations left](runs/top_route.png)
 
-The design is **not signed off**. The lane partition is routed with no
-router or DRC violation and, after two ECO rounds, meets setup (+2.8 ps at
-SS) and hold (+4.2 ps at FF) in a whole `signoff` run, in which every check
-passed but one pending row that the second round made stale (run r5,
-runs/lane_eco_2.rst). The top (run r14) is placed with 24 scan chains, has
-its clock tree, and is globally routed with 749 overflows at the spine's
-centre; two rounds of detailed routing left 5,104 violations at the
-link's merge, and its GDS is streamed. A partial sign-off run on it
-failed setup (-677 ps at SS), output setup, hold in both modes, slew and
-capacitance (runs/top_route_4.rst).
+The design is **not signed off**. The lane partition is signed off: a whole
+`signoff run` of the routed lane after its second ECO round prints SIGNOFF
+PASS, setup +2.8 ps at SS and hold +4.2 ps at FF (run r5,
+runs/lane_eco_2.rst, runs/top_route_5.rst). The top is not: its last routed
+run (r14) failed a whole `signoff run` in slack, electrical, LVS and
+routing, and its DRC and constraint audit did not finish
+(runs/top_route_5.rst). Later top runs meet the placement target (r16,
+-18.0 ps at SS) and route globally with 7 overflows (r15), but are not
+routed in detail.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -43,28 +42,28 @@ estimates.
 | bench runs | all pass | all pass at each level | runs/lane_route_5.rst, runs/top_route_2.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% | runs/lane_route_5.rst |
 | lane mutants | 85% of all, 70% of control | 96.7%, 90% | runs/lane_route_5.rst |
-| top coverage and mutants | as the lane | pass (sign-off's coverage and mutants checks) | runs/top_route_2.rst, commit 89c7fc7 |
+| top coverage and mutants | as the lane | coverage passes; mutants **25 of 30** in the draw over all modules (85% needed) and pass in control logic, on the RTL of commit ef13a6c; each survivor's reason is in signoff/pending | runs/top_route_5.rst |
 | lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
 | lane setup at SS, routed | WNS at least 0 | +2.8 ps (sign-off, after the second ECO round); -9.0 ps after the first | runs/lane_eco_2.rst, runs/lane_route_5.rst |
 | lane hold at SS and FF | at least 0 | +4.2 ps at FF, +37.6 ps at SS (sign-off) | runs/lane_eco_2.rst |
 | lane shift mode | at least 0 | met at every corner | runs/lane_eco_2.rst |
 | lane flat timing | at least 0 | func slow setup +2.4 ps, fast hold +4.2 ps, shift met | runs/lane_eco_2.rst |
-| top setup at SS, placement | WNS no worse than -62 ps | **-168.3 ps** on the routed lane's model, all on handshake outputs that the core reset gates at the die's ends; the top's registers -38.1 ps; -61.3 ps after the clock tree's repair | runs/top_route_4.rst (r14) |
+| top setup at SS, placement | WNS no worse than -62 ps | -18.0 ps (r16, with a port-gate synchronizer beside each lane and the link's head selected by its ready alone); r14 -168.3 ps; after the clock tree **-80.5 ps** at lane 6's `l1_req_ready` (r16) | runs/top_route_5.rst (r16), runs/top_route_4.rst (r14) |
 | first-fault reduction | one cycle | +450 ps at placement | runs/top_route_2.rst (r10) |
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
 | lane utilization | 53% | 57.3% of a 139.1 x 139.3 um core | runs/lane_eco_2.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_eco_2.rst |
-| top global route | no overflow | **749** after the clock tree (r14), all 492 crowded gcells at the link's merge, x 550 to 700 um; 2,866 in r13 | runs/top_route_4.rst (r14), runs/top_route_3.rst |
-| SLVT share | at most 25% of cells | lane 10.3% routed, top 7.1% at placement | runs/lane_eco_2.rst, runs/top_route_4.rst |
-| hold buffers | under 8% of cell area | lane 5.00% | runs/lane_eco_2.rst |
+| top global route | no overflow | 7 after the clock tree (r15, spine of 300 rows); 749 in r14, 2,866 in r13 | runs/top_route_5.rst (r15), runs/top_route_4.rst |
+| SLVT share | at most 25% of cells | lane 10.3% routed, top 7.2% routed (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
+| hold buffers | under 8% of cell area | lane 5.00%, top 3.65% (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
 | scan chains | at most 250 flops | lane 36, longest 225; top 24, longest 229, each in its clock group (placed) | runs/lane_eco_2.rst, runs/top_route_4.rst |
-| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; the 312-chain top not shifted yet | runs/lane_eco_2.rst |
+| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r14 | runs/lane_eco_2.rst, runs/top_route_5.rst |
 | phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
-| skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top not measured | runs/lane_eco_2.rst |
+| skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **249.9 ps** slow, 252.6 ps fast for clk across the top's four groups (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
 | static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.931% VDD, 0.754% VSS at 1.25x functional (miss)**, 0.088% and 0.072% shift; sign-off 0.26% at 1x (limit 0.4%, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst |
-| four-state reset | no unknown control output | both levels' RTL and the routed lane netlist pass | runs/lane_eco_2.rst |
+| four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r14 top netlist pass | runs/lane_eco_2.rst, runs/top_route_5.rst |
 
 ## Using the repository
 
@@ -115,18 +114,22 @@ After freeze the RTL changed at commit 096330b, each change for a run's
 report (runs/top_route_3.rst): the top has 24 scan chains instead of 16
 (312 scan ports), since its 5,318 flops need 23 chains within their clock
 groups, and the tag link's request queue prepares its head's next value
-before the controller's ready, which had fanned out to every head bit
-through three buffer levels. The lane's RTL is unchanged.
+before the controller's ready. At commit ef13a6c (runs/top_route_5.rst)
+each lane's handshake outputs are gated by a synchronizer of its own
+beside the lane instead of the core reset from the spine's centre, which
+reached the die's ends 106 ps late, and the link's head registers are
+selected by the controller's ready alone; a lane assertion waits for the
+lane's port reset, which gate-level runs from random flop values needed.
+The lane's logic is unchanged.
 
 Closed: the specification, the review table with every finding's test or
 run (findings DR, R2, R3, M and L), both Murphi models under `make model`,
 the reference model with its tests, the full-size RTL of both levels, both
-benches with the rate figures, coverage and mutants at both levels, the
-project's own checks with their failing cases, and the lane at freeze
-routed, taken through two ECO rounds and streamed. Its last whole sign-off
-run (runs/lane_eco_2.rst) failed only on the pending row of the setup miss
-that the second round removed; the row is gone, and that run was not
-repeated to its end.
+benches with the rate figures, lane coverage and mutants, top coverage,
+the project's own checks with their failing cases, and the lane partition,
+routed, taken through two ECO rounds, streamed and signed off (SIGNOFF PASS
+on commit ef13a6c, runs/top_route_5.rst). The top's placement meets its
+-62 ps target in run r16 (-18.0 ps).
 
 Open, each with its record in `runs/` and its row in `signoff/pending`:
 
@@ -134,24 +137,28 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   and 0.754% VSS at the return buffer's SRAMs, against the lane's 0.5%
   share; sign-off's IR at 1x passes (0.26% against 0.4%). Both rest on
   typical-only SRAM views and are estimates (runs/lane_eco_2.rst).
-- Top run r14 (runs/top_route_4.rst) misses the -62 ps placement target
-  by 106 ps, on the handshake outputs that the core reset gates at the
-  die's two ends; the top's own registers are at -38.1 ps. One reset
-  synchronizer at the spine's centre cannot reach both ends in time; a
-  synchronizer beside each lane for its port gates, released no earlier
-  than the core reset, is the RTL change this calls for, and it is not
-  made. After the clock tree the worst path is -61.3 ps.
-- The top's global route leaves 749 overflows at the tag link's merge, x
-  550 to 700 um, and two rounds of detailed routing leave 5,104
-  violations there. The routed top is streamed; a partial sign-off run
-  (placement, parasitics, slack, electrical) failed slack and electrical,
-  and no full sign-off run and none of the own checks (flat timing, scan
-  shift, skew, IR drop) ran on it. The plan's
-  chained tag requests, merging next to the lanes, would take most of the
-  eight payloads off the centre; they are not built.
+- The top's mutants catch 25 of 30 in the draw over all modules, under the
+  85% bar; each survivor's reason is in signoff/pending.
+- The last routed top (r14) fails sign-off: setup -677 ps at SS, output
+  setup, hold in both modes, slew and capacitance, LVS shorts and the
+  router's violations at the link's merge; its DRC run was stopped and its
+  constraint audit ran out of time (runs/top_route_5.rst). Its own checks
+  pass for reset simulation, scan shift, shares and chains, and fail for
+  skew (250 ps over the top's four clock groups) and flat timing.
+- The later tops are not routed in detail and have no sign-off run. r15
+  routes globally with 7 overflows and misses setup by 264 ps on the global
+  route at the link's merge; after the clock tree r16 misses by 80.5 ps and
+  r17, with each lane's clock multiplexer under its lane, by 52.5 ps, and
+  r17's placement read -156.7 ps on the same netlist as r16's -18.0 ps.
+- In shift mode sign-off times the functional ports into the lanes and the
+  top's D pins, which no flop takes while shifting; how to tell it so is
+  open, and so are 334 real paths into SI and scan_in pins.
+- The plan's chained tag requests, merging next to the lanes, are not
+  built; the merge of all eight payloads at the centre is where global
+  routing and timing still fail.
 - The lane is 2.7 times and the top 1.8 times their planned cell counts at
   synthesis (56,925 and 29,790), so the lane is about 141 um square and the
-  top 1,227.6 x 223.6 um against a planned 870 x 140 um.
+  top 1,227.6 x 234.4 um against a planned 870 x 140 um.
 - Tag-line reservation across units (review rows R2-1, M-2, M-4, M-5) is not
   built, so a data store of this unit can still race another unit's
   capability store to the same granule. A waiting replay can be held off by
