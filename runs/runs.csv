@@ -63,3 +63,4 @@ top_place_16,top,placement (head selected by the ready alone),-18.0,-134.1,12.8,
 top_place_16,top,clock tree,-80.5,,15.0,,,,,top_route_5.rst
 top_place_17,top,placement (lane clock multiplexers held under the lanes),-156.7,-16162.8,12.6,,,6266,47732,top_route_5.rst
 top_place_17,top,clock tree,-52.5,,15.0,,,,,top_route_5.rst
+top_place_18,top,placement (r17's flow at 6 threads),-156.7,-16162.8,12.6,,,6266,47732,top_route_5.rst

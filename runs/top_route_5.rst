@@ -1,4 +1,4 @@
-Top, runs r15 to r17: port gates beside the lanes, a taller spine, and r14's sign-off
+Top, runs r15 to r18: port gates beside the lanes, a taller spine, and r14's sign-off
 =====================================================================================
 
 This record covers the whole sign-off run of the routed top of run r14
@@ -11,9 +11,9 @@ placements of the top:
 - r16, as r15 with the tag link's head registers selected by
   ``tc_req_ready`` alone;
 - r17, as r16 with each lane's clock multiplexer held under that lane's
-  clock pin through global placement.
+  clock pin through global placement, and r18, r17 again at 6 threads.
 
-All three ran on the lane of record's views (``TOP_LANE_FINAL=1``, the
+All four ran on the lane of record's views (``TOP_LANE_FINAL=1``, the
 lane's ECO result, run r5). Threads: 5 or 6 for placement, clock tree and
 global routing.
 
@@ -140,13 +140,25 @@ flat timing, func                  **fail**: setup -859.7 ps slow (3,686
                                    ps slow, -147.3 ps fast
 flat timing, shift                 setup passes; hold **fails** (-958.7 ps
                                    slow, 9,224 endpoints), as in sign-off
-IR drop                            the first run stopped: the workload
-                                   script read the top bench's window
-                                   figures as whole numbers, and the top
-                                   prints quarter nanoseconds
-                                   (1653.75); scripts/layout/workload.sh
-                                   now rounds the window inward
+IR drop at 1.25 times, func        **fail**: top 4.291% VDD (at lane 7),
+                                   9.089% VSS (at ``wire46155``, in the
+                                   spine at x 223 um) against 2.5%; with
+                                   the lane's 0.931% and 0.754%, 5.222%
+                                   and 9.843% against 3%
 =================================  ========================================
+
+The IR report's first run stopped, since the workload script read the top
+bench's window figures as whole numbers and the top prints quarter
+nanoseconds (1653.75); scripts/layout/workload.sh now rounds the window
+inward. Its second run stopped at the lane's own IR miss, on which the
+top's IR depended as a make target; the top's IR now needs only the lane's
+figure files. The run that gave the figures above was the third. The shift
+mode's top IR had not ended when this record was written.
+
+Sign-off's own IR check (``--only ...,power,ir`` on r14 with the lane's
+power from its own run, 59.9 mW each) agrees on the place: 2.438% VDD at
+lane 7 and 3.708% VSS at ``wire46155``, against 2%. The VSS spot lies in
+the spine under lane 1's clock wire; the grid there was not read.
 
 The top's clock groups are four trees behind their multiplexers, and the
 tree balances each but not the four against each other, so the top's own
@@ -299,8 +311,9 @@ hold buffers (hold after repair)    1,006 (+15.0)   2,090 (+15.0)
 The same netlist placed 139 ps worse on the controller's ready into the
 head registers: in r17 that path crosses a port buffer of 82 ps and a
 buffer tree of 69 loads whose last stage takes 110 ps, where r16's worst
-head bit was -12.9 ps. Which of the two differences (the held
-multiplexers or the thread count) moved it was not separated. After the
+head bit was -12.9 ps. Run r18 repeated r17's flow at 6 threads and
+placed to the same figures (-156.7 ps, TNS -16,162.8 ps, 47,732 cells), so
+the held multiplexers, not the thread count, moved that path. After the
 clock tree's repair the head paths and the lanes' ready inputs both sit
 near -53 ps, and lane 7's ``l1_req_ready[0]`` is at -53.5 ps (read as for
 r16): the multiplexer now drives the lane's pin directly, and the
@@ -308,6 +321,12 @@ AO22x1's slew there is 153.7 ps, down from 232 ps, still over the 60 ps
 target. A stronger multiplexer output (AO22x2 in
 ``rtl/cell_clock_mux.sv``, or a clock buffer after it) is the next step;
 it is not made.
+
+Since the placement target is judged at placement, the hold was taken out
+of the flow again (flow/top/fence.tcl as for r16), so that the committed
+flow gives r16's placement; r17 and r18 stand as the record of what the
+hold does. Moving the lanes' clock multiplexers out to the lanes, with a
+stronger output, and with the head path held to its r16 figure, is open.
 
 Lane sign-off
 -------------

@@ -75,36 +75,3 @@ foreach flop $flops {
 utl::info FLW 6 [format "merge and fault records: %d registers held in %d columns from x %.1f to %.1f um, y %.1f to %.1f um" \
   [llength $flops] $columns [expr {($centre - $half) / double($dbu)}] [expr {($centre + $half) / double($dbu)}] \
   [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
-
-# Hold each lane's clock multiplexer under that lane's clock pin
-# Left free, the placer kept the eight multiplexers at the spine's centre
-# with the rest of vlsu_clocks, so each lane's clock ran up to 600 um from
-# its multiplexer through a chain of repair buffers and reached the lane's
-# pin with a slew of 232 ps (lane 6, run r16's clock tree). Held here, the
-# clock tree carries clk to the lanes, and the multiplexer's output wire is
-# short. They are freed with the registers after global placement.
-set muxes 0
-for {set lane 0} {$lane < 8} {incr lane} {
-  set macro [$block findInst u_lane$lane]
-  set pin [$macro findITerm clk]
-  if {$pin eq "NULL"} {
-    utl::error FLW 8 "no clk pin on lane $lane"
-  }
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [[$macro getBBox] yMin]
-  set y [expr {(($pin_y - [$core yMin]) / $row_height - 2) * $row_height + [$core yMin]}]
-  set x $pin_x
-  foreach part {u_select u_invert} {
-    # The database keeps the generate block's brackets escaped
-    set inst [$block findInst "u_clocks.g_lane\\\[$lane\\\].u_mux.$part"]
-    if {$inst eq "NULL"} {
-      utl::error FLW 9 "no clock multiplexer cell u_clocks.g_lane\[$lane\].u_mux.$part"
-    }
-    set x [expr {$x - [[$inst getMaster] getWidth]}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    incr muxes
-  }
-}
-utl::info FLW 10 "lane clock multiplexers: $muxes cells held under the lanes' clock pins"

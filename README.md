@@ -62,7 +62,7 @@ estimates.
 | phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
 | skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **249.9 ps** slow, 252.6 ps fast for clk across the top's four groups (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.931% VDD, 0.754% VSS at 1.25x functional (miss)**, 0.088% and 0.072% shift; sign-off 0.26% at 1x (limit 0.4%, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.931% VDD, 0.754% VSS at 1.25x functional (miss)**, 0.088% and 0.072% shift; top (r14) **4.291% VDD, 9.089% VSS at 1.25x functional (miss)**, 1.254% VDD shift; sign-off at 1x: lane 0.26% (pass), top 2.438% VDD and 3.708% VSS (miss against 2%); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst |
 | four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r14 top netlist pass | runs/lane_eco_2.rst, runs/top_route_5.rst |
 
 ## Using the repository
@@ -147,9 +147,11 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   skew (250 ps over the top's four clock groups) and flat timing.
 - The later tops are not routed in detail and have no sign-off run. r15
   routes globally with 7 overflows and misses setup by 264 ps on the global
-  route at the link's merge; after the clock tree r16 misses by 80.5 ps and
-  r17, with each lane's clock multiplexer under its lane, by 52.5 ps, and
-  r17's placement read -156.7 ps on the same netlist as r16's -18.0 ps.
+  route at the link's merge; after the clock tree r16 misses by 80.5 ps,
+  with each lane's clock arriving from its multiplexer at the centre with a
+  232 ps slew. Holding those multiplexers under the lanes (r17, r18) gave
+  -52.5 ps after the clock tree but -156.7 ps at placement on the same
+  netlist, so the flow leaves them free, as for r16.
 - In shift mode sign-off times the functional ports into the lanes and the
   top's D pins, which no flop takes while shifting; how to tell it so is
   open, and so are 334 real paths into SI and scan_in pins.
