@@ -106,6 +106,35 @@ What each failure was traced to, and what changed:
   pins (334), for which the scan phases arrive up to 0.9 ns after the
   tester's clock.
 
+The checks whose failures were traced to the configuration were run again
+on r14 with the fixed configuration (``--only structure,crossings,power,
+ir,sdc,exceptions,clocks,constrained -j 4``, from the same checkout):
+
+===========  ======  ==========================================================
+check        result  what it said
+===========  ======  ==========================================================
+structure    PASS    4 constant outputs and 52 unread inputs, all listed
+crossings    PASS    the lanes' constant address bits taken as static
+power        PASS    497.7 mW, each lane at its own run's 59.9 mW
+ir           FAIL    2.438% VDD at lane 7, 3.708% VSS at ``wire46155`` in
+                     the spine (x 223 um), against 2%
+sdc          PASS    the audit finished in 92 minutes at patience 6
+exceptions   PASS
+clocks       FAIL    port registers up to 133 ps from their mean at FF (62.5
+                     ps allowed; 117 of 1,041 over at SS, the earliest
+                     ``clk_div_phase``'s register); 46 clock pins over 60 ps
+                     of slew at TT, worst 215.7 ps at the AXI4-Lite read data
+                     registers
+constrained  FAIL    224 outputs unconstrained: the ``l1_req_addr`` bits that
+                     each lane ties to 0 have no arc in its model, so the
+                     top's ports see nothing arrive
+===========  ======  ==========================================================
+
+sdc and exceptions now pass on r14, so their pending rows are removed;
+clocks and constrained keep rows with these causes. A constraint for the
+constant address outputs, with its reason, is the fix for the last; it is
+not written.
+
 Own checks on run r14
 ---------------------
 
@@ -152,8 +181,10 @@ bench's window figures as whole numbers and the top prints quarter
 nanoseconds (1653.75); scripts/layout/workload.sh now rounds the window
 inward. Its second run stopped at the lane's own IR miss, on which the
 top's IR depended as a make target; the top's IR now needs only the lane's
-figure files. The run that gave the figures above was the third. The shift
-mode's top IR had not ended when this record was written.
+figure files. The run that gave the figures above was the third. In shift
+mode the top reads 1.254% VDD (pass) and 9.998% VSS at ``wire35618``
+(fail): a VSS drop of that size at a fraction of the functional load
+points to the VSS grid itself near those cells rather than to the load.
 
 Sign-off's own IR check (``--only ...,power,ir`` on r14 with the lane's
 power from its own run, 59.9 mW each) agrees on the place: 2.438% VDD at
@@ -369,3 +400,21 @@ stand, each with its reason in signoff/pending (``vlsu:mutants:all``):
   the one it should take. The bus holds that response while the lane's
   ready is low, so the entry has it a cycle later; only a pop right after
   that entry's push would show the difference, and no run made one.
+
+Detailed route of run r15
+-------------------------
+
+r15 was routed again without the repair rounds after global routing (7
+overflows, as before), and its detailed route started at 9 threads beside
+the other runs (``make top-post-place ... TOP_CORES=9``, the committed
+``-droute_end_iter 1``). Its first round took 87 minutes and ended with
+23,790 violations, against 30,813 for r14's first round::
+
+    [INFO DRT-0199]   Number of violations = 23790.
+    [INFO DRT-0267] cpu time = 11:30:15, elapsed time = 01:26:49, memory = 22553.75 (MB), peak = 25658.46 (MB)
+
+The count passed 6,000 a fifth of the way through the round and rose
+through the rest; where the violations lie was not read. The second round
+was stopped before the session's end, so r15 has no routed database, no
+GDS and no sign-off run.
+

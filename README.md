@@ -15,11 +15,11 @@ The design is **not signed off**. The lane partition is signed off: a whole
 `signoff run` of the routed lane after its second ECO round prints SIGNOFF
 PASS, setup +2.8 ps at SS and hold +4.2 ps at FF (run r5,
 runs/lane_eco_2.rst, runs/top_route_5.rst). The top is not: its last routed
-run (r14) failed a whole `signoff run` in slack, electrical, LVS and
-routing, and its DRC and constraint audit did not finish
+run (r14) failed a whole `signoff run` in slack, electrical, IR, clocks,
+constrained, LVS and routing, and its DRC run did not finish
 (runs/top_route_5.rst). Later top runs meet the placement target (r16,
--18.0 ps at SS) and route globally with 7 overflows (r15), but are not
-routed in detail.
+-18.0 ps at SS) and route globally with 7 overflows (r15), but none is
+routed to the end.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -62,7 +62,7 @@ estimates.
 | phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
 | skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **249.9 ps** slow, 252.6 ps fast for clk across the top's four groups (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.931% VDD, 0.754% VSS at 1.25x functional (miss)**, 0.088% and 0.072% shift; top (r14) **4.291% VDD, 9.089% VSS at 1.25x functional (miss)**, 1.254% VDD shift; sign-off at 1x: lane 0.26% (pass), top 2.438% VDD and 3.708% VSS (miss against 2%); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.931% VDD, 0.754% VSS at 1.25x functional (miss)**, 0.088% and 0.072% shift; top (r14) **4.291% VDD, 9.089% VSS at 1.25x functional, 9.998% VSS shift (miss)**, 1.254% VDD shift; sign-off at 1x: lane 0.26% (pass), top 2.438% VDD and 3.708% VSS (miss against 2%); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst |
 | four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r14 top netlist pass | runs/lane_eco_2.rst, runs/top_route_5.rst |
 
 ## Using the repository
@@ -140,12 +140,16 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
 - The top's mutants catch 25 of 30 in the draw over all modules, under the
   85% bar; each survivor's reason is in signoff/pending.
 - The last routed top (r14) fails sign-off: setup -677 ps at SS, output
-  setup, hold in both modes, slew and capacitance, LVS shorts and the
-  router's violations at the link's merge; its DRC run was stopped and its
-  constraint audit ran out of time (runs/top_route_5.rst). Its own checks
-  pass for reset simulation, scan shift, shares and chains, and fail for
-  skew (250 ps over the top's four clock groups) and flat timing.
-- The later tops are not routed in detail and have no sign-off run. r15
+  setup, hold in both modes, slew and capacitance, IR, clock-pin slew and
+  port-register skew, 224 unconstrained constant outputs, LVS shorts and
+  the router's violations at the link's merge; its DRC run was stopped
+  after half its windows (runs/top_route_5.rst). Its own checks pass for
+  reset simulation, scan shift, shares and chains, and fail for skew (250
+  ps over the top's four clock groups), flat timing and IR (a VSS drop of
+  9 to 10% in the spine in both modes).
+- The later tops are not routed and have no sign-off run; r15's detailed
+  route ended its first round with 23,790 violations (r14: 30,813) and was
+  stopped in its second. r15
   routes globally with 7 overflows and misses setup by 264 ps on the global
   route at the link's merge; after the clock tree r16 misses by 80.5 ps,
   with each lane's clock arriving from its multiplexer at the centre with a
