@@ -64,3 +64,7 @@ top_place_16,top,clock tree,-80.5,,15.0,,,,,top_route_5.rst
 top_place_17,top,placement (lane clock multiplexers held under the lanes),-156.7,-16162.8,12.6,,,6266,47732,top_route_5.rst
 top_place_17,top,clock tree,-52.5,,15.0,,,,,top_route_5.rst
 top_place_18,top,placement (r17's flow at 6 threads),-156.7,-16162.8,12.6,,,6266,47732,top_route_5.rst
+top_place_16,top,global route (no repair after it),-548.1,-142916.0,-695.2,23,,,,top_route_6.rst
+top_place_19try,top,clock tree (multiplexers moved before the tree; r16's placement),-18.5,,15.0,,,,,top_route_6.rst
+lane_route_6,lane,rebuilt from a clean build and sign-off,2.8,0,4.2,0,0,,,top_route_6.rst
+top_place_19,top,global route with repair after it,-210.9,-21680.5,-114.5,6,,,,top_route_6.rst

@@ -1,6 +1,9 @@
 # Top-level sign-off
 
-include = "signoff/vlsu.limits.toml"
+# Feed the grid at the bumps
+# Without sources sign-off feeds each net over every M9 strap, end to end,
+# which leaves out the 50 um bump grid that the specification sets.
+include = ["signoff/vlsu.limits.toml", "signoff/vlsu_bumps.toml"]
 design = "design.json"
 
 # The constraint audit steps through about 16,000 ports, which took over

@@ -84,10 +84,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 # minute a round in the router's extra rounds and had not ended after nine,
 # so ten rounds are given, and the detailed router takes what is left.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Timing is repaired at the clock tree. The repair rounds after global routing
-# re-route every net they touch through the same congested centre, so the
-# first full pass leaves them out.
+# The flow's own repair rounds after global routing stay off, since they
+# repair hold without the tree's session exceptions and without a bound.
+# global_route_post.tcl repairs slew, capacitance and setup instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
 # The kit has no antenna rules, and antenna repair after a global route with
 # overflow left the design without its routes (EST-0005 in the next step,
 # run r14), so it is left out.
@@ -117,7 +118,7 @@ endif
 # Clock tree
 # Repair waits until the constraints are read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_FLOW)/place.tcl
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export TOP_FLOW_SDC = $(TOP_SDC)
 export HOLD_SLACK_MARGIN = 15

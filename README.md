@@ -147,6 +147,11 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   reset simulation, scan shift, shares and chains, and fail for skew (250
   ps over the top's four clock groups), flat timing and IR (a VSS drop of
   9 to 10% in the spine in both modes).
+- Run r19 (runs/top_route_6.rst), with a denser upper grid, the lane clock
+  multiplexers moved before the tree and repair after global routing, routes
+  globally with 6 overflows and reads -210.9 ps of setup and -114.5 ps of
+  hold there; it is not routed in detail. The lane, rebuilt from a clean
+  build, printed SIGNOFF PASS again.
 - The later tops are not routed and have no sign-off run; r15's detailed
   route ended its first round with 23,790 violations (r14: 30,813) and was
   stopped in its second. r15
