@@ -87,11 +87,22 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) finish
 
+# Put the routed lane's abstract in place of the placed lane's
+# The tree and routing must see the routed lane's obstructions. The top as
+# placed on the earlier abstract is kept beside its results.
+.PHONY: top-lane-swap
+top-lane-swap:
+	$(if $(TOP_LANE_FINAL),,$(error top-lane-swap needs TOP_LANE_FINAL=1))
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed_lane_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/lane_swap.tcl SWAP_ODB_IN=$(TOP_WORK)/placed_lane_place.odb \
+	  SWAP_ODB_OUT=$(TOP_RESULTS)/3_place.odb SWAP_LEF=$(LANE_VIEWS)/vlsu_lane.lef RUN_LOG_NAME_STEM=lane_swap
+
 # Clock tree to GDS on the top as placed, with the lane's final views
 # The top may be placed on the views of the lane's placed database, to start
 # while the lane is routed; the tree and the repairs after it then read the
 # routed lane's models (TOP_LANE_FINAL=1). The stages run without make's
 # date checks, which would otherwise synthesize again for the newer models.
 TOP_POST_PLACE_STEPS ?= do-cts do-route do-finish do-gds
+
 top-post-place:
 	$(TOP_ORFS) $(TOP_POST_PLACE_STEPS)

@@ -49,7 +49,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan and global placement"
 
-# Functional ports in shift mode, against the tester's scan clock
+# Functional ports in shift mode, against the scan phase of their registers
 [[timing.port]]
 name = ["iss_*", "vrf_*"]
 modes = ["shift"]

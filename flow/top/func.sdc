@@ -27,6 +27,18 @@ if {![info exists ::scan_free]} {
     set_case_analysis 0 [get_ports scan_mode]
 }
 
+# Constant L1 address bits
+set constant_address {}
+foreach bit {0 1 2 53 54 55 56 57 58 59 60 61 62 63} {
+    foreach port {0 1} { lappend constant_address "u_lane*/l1_req_addr\[[expr {$port * 64 + $bit}]\]" }
+}
+# Hold the lanes' constant L1 address bits at 0
+# Each lane ties bits 2:0 and 63:53 of both its L1 request addresses to 0,
+# since L1 addresses are 8-byte aligned and tag memory covers 2^53 bytes.
+# Its timing model has no arc to those pins, which left the top's ports
+# unconstrained.
+set_case_analysis 0 [get_pins $constant_address]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -32,6 +32,18 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports ctl_rst_n]
 
+# Constant L1 address bits
+set constant_address {}
+foreach bit {0 1 2 53 54 55 56 57 58 59 60 61 62 63} {
+    foreach port {0 1} { lappend constant_address "u_lane*/l1_req_addr\[[expr {$port * 64 + $bit}]\]" }
+}
+# Hold the lanes' constant L1 address bits at 0
+# Each lane ties bits 2:0 and 63:53 of both its L1 request addresses to 0,
+# since L1 addresses are 8-byte aligned and tag memory covers 2^53 bytes.
+# Its timing model has no arc to those pins, which left the top's ports
+# unconstrained.
+set_case_analysis 0 [get_pins $constant_address]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -45,18 +57,24 @@ set_load 10 [all_outputs]
 # Budgets from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 source flow/port_budget.tcl
-set tester [at_mean_arrival scan_clk]
+set phase_of [phase_ports]
+set references [dict create none [at_mean_arrival scan_clk]]
+foreach phase {0 1 2 3} {
+    dict set references $phase [at_mean_arrival scan_phase$phase]
+}
 
 # Functional ports
 # Every register takes its scan input in shift, so these carry no data. They
-# keep their functional budgets against the tester's clock.
-port_budget $tester {iss_* vrf_*} 560
-port_budget $tester l1_* 500
-port_budget $tester tc_* 680
-port_budget $tester {ctl_aw* ctl_w* ctl_b* ctl_ar* ctl_rvalid ctl_rready ctl_rdata* ctl_rresp*} 1250
-port_budget $tester clk_div_phase 625
+# keep their functional budgets, each against the phase of the registers
+# behind it. A port that meets no register counts from scan_clk.
+phase_budget $phase_of $references {iss_* vrf_*} 560
+phase_budget $phase_of $references l1_* 500
+phase_budget $phase_of $references tc_* 680
+phase_budget $phase_of $references {ctl_aw* ctl_w* ctl_b* ctl_ar* ctl_rvalid ctl_rready ctl_rdata* ctl_rresp*} 1250
+phase_budget $phase_of $references clk_div_phase 625
 
 # Scan chains
-# The tester drives and samples the chains on scan_clk and leaves 3 ns of
-# each 5 ns period to the paths inside.
-port_budget $tester {scan_in* scan_out*} 2000
+# The tester drives and samples each chain on the phase that clocks it, and
+# leaves 2 ns outside. The phases reach their registers 0.5 to 0.7 ns later
+# than scan_clk reaches the phase generator's own registers.
+phase_budget $phase_of $references {scan_in* scan_out*} 2000
