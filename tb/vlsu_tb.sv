@@ -941,6 +941,21 @@ module vlsu_tb;
   // the held granule's change is requested once
   bit hold_triggered = 0;
 
+  // responses offered in this order ahead of every other once released,
+  // with write acknowledgements held back until then
+  typedef struct {
+    logic [1:0] kind;
+    int index;
+  } scripted_t;
+
+  scripted_t tc_script[$];
+  bit script_released = 0;
+  bit hold_acks = 0;
+  longint script_taken[$];
+
+  // capability writes of one lane answered only when the run says
+  int l1_hold_lane = -1;
+
   // other agents' changes requested with each of this unit's tag writes
   int burst_size = 0;
   int chase_size = 0;
@@ -1268,6 +1283,7 @@ module vlsu_tb;
     response.rdata = l1_word(a >> 3);
     response.accepted = cycle;
     response.due = cycle + longint'(latency);
+    if (we && pair && p / 2 == l1_hold_lane) response.due = cycle + 1000000;
     response.we = we;
     response.pair = pair;
     response.address = a;
@@ -1375,6 +1391,7 @@ module vlsu_tb;
   endfunction
 
   function automatic void tc_response_taken();
+    if (script_released) script_taken.push_back(cycle);
     if (tc_offer_kind != TRSP_INVALIDATE && tc_rsp_gen != expected_gen) stale_tc_responses++;
     case (tc_offer_kind)
       TRSP_FILL: ;
@@ -1402,6 +1419,26 @@ module vlsu_tb;
 
   function automatic void offer_tc_response();
     int pick = -1;
+
+    // scripted responses, back to back
+    if (script_released && tc_script.size() > 0) begin
+      scripted_t next = tc_script.pop_front();
+      tc_rsp_valid <= 1'b1;
+      tc_rsp_kind <= next.kind;
+      tc_offer_kind = next.kind;
+      if (next.kind == TRSP_INVALIDATE) begin
+        tc_rsp_line <= changes[next.index].address[52:10];
+        tc_rsp_data <= '0;
+        tc_rsp_gen <= 1'b0;
+        tc_offer_index = next.index;
+      end else begin
+        tc_rsp_line <= acks[0].line;
+        tc_rsp_data <= '0;
+        tc_rsp_gen <= acks[0].gen;
+      end
+      return;
+    end
+    if (script_released) script_released = 0;
 
     // invalidation rounds only for an active unit
     if (s_tc_active && invalidate_requests.size() > 0) begin
@@ -1433,7 +1470,7 @@ module vlsu_tb;
       return;
     end
 
-    if (acks.size() > 0 && acks[0].due <= cycle + 1) begin
+    if (acks.size() > 0 && acks[0].due <= cycle + 1 && !hold_acks) begin
       tc_rsp_valid <= 1'b1;
       tc_rsp_kind <= TRSP_WRITE_ACK;
       tc_rsp_line <= acks[0].line;
@@ -2377,8 +2414,8 @@ module vlsu_tb;
     end_check("");
   endtask
 
-  // another agent changes a capability; this unit must answer the invalidation
-  function automatic int external_change(logic [63:0] address, logic [63:0] low, logic [63:0] high, bit tag);
+  // another agent's change, whose invalidation the caller sends
+  function automatic int new_change(logic [63:0] address, logic [63:0] low, logic [63:0] high, bit tag);
     change_t change;
     change.write = 0;
     change.address = address;
@@ -2390,8 +2427,14 @@ module vlsu_tb;
     change.gen = 0;
     change.applied = 0;
     changes.push_back(change);
-    invalidate_requests.push_back(changes.size() - 1);
     return changes.size() - 1;
+  endfunction
+
+  // another agent changes a capability; this unit must answer the invalidation
+  function automatic int external_change(logic [63:0] address, logic [63:0] low, logic [63:0] high, bit tag);
+    int k = new_change(address, low, high, tag);
+    invalidate_requests.push_back(k);
+    return k;
   endfunction
 
   // Three tag-clearing stores from each lane in turn, each with other
@@ -2421,6 +2464,83 @@ module vlsu_tb;
     check_memory();
     if (inv_acks != invalidations_sent)
       fail($sformatf("%0d INV_ACKs for %0d invalidations", inv_acks, invalidations_sent));
+  endtask
+
+  // Fill a lane's response queue to its last entry and take the head in the
+  // next cycle. The lane's tag write takes its link port as the first of two
+  // invalidations arrives, so the second waits at the head for the first one's
+  // INV_ACK while two write acknowledgements of other lanes and a third
+  // invalidation come in behind it. The L1 acknowledgement that releases the
+  // tag write is swept over nine cycles around that point.
+  task automatic fill_response_queue(int lane);
+    stress(100, 2, 2, 100, 3, 3, 100, 0);
+    for (int offset = 0; offset < 9; offset++) begin
+      int round = lane * 9 + offset;
+      int writers[3] = '{lane, (lane + 1) % 8, (lane + 2) % 8};
+      op_t store = blank_op();
+      int n;
+      longint release_at;
+
+      // capability store setting one tag in this lane and two others, on
+      // three lines that no lane holds
+      store.kind = KIND_INDEXED;
+      store.store = 1;
+      store.cap_elem = 1;
+      store.vl = 8;
+      store.masked = 1;
+      store.mask_pattern = '0;
+      store.tag_pattern = '1;
+      foreach (writers[k]) store.mask_pattern[writers[k]] = 1'b1;
+
+      // hold this lane's L1 acknowledgement and every write acknowledgement
+      l1_hold_lane = lane;
+      hold_acks = 1;
+      n = add_op(store);
+      foreach (writers[k])
+        index_override[longint'(n) * 2048 + writers[k]] = 64'h000C_0000 + 64'(round * 3 + k) * 64'h400;
+      while (acks.size() < 2 || fills.size() > 0 || invalidate_requests.size() > 0 || tc_offer_kind != 2'd3 ||
+             l1_pending[2 * lane].size() == 0 || l1_pending[2 * lane + 1].size() == 0) begin
+        if (ops[n].done) break;
+        @(negedge clk);
+      end
+      if (acks.size() != 2 || ops[n].done) begin
+        fail($sformatf("lane %0d: %0d write acknowledgements held, expected 2", lane, acks.size()));
+        l1_hold_lane = -1;
+        hold_acks = 0;
+        for (int p = 2 * lane; p <= 2 * lane + 1; p++) foreach (l1_pending[p][k]) l1_pending[p][k].due = cycle + 2;
+        wait_quiet();
+        continue;
+      end
+
+      // INVALIDATE, INVALIDATE, WRITE_ACK, WRITE_ACK, INVALIDATE
+      for (int k = 0; k < 5; k++) begin
+        scripted_t next;
+        next.kind = k == 2 || k == 3 ? TRSP_WRITE_ACK : TRSP_INVALIDATE;
+        next.index = -1;
+        if (next.kind == TRSP_INVALIDATE) begin
+          logic [63:0] granule = TAGGED_BASE + 64'h4000 + 64'(k) * 64'h400 + 64'(round % 64) * 64'h10;
+          next.index = new_change(granule, {$urandom, $urandom}, {$urandom, $urandom}, !tc_tag(granule));
+        end
+        tc_script.push_back(next);
+      end
+
+      // time the lane's L1 acknowledgement from 4 cycles before to 4 after
+      // the one that releases its tag write as the first invalidation lands
+      release_at = cycle;
+      for (int p = 2 * lane; p <= 2 * lane + 1; p++)
+        foreach (l1_pending[p][k])
+          if (l1_pending[p][k].we && l1_pending[p][k].pair) l1_pending[p][k].due = release_at + longint'(offset) + 2;
+      l1_hold_lane = -1;
+      idle(2);
+      script_taken.delete();
+      script_released = 1;
+      while (tc_script.size() > 0 || script_released) @(negedge clk);
+      hold_acks = 0;
+      wait_quiet();
+      check_memory();
+      if (script_taken.size() != 5 || script_taken[4] - script_taken[0] != 4)
+        fail($sformatf("lane %0d offset %0d: the five responses were not taken on consecutive cycles", lane, offset));
+    end
   endtask
 
   task automatic run_tag_races();
@@ -2506,6 +2626,13 @@ module vlsu_tb;
     tag_clears_per_lane(64'h80, 1);
     if (chases == 0) fail("no write acknowledgement had invalidations behind it");
     end_check($sformatf("%0d write acknowledgements ahead of 2 to 4 invalidations", chases));
+
+    // Five responses back to back while a tag write holds the lane's link port
+    begin_check("tag_races.response_queue_full");
+    for (int lane = 0; lane < 8; lane++) fill_response_queue(lane);
+    if (inv_acks != invalidations_sent)
+      fail($sformatf("%0d INV_ACKs for %0d invalidations", inv_acks, invalidations_sent));
+    end_check("8 lanes, 9 release times each, five responses on consecutive cycles every time");
 
     begin_check("tag_races.flush");
     begin

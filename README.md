@@ -42,7 +42,7 @@ estimates.
 | bench runs | all pass | all pass at each level | runs/lane_route_5.rst, runs/top_route_2.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% | runs/lane_route_5.rst |
 | lane mutants | 85% of all, 70% of control | 96.7%, 90% | runs/lane_route_5.rst |
-| top coverage and mutants | as the lane | coverage passes; mutants **25 of 30** in the draw over all modules (85% needed) and pass in control logic, on the RTL of commit ef13a6c; each survivor's reason is in signoff/pending | runs/top_route_5.rst |
+| top coverage and mutants | as the lane | coverage passes; mutants 26 of 30 (86.7%) in the draw over all modules and 20 of 20 in control logic, with the response-queue check in the tag_races run | runs/top_route_7.rst |
 | lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
 | lane setup at SS, routed | WNS at least 0 | +2.8 ps (sign-off, after the second ECO round); -9.0 ps after the first | runs/lane_eco_2.rst, runs/lane_route_5.rst |
@@ -137,8 +137,6 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   and 0.754% VSS at the return buffer's SRAMs, against the lane's 0.5%
   share; sign-off's IR at 1x passes (0.26% against 0.4%). Both rest on
   typical-only SRAM views and are estimates (runs/lane_eco_2.rst).
-- The top's mutants catch 25 of 30 in the draw over all modules, under the
-  85% bar; each survivor's reason is in signoff/pending.
 - The last routed top (r14) fails sign-off: setup -677 ps at SS, output
   setup, hold in both modes, slew and capacitance, IR, clock-pin slew and
   port-register skew, 224 unconstrained constant outputs, LVS shorts and
