@@ -96,9 +96,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # The first full pass routes with global-route overflow left at the spine's
 # centre. At 14 threads the router's first round took 52 minutes and left
 # 30,813 violations, and its second then took ten minutes a tenth (run r14),
-# so the first pass stops after its second round (-droute_end_iter 1 runs
-# rounds 0 and 1) and writes what it has.
-export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5 -droute_end_iter 1
+# so the first pass stops after its first round (-droute_end_iter 0) and
+# writes what it has, which leaves a whole sign-off run time to finish.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5 -droute_end_iter 0
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_post.tcl
 

@@ -29,3 +29,9 @@ route_repaired congestion_post_repair_timing.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# List the worst endpoints and paths on the routed wires
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {fanout capacitance slew} -format full_clock_expanded
+report_checks -path_delay min -group_path_count 20 -format end
+report_checks -path_delay min -fields {fanout capacitance slew} -format full_clock_expanded

@@ -91,6 +91,7 @@ Other targets:
 | `make lane-views` | the lane through clock tree, routing, its ECO stage, GDS and a timing view per corner |
 | `make lane-eco` | the ECO stage on the routed lane (`flow/lane/eco.tcl`) against sign-off's extraction of it, into the eco variant, the lane of record |
 | `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start |
+| `make top-lane-swap TOP_LANE_FINAL=1` | the routed lane's abstract put in place of the placed lane's in a top placed on the latter, after a check that outline and pins agree |
 | `make top-post-place` | the placed top through clock tree, routing and GDS, without synthesizing again (`TOP_POST_PLACE_STEPS`) |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each and the project's own checks (hours) |
 | `make layout-lane`, `make layout-top` | utilization, SLVT and hold-buffer shares, chains, skew, flat timing and IR drop at 1.25 times |
