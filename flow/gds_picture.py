@@ -13,7 +13,10 @@ metals = [
 view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.clear_layers()
+skip = [layer for layer in globals().get("skip", "").split(",") if layer]
 for source, colour in metals:
+    if source in skip:
+        continue
     node = pya.LayerPropertiesNode()
     node.source = source + "@1"
     node.fill_color = colour
@@ -33,9 +36,11 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.zoom_fit()
 
-# Save a small picture
+# Save a small picture of the die alone
 width = int(globals().get("width", "800"))
-box = view.box()
+box = view.cellview(0).layout().top_cell().dbbox()
 height = max(100, int(width * box.height() / box.width()))
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(picture, width, height)
 print(f"picture: {picture}, {width} x {height}")

@@ -68,9 +68,10 @@ top-picture:
 	  -rd width=1400 -r flow/top/picture.py
 
 # Draw the routed top from its GDS, with the lanes' layouts in place
+# The straps on M8 and M9 cover most of the die, so they are left out.
 top-route-picture:
-	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd picture=runs/top_route.png -rd width=1400 \
-	  -r flow/gds_picture.py
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd picture=runs/top_route.png -rd width=1600 \
+	  -rd skip=80/0,90/0 -r flow/gds_picture.py
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -126,15 +126,6 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously"
 
-# The lane ties bits 2:0 and 63:53 of each port's L1 address to 0, and its
-# timing model has no arc to those pins, so they look asynchronous here
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.l1_req_addr"]
-to = ["l1_req_addr"]
-modes = ["func"]
-reason = "constant: L1 addresses are 8-byte aligned and tag memory covers 2^53 bytes (the lane's constant_output allowance)"
-
 # Sustained capability gather
 # The SRAMs sit inside the lanes, and each lane counts with its own run's
 # power, SRAM estimates included (signoff/vlsu_lane.toml), so the top names

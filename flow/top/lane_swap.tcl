@@ -60,4 +60,9 @@ foreach master [list $placed_master $routed_master] {
     puts "lane swap: [[$master getLib] getName] obstructions reach y [tcl::mathfunc::max {*}$tops]"
 }
 puts "lane swap: $count lanes on [[$routed_master getLib] getName]"
+
+# Remove the placed lane's abstract
+# Sign-off finds a block's master by name, and would read the unused one.
+odb::dbMaster_destroy $placed_master
+if {[$db findMaster vlsu_lane] ne $routed_master} { error "lane swap: another vlsu_lane remains" }
 write_db $::env(SWAP_ODB_OUT)
