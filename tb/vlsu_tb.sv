@@ -2864,12 +2864,13 @@ module vlsu_tb;
     end_check($sformatf("%0d ctl_clk rising edges, %0d cycles with an AXI4-Lite output change", ctl_rises,
                         axi_output_changes));
 
-    // Scan mode with clk stopped, both resets released and both scan pins at
-    // 1, as the shift-mode constraints time it (flow/top/shift.sdc). The phases start within 16 scan_clk cycles, and
-    // scan_phase0 then rises every fourth scan_clk cycle. ctl_clk follows
-    // scan_phase0 through its gate's test enable, and clk_div_phase, the
-    // control domain's divider registered on that clock, turns over at each
-    // of its rising edges.
+    // Scan mode with clk stopped and both resets released. The phases start
+    // within 16 scan_clk cycles, and scan_phase0 then rises every fourth
+    // scan_clk cycle. ctl_clk follows scan_phase0 through its gate's test
+    // enable, and clk_div_phase, the control domain's divider registered on
+    // that clock, turns over at each of its rising edges.
+    // scan_en stays at 0, since clk_div_phase's register is a scan flop in the
+    // final netlist and would show its chain's data while shifting.
     begin_check("control.scan_phases");
     wait_quiet();
     begin
@@ -2882,7 +2883,6 @@ module vlsu_tb;
       clk_stopped = 1;
       #(period_ns);
       scan_mode = 1'b1;
-      scan_en = 1'b1;
       last = clk_div_phase;
       for (int k = 0; k < 96; k++) begin
         #2.5 scan_clk = 1'b1;
@@ -2896,7 +2896,6 @@ module vlsu_tb;
           last = clk_div_phase;
         end
       end
-      scan_en = 1'b0;
       scan_mode = 1'b0;
       #(period_ns);
       clk_stopped = 0;
