@@ -68,3 +68,8 @@ top_place_16,top,global route (no repair after it),-548.1,-142916.0,-695.2,23,,,
 top_place_19try,top,clock tree (multiplexers moved before the tree; r16's placement),-18.5,,15.0,,,,,top_route_6.rst
 lane_route_6,lane,rebuilt from a clean build and sign-off,2.8,0,4.2,0,0,,,top_route_6.rst
 top_place_19,top,global route with repair after it,-210.9,-21680.5,-114.5,6,,,,top_route_6.rst
+top_place_20,top,clock tree (placed on the placed lane's views; routed lane's abstract swapped in),-32.6,,14.9,,,,,top_route_7.rst
+top_place_21,top,clock tree (placed on the routed lane's views; repeats r19),-28.8,,11.7,,,,,top_route_7.rst
+top_place_21,top,global route (the same congestion table as r19),,,,6,,,,top_route_7.rst
+top_place_20,top,global route with repair after it (stopped in setup repair),-488.2,,,4,,,,top_route_7.rst
+top_route_20b,top,routed in one detailed-route round without repair after global routing (sign-off SS),-527.8,-161100,-324.4,4,26944,,,top_route_7.rst

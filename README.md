@@ -9,17 +9,16 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Routed lane partition](runs/lane_route.png)
 
-![Top, run r14, routed with 5,104 violations left](runs/top_route.png)
+![Top, run r20b, routed in one detailed-route round with 26,944 violations left, M8 and M9 straps not drawn](runs/top_route.png)
 
 The design is **not signed off**. The lane partition is signed off: a whole
 `signoff run` of the routed lane after its second ECO round prints SIGNOFF
 PASS, setup +2.8 ps at SS and hold +4.2 ps at FF (run r5,
-runs/lane_eco_2.rst, runs/top_route_5.rst). The top is not: its last routed
-run (r14) failed a whole `signoff run` in slack, electrical, IR, clocks,
-constrained, LVS and routing, and its DRC run did not finish
-(runs/top_route_5.rst). Later top runs meet the placement target (r16,
--18.0 ps at SS) and route globally with 7 overflows (r15), but none is
-routed to the end.
+runs/lane_eco_2.rst, runs/top_route_5.rst). The top is not: its last routed run
+(r20b, routed without the repair after global routing and with one round
+of detailed routing) fails sign-off in slack, electrical, clocks, LVS and
+routing, and passes constraints, crossings, gate-level simulation, grid,
+power and IR; DRC was not run on it (runs/top_route_7.rst).
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -54,16 +53,16 @@ estimates.
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
 | lane utilization | 53% | 57.3% of a 139.1 x 139.3 um core | runs/lane_eco_2.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_eco_2.rst |
-| top global route | no overflow | 7 after the clock tree (r15, spine of 300 rows); 749 in r14, 2,866 in r13 | runs/top_route_5.rst (r15), runs/top_route_4.rst |
-| SLVT share | at most 25% of cells | lane 10.3% routed, top 7.2% routed (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
-| hold buffers | under 8% of cell area | lane 5.00%, top 3.65% (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
+| top global route | no overflow | 4 (r20, 2 on M2 and 2 on M6 at the spine's centre); 6 in r19 and r21, 749 in r14 | runs/top_route_7.rst, runs/top_route_4.rst |
+| SLVT share | at most 25% of cells | lane 10.3% routed, top 6.3% routed (r20b) | runs/lane_eco_2.rst, runs/top_route_7.rst |
+| hold buffers | under 8% of cell area | lane 5.00%, top 2.85% (r20b) | runs/lane_eco_2.rst, runs/top_route_7.rst |
 | scan chains | at most 250 flops | lane 36, longest 225; top 24, longest 229, each in its clock group (placed) | runs/lane_eco_2.rst, runs/top_route_4.rst |
-| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r14 | runs/lane_eco_2.rst, runs/top_route_5.rst |
+| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r20b | runs/lane_eco_2.rst, runs/top_route_7.rst |
 | phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
-| skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **249.9 ps** slow, 252.6 ps fast for clk across the top's four groups (r14) | runs/lane_eco_2.rst, runs/top_route_5.rst |
+| skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **302.0 ps** slow, 306.9 ps fast for clk across the top's four groups (r20b) | runs/lane_eco_2.rst, runs/top_route_7.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.931% VDD, 0.754% VSS at 1.25x functional (miss)**, 0.088% and 0.072% shift; top (r14) **4.291% VDD, 9.089% VSS at 1.25x functional, 9.998% VSS shift (miss)**, 1.254% VDD shift; sign-off at 1x: lane 0.26% (pass), top 2.438% VDD and 3.708% VSS (miss against 2%); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst |
-| four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r14 top netlist pass | runs/lane_eco_2.rst, runs/top_route_5.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.931% VDD, 0.754% VSS at 1.25x functional (miss)**, 0.088% and 0.072% shift; top (r14) **4.291% VDD, 9.089% VSS at 1.25x functional, 9.998% VSS shift (miss)**, 1.254% VDD shift; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst |
+| four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r20b top netlist pass | runs/lane_eco_2.rst, runs/top_route_7.rst |
 
 ## Using the repository
 
@@ -138,28 +137,24 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   and 0.754% VSS at the return buffer's SRAMs, against the lane's 0.5%
   share; sign-off's IR at 1x passes (0.26% against 0.4%). Both rest on
   typical-only SRAM views and are estimates (runs/lane_eco_2.rst).
-- The last routed top (r14) fails sign-off: setup -677 ps at SS, output
-  setup, hold in both modes, slew and capacitance, IR, clock-pin slew and
-  port-register skew, 224 unconstrained constant outputs, LVS shorts and
-  the router's violations at the link's merge; its DRC run was stopped
-  after half its windows (runs/top_route_5.rst). Its own checks pass for
-  reset simulation, scan shift, shares and chains, and fail for skew (250
-  ps over the top's four clock groups), flat timing and IR (a VSS drop of
-  9 to 10% in the spine in both modes).
-- Run r19 (runs/top_route_6.rst), with a denser upper grid, the lane clock
-  multiplexers moved before the tree and repair after global routing, routes
-  globally with 6 overflows and reads -210.9 ps of setup and -114.5 ps of
-  hold there; it is not routed in detail. The lane, rebuilt from a clean
-  build, printed SIGNOFF PASS again.
-- The later tops are not routed and have no sign-off run; r15's detailed
-  route ended its first round with 23,790 violations (r14: 30,813) and was
-  stopped in its second. r15
-  routes globally with 7 overflows and misses setup by 264 ps on the global
-  route at the link's merge; after the clock tree r16 misses by 80.5 ps,
-  with each lane's clock arriving from its multiplexer at the centre with a
-  232 ps slew. Holding those multiplexers under the lanes (r17, r18) gave
-  -52.5 ps after the clock tree but -156.7 ps at placement on the same
-  netlist, so the flow leaves them free, as for r16.
+- The last routed top (r20b, runs/top_route_7.rst) fails sign-off: setup
+  -528 ps at SS (the tag link's response data to lane 1 through unrepaired
+  long wires), output setup -147 ps, output hold -81 ps at FF, hold -324 ps
+  in func (scan paths into the AXI4-Lite registers) and -356 ps in shift,
+  1,707 slew pins (worst on the scan_mode net to lane 0's clock
+  multiplexer), port-register skew up to 216 ps, 3,687 shorts in the
+  routing trace and 1,605 in LVS from the router's 26,944 violations at the
+  link's merge. It ran without the repair after global routing, since that
+  repair on the same tree (r20) spent 46 minutes on slew and then made
+  setup worse (-319 to -488 ps) in 1,324 unbounded moves before it was
+  stopped. Sign-off's routing-rules tile was killed for memory while the
+  own checks ran beside it, and DRC was not run. The own checks pass for
+  scan shift (312 of 312 chains), reset simulation, shares and chains, and
+  fail for skew (302 ps over the top's clock groups) and flat timing (func
+  setup -659 ps, hold -324 ps at the slow corner).
+- Run r19 (runs/top_route_6.rst), with repair after global routing, reads
+  -210.9 ps of setup and -114.5 ps of hold there and is not routed in
+  detail; r21 repeats its global route exactly.
 - In shift mode sign-off times the functional ports into the lanes and the
   top's D pins, which no flop takes while shifting; how to tell it so is
   open, and so are 334 real paths into SI and scan_in pins.
