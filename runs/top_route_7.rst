@@ -4,8 +4,9 @@ Top, runs r20 and r21, and the top bench's response-queue check
 The build folder was empty at the start, so the lane was built again from
 the committed flow (``make lane-views LANE_THREADS=8``). It took 1 h 29 min
 from synthesis to its third view; detailed routing ended with 0
-violations. The lane's sign-off was not run again on this build, since
-its flow and RTL are those of the SIGNOFF PASS in runs/top_route_6.rst.
+violations. A whole ``signoff run signoff/vlsu_lane.toml -j 5`` on this
+build printed SIGNOFF PASS (29 passed) with the same figures as before,
+setup +2.758 ps and hold +4.214 ps.
 
 Top placed while the lane is routed (r20)
 -----------------------------------------
@@ -111,8 +112,7 @@ clocks              open      port-register skew 216 ps at FF (62.5 allowed),
                               44 clock pins over 60 ps of slew at TT
 lvs                 open      1,605 shorts
 routing             open      3,687 shorts; the rules tile was killed (-9)
-levels              fail      first run, before the lane's own run on this build
-goals               error     its figures come from bench, not in that part
+levels, goals       pass      run again with bench once the lane's run had passed
 drc                 not run
 ==================  ========  ====================================================
 
@@ -163,6 +163,8 @@ skew, each lane                            31.0 to 38.1 ps, pass
 flat timing, func slow                     setup -659.0 ps (4,605 endpoints),
                                            hold -324.4 ps
 flat timing, func fast                     setup -99.8 ps, hold -262.7 ps
+flat timing, shift slow                    setup met (+2,840.9 ps), hold -267.4 ps
+flat timing, shift fast                    setup met (+3,481.0 ps), hold -224.5 ps
 =========================================  ==============================================
 
 Top mutants
