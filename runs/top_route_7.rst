@@ -165,7 +165,25 @@ flat timing, func slow                     setup -659.0 ps (4,605 endpoints),
 flat timing, func fast                     setup -99.8 ps, hold -262.7 ps
 flat timing, shift slow                    setup met (+2,840.9 ps), hold -267.4 ps
 flat timing, shift fast                    setup met (+3,481.0 ps), hold -224.5 ps
+IR at 1.25 times, func, top                1.618% VDD (u_lane3), 1.881% VSS (u_lane6),
+                                           2.5% allowed, pass
+IR at 1.25 times, func, both levels        2.083% VDD, 2.404% VSS, 3% allowed, pass
+IR at 1.25 times, func, lane               0.464% VDD, 0.523% VSS (0.5% share, VSS fails)
+IR at 1.25 times, shift, both levels       0.728% VDD, 0.784% VSS (top 0.690/0.737%), pass
 =========================================  ==============================================
+
+The lane's figures come from its own workload on its routed netlist, with
+the top's M7 straps over the lane as its supply. The top's IR check first
+stopped with ``basic_ios::clear: iostream error`` because the grid
+database it reads (``LAYOUT_TOP_GRID``, build/top/placed.odb by default)
+was not in r20b's folder. The script gives no clearer message for a
+missing file, which is a weakness of it. It was run again with
+``LAYOUT_TOP_GRID`` set to r20b's 3_place.odb. All IR figures rest on
+typical-only SRAM views and the specification's SRAM power, and are
+estimates.
+
+With the bench change below, ``--only coverage,mutants`` on the top passed
+again (coverage 3 of 3, mutants 2 of 2).
 
 Top mutants
 -----------

@@ -61,7 +61,7 @@ estimates.
 | phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
 | skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **302.0 ps** slow, 306.9 ps fast for clk across the top's four groups (r20b) | runs/lane_eco_2.rst, runs/top_route_7.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.464% VDD, 0.523% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.039% and 0.046% shift (r20b's build); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.464% VDD, 0.523% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.039% and 0.046% shift (r20b's build); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst |
 | four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r20b top netlist pass | runs/lane_eco_2.rst, runs/top_route_7.rst |
 
 ## Using the repository
@@ -151,8 +151,8 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   stopped. Sign-off's routing-rules tile was killed for memory while the
   own checks ran beside it, and DRC was not run. The own checks pass for
   scan shift (312 of 312 chains), reset simulation, shares, chains and
-  functional IR at 1.25 times (2.083% VDD and 2.404% VSS over both
-  levels), and fail for skew (302 ps over the top's clock groups) and flat
+  IR at 1.25 times (func 2.083% VDD and 2.404% VSS, shift 0.728%
+  and 0.784% over both levels), and fail for skew (302 ps over the top's clock groups) and flat
   timing (func setup -659 ps, hold -324 ps at the slow corner).
 - Run r19 (runs/top_route_6.rst), with repair after global routing, reads
   -210.9 ps of setup and -114.5 ps of hold there and is not routed in
