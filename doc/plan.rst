@@ -117,7 +117,12 @@ The top's own registers form four clock groups, one per phase, and the
 ctl_clk registers belong to group 0. The ctl_clk gate has its test enable on
 ``scan_mode``, so in shift it passes ``scan_phase0``. The phase generator and
 the ctl_clk divider are not scanned, because scanning them would stop the
-clocks that shift depends on.
+clocks that shift depends on. After the top's clock tree is built, the delay
+buffers that the tree builder puts ahead of the ctl_clk gate are removed, so
+that the gate is clocked about as early as the divider, and hold between clk
+and ctl_clk is repaired in one session for each corner
+(flow/top/ctl_hold.tcl), since a session with both corners gives ctl_clk the
+slow corner's latency at the fast corner too.
 
 Floorplan
 ---------
@@ -183,20 +188,26 @@ top routing layer over a macro that obstructs the layer below it, so it is
 given M8 as well, with no capacity, which keeps M7 open over the lanes for
 the wires between the north edge and the spine (runs/top_route_1.rst).
 
-The tag link registers every lane's request payload (line, mask and masked
-value) at the spine's centre, beside the kind it already registered, and
-merges the chosen group from those registers. A candidate lane's live
-payload equals its registered copy, since a request that is not taken stays
-unchanged, so the messages are the same cycle for cycle. The merge's select
-then fans out only within the link rather than to every lane's wires across
-the spine, which had left the top 366 ps short at placement
-(runs/top_place_7.rst). The link's payload and merge registers, and the
-spine's registers of the lanes' fault records and done reports, are held on
-a grid 200 um wide at the spine's centre through global placement
-(flow/top/fence.tcl), lanes 0 to 3 west of the merge and lanes 4 to 7 east
-of it, since the placer otherwise drew each lane's payload register toward
-its lane. Holding the link's other registers there too
-overflowed global routing at the centre (runs/top_route_2.rst).
+Each lane's misses and writes reach the tag link through a chain of stages,
+one under each lane: lanes 0 to 3 pass their messages east and lanes 7 to 4
+west, and the stages under lanes 3 and 4 are the chains' heads at the centre.
+A stage takes its lane's request from the lane's ports, merges it into the
+outer lane's message when their kind and line are equal, and otherwise
+alternates between the two. It loads only while its own register is empty, so
+every ready stays within one stage, and a chain passes a message every second
+cycle. The centre still takes one message a cycle while both chains have one
+waiting. Invalidation acknowledgements leave the chains out: each lane's valid
+and kind run to the centre, which grants them there, since the controller
+waits on them before it changes a tag. One request bus a side (175 bits) then
+crosses the centre instead of four, as the floorplan's budget of about 600
+east-west wires a side assumes. Until run r23 every lane's payload ran to
+registers at the centre, and the router left 27,318 violations at the link's
+merge (runs/top_route_8.rst, runs/top_route_9.rst). The link's merge registers
+and the spine's registers of the lanes' fault records and done reports are
+held on a grid 200 um wide at the spine's centre through global placement
+(flow/top/fence.tcl), since the placer otherwise drew them toward the lanes.
+Holding the link's other registers there too overflowed global routing at the
+centre (runs/top_route_2.rst).
 
 Three paths that cross the row in one cycle were split or shortened
 (runs/top_route_2.rst). The link's request queue keeps its oldest request in

@@ -112,6 +112,11 @@ in one step, so its own races are those of this unit and are not repeated. It
 queues a reservation at any time, but writes untagged data only while the
 controller has no round or reservation in progress, as a unit with its misses
 held would.
+The link is modelled as it was before its request chains were built: it
+takes both lanes' requests in one step and merges them there. The RTL's
+chain stages (doc/plan.rst, floorplan) add a register for each lane between
+a lane and the merge and let an INV_ACK pass a MISS or WRITE still in a
+chain; no model run covers them, and the top's bench is their only check.
 FLUSH and the ctl_clk reset are not modelled. The generation is one bit, and
 the model allows one reset per run, so it covers responses that arrive before
 the end of the next reset.

@@ -84,6 +84,19 @@ top-clean:
 .PHONY: top-cts top-route top-final top-post-place
 top-cts: top-place
 	$(TOP_ORFS) cts
+	$(MAKE) --no-print-directory top-ctl-hold
+
+# Repair hold after the tree one corner a session
+# The tree's own session mixes the corners' latencies of ctl_clk and leaves
+# hold between clk and ctl_clk out (flow/top/ctl_hold.tcl). The slow
+# corner's session reads the tree's database, and the fast one's writes the
+# database that global routing reads.
+.PHONY: top-ctl-hold
+top-ctl-hold:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/ctl_hold.tcl HOLD_CORNER=slow \
+	  HOLD_ODB_IN=$(TOP_RESULTS)/4_1_cts.odb HOLD_ODB_OUT=$(TOP_RESULTS)/4_2_hold_slow.odb RUN_LOG_NAME_STEM=4_2_hold_slow
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/ctl_hold.tcl HOLD_CORNER=fast \
+	  HOLD_ODB_IN=$(TOP_RESULTS)/4_2_hold_slow.odb HOLD_ODB_OUT=$(TOP_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=4_3_hold_fast
 
 top-route: top-cts
 	$(TOP_ORFS) route
@@ -106,9 +119,19 @@ top-lane-swap:
 # while the lane is routed; the tree and the repairs after it then read the
 # routed lane's models (TOP_LANE_FINAL=1). The stages run without make's
 # date checks, which would otherwise synthesize again for the newer models.
-TOP_POST_PLACE_STEPS ?= do-cts do-route do-finish do-gds
+# Hold between clk and ctl_clk is repaired after the tree (top-ctl-hold).
+TOP_POST_PLACE_STEPS ?= do-route do-finish do-gds
 
+.PHONY: top-tree top-post-tree
 top-post-place:
+	$(MAKE) --no-print-directory top-tree
+	$(MAKE) --no-print-directory top-post-tree
+
+top-tree:
+	$(TOP_ORFS) do-cts
+	$(MAKE) --no-print-directory top-ctl-hold
+
+top-post-tree:
 	$(TOP_ORFS) $(TOP_POST_PLACE_STEPS)
 
 # Repair the routed top against sign-off's extraction

@@ -41,25 +41,31 @@ module vlsu_tag_link
   localparam int ACK_ENTRIES = 8;
   localparam int INVALIDATE_ENTRIES = 4;
 
-  // Lane requests as the spine registers them
-  logic [NUM_LANES-1:0]                seen_valid;
-  logic [NUM_LANES-1:0][1:0]           seen_kind;
-  logic [NUM_LANES-1:0][LINE_W-1:0]    seen_line;
-  logic [NUM_LANES-1:0][63:0]          seen_mask;
-  logic [NUM_LANES-1:0][63:0]          seen_value;
-  logic [NUM_LANES-1:0][NUM_LANES-1:0] same_line;
+  // Grants of each lane's chain stage
+  logic [NUM_LANES-1:0]                stage_granted;
 
-  // Lane grants
-  logic [NUM_LANES-1:0]                granted;
-  logic [NUM_LANES-1:0]                candidate;
+  // Messages passed lane to lane toward the centre
+  logic [NUM_LANES-1:0]                hop_valid;
+  logic [NUM_LANES-1:0][1:0]           hop_kind;
+  logic [NUM_LANES-1:0][LINE_W-1:0]    hop_line;
+  logic [NUM_LANES-1:0][63:0]          hop_mask;
+  logic [NUM_LANES-1:0][63:0]          hop_value;
+  logic [NUM_LANES-1:0][NUM_LANES-1:0] hop_group;
+  logic [NUM_LANES-1:0]                hop_take;
+
+  // Invalidation acknowledgements, seen at the centre
+  logic [NUM_LANES-1:0]                ack_seen;
+  logic [NUM_LANES-1:0]                ack_granted;
   logic [NUM_LANES-1:0]                acknowledge_candidate;
-  logic [NUM_LANES-1:0]                message_candidate;
+
+  // The two chains' heads at the centre
+  localparam int WEST_HEAD = NUM_LANES / 2 - 1;
+  localparam int EAST_HEAD = NUM_LANES / 2;
+  logic [1:0]                          head_candidate;
+  logic                                heads_same;
+  logic                                head_pointer;
+  logic [1:0]                          head_chosen;
   logic                                write_room;
-  logic [2:0]                          pointer;
-  logic [2:0]                          winner;
-  logic                                winner_found;
-  logic [NUM_LANES-1:0]                next_group;
-  logic [NUM_LANES-1:0]                grant;
 
   // Merged message
   logic                                merge_valid;
@@ -71,6 +77,8 @@ module vlsu_tag_link
   logic                                merge_load;
   logic                                merge_move;
   logic                                merge_duplicate;
+  logic [1:0]                          group_kind;
+  logic [NUM_LANES-1:0]                group_lanes;
   logic [LINE_W-1:0]                   group_line;
   logic [63:0]                         group_mask;
   logic [63:0]                         group_value;
@@ -163,101 +171,163 @@ module vlsu_tag_link
   logic [63:0]                         broadcast_data;
   logic [NUM_LANES-1:0]                broadcast_ack;
 
-  // Register lane requests at the spine
-  // A lane's request stays valid and unchanged until it is granted, so the
-  // registered kind and line comparisons hold for the lane's live payload.
-  // The request of a lane granted in this cycle is left out, since the
-  // lane may show its next one in the cycle after.
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      seen_valid <= '0;
-    end else begin
-      seen_valid <= lane_req_valid & ~granted;
+  // Chain the lanes' misses and writes toward the centre
+  // Lanes 0 to 3 pass their messages east and lanes 7 to 4 west, one stage
+  // under each lane, so that one request bus a side crosses the spine's
+  // centre instead of four (runs/top_route_9.rst). A stage sits beside its
+  // lane's request registers and takes the request from the lane's ports.
+  // It merges the request into the outer lane's message when kind and line
+  // are equal, and otherwise alternates between the two. It loads only while
+  // its own register is empty, which keeps every ready within one stage at
+  // the cost of passing a message every second cycle.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_stage
+    logic                 outer_valid;
+    logic [1:0]           outer_kind;
+    logic [LINE_W-1:0]    outer_line;
+    logic [63:0]          outer_mask;
+    logic [63:0]          outer_value;
+    logic [NUM_LANES-1:0] outer_group;
+    logic                 local_candidate;
+    logic                 same;
+    logic                 prefer_local;
+    logic                 take_local;
+    logic                 take_outer;
+    logic                 valid_q;
+    logic                 granted_q;
+    logic [1:0]           kind_q;
+    logic [LINE_W-1:0]    line_q;
+    logic [63:0]          mask_q;
+    logic [63:0]          value_q;
+    logic [NUM_LANES-1:0] group_q;
+
+    if (lane == 0 || lane == NUM_LANES - 1) begin : g_end
+      assign outer_valid = 1'b0;
+      assign outer_kind = '0;
+      assign outer_line = '0;
+      assign outer_mask = '0;
+      assign outer_value = '0;
+      assign outer_group = '0;
+    end else begin : g_inner
+      localparam int OUTER = lane < NUM_LANES / 2 ? lane - 1 : lane + 1;
+
+      assign outer_valid = hop_valid[OUTER];
+      assign outer_kind = hop_kind[OUTER];
+      assign outer_line = hop_line[OUTER];
+      assign outer_mask = hop_mask[OUTER];
+      assign outer_value = hop_value[OUTER];
+      assign outer_group = hop_group[OUTER];
+      assign hop_take[OUTER] = take_outer;
     end
-  end
 
-  // The payloads are registered too, so that the merge below selects among
-  // registers at the spine's centre rather than among wires from every lane.
-  // A candidate lane's payload equals its registered copy, by the rule above.
-  always_ff @(posedge clk) begin
-    seen_kind <= lane_req_kind;
-    seen_line <= lane_req_line;
-    seen_mask <= lane_req_mask;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      seen_value[lane] <= lane_req_value[lane] & lane_req_mask[lane];
-    end
-  end
+    // Choose the lane, the outer message or both
+    // A lane's request stays valid and unchanged until the registered grant
+    // reaches it, so the request is left out in that cycle.
+    assign local_candidate = lane_req_valid[lane] && !stage_granted[lane]
+                             && (lane_req_kind[lane] == TREQ_MISS || lane_req_kind[lane] == TREQ_WRITE);
+    assign same = outer_kind == lane_req_kind[lane] && outer_line == lane_req_line[lane];
+    assign take_local = !valid_q && local_candidate && (!outer_valid || same || prefer_local);
+    assign take_outer = !valid_q && outer_valid && (!local_candidate || same || !prefer_local);
 
-  // Compare the kind and line of every pair of lanes once
-  for (genvar i = 0; i < NUM_LANES; i++) begin : g_row
-    for (genvar j = 0; j < NUM_LANES; j++) begin : g_column
-      if (i < j) begin : g_compare
-        logic same;
-
-        always_ff @(posedge clk) begin
-          same <= lane_req_kind[i] == lane_req_kind[j] && lane_req_line[i] == lane_req_line[j];
+    always_ff @(posedge clk) begin
+      if (!core_run) begin
+        prefer_local <= 1'b0;
+        valid_q <= 1'b0;
+        granted_q <= 1'b0;
+      end else begin
+        if (take_local != take_outer) begin
+          prefer_local <= take_outer;
         end
+        if (take_local || take_outer) begin
+          valid_q <= 1'b1;
+        end else if (hop_take[lane]) begin
+          valid_q <= 1'b0;
+        end
+        granted_q <= take_local;
+      end
+    end
 
-        assign same_line[i][j] = same;
-      end else if (i > j) begin : g_mirror
-        assign same_line[i][j] = same_line[j][i];
-      end else begin : g_self
-        assign same_line[i][j] = 1'b1;
+    // Merge the payloads
+    // Merged messages hold the same line, so an OR selects it.
+    always_ff @(posedge clk) begin
+      if (take_local || take_outer) begin
+        kind_q <= take_local ? lane_req_kind[lane] : outer_kind;
+        line_q <= take_local ? lane_req_line[lane] : outer_line;
+        mask_q <= ({64{take_local}} & lane_req_mask[lane]) | ({64{take_outer}} & outer_mask);
+        value_q <= ({64{take_local}} & lane_req_value[lane] & lane_req_mask[lane])
+                   | ({64{take_outer}} & outer_value);
+        group_q <= (NUM_LANES'(take_local) << lane) | ({NUM_LANES{take_outer}} & outer_group);
+      end
+    end
+
+    assign hop_valid[lane] = valid_q;
+    assign hop_kind[lane] = kind_q;
+    assign hop_line[lane] = line_q;
+    assign hop_mask[lane] = mask_q;
+    assign hop_value[lane] = value_q;
+    assign hop_group[lane] = group_q;
+    assign stage_granted[lane] = granted_q;
+  end
+
+  // Take invalidation acknowledgements at the centre
+  // They bypass the chains, since the controller waits on them before it
+  // changes any tag. Only a lane's valid and kind come to the centre.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (!core_run) begin
+        ack_seen[lane] <= 1'b0;
+      end else begin
+        ack_seen[lane] <= lane_req_valid[lane] && lane_req_kind[lane] == TREQ_INV_ACK
+                          && !ack_granted[lane];
       end
     end
   end
-
-  // Find candidates
-  // Lanes granted in this cycle are left out.
-  assign lane_req_ready = granted;
-  assign candidate = seen_valid & ~granted;
-  assign write_room = 4'(ack_count) + 4'(merge_valid && merge_kind == TREQ_WRITE) < 4'(ACK_ENTRIES);
 
   always_comb begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      acknowledge_candidate[lane] = candidate[lane] && seen_kind[lane] == TREQ_INV_ACK
+      acknowledge_candidate[lane] = ack_seen[lane] && !ack_granted[lane]
                                     && acknowledge_count[lane] != 3'd7;
-      message_candidate[lane] = candidate[lane]
-                                && (seen_kind[lane] == TREQ_MISS
-                                    || (seen_kind[lane] == TREQ_WRITE && write_room));
     end
   end
-
-  // Choose a winner round-robin
-  always_comb begin
-    winner = pointer;
-    winner_found = 1'b0;
-    for (int step = 0; step < NUM_LANES; step++) begin
-      if (!winner_found && message_candidate[3'(pointer + 3'(step))]) begin
-        winner = 3'(pointer + 3'(step));
-        winner_found = 1'b1;
-      end
-    end
-  end
-
-  // Group every lane with the winner's kind and line
-  assign next_group = message_candidate & same_line[winner];
-  assign merge_load = winner_found & (~merge_valid | merge_move);
 
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      pointer <= '0;
-    end else if (merge_load) begin
-      pointer <= winner + 3'd1;
+      ack_granted <= '0;
+    end else begin
+      ack_granted <= acknowledge_candidate;
     end
   end
 
-  // Merge the group's registered payloads
-  // Every lane in the group holds the same line, so an OR selects it.
-  always_comb begin
-    group_line = '0;
-    group_mask = '0;
-    group_value = '0;
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      group_line = group_line | ({LINE_W{next_group[lane]}} & seen_line[lane]);
-      group_mask = group_mask | ({64{next_group[lane]}} & seen_mask[lane]);
-      group_value = group_value | ({64{next_group[lane]}} & seen_value[lane]);
+  assign lane_req_ready = stage_granted | ack_granted;
+
+  // Choose between the chains' heads
+  // A write waits for room in the acknowledgement queue. Heads of one kind
+  // and line merge; otherwise the sides alternate.
+  assign write_room = 4'(ack_count) + 4'(merge_valid && merge_kind == TREQ_WRITE) < 4'(ACK_ENTRIES);
+  assign head_candidate[0] = hop_valid[WEST_HEAD] && (hop_kind[WEST_HEAD] == TREQ_MISS || write_room);
+  assign head_candidate[1] = hop_valid[EAST_HEAD] && (hop_kind[EAST_HEAD] == TREQ_MISS || write_room);
+  assign heads_same = hop_kind[WEST_HEAD] == hop_kind[EAST_HEAD] && hop_line[WEST_HEAD] == hop_line[EAST_HEAD];
+  assign head_chosen[0] = head_candidate[0] && (!head_candidate[1] || heads_same || !head_pointer);
+  assign head_chosen[1] = head_candidate[1] && (!head_candidate[0] || heads_same || head_pointer);
+  assign merge_load = (|head_candidate) & (~merge_valid | merge_move);
+  assign hop_take[WEST_HEAD] = merge_load & head_chosen[0];
+  assign hop_take[EAST_HEAD] = merge_load & head_chosen[1];
+
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      head_pointer <= 1'b0;
+    end else if (merge_load && head_chosen != 2'b11) begin
+      head_pointer <= head_chosen[0];
     end
+  end
+
+  // Merge the chosen heads
+  always_comb begin
+    group_kind = head_chosen[0] ? hop_kind[WEST_HEAD] : hop_kind[EAST_HEAD];
+    group_line = head_chosen[0] ? hop_line[WEST_HEAD] : hop_line[EAST_HEAD];
+    group_mask = ({64{head_chosen[0]}} & hop_mask[WEST_HEAD]) | ({64{head_chosen[1]}} & hop_mask[EAST_HEAD]);
+    group_value = ({64{head_chosen[0]}} & hop_value[WEST_HEAD]) | ({64{head_chosen[1]}} & hop_value[EAST_HEAD]);
+    group_lanes = ({NUM_LANES{head_chosen[0]}} & hop_group[WEST_HEAD])
+                  | ({NUM_LANES{head_chosen[1]}} & hop_group[EAST_HEAD]);
   end
 
   always_ff @(posedge clk) begin
@@ -272,22 +342,11 @@ module vlsu_tag_link
 
   always_ff @(posedge clk) begin
     if (merge_load) begin
-      merge_kind <= seen_kind[winner];
-      merge_group <= next_group;
+      merge_kind <= group_kind;
+      merge_group <= group_lanes;
       merge_line <= group_line;
       merge_mask <= group_mask;
       merge_value <= group_value;
-    end
-  end
-
-  // Grant the merged lanes and acknowledgements
-  assign grant = acknowledge_candidate | (next_group & {NUM_LANES{merge_load}});
-
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      granted <= '0;
-    end else begin
-      granted <= grant;
     end
   end
 

@@ -58,8 +58,8 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/resize_post.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Placement
-# Each lane's merged tag request runs to the link at the spine's centre, so
-# about 1,200 wires a side cross the centre east to west. A target density of
+# The lanes chain their tag requests, so one request bus a side crosses the
+# spine's centre east to west (doc/plan.rst). A target density of
 # 0.38 spreads the centre's logic along the spine without stretching its
 # deepest cones (0.30 cost the sequencer 460 ps), and routability-driven
 # placement inflates what still sits in crowded gcells.
@@ -97,12 +97,13 @@ export ENABLE_RESISTANCE_AWARE = 1
 # overflow left the design without its routes (EST-0005 in the next step,
 # run r14), so it is left out.
 export SKIP_ANTENNA_REPAIR = 1
-# The first full pass routes with global-route overflow left at the spine's
-# centre. At 14 threads the router's first round took 52 minutes and left
-# 30,813 violations, and its second then took ten minutes a tenth (run r14),
-# so the first pass stops after its first round (-droute_end_iter 0) and
-# writes what it has, which leaves a whole sign-off run time to finish.
-export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5 -droute_end_iter 0
+# With every lane's tag request running to the spine's centre, the router's
+# first round took 52 minutes at 14 threads and left 30,813 violations, and
+# its second then took ten minutes a tenth (run r14), so runs up to r22
+# stopped after the first round. With the requests chained, global routing
+# of r23 left no overflow and 19% less demand, so the router gets five
+# rounds.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5 -droute_end_iter 4
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route_post.tcl
 

@@ -7,21 +7,68 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 estimate_parasitics -placement
 
-# Free the kit's hold buffers for hold repair
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Take the tree's delay chain out ahead of the ctl_clk gate
+# On r23 the tree builder took the gate's clock pin for a macro's, split it
+# from the registers of clock group 0 and balanced it with 28 delay buffers
+# (700 ps), so the gate's enable missed hold by 597 ps against the divider
+# register on the same group's register tree (runs/top_route_9.rst). Without
+# the chain the gate is clocked about as early as the divider, and ctl_clk's
+# registers about as late as clk's.
+set block [ord::get_db_block]
+set sink [[$block findInst u_clocks.u_ctl_gate.u_gate] findITerm CLK]
+set chain {}
+for {set depth 0} {$depth < 100} {incr depth} {
+  set driver ""
+  foreach iterm [[$sink getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set buffer [$driver getInst]
+  if {[string match delaybuf_* [$buffer getName]]} {
+    lappend chain [$buffer getName]
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink $iterm
+    }
+  }
+}
+if {[llength $chain]} {
+  remove_buffers {*}$chain
+  estimate_parasitics -placement
+}
+utl::info FLW 44 "ctl_clk gate: [llength $chain] delay buffers of the tree removed ahead of it"
 
-# Leave hold between clk and ctl_clk to sign-off
+# Buffer scan_mode to the multiplexers that the tree cloned
+# The tree builder clones a clock-group multiplexer that drives both a macro
+# and registers, and leaves the clones' select on scan_mode's net as placed:
+# 2.0 ns of slew at the clones of group 0 at sign-off of r22
+# (runs/top_route_8.rst). The flow's constraints hold scan_mode at 0, so the
+# case analysis is lifted for this repair alone.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
+# Leave hold between clk and ctl_clk to the sessions of one corner each
 # With the slow and fast corners in one session, ctl_clk takes the slow
 # corner's latency up to its clock gate at the fast corner too, and hold
 # repair then chased a 349 ps miss on the scan path into the AXI4-Lite
 # registers through more than 4,000 buffers without moving it
-# (runs/top_route_2.rst). Sign-off times each corner alone. This holds only
-# in the flow's session; the constraints file is unchanged.
+# (runs/top_route_2.rst). ctl_hold.tcl repairs it after this step, one
+# corner a session, as sign-off times it. This holds only in the flow's
+# session; the constraints file is unchanged.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
 
 # Repair setup within a bounded number of moves, then hold
+# The kit's hold buffers are freed for hold repair only: free during setup
+# repair too, they served it as wire buffers.
 repair_timing_helper -setup -max_iterations 300
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

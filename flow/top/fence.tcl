@@ -1,18 +1,17 @@
-# Hold the tag link's registers at the spine's centre
+# Hold the tag link's merge registers at the spine's centre
 #
-# The link merges the requests of every lane in one cycle. Left free, the
-# placer drew each lane's registered payload toward that lane, and the merge
-# again spanned the spine: -459 ps at placement, through a 300 ps wire from a
-# request register and a 400 ps select tree (runs/top_route_2.rst). The
-# merge's registers are therefore set out on a grid 200 um wide in the spine,
-# centred on the channel between lanes 3 and 4, and held there through global
-# placement, so that the merge's logic gathers round them; they are freed for
+# The link merges the heads of its two request chains, each head under the
+# lane beside the centre, and the lanes' fault records, and a placer left
+# free drew these registers toward the lanes (runs/top_route_2.rst). They
+# are therefore set out on a grid 200 um wide in the spine, centred on the
+# channel between lanes 3 and 4, and held there through global placement,
+# so that the merge's logic gathers round them; they are freed for
 # legalization and repair afterwards (global_place_post.tcl). Holding every
-# register of the link there as well overflowed global routing at the centre
-# (40,794); holding only the merge's and the fault records' registers left
-# 921 and placed 34 ps better (runs/top_route_2.rst). A placement region
-# would serve as well, but the global placer counted 15,520 um2 of fixed
-# cells into a 10,260 um2 region and diverged.
+# register of the link there overflowed global routing at the centre
+# (40,794). A placement region would serve as well, but the global placer
+# counted 15,520 um2 of fixed cells into a 10,260 um2 region and diverged.
+# The chains' own registers are left to the placer, which puts each stage
+# under its lane (runs/top_route_9.rst).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,10 +24,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bottom [expr {[$core yMin] + $row_height}]
 set top [expr {[$west yMin] - round(2.16 * $dbu)}]
 
-# The link's request payload and merge registers, and the spine's registers
-# of the lanes' fault records and done reports, which feed the first-fault
-# reduction beside it
-set held {u_tag_link.seen_* u_tag_link.merge_* flt_*_q* lane_done*_q*}
+# The link's merge registers, and the spine's registers of the lanes' fault
+# records and done reports, which feed the first-fault reduction beside it
+set held {u_tag_link.merge_* flt_*_q* lane_done*_q*}
 set flops {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
@@ -42,22 +40,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Order the registers west to east by lane
-# Sorted by name alone, each field of all eight lanes shared a column, so
-# every lane's wires for its fields on the other side crossed the spine's
-# centre: about 760 a side, and global routing overflowed 2,866 times there
-# (runs/top_route_3.rst). Each lane's payload now sits on its own side of
-# the centre, with the merge and fault registers between lanes 3 and 4, and
-# only the merged request crosses.
-set ordered {}
-foreach flop $flops {
-  set slot 4
-  if {[regexp {^u_tag_link\.seen_[a-z]+\\?\[(\d)} [lindex $flop 0] -> lane]} {
-    set slot [expr {$lane < 4 ? $lane : $lane + 1}]
-  }
-  lappend ordered [list $slot {*}$flop]
-}
-set flops [lmap flop [lsort -integer -index 0 [lsort -dictionary -index 1 $ordered]] {lrange $flop 1 end}]
+# Order the registers by name
+set flops [lsort -dictionary -index 0 $flops]
 
 # Every second row, in columns across the region
 set rows [expr {($top - $bottom) / (2 * $row_height)}]

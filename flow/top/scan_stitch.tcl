@@ -70,7 +70,55 @@ for {} {$given < $chains} {incr given} {
   dict incr share $fullest
 }
 
-# Cut each group into its chains, west to east
+# Find the top's scan ports along the north edge
+# Each chain starts and ends there, with 625 ps of the cycle outside.
+set port_x {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction bit] && $bit < $chains} {
+    set box [$bterm getBBox]
+    lappend port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+if {![llength $port_x]} {
+  error "top scan stitch: no top scan ports found"
+}
+set ports_centre [expr {[tcl::mathop::+ {*}$port_x] / [llength $port_x]}]
+
+# Order a chain out from the ports and back on each side
+# Cut west to east, a chain of the tag link's group spanned lane 0's stage
+# registers, and its ends lay 600 um from the ports: scan_out[6] missed
+# setup by 332 ps at placement (run r23). A chain goes out from the ports
+# through every second flop of a side and comes back through the others, so
+# both ends lie near the ports and each step stays short.
+proc fold {flops centre} {
+  set west {}
+  set east {}
+  foreach flop $flops {
+    if {[lindex $flop 1] < $centre} {
+      set west [linsert $west 0 $flop]
+    } else {
+      lappend east $flop
+    }
+  }
+  set order {}
+  foreach side [list $west $east] {
+    set out {}
+    set back {}
+    set index 0
+    foreach flop $side {
+      if {$index % 2 == 0} {
+        lappend out $flop
+      } else {
+        lappend back $flop
+      }
+      incr index
+    }
+    lappend order {*}$out {*}[lreverse $back]
+  }
+  return $order
+}
+
+# Deal each group's flops into its chains by place, and fold each chain
 # Where the groups need more chains than the top has, the flops are cut in
 # group order into equal chains instead, and a chain that passes from one
 # group to the next gets a lockup latch there.
@@ -80,7 +128,11 @@ if {$given <= $chains} {
     set flops [lmap flop [lsort -integer -index 0 $flops] {list $group {*}$flop}]
     set count [dict get $share $group]
     for {set part 0} {$part < $count} {incr part} {
-      lappend parts [lrange $flops [expr {$part * [llength $flops] / $count}] [expr {($part + 1) * [llength $flops] / $count - 1}]]
+      set dealt {}
+      for {set index $part} {$index < [llength $flops]} {incr index $count} {
+        lappend dealt [lindex $flops $index]
+      }
+      lappend parts [fold $dealt $ports_centre]
     }
   }
 } else {
