@@ -76,3 +76,7 @@ top_route_20b,top,routed in one detailed-route round without repair after global
 top_place_22,top,clock tree (r20's placement; clock routed on M5 to M7),-32.0,,14.9,,,,,top_route_8.rst
 top_place_22,top,global route (resistance-aware; no repair after it),-362.7,-48104.7,-28.5,6,,,,top_route_8.rst
 top_route_22,top,routed in one detailed-route round (sign-off SS),-447.0,-96990,-208.0,6,27318,,,top_route_8.rst
+top_eco_22,top,ECO on r22 as routed with the flow's cells barred (every net routed again; sign-off SS),-4692.7,-1167000,-189.8,,31109,,,top_route_9.rst
+top_place_23,top,placement (tag requests chained under the lanes; scan chains folded about their ports),11.7,0.0,12.8,,,5687,44647,top_route_9.rst
+top_place_23,top,clock tree (gate's delay chain removed; ctl_clk hold one corner a session),-45.9,,15.0,,,,,top_route_9.rst
+top_place_23,top,global route (no repair after it),-232.1,-35756.5,-18.0,0,,,,top_route_9.rst

@@ -2466,12 +2466,15 @@ module vlsu_tb;
       fail($sformatf("%0d INV_ACKs for %0d invalidations", inv_acks, invalidations_sent));
   endtask
 
-  // Fill a lane's response queue to its last entry and take the head in the
-  // next cycle. The lane's tag write takes its link port as the first of two
+  // Send five responses back to back while a lane's tag write holds its link
+  // port. The lane's tag write takes its link port as the first of two
   // invalidations arrives, so the second waits at the head for the first one's
   // INV_ACK while two write acknowledgements of other lanes and a third
   // invalidation come in behind it. The L1 acknowledgement that releases the
-  // tag write is swept over nine cycles around that point.
+  // tag write is swept over nine cycles around that point. The check was
+  // written to fill the lane's response queue to its last entry; since the
+  // link chains the lanes' requests, the port frees within about a cycle and
+  // no lane's queue reaches its fourth entry here.
   task automatic fill_response_queue(int lane);
     stress(100, 2, 2, 100, 3, 3, 100, 0);
     for (int offset = 0; offset < 9; offset++) begin

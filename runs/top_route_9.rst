@@ -1,0 +1,97 @@
+Top, run r23: tag requests chained under the lanes; r22's ECO
+==============================================================
+
+The build folder came back from the last session with the lane, r20b, r22
+and their sign-off runs in place, so the lane was not rebuilt.
+
+ECO on r22 with the flow's cells barred
+---------------------------------------
+
+``make top-eco TOP_WORK=build/top_r22 TOP_LANE_FINAL=1 TOP_CORES=10`` ran
+the corrected ECO script (the flow's ``DONT_USE_CELLS`` barred, hold
+buffers freed only for hold repair). In the session's view setup went from
+-447.0 to -212.7 ps and hold to +5.2 ps. Every net was routed again on its
+guides, and the router's one round left 31,109 violations (27,318 as
+routed). Sign-off of the result (``-D variant=eco``, parasitics, slack and
+electrical, build/signoff_top_r22eco2)::
+
+    fail setup/func/SS: -4.6927 ns, u_seq.seq_load_cap to u_lane0/seq_load_cap; 1320 of 17703 endpoints miss
+    fail slew/func/SS: 1354 pins over; worst wire48189/A 10.22 ns (at most 0.32)
+    fail capacitance/func/SS: 175 pins over; worst wire48594/Y 238.6 fF
+
+Routing every net again on a top whose router leaves tens of thousands of
+violations made it far worse, so the eco variant of r22 is not used, and
+the ECO stage waits for a top that routes cleanly.
+
+Cause of the crowding
+---------------------
+
+The router's 27,318 violations on r22 lie 85% between x = 500 and 700 um,
+on M2 (45%) and M3 (24%), in the spine's centre. The tag link took every
+lane's request payload (kind, line, mask and value, 175 bits) to registers
+there, so four request buses a side crossed the centre, against the plan's
+budget of about 600 east-west wires a side, which assumes the chained tag
+requests of the plan (Floorplan).
+
+Changes in r23
+--------------
+
+- RTL: each lane's misses and writes go to a stage under that lane, which
+  passes them inward lane to lane and merges equal lines; the centre merges
+  the two chains' heads. INV_ACKs still go straight to the centre
+  (doc/plan.rst). The lane is unchanged. The top bench and coverage pass.
+  The mutant draw moved, and the bench now catches 25 of 30 (pending row
+  ``vlsu:mutants:all``): the new survivor needs a write acknowledgement in
+  the fourth entry of lane 7's response queue, which monitors on the RTL
+  never saw filled in any run once the chains free a lane's port within
+  about a cycle. The check ``tag_races.response_queue_full`` no longer
+  reaches that entry either, and its comment now says so.
+- The first placement cut the top's scan chains west to east. The chains'
+  stages spread the tag link's flops over the whole spine, so a chain of
+  its clock group ran from lane 0 to the scan ports over lane 4:
+  ``scan_out[6]`` missed setup by 331.8 ps at placement. Each chain now
+  takes every n-th flop of its group by place and runs out from the ports
+  and back on each side (flow/top/scan_stitch.tcl).
+- A second placement kept each stage's copy of its lane's request, which
+  took the top to 6,700 scan flops and 280 flops a chain (250 allowed). The
+  stages now read their lane's request registers through the ports, which
+  sit beside them.
+- After the tree: the tree builder took the ctl_clk gate's clock pin for a
+  macro's and balanced it with 28 delay buffers (700 ps), and the gate's
+  enable missed hold by 597.4 ps against the divider::
+
+      781.04 ^ u_clocks.g_group[0].u_mux.u_select/Y
+     1523.96 ^ delaybuf_105_clk/Y     (28 delay buffers)
+     1696.25 ^ u_clocks.u_ctl_gate.u_gate/CLK
+     -597.41   slack (VIOLATED)
+
+  cts_post.tcl removes that chain. It also repairs scan_mode's net for the
+  group multiplexers' clones (r22's worst slew, 2.0 ns), and frees the hold
+  buffers only for hold repair.
+- Hold between clk and ctl_clk is repaired in one session a corner
+  (``make top-ctl-hold``): slow -333.2 to +16.0 ps (168 buffers), fast
+  -52.1 to +15.0 ps.
+
+Commands (the tree at 4 threads, global route at 8, routing at 12)::
+
+    make top-place TOP_WORK=build/top_r23 TOP_LANE_FINAL=1 TOP_CORES=4
+    make top-tree TOP_WORK=build/top_r23 TOP_LANE_FINAL=1 TOP_CORES=4
+    make top-post-tree TOP_WORK=build/top_r23 TOP_LANE_FINAL=1 TOP_CORES=8 TOP_POST_PLACE_STEPS=do-5_1_grt
+    make top-post-tree TOP_WORK=build/top_r23 TOP_LANE_FINAL=1 TOP_CORES=12 \
+      TOP_POST_PLACE_STEPS="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
+
+==============================  ==================  ==================
+figure                          r22                 r23
+==============================  ==================  ==================
+top flops, cells (placed)       --                  5,349, 44,647
+placement, setup (ideal clock)  --                  +11.7 ps
+clock tree, setup after repair  -32.0 ps            -45.9 ps
+tree's hold buffers             1,580               3,110
+global route overflow           6                   0
+global route demand             4,291,985           3,473,338
+global route wirelength         2,594,461 um        2,101,639 um
+global route, flow's setup      -362.7 ps           -232.1 ps
+==============================  ==================  ==================
+
+The worst path at global route is now the controller's response into the
+link's queue counts (``tc_rsp_*`` to ``u_tag_link.response_count``).
