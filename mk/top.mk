@@ -140,10 +140,13 @@ top-post-tree:
 # changed nets again and writes the eco variant to GDS. Sign-off reads it
 # with -D variant=eco.
 TOP_ECO_PARASITICS ?= $(TOP_WORK)/signoff_parasitics/parasitics
-TOP_ECO_ROUTE_ARGS ?= -verbose 1 -droute_end_iter 0
+# Only the changed nets are routed again, in up to five rounds: routing
+# every net again on r22, whose router had left 27,318 violations, took
+# sign-off setup to -4.69 ns (runs/top_route_9.rst).
+TOP_ECO_ROUTE_ARGS ?= -verbose 1 -droute_end_iter 4
 TOP_ECO_SETUP ?= 1
 TOP_ECO_HOLD ?= 1
-TOP_ECO_REROUTE_ALL ?= 1
+TOP_ECO_REROUTE_ALL ?= 0
 .PHONY: top-base-parasitics top-eco
 top-base-parasitics:
 	signoff run signoff/vlsu.toml -D top=$(TOP_WORK) -j $(TOP_CORES) --only parasitics \

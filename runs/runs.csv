@@ -80,3 +80,4 @@ top_eco_22,top,ECO on r22 as routed with the flow's cells barred (every net rout
 top_place_23,top,placement (tag requests chained under the lanes; scan chains folded about their ports),11.7,0.0,12.8,,,5687,44647,top_route_9.rst
 top_place_23,top,clock tree (gate's delay chain removed; ctl_clk hold one corner a session),-45.9,,15.0,,,,,top_route_9.rst
 top_place_23,top,global route (no repair after it),-232.1,-35756.5,-18.0,0,,,,top_route_9.rst
+top_route_23,top,routed in five detailed-route rounds (sign-off SS),-387.9,-60370,-16.2,0,5,,,top_route_9.rst

@@ -95,3 +95,83 @@ global route, flow's setup      -362.7 ps           -232.1 ps
 
 The worst path at global route is now the controller's response into the
 link's queue counts (``tc_rsp_*`` to ``u_tag_link.response_count``).
+
+Detailed routing
+----------------
+
+With no overflow the router got five rounds (flow/top/config.mk). At 12
+threads they took 78 minutes, with a peak of 30.4 GB::
+
+    round   violations
+    0       22,923      (r22's one round: 27,318)
+    1        3,854
+    2        2,610
+    3          113
+    4            5
+
+The routed picture (runs/top_route.png) is of r23's GDS, drawn without the
+M8 and M9 straps.
+
+Sign-off of r23 as routed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/vlsu.toml -D top=build/top_r23 -j 5 --only
+parasitics,slack,clocks,electrical --out build/top_r23/signoff_parasitics``:
+
+==============================  ==================  ==================
+figure                          r22                 r23
+==============================  ==================  ==================
+setup, func SS                  -447.0 ps (1,051)   -387.9 ps (454)
+setup, func TT                  -156.6 ps           -67.6 ps (47)
+setup, func FF                  -36.0 ps            met
+output setup, func SS           -106.3 ps           -12.7 ps (1)
+hold, func SS                   -208.0 ps (113)     -16.2 ps (2)
+hold, func FF                   -159.1 ps (334)     -21.0 ps (29)
+hold, shift SS                  -257.3 ps (2,475)   -324.2 ps (1,861)
+output hold, shift              -52.6 ps at SS      -16.8 ps at FF (121)
+slew pins over, SS              1,725               877
+capacitance pins over, SS       6                   91
+==============================  ==================  ==================
+
+The worst setup path is the controller's response data into the link's
+response queue. The port's input delay is 680 ps after the registers' mean
+clock arrival (944 ps), and the tree's hold repair put an HB4xp67 at the
+port, which drives 35 fF of wire to the spine in 474 ps::
+
+     1.6244 ^ input external delay
+     1.7033 ^ tc_rsp_data[63] (in)
+     2.1775 ^ hold40277/Y (HB4xp67_ASAP7_75t_R)
+     2.3836 ^ u_tag_link.response_data[63]$_DFFE_PP_/D
+    -0.3879   slack (VIOLATED)
+
+Hold between clk and ctl_clk is met at every corner; the two func hold
+misses at SS are a scan input and a tag controller input (-16.2 ps). In
+shift, hold still fails on the functional ports into the lanes, as in r22.
+
+The tree's hold buffers number 3,110 (r22: 1,580), and several of them sit
+at input ports and drive long wires, which also gives the worst slew pins.
+
+IR on VSS reads 2.323% at u_lane6 (993.96, 150.09 um), the same figure and
+place as r22, so the router's shorts (1,612 in r22, 2 in r23) were not its
+cause. A count of the top's grid vias inside each lane's outline on r23's
+database finds the same grid over every lane (VSS: 650 to 676 V6, 598 to
+621 V7, 506 to 529 V8), so the top's grid over lane 6 is not the difference
+either. What changed at lane 6 between r20b (0.74%) and r22 is not traced.
+
+ECO on r23
+----------
+
+``make top-eco TOP_WORK=build/top_r23 TOP_LANE_FINAL=1 TOP_CORES=6`` with
+the parasitics of the sign-off run above, routing only the changed nets
+(mk/top.mk now defaults to that, with five router rounds). In its session::
+
+    Top ECO, as routed: setup -382.7 ps, hold -20.1 ps, TNS -58833.7 ps
+    Top ECO, after slew repair: setup -229.7 ps, hold -20.1 ps, TNS -34574.1 ps
+    Top ECO, after setup repair: setup -18.7 ps, hold -20.1 ps, TNS -53.8 ps
+    Top ECO, after hold repair: setup -18.7 ps, hold 5.1 ps, TNS -56.8 ps
+    Top ECO: 15899 nets on 769 changed cells and 10930 cells beside them
+
+Both attempts were stopped at the start of detailed routing, when the
+machine had 1 to 3 GB left beside the sign-off runs, so the ECO has no
+routed result and no sign-off. Its session's -18.7 ps rests on sign-off's
+extraction of r23 with the new nets estimated from their wire loads.

@@ -95,7 +95,7 @@ Other targets:
 | `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start |
 | `make top-lane-swap TOP_LANE_FINAL=1` | the routed lane's abstract put in place of the placed lane's in a top placed on the latter, after a check that outline and pins agree |
 | `make top-post-place` | the placed top through clock tree, hold repair one corner a session (`make top-tree`), routing and GDS (`make top-post-tree`, `TOP_POST_PLACE_STEPS`), without synthesizing again |
-| `make top-base-parasitics`, `make top-eco` | sign-off's extraction of the routed top, and the ECO stage on it (`flow/top/eco.tcl`) into the eco variant; not yet run in its corrected form |
+| `make top-base-parasitics`, `make top-eco` | sign-off's extraction of the routed top, and the ECO stage on it (`flow/top/eco.tcl`) into the eco variant |
 | `make layout-top-drc-macros` | the top's DRC markers of M4.W.3 placed against the lanes' SRAMs (`LAYOUT_TOP_DRC`: a sign-off run's drc folder) |
 | `make signoff` | both levels from a clean checkout, `signoff run` on each and the project's own checks (hours) |
 | `make layout-lane`, `make layout-top` | utilization, SLVT and hold-buffer shares, chains, skew, flat timing and IR drop at 1.25 times |
@@ -125,6 +125,10 @@ beside the lane instead of the core reset from the spine's centre, which
 reached the die's ends 106 ps late, and the link's head registers are
 selected by the controller's ready alone; a lane assertion waits for the
 lane's port reset, which gate-level runs from random flop values needed.
+At commit 4cf9fbb (runs/top_route_9.rst) the tag link chains the lanes'
+misses and writes through a stage under each lane, as the plan's floorplan
+budget assumes, since every lane's payload running to the spine's centre
+left the router 27,318 violations there (r22).
 The lane's logic is unchanged.
 
 Closed: the specification, the review table with every finding's test or
@@ -143,41 +147,37 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   sign-off's IR at 1x passes (0.26% against 0.4%). Both rest on
   typical-only SRAM views and are estimates (runs/top_route_7.rst,
   runs/lane_eco_2.rst).
-- The last routed top (r22, runs/top_route_8.rst) fails sign-off: setup
-  -447 ps at SS (the tag link's response data to lane 0 through a
-  placement buffer chain whose stage the router detours to about 2.5
-  times its span in the spine's crowded band), output setup -106 ps, hold
-  -208 ps in func (scan paths into the AXI4-Lite registers) and -257 ps in
-  shift, output hold -53 ps in shift, 1,725 slew pins (worst the select of
-  two clones of a clock-group multiplexer), 7 port registers over their
-  skew limit (108 ps at FF), 1,612 LVS shorts and 3,808 shorts in the
-  routing check (no open net) from the router's 27,318 violations, and IR
-  on VSS (2.32% at lane 6 against 2%, where r20b on the
-  same grid read 0.74%; not traced yet). Routing the clock on M5 to M7 (r20b
-  laid 87% of it on M2 and M3) halved the port-register skew and the top's
-  own skew (128 ps against 302 ps). Constraints, crossings, gate-level
-  simulation, grid and power pass.
+- The last routed top (r23, runs/top_route_9.rst) chains the lanes' tag
+  requests, which took global routing to no overflow and let the router
+  finish in five rounds with 5 violations (r22: 27,318 after one round).
+  It fails sign-off on setup, -388 ps at SS (the tag controller's response
+  inputs, behind a hold buffer that the tree's repair put at the port), on
+  hold, -16 ps in func and -324 ps in shift (functional ports into the
+  lanes), on 877 slew and 91 capacitance pins, on 2 LVS shorts (r22:
+  1,612) and on IR on VSS (2.32% at lane 6 against 2%, the same figure as
+  r22, so the router's shorts were not its cause; not traced yet). Hold
+  between clk and ctl_clk, repaired one corner a session, is met. The ECO
+  for the routed top reached -18.7 ps of setup and +5.1 ps of hold in its
+  own session on r23.
 - DRC ran on r20b, on the tool's fifth of the die's windows: 11,993 judged
   markers in 21 rules, all but one class in the spine at the link's merge.
   All 9,274 markers of M4.W.3 lie over the lanes' SRAMs, which sign-off
   reads at the top as the empty cells of the lane's GDS rather than as the
   black boxes with LEF pins it uses at the lane's own sign-off; that item is
   a 'tool:' row in signoff/pending, and `make layout-top-drc-macros` stands
-  in for it. r22's DRC was not run.
+  in for it. The DRC of r22 and r23 was not run.
 - The ECO stage for the routed top (`make top-eco`, flow/top/eco.tcl) made
-  r22's timing far worse (setup -5.16 ns) since its session barred no cell
-  and its slew repair took the kit's weakest hold buffers as wire buffers.
-  The script is corrected and not run again. The lane's ECO also sets no
-  cell bar; its database of record holds no barred cell.
+  r22's timing worse twice: without a cell bar (setup -5.16 ns), and with
+  it but every net routed again over r22's crowded spine (setup -4.69 ns,
+  31,109 router violations). It now routes only the changed nets. The
+  lane's ECO also sets no cell bar; its database of record holds no barred
+  cell.
 - Run r19 (runs/top_route_6.rst), with repair after global routing, reads
   -210.9 ps of setup and -114.5 ps of hold there and is not routed in
   detail; r21 repeats its global route exactly.
 - In shift mode sign-off times the functional ports into the lanes and the
   top's D pins, which no flop takes while shifting; how to tell it so is
   open, and so are 334 real paths into SI and scan_in pins.
-- The plan's chained tag requests, merging next to the lanes, are not
-  built; the merge of all eight payloads at the centre is where global
-  routing and timing still fail.
 - The lane is 2.7 times and the top 1.8 times their planned cell counts at
   synthesis (56,925 and 29,790), so the lane is about 141 um square and the
   top 1,227.6 x 234.4 um against a planned 870 x 140 um.
