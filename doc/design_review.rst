@@ -132,8 +132,13 @@ protocol models document.
        (runs/top_route_2.rst). After the clock tree, a 54 um spine left
        2,866 (runs/top_route_3.rst), and a 70.2 um spine with each lane's
        payload registers on its own side of the centre 749, all at the
-       link's merge between x = 550 and 700 um (runs/top_route_4.rst), so
-       still open. Floorplan
+       link's merge between x = 550 and 700 um (runs/top_route_4.rst).
+       With the lanes' tag requests chained under the lanes, as the plan
+       assumed, r23's global route after the tree has no overflow and 19%
+       less demand than r22's, and the router finishes in five rounds with
+       5 violations (runs/top_route_9.rst). The die stays wider than the
+       plan's (1,227.6 um against about 870 um), so the finding stays
+       open. Floorplan
        check in CI holds the lane's pin sides; the top's channel widths are
        set in flow/top/floorplan.tcl.
    * - DR-11

@@ -148,6 +148,67 @@ Hold between clk and ctl_clk is met at every corner; the two func hold
 misses at SS are a scan input and a tag controller input (-16.2 ps). In
 shift, hold still fails on the functional ports into the lanes, as in r22.
 
+``clocks`` (51 minutes) puts 3 of the 1,060 port registers over 62.5 ps
+from their mean (74.5 ps at SS, a chain register under lane 4; r22: 7
+registers, 108.1 ps at FF), and finds 20 clock pins over the 60 ps slew
+limit at TT (177 ps at ``u_ctl.write_word[1]``, a leaf of the ctl_clk tree,
+which r22 met; not traced).
+
+The rest of the checks, drc and the function checks that CI runs left out
+(``--only lock,design,gatesim,size,equiv,rtl,structure,crossings,frozen,
+placement,macros,grid,routing,antenna,power,ir,lvs,corners,sdc,constrained,
+exceptions,rebuilt,levels,goals,faults,record -j 6``, 58 minutes,
+build/signoff_top_r23_rest):
+
+==================  ========  ====================================================
+check               verdict   r23
+==================  ========  ====================================================
+lock, design,       pass
+crossings,
+placement, grid,
+corners, macros,
+gatesim, power,
+rtl, size, equiv,
+structure, sdc,
+constrained,
+exceptions, levels
+lvs                 open      2 shorts: VSS to tc_rsp_data[59], VDD to net40247
+                              (r22: 1,612)
+routing             open      no open net; 2 shorts and 4 M6 short markers on V6 at
+                              the south edge of u_lane4 (620.3, 147.3 um), and 1 M3
+                              spacing marker (621.9, 63.7 um)
+ir                  open      VDD passes; VSS 2.323% at u_lane6 (2% allowed)
+goals               error     the bench's rate figures are not in a run without
+                              bench
+record              error     a run without --record writes no row
+==================  ========  ====================================================
+
+The two errors come from the checks left out of this run; the function
+checks passed in the CI run of commit 4332034 (10 passed, 0 failed).
+
+Own checks on r23 (``make layout-top`` on r23's database, build/layout_r23)::
+
+    FAIL hold share: 5187 hold buffers, 528.8 of 6460.3 um2 of cells, 8.19% (under 8%)
+    PASS slvt share: 3520 of 50568 cells SLVT, 7.0% (at most 25%)
+    PASS top chains: 24 chains, 5313 flops, longest 230 (at most 250)
+    PASS phase shares: 8 lanes and the top's own flops, each phase 20 to 30%
+    FAIL clock skew: func slow clk top, 5289 pins, 118.9 ps (at most 100)
+    FAIL clock skew: func fast clk top, 5289 pins, 110.3 ps (at most 100)
+    PASS clock skew: func slow ctl_clk top, 53 pins, 65.3 ps (at most 100)
+    FAIL flat timing: func slow setup, worst slack -397.9 ps, 2832 endpoints failing
+    FAIL flat timing: func slow hold, worst slack -6.9 ps, 2 endpoints failing
+    PASS flat timing: func fast setup, worst slack 89.9 ps
+    FAIL flat timing: func fast hold, worst slack -39.2 ps, 110 endpoints failing
+
+The hold-buffer share now fails: the tree's repair inserted 3,110 hold
+buffers, and the sessions of one corner each 168 at the slow corner and
+603 at the fast one, where 921 endpoints missed hold that the tree's
+two-corner session had not shown. Shift-mode skew through the lanes reads
+271.0 to 564.9 ps (r22: 340.8 to 495.8 ps). Flat timing in shift and the IR
+check at 1.25 times had not finished when this record was written, and the
+scan shift and reset simulations were not run on r23. DRC was not run on
+r23.
+
 The tree's hold buffers number 3,110 (r22: 1,580), and several of them sit
 at input ports and drive long wires, which also gives the worst slew pins.
 

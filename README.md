@@ -155,10 +155,14 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   hold, -16 ps in func and -324 ps in shift (functional ports into the
   lanes), on 877 slew and 91 capacitance pins, on 2 LVS shorts (r22:
   1,612) and on IR on VSS (2.32% at lane 6 against 2%, the same figure as
-  r22, so the router's shorts were not its cause; not traced yet). Hold
-  between clk and ctl_clk, repaired one corner a session, is met. The ECO
-  for the routed top reached -18.7 ps of setup and +5.1 ps of hold in its
-  own session on r23.
+  r22, so the router's shorts were not its cause; not traced yet), on 3
+  port registers over their skew limit (74.5 ps at SS) and 20 clock pins
+  over the clock slew limit at TT (a ctl_clk leaf, 177 ps). Hold between
+  clk and ctl_clk, repaired one corner a session, is met, but the own
+  check of the hold-buffer share now fails (8.19% against 8%), and the
+  top's skew reads 118.9 ps against 100. The ECO for the routed top
+  reached -18.7 ps of setup and +5.1 ps of hold in its own session on r23
+  and was stopped before routing for memory. DRC was not run on r23.
 - DRC ran on r20b, on the tool's fifth of the die's windows: 11,993 judged
   markers in 21 rules, all but one class in the spine at the link's merge.
   All 9,274 markers of M4.W.3 lie over the lanes' SRAMs, which sign-off
