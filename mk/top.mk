@@ -140,9 +140,11 @@ top-post-tree:
 # changed nets again and writes the eco variant to GDS. Sign-off reads it
 # with -D variant=eco.
 TOP_ECO_PARASITICS ?= $(TOP_WORK)/signoff_parasitics/parasitics
-# Only the changed nets are routed again, in up to five rounds: routing
-# every net again on r22, whose router had left 27,318 violations, took
-# sign-off setup to -4.69 ns (runs/top_route_9.rst).
+# Only the changed nets lose their wires, and the router gets up to five
+# rounds: routing every net again on r22, whose router had left 27,318
+# violations, took sign-off setup to -4.69 ns. The router's first round
+# still passes over the whole die, at about four minutes a tenth on r23
+# (runs/top_route_9.rst).
 TOP_ECO_ROUTE_ARGS ?= -verbose 1 -droute_end_iter 4
 TOP_ECO_SETUP ?= 1
 TOP_ECO_HOLD ?= 1

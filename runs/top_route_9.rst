@@ -232,7 +232,11 @@ the parasitics of the sign-off run above, routing only the changed nets
     Top ECO, after hold repair: setup -18.7 ps, hold 5.1 ps, TNS -56.8 ps
     Top ECO: 15899 nets on 769 changed cells and 10930 cells beside them
 
-Both attempts were stopped at the start of detailed routing, when the
-machine had 1 to 3 GB left beside the sign-off runs, so the ECO has no
-routed result and no sign-off. Its session's -18.7 ps rests on sign-off's
-extraction of r23 with the new nets estimated from their wire loads.
+The first two attempts were stopped as their router started, with 1 and 3
+GB of memory left beside the sign-off runs (the first by a memory guard).
+The third ran alone at 8 threads. Its router's first round passed over the
+whole die, not only the changed nets, at about four minutes a tenth (905
+violations at 10%), and it was stopped there for the session's time. So the
+ECO has no routed result and no sign-off, and its session's -18.7 ps rests
+on sign-off's extraction of r23 with the new nets estimated from their wire
+loads.

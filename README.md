@@ -162,7 +162,8 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   check of the hold-buffer share now fails (8.19% against 8%), and the
   top's skew reads 118.9 ps against 100. The ECO for the routed top
   reached -18.7 ps of setup and +5.1 ps of hold in its own session on r23
-  and was stopped before routing for memory. DRC was not run on r23.
+  and was stopped in its routing, for memory and then for time. DRC was
+  not run on r23.
 - DRC ran on r20b, on the tool's fifth of the die's windows: 11,993 judged
   markers in 21 rules, all but one class in the spine at the link's merge.
   All 9,274 markers of M4.W.3 lie over the lanes' SRAMs, which sign-off
