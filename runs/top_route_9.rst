@@ -204,10 +204,14 @@ The hold-buffer share now fails: the tree's repair inserted 3,110 hold
 buffers, and the sessions of one corner each 168 at the slow corner and
 603 at the fast one, where 921 endpoints missed hold that the tree's
 two-corner session had not shown. Shift-mode skew through the lanes reads
-271.0 to 564.9 ps (r22: 340.8 to 495.8 ps). Flat timing in shift and the IR
-check at 1.25 times had not finished when this record was written, and the
-scan shift and reset simulations were not run on r23. DRC was not run on
-r23.
+271.0 to 564.9 ps (r22: 340.8 to 495.8 ps). Flat timing in shift at the
+slow corner meets setup (+2888.6 ps) and misses hold by 362.0 ps on 2,297
+endpoints, D pins of lane flops behind functional ports
+(``u_lane0/u_tracker.g_port[0].entry[1]``), which no flop takes while
+shifting. Flat
+shift timing at the fast corner and the IR check at 1.25 times had not
+finished when this record was written, and the scan shift and reset
+simulations were not run on r23. DRC was not run on r23.
 
 The tree's hold buffers number 3,110 (r22: 1,580), and several of them sit
 at input ports and drive long wires, which also gives the worst slew pins.
