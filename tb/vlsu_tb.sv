@@ -2924,6 +2924,98 @@ module vlsu_tb;
         fail($sformatf("clk_div_phase turned over every %0d to %0d scan_clk cycles, not every 4", shortest, longest));
       end_check($sformatf("%0d turns of clk_div_phase, every %0d scan_clk cycles", turns, shortest));
     end
+
+    check_reset_on_scan_phases();
+  endtask
+
+  task automatic scan_clock(int cycles);
+    repeat (cycles) begin
+      #2.5 scan_clk = 1'b1;
+      #2.5 scan_clk = 1'b0;
+    end
+  endtask
+
+  // A core reset given with scan_mode at 1 reaches each lane on its own
+  // phase, so every lane must miss its line again afterwards. Each lane's
+  // elements fall on a line of their own, since the link sends one MISS for
+  // lanes that miss one line together.
+  task automatic check_reset_on_scan_phases();
+    logic [63:0] region = TAGGED_BASE + 64'h9000;
+    op_t load = blank_op();
+    longint misses_before;
+    longint misses_at_reset;
+    int line_count [8];
+    logic [31:0] value;
+
+    begin_check("control.core_reset_on_scan_phases");
+    ideal();
+    wait_quiet();
+    load.kind = KIND_STRIDED;
+    load.cap_elem = 1;
+    load.vl = 8;
+    load.stride = 64'h400;
+    load.address = region;
+
+    // Warm each lane's line, then load it again without a MISS
+    void'(add_op(load));
+    wait_quiet();
+    misses_before = total_misses;
+    void'(add_op(load));
+    wait_quiet();
+    if (total_misses != misses_before)
+      fail($sformatf("%0d MISS messages for lines that every lane holds", total_misses - misses_before));
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [63:0] line = (region + 64'(lane) * 64'h400) >> 10;
+      line_count[lane] = line_misses.exists(line) ? line_misses[line] : 0;
+    end
+
+    // Stop clk and start the phases
+    @(negedge clk);
+    clk_stopped = 1;
+    #(period_ns);
+    scan_mode = 1'b1;
+    scan_clock(24);
+
+    // Hold rst_n for four turns of each phase
+    $display("control.core_reset_on_scan_phases: rst_n asserted at %0t with scan_mode at 1", $realtime);
+    rst_n = 1'b0;
+    scan_clock(16);
+    if (tc_active || iss_ready || tc_rsp_ready || tc_req_valid || iss_cpl_valid || vrf_in_ready != 0 ||
+        vrf_out_valid != 0 || l1_req_valid != 0)
+      fail("a ready or valid output is not low while rst_n is asserted in scan mode");
+
+    // Release it while the phases still run
+    rst_n = 1'b1;
+    scan_clock(24);
+    if (!tc_active) fail("tc_active still low 24 scan_clk cycles after the release of rst_n");
+
+    // Return to clk
+    scan_mode = 1'b0;
+    #(period_ns);
+    clk_stopped = 0;
+    ctl_run_cycles = 0;
+
+    // Clear the scoreboard by hand, since no clk edge saw this reset
+    core_reset_entered();
+    expected_gen = !expected_gen;
+    sync_shadows();
+    misses_at_reset = total_misses;
+    idle(8);
+
+    // Reload the lines that every lane held
+    void'(add_op(load));
+    wait_quiet();
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [63:0] line = (region + 64'(lane) * 64'h400) >> 10;
+      int count = (line_misses.exists(line) ? line_misses[line] : 0) - line_count[lane];
+      if (count != 1)
+        fail($sformatf("lane %0d (scan_phase%0d) sent %0d MISS messages of its line after the reset, expected 1", lane,
+                       lane % 4, count));
+    end
+    axi_read(12'h014, value);
+    if (longint'(value) != total_misses - misses_at_reset)
+      fail($sformatf("TAG_MISSES reads %0d, %0d MISS messages since the reset", value, total_misses - misses_at_reset));
+    end_check($sformatf("%0d MISS messages for the 8 lanes' lines after the reset", total_misses - misses_at_reset));
   endtask
 
   task automatic run_random();

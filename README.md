@@ -45,7 +45,7 @@ estimates.
 | bench runs | all pass | all pass at each level | runs/lane_route_5.rst, runs/top_route_2.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% | runs/lane_route_5.rst |
 | lane mutants | 85% of all, 70% of control | 96.7%, 90% | runs/lane_route_5.rst |
-| top coverage and mutants | as the lane | coverage passes; mutants 26 of 30 (86.7%) in the draw over all modules and 20 of 20 in control logic, with the response-queue check in the tag_races run | runs/top_route_7.rst |
+| top coverage and mutants | as the lane | lines 99.79%, branches 99.64%; mutants 26 of 30 (86.7%) over all modules and 18 of 20 in control logic, with the core reset check in scan mode (control run) | runs/top_route_12.rst |
 | lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
 | lane setup at SS, routed | WNS at least 0 | +2.8 ps (sign-off, after the second ECO round); -9.0 ps after the first | runs/lane_eco_2.rst, runs/lane_route_5.rst |
