@@ -85,3 +85,5 @@ lane_route_7,lane,rebuilt from a clean build to its views (the ECO repeats the r
 top_place_24,top,placement (grid centred on the lanes; placed on the placed lane's views),8.4,0.0,33.6,,,5667,44476,top_route_11.rst
 top_place_24,top,clock tree (scan phases balanced; hold repaired one corner a session only),-42.6,,14.8,,,,,top_route_11.rst
 top_place_24,top,global route (no repair after it),-195.4,-34371.5,-106.8,0,,,,top_route_11.rst
+lane_route_7,lane,sign-off of the rebuilt lane (SIGNOFF PASS),2.8,,4.2,,0,,,top_route_12.rst
+top_route_24,top,routed in five detailed-route rounds (sign-off SS; no ECO after routing),-216.7,-50380,-115.6,0,17,6457,50679,top_route_12.rst

@@ -9,20 +9,19 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Routed lane partition](runs/lane_route.png)
 
-![Top, run r23, routed in five detailed-route rounds with 5 violations left, M8 and M9 straps not drawn](runs/top_route.png)
+![Top, run r24, routed in five detailed-route rounds with 17 violations left, M8 and M9 straps not drawn](runs/top_route.png)
 
 The design is **not signed off**. The lane partition is signed off: a whole
 `signoff run` of the routed lane after its second ECO round prints SIGNOFF
 PASS, setup +2.8 ps at SS and hold +4.2 ps at FF (run r5,
-runs/lane_eco_2.rst, runs/top_route_5.rst). The top is not: its last routed run
-(r23, with the lanes' tag requests chained and five rounds of detailed
-routing) fails sign-off in slack, electrical, clocks, LVS, routing and IR,
-and passes constraints, crossings, gate-level simulation, grid and power;
-DRC last ran on r20b (runs/top_route_9.rst, runs/top_route_8.rst). Its ECO
-was lost with its machine before it finished routing. r24, built again from
-the floorplan with a grid centred on the lanes and balanced scan phases,
-is globally routed without overflow and was not yet routed in detail when
-this was written (runs/top_route_10.rst, runs/top_route_11.rst).
+runs/lane_eco_2.rst, runs/top_route_5.rst), and the lane rebuilt from a
+clean folder passes again with the same figures (runs/top_route_12.rst).
+The top is not: its last routed run (r24, built again from the floorplan
+with a grid centred on the lanes and balanced scan phases, routed with no
+ECO after routing) fails a whole sign-off run in slack, electrical and LVS
+and passes IR, bench, coverage, mutants, equivalence, crossings, gate-level
+simulation, grid, placement and power (runs/top_route_12.rst,
+runs/top_route_11.rst).
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -58,16 +57,16 @@ estimates.
 | lane utilization | 53% | 57.3% of a 139.1 x 139.3 um core | runs/lane_eco_2.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_eco_2.rst |
 | top global route | no overflow | 0 (r24 and r23); 6 in r22, 749 in r14 | runs/top_route_11.rst, runs/top_route_9.rst, runs/top_route_8.rst |
-| top setup at SS, routed | WNS at least 0 | **-387.9 ps** (r23, sign-off, 454 endpoints; r22 -447.0 ps) | runs/top_route_9.rst |
-| SLVT share | at most 25% of cells | lane 10.3% routed, top 7.0% routed (r23) | runs/lane_eco_2.rst, runs/top_route_9.rst |
-| hold buffers | under 8% of cell area | lane 5.00%; top **8.19%** routed (r23), **8.57%** after hold repair (r24, not routed) | runs/lane_eco_2.rst, runs/top_route_9.rst, runs/top_route_11.rst |
+| top setup at SS, routed | WNS at least 0 | **-216.7 ps** (r24, sign-off, 559 endpoints, no ECO after routing; r23 -387.9 ps) | runs/top_route_12.rst, runs/top_route_9.rst |
+| SLVT share | at most 25% of cells | lane 10.3% routed, top 6.9% routed (r24) | runs/lane_eco_2.rst, runs/top_route_12.rst |
+| hold buffers | under 8% of cell area | lane 5.00%; top **8.57%** routed (r24; 41% of them on scan hops), 8.19% (r23) | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_9.rst |
 | scan chains | at most 250 flops | lane 36, longest 225; top 24, longest 229, each in its clock group (placed) | runs/lane_eco_2.rst, runs/top_route_4.rst |
-| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r23 | runs/lane_eco_2.rst, runs/top_route_10.rst |
+| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r24 (and r23) | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_10.rst |
 | phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
-| skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **118.9 ps** slow, 110.3 ps fast for clk across the top's four groups, ctl_clk 65.3 ps slow (r23; r22 128.0 ps) | runs/lane_eco_2.rst, runs/top_route_9.rst |
+| skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **169.9 ps** slow, 136.5 ps fast for clk across the top's four groups, ctl_clk 92.7 ps slow (r24; r23 118.9 ps) | runs/lane_eco_2.rst, runs/top_route_9.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.464% VDD, 0.523% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.039% and 0.046% shift (r20b's build); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass), **2.32% VSS** at lane 6 on r22 and r23 (fails 2%; sign-off draws each lane's current at one node on its centre line, which r24's grid now straddles with an M7 pair, not yet measured); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst, runs/top_route_10.rst |
-| four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r23 top netlist pass | runs/lane_eco_2.rst, runs/top_route_10.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.464% VDD, 0.523% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.039% and 0.046% shift (r20b's build); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass), 2.32% VSS at lane 6 on r22 and r23 (failed 2%), 1.72% VDD and 1.79% VSS on r24, whose grid straddles each lane's centre line with an M7 pair (pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst, runs/top_route_10.rst, runs/top_route_12.rst |
+| four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r24 and r23 top netlists pass | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_10.rst |
 
 ## Using the repository
 
@@ -149,35 +148,22 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   sign-off's IR at 1x passes (0.26% against 0.4%). Both rest on
   typical-only SRAM views and are estimates (runs/top_route_7.rst,
   runs/lane_eco_2.rst).
-- The last routed top (r23, runs/top_route_9.rst) chains the lanes' tag
-  requests, which took global routing to no overflow and let the router
-  finish in five rounds with 5 violations (r22: 27,318 after one round).
-  It fails sign-off on setup, -388 ps at SS (the tag controller's response
-  inputs, behind a hold buffer that the tree's repair put at the port), on
-  hold, -16 ps in func and -324 ps in shift (functional ports into the
-  lanes), on 877 slew and 91 capacitance pins, on 2 LVS shorts (r22:
-  1,612) and on IR on VSS (2.32% at lane 6 against 2%, the same figure as
-  r22; sign-off draws each lane's current at one node on its centre line,
-  and lane 6's fell midway between two VSS M7 straps, runs/top_route_10.rst), on 3
-  port registers over their skew limit (74.5 ps at SS) and 20 clock pins
-  over the clock slew limit at TT (a ctl_clk leaf, 177 ps). Hold between
-  clk and ctl_clk, repaired one corner a session, is met, but the own
-  check of the hold-buffer share now fails (8.19% against 8%), and the
-  top's skew reads 118.9 ps against 100. The ECO for the routed top
-  reached -18.7 ps of setup and +5.1 ps of hold in its own session on r23
-  and was stopped in its routing, for memory and then for time. A later
-  attempt, with the scan phases balanced and the tree trimmed ahead of it,
-  was lost with its machine in routing (runs/top_route_10.rst). DRC was
-  not run on r23.
-- r24 (runs/top_route_11.rst) rebuilds the top from its floorplan with an
-  M7 supply pair straddling every lane's centre line and three M9 straps
-  under every bump pad, and balances the scan phases after the tree (spread
-  at SS 434 to 126 ps for phase 0 and 315 to 16 ps for phase 3, on
-  placement's estimates). The tree trim made the clk spread wider (167.7 to
-  258.9 ps) and is left out. Hold repaired one corner a session only took
-  5,422 hold buffers (8.57%), more than r23. Global routing leaves no
-  overflow, setup -195.4 ps and hold -106.8 ps in the flow's view; detailed
-  routing had not finished when this was written.
+- The last routed top, r24 (runs/top_route_12.rst, runs/top_route_11.rst),
+  has an M7 supply pair straddling every lane's centre line and three M9
+  straps under every bump pad, which took sign-off's IR on VSS from 2.32%
+  (r23) to 1.79%. Its router left 17 violations after five rounds, 3 of
+  them shorts between signal nets, and no ECO has run on it since routing.
+  It fails sign-off on setup, -217 ps at SS (r23 -388 ps), where four hold
+  buffers of the single-corner hold sessions sit on the worst path, on
+  hold, -116 ps in func (a scan input into the late clock group 2) and
+  -157 ps in shift (functional ports into D pins), on 674 slew and 13
+  capacitance pins, and on 2 LVS shorts. The own checks read a hold-buffer
+  share of 8.57% (41% of the buffers on scan hops between the top's flops,
+  whose chain order ignores the clock tree's leaves) and a skew of 169.9 ps
+  (r23 118.9 ps). Hold repair one corner a session, against r23's repair in
+  the tree's own two-corner session, cost both area and setup. The ECO for
+  the routed top reached -18.7 ps of setup and +5.1 ps of hold in its own
+  session on r23 and has not yet finished on any routed top.
 - DRC ran on r20b, on the tool's fifth of the die's windows: 11,993 judged
   markers in 21 rules, all but one class in the spine at the link's merge.
   All 9,274 markers of M4.W.3 lie over the lanes' SRAMs, which sign-off
