@@ -160,7 +160,14 @@ into a D pin that no flop takes while shifting.
 
 The checks that passed: size, structure, bench, equiv, design, crossings,
 coverage, placement, gatesim, grid, rtl, parasitics, corners, macros,
-mutants (26 of 30) and power. The pending rows of output setup and output
+mutants (26 of 30), power, exceptions, constrained and sdc. ``clocks``
+(7,936 s) now meets the port registers' skew limit and the slew of the
+ctl_clk leaves that r23 missed, and finds one clock pin over the 60 ps slew
+limit at TT (70.5 ps at ``u_tag_link.ack_seen[6]``/CLK, in group 2, not
+traced). The routing and drc checks had not finished when this record was
+written. The DRC had judged 306 of its windows by 21:51 with no M4.W.3
+marker among them, where r20b had 9,274 over the lanes' SRAMs, but the
+'tool:' row stays until a finished run shows it. The pending rows of output setup and output
 hold were removed, since nothing fails under them.
 
 IR drop
@@ -203,3 +210,15 @@ was left out (runs/top_route_11.rst).
 shifted 312 of 312 chains in all four phases (1,186.6 s), and
 ``make reset-sim-netlist LEVEL=top`` on the same netlist passed with 1,016
 output checks and no unknown bit (305.2 s).
+
+Hold buffers the routed wires could spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe session on the routed lane, with its extraction at both corners,
+judged each hold buffer for removal. A buffer qualified if the worst hold
+path through it kept 20 ps at each corner without the buffer's delay. Only
+5 of its 3,449 hold buffers qualified, and ``remove_buffers`` refused even
+those (RSZ-0097), so they were taken out in the database instead. With so
+few to gain, the step was not added to the ECO. The share has to come down
+where the buffers come from, which is the chain order and the hold repair
+of one corner a session.

@@ -18,9 +18,10 @@ runs/lane_eco_2.rst, runs/top_route_5.rst), and the lane rebuilt from a
 clean folder passes again with the same figures (runs/top_route_12.rst).
 The top is not: its last routed run (r24, built again from the floorplan
 with a grid centred on the lanes and balanced scan phases, routed with no
-ECO after routing) fails a whole sign-off run in slack, electrical and LVS
-and passes IR, bench, coverage, mutants, equivalence, crossings, gate-level
-simulation, grid, placement and power (runs/top_route_12.rst,
+ECO after routing) fails a whole sign-off run in slack, electrical, clocks
+(one clock pin's slew) and LVS, and passes IR, bench, coverage, mutants, equivalence, crossings, gate-level
+simulation, grid, placement, power and the constraint checks; its routing
+and DRC checks had not finished when this was written (runs/top_route_12.rst,
 runs/top_route_11.rst).
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
@@ -170,7 +171,8 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   reads at the top as the empty cells of the lane's GDS rather than as the
   black boxes with LEF pins it uses at the lane's own sign-off; that item is
   a 'tool:' row in signoff/pending, and `make layout-top-drc-macros` stands
-  in for it. The DRC of r22 and r23 was not run.
+  in for it. The DRC of r22 and r23 was not run, and r24's had not
+  finished when this was written.
 - The ECO stage for the routed top (`make top-eco`, flow/top/eco.tcl) made
   r22's timing worse twice: without a cell bar (setup -5.16 ns), and with
   it but every net routed again over r22's crowded spine (setup -4.69 ns,
