@@ -164,10 +164,27 @@ mutants (26 of 30), power, exceptions, constrained and sdc. ``clocks``
 (7,936 s) now meets the port registers' skew limit and the slew of the
 ctl_clk leaves that r23 missed, and finds one clock pin over the 60 ps slew
 limit at TT (70.5 ps at ``u_tag_link.ack_seen[6]``/CLK, in group 2, not
-traced). The routing and drc checks had not finished when this record was
-written. The DRC had judged 306 of its windows by 21:51 with no M4.W.3
-marker among them, where r20b had 9,274 over the lanes' SRAMs, but the
-'tool:' row stays until a finished run shows it. The pending rows of output setup and output
+traced).
+
+The run ended at 9,650 s::
+
+    SIGNOFF FAIL vlsu (not signed off): 21 passed; failed: ir, drc, slack; open: routing, lvs, clocks, electrical
+
+ir and drc read as failed only because pending rows at 025cd1d stand over
+items that now pass (the VSS drop, and eleven DRC rule groups). Those rows
+are removed. ``routing`` finds the router's 3 shorts and its two M2
+end-of-line spacings with their keep-out markers. The DRC ran on 591 of the
+die's 2,952 windows. Every judged rule is clean except M4.W.3 (r20b had
+11,993 markers in 21 rules). M4.W.3 has 10,098 markers, and ``make
+layout-top-drc-macros LAYOUT_TOP_DRC=build/top_r24/signoff_full/drc``
+places all of them over the lanes' SRAMs::
+
+    drc nested macros: M4.W.3: 10098 of 10098 markers over the partitions' SRAMs
+    PASS drc nested macros: every marker of M4.W.3 lies over an SRAM inside a partition
+
+So signoff 1.6d still reads the SRAMs inside the lanes as empty cells. The
+'tool:' row was tried again on this run and stays. runs/signoff.csv holds
+the run's figures (``--record``). The pending rows of output setup and output
 hold were removed, since nothing fails under them.
 
 IR drop

@@ -19,10 +19,10 @@ clean folder passes again with the same figures (runs/top_route_12.rst).
 The top is not: its last routed run (r24, built again from the floorplan
 with a grid centred on the lanes and balanced scan phases, routed with no
 ECO after routing) fails a whole sign-off run in slack, electrical, clocks
-(one clock pin's slew) and LVS, and passes IR, bench, coverage, mutants, equivalence, crossings, gate-level
-simulation, grid, placement, power and the constraint checks; its routing
-and DRC checks had not finished when this was written (runs/top_route_12.rst,
-runs/top_route_11.rst).
+(one clock pin's slew), routing and LVS (3 router shorts), and passes IR,
+DRC outside the 'tool:' rule, bench, coverage, mutants, equivalence, crossings, gate-level
+simulation, grid, placement, power and the constraint checks
+(runs/top_route_12.rst, runs/top_route_11.rst).
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -165,14 +165,13 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   the tree's own two-corner session, cost both area and setup. The ECO for
   the routed top reached -18.7 ps of setup and +5.1 ps of hold in its own
   session on r23 and has not yet finished on any routed top.
-- DRC ran on r20b, on the tool's fifth of the die's windows: 11,993 judged
-  markers in 21 rules, all but one class in the spine at the link's merge.
-  All 9,274 markers of M4.W.3 lie over the lanes' SRAMs, which sign-off
-  reads at the top as the empty cells of the lane's GDS rather than as the
-  black boxes with LEF pins it uses at the lane's own sign-off; that item is
-  a 'tool:' row in signoff/pending, and `make layout-top-drc-macros` stands
-  in for it. The DRC of r22 and r23 was not run, and r24's had not
-  finished when this was written.
+- DRC of r24 ran on the tool's fifth of the die's windows. Every judged rule
+  is clean but M4.W.3, whose 10,098 markers all lie over the lanes' SRAMs
+  (r20b: 11,993 markers in 21 rules). Sign-off reads those SRAMs at the top
+  as the empty cells of the lane's GDS rather than as the black boxes with
+  LEF pins it uses at the lane's own sign-off. That item is a 'tool:' row in
+  signoff/pending, tried again on r24 with signoff 1.6d, and
+  `make layout-top-drc-macros` stands in for it.
 - The ECO stage for the routed top (`make top-eco`, flow/top/eco.tcl) made
   r22's timing worse twice: without a cell bar (setup -5.16 ns), and with
   it but every net routed again over r22's crowded spine (setup -4.69 ns,
