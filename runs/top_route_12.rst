@@ -223,6 +223,17 @@ not traced. The phase balance cells sit on the phase inputs of the scan
 multiplexers, not on clk's path, and the tree trim that aims at this spread
 was left out (runs/top_route_11.rst).
 
+In shift the phases through the lanes spread 174.6, 167.3, 211.3 and 87.5 ps
+at SS (phases 0 to 3; r23 271.0 to 564.9 ps), so the balance stage
+narrowed them, but only phase 3 passes. Phase 2 is held back by clock
+group 2's own tree (169.9 ps within the top's registers). Flat timing (the
+flow's extraction of the top, each lane's SPEF by path) reads func setup
+-414.9 ps at SS on 1,803 endpoints against sign-off's -216.7 ps on its own
+extraction with the lanes' views. That gap is new (r23: -397.9 against
+-387.9) and was not traced. Func hold reads -84.2 ps at SS and -95.2 ps at
+FF, and func setup at FF passes (+58.3 ps). Flat shift timing and IR at 1.25
+times were still running when this record was written.
+
 ``make scan-shift LEVEL=top TOP_FINAL=build/top_r24/results/asap7/vlsu/base``
 shifted 312 of 312 chains in all four phases (1,186.6 s), and
 ``make reset-sim-netlist LEVEL=top`` on the same netlist passed with 1,016
