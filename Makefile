@@ -7,6 +7,9 @@ all: lane-place top-place
 # The lane's database of record: the ECO stage's result on the routed lane
 LANE_VARIANT ?= eco
 
+# The top's database of record: the ECO stage's result on the routed top
+TOP_VARIANT ?= eco
+
 include $(wildcard mk/*.mk)
 
 clean:

@@ -83,11 +83,15 @@ E2     bound, alignment, permission and range checks
 E3     passing elements only: tag-bank arbitration and SRAM read; L1 request of
        a data load
 E4     tag compare, fault record; L1 request of a capability load or a store
-E5     fault record and tag bit registered at the partition outputs
+E5     fault record registered at the partition outputs
 =====  =========================================================================
 
-An indexed element's check and tag bit thus leave the partition at E5, within
-the six cycles required. A failing element takes its slot's cycle and goes no
+A failing element's check thus leaves the partition at E5 as its fault
+record, and a passing element's as its L1 request. A capability element's tag
+bit leaves only with its data beat on ``vrf_out_tag``, after the L1's answer
+and the return buffer, so it misses the six cycles required: the lane
+testbench's gather measures 14 cycles from the index to the beat at an L1 hit
+latency of 4, and 4 cycles to a fault record. A failing element takes its slot's cycle and goes no
 further: it never reaches a tag bank, allocates no entry and sends nothing, so
 nothing after it moves.
 

@@ -2,7 +2,7 @@
 
 SIMS_BUILD ?= build/sims
 LANE_FINAL ?= build/lane/results/asap7/vlsu_lane/$(LANE_VARIANT)
-TOP_FINAL ?= build/top/results/asap7/vlsu/base
+TOP_FINAL ?= build/top/results/asap7/vlsu/$(TOP_VARIANT)
 
 # Netlists and scan descriptions, the final ones unless given
 LEVEL ?= lane

@@ -3,7 +3,7 @@
 LAYOUT_OUT ?= build/layout
 LAYOUT_THREADS ?= 3
 LAYOUT_LANE ?= build/lane/results/asap7/vlsu_lane/$(LANE_VARIANT)
-LAYOUT_TOP ?= build/top/results/asap7/vlsu/base
+LAYOUT_TOP ?= build/top/results/asap7/vlsu/$(TOP_VARIANT)
 LAYOUT_MODES = func shift
 LAYOUT_CORNERS = slow fast
 

@@ -17,11 +17,11 @@ signoff-lane: lane-views
 	$(MAKE) --no-print-directory scan-shift LEVEL=lane || status=1; \
 	echo "signoff: lane checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
 
-# The top is built on the lane's final views
+# The top is built to its eco variant, whose database the hand-off comes from
 signoff-top: lane-views
 	@status=0; \
-	$(MAKE) --no-print-directory -j1 top-final TOP_LANE_FINAL=1 || status=1; \
-	signoff run signoff/vlsu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/vlsu || status=1; \
+	$(MAKE) --no-print-directory -j1 top-build || status=1; \
+	signoff run signoff/vlsu.toml -D variant=$(TOP_VARIANT) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/vlsu || status=1; \
 	$(MAKE) --no-print-directory layout-top || status=1; \
 	$(MAKE) --no-print-directory reset-sim-netlist LEVEL=top || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=top || status=1; \

@@ -171,7 +171,7 @@ TOP_ECO_HOLD ?= 1
 TOP_ECO_REROUTE_ALL ?= 0
 .PHONY: top-base-parasitics top-eco
 top-base-parasitics:
-	signoff run signoff/vlsu.toml -D top=$(TOP_WORK) -j $(TOP_CORES) --only parasitics \
+	signoff run signoff/vlsu.toml -D top=$(TOP_WORK) -D variant=base -j $(TOP_CORES) --only parasitics \
 	  --out $(TOP_WORK)/signoff_parasitics
 
 top-eco:
@@ -259,3 +259,30 @@ top-skew-trim: top-phase-balance
 	  TRIM_SPEF=$(TOP_CLOCK_SPEF_FF) TRIM_LANE_EARLY_PS=130 TRIM_LANE_LATE_PS=165 \
 	  run RUN_LOG_NAME_STEM=4_1_skew_trim_fast
 	cat $(TOP_CLOCK_DIR)/phase_balance_nets.txt $(TOP_CLOCK_DIR)/skew_trim_nets.txt > $(TOP_CLOCK_DIR)/prepared_nets.txt
+
+# Build the top from a clean folder to its eco variant, the database of record
+# The top is placed on the placed lane's abstract and its tree is built on
+# the views of the lane's global route, then the routed lane's abstract and
+# models go in before hold repair and routing, as in runs/top_route_13.rst.
+# Each stage keeps the thread count of the run of record, since the placer
+# and router repeat exactly only at a fixed one. The lane must be routed
+# (lane-views) first.
+TOP_PLACE_CORES ?= 4
+TOP_TREE_CORES ?= 8
+TOP_ROUTE_CORES ?= 13
+TOP_ECO_CORES ?= 12
+TOP_BUILD = $(MAKE) --no-print-directory -j1 TOP_WORK=$(TOP_WORK)
+.PHONY: top-build
+top-build:
+	$(TOP_BUILD) top-place TOP_CORES=$(TOP_PLACE_CORES) LANE_PLACED=$(CURDIR)/build/lane/placed.odb
+	$(TOP_BUILD) lane-views-early
+	$(TOP_BUILD) top-lane-swap TOP_LANE_FINAL=1 LANE_VIEWS=$(CURDIR)/build/lane/views_early TOP_CORES=$(TOP_PLACE_CORES)
+	$(TOP_BUILD) top-tree TOP_LANE_FINAL=1 LANE_VIEWS=$(CURDIR)/build/lane/views_early TOP_CORES=$(TOP_TREE_CORES)
+	$(TOP_BUILD) top-lane-reswap TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES)
+	$(TOP_BUILD) top-ctl-hold TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES) TOP_HOLD_IN=$(TOP_RESULTS)/4_cts.odb
+	$(TOP_BUILD) top-post-tree TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES) TOP_POST_PLACE_STEPS=do-5_1_grt
+	$(TOP_BUILD) top-post-tree TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ROUTE_CORES) \
+	  TOP_POST_PLACE_STEPS="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
+	$(TOP_BUILD) top-eco-drc-nets
+	$(TOP_BUILD) top-base-parasitics TOP_CORES=$(TOP_TREE_CORES)
+	$(TOP_BUILD) top-eco TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_EXTRA_NETS=$(TOP_WORK)/eco_drc_nets.txt

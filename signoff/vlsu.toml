@@ -10,11 +10,11 @@ design = "design.json"
 # the 60 minutes that a patience of 3 gives on the routed top (run r14)
 patience = 6
 
-# The routed top's folder and flow variant (eco after the routed ECO);
-# -D top=FOLDER -D variant=eco judges another run's results
+# The routed top after its ECO stage; -D variant=base judges the routed top,
+# -D top=FOLDER another run's results
 [vars]
 top = "build/top"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$top/results/asap7/vlsu/base/1_2_yosys.v"

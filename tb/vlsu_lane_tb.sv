@@ -1991,6 +1991,7 @@ module vlsu_lane_tb;
     operation op;
     operation measured[$];
     int worst_check;
+    int worst_record;
     int worst_request;
     int worst_beat;
     int first_taken;
@@ -2042,10 +2043,11 @@ module vlsu_lane_tb;
       fail($sformatf("%0d tag misses in the gather over warm lines", count_miss - misses_before));
 
     // E0 is the cycle after both slots took the element's index. A failing
-    // element's check leaves as its fault record. A passing element's tag bit
-    // can only leave with its L1 data, so its request and beat are reported
-    // beside the figure.
+    // element's check leaves as its fault record. A passing element's check
+    // leaves as its L1 request and its tag bit with its data beat, so the
+    // figure is the later of the two.
     worst_check = -1;
+    worst_record = -1;
     worst_request = -1;
     worst_beat = -1;
     first_taken = -1;
@@ -2071,26 +2073,33 @@ module vlsu_lane_tb;
           failing++;
           if (!record_cycle.exists(key))
             fail($sformatf("gather op %0d elem %0d has no fault record", op.serial, i));
-          else if (record_cycle[key] - e0 > worst_check)
-            worst_check = record_cycle[key] - e0;
+          else if (record_cycle[key] - e0 > worst_record)
+            worst_record = record_cycle[key] - e0;
         end else begin
-          if (request_cycle.exists(key) && request_cycle[key] - e0 > worst_request)
-            worst_request = request_cycle[key] - e0;
-          if (beat_cycle.exists(key) && beat_cycle[key] - e0 > worst_beat)
-            worst_beat = beat_cycle[key] - e0;
+          if (!request_cycle.exists(key) || !beat_cycle.exists(key))
+            fail($sformatf("gather op %0d elem %0d has no L1 request or no tag beat", op.serial, i));
+          else begin
+            if (request_cycle[key] - e0 > worst_request)
+              worst_request = request_cycle[key] - e0;
+            if (beat_cycle[key] - e0 > worst_beat)
+              worst_beat = beat_cycle[key] - e0;
+          end
         end
       end
     end
     $display("gather: %0d elements (%0d failing) taken in %0d cycles; index refused in %0d cycles, none offered in %0d",
              elements, failing, last_taken - first_taken + 1, count_stall, count_starve);
-    $display("gather: E0 to L1 pair request at most %0d cycles, E0 to tag beat at most %0d cycles (hit latency %0d)",
-             worst_request, worst_beat, l1_latency_max);
+    $display("gather: E0 to fault record at most %0d cycles, to L1 pair request at most %0d, to tag beat at most %0d (hit latency %0d)",
+             worst_record, worst_request, worst_beat, l1_latency_max);
     if (failing == 0)
       fail("gather measured no failing element");
     if (last_taken - first_taken + 1 > elements + 4)
       fail($sformatf("gather rate below one element per cycle: %0d elements in %0d cycles", elements, last_taken - first_taken + 1));
-    if (worst_check > 6)
-      fail($sformatf("index to check takes %0d cycles, more than 6", worst_check));
+    if (worst_record > 6)
+      fail($sformatf("index to fault record takes %0d cycles, more than 6", worst_record));
+    worst_check = worst_record > worst_beat ? worst_record : worst_beat;
+    if (worst_request > worst_check)
+      worst_check = worst_request;
 
     // Check that the pairs leave at one per cycle, a failing element taking its own cycle
     // Port 0's entries carry every pair, so at H = REQ_ENTRIES/2 each must be

@@ -41,7 +41,7 @@ estimates.
 | unit-stride rate | 128 B/cycle | 128 B/cycle | tb/vlsu_tb.sv test=workload, commit 89c7fc7 |
 | strided rate | 16 elements/cycle | 16 | tb/vlsu_tb.sv test=workload, commit 89c7fc7 |
 | indexed rate | 16 elements/cycle | 16 (capability gather 8, two slots each) | tb/vlsu_tb.sv test=workload, commit 89c7fc7 |
-| index to check at the lane outputs | at most 6 cycles | 4 | tb/vlsu_lane_tb.sv, runs/lane_route_5.rst (sign-off figure bench_index_check_cycles) |
+| index to check and tag bit at the lane outputs | at most 6 cycles | **14**, missed: a capability element's tag bit leaves only with its data beat at an L1 hit latency of 4; the check leaves in 4 (fault record) or 6 (L1 request) | tb/vlsu_lane_tb.sv gather workload (sign-off figure bench_index_check_cycles) |
 | bench runs | all pass | all pass at each level | runs/lane_route_5.rst, runs/top_route_2.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% | runs/lane_route_5.rst |
 | lane mutants | 85% of all, 70% of control | 96.7%, 90% | runs/lane_route_5.rst |
@@ -101,7 +101,8 @@ Other targets:
 | `make top-eco-drc-nets` | the signal nets of the router's last violations, for the ECO to route again (`TOP_ECO_EXTRA_NETS`) |
 | `make top-base-parasitics`, `make top-eco` | sign-off's extraction of the routed top, and the ECO stage on it (`flow/top/eco.tcl`) into the eco variant |
 | `make layout-top-drc-macros` | the top's DRC markers of M4.W.3 placed against the lanes' SRAMs (`LAYOUT_TOP_DRC`: a sign-off run's drc folder) |
-| `make signoff` | both levels from a clean checkout, `signoff run` on each and the project's own checks (hours) |
+| `make top-build` | the top from a clean folder to its eco variant in the order of the run of record: placed on the placed lane, tree on the lane's global-route views, the routed lane's views swapped in, hold, routing, sign-off's extraction and the ECO stage |
+| `make signoff` | both levels from a clean checkout to their eco variants, `signoff run` on each and the project's own checks (hours) |
 | `make layout-lane`, `make layout-top` | utilization, SLVT and hold-buffer shares, chains, skew, flat timing and IR drop at 1.25 times |
 | `make reset-sim`, `make scan-shift LEVEL=lane` | four-state reset simulation; shift through every chain of a netlist |
 | `make lane-report`, `make top-report` | timing and cell figures of the placed levels |
