@@ -81,9 +81,10 @@ is never checked and never fails. A capability load through a capability that
 lacks PERMIT_LOAD_CAP returns every loaded tag as 0 and is not a fault.
 
 A failing element never reaches the L1 or the tag controller, changes no
-tag-cache state, returns nothing to the register file, and delays no other
-element: every other element completes in the same cycle as it would if the
-failing element had passed. Elements after a failing one still complete.
+tag-cache state, returns nothing to the register file, and takes no tracking
+entry. It delays no other element, so no other element completes later than it
+would if the failing element had passed, and some can complete earlier.
+Elements after a failing one still complete.
 
 Capability decode
 ~~~~~~~~~~~~~~~~~
@@ -182,11 +183,13 @@ iss_cpl_cause     out  4      cause of element ``iss_cpl_elem``
 iss_cpl_elem      out  11     lowest failing element
 ================  ===  =====  ==================================================
 
-The unit accepts one operation per cycle while fewer than four are in flight
-and ``CTRL.ENABLE`` is 1. Completion has no ready; the issue side always takes
-it. ``iss_cpl_vl``, ``iss_cpl_cause`` and ``iss_cpl_elem`` are defined only in
-a cycle with ``iss_cpl_valid`` high, and may be unknown after reset until the
-first completion.
+The unit accepts one operation per cycle while its two-entry issue buffer has
+room and ``CTRL.ENABLE`` is 1. Up to nine operations can be accepted and not
+completed: two in the issue buffer, three in decode and set-up, and four
+holding an operation number. Completion has no ready; the issue side always
+takes it. ``iss_cpl_vl``, ``iss_cpl_cause`` and ``iss_cpl_elem`` are defined
+only in a cycle with ``iss_cpl_valid`` high, and may be unknown after reset
+until the first completion.
 
 Register file (``vrf_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,7 +499,10 @@ and controller messages of requests sent before the reset are dropped when
 they arrive after it. ``iss_ready`` rises within three clk cycles of the
 release of ``rst_n``, and an operation offered in the first cycle in which it
 is high is accepted. A core reset alone never stops ctl_clk, and AXI
-transfers go on through it; FLUSH written meanwhile is dropped.
+transfers go on through it. FLUSH written meanwhile is dropped, unless the
+write's ``bvalid`` rises no earlier than ``tc_active``, which is the case when
+its address and data are both taken no earlier than one clk cycle before the
+release of ``rst_n``. Such a flush follows the reset.
 
 Each lane's ``vrf_in_ready``, ``vrf_out_valid`` and ``l1_req_valid`` are
 gated by a three-flop synchronizer of that lane's own on ``rst_n``, placed

@@ -66,7 +66,7 @@ The sequencer accepts one operation per cycle into a two-entry skid buffer,
 decodes the capability over S1 and S2, sets the operation up in S3 (including
 the unit-stride range check), and broadcasts it from the S4 register to all
 lanes. Decode of the next operation overlaps the current one. Each operation
-gets a 2-bit number, and at most four are in flight.
+gets a 2-bit number, and at most four operations hold a number at once.
 
 Each lane generates its own element addresses and runs on its own, with its
 own stalls, but never more than four operations ahead of the slowest lane,
@@ -89,7 +89,7 @@ E5     fault record and tag bit registered at the partition outputs
 An indexed element's check and tag bit thus leave the partition at E5, within
 the six cycles required. A failing element takes its slot's cycle and goes no
 further: it never reaches a tag bank, allocates no entry and sends nothing, so
-nothing after it moves.
+nothing after it is delayed.
 
 Each lane registers one fault record per cycle. ``vlsu_fault_reduce`` takes the
 minimum per operation over the eight records and that operation's trim
