@@ -146,7 +146,8 @@ port               dir  width  function
 clk                in   1      core clock, 800 MHz
 rst_n              in   1      core reset, active low, asynchronous assertion
 ctl_rst_n          in   1      control reset, active low
-clk_div_phase      out  1      high in the clk cycle in which ctl_clk rises
+clk_div_phase      out  1      high in each clk cycle that begins with a
+                               rising edge of ctl_clk
 tc_active          out  1      low while the clk domain is in reset
 scan_clk           in   1      200 MHz shift clock, asynchronous to clk
 scan_en            in   1      shift enable
@@ -186,10 +187,12 @@ iss_cpl_elem      out  11     lowest failing element
 The unit accepts one operation per cycle while its two-entry issue buffer has
 room and ``CTRL.ENABLE`` is 1. Up to nine operations can be accepted and not
 completed: two in the issue buffer, three in decode and set-up, and four
-holding an operation number. Completion has no ready; the issue side always
-takes it. ``iss_cpl_vl``, ``iss_cpl_cause`` and ``iss_cpl_elem`` are defined
-only in a cycle with ``iss_cpl_valid`` high, and may be unknown after reset
-until the first completion.
+holding an operation number. Every accepted operation, reserved-kind and ``vl``
+0 ones included, takes the next operation number (0, 1, 2, 3, 0, ...) in issue
+order, starting at 0 after a core reset. Completion has no ready; the issue
+side always takes it. ``iss_cpl_vl``, ``iss_cpl_cause`` and ``iss_cpl_elem``
+are defined only in a cycle with ``iss_cpl_valid`` high, and may be unknown
+after reset until the first completion.
 
 Register file (``vrf_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,8 +229,10 @@ that starts at byte ``b`` of the word (unit), or bit 0 of the beat's element
 
 Output beats go to the register file in element order within each slot,
 operations in issue order, and have no ready. Masked-off and failing elements
-give no bytes, and a beat with no byte to write is not sent. For a capability
-load both slots of the lane send a beat with the element's tag.
+give no bytes, and a beat with no byte to write is not sent. With a
+unit-stride base that is not 8-byte aligned, a register word can come in two
+beats with disjoint byte enables, both with the word's first element. For a
+capability load both slots of the lane send a beat with the element's tag.
 
 L1 ports (``l1_``)
 ~~~~~~~~~~~~~~~~~~
@@ -270,8 +275,10 @@ carrying the lower address.
 
 Slot ``s`` of a lane numbers its requests with entries ``s*REQ_ENTRIES/2`` to
 ``(s+1)*REQ_ENTRIES/2 - 1``, in turn, and a capability pair carries slot 0's
-entry on both ports. A port waits at an entry that is still busy, so a long
-miss holds its port once the port's entries come round to it. An entry is
+entry on both ports. A replayed capability pair is offered again with the
+entry of its first request and does not move the turn. A port waits at an
+entry that is still busy, so a long miss holds its port once the port's
+entries come round to it. An entry is
 freed in the cycle of its response's data, and a request offered in that
 cycle can take it. The lane decides that offer from the header of the cycle
 before, so ``l1_req_valid`` depends on registers only.
@@ -313,9 +320,12 @@ applies them in arrival order.
   may be outstanding together. WRITE_ACKs return in the order of the writes.
 * INVALIDATE of a line is answered by exactly one INV_ACK of that line once
   every bank has dropped it and every capability-load element that had read a
-  tag of that line and not yet completed is marked for replay. INV_ACKs return
-  in the order of the invalidations. The controller sends no INVALIDATE while
-  ``tc_active`` is low, and applies no tag change of a line before every
+  tag of that line and whose L1 read is not yet answered is marked for replay.
+  An element whose L1 read was answered before the unit took the INVALIDATE is
+  not replayed. It keeps its data and the tag it read, so it can reach the
+  register file after the INV_ACK with the tag from before the round. INV_ACKs
+  return in the order of the invalidations. The controller sends no INVALIDATE
+  while ``tc_active`` is low, and applies no tag change of a line before every
   active unit has acknowledged its invalidation.
 
 Control (``ctl_``, AXI4-Lite on ``ctl_clk``)
@@ -345,6 +355,14 @@ offset   register      access  fields
 0x14     TAG_MISSES    ro      MISS messages sent to the controller
 0x18     ID            ro      0x564C5355
 =======  ============  ======  =================================================
+
+A read returns the registers as they stood one clk cycle before the edge
+that takes its address, so STATUS.BUSY does not yet show an operation
+accepted at that edge. TAG_MISSES counts a MISS one clk cycle after the
+controller takes it. A write acts on the unit at most two clk cycles after the
+edge at which its ``bvalid`` rises. ``iss_ready`` follows ENABLE at the second
+of those edges, so after a write that clears ENABLE an operation can still be
+accepted at the first two clk edges after ``bvalid`` rises.
 
 With ENABLE at 0 the unit accepts no operation and finishes those in flight.
 A flush waits until no operation is in flight, holds ``iss_ready`` low, clears
@@ -448,14 +466,17 @@ so a lane may still receive broadcasts in the two cycles after it lowers its
 ready. A lane therefore lowers it while it has room for fewer than three
 messages.
 It merges MISS and WRITE messages of one line from several lanes into one
-message to the controller, and a FILL is taken by every bank that waits for
-its line. A bank whose MISS has not yet been sent drops it when a FILL of its
-line arrives first. A bank sends no MISS for a line that it holds valid. The
-link keeps the lines of up to eight outstanding MISS messages and drops a
-MISS of one of them; with more lines outstanding a second MISS of a line can
-go out, and the controller answers each. For a unit-stride store a lane sends
-one tag write for each line whose granules it changes. A capability load may be replayed even where it read no tag of
-the invalidated line, since the lane marks by line. ``tag_rsp_ack`` is set in each lane whose write the acknowledged
+message to the controller, and a FILL is taken by every bank that waits for its
+line. A bank whose MISS has not yet been sent drops it when a FILL of its line
+arrives first. A bank sends no MISS for a line that it holds valid. The link
+keeps the lines of up to eight outstanding MISS messages and drops a MISS of
+one of them; with more lines outstanding a second MISS of a line can go out,
+and the controller answers each. A MISS is outstanding from when the link
+queues it until the line's FILL has been passed to the lanes, so one that the
+controller has not taken yet counts. For a unit-stride store a lane sends one
+tag write for each line whose granules it changes. A capability load may be
+replayed even where it read no tag of the invalidated line, since the lane
+marks by line. ``tag_rsp_ack`` is set in each lane whose write the acknowledged
 message contained. A lane answers INVALIDATE with an INV_ACK of the line, and
 the link sends one INV_ACK to the controller once all eight lanes have.
 
@@ -511,7 +532,8 @@ open on the third or fourth clk edge after its release, never before the clk
 domain's own two-flop synchronizer releases the lane.
 
 While the ctl_clk domain is in reset the AXI4-Lite ready and valid outputs are
-low, and CTRL returns to its reset value. Operations go on with ENABLE at 1.
+low, and CTRL returns to its reset value. FAULT, OPS, FAULTS and TAG_MISSES
+keep their values. Operations go on with ENABLE at 1.
 ``ctl_rst_n`` also resets the ctl_clk divider. The reset generation is cleared
 only while both resets are asserted, as at power-up, and toggles at every
 release of ``rst_n``. While ``ctl_rst_n`` is asserted, ctl_clk runs at the clk
