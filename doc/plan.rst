@@ -263,11 +263,11 @@ straight to or from registers in both levels, and ``tag_`` ports likewise.
 =========  ===============  ===================  =====================
 ports      top external     partition outside    partition inside
 =========  ===============  ===================  =====================
-vrf_       560 ps           620 ps               595 ps
-l1_        500 ps           560 ps               655 ps
-seq_       n/a              960 ps               255 ps
-flt_       n/a              1,000 ps             215 ps
-tag_       n/a              800 ps               415 ps
+``vrf_``   560 ps           620 ps               595 ps
+``l1_``    500 ps           560 ps               655 ps
+``seq_``   n/a              960 ps               255 ps
+``flt_``   n/a              1,000 ps             215 ps
+``tag_``   n/a              800 ps               415 ps
 =========  ===============  ===================  =====================
 
 The inside figure is the 1.25 ns period less the outside delay and the 35 ps
