@@ -490,13 +490,16 @@ asserted asynchronously and released through a two-flop synchronizer on clk.
 While the clk domain is in reset, ``iss_ready``, ``vrf_in_ready``,
 ``tc_rsp_ready``, ``tc_active``, every ``l1_req_valid``, ``tc_req_valid``,
 ``vrf_out_valid`` and ``iss_cpl_valid`` are low. Operations in flight are
-dropped without completion, every tag-cache line becomes invalid, the
-counters and FAULT clear, and the reset generation toggles, so L1 responses
-and controller messages of requests sent before the reset are dropped when
-they arrive after it. ``iss_ready`` rises within three clk cycles of the
-release of ``rst_n``, and an operation offered in the first cycle in which it
-is high is accepted. A core reset alone never stops ctl_clk, and AXI
-transfers go on through it; FLUSH written meanwhile is dropped.
+dropped without completion, every tag-cache line becomes invalid, and the
+counters and FAULT clear. The reset generation toggles once, in the cycle
+after the clk domain's synchronizer releases ``rst_n``, whatever
+``ctl_rst_n`` does, so L1 responses and controller messages of requests sent
+before the reset are dropped when they arrive after it. The generation has
+no reset value and is unknown after power-up, when no request is
+outstanding. ``iss_ready`` rises within three clk cycles of the release of
+``rst_n``, and an operation offered in the first cycle in which it is high is
+accepted. A core reset alone never stops ctl_clk, and AXI transfers go on
+through it; FLUSH written meanwhile is dropped.
 
 Each lane's ``vrf_in_ready``, ``vrf_out_valid`` and ``l1_req_valid`` are
 gated by a three-flop synchronizer of that lane's own on ``rst_n``, placed
@@ -506,12 +509,11 @@ domain's own two-flop synchronizer releases the lane.
 
 While the ctl_clk domain is in reset the AXI4-Lite ready and valid outputs are
 low, and CTRL returns to its reset value. Operations go on with ENABLE at 1.
-``ctl_rst_n`` also resets the ctl_clk divider. The reset generation is cleared
-only while both resets are asserted, as at power-up, and toggles at every
-release of ``rst_n``. While ``ctl_rst_n`` is asserted, ctl_clk runs at the clk
-rate, so that the control registers take their synchronous reset, and
-``clk_div_phase`` is high in every cycle; the AXI4-Lite outputs are low from at
-most one clk cycle after the assertion.
+``ctl_rst_n`` also resets the ctl_clk divider, but not the reset generation.
+While ``ctl_rst_n`` is asserted, ctl_clk runs at the clk rate, so that the
+control registers take their synchronous reset, and ``clk_div_phase`` is high
+in every cycle; the AXI4-Lite outputs are low from at most one clk cycle after
+the assertion.
 
 Scan
 ----

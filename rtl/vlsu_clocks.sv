@@ -121,13 +121,12 @@ module vlsu_clocks
     core_run_last <= core_run;
   end
 
-  // The control reset clears the generation only together with the core
-  // reset, as at power-up. Alone it must leave it, since L1 responses of
-  // running operations carry it.
+  // The generation has no reset. Requests of either value can still be out
+  // at any reset, so only toggling it at every release of the core reset
+  // keeps responses to them from being taken afterwards. Its power-up value
+  // is unknown, which is harmless because nothing is out then.
   always_ff @(posedge group_clk[0]) begin
-    if (!ctl_run && !core_run) begin
-      generation <= 1'b0;
-    end else if (core_run && !core_run_last) begin
+    if (core_run && !core_run_last) begin
       generation <= ~generation;
     end
   end

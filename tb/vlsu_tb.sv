@@ -884,10 +884,14 @@ module vlsu_tb;
     logic [63:0] address;
   } l1_response_t;
 
+  // a fill answered at its MISS carries the tags of that time
   typedef struct {
     logic [42:0] line;
     bit gen;
     longint due;
+    longint asked;
+    bit answered;
+    logic [63:0] tags;
   } fill_t;
 
   typedef struct {
@@ -975,6 +979,8 @@ module vlsu_tb;
   longint pair_alone_cycles = 0;
   longint stale_l1_responses = 0;
   longint stale_tc_responses = 0;
+  longint stale_on_busy_entries = 0;
+  longint stale_fills_on_waiting_lines = 0;
   longint inv_acks = 0;
   longint invalidations_sent = 0;
   longint tag_writes = 0;
@@ -1005,8 +1011,18 @@ module vlsu_tb;
   int since_release = -1;
   int ready_after_release = -1;
 
-  // reset generation as the resets set it
+  // reset generation, unknown until the first request after power-up and
+  // toggled at each release of rst_n
   bit expected_gen = 0;
+  bit gen_known = 0;
+  longint release_cycle = 0;
+
+  // the first L1 request's generation after a release, when a run asks
+  bit first_gen_wanted = 0;
+  bit first_gen = 0;
+
+  // MISSes answered at once, their FILLs held back on the way
+  bit answer_misses_at_once = 0;
 
   // ctl_clk as clk_div_phase shows it, and the AXI4-Lite outputs it times
   int ctl_reset_cycles = 0;
@@ -1230,6 +1246,14 @@ module vlsu_tb;
     int latency;
 
     l1_accepted++;
+    if (!gen_known) begin
+      expected_gen = s_l1_req_gen[p];
+      gen_known = 1;
+    end
+    if (first_gen_wanted) begin
+      first_gen = s_l1_req_gen[p];
+      first_gen_wanted = 0;
+    end
     if (s_l1_req_gen[p] != expected_gen)
       fail($sformatf("L1 port %0d request carries generation %0d, expected %0d", p, s_l1_req_gen[p], expected_gen));
     if (watch_armed && !we && a == watch_address) watch_armed = 0;
@@ -1336,6 +1360,10 @@ module vlsu_tb;
 
   function automatic void take_tc_request();
     logic [63:0] line = 64'(s_tc_req_line);
+    if (s_tc_req_kind != TREQ_INV_ACK && !gen_known) begin
+      expected_gen = s_tc_req_gen;
+      gen_known = 1;
+    end
     if (s_tc_req_kind != TREQ_INV_ACK && s_tc_req_gen != expected_gen)
       fail($sformatf("tag request carries generation %0d, expected %0d", s_tc_req_gen, expected_gen));
     case (s_tc_req_kind)
@@ -1348,6 +1376,9 @@ module vlsu_tb;
         fill.line = s_tc_req_line;
         fill.gen = s_tc_req_gen;
         fill.due = cycle + longint'(slow_lines.exists(line) ? slow_latency : $urandom_range(tc_latency_max, tc_latency_min));
+        fill.asked = cycle;
+        fill.answered = answer_misses_at_once;
+        fill.tags = tc_line(line);
         fills.push_back(fill);
       end
       TREQ_WRITE: begin
@@ -1398,7 +1429,15 @@ module vlsu_tb;
     if (script_released) script_taken.push_back(cycle);
     if (tc_offer_kind != TRSP_INVALIDATE && tc_rsp_gen != expected_gen) stale_tc_responses++;
     case (tc_offer_kind)
-      TRSP_FILL: ;
+      TRSP_FILL: begin
+        // a stale fill of a line that a MISS since the release waits for
+        if (tc_rsp_gen != expected_gen)
+          foreach (fills[k])
+            if (fills[k].line == tc_rsp_line && fills[k].asked >= release_cycle) begin
+              stale_fills_on_waiting_lines++;
+              break;
+            end
+      end
       TRSP_WRITE_ACK: begin
         void'(acks.pop_front());
         // invalidations of other lines right behind the acknowledgement
@@ -1480,7 +1519,7 @@ module vlsu_tb;
       tc_rsp_valid <= 1'b1;
       tc_rsp_kind <= TRSP_FILL;
       tc_rsp_line <= fill.line;
-      tc_rsp_data <= tc_line(64'(fill.line));
+      tc_rsp_data <= fill.answered ? fill.tags : tc_line(64'(fill.line));
       tc_rsp_gen <= fill.gen;
       tc_offer_kind = TRSP_FILL;
       return;
@@ -1631,10 +1670,6 @@ module vlsu_tb;
     // AXI runs on ctl_clk whatever the core reset does
     if (!s_clk_div_phase) step_axi();
 
-    // The generation clears while both resets are asserted, and toggles at
-    // each release of rst_n.
-    if (!rst_n && !ctl_rst_n) expected_gen = 1'b0;
-
     if (!rst_n) begin
       if (!in_reset) core_reset_entered();
       in_reset = 1;
@@ -1653,6 +1688,7 @@ module vlsu_tb;
       if (in_reset) begin
         in_reset = 0;
         expected_gen = !expected_gen;
+        release_cycle = cycle;
         reset_cycles = 0;
         since_release = 0;
         ready_after_release = -1;
@@ -1741,7 +1777,10 @@ module vlsu_tb;
         automatic l1_response_t response = l1_pending[p][k];
         l1_pending[p].delete(k);
         l1_rsp_valid[p] <= 1'b1;
-        if (!in_reset && response.gen != expected_gen) stale_l1_responses++;
+        if (!in_reset && response.gen != expected_gen) begin
+          stale_l1_responses++;
+          if (entry_halves[p / 2][int'(response.id)] > 0) stale_on_busy_entries++;
+        end
         l1_rsp_id[4*p +: 4] <= response.id;
         l1_rsp_gen[p] <= response.gen;
         l1_announced[p] = response;
@@ -2454,6 +2493,96 @@ module vlsu_tb;
     slow_latency = 300;
     if (stale_tc_responses == 0) fail("no stale fill or write acknowledgement reached the unit after the reset");
     end_check($sformatf("%0d stale tag-controller responses after the release", stale_tc_responses));
+
+    check_reset_generation("reset_core.both_resets_together", 0);
+    check_reset_generation("reset_core.ctl_then_core_reset", 1);
+  endtask
+
+  // A reset of both domains in mid-traffic, given together or the control
+  // reset first, must still change the generation. Reads of the old
+  // generation answer 80 cycles after acceptance, so they arrive while new
+  // reads hold their entries, and a FILL answered before the reset carries
+  // tags that another agent changed while the unit was in reset.
+  task automatic check_reset_generation(string name, bit control_first);
+    logic [63:0] line = control_first ? 64'h0035_0000 : 64'h0034_0000;
+    logic [63:0] region = DATA_BASE + (control_first ? 64'h6_0000 : 64'h4_0000);
+    longint stale_before = stale_l1_responses;
+    longint busy_before = stale_on_busy_entries;
+    longint fills_before = stale_fills_on_waiting_lines;
+    int outstanding;
+    bit old_gen;
+    int n;
+
+    begin_check(name);
+    wait_quiet();
+    stress(100, 80, 80, 100, 120, 120, 100, 0);
+    for (int g = 0; g < 64; g++) preset_tag(line + 64'(g) * 16, g % 2 == control_first);
+
+    // Send the capability load's MISS, answered at once
+    answer_misses_at_once = 1;
+    n = add_gather(1, 1, line, 32'h400);
+    ops[n].cap = CAP_WHOLE;
+    for (int wait_cycles = 0; wait_cycles < 200 && fills.size() == 0; wait_cycles++) @(negedge clk);
+    if (fills.size() == 0) fail($sformatf("the capability load of line %h sent no MISS", line >> 10));
+    answer_misses_at_once = 0;
+
+    // Start two loads of 1 KiB and let their reads build up
+    for (int k = 0; k < 2; k++) begin
+      op_t load = blank_op();
+      load.vl = 128;
+      load.address = region + 64'(k) * 64'h400;
+      n = add_op(load);
+    end
+    wait_issued(n - 1);
+    idle(30);
+    outstanding = l1_outstanding();
+    old_gen = expected_gen;
+    if (outstanding < 32) fail($sformatf("only %0d L1 reads outstanding at the reset", outstanding));
+
+    // Reset both domains between clock edges
+    #(period_ns * 0.3);
+    if (control_first) begin
+      ctl_rst_n = 1'b0;
+      idle(3);
+      ctl_rst_n = 1'b1;
+      idle(1);
+      rst_n = 1'b0;
+      for (int g = 0; g < 64; g++) preset_tag(line + 64'(g) * 16, g % 2 != control_first);
+      idle(3);
+      rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      for (int g = 0; g < 64; g++) preset_tag(line + 64'(g) * 16, g % 2 != control_first);
+      idle(4);
+      rst_n = 1'b1;
+      ctl_rst_n = 1'b1;
+    end
+
+    // Load 128 bytes and the changed line after the release
+    first_gen_wanted = 1;
+    begin
+      op_t load = blank_op();
+      load.vl = 16;
+      load.address = region + 64'h2000;
+      void'(add_op(load));
+    end
+    n = add_gather(1, 8, line, 32'h400);
+    ops[n].cap = CAP_WHOLE;
+    wait_quiet();
+    check_memory();
+
+    if (first_gen_wanted) fail("no L1 request after the release");
+    else if (first_gen == old_gen)
+      fail($sformatf("first L1 request after the reset carries generation %0d, that of the %0d reads outstanding",
+                     first_gen, outstanding));
+    if (stale_on_busy_entries == busy_before)
+      fail("no stale L1 response met an entry that a new request holds");
+    if (stale_fills_on_waiting_lines == fills_before)
+      fail("no stale FILL arrived while a MISS of its line since the release waited");
+    end_check($sformatf("%0d reads of generation %0d outstanding, first request after the release generation %0d, %0d stale responses (%0d on busy entries), %0d stale FILLs on a waited line",
+                        outstanding, old_gen, first_gen, stale_l1_responses - stale_before,
+                        stale_on_busy_entries - busy_before, stale_fills_on_waiting_lines - fills_before));
   endtask
 
   task automatic run_reset_ctl();
