@@ -91,11 +91,18 @@ the six cycles required. A failing element takes its slot's cycle and goes no
 further: it never reaches a tag bank, allocates no entry and sends nothing, so
 nothing after it moves.
 
-Each lane registers one fault record per cycle. ``vlsu_fault_reduce`` takes the
-minimum per operation over the eight records and that operation's trim
-register as a flat all-pairs comparison and writes the trim register in the
-same cycle. This path and the broadcast register each cross the row in one
-cycle, about 430 um from the centre of the spine.
+Each lane registers one fault record per cycle at its outputs.
+``vlsu_fault_reduce`` takes the minimum per operation over the eight records
+and that operation's trim register as a flat all-pairs comparison, straight
+from the lanes' output registers, and writes the trim register in the cycle
+after the lanes register their records. This path and the broadcast register
+each cross the row in one cycle, about 430 um from the centre of the spine. A
+lane reports an operation done only after its last record, and the done
+reports also go straight to the sequencer, so the trim register is final
+when the last report arrives. The operation's ``iss_cpl_valid`` is high two
+cycles after the last lane's done report. On an idle unit, an indexed load of
+one element has ``iss_cpl_valid`` in E10 if the element fails, and five
+cycles after its register-file beat if it passes.
 
 Clocks and modes
 ----------------
@@ -226,13 +233,12 @@ crosses the centre instead of four, as the floorplan's budget of about 600
 east-west wires a side assumes. Until run r23 every lane's payload ran to
 registers at the centre, and the router left 27,318 violations at the link's
 merge (runs/top_route_8.rst, runs/top_route_9.rst). The link's merge registers
-and the spine's registers of the lanes' fault records and done reports are
-held on a grid 200 um wide at the spine's centre through global placement
+are held on a grid 200 um wide at the spine's centre through global placement
 (flow/top/fence.tcl), since the placer otherwise drew them toward the lanes.
 Holding the link's other registers there too overflowed global routing at the
 centre (runs/top_route_2.rst).
 
-Three paths that cross the row in one cycle were split or shortened
+Two paths that cross the row in one cycle were split or shortened
 (runs/top_route_2.rst). The link's request queue keeps its oldest request in
 head registers that drive the ``tc_`` outputs directly, with a spare entry
 behind them, so the controller sees the same requests in the same cycles.
@@ -241,9 +247,7 @@ controller's late ready only selects between the two, which took the
 queue's paths from -79.5 ps to out of the worst twenty at placement
 (runs/top_route_4.rst). The link's response ready counts an offer as taken whenever ready is high,
 so the controller's late valid reaches only the queue's pointers and counts;
-an idle offer can hold ready low for a cycle. And the spine registers the
-lanes' fault records before the first-fault reduction, with the lanes' done
-reports delayed alike, since a lane reports done only after its last record.
+an idle offer can hold ready low for a cycle.
 
 Budgets
 -------
@@ -253,8 +257,10 @@ Port budgets
 
 A partition's ``vrf_`` and ``l1_`` ports pass through the spine to the top's
 ports. Their budgets at the partition are the top's external delays plus about
-60 ps of spine feedthrough. The ``seq_`` inputs and ``flt_`` outputs go
-straight to or from registers in both levels, and ``tag_`` ports likewise.
+60 ps of spine feedthrough. The ``seq_`` inputs and ``tag_`` ports go
+straight to or from registers in both levels. The ``flt_`` outputs leave the
+partition from registers and reach the trim registers at the top through the
+first-fault reduction.
 
 =========  ===============  ===================  =====================
 ports      top external     partition outside    partition inside

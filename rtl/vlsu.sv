@@ -141,12 +141,6 @@ module vlsu
   logic [NUM_LANES-1:0][OPN_W-1:0]  flt_opn;
   logic [NUM_LANES-1:0][ELEM_W-1:0] flt_elem;
   logic [NUM_LANES-1:0][3:0]        flt_cause;
-  logic [NUM_LANES-1:0]             lane_done_q;
-  logic [NUM_LANES-1:0][OPN_W-1:0]  lane_done_opn_q;
-  logic [NUM_LANES-1:0]             flt_valid_q;
-  logic [NUM_LANES-1:0][OPN_W-1:0]  flt_opn_q;
-  logic [NUM_LANES-1:0][ELEM_W-1:0] flt_elem_q;
-  logic [NUM_LANES-1:0][3:0]        flt_cause_q;
 
   // Lane tag messages
   logic [NUM_LANES-1:0]              tag_req_valid;
@@ -269,37 +263,13 @@ module vlsu
     .seq_op_done   (seq_op_done),
     .lane_req      (lane_req),
     .lane_req_opn  (lane_req_opn),
-    .lane_done     (lane_done_q),
-    .lane_done_opn (lane_done_opn_q),
-    .flt_valid     (flt_valid_q),
-    .flt_opn       (flt_opn_q),
-    .flt_elem      (flt_elem_q),
-    .flt_cause     (flt_cause_q)
+    .lane_done     (lane_done),
+    .lane_done_opn (lane_done_opn),
+    .flt_valid     (flt_valid),
+    .flt_opn       (flt_opn),
+    .flt_elem      (flt_elem),
+    .flt_cause     (flt_cause)
   );
-
-  // Register the lanes' fault records and done reports at the spine
-  // A record from an end lane crosses up to 560 um of spine before the
-  // first-fault reduction, which left that path 174 ps short in one cycle
-  // (runs/top_route_2.rst). The done reports are delayed with the records,
-  // since a lane reports done only after its last record and the sequencer
-  // completes an operation on the done report against trim registers that
-  // the operation's records must already have updated.
-  always_ff @(posedge group_clk[1]) begin
-    if (!core_run) begin
-      flt_valid_q <= '0;
-      lane_done_q <= '0;
-    end else begin
-      flt_valid_q <= flt_valid;
-      lane_done_q <= lane_done;
-    end
-  end
-
-  always_ff @(posedge group_clk[1]) begin
-    flt_opn_q <= flt_opn;
-    flt_elem_q <= flt_elem;
-    flt_cause_q <= flt_cause;
-    lane_done_opn_q <= lane_done_opn;
-  end
 
   // Tag-controller link, clock group 2
   vlsu_tag_link u_tag_link (

@@ -999,6 +999,10 @@ module vlsu_tb;
   // 0 elements, 1 capability elements, 2 load bytes, 3 store bytes
   int rate_kind = 0;
 
+  // the last index or store word taken, and the last register-file beat
+  longint input_taken_at = 0;
+  longint beat_seen_at = 0;
+
   // completion timing records
   bit recording = 0;
   int record_base = 0;
@@ -1223,6 +1227,7 @@ module vlsu_tb;
     else if (ops[n].opn != opn)
       fail($sformatf("op %0d slot %0d beat carries operation number %0d, earlier beats %0d", n, p, opn, ops[n].opn));
     if (recording) record_times[longint'(n - record_base) * 65536 + longint'(elem) * 16 + p] = cycle - record_start;
+    beat_seen_at = cycle;
   endfunction
 
   function automatic void check_held_request(int p);
@@ -1749,7 +1754,10 @@ module vlsu_tb;
       // register-file input beats
       for (int p = 0; p < 16; p++) begin
         automatic bit taken = vrf_in_valid[p] && s_vrf_in_ready[p];
-        if (taken) void'(input_beats[p].pop_front());
+        if (taken) begin
+          void'(input_beats[p].pop_front());
+          input_taken_at = cycle;
+        end
         if ((!vrf_in_valid[p] || taken) && input_beats[p].size() > 0 && $urandom_range(99) < rf_valid_percent &&
             !rf_hold[p]) begin
           vrf_in_valid[p] <= 1'b1;
@@ -2295,6 +2303,48 @@ module vlsu_tb;
     check_unit_window_end();
     check_failing_element_timing();
     check_held_lane_fault();
+    check_completion_latency();
+  endtask
+
+  // Time a lone element's completion on an idle unit. A failing element's
+  // record goes through the first-fault reduction, so its operation has
+  // iss_cpl_valid in E10; a passing one's five cycles after its register-file
+  // beat. The index is held back until the lane has the operation, so that
+  // it enters the slot at once. Both times are counted between the cycles
+  // in which the unit's outputs show the events.
+  task automatic check_completion_latency();
+    longint fault_latency;
+    longint pass_latency;
+    int n;
+    begin_check("faults.completion_latency");
+    ideal();
+    for (int pass = 0; pass < 2; pass++) begin
+      op_t load = blank_op();
+      wait_quiet();
+      load.kind = KIND_INDEXED;
+      load.vl = 1;
+      load.index_base = pass == 0 ? GUARD_ABOVE - DATA_BASE + 64'h400 : 64'h400;
+      rf_hold = 16'h0001;
+      n = add_op(load);
+      wait_issued(n);
+      idle(20);
+      rf_hold = '0;
+      wait_idle();
+
+      // E0 begins at the edge that takes the index
+      if (pass == 0) begin
+        fault_latency = ops[n].completed_at - 1 - input_taken_at;
+        if (!ops[n].fault) fail("the failing element did not fault");
+        if (fault_latency != 10)
+          fail($sformatf("iss_cpl_valid of a failing element in E%0d, expected E10", fault_latency));
+      end else begin
+        pass_latency = ops[n].completed_at - beat_seen_at;
+        if (pass_latency != 5)
+          fail($sformatf("iss_cpl_valid %0d cycles after a passing element's beat, expected 5", pass_latency));
+      end
+    end
+    end_check($sformatf("iss_cpl_valid in E%0d with a fault, %0d cycles after the beat without",
+                        fault_latency, pass_latency));
   endtask
 
   // The unit-stride window ends at each word of a row in turn, at the top of
