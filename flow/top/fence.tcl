@@ -1,17 +1,17 @@
 # Hold the tag link's merge registers at the spine's centre
 #
 # The link merges the heads of its two request chains, each head under the
-# lane beside the centre, and the lanes' fault records, and a placer left
-# free drew these registers toward the lanes (runs/top_route_2.rst). They
-# are therefore set out on a grid 200 um wide in the spine, centred on the
-# channel between lanes 3 and 4, and held there through global placement,
-# so that the merge's logic gathers round them; they are freed for
-# legalization and repair afterwards (global_place_post.tcl). Holding every
-# register of the link there overflowed global routing at the centre
-# (40,794). A placement region would serve as well, but the global placer
-# counted 15,520 um2 of fixed cells into a 10,260 um2 region and diverged.
-# The chains' own registers are left to the placer, which puts each stage
-# under its lane (runs/top_route_9.rst).
+# lane beside the centre, and the sequencer reduces the lanes' fault records
+# into its trim registers. A placer left free drew these registers toward the
+# lanes (runs/top_route_2.rst). They are therefore set out on a grid 200 um
+# wide in the spine, centred on the channel between lanes 3 and 4, and held
+# there through global placement, so that the merge's logic gathers round
+# them; they are freed for legalization and repair afterwards
+# (global_place_post.tcl). Holding every register of the link there overflowed
+# global routing at the centre (40,794). A placement region would serve as
+# well, but the global placer counted 15,520 um2 of fixed cells into a 10,260
+# um2 region and diverged. The chains' own registers are left to the placer,
+# which puts each stage under its lane (runs/top_route_9.rst).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,9 +24,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set bottom [expr {[$core yMin] + $row_height}]
 set top [expr {[$west yMin] - round(2.16 * $dbu)}]
 
-# The link's merge registers, and the spine's registers of the lanes' fault
-# records and done reports, which feed the first-fault reduction beside it
-set held {u_tag_link.merge_* flt_*_q* lane_done*_q*}
+# The link's merge registers, and the sequencer's trim registers, which the
+# first-fault reduction writes from the lanes' records in one cycle
+set held {u_tag_link.merge_* u_seq.trim_*}
 set flops {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
