@@ -89,9 +89,9 @@ protocol models document.
      - A store held back by a tag miss in one lane is overtaken by a later
        load of the same address in another lane, which returns old data.
      - high
-     - Loads wait until every earlier store has all L1 requests accepted in
-       every lane, and stores likewise. The L1 serves one address in
-       acceptance order.
+     - Loads wait until every earlier store that can share a granule with
+       them has all L1 requests accepted in every lane, and stores likewise.
+       The L1 serves one address in acceptance order.
      - tb/vlsu_tb.sv run test=ordering, checks ordering.dr7_store_then_load
        and ordering.dr7_load_then_store, one lane held by a tag miss.
    * - DR-8
@@ -200,8 +200,9 @@ protocol models document.
      - make model, tag_protocol.m, runs tag_case_reserve and
        tag_case_replay_stores. Open: the reservation is not built, so the race
        between two units stands. The same race inside one unit is closed by
-       the rule that a store looks up its tags only after every earlier store
-       has completed: tb/vlsu_tb.sv run test=ordering, check
+       the rule that a store looks up its tags only after every earlier
+       capability store that can share a granule with it has completed:
+       tb/vlsu_tb.sv run test=ordering, check
        ordering.data_store_and_tag_set.
    * - R2-2
      - The two halves of a capability, sent as separate L1 requests, can mix
@@ -216,15 +217,17 @@ protocol models document.
      - With independent lanes, an older store to an address can land after a
        younger one.
      - high
-     - A store waits until every earlier operation has all L1 requests
-       accepted in every lane (interface specification).
+     - A store waits until every earlier operation that can share a granule
+       with it has all L1 requests accepted in every lane (interface
+       specification).
      - tb/vlsu_tb.sv run test=ordering, check
        ordering.older_store_after_younger.
    * - R2-4
      - A capability load replayed by an invalidation reads again after a
        younger store has written the same address.
      - high
-     - A store waits until every earlier load has completed.
+     - A store waits until every earlier load that can share a granule with
+       it has completed.
      - make model, tag_protocol.m, run tag_case_store_order. tb/vlsu_tb.sv run
        test=tag_races, check tag_races.replay_before_younger_store.
    * - R2-5

@@ -387,6 +387,8 @@ seq_flush            in   1      invalidate every tag-cache line
 seq_req_done         in   4      operation n has all L1 requests accepted in
                                  every lane
 seq_op_done          in   4      operation n is complete in every lane
+seq_overlap          in   4      operation n can share a granule with the
+                                 broadcast one
 seq_lane_req         out  1      this lane has all requests of an operation
                                  accepted
 seq_lane_req_opn     out  2      its operation number
@@ -461,6 +463,15 @@ Ordering
 
 These are the outcomes where requests meet on one address or resource.
 
+At set-up the sequencer finds the 16-byte granules that the passing elements
+of an operation can touch. For a unit-stride operation these are the granules
+of its ``vl`` elements from the address. For a strided or indexed operation
+they are the granules of the capability's bounds below 2^53. With the
+broadcast, each lane gets ``seq_overlap``, the operations still holding a
+number whose granules meet these. Two operations that share no granule are
+not ordered against each other, and the rules below apply only to operations
+that can share a granule.
+
 * Operations of one kind overlap. Within one operation, elements on one
   address complete in any order, and so do the indexed and strided elements
   of a store that write one address (the order is free).
@@ -470,13 +481,16 @@ These are the outcomes where requests meet on one address or resource.
 * A store's L1 requests wait until every earlier operation has had all its L1
   requests accepted in every lane and every earlier load has completed. Of two
   stores to one address, the later one's data remains.
-* A capability load, and a store that reads tags, waits until every earlier
-  tag write of this unit is acknowledged. A store also looks up its tags only
-  once every earlier store of the unit has completed, so that it sees the tags
-  that those stores set.
+* A store, and a capability load, looks up its tags only once every earlier
+  capability store has completed. A capability load, and a store that reads
+  tags, therefore sees the tags that every earlier store of the unit leaves.
+  Its MISS can reach the controller while an earlier tag write of the unit is
+  unacknowledged, and tag writes of different granules can reach the
+  controller in any order.
 * A data store that clears a tag sends its L1 write only after the tag write
   is acknowledged. A capability store that sets a tag sends the tag write only
-  after the L1 acknowledges its data.
+  after the L1 acknowledges its data. A lane has at most one tag write
+  outstanding, and its elements that read tags wait until it is acknowledged.
 * Two slots of a lane on one tag bank and different lines conflict, and the
   younger element waits one cycle. Two slots on the same line share one read.
 * A fill that waits for its bank's SRAM port holds later responses behind it.

@@ -68,7 +68,9 @@ The unit runs two operation slots. Each operation is a capability load, a data
 store, a capability store of a tagged capability, or a masked unit-stride
 store. A single-element operation may use either lane and either granule, and
 a unit-stride store places granule ``g`` in lane ``g``. The ordering gates of
-the interface specification, section Ordering, hold between the slots. A core
+the interface specification, section Ordering, hold between the slots as for
+operations that can share a granule, so the model does not cover operations
+that run without waiting for each other because they share none. A core
 reset drops the unit's state, toggles the generation and lowers
 ``tc_active``.
 

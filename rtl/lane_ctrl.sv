@@ -29,6 +29,7 @@ module lane_ctrl
   input  logic [3:0]             seq_us_cause,
   input  logic [3:0]             seq_req_done,
   input  logic [3:0]             seq_op_done,
+  input  logic [3:0]             seq_overlap,
 
   // lane reports
   output logic                   seq_lane_req,
@@ -117,6 +118,7 @@ module lane_ctrl
   logic [ELEM_W-1:0]      capture_us_first;
   logic [ELEM_W-1:0]      capture_us_end;
   logic [3:0]             capture_us_cause;
+  logic [3:0]             capture_overlap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,6 +147,7 @@ module lane_ctrl
     capture_us_first <= seq_us_first;
     capture_us_end <= seq_us_end;
     capture_us_cause <= seq_us_cause;
+    capture_overlap <= seq_overlap;
   end
 
   // Set up the strided start address and row jump over two cycles
@@ -268,6 +271,7 @@ module lane_ctrl
   // Order of operations and what the spine has reported for them
   logic [3:0]      live;
   logic [3:0]      earlier [4];
+  logic [3:0]      shared [4];
   logic [3:0]      req_seen;
   logic [3:0]      done_seen;
   logic [3:0]      req_done_now;
@@ -306,6 +310,7 @@ module lane_ctrl
         if (capture_valid && capture_opn == n[1:0]) begin
           live[n] <= 1'b1;
           earlier[n] <= live & ~(4'b1 << n);
+          shared[n] <= capture_overlap;
           req_seen[n] <= 1'b0;
           done_seen[n] <= 1'b0;
         end else begin
@@ -354,17 +359,27 @@ module lane_ctrl
     end
   end
 
-  // Loads wait for earlier stores' requests, stores for every earlier request
-  // and operation. A store looks up tags from its first element on, so it
-  // starts only once earlier stores have completed and their tag writes are in.
+  // Wait only for earlier operations that can share a granule with the head
+  // Loads wait for such stores' requests, and stores for every such
+  // operation's requests. A store also waits for such loads to complete,
+  // because a replayed capability load reads again. A capability store sets
+  // its tags after its data, so a store or capability load starts only once
+  // such capability stores have completed and its lookups see their tags.
+  logic head_tags;
+
+  assign head_tags = op_store[head] || op_capability[head];
+
   always_comb begin
     head_clear = ready[head];
     for (int n = 0; n < 4; n++) begin
-      if (earlier[head][n] && live[n]) begin
+      if (earlier[head][n] && shared[head][n] && live[n]) begin
         if ((op_store[n] || op_store[head]) && !req_seen[n]) begin
           head_clear = 1'b0;
         end
-        if (op_store[head] && !done_seen[n]) begin
+        if (op_store[head] && !op_store[n] && !done_seen[n]) begin
+          head_clear = 1'b0;
+        end
+        if (head_tags && op_store[n] && op_capability[n] && !done_seen[n]) begin
           head_clear = 1'b0;
         end
       end

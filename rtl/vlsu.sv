@@ -131,6 +131,7 @@ module vlsu
   logic                 seq_flush;
   logic [3:0]           seq_req_done;
   logic [3:0]           seq_op_done;
+  logic [3:0]           seq_overlap;
 
   // Lane reports
   logic [NUM_LANES-1:0]             lane_req;
@@ -267,6 +268,7 @@ module vlsu
     .seq_flush     (seq_flush),
     .seq_req_done  (seq_req_done),
     .seq_op_done   (seq_op_done),
+    .seq_overlap   (seq_overlap),
     .lane_req      (lane_req),
     .lane_req_opn  (lane_req_opn),
     .lane_done     (lane_done_q),
@@ -379,6 +381,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[0]),
     .seq_lane_req_opn (lane_req_opn[0]),
     .seq_lane_done    (lane_done[0]),
@@ -456,6 +459,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[1]),
     .seq_lane_req_opn (lane_req_opn[1]),
     .seq_lane_done    (lane_done[1]),
@@ -533,6 +537,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[2]),
     .seq_lane_req_opn (lane_req_opn[2]),
     .seq_lane_done    (lane_done[2]),
@@ -610,6 +615,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[3]),
     .seq_lane_req_opn (lane_req_opn[3]),
     .seq_lane_done    (lane_done[3]),
@@ -687,6 +693,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[4]),
     .seq_lane_req_opn (lane_req_opn[4]),
     .seq_lane_done    (lane_done[4]),
@@ -764,6 +771,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[5]),
     .seq_lane_req_opn (lane_req_opn[5]),
     .seq_lane_done    (lane_done[5]),
@@ -841,6 +849,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[6]),
     .seq_lane_req_opn (lane_req_opn[6]),
     .seq_lane_done    (lane_done[6]),
@@ -918,6 +927,7 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
     .seq_lane_req     (lane_req[7]),
     .seq_lane_req_opn (lane_req_opn[7]),
     .seq_lane_done    (lane_done[7]),

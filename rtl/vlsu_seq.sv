@@ -50,6 +50,7 @@ module vlsu_seq
   output logic                              seq_flush,
   output logic [3:0]                        seq_req_done,
   output logic [3:0]                        seq_op_done,
+  output logic [3:0]                        seq_overlap,
 
   input  logic [NUM_LANES-1:0]              lane_req,
   input  logic [NUM_LANES-1:0][OPN_W-1:0]   lane_req_opn,
@@ -143,6 +144,14 @@ module vlsu_seq
   logic [3:0]        setup_cause;
   logic              unit_kind;
 
+  // Granules that an operation's passing elements can touch
+  logic [ELEM_W-1:0] last_offset;
+  logic [53:0]       last_byte;
+  logic [49:0]       range_first;
+  logic [49:0]       range_last;
+  logic [49:0]       third_first;
+  logic [49:0]       third_last;
+
   // Operations in flight
   logic [3:0]                       opn_busy;
   logic [OPN_W-1:0]                 opn_tail;
@@ -173,6 +182,8 @@ module vlsu_seq
   logic [3:0]                       op_unit;
   logic [3:0][ELEM_W-1:0]           op_range_low;
   logic [3:0][ELEM_W-1:0]           op_range_high;
+  logic [3:0][49:0]                 op_first;
+  logic [3:0][49:0]                 op_last;
   logic [3:0]                       trim_valid;
   logic [3:0][ELEM_W-1:0]           trim_elem;
   logic [3:0][3:0]                  trim_cause;
@@ -383,6 +394,33 @@ module vlsu_seq
   assign top_above = |decoded_top[64:53];
   assign high_limit_count = element_count(RANGE_LIMIT, inverse_address, 5'd1, second_width);
 
+  // Find the granules of passing elements in stage 3
+  // A unit-stride operation covers exactly its vl elements from the address.
+  // Strided and indexed elements that pass lie inside the capability's
+  // bounds, and every passing byte lies below 2^53, so a bound above that
+  // is taken as 2^53.
+  assign last_offset = second_operation.vl - ELEM_W'(1);
+  assign last_byte = {1'b0, decoded_address[52:0]} +
+                     (54'(last_offset) << (second_operation.cap_elem ? 3'd4 : {1'b0, second_operation.eew})) +
+                     (54'(second_width) - 54'd1);
+
+  always_comb begin
+    if (second_operation.kind == KIND_UNIT) begin
+      range_first = decoded_address[63:53] != '0 ? 50'd1 << 49 : {1'b0, decoded_address[52:4]};
+      range_last = last_byte[53:4];
+    end else begin
+      range_first = decoded_base[63:53] != '0 ? 50'd1 << 49 : {1'b0, decoded_base[52:4]};
+      range_last = top_above ? (50'd1 << 49) - 50'd1 : {1'b0, decoded_top[52:4] - 49'(decoded_top[3:0] == '0)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_advance) begin
+      third_first <= range_first;
+      third_last <= range_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (second_advance) begin
       third_operation <= second_operation;
@@ -462,6 +500,16 @@ module vlsu_seq
     end
   end
 
+  // Mark the operations in flight whose granules the new one can share
+  always_ff @(posedge clk) begin
+    if (third_advance) begin
+      for (int n = 0; n < 4; n++) begin
+        seq_overlap[n] <= opn_busy[n] && opn_tail != OPN_W'(n) && third_first <= op_last[n] &&
+                          op_first[n] <= third_last;
+      end
+    end
+  end
+
   // Allocate operation numbers in issue order
   assign opn_free = tail_free | complete;
   assign tail_next = opn_tail + OPN_W'(third_advance);
@@ -522,6 +570,8 @@ module vlsu_seq
         op_unit[n] <= unit_kind;
         op_range_low[n] <= range_low;
         op_range_high[n] <= range_high;
+        op_first[n] <= third_first;
+        op_last[n] <= third_last;
       end
     end
   end

@@ -37,6 +37,7 @@ module vlsu_lane_tb;
   logic seq_flush = 1'b0;
   logic [3:0] seq_req_done = '0;
   logic [3:0] seq_op_done = '0;
+  logic [3:0] seq_overlap = '0;
   logic seq_lane_req;
   logic [1:0] seq_lane_req_opn;
   logic seq_lane_done;
@@ -114,6 +115,7 @@ module vlsu_lane_tb;
     .seq_flush(seq_flush),
     .seq_req_done(seq_req_done),
     .seq_op_done(seq_op_done),
+    .seq_overlap(seq_overlap),
     .seq_lane_req(seq_lane_req),
     .seq_lane_req_opn(seq_lane_req_opn),
     .seq_lane_done(seq_lane_done),
@@ -233,6 +235,9 @@ module vlsu_lane_tb;
     int broadcast_cycle;
     bit [63:0] miss_lines[$];
     bit [64:0] tag_keys[$];
+    bit [63:0] first_granule;
+    bit [63:0] last_granule;
+    bit shares[int];
   endclass
 
   typedef struct {
@@ -1208,12 +1213,30 @@ module vlsu_lane_tb;
     return -1;
   endfunction
 
-  // Hold each access to the ordering rules between operations
+  // Find the granules that an operation's elements span, whether they pass or not
+  function automatic void find_granules(operation op);
+    op.first_granule = '1;
+    op.last_granule = '0;
+    for (int i = 0; i < op.vl; i++) begin
+      bit [63:0] first;
+      bit [63:0] last;
+      first = elem_addr(op, i) >> 4;
+      last = (elem_addr(op, i) + 64'(op.w - 1)) >> 4;
+      if (first > last)
+        last = '1;
+      if (first < op.first_granule)
+        op.first_granule = first;
+      if (last > op.last_granule)
+        op.last_granule = last;
+    end
+  endfunction
+
+  // Hold each access to the ordering rules between operations that share granules
   function automatic void check_order(operation op);
     foreach (inflight[k]) begin
       operation earlier;
       earlier = inflight[k];
-      if (earlier.serial >= op.serial)
+      if (earlier.serial >= op.serial || !op.shares.exists(earlier.serial))
         continue;
       if (!op.store && earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
         fail($sformatf("load op %0d reached the L1 before store op %0d had all requests accepted",
@@ -1223,6 +1246,10 @@ module vlsu_lane_tb;
                        op.serial, earlier.serial));
       if (op.store && !earlier.store && !(earlier.done_visible >= 0 && earlier.done_visible <= cycle))
         fail($sformatf("store op %0d reached the L1 before load op %0d completed", op.serial, earlier.serial));
+      if ((op.store || op.cap) && earlier.store && earlier.cap &&
+          !(earlier.done_visible >= 0 && earlier.done_visible <= cycle))
+        fail($sformatf("%s op %0d reached the L1 before capability store op %0d completed",
+                       op.store ? "store" : "capability load", op.serial, earlier.serial));
     end
   endfunction
 
@@ -1593,6 +1620,17 @@ module vlsu_lane_tb;
     op = script.pop_front();
     op.opn = next_opn;
     op.serial = next_serial++;
+
+    // Mark the operations in flight whose granules this one can share
+    find_granules(op);
+    for (int n = 0; n < 4; n++) begin
+      seq_overlap[n] <= 1'b0;
+      if (ops_by_opn[n] != null && op.first_granule <= ops_by_opn[n].last_granule &&
+          ops_by_opn[n].first_granule <= op.last_granule) begin
+        seq_overlap[n] <= 1'b1;
+        op.shares[ops_by_opn[n].serial] = 1'b1;
+      end
+    end
     op.broadcast_cycle = cycle + 1;
     op_by_serial[op.serial] = op;
     ops_by_opn[next_opn] = op;

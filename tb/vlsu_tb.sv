@@ -990,7 +990,8 @@ module vlsu_tb;
   // rate measurement
   bit measuring = 0;
   int rate_log[$];
-  // 0 elements, 1 capability elements, 2 load bytes, 3 store bytes
+  // 0 elements, 1 capability elements, 2 load bytes, 3 store bytes,
+  // 4 store elements, 5 capability store elements
   int rate_kind = 0;
 
   // completion timing records
@@ -1670,6 +1671,8 @@ module vlsu_tb;
         for (int p = 0; p < 16; p++) begin
           if (rate_kind == 3 && s_l1_req_valid[p] && s_l1_req_ready[p] && s_l1_req_we[p])
             amount += $countones(s_l1_req_be[8*p +: 8]);
+          else if (rate_kind >= 4 && s_l1_req_valid[p] && s_l1_req_ready[p] && s_l1_req_we[p])
+            amount += 1;
           else if (rate_kind < 3 && s_vrf_out_valid[p])
             amount += rate_kind == 2 ? $countones(s_vrf_out_be[8*p +: 8]) : 1;
         end
@@ -1917,7 +1920,7 @@ module vlsu_tb;
     if (low < 0 || high <= low) return 0.0;
 
     // capability elements take two beats
-    return real'(high_count - low_count) / real'(high - low) / (rate_kind == 1 ? 2.0 : 1.0);
+    return real'(high_count - low_count) / real'(high - low) / (rate_kind == 1 || rate_kind == 5 ? 2.0 : 1.0);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1976,11 +1979,48 @@ module vlsu_tb;
     rate = window_rate();
   endtask
 
+  // Indexed stores of 64-bit elements, each a shuffle of the words of one line
+  task automatic scatter_rate(int count, logic [63:0] region, output real rate);
+    clear_rate();
+    rate_kind = 4;
+    measuring = 1;
+    for (int k = 0; k < count; k++) begin
+      op_t op = blank_op();
+      int words[128];
+      int n;
+      op.kind = KIND_INDEXED;
+      op.store = 1;
+      op.vl = 128;
+      n = add_op(op);
+      foreach (words[i]) words[i] = i;
+      words.shuffle();
+      foreach (words[i])
+        index_override[longint'(n) * 2048 + longint'(i)] = region + 64'(k % 8) * 64'h400 + 64'(words[i]) * 8 - DATA_BASE;
+    end
+    wait_idle();
+    measuring = 0;
+    rate = window_rate();
+  endtask
+
+  // Warm every lane's tag banks with the lines of a region
+  task automatic warm_lines(logic [63:0] region, int lines);
+    op_t op = blank_op();
+    op.kind = KIND_UNIT;
+    op.cap_elem = 1;
+    op.vl = 64 * lines;
+    op.address = region;
+    void'(add_op(op));
+    wait_idle();
+  endtask
+
   task automatic run_workload();
     real cap_rate;
     real indexed_rate;
     real strided_rate;
     real unit_rate;
+    real indexed_store_rate;
+    real strided_store_rate;
+    real unit_store_rate;
     realtime gather_start;
     realtime gather_end;
     longint misses_before;
@@ -2035,9 +2075,32 @@ module vlsu_tb;
     if (unit_rate < 128.0) fail($sformatf("unit-stride loads at %0.2f bytes per cycle, below 128", unit_rate));
     end_check($sformatf("%0.2f bytes per cycle", unit_rate));
 
-    $display("FIGURE indexed_elements_per_cycle %0.2f", indexed_rate);
-    $display("FIGURE strided_elements_per_cycle %0.2f", strided_rate);
-    $display("FIGURE unit_stride_bytes_per_cycle %0.2f", unit_rate);
+    // Stores of the same shapes, over lines that every lane holds with tags 0
+    // Indexed and strided stores through one capability can share granules,
+    // so their rates go to the figures for the goals to judge.
+    begin_check("workload.store_rates");
+    warm_lines(DATA_BASE + 64'h74000, 8);
+    warm_lines(DATA_BASE + 64'h76000, 8);
+    warm_lines(DATA_BASE + 64'h78000, 16);
+    misses_before = total_misses;
+    stream_rate(KIND_UNIT, 1, 48, DATA_BASE + 64'h74000, 64'd8, 3, unit_store_rate);
+    if (unit_store_rate < 128.0)
+      fail($sformatf("unit-stride stores at %0.2f bytes per cycle, below 128", unit_store_rate));
+    scatter_rate(24, DATA_BASE + 64'h76000, indexed_store_rate);
+    stream_rate(KIND_STRIDED, 1, 24, DATA_BASE + 64'h78000, 64'd24, 4, strided_store_rate);
+    wait_quiet();
+    check_memory();
+    if (total_misses != misses_before)
+      fail($sformatf("%0d MISS messages in stores over held lines", total_misses - misses_before));
+    end_check($sformatf("unit-stride %0.2f bytes, indexed %0.2f and strided %0.2f elements per cycle",
+                        unit_store_rate, indexed_store_rate, strided_store_rate));
+
+    // Each figure is the lower of loads and stores
+    $display("FIGURE indexed_elements_per_cycle %0.2f",
+             indexed_store_rate < indexed_rate ? indexed_store_rate : indexed_rate);
+    $display("FIGURE strided_elements_per_cycle %0.2f",
+             strided_store_rate < strided_rate ? strided_store_rate : strided_rate);
+    $display("FIGURE unit_stride_bytes_per_cycle %0.2f", unit_store_rate < unit_rate ? unit_store_rate : unit_rate);
     $display("capability gather: %0.2f elements per cycle (%0.1f bytes per cycle)", cap_rate, cap_rate * 16.0);
 
     // window of the gather, for the power run
@@ -2868,6 +2931,41 @@ module vlsu_tb;
     ops[l].vl = 16;
     ops[l].address = x + 64'h100 - 64'd80;
     wait_quiet();
+    check_memory();
+    end_check("");
+
+    // A capability store sets a tag in lane 6, whose L1 acknowledgement is
+    // held, and a capability load in another lane then reads the granule.
+    // The load must return the stored capability with its tag.
+    begin_check("ordering.capability_load_after_tag_set");
+    slow_lines.delete();
+    stress(100, 2, 4, 100, 3, 3, 100, 0);
+    for (int round = 0; round < 8; round++) begin
+      logic [63:0] granule = DATA_BASE + 64'hEC000 + 64'(round) * 64'h400 + 64'h60;
+      int lane = round == 6 ? 7 : round;
+      int store;
+      int load;
+      warm_lines(granule & ~64'h3FF, 1);
+      store = add_op(blank_op());
+      ops[store].kind = KIND_STRIDED;
+      ops[store].store = 1;
+      ops[store].cap_elem = 1;
+      ops[store].vl = 8;
+      ops[store].masked = 1;
+      ops[store].mask_pattern = 64'h40;
+      ops[store].stride = 64'h10;
+      ops[store].address = granule - 64'h60;
+      ops[store].tag_pattern = '1;
+      load = add_gather(1, 8, DATA_BASE, 32'h10);
+      ops[load].masked = 1;
+      ops[load].mask_pattern = 64'd1 << lane;
+      index_override[longint'(load) * 2048 + lane] = granule - DATA_BASE;
+      l1_hold_lane = 6;
+      for (int wait_cycles = 0; wait_cycles < 300 && !ops[load].done; wait_cycles++) @(negedge clk);
+      l1_hold_lane = -1;
+      for (int p = 12; p <= 13; p++) foreach (l1_pending[p][k]) if (l1_pending[p][k].due > cycle + 2) l1_pending[p][k].due = cycle + 2;
+      wait_quiet();
+    end
     check_memory();
     end_check("");
 

@@ -79,6 +79,7 @@ module vlsu_lane_reset_tb;
     .seq_flush        (1'b0),
     .seq_req_done     (4'd0),
     .seq_op_done      (4'd0),
+    .seq_overlap      (4'd0),
     .seq_lane_req     (seq_lane_req),
     .seq_lane_req_opn (seq_lane_req_opn),
     .seq_lane_done    (seq_lane_done),
