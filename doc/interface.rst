@@ -389,6 +389,8 @@ seq_req_done         in   4      operation n has all L1 requests accepted in
 seq_op_done          in   4      operation n is complete in every lane
 seq_overlap          in   4      operation n can share a granule with the
                                  broadcast one
+seq_turn             in   4      every lane west of this one has completed
+                                 operation n
 seq_lane_req         out  1      this lane has all requests of an operation
                                  accepted
 seq_lane_req_opn     out  2      its operation number
@@ -475,6 +477,12 @@ that can share a granule.
 * Operations of one kind overlap. Within one operation, elements on one
   address complete in any order, and so do the indexed and strided elements
   of a store that write one address (the order is free).
+* A capability store whose elements can meet on one granule runs in lane
+  order when its capability has PERMIT_STORE_CAP. These are indexed stores
+  and strided stores whose stride is a multiple of 2^55, 0 included. A lane
+  starts such a store once every lane west of it has completed it
+  (``seq_turn``), so a granule that several of its elements write ends with
+  one element's data and that element's tag.
 * A load's L1 requests wait until every earlier store has had all its L1
   requests accepted in every lane, so a load returns the data of every earlier
   store.

@@ -30,6 +30,7 @@ module lane_ctrl
   input  logic [3:0]             seq_req_done,
   input  logic [3:0]             seq_op_done,
   input  logic [3:0]             seq_overlap,
+  input  logic [3:0]             seq_turn,
 
   // lane reports
   output logic                   seq_lane_req,
@@ -268,6 +269,33 @@ module lane_ctrl
     end
   end
 
+  // Capability stores whose elements can meet on one granule in different lanes
+  // Such a store runs in lane order, each lane once every lane west of it has
+  // completed it. An element that sets a tag does so after its data write is
+  // acknowledged, and no write of another lane may fall between the two.
+  // Without PERMIT_STORE_CAP no element sets a tag, so the lanes need no order.
+  // Unit-stride elements never share a granule. Strided ones can only when the
+  // stride is a multiple of 2^55 (0 included), because otherwise an address
+  // comes round again only after more than 1024 elements.
+  logic [3:0] op_serial;
+  logic [3:0] turn_now;
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      op_serial[capture_opn] <= capture_store && capture_capability && capture_store_cap &&
+                                (capture_kind == KIND_INDEXED ||
+                                 (capture_kind == KIND_STRIDED && capture_stride[54:0] == '0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_now <= '0;
+    end else begin
+      turn_now <= seq_turn;
+    end
+  end
+
   // Order of operations and what the spine has reported for them
   logic [3:0]      live;
   logic [3:0]      earlier [4];
@@ -370,7 +398,7 @@ module lane_ctrl
   assign head_tags = op_store[head] || op_capability[head];
 
   always_comb begin
-    head_clear = ready[head];
+    head_clear = ready[head] && (!op_serial[head] || turn_now[head]);
     for (int n = 0; n < 4; n++) begin
       if (earlier[head][n] && shared[head][n] && live[n]) begin
         if ((op_store[n] || op_store[head]) && !req_seen[n]) begin

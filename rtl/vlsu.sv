@@ -132,6 +132,7 @@ module vlsu
   logic [3:0]           seq_req_done;
   logic [3:0]           seq_op_done;
   logic [3:0]           seq_overlap;
+  logic [NUM_LANES-1:0][3:0] seq_turn;
 
   // Lane reports
   logic [NUM_LANES-1:0]             lane_req;
@@ -269,6 +270,7 @@ module vlsu
     .seq_req_done  (seq_req_done),
     .seq_op_done   (seq_op_done),
     .seq_overlap   (seq_overlap),
+    .seq_turn      (seq_turn),
     .lane_req      (lane_req),
     .lane_req_opn  (lane_req_opn),
     .lane_done     (lane_done_q),
@@ -382,6 +384,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[0]),
     .seq_lane_req     (lane_req[0]),
     .seq_lane_req_opn (lane_req_opn[0]),
     .seq_lane_done    (lane_done[0]),
@@ -460,6 +463,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[1]),
     .seq_lane_req     (lane_req[1]),
     .seq_lane_req_opn (lane_req_opn[1]),
     .seq_lane_done    (lane_done[1]),
@@ -538,6 +542,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[2]),
     .seq_lane_req     (lane_req[2]),
     .seq_lane_req_opn (lane_req_opn[2]),
     .seq_lane_done    (lane_done[2]),
@@ -616,6 +621,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[3]),
     .seq_lane_req     (lane_req[3]),
     .seq_lane_req_opn (lane_req_opn[3]),
     .seq_lane_done    (lane_done[3]),
@@ -694,6 +700,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[4]),
     .seq_lane_req     (lane_req[4]),
     .seq_lane_req_opn (lane_req_opn[4]),
     .seq_lane_done    (lane_done[4]),
@@ -772,6 +779,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[5]),
     .seq_lane_req     (lane_req[5]),
     .seq_lane_req_opn (lane_req_opn[5]),
     .seq_lane_done    (lane_done[5]),
@@ -850,6 +858,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[6]),
     .seq_lane_req     (lane_req[6]),
     .seq_lane_req_opn (lane_req_opn[6]),
     .seq_lane_done    (lane_done[6]),
@@ -928,6 +937,7 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[7]),
     .seq_lane_req     (lane_req[7]),
     .seq_lane_req_opn (lane_req_opn[7]),
     .seq_lane_done    (lane_done[7]),

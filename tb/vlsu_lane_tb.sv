@@ -38,6 +38,7 @@ module vlsu_lane_tb;
   logic [3:0] seq_req_done = '0;
   logic [3:0] seq_op_done = '0;
   logic [3:0] seq_overlap = '0;
+  logic [3:0] seq_turn = '0;
   logic seq_lane_req;
   logic [1:0] seq_lane_req_opn;
   logic seq_lane_done;
@@ -116,6 +117,7 @@ module vlsu_lane_tb;
     .seq_req_done(seq_req_done),
     .seq_op_done(seq_op_done),
     .seq_overlap(seq_overlap),
+    .seq_turn(seq_turn),
     .seq_lane_req(seq_lane_req),
     .seq_lane_req_opn(seq_lane_req_opn),
     .seq_lane_done(seq_lane_done),
@@ -238,6 +240,8 @@ module vlsu_lane_tb;
     bit [63:0] first_granule;
     bit [63:0] last_granule;
     bit shares[int];
+    int turn_at;
+    int turn_visible;
   endclass
 
   typedef struct {
@@ -1231,8 +1235,16 @@ module vlsu_lane_tb;
     end
   endfunction
 
+  // A capability store whose elements can meet on one granule runs once the
+  // lanes west of this one have completed it, which the bench stands in for
+  function automatic bit serial(operation op);
+    return op.store && op.cap && op.perm_store_cap && (op.kind == KIND_INDEXED || (op.kind == KIND_STRIDED && op.stride[54:0] == '0));
+  endfunction
+
   // Hold each access to the ordering rules between operations that share granules
   function automatic void check_order(operation op);
+    if (serial(op) && !(op.turn_visible >= 0 && op.turn_visible <= cycle))
+      fail($sformatf("capability store op %0d reached the L1 before the lanes west of it completed it", op.serial));
     foreach (inflight[k]) begin
       operation earlier;
       earlier = inflight[k];
@@ -1604,6 +1616,7 @@ module vlsu_lane_tb;
     seq_gen <= ~seq_gen;
     seq_req_done <= '0;
     seq_op_done <= '0;
+    seq_turn <= '0;
     next_opn = 0;
   endtask
 
@@ -1613,6 +1626,14 @@ module vlsu_lane_tb;
     operation op;
     op = null;
     seq_valid <= 1'b0;
+
+    // Raise each operation's turn some cycles after its broadcast
+    for (int n = 0; n < 4; n++)
+      if (ops_by_opn[n] != null && ops_by_opn[n].turn_visible < 0 && cycle >= ops_by_opn[n].turn_at) begin
+        seq_turn[n] <= 1'b1;
+        ops_by_opn[n].turn_visible = cycle + 1;
+      end
+
     if (script.size() == 0 || hold_broadcast || high_count < 1 || reset_request != 0)
       return;
     if (ops_by_opn[next_opn] != null || cycle + 1 - last_broadcast < script[0].gap)
@@ -1620,6 +1641,10 @@ module vlsu_lane_tb;
     op = script.pop_front();
     op.opn = next_opn;
     op.serial = next_serial++;
+
+    op.turn_at = serial(op) ? cycle + $urandom_range(40, 1) : cycle + 1;
+    op.turn_visible = -1;
+    seq_turn[op.opn] <= 1'b0;
 
     // Mark the operations in flight whose granules this one can share
     find_granules(op);

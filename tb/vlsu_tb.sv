@@ -2002,6 +2002,34 @@ module vlsu_tb;
     rate = window_rate();
   endtask
 
+  // Indexed capability stores of distinct granules in a region, with random
+  // tags or untagged
+  task automatic capability_scatter_rate(int count, logic [63:0] region, int region_size, bit with_tags,
+                                         output real rate);
+    clear_rate();
+    rate_kind = 5;
+    measuring = 1;
+    for (int k = 0; k < count; k++) begin
+      op_t op = blank_op();
+      int granules[];
+      int n;
+      op.kind = KIND_INDEXED;
+      op.store = 1;
+      op.cap_elem = 1;
+      op.vl = 128;
+      op.tag_pattern = with_tags ? {$urandom, $urandom} : '0;
+      n = add_op(op);
+      granules = new[region_size / 16];
+      foreach (granules[i]) granules[i] = i;
+      granules.shuffle();
+      for (int i = 0; i < 128; i++)
+        index_override[longint'(n) * 2048 + longint'(i)] = region + 64'(granules[i]) * 16 - DATA_BASE;
+    end
+    wait_idle();
+    measuring = 0;
+    rate = window_rate();
+  endtask
+
   // Warm every lane's tag banks with the lines of a region
   task automatic warm_lines(logic [63:0] region, int lines);
     op_t op = blank_op();
@@ -2021,6 +2049,8 @@ module vlsu_tb;
     real indexed_store_rate;
     real strided_store_rate;
     real unit_store_rate;
+    real capability_store_rate;
+    real tagged_store_rate;
     realtime gather_start;
     realtime gather_end;
     longint misses_before;
@@ -2094,6 +2124,20 @@ module vlsu_tb;
       fail($sformatf("%0d MISS messages in stores over held lines", total_misses - misses_before));
     end_check($sformatf("unit-stride %0.2f bytes, indexed %0.2f and strided %0.2f elements per cycle",
                         unit_store_rate, indexed_store_rate, strided_store_rate));
+
+    // Indexed capability stores, untagged over untagged lines that every lane
+    // holds, and with random tags over the tagged lines of the gather
+    begin_check("workload.capability_scatter");
+    misses_before = total_misses;
+    capability_scatter_rate(8, DATA_BASE + 64'h78000, 32'h4000, 0, capability_store_rate);
+    wait_quiet();
+    if (total_misses != misses_before)
+      fail($sformatf("%0d MISS messages in untagged stores over held lines", total_misses - misses_before));
+    capability_scatter_rate(8, TAGGED_BASE, 32'h10000, 1, tagged_store_rate);
+    wait_quiet();
+    check_memory();
+    end_check($sformatf("%0.2f capability elements per cycle untagged, %0.2f with random tags", capability_store_rate,
+                        tagged_store_rate));
 
     // Each figure is the lower of loads and stores
     $display("FIGURE indexed_elements_per_cycle %0.2f",
@@ -2244,6 +2288,8 @@ module vlsu_tb;
     end
 
     check_tag_set_after_own_data();
+    check_one_store_on_one_granule(KIND_INDEXED);
+    check_one_store_on_one_granule(KIND_STRIDED);
 
     begin_check("capability.pairs_accepted_whole");
     if (pairs_whole == 0) fail("no capability pair reached the L1");
@@ -2307,6 +2353,70 @@ module vlsu_tb;
     end
     check_memory();
     end_check($sformatf("%0d tags set, each after its own element's data", sets));
+  endtask
+
+  // Several elements of one capability store on one granule, in different
+  // lanes, one of them storing a tagged capability. The granule must end
+  // with one element's data and that element's tag. Indexed rounds put
+  // element 2 (lane 2) and element 11 (lane 3) or 14 (lane 6) on it, the
+  // others on granules of their own in the next line. Strided rounds use a
+  // stride of 0, so every element writes it, and only one of them is tagged.
+  task automatic check_one_store_on_one_granule(logic [1:0] kind);
+    int matched = 0;
+    begin_check(kind == KIND_INDEXED ? "capability.indexed_store_on_one_granule"
+                                     : "capability.stride_0_store_on_one_granule");
+    for (int round = 0; round < 12; round++) begin
+      logic [63:0] line = 64'h0000_1234_5678_2000 + 64'(round) * 64'h800 + (kind == KIND_STRIDED ? 64'h40_0000 : 64'h0);
+      logic [63:0] granule = line + 64'h40;
+      int partner = round % 2 == 0 ? 11 : 14;
+      op_t store = blank_op();
+      logic [63:0] low;
+      logic [63:0] high;
+      bit tag;
+      bit found = 0;
+      int n;
+
+      ideal();
+      warm_lines(line, 2);
+      stress(50 + 5 * round, 2, 13, 30 + 6 * round, 2, 8, 100, 0);
+      store.kind = kind;
+      store.store = 1;
+      store.cap_elem = 1;
+      store.cap = CAP_WHOLE;
+      store.vl = 16;
+      store.address = kind == KIND_STRIDED ? granule : line;
+      store.stride = '0;
+      store.tag_pattern = kind == KIND_INDEXED ? {$urandom, $urandom} : '0;
+      store.tag_pattern[2] = round < 6;
+      store.tag_pattern[partner] = round >= 6;
+      n = add_op(store);
+      if (kind == KIND_INDEXED)
+        for (int i = 0; i < 16; i++)
+          index_override[longint'(n) * 2048 + i] = i == 2 || i == partner ? 64'h40 : 64'h400 + 64'(i) * 64'h10;
+      wait_quiet();
+
+      // one element's data with that element's tag
+      low = l1_word(granule >> 3);
+      high = l1_word((granule >> 3) + 1);
+      tag = tc_tag(granule);
+      for (int i = 0; i < 16; i++)
+        if ((kind == KIND_STRIDED || i == 2 || i == partner) && low == register_word(ops[n].seed, 16 * i) &&
+            high == register_word(ops[n].seed, 16 * i + 8) && tag == op_store_tag(n, i))
+          found = 1;
+      if (!found)
+        fail($sformatf("round %0d: granule %016h ends with %016h_%016h and tag %0d, no element's data with its tag",
+                       round, granule, high, low, tag));
+      else
+        matched++;
+
+      // take the order that the unit chose
+      shadow_mem[granule >> 3] = low;
+      shadow_mem[(granule >> 3) + 1] = high;
+      shadow_set_tag(granule, tag);
+    end
+    ideal();
+    check_memory();
+    end_check($sformatf("%0d of 12 rounds end with one element's data and tag", matched));
   endtask
 
   task automatic run_faults();
@@ -2620,27 +2730,29 @@ module vlsu_tb;
     for (int offset = 0; offset < 9; offset++) begin
       int round = lane * 9 + offset;
       int writers[3] = '{lane, (lane + 1) % 8, (lane + 2) % 8};
-      op_t store = blank_op();
       int n;
       longint release_at;
 
-      // capability store setting one tag in this lane and two others, on
-      // three lines that no lane holds
-      store.kind = KIND_INDEXED;
-      store.store = 1;
-      store.cap_elem = 1;
-      store.vl = 8;
-      store.masked = 1;
-      store.mask_pattern = '0;
-      store.tag_pattern = '1;
-      foreach (writers[k]) store.mask_pattern[writers[k]] = 1'b1;
-
-      // hold this lane's L1 acknowledgement and every write acknowledgement
+      // Hold this lane's L1 acknowledgement and every write acknowledgement
+      // while capability stores set one tag in this lane and two others, on
+      // three lines that no lane holds. Unit-stride stores on different lines
+      // share no granule, so the three run together.
       l1_hold_lane = lane;
       hold_acks = 1;
-      n = add_op(store);
-      foreach (writers[k])
-        index_override[longint'(n) * 2048 + writers[k]] = 64'h000C_0000 + 64'(round * 3 + k) * 64'h400;
+      foreach (writers[k]) begin
+        op_t store = blank_op();
+        logic [63:0] line = DATA_BASE + 64'h000C_0000 + 64'(round * 3 + k) * 64'h400;
+        store.kind = KIND_UNIT;
+        store.store = 1;
+        store.cap_elem = 1;
+        store.vl = 8;
+        store.masked = 1;
+        store.mask_pattern = 64'd1 << writers[k];
+        store.tag_pattern = '1;
+        store.address = line - 64'(writers[k]) * 64'h10;
+        if (k == 0) n = add_op(store);
+        else void'(add_op(store));
+      end
       while (acks.size() < 2 || fills.size() > 0 || invalidate_requests.size() > 0 || tc_offer_kind != 2'd3 ||
              l1_pending[2 * lane].size() == 0 || l1_pending[2 * lane + 1].size() == 0) begin
         if (ops[n].done) break;

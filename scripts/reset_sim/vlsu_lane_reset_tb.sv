@@ -80,6 +80,7 @@ module vlsu_lane_reset_tb;
     .seq_req_done     (4'd0),
     .seq_op_done      (4'd0),
     .seq_overlap      (4'd0),
+    .seq_turn         (4'hF),
     .seq_lane_req     (seq_lane_req),
     .seq_lane_req_opn (seq_lane_req_opn),
     .seq_lane_done    (seq_lane_done),
