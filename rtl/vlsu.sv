@@ -131,6 +131,8 @@ module vlsu
   logic                 seq_flush;
   logic [3:0]           seq_req_done;
   logic [3:0]           seq_op_done;
+  logic [3:0]           seq_overlap;
+  logic [NUM_LANES-1:0][3:0] seq_turn;
 
   // Lane reports
   logic [NUM_LANES-1:0]             lane_req;
@@ -261,6 +263,8 @@ module vlsu
     .seq_flush     (seq_flush),
     .seq_req_done  (seq_req_done),
     .seq_op_done   (seq_op_done),
+    .seq_overlap   (seq_overlap),
+    .seq_turn      (seq_turn),
     .lane_req      (lane_req),
     .lane_req_opn  (lane_req_opn),
     .lane_done     (lane_done),
@@ -349,6 +353,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[0]),
     .seq_lane_req     (lane_req[0]),
     .seq_lane_req_opn (lane_req_opn[0]),
     .seq_lane_done    (lane_done[0]),
@@ -426,6 +432,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[1]),
     .seq_lane_req     (lane_req[1]),
     .seq_lane_req_opn (lane_req_opn[1]),
     .seq_lane_done    (lane_done[1]),
@@ -503,6 +511,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[2]),
     .seq_lane_req     (lane_req[2]),
     .seq_lane_req_opn (lane_req_opn[2]),
     .seq_lane_done    (lane_done[2]),
@@ -580,6 +590,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[3]),
     .seq_lane_req     (lane_req[3]),
     .seq_lane_req_opn (lane_req_opn[3]),
     .seq_lane_done    (lane_done[3]),
@@ -657,6 +669,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[4]),
     .seq_lane_req     (lane_req[4]),
     .seq_lane_req_opn (lane_req_opn[4]),
     .seq_lane_done    (lane_done[4]),
@@ -734,6 +748,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[5]),
     .seq_lane_req     (lane_req[5]),
     .seq_lane_req_opn (lane_req_opn[5]),
     .seq_lane_done    (lane_done[5]),
@@ -811,6 +827,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[6]),
     .seq_lane_req     (lane_req[6]),
     .seq_lane_req_opn (lane_req_opn[6]),
     .seq_lane_done    (lane_done[6]),
@@ -888,6 +906,8 @@ module vlsu
     .seq_flush        (seq_flush),
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
+    .seq_overlap      (seq_overlap),
+    .seq_turn         (seq_turn[7]),
     .seq_lane_req     (lane_req[7]),
     .seq_lane_req_opn (lane_req_opn[7]),
     .seq_lane_done    (lane_done[7]),

@@ -996,7 +996,8 @@ module vlsu_tb;
   // rate measurement
   bit measuring = 0;
   int rate_log[$];
-  // 0 elements, 1 capability elements, 2 load bytes, 3 store bytes
+  // 0 elements, 1 capability elements, 2 load bytes, 3 store bytes,
+  // 4 store elements, 5 capability store elements
   int rate_kind = 0;
 
   // the last index or store word taken, and the last register-file beat
@@ -1711,6 +1712,8 @@ module vlsu_tb;
         for (int p = 0; p < 16; p++) begin
           if (rate_kind == 3 && s_l1_req_valid[p] && s_l1_req_ready[p] && s_l1_req_we[p])
             amount += $countones(s_l1_req_be[8*p +: 8]);
+          else if (rate_kind >= 4 && s_l1_req_valid[p] && s_l1_req_ready[p] && s_l1_req_we[p])
+            amount += 1;
           else if (rate_kind < 3 && s_vrf_out_valid[p])
             amount += rate_kind == 2 ? $countones(s_vrf_out_be[8*p +: 8]) : 1;
         end
@@ -1964,7 +1967,7 @@ module vlsu_tb;
     if (low < 0 || high <= low) return 0.0;
 
     // capability elements take two beats
-    return real'(high_count - low_count) / real'(high - low) / (rate_kind == 1 ? 2.0 : 1.0);
+    return real'(high_count - low_count) / real'(high - low) / (rate_kind == 1 || rate_kind == 5 ? 2.0 : 1.0);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -2023,11 +2026,78 @@ module vlsu_tb;
     rate = window_rate();
   endtask
 
+  // Indexed stores of 64-bit elements, each a shuffle of the words of one line
+  task automatic scatter_rate(int count, logic [63:0] region, output real rate);
+    clear_rate();
+    rate_kind = 4;
+    measuring = 1;
+    for (int k = 0; k < count; k++) begin
+      op_t op = blank_op();
+      int words[128];
+      int n;
+      op.kind = KIND_INDEXED;
+      op.store = 1;
+      op.vl = 128;
+      n = add_op(op);
+      foreach (words[i]) words[i] = i;
+      words.shuffle();
+      foreach (words[i])
+        index_override[longint'(n) * 2048 + longint'(i)] = region + 64'(k % 8) * 64'h400 + 64'(words[i]) * 8 - DATA_BASE;
+    end
+    wait_idle();
+    measuring = 0;
+    rate = window_rate();
+  endtask
+
+  // Indexed capability stores of distinct granules in a region, with random
+  // tags or untagged
+  task automatic capability_scatter_rate(int count, logic [63:0] region, int region_size, bit with_tags,
+                                         output real rate);
+    clear_rate();
+    rate_kind = 5;
+    measuring = 1;
+    for (int k = 0; k < count; k++) begin
+      op_t op = blank_op();
+      int granules[];
+      int n;
+      op.kind = KIND_INDEXED;
+      op.store = 1;
+      op.cap_elem = 1;
+      op.vl = 128;
+      op.tag_pattern = with_tags ? {$urandom, $urandom} : '0;
+      n = add_op(op);
+      granules = new[region_size / 16];
+      foreach (granules[i]) granules[i] = i;
+      granules.shuffle();
+      for (int i = 0; i < 128; i++)
+        index_override[longint'(n) * 2048 + longint'(i)] = region + 64'(granules[i]) * 16 - DATA_BASE;
+    end
+    wait_idle();
+    measuring = 0;
+    rate = window_rate();
+  endtask
+
+  // Warm every lane's tag banks with the lines of a region
+  task automatic warm_lines(logic [63:0] region, int lines);
+    op_t op = blank_op();
+    op.kind = KIND_UNIT;
+    op.cap_elem = 1;
+    op.vl = 64 * lines;
+    op.address = region;
+    void'(add_op(op));
+    wait_idle();
+  endtask
+
   task automatic run_workload();
     real cap_rate;
     real indexed_rate;
     real strided_rate;
     real unit_rate;
+    real indexed_store_rate;
+    real strided_store_rate;
+    real unit_store_rate;
+    real capability_store_rate;
+    real tagged_store_rate;
     realtime gather_start;
     realtime gather_end;
     longint misses_before;
@@ -2082,9 +2152,46 @@ module vlsu_tb;
     if (unit_rate < 128.0) fail($sformatf("unit-stride loads at %0.2f bytes per cycle, below 128", unit_rate));
     end_check($sformatf("%0.2f bytes per cycle", unit_rate));
 
-    $display("FIGURE indexed_elements_per_cycle %0.2f", indexed_rate);
-    $display("FIGURE strided_elements_per_cycle %0.2f", strided_rate);
-    $display("FIGURE unit_stride_bytes_per_cycle %0.2f", unit_rate);
+    // Stores of the same shapes, over lines that every lane holds with tags 0
+    // Indexed and strided stores through one capability can share granules,
+    // so their rates go to the figures for the goals to judge.
+    begin_check("workload.store_rates");
+    warm_lines(DATA_BASE + 64'h74000, 8);
+    warm_lines(DATA_BASE + 64'h76000, 8);
+    warm_lines(DATA_BASE + 64'h78000, 16);
+    misses_before = total_misses;
+    stream_rate(KIND_UNIT, 1, 48, DATA_BASE + 64'h74000, 64'd8, 3, unit_store_rate);
+    if (unit_store_rate < 128.0)
+      fail($sformatf("unit-stride stores at %0.2f bytes per cycle, below 128", unit_store_rate));
+    scatter_rate(24, DATA_BASE + 64'h76000, indexed_store_rate);
+    stream_rate(KIND_STRIDED, 1, 24, DATA_BASE + 64'h78000, 64'd24, 4, strided_store_rate);
+    wait_quiet();
+    check_memory();
+    if (total_misses != misses_before)
+      fail($sformatf("%0d MISS messages in stores over held lines", total_misses - misses_before));
+    end_check($sformatf("unit-stride %0.2f bytes, indexed %0.2f and strided %0.2f elements per cycle",
+                        unit_store_rate, indexed_store_rate, strided_store_rate));
+
+    // Indexed capability stores, untagged over untagged lines that every lane
+    // holds, and with random tags over the tagged lines of the gather
+    begin_check("workload.capability_scatter");
+    misses_before = total_misses;
+    capability_scatter_rate(8, DATA_BASE + 64'h78000, 32'h4000, 0, capability_store_rate);
+    wait_quiet();
+    if (total_misses != misses_before)
+      fail($sformatf("%0d MISS messages in untagged stores over held lines", total_misses - misses_before));
+    capability_scatter_rate(8, TAGGED_BASE, 32'h10000, 1, tagged_store_rate);
+    wait_quiet();
+    check_memory();
+    end_check($sformatf("%0.2f capability elements per cycle untagged, %0.2f with random tags", capability_store_rate,
+                        tagged_store_rate));
+
+    // Each figure is the lower of loads and stores
+    $display("FIGURE indexed_elements_per_cycle %0.2f",
+             indexed_store_rate < indexed_rate ? indexed_store_rate : indexed_rate);
+    $display("FIGURE strided_elements_per_cycle %0.2f",
+             strided_store_rate < strided_rate ? strided_store_rate : strided_rate);
+    $display("FIGURE unit_stride_bytes_per_cycle %0.2f", unit_store_rate < unit_rate ? unit_store_rate : unit_rate);
     $display("capability gather: %0.2f elements per cycle (%0.1f bytes per cycle)", cap_rate, cap_rate * 16.0);
 
     // window of the gather, for the power run
@@ -2228,6 +2335,8 @@ module vlsu_tb;
     end
 
     check_tag_set_after_own_data();
+    check_one_store_on_one_granule(KIND_INDEXED);
+    check_one_store_on_one_granule(KIND_STRIDED);
 
     begin_check("capability.pairs_accepted_whole");
     if (pairs_whole == 0) fail("no capability pair reached the L1");
@@ -2291,6 +2400,70 @@ module vlsu_tb;
     end
     check_memory();
     end_check($sformatf("%0d tags set, each after its own element's data", sets));
+  endtask
+
+  // Several elements of one capability store on one granule, in different
+  // lanes, one of them storing a tagged capability. The granule must end
+  // with one element's data and that element's tag. Indexed rounds put
+  // element 2 (lane 2) and element 11 (lane 3) or 14 (lane 6) on it, the
+  // others on granules of their own in the next line. Strided rounds use a
+  // stride of 0, so every element writes it, and only one of them is tagged.
+  task automatic check_one_store_on_one_granule(logic [1:0] kind);
+    int matched = 0;
+    begin_check(kind == KIND_INDEXED ? "capability.indexed_store_on_one_granule"
+                                     : "capability.stride_0_store_on_one_granule");
+    for (int round = 0; round < 12; round++) begin
+      logic [63:0] line = 64'h0000_1234_5678_2000 + 64'(round) * 64'h800 + (kind == KIND_STRIDED ? 64'h40_0000 : 64'h0);
+      logic [63:0] granule = line + 64'h40;
+      int partner = round % 2 == 0 ? 11 : 14;
+      op_t store = blank_op();
+      logic [63:0] low;
+      logic [63:0] high;
+      bit tag;
+      bit found = 0;
+      int n;
+
+      ideal();
+      warm_lines(line, 2);
+      stress(50 + 5 * round, 2, 13, 30 + 6 * round, 2, 8, 100, 0);
+      store.kind = kind;
+      store.store = 1;
+      store.cap_elem = 1;
+      store.cap = CAP_WHOLE;
+      store.vl = 16;
+      store.address = kind == KIND_STRIDED ? granule : line;
+      store.stride = '0;
+      store.tag_pattern = kind == KIND_INDEXED ? {$urandom, $urandom} : '0;
+      store.tag_pattern[2] = round < 6;
+      store.tag_pattern[partner] = round >= 6;
+      n = add_op(store);
+      if (kind == KIND_INDEXED)
+        for (int i = 0; i < 16; i++)
+          index_override[longint'(n) * 2048 + i] = i == 2 || i == partner ? 64'h40 : 64'h400 + 64'(i) * 64'h10;
+      wait_quiet();
+
+      // one element's data with that element's tag
+      low = l1_word(granule >> 3);
+      high = l1_word((granule >> 3) + 1);
+      tag = tc_tag(granule);
+      for (int i = 0; i < 16; i++)
+        if ((kind == KIND_STRIDED || i == 2 || i == partner) && low == register_word(ops[n].seed, 16 * i) &&
+            high == register_word(ops[n].seed, 16 * i + 8) && tag == op_store_tag(n, i))
+          found = 1;
+      if (!found)
+        fail($sformatf("round %0d: granule %016h ends with %016h_%016h and tag %0d, no element's data with its tag",
+                       round, granule, high, low, tag));
+      else
+        matched++;
+
+      // take the order that the unit chose
+      shadow_mem[granule >> 3] = low;
+      shadow_mem[(granule >> 3) + 1] = high;
+      shadow_set_tag(granule, tag);
+    end
+    ideal();
+    check_memory();
+    end_check($sformatf("%0d of 12 rounds end with one element's data and tag", matched));
   endtask
 
   task automatic run_faults();
@@ -2736,27 +2909,29 @@ module vlsu_tb;
     for (int offset = 0; offset < 9; offset++) begin
       int round = lane * 9 + offset;
       int writers[3] = '{lane, (lane + 1) % 8, (lane + 2) % 8};
-      op_t store = blank_op();
       int n;
       longint release_at;
 
-      // capability store setting one tag in this lane and two others, on
-      // three lines that no lane holds
-      store.kind = KIND_INDEXED;
-      store.store = 1;
-      store.cap_elem = 1;
-      store.vl = 8;
-      store.masked = 1;
-      store.mask_pattern = '0;
-      store.tag_pattern = '1;
-      foreach (writers[k]) store.mask_pattern[writers[k]] = 1'b1;
-
-      // hold this lane's L1 acknowledgement and every write acknowledgement
+      // Hold this lane's L1 acknowledgement and every write acknowledgement
+      // while capability stores set one tag in this lane and two others, on
+      // three lines that no lane holds. Unit-stride stores on different lines
+      // share no granule, so the three run together.
       l1_hold_lane = lane;
       hold_acks = 1;
-      n = add_op(store);
-      foreach (writers[k])
-        index_override[longint'(n) * 2048 + writers[k]] = 64'h000C_0000 + 64'(round * 3 + k) * 64'h400;
+      foreach (writers[k]) begin
+        op_t store = blank_op();
+        logic [63:0] line = DATA_BASE + 64'h000C_0000 + 64'(round * 3 + k) * 64'h400;
+        store.kind = KIND_UNIT;
+        store.store = 1;
+        store.cap_elem = 1;
+        store.vl = 8;
+        store.masked = 1;
+        store.mask_pattern = 64'd1 << writers[k];
+        store.tag_pattern = '1;
+        store.address = line - 64'(writers[k]) * 64'h10;
+        if (k == 0) n = add_op(store);
+        else void'(add_op(store));
+      end
       while (acks.size() < 2 || fills.size() > 0 || invalidate_requests.size() > 0 || tc_offer_kind != 2'd3 ||
              l1_pending[2 * lane].size() == 0 || l1_pending[2 * lane + 1].size() == 0) begin
         if (ops[n].done) break;
@@ -3047,6 +3222,41 @@ module vlsu_tb;
     ops[l].vl = 16;
     ops[l].address = x + 64'h100 - 64'd80;
     wait_quiet();
+    check_memory();
+    end_check("");
+
+    // A capability store sets a tag in lane 6, whose L1 acknowledgement is
+    // held, and a capability load in another lane then reads the granule.
+    // The load must return the stored capability with its tag.
+    begin_check("ordering.capability_load_after_tag_set");
+    slow_lines.delete();
+    stress(100, 2, 4, 100, 3, 3, 100, 0);
+    for (int round = 0; round < 8; round++) begin
+      logic [63:0] granule = DATA_BASE + 64'hEC000 + 64'(round) * 64'h400 + 64'h60;
+      int lane = round == 6 ? 7 : round;
+      int store;
+      int load;
+      warm_lines(granule & ~64'h3FF, 1);
+      store = add_op(blank_op());
+      ops[store].kind = KIND_STRIDED;
+      ops[store].store = 1;
+      ops[store].cap_elem = 1;
+      ops[store].vl = 8;
+      ops[store].masked = 1;
+      ops[store].mask_pattern = 64'h40;
+      ops[store].stride = 64'h10;
+      ops[store].address = granule - 64'h60;
+      ops[store].tag_pattern = '1;
+      load = add_gather(1, 8, DATA_BASE, 32'h10);
+      ops[load].masked = 1;
+      ops[load].mask_pattern = 64'd1 << lane;
+      index_override[longint'(load) * 2048 + lane] = granule - DATA_BASE;
+      l1_hold_lane = 6;
+      for (int wait_cycles = 0; wait_cycles < 300 && !ops[load].done; wait_cycles++) @(negedge clk);
+      l1_hold_lane = -1;
+      for (int p = 12; p <= 13; p++) foreach (l1_pending[p][k]) if (l1_pending[p][k].due > cycle + 2) l1_pending[p][k].due = cycle + 2;
+      wait_quiet();
+    end
     check_memory();
     end_check("");
 
