@@ -14,6 +14,11 @@ namespace eval outline {
 
   # Keep lane origins on a common M3, M5 and M7 track period
   variable track_period 0.576
+  # Keep the lane pitch a multiple of 27 M7 pitches of 0.064 um, so that
+  # the M7 supply pairs of pdn.tcl divide it into whole tracks near 5.4 um.
+  # A lane 141.642 um wide otherwise gave a pitch of 2,385 tracks, which
+  # no count of pairs from 26 to 30 divides.
+  variable pitch_period 1.728
   variable row_height 0.27
 }
 
@@ -38,9 +43,10 @@ proc outline::top_outline {lane_width lane_height} {
   variable spine_height
   variable north_height
   variable track_period
+  variable pitch_period
   variable row_height
 
-  set pitch [snap [expr {$lane_width + $channel_target}] $track_period]
+  set pitch [snap [expr {$lane_width + $channel_target}] $pitch_period]
   set first_x [snap [expr {$pitch - $lane_width}] $track_period]
   set lane_y $spine_height
 
