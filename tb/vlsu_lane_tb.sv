@@ -186,6 +186,9 @@ module vlsu_lane_tb;
   int fill_latency_max = 6;
   int ack_latency_min = 4;
   int ack_latency_max = 4;
+
+  // cycles from a lane-ordered store's broadcast to its turn, 0 for 1 to 40 at random
+  int turn_delay = 0;
   int tag_ready_percent = 100;
   int link_recent_percent = 0;
   int vrf_gap_percent = 0;
@@ -1642,7 +1645,7 @@ module vlsu_lane_tb;
     op.opn = next_opn;
     op.serial = next_serial++;
 
-    op.turn_at = serial(op) ? cycle + $urandom_range(40, 1) : cycle + 1;
+    op.turn_at = !serial(op) ? cycle + 1 : turn_delay > 0 ? cycle + turn_delay : cycle + $urandom_range(40, 1);
     op.turn_visible = -1;
     seq_turn[op.opn] <= 1'b0;
 
@@ -3103,6 +3106,19 @@ module vlsu_lane_tb;
       issue(scattered(1'b0, 16, 1'b1, 64, TAGGED + 64'hE8_0000 + 64'(round) * 64'h1000, 1));
     end
     wait_idle();
+
+    // The store's number comes round again to a later store while the
+    // capability store still waits, and the capability store must not wait
+    // for that later one
+    $display("capability store waiting for its turn, a later store on the first one's number");
+    turn_delay = 80;
+    issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
+    issue(scattered(1'b1, 16, 1'b1, 8, UNTAGGED + 64'h4_0000, 1));
+    issue(make_op(KIND_UNIT, 1'b0, 8, 1'b0, 8, UNTAGGED + 64'h5_0000, '0));
+    issue(make_op(KIND_UNIT, 1'b0, 8, 1'b0, 8, UNTAGGED + 64'h5_0000, '0));
+    issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
+    wait_idle();
+    turn_delay = 0;
 
     $display("unit-stride store, then loads of the same rows");
     issue(make_op(KIND_UNIT, 1'b1, 4, 1'b0, 256, UNTAGGED + 64'h3_0000, '0));
