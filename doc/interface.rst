@@ -471,8 +471,8 @@ of its ``vl`` elements from the address. For a strided or indexed operation
 they are the granules of the capability's bounds below 2^53. With the
 broadcast, each lane gets ``seq_overlap``, the operations still holding a
 number whose granules meet these. Two operations that share no granule are
-not ordered against each other, and the rules below apply only to operations
-that can share a granule.
+not ordered against each other. The rules below that order one operation
+after another apply only to operations that can share a granule.
 
 * Operations of one kind overlap. Within one operation, elements on one
   address complete in any order, and so do the indexed and strided elements
