@@ -3109,14 +3109,17 @@ module vlsu_lane_tb;
 
     // The store's number comes round again to a later store while the
     // capability store still waits, and the capability store must not wait
-    // for that later one
+    // for that later one. Five operations a round move the capability store
+    // through every operation number.
     $display("capability store waiting for its turn, a later store on the first one's number");
     turn_delay = 80;
-    issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
-    issue(scattered(1'b1, 16, 1'b1, 8, UNTAGGED + 64'h4_0000, 1));
-    issue(make_op(KIND_UNIT, 1'b0, 8, 1'b0, 8, UNTAGGED + 64'h5_0000, '0));
-    issue(make_op(KIND_UNIT, 1'b0, 8, 1'b0, 8, UNTAGGED + 64'h5_0000, '0));
-    issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
+    for (int round = 0; round < 4; round++) begin
+      issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
+      issue(scattered(1'b1, 16, 1'b1, 8, UNTAGGED + 64'h4_0000, 1));
+      issue(make_op(KIND_UNIT, 1'b0, 8, 1'b0, 8, UNTAGGED + 64'h5_0000, '0));
+      issue(make_op(KIND_UNIT, 1'b0, 8, 1'b0, 8, UNTAGGED + 64'h5_0000, '0));
+      issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
+    end
     wait_idle();
     turn_delay = 0;
 
