@@ -47,9 +47,8 @@ lane-base-parasitics: lane-final
 	signoff run signoff/vlsu_lane.toml -D variant=base -j $(LANE_THREADS) --only parasitics \
 	  --out build/signoff/vlsu_lane_base
 
-LANE_ECO_SETUP ?= 1
 lane-eco: lane-base-parasitics
-	$(LANE_ECO_FLOW) ECO_PARASITICS=$(abspath $(LANE_ECO_PARASITICS)) ECO_SETUP=$(LANE_ECO_SETUP) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl \
+	$(LANE_ECO_FLOW) ECO_PARASITICS=$(abspath $(LANE_ECO_PARASITICS)) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 

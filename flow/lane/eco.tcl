@@ -109,14 +109,6 @@ puts "Lane ECO: $lightened hold buffers on paths short of setup lightened"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup on sign-off's extraction, if asked (ECO_SETUP=1)
-# Buffer removal is left out, as in the top's ECO.
-if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"} {
-  repair_timing -setup -max_iterations 300 -skip_buffer_removal -verbose
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-}
-
 # Split nets whose loads still see slew near the limit
 # Repair counted a net of 115 loads at 0.334 ns (limit 0.32 ns, the kit's
 # default) as a violation and left it, as its driver was already the largest
