@@ -16,7 +16,7 @@ LANE_FLOW = $(LANE_ORFS) FLOW_VARIANT=base
 # The ECO works on the routed database and keeps its results apart
 LANE_ECO_FLOW = $(LANE_ORFS) FLOW_VARIANT=eco
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-base-parasitics lane-eco lane-views lane-views-early lane-early lane-report lane-picture lane-route-picture
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-base-parasitics lane-eco lane-vt-swap lane-views lane-views-early lane-early lane-report lane-picture lane-route-picture
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -50,6 +50,20 @@ lane-base-parasitics: lane-final
 lane-eco: lane-base-parasitics
 	$(LANE_ECO_FLOW) ECO_PARASITICS=$(abspath $(LANE_ECO_PARASITICS)) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
+	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
+	$(MAKE) --no-print-directory lane-vt-swap
+
+# Swap the slowest cell of each path short of setup to its SLVT twin
+# The ECO stage has no setup repair: repair_timing in its session stopped
+# with RSZ-0074 on a scan-enable net (runs/top_route_14.rst). A swap keeps
+# footprint and pins, so only the final database and GDS are written again,
+# from sign-off's extraction of the ECO's result in functional mode.
+LANE_SWAP_PARASITICS ?= build/signoff/vlsu_lane_eco_parasitics/parasitics
+lane-vt-swap:
+	signoff run signoff/vlsu_lane.toml -D variant=eco -j $(LANE_THREADS) --only parasitics \
+	  --out $(patsubst %/parasitics,%,$(LANE_SWAP_PARASITICS))
+	$(LANE_ECO_FLOW) SWAP_PARASITICS=$(abspath $(LANE_SWAP_PARASITICS)) run RUN_SCRIPT=$(CURDIR)/flow/lane/vt_swap.tcl \
+	  RUN_LOG_NAME_STEM=6_0_vt_swap
 	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 
 # Write the lane's abstract and a timing model for each corner

@@ -1,0 +1,63 @@
+# Lane setup ECO by threshold swap
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Read the ECO's result with sign-off's extraction and functional mode
+# The flow's constraints leave scan_en free, so its tree would count as
+# a setup path that sign-off holds constant. A swap to the SLVT twin keeps the footprint and the pins, so the routed
+# wires and the extraction stay valid and only the GDS is written again.
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+source [file join [file dirname [file dirname [file normalize [info script]]]] eco_common.tcl]
+eco::read_parasitics $::env(SWAP_PARASITICS) "Lane swap"
+set ::clock_tree_built 1
+source flow/lane/func.sdc
+
+# Swap the slowest cell of each path short of the margin, a round at a time
+set margin [expr {[info exists ::env(SWAP_MARGIN_PS)] ? $::env(SWAP_MARGIN_PS) : 3.0}]
+set swapped {}
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
+  if {![llength $ends]} {
+    break
+  }
+  set chosen {}
+  foreach end $ends {
+    set slowest ""
+    set slowest_delay 0
+    set previous_arrival ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$previous_arrival ne "" && $cell ne "" && [get_property $pin direction] eq "output"} {
+        set master [get_property $cell ref_name]
+        set delay [expr {$arrival - $previous_arrival}]
+        if {[regexp {^(.*_ASAP7_75t_)[RL]$} $master -> stem] && ![regexp {DFF|SDF|ICG|DHL|DLL} $master] &&
+            ![string match clk* [get_full_name $cell]] && [llength [get_lib_cells -quiet */${stem}SL]] &&
+            $delay > $slowest_delay} {
+          set slowest $cell
+          set slowest_delay $delay
+        }
+      }
+      set previous_arrival $arrival
+    }
+    if {$slowest ne "" && [lsearch -exact $chosen [get_full_name $slowest]] < 0} {
+      lappend chosen [get_full_name $slowest]
+    }
+  }
+  if {![llength $chosen]} {
+    break
+  }
+  foreach name $chosen {
+    set cell [get_cells $name]
+    regexp {^(.*_ASAP7_75t_)[RL]$} [get_property $cell ref_name] -> stem
+    puts "Lane swap: round $round, $name from [get_property $cell ref_name] to ${stem}SL"
+    replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+    lappend swapped $name
+  }
+}
+puts [format "Lane swap: %d cells swapped, setup %.1f ps, hold %.1f ps" [llength $swapped] \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+write_db [expr {[info exists ::env(SWAP_OUTPUT)] ? $::env(SWAP_OUTPUT) : "$::env(RESULTS_DIR)/6_1_fill.odb"}]
