@@ -92,3 +92,7 @@ top_place_25,top,clock tree (leaf load derate 0.5; hold with both corners; route
 top_place_25,top,global route (no repair after it),-20.8,-337.9,-59.4,0,,,,top_route_13.rst
 lane_route_8,lane,sign-off of the rebuilt lane (SIGNOFF PASS),2.8,,4.2,,0,,,top_route_13.rst
 top_route_25,top,routed in five detailed-route rounds (sign-off SS; no ECO after routing),-99.4,-4983,-55.5,0,24,6252,49299,top_route_13.rst
+lane_route_9,lane,rebuilt with the RTL of c3a9287 (sign-off before the threshold swap),-3.1,-6.1,,,,,,top_route_14.rst
+lane_route_9,lane,threshold swap of 3 cells (own session on sign-off's extraction),3.9,,6.3,,,,,top_route_14.rst
+top_place_26,top,placement (RTL of c3a9287),-24.2,-1192.2,34.0,,,6124,47965,top_route_14.rst
+top_place_26,top,global route (routed lane's views; no repair after it),-260.5,-46630.0,-77.4,135,,,,top_route_14.rst
