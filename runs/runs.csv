@@ -96,3 +96,4 @@ lane_route_9,lane,rebuilt with the RTL of c3a9287 (sign-off before the threshold
 lane_route_9,lane,threshold swap of 3 cells (own session on sign-off's extraction),3.9,,6.3,,,,,top_route_14.rst
 top_place_26,top,placement (RTL of c3a9287),-24.2,-1192.2,34.0,,,6124,47965,top_route_14.rst
 top_place_26,top,global route (routed lane's views; no repair after it),-260.5,-46630.0,-77.4,135,,,,top_route_14.rst
+top_route_26,top,routed (flow's router; no ECO and no sign-off yet),,,,,14,,,top_route_14.rst

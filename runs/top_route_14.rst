@@ -123,9 +123,10 @@ was not traced. Detailed routing was started on this global route for lack
 of time, against the project's rule of routing only from no overflow.
 
 Detailed routing at 13 threads left 23,106 violations after its first
-pass, then 3,486, 92 and 14 after the next three rounds; its last round had
-not ended at 22:05, 1 hour 40 minutes in (r25: 24 violations in 1 hour 11
-minutes).
+pass, then 3,486, 92 and 14 after the next rounds, and ended with 14 (11
+shorts and 3 metal spacings in 5_route_drc.rpt) after 1 hour 48 minutes
+(r25: 24 violations in 1 hour 11 minutes). runs/top_route.png is drawn from
+r26's GDS.
 
 Not run on r26: the top's ECO, any sign-off check of the routed top, the
 own layout checks of either level, flat timing and IR at 1.25 times. The

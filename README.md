@@ -9,7 +9,7 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Routed lane partition, run r26 after its threshold swap](runs/lane_route.png)
 
-![Top, run r25, routed in five detailed-route rounds with 24 violations left, M8 and M9 straps not drawn](runs/top_route.png)
+![Top, run r26, routed with 14 violations left, M8 and M9 straps not drawn](runs/top_route.png)
 
 The design is **not signed off**. The RTL of commit c3a9287, which toggles
 the reset generation at every core reset, reduces the lanes' fault records
@@ -27,9 +27,8 @@ partition 14 cycles after its index, against 6 (signoff/pending). The last
 lane that printed SIGNOFF PASS is the one before these RTL changes
 (runs/top_route_13.rst).
 
-The top of r26 was in its last detailed-route round at this commit, with
-14 violations left after the fourth, and has had no ECO and no sign-off
-run. Its global route had 135 overflows and read -260.5 ps of setup on the flow's
+The top of r26 is routed, with 14 router violations left (11 shorts and 3
+metal spacings), and has had no ECO and no sign-off run at this commit. Its global route had 135 overflows and read -260.5 ps of setup on the flow's
 extraction, worse than r25's, so it is recorded but not a candidate for
 sign-off as it stands. The last top with sign-off figures is r25, on the
 RTL before these changes (runs/top_route_13.rst).
