@@ -30,6 +30,8 @@ module vlsu_lane (
   input  logic         seq_flush,
   input  logic [3:0]   seq_req_done,
   input  logic [3:0]   seq_op_done,
+  input  logic [3:0]   seq_overlap,
+  input  logic [3:0]   seq_turn,
   output logic         seq_lane_req,
   output logic [1:0]   seq_lane_req_opn,
   output logic         seq_lane_done,
