@@ -1,8 +1,8 @@
 name,figure,value
-vlsu,bench_gather_end_ns,2172.5
-vlsu,bench_gather_start_ns,1653.75
-vlsu,bench_indexed_elements_per_cycle,16
-vlsu,bench_strided_elements_per_cycle,16
+vlsu,bench_gather_end_ns,2170
+vlsu,bench_gather_start_ns,1652.5
+vlsu,bench_indexed_elements_per_cycle,6.57
+vlsu,bench_strided_elements_per_cycle,6.57
 vlsu,bench_unit_stride_bytes_per_cycle,128
 vlsu,cell_area_um2,6456.64
 vlsu,core_area_um2,286131
@@ -19,7 +19,7 @@ vlsu,timed_endpoints,43570
 vlsu,wire_length_um,1.99093e+06
 vlsu_lane,bench_gather_end_ns,774
 vlsu_lane,bench_gather_start_ns,293
-vlsu_lane,bench_index_check_cycles,4
+vlsu_lane,bench_index_check_cycles,14
 vlsu_lane,cell_area_um2,8408.4
 vlsu_lane,core_area_um2,19380
 vlsu_lane,die_area_um2,19986

@@ -111,7 +111,8 @@ hold buffers after the tree         3,570        6,926
 setup after hold repair (SS, both)  -73.6 ps     -167.7 ps
 after the swap, before hold         -91.7 ps     -232.2 ps
 global route overflow               0            135
-global route setup / hold (flow)    -20.8 / -59.4  -260.5 / -77.4 ps
+global route setup (flow)           -20.8 ps     -260.5 ps
+global route hold (flow)            -59.4 ps     -77.4 ps
 ==================================  ===========  ===========
 
 The worst setup path at global route is the core reset's second stage into
@@ -128,8 +129,45 @@ shorts and 3 metal spacings in 5_route_drc.rpt) after 1 hour 48 minutes
 (r25: 24 violations in 1 hour 11 minutes). runs/top_route.png is drawn from
 r26's GDS.
 
-Not run on r26: the top's ECO, any sign-off check of the routed top, the
-own layout checks of either level, flat timing and IR at 1.25 times. The
-whole sign-off run of the swapped lane (``signoff run
-signoff/vlsu_lane.toml -j 3``) had not finished when this record was
-written.
+The whole sign-off run of the swapped lane (``signoff run
+signoff/vlsu_lane.toml -j 3``, build/signoff/vlsu_lane, 55 minutes)::
+
+    OPEN  goals        0 of 1 items passed
+    FAIL  record       16 of 17 items passed
+        fail bench_index_check_cycles: 14, recorded as 4 (within 0.08)
+    setup_slack_ns=0.003911 hold_slack_ns=0.006262 synth_cells=57410 cell_area_um2=8430.4
+    SIGNOFF FAIL vlsu_lane (not signed off): 27 passed; failed: record; open: goals
+
+Every other check passed, DRC, LVS, gate-level simulation, IR, clocks and
+mutants among them. The goal is the index-to-tag-bit miss in
+signoff/pending. The record held the old figure of 4 cycles; the bench's
+figures of both levels were then renewed with ``--only bench --record``,
+and no whole run has followed.
+
+Sign-off of the routed top as routed (base variant, no ECO), limited to
+parasitics, slack, electrical and LVS (build/top/signoff_partial)::
+
+    fail output_setup/func/SS: -0.13205 ns, u_tag_link.tc_req_mask[15]$_DFFE_PP_/QN to tc_req_mask[15]; 12 of 4044 endpoints miss
+    fail setup/func/SS: -0.33454 ns, u_tag_link.merge_kind[1]$_DFFE_PP_/QN to u_tag_link.merge_mask[35]$_DFFE_PP_/D; 1089 of 18503 endpoints miss
+    fail hold/func/SS: -0.089006 ns, iss_kind[1] to u_seq.issue_operation[167]$_DFFE_PP_/D; 414 of 18503 endpoints miss
+    fail hold/shift/FF: -0.13509 ns, vrf_in_data[33] to u_lane0/vrf_in_data[33]; 1883 of 18503 endpoints miss
+    fail slew/func/SS: 1476 pins over; worst output6571/A 0.8764 ns (at most 0.32)
+    fail capacitance/func/SS: 12 pins over; worst place31617/Y 99.24 fF (at most 92.16)
+    fail shorts: 3 shorts: VDD to _00687_ to net1530 to net29404, VSS to net1537 to net1539 to net34946, _25142_ to _31781_
+
+==========================  ================  ================
+sign-off, as routed         r25               r26
+==========================  ================  ================
+setup at SS                 -99.4 ps (220)    -334.5 ps (1,089)
+output setup at SS          met               -132.1 ps (12)
+func hold at SS             -55.5 ps          -89.0 ps
+shift hold at FF            -104.4 ps         -135.1 ps
+slew pins over at SS        671               1,476
+LVS shorts                  3                 3, two to a supply
+==========================  ================  ================
+
+r26's top is worse than r25's at every step from the tree on, and the
+cause of its doubled hold repair was not traced. Its ECO was not run: the
+top's ECO needs about 30 GB and an hour alone, which the session did not
+have. Not run on r26 either: the own layout checks of both levels, flat
+timing and IR at 1.25 times, and DRC, IR and clock checks of the top.

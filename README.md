@@ -18,20 +18,23 @@ runs same-granule capability stores in lane order, was laid out again at
 both levels from a clean folder as run r26 (runs/top_route_14.rst).
 
 The lane as laid out for r26 missed setup at sign-off by 3.1 ps at SS on 4
-endpoints, and passed every other check that ran before the run was stopped.
-`make lane-vt-swap` then swapped three cells on those paths to SLVT, which
-reads +3.9 ps in its own session; the whole sign-off run of the swapped
-lane had not finished at this commit. Even when it passes, the lane stays
-open on one locked goal: a capability element's tag bit leaves the
-partition 14 cycles after its index, against 6 (signoff/pending). The last
-lane that printed SIGNOFF PASS is the one before these RTL changes
-(runs/top_route_13.rst).
+endpoints. `make lane-vt-swap` then swapped three cells on those paths to
+SLVT, and a whole sign-off run of the swapped lane passed every check but
+two: setup +3.9 ps at SS, hold +6.3 ps at FF, DRC, LVS, IR, clocks and
+gate-level simulation pass, the goal on the index-to-tag-bit figure is open
+(14 cycles against 6, signoff/pending), and 'record' failed because the
+bench's recorded figure was the old 4 cycles. The bench figures were then
+recorded again, with no whole run since. The last lane that printed
+SIGNOFF PASS is the one before these RTL changes (runs/top_route_13.rst).
 
 The top of r26 is routed, with 14 router violations left (11 shorts and 3
-metal spacings), and has had no ECO and no sign-off run at this commit. Its global route had 135 overflows and read -260.5 ps of setup on the flow's
-extraction, worse than r25's, so it is recorded but not a candidate for
-sign-off as it stands. The last top with sign-off figures is r25, on the
-RTL before these changes (runs/top_route_13.rst).
+metal spacings), and has had no ECO. Sign-off's parasitics, slack,
+electrical and LVS checks on it as routed read setup -334.5 ps at SS on
+1,089 endpoints, output setup -132.1 ps, func hold -89.0 ps, shift hold
+-135.1 ps, 1,476 slew pins over and 3 shorts, two of them to a supply,
+every figure worse than r25's (runs/top_route_14.rst). Its global route had
+135 overflows, and its tree twice r25's hold buffers, for a cause not yet
+traced.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -57,8 +60,8 @@ estimates.
 | top coverage and mutants | as the lane | lines 99.80%, branches 99.64%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic | runs/top_route_14.rst |
 | lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
-| lane setup at SS, routed | WNS at least 0 | **-3.1 ps** on 4 endpoints (r26 lane, sign-off, before its threshold swap; +3.9 ps in the swap's own session, sign-off not finished); +2.8 ps on the RTL before commit c3a9287 | runs/top_route_14.rst, runs/lane_eco_2.rst |
-| lane hold at SS and FF | at least 0 | +4.2 ps at FF, +37.6 ps at SS (sign-off) | runs/lane_eco_2.rst |
+| lane setup at SS, routed | WNS at least 0 | +3.9 ps (r26 lane after its threshold swap, sign-off; -3.1 ps before it) | runs/top_route_14.rst |
+| lane hold at SS and FF | at least 0 | +6.3 ps (r26 lane after its threshold swap, sign-off) | runs/top_route_14.rst |
 | lane shift mode | at least 0 | met at every corner | runs/lane_eco_2.rst |
 | lane flat timing | at least 0 | func slow setup +2.4 ps, fast hold +4.2 ps, shift met | runs/lane_eco_2.rst |
 | top setup at SS, placement | WNS no worse than -62 ps | -18.0 ps (r16, with a port-gate synchronizer beside each lane and the link's head selected by its ready alone); r14 -168.3 ps; after the clock tree **-80.5 ps** at lane 6's `l1_req_ready` (r16) | runs/top_route_5.rst (r16), runs/top_route_4.rst (r14) |
@@ -67,7 +70,7 @@ estimates.
 | lane utilization | 53% | 57.3% of a 139.1 x 139.3 um core | runs/lane_eco_2.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_eco_2.rst |
 | top global route | no overflow | 0 (r24 and r23); 6 in r22, 749 in r14 | runs/top_route_11.rst, runs/top_route_9.rst, runs/top_route_8.rst |
-| top setup at SS, routed | WNS at least 0 | **-216.7 ps** (r24, sign-off, 559 endpoints, no ECO after routing; r23 -387.9 ps) | runs/top_route_12.rst, runs/top_route_9.rst |
+| top setup at SS, routed | WNS at least 0 | **-334.5 ps** (r26, sign-off, 1,089 endpoints, no ECO after routing; r25 -99.4 ps, r24 -216.7 ps) | runs/top_route_14.rst, runs/top_route_13.rst |
 | SLVT share | at most 25% of cells | lane 10.3% routed, top 6.9% routed (r24) | runs/lane_eco_2.rst, runs/top_route_12.rst |
 | hold buffers | under 8% of cell area | lane 5.00%; top **8.57%** routed (r24; 41% of them on scan hops), 8.19% (r23) | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_9.rst |
 | scan chains | at most 250 flops | lane 36, longest 225; top 24, longest 229, each in its clock group (placed) | runs/lane_eco_2.rst, runs/top_route_4.rst |
