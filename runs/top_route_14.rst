@@ -145,7 +145,8 @@ figures of both levels were then renewed with ``--only bench --record``,
 and no whole run has followed.
 
 Sign-off of the routed top as routed (base variant, no ECO), limited to
-parasitics, slack, electrical and LVS (build/top/signoff_partial)::
+parasitics, slack, electrical, routing and LVS (build/top/signoff_partial,
+43 minutes at 8 threads)::
 
     fail output_setup/func/SS: -0.13205 ns, u_tag_link.tc_req_mask[15]$_DFFE_PP_/QN to tc_req_mask[15]; 12 of 4044 endpoints miss
     fail setup/func/SS: -0.33454 ns, u_tag_link.merge_kind[1]$_DFFE_PP_/QN to u_tag_link.merge_mask[35]$_DFFE_PP_/D; 1089 of 18503 endpoints miss
@@ -154,6 +155,9 @@ parasitics, slack, electrical and LVS (build/top/signoff_partial)::
     fail slew/func/SS: 1476 pins over; worst output6571/A 0.8764 ns (at most 0.32)
     fail capacitance/func/SS: 12 pins over; worst place31617/Y 99.24 fF (at most 92.16)
     fail shorts: 3 shorts: VDD to _00687_ to net1530 to net29404, VSS to net1537 to net1539 to net34946, _25142_ to _31781_
+    fail rules/Short/M6: 8 ... VDD and net1530 at 606.628 109.844 um, VSS and net1537 at 607.043 98.704 um, ...
+    fail rules/Metal_Spacing/M3: 3 ... VDD and _17974_ at 605.879 53.190 um, ...
+    fail shorts: 7 shorts: _25142_ to _31781_ on M2 at 546.525 58.239 um, VDD to net29404 on M3 at 125.189 75.330 um, ...
 
 ==========================  ================  ================
 sign-off, as routed         r25               r26
@@ -164,6 +168,7 @@ func hold at SS             -55.5 ps          -89.0 ps
 shift hold at FF            -104.4 ps         -135.1 ps
 slew pins over at SS        671               1,476
 LVS shorts                  3                 3, two to a supply
+routing check shorts        3                 7, six to a supply
 ==========================  ================  ================
 
 r26's top is worse than r25's at every step from the tree on, and the

@@ -29,9 +29,10 @@ SIGNOFF PASS is the one before these RTL changes (runs/top_route_13.rst).
 
 The top of r26 is routed, with 14 router violations left (11 shorts and 3
 metal spacings), and has had no ECO. Sign-off's parasitics, slack,
-electrical and LVS checks on it as routed read setup -334.5 ps at SS on
-1,089 endpoints, output setup -132.1 ps, func hold -89.0 ps, shift hold
--135.1 ps, 1,476 slew pins over and 3 shorts, two of them to a supply,
+electrical, routing and LVS checks on it as routed read setup -334.5 ps at
+SS on 1,089 endpoints, output setup -132.1 ps, func hold -89.0 ps, shift
+hold -135.1 ps, 1,476 slew pins over, and 7 shorts in the routing check (6
+to a supply, over the spine's centre) and 3 in LVS,
 every figure worse than r25's (runs/top_route_14.rst). Its global route had
 135 overflows, and its tree twice r25's hold buffers, for a cause not yet
 traced.
