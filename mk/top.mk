@@ -261,12 +261,13 @@ top-skew-trim: top-phase-balance
 	cat $(TOP_CLOCK_DIR)/phase_balance_nets.txt $(TOP_CLOCK_DIR)/skew_trim_nets.txt > $(TOP_CLOCK_DIR)/prepared_nets.txt
 
 # Build the top from a clean folder to its eco variant, the database of record
-# The top is placed on the placed lane's abstract and its tree is built on
-# the views of the lane's global route, then the routed lane's abstract and
-# models go in before hold repair and routing, as in runs/top_route_13.rst.
-# Each stage keeps the thread count of the run of record, since the placer
-# and router repeat exactly only at a fixed one. The lane must be routed
-# (lane-views) first.
+# The lane is routed first (lane-views), so the top is placed, its tree built
+# and its hold repaired on the routed lane's abstract and models from the
+# start. r26 built its tree on the views of the lane's global route and took
+# the routed lane's in after it: setup went from -167.7 to -232.2 ps with
+# the swap, and hold was repaired twice (runs/top_route_14.rst). Each stage
+# keeps the thread count of the run of record, since the placer and router
+# repeat exactly only at a fixed one.
 TOP_PLACE_CORES ?= 4
 TOP_TREE_CORES ?= 8
 TOP_ROUTE_CORES ?= 13
@@ -274,12 +275,8 @@ TOP_ECO_CORES ?= 12
 TOP_BUILD = $(MAKE) --no-print-directory -j1 TOP_WORK=$(TOP_WORK)
 .PHONY: top-build
 top-build:
-	$(TOP_BUILD) top-place TOP_CORES=$(TOP_PLACE_CORES) LANE_PLACED=$(CURDIR)/build/lane/placed.odb
-	$(TOP_BUILD) lane-views-early
-	$(TOP_BUILD) top-lane-swap TOP_LANE_FINAL=1 LANE_VIEWS=$(CURDIR)/build/lane/views_early TOP_CORES=$(TOP_PLACE_CORES)
-	$(TOP_BUILD) top-tree TOP_LANE_FINAL=1 LANE_VIEWS=$(CURDIR)/build/lane/views_early TOP_CORES=$(TOP_TREE_CORES)
-	$(TOP_BUILD) top-lane-reswap TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES)
-	$(TOP_BUILD) top-ctl-hold TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES) TOP_HOLD_IN=$(TOP_RESULTS)/4_cts.odb
+	$(TOP_BUILD) top-place TOP_LANE_FINAL=1 TOP_CORES=$(TOP_PLACE_CORES)
+	$(TOP_BUILD) top-tree TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES)
 	$(TOP_BUILD) top-post-tree TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES) TOP_POST_PLACE_STEPS=do-5_1_grt
 	$(TOP_BUILD) top-post-tree TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ROUTE_CORES) \
 	  TOP_POST_PLACE_STEPS="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"

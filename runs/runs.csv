@@ -97,3 +97,5 @@ lane_route_9,lane,threshold swap of 3 cells (own session on sign-off's extractio
 top_place_26,top,placement (RTL of c3a9287),-24.2,-1192.2,34.0,,,6124,47965,top_route_14.rst
 top_place_26,top,global route (routed lane's views; no repair after it),-260.5,-46630.0,-77.4,135,,,,top_route_14.rst
 top_route_26,top,routed (flow's router; no ECO and no sign-off yet),,,,,14,,,top_route_14.rst
+top_place_27,top,placement on the routed lane's views (RTL of c3a9287),-24.9,-901.3,9.0,,,6140,48150,top_route_15.rst
+top_place_27,top,global route (tree and hold on the routed lane's views; no repair after it),-49.1,-1473.2,-98.4,0,,,,top_route_15.rst

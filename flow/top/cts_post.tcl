@@ -43,6 +43,12 @@ if {[llength $chain]} {
 }
 utl::info FLW 44 "ctl_clk gate: [llength $chain] delay buffers of the tree removed ahead of it"
 
+# Move registers that hang far from their leaf to a nearer leaf of the tree
+source [file join [file dirname [file normalize [info script]]] leaf_reach.tcl]
+if {[leaf_reach $block 40]} {
+  estimate_parasitics -placement
+}
+
 # Buffer scan_mode to the multiplexers that the tree cloned
 # The tree builder clones a clock-group multiplexer that drives both a macro
 # and registers, and leaves the clones' select on scan_mode's net as placed:

@@ -1,0 +1,145 @@
+Top, run r27: the tree on the routed lane's models, and far registers moved to a nearer leaf
+==========================================================================================
+
+r27 keeps r26's RTL (commit c3a9287) and its routed lane, and lays out the
+top again. It changes two things, each for a cause found in r26's databases
+(runs/top_route_14.rst), and makes the lane's verdict of r26 whole.
+
+Lane of r26: a whole sign-off run
+---------------------------------
+
+``signoff run signoff/vlsu_lane.toml -j 3`` on the swapped lane of r26
+(eco variant, build/signoff/vlsu_lane_r26, 47 minutes), after the bench
+figures had been recorded again::
+
+    OPEN  goals        0 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    setup_slack_ns=0.003911 hold_slack_ns=0.006262 synth_cells=57410 cell_area_um2=8430.4
+    SIGNOFF OPEN vlsu_lane (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed, DRC, LVS, IR, clocks, electrical, gate-level simulation,
+coverage and mutants among them. The open goal is the index-to-tag-bit
+figure (14 cycles against 6), a row in signoff/pending. The top of r27 uses
+this lane's abstract and models.
+
+What made r26's top worse than r25's
+------------------------------------
+
+Probe sessions (not part of the flow) read r26's databases at both corners
+with the functional constraints, on placement's wire estimates.
+
+Clock arrival after the tree and phase balance (4_1_balanced.odb), at SS::
+
+    lanes' clock pins         590 to 660 ps
+    u_seq registers           828 to 857 ps
+    u_tag_link registers      834 to 1,028 ps (group 2)
+
+The latest of group 2's registers hung on a leaf buffer at the spine's
+centre whose branch reached it through three wire buffers. 25 registers of
+the top hung 40 to 143 um from their leaf buffer, and the latest one lay 112
+um from its leaf.
+
+Hold endpoints below 0 ps at FF, by start and end, before hold repair:
+
+==========================================  ==========
+paths                                       endpoints
+==========================================  ==========
+lane outputs to the top's output ports      about 2,000
+lane outputs to u_tag_link registers        about 600
+u_tag_link to u_tag_link                    372
+others                                      about 400
+all                                         3,380
+==========================================  ==========
+
+The lane-to-port misses come from the ports' reference. The constraints
+time every port from the clock arrival of one register, the one whose
+arrival lies nearest the registers' mean at every corner (``at_mean_arrival``
+in func.sdc). On r26's tree that register was ``u_tag_link.merge_mask[30]``
+on the late leaf of group 2, clocked at 599.6 ps at FF; on r27's tree it is
+one clocked at 524.6 ps. The same path from lane 2 to ``vrf_out_data[300]``
+missed hold by 31.4 ps on r26 and meets it by 19.0 ps on r27, with the
+lane's clock pin 22 ps earlier on r27. The lane's clock-to-output at FF is
+not the cause: the global-route views give ``vrf_out_data[0]`` 228 ps, the
+routed lane's 210 ps.
+
+r26's tree was built on the views of the lane's global route and the routed
+lane's models were swapped in after it, which cost setup (-167.7 to -232.2
+ps) and a second hold repair (1,344 more buffers). r26's database after the
+tree held 8,323 hold buffers, 11.71% of its cell area.
+
+The 135 overflows of r26's global route were all on M6, 1 or 2 a gcell, at
+x = 603 to 607 um between y = 80 and 163 um: the east edge of lane 3 beside
+the channel to lane 4. The nets were the north-edge scan ports of lane 3
+going down to the lane's south pins and two of the tag link's north
+outputs. A pitch rounded up to a channel of 12.15 um was tried and stopped
+at the floorplan's own check, since the requirements allow channels of at
+most 12 um; no pitch that keeps the lane origins on the 0.576 um track
+period and the M7 supply pairs at 26 to 30 a pitch gives a channel between
+11 and 12 um for this lane. r27 keeps the channel of 10.42 um.
+
+Changes
+-------
+
+- ``make top-build`` places the top, builds its tree and repairs hold on
+  the routed lane's abstract and models from the start (the lane is routed
+  before the top in that order anyway). The targets that ran r26's order
+  (``lane-views-early``, ``top-lane-swap``, ``top-lane-reswap``) stay in
+  mk/top.mk, outside the build.
+- flow/top/leaf_reach.tcl, sourced by cts_post.tcl right after the tree:
+  a register farther than 40 um from its leaf buffer moves to the nearest
+  leaf buffer of the same tree when that one is at most half as far. On
+  r26's tree it moved 25 registers and took group 2's latest register from
+  1,028 to 996 ps at SS and setup from -167.7 to -163.4 ps; on r27's tree it
+  moved 40 (the farthest from 104.4 um).
+
+Placement and tree
+------------------
+
+Placed at 4 threads on the routed lane's views, ``make top-report``::
+
+    top 3_place: setup WNS -24.9 ps, TNS -901.3 ps, hold WNS 9.0 ps
+    top 3_place: 48150 cells (5709 flops, 16186 buffers), 6140 um2, SLVT 5.1%, LVT 45.1%
+
+After the tree and phase balance, the probe sessions at SS and FF::
+
+    lanes' clock pins         563 to 608 ps
+    u_seq registers           787 to 828 ps
+    u_tag_link registers      779 to 881 ps (group 2)
+    setup WNS -104.0 ps, 422 endpoints; hold below 0 ps at FF: 1,078 endpoints
+
+Of those 1,078, 411 are u_tag_link to u_tag_link and 521 lane outputs into
+u_tag_link; no lane output to a port misses.
+
+==================================  ===========  ===========  ===========
+figure                              r25          r26          r27
+==================================  ===========  ===========  ===========
+setup after the tree (SS)           -73.6 ps     -167.7 ps    -104.0 ps
+hold endpoints, repair of both      --           5,470        3,627
+  corners (15 ps margin)
+hold buffers after the tree         3,570        8,323        3,571
+hold-buffer share of cell area      6.60%        11.71%       5.45%
+global route overflow               0            135          0
+global route setup (flow)           -20.8 ps     -260.5 ps    -49.1 ps
+global route TNS (flow)             --           -46,630 ps   -1,473 ps
+global route hold (flow)            -59.4 ps     -77.4 ps     -98.4 ps
+==================================  ===========  ===========  ===========
+
+The hold figures at global route are the flow's, whose constraints leave
+``scan_en`` free: every one of its 20 worst is a scan hop into an SI pin
+(u_seq and u_tag_link), which sign-off times only in shift mode. The flow
+repairs nothing after global routing; the ECO stage does.
+
+r26's ECO
+---------
+
+``make top-eco`` on r26's routed top, against the parasitics of its partial
+sign-off, read in its own session::
+
+    Top ECO, as routed: setup -334.5 ps, hold -100.8 ps, TNS -78903.0 ps
+    Top ECO, after setup repair: setup -105.6 ps, hold -100.8 ps, TNS -2341.9 ps
+    Top ECO, after hold repair: setup -105.6 ps, hold -22.3 ps, TNS -2437.9 ps
+    Top ECO: 32712 nets on 2100 changed cells and 25838 cells beside them
+
+Its detailed routing of 32,714 nets began with 37,370 violations and was
+stopped in its second round, once r27's global route had shown no overflow
+and -49.1 ps, to give r27's detailed routing the memory.
