@@ -1,5 +1,5 @@
 Top, run r27: the tree on the routed lane's models, and far registers moved to a nearer leaf
-==========================================================================================
+============================================================================================
 
 r27 keeps r26's RTL (commit c3a9287) and its routed lane, and lays out the
 top again. It changes two things, each for a cause found in r26's databases
