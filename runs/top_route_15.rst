@@ -22,6 +22,25 @@ coverage and mutants among them. The open goal is the index-to-tag-bit
 figure (14 cycles against 6), a row in signoff/pending. The top of r27 uses
 this lane's abstract and models.
 
+The project's own layout checks on the same lane (``make layout-lane
+LAYOUT_OUT=build/layout_lane_r26 LAYOUT_THREADS=2``)::
+
+    PASS utilization: 57.2% of the core, target 53% within 6 points
+    PASS slvt share: 7746 of 61922 cells SLVT, 12.5% (at most 25%)
+    PASS hold share: 4120 hold buffers, 414.6 of 8430.4 um2 of cells, 4.92% (under 8%)
+    PASS lane chains: 36 chains, 8121 flops, longest 226 (at most 250)
+    PASS clock skew: func slow clk partition, 8127 pins, 32.9 ps (at most 80), ...
+    PASS clock skew: func fast clk partition, 8127 pins, 23.7 ps (at most 80), ...
+    PASS flat timing: func slow setup, worst slack 3.9 ps, total 0.0 ps, 0 endpoints failing
+    PASS flat timing: func fast hold, worst slack 6.3 ps, total 0.0 ps, 0 endpoints failing
+    PASS ir drop: lane func VDD, 0.471% of 0.70 V at 1.25 times the load (at most 0.50%), 3.30 mV at clkload16
+    FAIL ir drop: lane func VSS, 0.539% of 0.70 V at 1.25 times the load (at most 0.50%), 3.78 mV at FILLER_507_1128
+
+Shift mode's skew, flat timing and drop pass as well. The VSS drop under
+functional load misses the lane's 0.5% share as on earlier lanes (0.523% on
+r20b's build, signoff/pending ``ir-drop-lane``); it rests on typical-only
+SRAM views and is an estimate.
+
 What made r26's top worse than r25's
 ------------------------------------
 

@@ -107,14 +107,14 @@ Other targets:
 | `make lane-place`, `make top-place` | each level through placement under `build/` |
 | `make lane-views` | the lane through clock tree, routing, its ECO stage, GDS and a timing view per corner |
 | `make lane-eco` | the ECO stage on the routed lane (`flow/lane/eco.tcl`) against sign-off's extraction of it, into the eco variant, the lane of record |
-| `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start |
+| `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start; with `make top-lane-swap` and `make top-lane-reswap` below, the order of r26 (commit 7aa602c), no longer part of `make top-build` |
 | `make top-lane-swap TOP_LANE_FINAL=1` | the routed lane's abstract put in place of the placed lane's in a top placed on the latter, after a check that outline and pins agree |
 | `make top-lane-reswap TOP_LANE_FINAL=1` | the routed lane's final abstract put in place of the early one in a later stage of the top (`TOP_SWAP_STAGE`, 4_cts by default) |
 | `make top-post-place` | the placed top through clock tree, hold repair with both corners and then the clk to ctl_clk crossings one corner a session (`make top-tree`), routing and GDS (`make top-post-tree`, `TOP_POST_PLACE_STEPS`), without synthesizing again |
 | `make top-eco-drc-nets` | the signal nets of the router's last violations, for the ECO to route again (`TOP_ECO_EXTRA_NETS`) |
 | `make top-base-parasitics`, `make top-eco` | sign-off's extraction of the routed top, and the ECO stage on it (`flow/top/eco.tcl`) into the eco variant |
 | `make layout-top-drc-macros` | the top's DRC markers of M4.W.3 placed against the lanes' SRAMs (`LAYOUT_TOP_DRC`: a sign-off run's drc folder) |
-| `make top-build` | the top from a clean folder to its eco variant in the order of the run of record: placed on the placed lane, tree on the lane's global-route views, the routed lane's views swapped in, hold, routing, sign-off's extraction and the ECO stage |
+| `make top-build` | the top from a clean folder to its eco variant in the order of the run of record (r27): placed, its tree built and hold repaired on the routed lane's abstract and models, routing, sign-off's extraction and the ECO stage |
 | `make signoff` | both levels from a clean checkout to their eco variants, `signoff run` on each and the project's own checks (hours) |
 | `make layout-lane`, `make layout-top` | utilization, SLVT and hold-buffer shares, chains, skew, flat timing and IR drop at 1.25 times |
 | `make reset-sim`, `make scan-shift LEVEL=lane` | four-state reset simulation; shift through every chain of a netlist |
