@@ -99,3 +99,4 @@ top_place_26,top,global route (routed lane's views; no repair after it),-260.5,-
 top_route_26,top,routed (flow's router; no ECO and no sign-off yet),,,,,14,,,top_route_14.rst
 top_place_27,top,placement on the routed lane's views (RTL of c3a9287),-24.9,-901.3,9.0,,,6140,48150,top_route_15.rst
 top_place_27,top,global route (tree and hold on the routed lane's views; no repair after it),-49.1,-1473.2,-98.4,0,,,,top_route_15.rst
+top_route_27,top,routed (sign-off as routed: slack and electrical only),-93.9,-3204.0,-96.6,,8,,,top_route_15.rst

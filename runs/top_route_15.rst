@@ -162,3 +162,52 @@ sign-off, read in its own session::
 Its detailed routing of 32,714 nets began with 37,370 violations and was
 stopped in its second round, once r27's global route had shown no overflow
 and -49.1 ps, to give r27's detailed routing the memory.
+
+Routing
+-------
+
+The ECO of r26 was stopped to free memory, and r27 was routed in detail at
+13 threads in 1 hour 22 minutes (peak 31.2 GB): 25,249 violations after the
+first round, then 4,618, 3,410, 145 and 8 (4 shorts, 1 metal spacing and 3
+end-of-line keep-outs, all on M2 and M3 in the spine between x = 514 and
+548 um). r26 left 14 after 1 hour 48 minutes.
+
+Sign-off of r27 as routed (base variant), slack and electrical only
+(``signoff run signoff/vlsu.toml -D top=build/top27 -D variant=base -j 2
+--only slack,electrical``, build/top27/signoff_base, beside the ECO)::
+
+    fail setup/func/SS: -0.093941 ns (at least 0), u_lane2/tag_req_line[34] to u_tag_link.g_stage[2].value_q[0]$_DFFE_PP_/D; 136 of 18503 endpoints miss, by 3.204 ns in all
+    fail output_setup/func/SS: -0.004296 ns (at least 0), u_lane6/l1_req_addr[50] to l1_req_addr[818]; 4 of 4044 endpoints miss
+    fail hold/func/SS: -0.096612 ns (at least 0), scan_in[3] to u_seq.seq_turn[27]$_SDFF_PN1_/SI; 25 of 18503 endpoints miss
+    fail hold/func/FF: -0.048232 ns (at least 0), scan_in[17] to u_tag_link.ack_seen[6]$_SDFF_PN0_/SI; 106 of 18503 endpoints miss
+    fail hold/shift/FF: -0.086237 ns (at least 0), vrf_in_data[929] to u_lane7/vrf_in_data[33]; 1903 of 18503 endpoints miss
+    fail slew/func/SS: 923 pins over; worst output6585/A 0.5872 ns (at most 0.32), wire28749/A 0.5679 ns (at most 0.32)
+    fail capacitance/func/SS: 27 pins over; worst place32124/Y 102.9 fF (at most 92.16)
+
+==========================  ================  ================  ================
+sign-off, as routed         r25               r26               r27
+==========================  ================  ================  ================
+setup at SS                 -99.4 ps (220)    -334.5 ps (1,089) -93.9 ps (136)
+output setup at SS          met               -132.1 ps (12)    -4.3 ps (4)
+func hold at SS             -55.5 ps          -89.0 ps          -96.6 ps (25)
+shift hold at FF            -104.4 ps         -135.1 ps         -86.2 ps (1,903)
+slew pins over at SS        671               1,476             923
+router violations           24                14                8
+==========================  ================  ================  ================
+
+Every func hold miss at SS is a scan input port or a scan hop into an SI
+pin; sign-off's func mode times them since the port ``scan_in`` is not held.
+The shift hold misses are the functional ports into the lanes' and the
+top's D pins, as on every earlier top.
+
+The ECO stage (``make top-eco``, 12 threads) read in its own session::
+
+    Top ECO, as routed: setup -93.9 ps, hold -83.1 ps, TNS -3588.2 ps
+    Top ECO, after setup repair: setup -16.9 ps, hold -83.1 ps, TNS -22.8 ps
+    Top ECO, after hold repair: setup -16.9 ps, hold -37.3 ps, TNS -29.3 ps
+    Top ECO: 16137 nets on 857 changed cells and 11192 cells beside them
+
+Its detailed routing of 16,137 nets went from 38,510 violations to 2,516
+in two rounds, then stopped with DRT-1231 (no access point at
+``u_seq.u_decode.first_upper_unit[48]``/SE), and the stage routed 123 nets
+around that pin again and started over, as it is written to.

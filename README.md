@@ -9,7 +9,7 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Routed lane partition, run r26 after its threshold swap](runs/lane_route.png)
 
-![Top, run r26, routed with 14 violations left, M8 and M9 straps not drawn](runs/top_route.png)
+![Top, run r27, routed with 8 violations left, M8 and M9 straps not drawn](runs/top_route.png)
 
 The design is **not signed off**. The RTL of commit c3a9287, which toggles
 the reset generation at every core reset, reduces the lanes' fault records
@@ -19,23 +19,24 @@ both levels from a clean folder as run r26 (runs/top_route_14.rst).
 
 The lane as laid out for r26 missed setup at sign-off by 3.1 ps at SS on 4
 endpoints. `make lane-vt-swap` then swapped three cells on those paths to
-SLVT, and a whole sign-off run of the swapped lane passed every check but
-two: setup +3.9 ps at SS, hold +6.3 ps at FF, DRC, LVS, IR, clocks and
-gate-level simulation pass, the goal on the index-to-tag-bit figure is open
-(14 cycles against 6, signoff/pending), and 'record' failed because the
-bench's recorded figure was the old 4 cycles. The bench figures were then
-recorded again, with no whole run since. The last lane that printed
-SIGNOFF PASS is the one before these RTL changes (runs/top_route_13.rst).
+SLVT. A whole sign-off run of the swapped lane, with the bench figures
+recorded again, printed SIGNOFF OPEN: 28 checks pass (setup +3.9 ps at SS,
+hold +6.3 ps at FF, DRC, LVS, IR, clocks, gate-level simulation, coverage
+and mutants among them), and the one open item is the goal on the
+index-to-tag-bit figure (14 cycles against 6, signoff/pending). The last
+lane that printed SIGNOFF PASS is the one before these RTL changes
+(runs/top_route_13.rst).
 
-The top of r26 is routed, with 14 router violations left (11 shorts and 3
-metal spacings), and has had no ECO. Sign-off's parasitics, slack,
-electrical, routing and LVS checks on it as routed read setup -334.5 ps at
-SS on 1,089 endpoints, output setup -132.1 ps, func hold -89.0 ps, shift
-hold -135.1 ps, 1,476 slew pins over, and 7 shorts in the routing check (6
-to a supply, over the spine's centre) and 3 in LVS,
-every figure worse than r25's (runs/top_route_14.rst). Its global route had
-135 overflows, and its tree twice r25's hold buffers, for a cause not yet
-traced.
+The top was laid out again on that lane as run r27 (runs/top_route_15.rst),
+its tree built and its hold repaired on the routed lane's models from the
+start, with far registers moved to a nearer leaf. Against r26 its tree took
+3,571 hold buffers (5.45% of cell area) instead of 8,323, its global route
+had no overflow instead of 135, and its router left 8 violations instead
+of 14. Sign-off's slack and electrical checks on r27 as routed read setup
+-93.9 ps at SS on 136 endpoints (r26 -334.5 ps on 1,089, r25 -99.4 ps),
+output setup -4.3 ps on 4 ports, func hold -96.6 ps (scan inputs into SI
+pins), shift hold -86.2 ps (functional ports into D pins) and 923 slew pins
+over. The top has had no whole sign-off run since r24.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -64,22 +65,22 @@ estimates.
 | lane setup at SS, routed | WNS at least 0 | +3.9 ps (r26 lane after its threshold swap, sign-off; -3.1 ps before it) | runs/top_route_14.rst |
 | lane hold at SS and FF | at least 0 | +6.3 ps (r26 lane after its threshold swap, sign-off) | runs/top_route_14.rst |
 | lane shift mode | at least 0 | met at every corner | runs/lane_eco_2.rst |
-| lane flat timing | at least 0 | func slow setup +2.4 ps, fast hold +4.2 ps, shift met | runs/lane_eco_2.rst |
+| lane flat timing | at least 0 | func slow setup +3.9 ps, fast hold +6.3 ps, shift met (r26 lane after its threshold swap) | runs/top_route_15.rst |
 | top setup at SS, placement | WNS no worse than -62 ps | -18.0 ps (r16, with a port-gate synchronizer beside each lane and the link's head selected by its ready alone); r14 -168.3 ps; after the clock tree **-80.5 ps** at lane 6's `l1_req_ready` (r16) | runs/top_route_5.rst (r16), runs/top_route_4.rst (r14) |
-| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register; **-24.2 ps** at placement, the placed top's worst path (r26) | runs/top_route_14.rst |
+| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register; **-24.9 ps** at placement, the placed top's worst path (r27; r26 -24.2 ps) | runs/top_route_15.rst |
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
 | lane utilization | 53% | 57.3% of a 139.1 x 139.3 um core | runs/lane_eco_2.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_eco_2.rst |
-| top global route | no overflow | 0 (r24 and r23); 6 in r22, 749 in r14 | runs/top_route_11.rst, runs/top_route_9.rst, runs/top_route_8.rst |
-| top setup at SS, routed | WNS at least 0 | **-334.5 ps** (r26, sign-off, 1,089 endpoints, no ECO after routing; r25 -99.4 ps, r24 -216.7 ps) | runs/top_route_14.rst, runs/top_route_13.rst |
+| top global route | no overflow | 0 (r27, r24 and r23); 135 in r26, 6 in r22, 749 in r14 | runs/top_route_15.rst, runs/top_route_11.rst, runs/top_route_9.rst |
+| top setup at SS, routed | WNS at least 0 | **-93.9 ps** (r27, sign-off, 136 endpoints, as routed; r26 -334.5 ps, r25 -99.4 ps) | runs/top_route_15.rst, runs/top_route_14.rst |
 | SLVT share | at most 25% of cells | lane 10.3% routed, top 6.9% routed (r24) | runs/lane_eco_2.rst, runs/top_route_12.rst |
-| hold buffers | under 8% of cell area | lane 5.00%; top **8.57%** routed (r24; 41% of them on scan hops), 8.19% (r23) | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_9.rst |
+| hold buffers | under 8% of cell area | lane 4.92% (r26 lane, own check); top 5.45% after the tree (r27), 11.71% (r26), 8.57% routed (r24) | runs/top_route_15.rst, runs/top_route_12.rst |
 | scan chains | at most 250 flops | lane 36, longest 225; top 24, longest 229, each in its clock group (placed) | runs/lane_eco_2.rst, runs/top_route_4.rst |
 | scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r24 (and r23) | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_10.rst |
 | phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
-| skew | 80 ps lane, 100 ps top | lane 38.0 ps slow, 31.0 ps fast; top **169.9 ps** slow, 136.5 ps fast for clk across the top's four groups, ctl_clk 92.7 ps slow (r24; r23 118.9 ps) | runs/lane_eco_2.rst, runs/top_route_9.rst |
+| skew | 80 ps lane, 100 ps top | lane 32.9 ps slow, 23.7 ps fast (r26 lane); top **169.9 ps** slow, 136.5 ps fast for clk across the top's four groups, ctl_clk 92.7 ps slow (r24; r23 118.9 ps) | runs/lane_eco_2.rst, runs/top_route_9.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.464% VDD, 0.523% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.039% and 0.046% shift (r20b's build); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass), 2.32% VSS at lane 6 on r22 and r23 (failed 2%), 1.72% VDD and 1.79% VSS on r24, whose grid straddles each lane's centre line with an M7 pair (pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst, runs/top_route_10.rst, runs/top_route_12.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.471% VDD, 0.539% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.040% and 0.039% shift (r26 lane; r20b's build 0.464% and 0.523%); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass), 2.32% VSS at lane 6 on r22 and r23 (failed 2%), 1.72% VDD and 1.79% VSS on r24, whose grid straddles each lane's centre line with an M7 pair (pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst, runs/top_route_10.rst, runs/top_route_12.rst |
 | four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r24 and r23 top netlists pass | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_10.rst |
 
 ## Using the repository
@@ -170,15 +171,17 @@ on commit ef13a6c, runs/top_route_5.rst). The top's placement meets its
 
 Open, each with its record in `runs/` and its row in `signoff/pending`:
 
-- Run r26 (runs/top_route_14.rst) lays out the RTL of commit c3a9287. The
-  top's tree on the lane's global-route views needed 6,926 hold buffers
-  (r25: 3,570) against 5,470 endpoints short of hold, and after the routed
-  lane's views went in, global routing left 135 overflows and -260.5 ps of
-  setup, worst the core reset's path into lane 7 through a hold buffer. The
-  cause of the doubled hold repair is not traced. The placed top's worst
-  path is the one-cycle first-fault reduction (-24.2 ps on ideal clocks).
-  r26 was routed in detail against the rule of routing only from no
-  overflow, because the session had no time for another global route.
+- Run r27 (runs/top_route_15.rst) lays out the top of the RTL of commit
+  c3a9287 again on r26's lane. As routed it misses setup by 93.9 ps at SS
+  (136 endpoints, worst lane 2's tag request into the tag link's stage 2),
+  output setup by 4.3 ps, func hold by 96.6 ps on scan inputs into SI pins,
+  shift hold by 86.2 ps on functional ports into D pins, and has 923 slew
+  and 27 capacitance pins over and 8 router violations (4 shorts). r26's
+  top (runs/top_route_14.rst) was worse at every step; its tree on the
+  lane's global-route views and a late clock leaf of the tag link, from
+  which the ports take their reference, account for it. The placed top's
+  worst path is the one-cycle first-fault reduction (-24.9 ps on ideal
+  clocks, r27).
 - Indexed and strided stores run at 6.57 elements per cycle against 16,
   since stores through one capability can share granules and each waits for
   the one before in every lane. Same-granule capability stores run in lane
