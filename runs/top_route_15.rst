@@ -184,16 +184,16 @@ Sign-off of r27 as routed (base variant), slack and electrical only
     fail slew/func/SS: 923 pins over; worst output6585/A 0.5872 ns (at most 0.32), wire28749/A 0.5679 ns (at most 0.32)
     fail capacitance/func/SS: 27 pins over; worst place32124/Y 102.9 fF (at most 92.16)
 
-==========================  ================  ================  ================
-sign-off, as routed         r25               r26               r27
-==========================  ================  ================  ================
-setup at SS                 -99.4 ps (220)    -334.5 ps (1,089) -93.9 ps (136)
-output setup at SS          met               -132.1 ps (12)    -4.3 ps (4)
-func hold at SS             -55.5 ps          -89.0 ps          -96.6 ps (25)
-shift hold at FF            -104.4 ps         -135.1 ps         -86.2 ps (1,903)
-slew pins over at SS        671               1,476             923
-router violations           24                14                8
-==========================  ================  ================  ================
+==========================  ==================  ==================  ==================
+sign-off, as routed         r25                 r26                 r27
+==========================  ==================  ==================  ==================
+setup at SS                 -99.4 ps (220)      -334.5 ps (1,089)   -93.9 ps (136)
+output setup at SS          met                 -132.1 ps (12)      -4.3 ps (4)
+func hold at SS             -55.5 ps            -89.0 ps            -96.6 ps (25)
+shift hold at FF            -104.4 ps           -135.1 ps           -86.2 ps (1,903)
+slew pins over at SS        671                 1,476               923
+router violations           24                  14                  8
+==========================  ==================  ==================  ==================
 
 Every func hold miss at SS is a scan input port or a scan hop into an SI
 pin; sign-off's func mode times them since the port ``scan_in`` is not held.
