@@ -210,4 +210,13 @@ The ECO stage (``make top-eco``, 12 threads) read in its own session::
 Its detailed routing of 16,137 nets went from 38,510 violations to 2,516
 in two rounds, then stopped with DRT-1231 (no access point at
 ``u_seq.u_decode.first_upper_unit[48]``/SE), and the stage routed 123 nets
-around that pin again and started over, as it is written to.
+around that pin again and started over, as it is written to. The second
+attempt went 41,309, 4,978, 2,497 and 2,444 violations and stopped at its
+round limit (``TOP_ECO_ROUTE_ARGS``, ``-droute_end_iter 4``). Of the 2,444
+in eco_drc.rpt, 1,003 are end-of-line keep-outs, 573 shorts, 387 metal
+spacings, 213 end-of-line spacings and 195 cut spacings, nearly all on M2
+and M3 in the spine between x = 300 and 900 um, where the changed cells'
+neighbours were routed again among the kept wires. The eco variant is
+therefore not fit for sign-off as it stands; the router of the stage needs
+more rounds, or fewer nets to route again, and neither was tried in this
+run.

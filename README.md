@@ -36,7 +36,10 @@ of 14. Sign-off's slack and electrical checks on r27 as routed read setup
 -93.9 ps at SS on 136 endpoints (r26 -334.5 ps on 1,089, r25 -99.4 ps),
 output setup -4.3 ps on 4 ports, func hold -96.6 ps (scan inputs into SI
 pins), shift hold -86.2 ps (functional ports into D pins) and 923 slew pins
-over. The top has had no whole sign-off run since r24.
+over. Its ECO stage reached setup -16.9 ps and hold -37.3 ps in its own
+session, but its detailed routing stopped at its round limit with 2,444
+violations in the spine, so the eco variant, which `make signoff` judges,
+is not fit for sign-off. The top has had no whole sign-off run since r24.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -176,7 +179,10 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   (136 endpoints, worst lane 2's tag request into the tag link's stage 2),
   output setup by 4.3 ps, func hold by 96.6 ps on scan inputs into SI pins,
   shift hold by 86.2 ps on functional ports into D pins, and has 923 slew
-  and 27 capacitance pins over and 8 router violations (4 shorts). r26's
+  and 27 capacitance pins over and 8 router violations (4 shorts). Its ECO
+  stage's routing of 16,137 nets stopped at its limit of five rounds with
+  2,444 violations in the spine, so the eco variant that `make signoff`
+  judges is not yet fit for sign-off. r26's
   top (runs/top_route_14.rst) was worse at every step; its tree on the
   lane's global-route views and a late clock leaf of the tag link, from
   which the ports take their reference, account for it. The placed top's
