@@ -220,3 +220,19 @@ neighbours were routed again among the kept wires. The eco variant is
 therefore not fit for sign-off as it stands; the router of the stage needs
 more rounds, or fewer nets to route again, and neither was tried in this
 run.
+
+A whole sign-off run of the eco variant (``signoff run signoff/vlsu.toml -D
+top=build/top27 -j 10``, build/signoff/vlsu_r27) was started after the
+stage had written its GDS. Its slack and electrical checks, the last
+figures taken before this record was written (the run went on with DRC,
+LVS, IR and clocks)::
+
+    fail setup/func/SS: -0.58976 ns (at least 0), tc_rsp_data[53] to u_tag_link.response_data[117]$_DFFE_PP_/D; 146 of 18503 endpoints miss
+    fail output_setup/func/SS: -0.003851 ns (at least 0), u_lane6/l1_req_addr[50] to l1_req_addr[818]; 4 of 4044 endpoints miss
+    fail hold/func/SS: -0.029429 ns (at least 0), scan_in[11] to u_tag_link.g_stage[4].mask_q[63]$_DFFE_PP_/SI; 5 of 18503 endpoints miss
+    fail hold/shift/FF: -0.090383 ns (at least 0), vrf_in_data[929] to u_lane7/vrf_in_data[33]; 1831 of 18503 endpoints miss
+    fail slew/func/SS: 434 pins over; worst u_tag_link.g_stage[4].mask_q[58]$_DFFE_PP_/SI 1.262 ns (at most 0.32)
+
+The ECO halved the slew misses and nearly closed func hold, but its
+unfinished routing made setup worse than as routed (-589.8 against -93.9
+ps), so r27's base variant remains the better database.
