@@ -323,7 +323,11 @@ applies them in arrival order.
   tag of that line and whose L1 read is not yet answered is marked for replay.
   An element whose L1 read was answered before the unit took the INVALIDATE is
   not replayed. It keeps its data and the tag it read, so it can reach the
-  register file after the INV_ACK with the tag from before the round. INV_ACKs
+  register file after the INV_ACK with the tag from before the round. A lane
+  marks its elements when the INVALIDATE reaches it, which can be some cycles
+  after the unit takes it and is always before the unit's INV_ACK, so an
+  element whose L1 read is answered between the two is either replayed or
+  keeps the tag from before the round. INV_ACKs
   return in the order of the invalidations. The controller sends no INVALIDATE
   while ``tc_active`` is low, and applies no tag change of a line before every
   active unit has acknowledged its invalidation.
@@ -498,6 +502,14 @@ number whose granules meet these. Two operations that share no granule are
 not ordered against each other. The rules below that order one operation
 after another apply only to operations that can share a granule.
 
+An operation is complete in a lane once each of its elements there has its
+fault record sent or its L1 request answered (a load's last beat returned, a
+store's write acknowledged) and, for a store, the lane has no tag write
+outstanding. It is complete in every lane when all eight lanes have reported so
+(``seq_op_done``). That can come well before its ``iss_cpl_valid``, because
+completions leave in issue order and an earlier operation on other granules
+may still be running.
+
 * Operations of one kind overlap. Within one operation, elements on one
   address complete in any order, and so do the indexed and strided elements
   of a store that write one address (the order is free).
@@ -511,11 +523,11 @@ after another apply only to operations that can share a granule.
   requests accepted in every lane, so a load returns the data of every earlier
   store.
 * A store's L1 requests wait until every earlier operation has had all its L1
-  requests accepted in every lane and every earlier load has completed. Of two
-  stores to one address, the later one's data remains.
+  requests accepted in every lane and every earlier load is complete in every
+  lane. Of two stores to one address, the later one's data remains.
 * A store, and a capability load, looks up its tags only once every earlier
-  capability store has completed. A capability load, and a store that reads
-  tags, therefore sees the tags that every earlier store of the unit leaves.
+  capability store is complete in every lane. A capability load, and a store
+  that reads tags, therefore sees the tags that every earlier store of the unit leaves.
   Its MISS can reach the controller while an earlier tag write of the unit is
   unacknowledged, and tag writes of different granules can reach the
   controller in any order.
