@@ -549,12 +549,14 @@ While the clk domain is in reset, ``iss_ready``, ``vrf_in_ready``,
 ``tc_rsp_ready``, ``tc_active``, every ``l1_req_valid``, ``tc_req_valid``,
 ``vrf_out_valid`` and ``iss_cpl_valid`` are low. Operations in flight are
 dropped without completion, every tag-cache line becomes invalid, and the
-counters and FAULT clear. The reset generation toggles once, in the cycle
-after the clk domain's synchronizer releases ``rst_n``, whatever
-``ctl_rst_n`` does, so L1 responses and controller messages of requests sent
-before the reset are dropped when they arrive after it. The generation has
-no reset value and is unknown after power-up, when no request is
-outstanding. ``iss_ready`` rises within three clk cycles of the release of
+counters and FAULT clear. In the cycle after the clk domain's synchronizer
+releases ``rst_n``, the reset generation toggles, whatever ``ctl_rst_n``
+does, so L1 responses and controller messages of requests sent before the
+reset are dropped when they arrive after it. If the synchronizer held the clk
+domain in reset for 64 clk cycles or more, the generation is cleared instead,
+which gives it a value after power-up. Hold ``rst_n`` that long at power-up,
+and otherwise only when no response of an earlier request can still arrive
+(Integration rules). ``iss_ready`` rises within three clk cycles of the release of
 ``rst_n``, and an operation offered in the first cycle in which it is high is
 accepted. A core reset alone never stops ctl_clk, and AXI transfers go on
 through it. FLUSH written meanwhile is dropped, unless the
@@ -614,6 +616,10 @@ Integration rules
 * Every L1 response to a request accepted before a core reset arrives before
   the end of the next core reset. The generation is one bit, so a response
   held over two resets would carry the current generation again.
+* A core reset that holds the clk domain for 64 clk cycles or more clears the
+  generation. Every L1 response and controller message of a request sent
+  before such a reset must arrive before it ends, as at power-up, when
+  nothing is outstanding. A shorter core reset can come in mid-traffic.
 * The tag controller leaves a unit with ``tc_active`` low out of invalidation
   rounds, and changes a line's tags only after every active unit's INV_ACK.
   The unit that sent the WRITE is invalidated like any other.

@@ -112,10 +112,10 @@ module return_buffer
     logic [WINDOW-1:0] set_entries;
     logic [WINDOW-1:0] clear_entries;
 
-    assign set_entries = (WINDOW'(write_valid[slot] && write_mark[slot]) << write_seq[slot][WINDOW_W-1:0]) |
-                         (WINDOW'(pair_mark[0]) << pair_seq[0][slot][WINDOW_W-1:0]) |
-                         (WINDOW'(pair_mark[1]) << pair_seq[1][slot][WINDOW_W-1:0]);
-    assign clear_entries = WINDOW'(read_now) << read_entry;
+    assign set_entries = (write_valid[slot] && write_mark[slot] ? WINDOW'(1) << write_seq[slot][WINDOW_W-1:0] : '0) |
+                         (pair_mark[0] ? WINDOW'(1) << pair_seq[0][slot][WINDOW_W-1:0] : '0) |
+                         (pair_mark[1] ? WINDOW'(1) << pair_seq[1][slot][WINDOW_W-1:0] : '0);
+    assign clear_entries = read_now ? WINDOW'(1) << read_entry : '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -175,8 +175,8 @@ module tag_bank
   logic [255:0] set_lines;
   logic [255:0] clear_lines;
 
-  assign set_lines = 256'(memory_enable && memory_fill) << memory_index;
-  assign clear_lines = 256'(invalidate_valid) << invalidate_index;
+  assign set_lines = memory_enable && memory_fill ? 256'd1 << memory_index : '0;
+  assign clear_lines = invalidate_valid ? 256'd1 << invalidate_index : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin

@@ -18,11 +18,12 @@ module vlsu_clocks
   output logic                 generation
 );
 
-  logic       scan_run;
-  logic [3:0] scan_phase;
-  logic       divide;
-  logic       divide_enable;
-  logic       core_run_last;
+  logic        scan_run;
+  logic [3:0]  scan_phase;
+  logic        divide;
+  logic        divide_enable;
+  logic        core_run_last;
+  logic [63:0] reset_length;
 
   // Scan phase generator
   cell_reset_sync u_scan_reset (
@@ -121,13 +122,25 @@ module vlsu_clocks
     core_run_last <= core_run;
   end
 
-  // The generation has no reset. Requests of either value can still be out
-  // at any reset, so only toggling it at every release of the core reset
-  // keeps responses to them from being taken afterwards. Its power-up value
-  // is unknown, which is harmless because nothing is out then.
+  // Count the cycles of a core reset up to 64
+  // Ones are shifted in so that the count takes a value during the first
+  // reset after power-up, when every other register here is unknown.
+  always_ff @(posedge group_clk[0]) begin
+    if (core_run) begin
+      reset_length <= '0;
+    end else begin
+      reset_length <= {reset_length[62:0], 1'b1};
+    end
+  end
+
+  // Toggle the generation at each release of a short core reset
+  // Requests of either value can be out at a short reset, so only toggling
+  // keeps responses to them from being taken afterwards. A reset of 64
+  // cycles or more clears it instead, which gives it a value after power-up.
+  // Nothing may be out then, an integration rule.
   always_ff @(posedge group_clk[0]) begin
     if (core_run && !core_run_last) begin
-      generation <= ~generation;
+      generation <= reset_length[63] ? 1'b0 : ~generation;
     end
   end
 

@@ -6,7 +6,7 @@ module vlsu_reset_tb;
 
   localparam real PERIOD = 1.25;
   localparam real SCAN_PERIOD = 5.0;
-  localparam int RESET_CYCLES = 16;
+  localparam int RESET_CYCLES = 80;
   localparam int WINDOW_CYCLES = 64;
   localparam int PORTS = 16;
   localparam int CHAINS = 312;
@@ -182,26 +182,165 @@ module vlsu_reset_tb;
     level("ctl_rvalid", ctl_rvalid, 1'b0, 1, remaining);
   endtask
 
+  // Capability of the bench's data region, from the test vectors
+  logic [263:0] cap_table [0:15];
+  int cycle = 0;
+  int resets = 0;
+  bit traffic = 1'b0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Offer unit-stride loads and stores back to back while traffic runs
+  // Every register-file input beat is valid and known, so stores always
+  // find their data.
+  always @(posedge clk) begin
+    if (iss_valid && iss_ready === 1'b1) begin
+      iss_store <= ~iss_store;
+    end
+    iss_valid <= traffic;
+    iss_kind <= 2'd0;
+    iss_eew <= 2'd3;
+    iss_vl <= 11'd16;
+    iss_cap <= cap_table[0][263:136];
+    iss_cap_tag <= cap_table[0][135];
+    vrf_in_valid <= {PORTS{traffic}};
+    vrf_in_mask <= '1;
+    for (int port = 0; port < PORTS; port++) begin
+      vrf_in_data[64*port +: 64] <= 64'h0123_4567_89AB_CDEF ^ 64'(cycle);
+    end
+  end
+
+  // Answer every L1 request three cycles after acceptance, data a cycle later
+  logic [PORTS-1:0]       accepted [4];
+  logic [PORTS*4-1:0]     accepted_id [4];
+  logic [PORTS-1:0]       accepted_gen [4];
+
+  always @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      accepted[0][port] <= l1_req_valid[port] === 1'b1 && l1_req_ready[port];
+    end
+    accepted_id[0] <= l1_req_id;
+    accepted_gen[0] <= l1_req_gen;
+    for (int stage = 1; stage < 4; stage++) begin
+      accepted[stage] <= accepted[stage - 1];
+      accepted_id[stage] <= accepted_id[stage - 1];
+      accepted_gen[stage] <= accepted_gen[stage - 1];
+    end
+    l1_rsp_valid <= accepted[2];
+    l1_rsp_id <= accepted_id[2];
+    l1_rsp_gen <= accepted_gen[2];
+    for (int port = 0; port < PORTS; port++) begin
+      l1_rsp_rdata[64*port +: 64] <= accepted[3][port] ? {2{32'(cycle)}} : '0;
+    end
+  end
+
+  // Answer a MISS with a fill of zero tags and a WRITE with its acknowledgement
+  logic [1:0]  answer_kind [$];
+  logic [42:0] answer_line [$];
+  logic        answer_gen [$];
+
+  always @(posedge clk) begin
+    if (tc_rsp_valid && tc_rsp_ready === 1'b1) begin
+      tc_rsp_valid <= 1'b0;
+    end
+    if (tc_req_valid === 1'b1 && tc_req_ready && tc_req_kind != 2'd2) begin
+      answer_kind.push_back(tc_req_kind == 2'd0 ? 2'd0 : 2'd2);
+      answer_line.push_back(tc_req_line);
+      answer_gen.push_back(tc_req_gen);
+    end
+    if ((!tc_rsp_valid || tc_rsp_ready === 1'b1) && answer_kind.size() > 0) begin
+      tc_rsp_valid <= 1'b1;
+      tc_rsp_kind <= answer_kind.pop_front();
+      tc_rsp_line <= answer_line.pop_front();
+      tc_rsp_gen <= answer_gen.pop_front();
+      tc_rsp_data <= '0;
+    end
+  end
+
+  // Check that the generation changes at each short core reset
+  // The first request after the release must not carry the generation of
+  // the last request before it.
+  logic last_gen = 1'bx;
+  bit   first_after = 1'b0;
+
+  always @(negedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (l1_req_valid[port] === 1'b1 && l1_req_ready[port]) begin
+        if (first_after && l1_req_gen[port] === last_gen) begin
+          wrong++;
+          $display("WRONG 0 l1_req_gen first request after reset %0d carries generation %b, as before it", resets,
+                   last_gen);
+        end
+        first_after = 1'b0;
+        last_gen = l1_req_gen[port];
+      end
+    end
+  end
+
+  // Report an unknown generation on a valid request
+  task automatic check_generation(input int cycle);
+    for (int port = 0; port < PORTS; port++) begin
+      if (l1_req_valid[port] === 1'b1) known($sformatf("l1_req_gen[%0d]", port), l1_req_gen[port], 1, cycle);
+    end
+    if (tc_req_valid === 1'b1) known("tc_req_gen", tc_req_gen, 1, cycle);
+  endtask
+
+  // Watch the outputs for a window after a release
+  task automatic watch(input string what);
+    $display("reset sim: %s released at %0t ps, checking %0d cycles under traffic", what, $time, WINDOW_CYCLES);
+    for (int window = 0; window < WINDOW_CYCLES; window++) begin
+      @(negedge clk);
+      check_known(window);
+      check_generation(window);
+    end
+  endtask
+
+  // Assert the given resets for a few cycles in mid-traffic and release them
+  task automatic pulse(input bit core, input bit control, input int cycles, input string what);
+    @(negedge clk);
+    resets++;
+    if (core) rst_n = 1'b0;
+    if (control) ctl_rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    first_after = core;
+    watch(what);
+  endtask
+
   initial begin
+    $readmemh("tests/cases/caps.hex", cap_table);
+    if (cap_table[0][135] !== 1'b1) begin
+      $display("reset sim: capability 0 not found or untagged in tests/cases/caps.hex");
+      wrong++;
+    end
     $display("reset sim: vlsu, rst_n and ctl_rst_n low for %0d cycles from an unknown start", RESET_CYCLES);
 
     // Leave the synchronizers and the divider a few cycles to settle
     repeat (RESET_CYCLES - 4) @(negedge clk);
-    for (int cycle = 4; cycle > 0; cycle--) begin
+    for (int remaining = 4; remaining > 0; remaining--) begin
       @(negedge clk);
-      check_in_reset(cycle);
+      check_in_reset(remaining);
     end
 
-    // Release both resets between clock edges, as at power-up
+    // Release both resets between clock edges, as at power-up, with traffic
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
-    $display("reset sim: rst_n and ctl_rst_n released at %0t ps, checking %0d cycles", $time, WINDOW_CYCLES);
-    for (int cycle = 0; cycle < WINDOW_CYCLES; cycle++) begin
-      @(negedge clk);
-      check_known(cycle);
-    end
+    traffic = 1'b1;
+    watch("power-up reset of both domains");
 
-    $display("reset sim: %0d output checks, %0d unknown bits, %0d wrong levels in reset", checked, unknown, wrong);
+    // Short resets in mid-traffic, each followed by traffic
+    pulse(1'b1, 1'b0, 4, "core reset of 4 cycles");
+    pulse(1'b1, 1'b1, 4, "reset of both domains for 4 cycles");
+    pulse(1'b0, 1'b1, 3, "control reset of 3 cycles");
+    @(negedge clk);
+    ctl_rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    ctl_rst_n = 1'b1;
+    pulse(1'b1, 1'b0, 3, "core reset a cycle after a control reset");
+
+    $display("reset sim: %0d output checks, %0d unknown bits, %0d wrong levels or generations", checked, unknown,
+             wrong);
     if (unknown == 0 && wrong == 0) begin
       $display("RESET SIM PASS vlsu");
     end else begin
