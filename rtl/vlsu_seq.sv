@@ -150,6 +150,11 @@ module vlsu_seq
   logic [53:0]       last_byte;
   logic [49:0]       range_first;
   logic [49:0]       range_last;
+  logic [75:0]       first_span;
+  logic [75:0]       second_span;
+  logic [75:0]       stride_low;
+  logic [75:0]       stride_high;
+  logic              stride_wraps;
   logic [49:0]       third_first;
   logic [49:0]       third_last;
 
@@ -356,6 +361,10 @@ module vlsu_seq
   // Make the element width one-hot in stage 2
   assign first_width = first_operation.cap_elem ? 5'b10000 : 5'(5'b00001 << first_operation.eew);
 
+  // Multiply out the stride over vl in stage 1
+  assign first_span = $signed({{12{first_operation.stride[63]}}, first_operation.stride}) *
+                      $signed({65'd0, first_operation.vl - ELEM_W'(1)});
+
   always_ff @(posedge clk) begin
     if (issue_pop) begin
       first_operation <= issue_operation[issue_read];
@@ -363,6 +372,7 @@ module vlsu_seq
     if (first_advance) begin
       second_operation <= first_operation;
       second_width <= first_width;
+      second_span <= first_span;
     end
   end
 
@@ -396,19 +406,27 @@ module vlsu_seq
   assign high_limit_count = element_count(RANGE_LIMIT, inverse_address, 5'd1, second_width);
 
   // Find the granules of passing elements in stage 3
-  // A unit-stride operation covers exactly its vl elements from the address.
-  // Strided and indexed elements that pass lie inside the capability's
-  // bounds, and every passing byte lies below 2^53, so a bound above that
-  // is taken as 2^53.
+  // A unit-stride or strided operation covers its vl elements from the
+  // address. Elements that wrap past 2^64 can pass at the bottom of the
+  // address space, so a unit-stride operation from above 2^53 takes every
+  // granule, and a strided one whose elements wrap takes its bounds. Indexed
+  // elements that pass lie inside the capability's bounds. Every passing byte
+  // lies below 2^53, so a limit above that is taken as 2^53.
   assign last_offset = second_operation.vl - ELEM_W'(1);
   assign last_byte = {1'b0, decoded_address[52:0]} +
                      (54'(last_offset) << (second_operation.cap_elem ? 3'd4 : {1'b0, second_operation.eew})) +
                      (54'(second_width) - 54'd1);
+  assign stride_low = {12'b0, decoded_address} + (second_span[75] ? second_span : '0);
+  assign stride_high = {12'b0, decoded_address} + (second_span[75] ? '0 : second_span) + 76'(second_width) - 76'd1;
+  assign stride_wraps = stride_low[75] || stride_high[75:64] != '0;
 
   always_comb begin
     if (second_operation.kind == KIND_UNIT) begin
-      range_first = decoded_address[63:53] != '0 ? 50'd1 << 49 : {1'b0, decoded_address[52:4]};
-      range_last = last_byte[53:4];
+      range_first = decoded_address[63:53] != '0 ? '0 : {1'b0, decoded_address[52:4]};
+      range_last = decoded_address[63:53] != '0 ? '1 : last_byte[53:4];
+    end else if (second_operation.kind == KIND_STRIDED && !stride_wraps) begin
+      range_first = stride_low[63:53] != '0 ? 50'd1 << 49 : {1'b0, stride_low[52:4]};
+      range_last = stride_high[63:53] != '0 ? (50'd1 << 49) - 50'd1 : {1'b0, stride_high[52:4]};
     end else begin
       range_first = decoded_base[63:53] != '0 ? 50'd1 << 49 : {1'b0, decoded_base[52:4]};
       range_last = top_above ? (50'd1 << 49) - 50'd1 : {1'b0, decoded_top[52:4] - 49'(decoded_top[3:0] == '0)};

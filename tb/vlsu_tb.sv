@@ -2152,9 +2152,8 @@ module vlsu_tb;
     if (unit_rate < 128.0) fail($sformatf("unit-stride loads at %0.2f bytes per cycle, below 128", unit_rate));
     end_check($sformatf("%0.2f bytes per cycle", unit_rate));
 
-    // Stores of the same shapes, over lines that every lane holds with tags 0
-    // Indexed and strided stores through one capability can share granules,
-    // so their rates go to the figures for the goals to judge.
+    // Stores over lines that every lane holds with tags 0, strided ones 1 KiB
+    // apart as the unit-stride ones
     begin_check("workload.store_rates");
     warm_lines(DATA_BASE + 64'h74000, 8);
     warm_lines(DATA_BASE + 64'h76000, 8);
@@ -2164,7 +2163,9 @@ module vlsu_tb;
     if (unit_store_rate < 128.0)
       fail($sformatf("unit-stride stores at %0.2f bytes per cycle, below 128", unit_store_rate));
     scatter_rate(24, DATA_BASE + 64'h76000, indexed_store_rate);
-    stream_rate(KIND_STRIDED, 1, 24, DATA_BASE + 64'h78000, 64'd24, 4, strided_store_rate);
+    stream_rate(KIND_STRIDED, 1, 32, DATA_BASE + 64'h78000, 64'd8, 4, strided_store_rate);
+    if (strided_store_rate < 16.0)
+      fail($sformatf("strided stores at %0.2f elements per cycle, below 16", strided_store_rate));
     wait_quiet();
     check_memory();
     if (total_misses != misses_before)
@@ -3293,6 +3294,58 @@ module vlsu_tb;
     wait_quiet();
     check_memory();
     end_check("");
+
+    // A unit-stride or strided store whose elements wrap past 2^64 onto
+    // granule 0, and a load of granule 0 behind it, each way round. The
+    // store's elements above 2^53 fail RANGE, the wrapped ones pass. The
+    // store's tag fill is slow, so an unordered load would pass it.
+    stress(100, 3, 3, 100, 3, 3, 100, 0);
+    for (int round = 0; round < 4; round++) begin
+      op_t wrapping = blank_op();
+      op_t plain = blank_op();
+      begin_check($sformatf("ordering.wrap_%0s_%0s", round < 2 ? "unit" : "strided",
+                            round % 2 == 0 ? "store_then_load" : "load_then_store"));
+      wrapping.kind = round < 2 ? KIND_UNIT : KIND_STRIDED;
+      wrapping.store = round % 2 == 0;
+      wrapping.vl = 6;
+      wrapping.cap = CAP_WHOLE;
+      wrapping.address = 64'hFFFF_FFFF_FFFF_FFF0 - (round < 2 ? 64'd0 : 64'(round) * 64'h400);
+      wrapping.stride = 64'(round) * 64'h400 + 64'd8;
+      plain.store = round % 2 == 1;
+      plain.vl = 4;
+      plain.cap = CAP_WHOLE;
+      plain.address = round < 2 ? 64'h0 : 64'(round) * 64'h400;
+      slow_lines.delete();
+      slow_lines[plain.address >> 10] = 1;
+      void'(add_op(round % 2 == 0 ? wrapping : plain));
+      void'(add_op(round % 2 == 0 ? plain : wrapping));
+      wait_quiet();
+      check_memory();
+      end_check("");
+    end
+
+    // A strided store with a negative or a positive stride, then a load of
+    // its farthest element in lane 7, which the store does not use. The
+    // store's tag fill is slow, so an unordered load would pass it.
+    for (int round = 0; round < 2; round++) begin
+      logic [63:0] farthest = DATA_BASE + 64'hD5000 + 64'(round) * 64'h440;
+      begin_check($sformatf("ordering.strided_%0s_stride", round == 0 ? "negative" : "positive"));
+      slow_lines.delete();
+      slow_lines[farthest >> 10] = 1;
+      s = add_op(blank_op());
+      ops[s].kind = KIND_STRIDED;
+      ops[s].store = 1;
+      ops[s].vl = 5;
+      ops[s].address = round == 0 ? farthest + 64'h40 : farthest - 64'h40;
+      ops[s].stride = round == 0 ? -64'sd16 : 64'sd16;
+      l = add_op(blank_op());
+      ops[l].vl = 15;
+      ops[l].address = farthest - 64'd112;
+      wait_quiet();
+      check_memory();
+      slow_lines.delete();
+      end_check("");
+    end
     slow_latency = 300;
   endtask
 
