@@ -494,13 +494,16 @@ Ordering
 These are the outcomes where requests meet on one address or resource.
 
 At set-up the sequencer finds the 16-byte granules that the passing elements
-of an operation can touch. For a unit-stride or strided operation these are
-the granules of its ``vl`` elements from the address, below 2^53. Elements
-that wrap past 2^64 can pass at the bottom of the address space, so a
-unit-stride operation from an address at or above 2^53 takes every granule,
-and a strided operation whose elements wrap takes the granules of its
-capability's bounds below 2^53. For an indexed operation they are the
-granules of the capability's bounds below 2^53. With the
+of an operation can touch. For a unit-stride operation these are the
+granules of its ``vl`` elements from the address. For a strided operation
+they are the granules from the address to ``addr + (2^k - 1)*stride``, with
+``2^k`` the power of two at or above ``vl``, which is exact when ``vl`` is a
+power of two. Only granules below 2^53 count. Elements that wrap past 2^64
+can pass at the bottom of the address space, so a unit-stride operation from
+an address at or above 2^53 takes every granule, and a strided operation
+whose range wraps takes the granules of its capability's bounds. For an
+indexed operation they are the granules of the capability's bounds below
+2^53. With the
 broadcast, each lane gets ``seq_overlap``, the operations still holding a
 number whose granules meet these. Two operations that share no granule are
 not ordered against each other. The rules below that order one operation

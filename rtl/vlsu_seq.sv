@@ -150,8 +150,12 @@ module vlsu_seq
   logic [53:0]       last_byte;
   logic [49:0]       range_first;
   logic [49:0]       range_last;
+  logic [ELEM_W-1:0] vl_less;
+  logic [75:0]       stride_wide;
+  logic [3:0]        span_shift;
   logic [75:0]       first_span;
-  logic [75:0]       second_span;
+  logic [75:0]       second_low_offset;
+  logic [75:0]       second_high_offset;
   logic [75:0]       stride_low;
   logic [75:0]       stride_high;
   logic              stride_wraps;
@@ -361,9 +365,23 @@ module vlsu_seq
   // Make the element width one-hot in stage 2
   assign first_width = first_operation.cap_elem ? 5'b10000 : 5'(5'b00001 << first_operation.eew);
 
-  // Multiply out the stride over vl in stage 1
-  assign first_span = $signed({{12{first_operation.stride[63]}}, first_operation.stride}) *
-                      $signed({65'd0, first_operation.vl - ELEM_W'(1)});
+  // Bound the offset of the farthest element in stage 1
+  // The stride is taken 2^k - 1 times, with 2^k the power of two at or above
+  // vl, because a multiplier by vl - 1 did not fit in the stage. The range
+  // only grows, and is exact where vl is a power of two.
+  assign vl_less = first_operation.vl - ELEM_W'(1);
+  assign stride_wide = {{12{first_operation.stride[63]}}, first_operation.stride};
+
+  always_comb begin
+    span_shift = '0;
+    for (int position = 0; position < ELEM_W; position++) begin
+      if (vl_less[position]) begin
+        span_shift = 4'(position + 1);
+      end
+    end
+  end
+
+  assign first_span = (stride_wide << span_shift) - stride_wide;
 
   always_ff @(posedge clk) begin
     if (issue_pop) begin
@@ -372,7 +390,8 @@ module vlsu_seq
     if (first_advance) begin
       second_operation <= first_operation;
       second_width <= first_width;
-      second_span <= first_span;
+      second_low_offset <= first_span[75] ? first_span : '0;
+      second_high_offset <= first_span[75] ? '0 : first_span;
     end
   end
 
@@ -406,18 +425,19 @@ module vlsu_seq
   assign high_limit_count = element_count(RANGE_LIMIT, inverse_address, 5'd1, second_width);
 
   // Find the granules of passing elements in stage 3
-  // A unit-stride or strided operation covers its vl elements from the
+  // A unit-stride or strided operation covers its elements from the
   // address. Elements that wrap past 2^64 can pass at the bottom of the
   // address space, so a unit-stride operation from above 2^53 takes every
-  // granule, and a strided one whose elements wrap takes its bounds. Indexed
-  // elements that pass lie inside the capability's bounds. Every passing byte
-  // lies below 2^53, so a limit above that is taken as 2^53.
+  // granule, and a strided one whose elements wrap takes its bounds. A
+  // passing element is aligned, so it lies in the granule of its address.
+  // Indexed elements that pass lie inside the capability's bounds. Every
+  // passing byte lies below 2^53, so a limit above that is taken as 2^53.
   assign last_offset = second_operation.vl - ELEM_W'(1);
   assign last_byte = {1'b0, decoded_address[52:0]} +
                      (54'(last_offset) << (second_operation.cap_elem ? 3'd4 : {1'b0, second_operation.eew})) +
                      (54'(second_width) - 54'd1);
-  assign stride_low = {12'b0, decoded_address} + (second_span[75] ? second_span : '0);
-  assign stride_high = {12'b0, decoded_address} + (second_span[75] ? '0 : second_span) + 76'(second_width) - 76'd1;
+  assign stride_low = {12'b0, decoded_address} + second_low_offset;
+  assign stride_high = {12'b0, decoded_address} + second_high_offset;
   assign stride_wraps = stride_low[75] || stride_high[75:64] != '0;
 
   always_comb begin
