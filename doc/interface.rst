@@ -412,11 +412,18 @@ seq_overlap          in   4      operation n can share a granule with the
                                  broadcast one
 seq_turn             in   4      every lane west of this one has completed
                                  operation n
+seq_lines_known      in   4      every lane has reported operation n's lines
+seq_lines            in   64     lines of operation n over all lanes, bits
+                                 16n to 16n+15
 seq_lane_req         out  1      this lane has all requests of an operation
                                  accepted
 seq_lane_req_opn     out  2      its operation number
 seq_lane_done        out  1      this lane has completed an operation
 seq_lane_done_opn    out  2      its operation number
+seq_lane_lines       out  1      this lane has every unit of an operation past
+                                 E2
+seq_lane_lines_opn   out  2      its operation number
+seq_lane_lines_set   out  16     the lines of those units
 flt_valid            out  1      fault record
 flt_opn              out  2      its operation number
 flt_elem             out  11     failing element
@@ -449,6 +456,16 @@ counting a later replay of a capability load, and
 ``seq_lane_done`` once its last register-file beat has been sent, or its last
 store and tag write acknowledged, and after its last fault record for that
 operation.
+
+A line set has bit ``k`` set for lines whose address bits 13:10 are ``k``, so
+lines 16 KiB apart share a bit. Each lane reports ``seq_lane_lines`` once per
+operation, once every unit of it has passed E2 and before ``seq_lane_done``,
+with the lines of every unit it checked, failing and masked-off ones
+included. The spine ORs the eight reports of an operation into
+``seq_lines[n]`` and raises ``seq_lines_known[n]`` in the cycle after the last
+lane's report. Both hold until the number is broadcast again, and
+``seq_lines_known[n]`` is low from the cycle after that broadcast until every
+lane has reported the new operation.
 
 A lane sends at most one fault record per cycle. It keeps the lowest failing
 element of each operation number and slot until it is sent, and sends the
@@ -510,9 +527,16 @@ after another apply only to operations that can share a granule.
 * A load's L1 requests wait until every earlier store has had all its L1
   requests accepted in every lane, so a load returns the data of every earlier
   store.
-* A store's L1 requests wait until every earlier operation has had all its L1
-  requests accepted in every lane and every earlier load has completed. Of two
-  stores to one address, the later one's data remains.
+* A store's L1 requests wait until every earlier load has completed. A
+  capability store's also wait until every earlier store has had all its L1
+  requests accepted in every lane.
+* An element of a data store waits in E4, before its tag lookup decides
+  anything, while an earlier store has not had all its L1 requests accepted
+  in every lane (an earlier capability store: has not completed), unless that
+  store's ``seq_lines`` is known and lacks the element's line. Of two stores
+  to one address, the later one's data remains. An earlier data store's tag
+  clears are acknowledged before its data is requested, so their
+  invalidation rounds reach the held element and its lookup sees them.
 * A store, and a capability load, looks up its tags only once every earlier
   capability store has completed. A capability load, and a store that reads
   tags, therefore sees the tags that every earlier store of the unit leaves.

@@ -26,6 +26,7 @@ vlsu_seq            top    skid buffer, capability decode, unit-stride range
 vlsu_cap_decode     top    bounds and permissions of the base capability
 vlsu_fault_reduce   top    lowest failing element per operation over the eight
                            lane records, into the trim registers
+vlsu_line_merge     top    each operation's lines over the eight lanes
 vlsu_tag_link       top    merges lane tag messages by line, ordered returns
 vlsu_ctl            top    AXI4-Lite slave and registers
 vlsu_clocks         top    ctl_clk divider, scan phases, clock muxes, reset
@@ -104,7 +105,17 @@ each cross the row in one cycle, about 430 um from the centre of the spine. A
 lane reports an operation done only after its last record, and the done
 reports also go straight to the sequencer, so the trim register is final
 when the last report arrives. The operation's ``iss_cpl_valid`` is high two
-cycles after the last lane's done report. On an idle unit, an indexed load of
+cycles after the last lane's done report.
+
+A store's element waits in E4 only for earlier stores on its lines, so each
+lane reports the lines of an operation's units once the last of them is in
+E2, and ``vlsu_line_merge`` ORs the eight reports straight from the lanes'
+output registers into ``seq_lines``, a third path across the row in one
+cycle. A store whose last unit issues in cycle i is in E2 in i+2, its
+report leaves the lane's register in i+3, the merged set leaves the spine's
+register in i+4 and is in the lanes' input registers in i+5. The next
+store's first element, issued in i+1, reaches E4 in i+5, so back-to-back
+stores on other lines run at 16 elements per cycle. On an idle unit, an indexed load of
 one element has ``iss_cpl_valid`` in E10 if the element fails, and five
 cycles after its register-file beat if it passes.
 
@@ -190,10 +201,10 @@ registers that drive SRAM inputs are placed beside those pins. The logic fills
 the southern half, next to the pin edge. Signals use M2 to M6. The grid has M1
 and M2 rails and M5 and M6 straps, with its pins on M6.
 
-Every port is on the south edge, in the spine's bit order. With about 1,550
+Every port is on the south edge, in the spine's bit order. With about 1,690
 signal pins on M3 (36 nm pitch) and M5 (48 nm pitch), the 96 um edge offers
-1,333 slots on M3 and 1,000 on M5 at two-track spacing, so about two thirds of
-them are used.
+1,333 slots on M3 and 1,000 on M5 at two-track spacing, so about 72% of them
+are used.
 
 Top level
 ~~~~~~~~~

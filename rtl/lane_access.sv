@@ -25,6 +25,11 @@ module lane_access
   input  logic [1:0][7:0]         e2_clear_rows,
   output logic                    advance,
 
+  // earlier stores that hold a store's elements, and their lines
+  input  logic [3:0][3:0]         store_wait,
+  input  logic [3:0]              lines_known,
+  input  logic [3:0][LINE_SETS-1:0] lines,
+
   // units leaving E4 without a request
   output logic [1:0]              drop_valid,
   output logic [1:0][OPN_W-1:0]   drop_opn,
@@ -585,6 +590,23 @@ module lane_access
     end
   end
 
+  // Hold a store's element in E4, before its tag lookup decides anything,
+  // while an earlier store that may write its line is unfinished. The
+  // invalidation rounds of that store's tag changes then reach the held
+  // lookup, and its L1 requests follow the earlier ones on that line.
+  logic [1:0] held;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      held[slot] = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        if (store_wait[e4_opn[slot]][n] && (!lines_known[n] || lines[n][e4_address[slot][13:10]])) begin
+          held[slot] = e4_store[slot];
+        end
+      end
+    end
+  end
+
   // Tag handling in E4
   logic [1:0] tag_wait;
   logic [1:0] miss_wanted;
@@ -606,7 +628,7 @@ module lane_access
           tag_wait[slot] = write_pending;
           tag_ready[slot] = !write_pending && !e4_invalidated[slot];
           tag_value[slot] = 1'b0;
-        end else if (write_pending) begin
+        end else if (write_pending || held[slot]) begin
           tag_wait[slot] = 1'b1;
         end else if (!result_hit[slot] || e4_invalidated[slot]) begin
           miss_wanted[slot] = !e4_invalidated[slot];

@@ -31,12 +31,17 @@ module lane_ctrl
   input  logic [3:0]             seq_op_done,
   input  logic [3:0]             seq_overlap,
   input  logic [3:0]             seq_turn,
+  input  logic [3:0]             seq_lines_known,
+  input  logic [3:0][LINE_SETS-1:0] seq_lines,
 
   // lane reports
   output logic                   seq_lane_req,
   output logic [OPN_W-1:0]       seq_lane_req_opn,
   output logic                   seq_lane_done,
   output logic [OPN_W-1:0]       seq_lane_done_opn,
+  output logic                   seq_lane_lines,
+  output logic [OPN_W-1:0]       seq_lane_lines_opn,
+  output logic [LINE_SETS-1:0]   seq_lane_lines_set,
   output logic                   flt_valid,
   output logic [OPN_W-1:0]       flt_opn,
   output logic [ELEM_W-1:0]      flt_elem,
@@ -71,6 +76,17 @@ module lane_ctrl
   output logic [1:0][ELEM_W-1:0] issue_elem,
   output logic [1:0]             issue_pass,
   output logic [1:0][2:0]        issue_step,
+
+  // units before and in E2
+  input  logic [1:0][3:0]        front_ops,
+  input  logic [1:0]             e2_valid,
+  input  logic [1:0][OPN_W-1:0]  e2_opn,
+  input  logic [1:0][3:0]        e2_line,
+
+  // earlier stores that hold a store's elements, and their lines
+  output logic [3:0][3:0]        store_wait,
+  output logic [3:0]             lines_known,
+  output logic [3:0][LINE_SETS-1:0] lines,
 
   // fault records leaving E2
   input  logic [1:0]             fault_valid,
@@ -388,20 +404,24 @@ module lane_ctrl
   end
 
   // Wait only for earlier operations that can share a granule with the head
-  // Loads wait for such stores' requests, and stores for every such
-  // operation's requests. A store also waits for such loads to complete,
-  // because a replayed capability load reads again. A capability store sets
-  // its tags after its data, so a store or capability load starts only once
-  // such capability stores have completed and its lookups see their tags.
+  // Loads wait for such stores' requests, and stores for such loads'
+  // requests. A store also waits for such loads to complete, because a
+  // replayed capability load reads again. A capability store sets its tags
+  // after its data, so a store or capability load starts only once such
+  // capability stores have completed and its lookups see their tags. A
+  // capability store also waits for every such store's requests, while a data
+  // store is held element by element in E4 (store_wait).
   logic head_tags;
+  logic head_data_store;
 
   assign head_tags = op_store[head] || op_capability[head];
+  assign head_data_store = op_store[head] && !op_capability[head];
 
   always_comb begin
     head_clear = ready[head] && (!op_serial[head] || turn_now[head]);
     for (int n = 0; n < 4; n++) begin
       if (earlier[head][n] && shared[head][n] && live[n]) begin
-        if ((op_store[n] || op_store[head]) && !req_seen[n]) begin
+        if ((op_store[n] || op_store[head]) && !(op_store[n] && head_data_store) && !req_seen[n]) begin
           head_clear = 1'b0;
         end
         if (op_store[head] && !op_store[n] && !done_seen[n]) begin
@@ -412,6 +432,37 @@ module lane_ctrl
         end
       end
     end
+  end
+
+  // Earlier stores that hold a store's elements in E4 on their lines
+  // A data store's tag clears come before its data, so it holds them until
+  // its requests are accepted in every lane, and a capability store sets tags
+  // after its data, so until it completes. An entry rises only when the later
+  // store is captured, cycles before its first element reaches E4, so the
+  // copy may be a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_wait <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int n = 0; n < 4; n++) begin
+          store_wait[b][n] <= earlier[b][n] && shared[b][n] && live[n] && op_store[n] &&
+                              (op_capability[n] ? !done_seen[n] : !req_seen[n]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_known <= '0;
+    end else begin
+      lines_known <= seq_lines_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lines <= seq_lines;
   end
 
   // Element counters per slot
@@ -754,7 +805,39 @@ module lane_ctrl
     end
   end
 
-  // Report requests and completion, one operation per cycle each
+  // Collect the lines of each operation's units as they pass E2
+  // A unit stays in E2 while the pipeline stalls, so adding it again each
+  // cycle changes nothing.
+  logic [3:0][LINE_SETS-1:0] lines_taken;
+  logic [3:0][LINE_SETS-1:0] lines_next;
+  logic [3:0]                lines_reported;
+  logic                      lines_pick_valid;
+  logic [OPN_W-1:0]          lines_pick;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      lines_next[n] = lines_taken[n];
+      for (int slot = 0; slot < 2; slot++) begin
+        if (e2_valid[slot] && e2_opn[slot] == n[1:0]) begin
+          lines_next[n][e2_line[slot]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (capture_valid && capture_opn == n[1:0]) begin
+        lines_taken[n] <= '0;
+      end else begin
+        lines_taken[n] <= lines_next[n];
+      end
+    end
+  end
+
+  // Report requests, lines and completion, one operation per cycle each
+  // An operation's lines go once it has issued and no unit of it is left
+  // before E2.
   logic             req_pick_valid;
   logic [OPN_W-1:0] req_pick;
   logic             done_pick_valid;
@@ -765,12 +848,18 @@ module lane_ctrl
     req_pick = '0;
     done_pick_valid = 1'b0;
     done_pick = '0;
+    lines_pick_valid = 1'b0;
+    lines_pick = '0;
     for (int n = 3; n >= 0; n--) begin
+      if (issued[n] && !lines_reported[n] && !front_ops[0][n] && !front_ops[1][n]) begin
+        lines_pick_valid = 1'b1;
+        lines_pick = n[1:0];
+      end
       if (issued[n] && !req_reported[n] && pending_request[n] == 8'd0) begin
         req_pick_valid = 1'b1;
         req_pick = n[1:0];
       end
-      if (issued[n] && req_reported[n] && !done_reported[n] && pending_done[n] == 8'd0 &&
+      if (issued[n] && req_reported[n] && lines_reported[n] && !done_reported[n] && pending_done[n] == 8'd0 &&
           fault_pending[n] == 2'b00 && !(op_store[n] && !tag_idle)) begin
         done_pick_valid = 1'b1;
         done_pick = n[1:0];
@@ -782,9 +871,11 @@ module lane_ctrl
     if (!port_rst_n) begin
       seq_lane_req <= 1'b0;
       seq_lane_done <= 1'b0;
+      seq_lane_lines <= 1'b0;
     end else begin
       seq_lane_req <= req_pick_valid;
       seq_lane_done <= done_pick_valid;
+      seq_lane_lines <= lines_pick_valid;
     end
   end
 
@@ -792,14 +883,19 @@ module lane_ctrl
     if (!rst_n) begin
       req_reported <= '0;
       done_reported <= '0;
+      lines_reported <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
         if (capture_valid && capture_opn == n[1:0]) begin
           req_reported[n] <= 1'b0;
           done_reported[n] <= 1'b0;
+          lines_reported[n] <= 1'b0;
         end else begin
           if (req_pick_valid && req_pick == n[1:0]) begin
             req_reported[n] <= 1'b1;
+          end
+          if (lines_pick_valid && lines_pick == n[1:0]) begin
+            lines_reported[n] <= 1'b1;
           end
           if (done_pick_valid && done_pick == n[1:0]) begin
             done_reported[n] <= 1'b1;
@@ -815,6 +911,10 @@ module lane_ctrl
     end
     if (done_pick_valid) begin
       seq_lane_done_opn <= done_pick;
+    end
+    if (lines_pick_valid) begin
+      seq_lane_lines_opn <= lines_pick;
+      seq_lane_lines_set <= lines_next[lines_pick];
     end
   end
 

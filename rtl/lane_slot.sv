@@ -51,6 +51,7 @@ module lane_slot
   input  logic                   advance,
   input  logic                   room,
   output logic                   spare_busy,
+  output logic [3:0]             front_ops,
 
   // E2 results
   output logic                   e2_valid,
@@ -244,6 +245,17 @@ module lane_slot
       spare_data <= queue_data[0];
       spare_mask <= queue_mask[0];
       spare_tag <= queue_tag[0];
+    end
+  end
+
+  // Operations with a unit in the spare or E1, whose addresses are not yet known
+  always_comb begin
+    front_ops = '0;
+    if (spare_valid) begin
+      front_ops[spare_opn] = 1'b1;
+    end
+    if (e1_valid) begin
+      front_ops[e1_opn] = 1'b1;
     end
   end
 

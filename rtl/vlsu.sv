@@ -133,12 +133,17 @@ module vlsu
   logic [3:0]           seq_op_done;
   logic [3:0]           seq_overlap;
   logic [NUM_LANES-1:0][3:0] seq_turn;
+  logic [3:0]           seq_lines_known;
+  logic [3:0][LINE_SETS-1:0] seq_lines;
 
   // Lane reports
   logic [NUM_LANES-1:0]             lane_req;
   logic [NUM_LANES-1:0][OPN_W-1:0]  lane_req_opn;
   logic [NUM_LANES-1:0]             lane_done;
   logic [NUM_LANES-1:0][OPN_W-1:0]  lane_done_opn;
+  logic [NUM_LANES-1:0]             lane_lines;
+  logic [NUM_LANES-1:0][OPN_W-1:0]  lane_lines_opn;
+  logic [NUM_LANES-1:0][LINE_SETS-1:0] lane_lines_set;
   logic [NUM_LANES-1:0]             flt_valid;
   logic [NUM_LANES-1:0][OPN_W-1:0]  flt_opn;
   logic [NUM_LANES-1:0][ELEM_W-1:0] flt_elem;
@@ -275,6 +280,19 @@ module vlsu
     .flt_cause     (flt_cause)
   );
 
+  // Lines of each operation, clock group 1 beside the sequencer
+  vlsu_line_merge u_line_merge (
+    .clk            (group_clk[1]),
+    .core_run       (core_run),
+    .seq_valid      (seq_valid),
+    .seq_opn        (seq_opn),
+    .lane_lines     (lane_lines),
+    .lane_lines_opn (lane_lines_opn),
+    .lane_lines_set (lane_lines_set),
+    .seq_lines_known(seq_lines_known),
+    .seq_lines      (seq_lines)
+  );
+
   // Tag-controller link, clock group 2
   vlsu_tag_link u_tag_link (
     .clk           (group_clk[2]),
@@ -355,10 +373,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[0]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[0]),
     .seq_lane_req_opn (lane_req_opn[0]),
     .seq_lane_done    (lane_done[0]),
     .seq_lane_done_opn(lane_done_opn[0]),
+    .seq_lane_lines   (lane_lines[0]),
+    .seq_lane_lines_opn(lane_lines_opn[0]),
+    .seq_lane_lines_set(lane_lines_set[0]),
     .flt_valid        (flt_valid[0]),
     .flt_opn          (flt_opn[0]),
     .flt_elem         (flt_elem[0]),
@@ -434,10 +457,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[1]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[1]),
     .seq_lane_req_opn (lane_req_opn[1]),
     .seq_lane_done    (lane_done[1]),
     .seq_lane_done_opn(lane_done_opn[1]),
+    .seq_lane_lines   (lane_lines[1]),
+    .seq_lane_lines_opn(lane_lines_opn[1]),
+    .seq_lane_lines_set(lane_lines_set[1]),
     .flt_valid        (flt_valid[1]),
     .flt_opn          (flt_opn[1]),
     .flt_elem         (flt_elem[1]),
@@ -513,10 +541,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[2]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[2]),
     .seq_lane_req_opn (lane_req_opn[2]),
     .seq_lane_done    (lane_done[2]),
     .seq_lane_done_opn(lane_done_opn[2]),
+    .seq_lane_lines   (lane_lines[2]),
+    .seq_lane_lines_opn(lane_lines_opn[2]),
+    .seq_lane_lines_set(lane_lines_set[2]),
     .flt_valid        (flt_valid[2]),
     .flt_opn          (flt_opn[2]),
     .flt_elem         (flt_elem[2]),
@@ -592,10 +625,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[3]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[3]),
     .seq_lane_req_opn (lane_req_opn[3]),
     .seq_lane_done    (lane_done[3]),
     .seq_lane_done_opn(lane_done_opn[3]),
+    .seq_lane_lines   (lane_lines[3]),
+    .seq_lane_lines_opn(lane_lines_opn[3]),
+    .seq_lane_lines_set(lane_lines_set[3]),
     .flt_valid        (flt_valid[3]),
     .flt_opn          (flt_opn[3]),
     .flt_elem         (flt_elem[3]),
@@ -671,10 +709,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[4]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[4]),
     .seq_lane_req_opn (lane_req_opn[4]),
     .seq_lane_done    (lane_done[4]),
     .seq_lane_done_opn(lane_done_opn[4]),
+    .seq_lane_lines   (lane_lines[4]),
+    .seq_lane_lines_opn(lane_lines_opn[4]),
+    .seq_lane_lines_set(lane_lines_set[4]),
     .flt_valid        (flt_valid[4]),
     .flt_opn          (flt_opn[4]),
     .flt_elem         (flt_elem[4]),
@@ -750,10 +793,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[5]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[5]),
     .seq_lane_req_opn (lane_req_opn[5]),
     .seq_lane_done    (lane_done[5]),
     .seq_lane_done_opn(lane_done_opn[5]),
+    .seq_lane_lines   (lane_lines[5]),
+    .seq_lane_lines_opn(lane_lines_opn[5]),
+    .seq_lane_lines_set(lane_lines_set[5]),
     .flt_valid        (flt_valid[5]),
     .flt_opn          (flt_opn[5]),
     .flt_elem         (flt_elem[5]),
@@ -829,10 +877,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[6]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[6]),
     .seq_lane_req_opn (lane_req_opn[6]),
     .seq_lane_done    (lane_done[6]),
     .seq_lane_done_opn(lane_done_opn[6]),
+    .seq_lane_lines   (lane_lines[6]),
+    .seq_lane_lines_opn(lane_lines_opn[6]),
+    .seq_lane_lines_set(lane_lines_set[6]),
     .flt_valid        (flt_valid[6]),
     .flt_opn          (flt_opn[6]),
     .flt_elem         (flt_elem[6]),
@@ -908,10 +961,15 @@ module vlsu
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
     .seq_turn         (seq_turn[7]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[7]),
     .seq_lane_req_opn (lane_req_opn[7]),
     .seq_lane_done    (lane_done[7]),
     .seq_lane_done_opn(lane_done_opn[7]),
+    .seq_lane_lines   (lane_lines[7]),
+    .seq_lane_lines_opn(lane_lines_opn[7]),
+    .seq_lane_lines_set(lane_lines_set[7]),
     .flt_valid        (flt_valid[7]),
     .flt_opn          (flt_opn[7]),
     .flt_elem         (flt_elem[7]),

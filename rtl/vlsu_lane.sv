@@ -36,10 +36,15 @@ module vlsu_lane
   input  logic [3:0]                  seq_op_done,
   input  logic [3:0]                  seq_overlap,
   input  logic [3:0]                  seq_turn,
+  input  logic [3:0]                  seq_lines_known,
+  input  logic [3:0][LINE_SETS-1:0]   seq_lines,
   output logic                        seq_lane_req,
   output logic [OPN_W-1:0]            seq_lane_req_opn,
   output logic                        seq_lane_done,
   output logic [OPN_W-1:0]            seq_lane_done_opn,
+  output logic                        seq_lane_lines,
+  output logic [OPN_W-1:0]            seq_lane_lines_opn,
+  output logic [LINE_SETS-1:0]        seq_lane_lines_set,
 
   // fault record
   output logic                        flt_valid,
@@ -150,6 +155,8 @@ module vlsu_lane
   logic                   advance;
   logic                   room;
   logic [1:0]             spare_busy;
+  logic [1:0][3:0]        front_ops;
+  logic [1:0][3:0]        e2_line;
   logic [1:0]             beat_valid;
   logic [1:0]             issue;
   logic [1:0]             issue_pop;
@@ -187,6 +194,9 @@ module vlsu_lane
   logic [1:0]              beat_done;
   logic [1:0][OPN_W-1:0]   beat_opn;
   logic                    tag_idle;
+  logic [3:0][3:0]         store_wait;
+  logic [3:0]              lines_known;
+  logic [3:0][LINE_SETS-1:0] lines;
 
   // Tracking entries
   logic [1:0][ENTRY_W-1:0] next_id;
@@ -260,10 +270,15 @@ module vlsu_lane
     .seq_op_done        (seq_op_done),
     .seq_overlap        (seq_overlap),
     .seq_turn           (seq_turn),
+    .seq_lines_known    (seq_lines_known),
+    .seq_lines          (seq_lines),
     .seq_lane_req       (seq_lane_req),
     .seq_lane_req_opn   (seq_lane_req_opn),
     .seq_lane_done      (seq_lane_done),
     .seq_lane_done_opn  (seq_lane_done_opn),
+    .seq_lane_lines     (seq_lane_lines),
+    .seq_lane_lines_opn (seq_lane_lines_opn),
+    .seq_lane_lines_set (seq_lane_lines_set),
     .flt_valid          (flt_valid),
     .flt_opn            (flt_opn),
     .flt_elem           (flt_elem),
@@ -294,6 +309,13 @@ module vlsu_lane
     .issue_elem         (issue_elem),
     .issue_pass         (issue_pass),
     .issue_step         (issue_step),
+    .front_ops          (front_ops),
+    .e2_valid           (e2_valid),
+    .e2_opn             (e2_opn),
+    .e2_line            (e2_line),
+    .store_wait         (store_wait),
+    .lines_known        (lines_known),
+    .lines              (lines),
     .fault_valid        (e2_fault & {2{advance}}),
     .fault_opn          (e2_opn),
     .fault_elem         (e2_fault_elem),
@@ -311,6 +333,12 @@ module vlsu_lane
 
   // Units issue while both slots' spare E1 entries are empty
   assign room = spare_busy == 2'b00;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      e2_line[slot] = e2_address[slot][13:10];
+    end
+  end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     lane_slot #(.SLOT(slot)) u_slot (
@@ -352,6 +380,7 @@ module vlsu_lane
       .advance        (advance),
       .room           (room),
       .spare_busy     (spare_busy[slot]),
+      .front_ops      (front_ops[slot]),
       .e2_valid       (e2_valid[slot]),
       .e2_opn         (e2_opn[slot]),
       .e2_elem        (e2_elem[slot]),
@@ -392,6 +421,9 @@ module vlsu_lane
     .e2_store_tag    (e2_store_tag[0]),
     .e2_clear_rows   (e2_clear_rows),
     .advance         (advance),
+    .store_wait      (store_wait),
+    .lines_known     (lines_known),
+    .lines           (lines),
     .drop_valid      (drop_valid),
     .drop_opn        (drop_opn),
     .l1_req_valid    (l1_req_valid),

@@ -11,6 +11,9 @@ package vlsu_pkg;
   localparam int ELEM_W = 11;
   localparam int LINE_W = 43;
 
+  // An operation's lines are reported as a set of address bits 13:10
+  localparam int LINE_SETS = 16;
+
   // scan chains per level
   localparam int LANE_SCAN_CHAINS = 36;
   localparam int TOP_SCAN_CHAINS = 24;

@@ -39,10 +39,15 @@ module vlsu_lane_tb;
   logic [3:0] seq_op_done = '0;
   logic [3:0] seq_overlap = '0;
   logic [3:0] seq_turn = '0;
+  logic [3:0] seq_lines_known = '0;
+  logic [3:0][15:0] seq_lines = '0;
   logic seq_lane_req;
   logic [1:0] seq_lane_req_opn;
   logic seq_lane_done;
   logic [1:0] seq_lane_done_opn;
+  logic seq_lane_lines;
+  logic [1:0] seq_lane_lines_opn;
+  logic [15:0] seq_lane_lines_set;
   logic flt_valid;
   logic [1:0] flt_opn;
   logic [10:0] flt_elem;
@@ -118,10 +123,15 @@ module vlsu_lane_tb;
     .seq_op_done(seq_op_done),
     .seq_overlap(seq_overlap),
     .seq_turn(seq_turn),
+    .seq_lines_known(seq_lines_known),
+    .seq_lines(seq_lines),
     .seq_lane_req(seq_lane_req),
     .seq_lane_req_opn(seq_lane_req_opn),
     .seq_lane_done(seq_lane_done),
     .seq_lane_done_opn(seq_lane_done_opn),
+    .seq_lane_lines(seq_lane_lines),
+    .seq_lane_lines_opn(seq_lane_lines_opn),
+    .seq_lane_lines_set(seq_lane_lines_set),
     .flt_valid(flt_valid),
     .flt_opn(flt_opn),
     .flt_elem(flt_elem),
@@ -189,6 +199,12 @@ module vlsu_lane_tb;
 
   // cycles from a lane-ordered store's broadcast to its turn, 0 for 1 to 40 at random
   int turn_delay = 0;
+
+  // cycles from the lane's line set to the merged set, and the share of
+  // merged sets to which the other lanes add a line, standing in for the spine
+  int lines_delay_min = 2;
+  int lines_delay_max = 2;
+  int lines_extra_percent = 0;
   int tag_ready_percent = 100;
   int link_recent_percent = 0;
   int vrf_gap_percent = 0;
@@ -237,6 +253,11 @@ module vlsu_lane_tb;
     bit done_seen;
     int req_visible;
     int done_visible;
+    bit lines_seen;
+    int lines_at;
+    int lines_visible;
+    bit [15:0] lines_set;
+    bit [15:0] lines_used;
     int broadcast_cycle;
     bit [63:0] miss_lines[$];
     bit [64:0] tag_keys[$];
@@ -956,6 +977,11 @@ module vlsu_lane_tb;
     op.done_seen = 1'b0;
     op.req_visible = -1;
     op.done_visible = -1;
+    op.lines_seen = 1'b0;
+    op.lines_at = -1;
+    op.lines_visible = -1;
+    op.lines_set = '0;
+    op.lines_used = '0;
     sequencer_setup(op);
     if (op.cap)
       plan_cap(op);
@@ -1245,7 +1271,10 @@ module vlsu_lane_tb;
   endfunction
 
   // Hold each access to the ordering rules between operations that share granules
-  function automatic void check_order(operation op);
+  // A data store may pass an earlier data store whose merged line set is
+  // known and lacks the access's line.
+  function automatic void check_order(operation op, bit [63:0] address);
+    bit outside;
     if (serial(op) && !(op.turn_visible >= 0 && op.turn_visible <= cycle))
       fail($sformatf("capability store op %0d reached the L1 before the lanes west of it completed it", op.serial));
     foreach (inflight[k]) begin
@@ -1253,11 +1282,16 @@ module vlsu_lane_tb;
       earlier = inflight[k];
       if (earlier.serial >= op.serial || !op.shares.exists(earlier.serial))
         continue;
+      outside = earlier.lines_visible >= 0 && earlier.lines_visible <= cycle && !earlier.lines_set[address[13:10]];
       if (!op.store && earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
         fail($sformatf("load op %0d reached the L1 before store op %0d had all requests accepted",
                        op.serial, earlier.serial));
-      if (op.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
-        fail($sformatf("store op %0d reached the L1 before op %0d had all requests accepted",
+      if (op.store && earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle) &&
+          !(!op.cap && !earlier.cap && outside))
+        fail($sformatf("store op %0d reached the L1 on line %h before op %0d had all requests accepted",
+                       op.serial, address >> 10, earlier.serial));
+      if (op.store && !earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
+        fail($sformatf("store op %0d reached the L1 before load op %0d had all requests accepted",
                        op.serial, earlier.serial));
       if (op.store && !earlier.store && !(earlier.done_visible >= 0 && earlier.done_visible <= cycle))
         fail($sformatf("store op %0d reached the L1 before load op %0d completed", op.serial, earlier.serial));
@@ -1266,6 +1300,12 @@ module vlsu_lane_tb;
         fail($sformatf("%s op %0d reached the L1 before capability store op %0d completed",
                        op.store ? "store" : "capability load", op.serial, earlier.serial));
     end
+
+    // Every request lies in its operation's line set
+    op.lines_used[address[13:10]] = 1'b1;
+    if (op.lines_seen && !op.lines_set[address[13:10]])
+      fail($sformatf("op %0d reached the L1 on line %h outside the line set %h that the lane reported",
+                     op.serial, address >> 10, op.lines_set));
   endfunction
 
   function automatic void accept_l1(int port, bit other_pair);
@@ -1316,7 +1356,7 @@ module vlsu_lane_tb;
       pending.serial = request.serial;
       op = op_by_serial[request.serial];
       op.l1_left--;
-      check_order(op);
+      check_order(op, address);
       if (!request_cycle.exists(key_of(request.serial, request.elem, port)))
         request_cycle[key_of(request.serial, request.elem, port)] = cycle;
       if (stamp_phase >= 0)
@@ -1488,6 +1528,24 @@ module vlsu_lane_tb;
     seq_req_done[op.opn] <= 1'b1;
   endtask
 
+  // Merge the lane's line set with the other lanes' after some cycles
+  task automatic check_lane_lines();
+    operation op;
+    op = ops_by_opn[seq_lane_lines_opn];
+    if (op == null || op.lines_seen) begin
+      fail($sformatf("seq_lane_lines for op %0d not in flight or reported twice", seq_lane_lines_opn));
+      return;
+    end
+    if ((op.lines_used & ~seq_lane_lines_set) != 0)
+      fail($sformatf("op %0d line set %h lacks lines %h that its requests used", op.serial, seq_lane_lines_set,
+                     op.lines_used & ~seq_lane_lines_set));
+    op.lines_seen = 1'b1;
+    op.lines_set = seq_lane_lines_set;
+    if ($urandom_range(99, 0) < lines_extra_percent)
+      op.lines_set[$urandom_range(15, 0)] = 1'b1;
+    op.lines_at = cycle + $urandom_range(lines_delay_max, lines_delay_min);
+  endtask
+
   task automatic check_lane_done();
     operation op;
     bit [63:0] granule;
@@ -1498,6 +1556,8 @@ module vlsu_lane_tb;
     end
     if (!op.req_seen)
       fail($sformatf("op %0d done before its requests were reported accepted", op.opn));
+    if (!op.lines_seen)
+      fail($sformatf("op %0d done before its line set was reported", op.opn));
     if (op.beats_left != 0)
       fail($sformatf("op %0d done with %0d beats missing", op.opn, op.beats_left));
     if (op.l1_left != 0)
@@ -1523,10 +1583,10 @@ module vlsu_lane_tb;
 
   function automatic void check_quiet();
     if (vrf_in_ready != 0 || tag_rsp_ready || l1_req_valid != 0 || tag_req_valid || vrf_out_valid != 0 ||
-        flt_valid || seq_lane_req || seq_lane_done)
-      fail($sformatf("output active in reset: vrf_in_ready %b tag_rsp_ready %b l1_req_valid %b tag_req_valid %b vrf_out_valid %b flt %b req %b done %b",
+        flt_valid || seq_lane_req || seq_lane_done || seq_lane_lines)
+      fail($sformatf("output active in reset: vrf_in_ready %b tag_rsp_ready %b l1_req_valid %b tag_req_valid %b vrf_out_valid %b flt %b req %b done %b lines %b",
                      vrf_in_ready, tag_rsp_ready, l1_req_valid, tag_req_valid, vrf_out_valid, flt_valid,
-                     seq_lane_req, seq_lane_done));
+                     seq_lane_req, seq_lane_done, seq_lane_lines));
   endfunction
 
   task automatic monitor();
@@ -1559,6 +1619,8 @@ module vlsu_lane_tb;
       check_fault();
     if (seq_lane_req)
       check_lane_req();
+    if (seq_lane_lines)
+      check_lane_lines();
     if (seq_lane_done) begin
       check_lane_done();
       last_progress = cycle;
@@ -1620,6 +1682,7 @@ module vlsu_lane_tb;
     seq_req_done <= '0;
     seq_op_done <= '0;
     seq_turn <= '0;
+    seq_lines_known <= '0;
     next_opn = 0;
   endtask
 
@@ -1635,6 +1698,15 @@ module vlsu_lane_tb;
       if (ops_by_opn[n] != null && ops_by_opn[n].turn_visible < 0 && cycle >= ops_by_opn[n].turn_at) begin
         seq_turn[n] <= 1'b1;
         ops_by_opn[n].turn_visible = cycle + 1;
+      end
+
+    // Show each merged line set when it is due
+    for (int n = 0; n < 4; n++)
+      if (ops_by_opn[n] != null && ops_by_opn[n].lines_seen && ops_by_opn[n].lines_visible < 0 &&
+          cycle >= ops_by_opn[n].lines_at) begin
+        seq_lines[n] <= ops_by_opn[n].lines_set;
+        seq_lines_known[n] <= 1'b1;
+        ops_by_opn[n].lines_visible = cycle + 1;
       end
 
     if (script.size() == 0 || hold_broadcast || high_count < 1 || reset_request != 0)
@@ -1686,6 +1758,7 @@ module vlsu_lane_tb;
     seq_us_cause <= op.us_cause;
     seq_req_done[op.opn] <= 1'b0;
     seq_op_done[op.opn] <= 1'b0;
+    seq_lines_known[op.opn] <= 1'b0;
   endtask
 
   task automatic drive_inputs();
@@ -2035,6 +2108,9 @@ module vlsu_lane_tb;
     tag_ready_percent = 80;
     link_recent_percent = 25;
     vrf_gap_percent = 20;
+    lines_delay_min = 1;
+    lines_delay_max = 12;
+    lines_extra_percent = 30;
   endfunction
 
   function automatic bit [63:0] workload_line(int n);
@@ -3131,6 +3207,27 @@ module vlsu_lane_tb;
     end
     wait_idle();
     turn_delay = 0;
+
+    // The lane's words of each store lie on two or three of four lines, so a
+    // store meets the one before it on some lines and misses others. The merged line sets come 1 to
+    // 12 cycles after the lane's, some with another lane's line added.
+    $display("indexed data stores meeting on some lines, the line sets late");
+    l1_ready_percent = 70;
+    lines_delay_min = 1;
+    lines_delay_max = 12;
+    lines_extra_percent = 30;
+    for (int k = 0; k < 12; k++) begin
+      int first = $urandom_range(3, 0);
+      op = make_op(KIND_INDEXED, 1'b1, 8, 1'b0, 32, UNTAGGED + 64'h6_0000, '0);
+      for (int i = 0; i < 32; i++)
+        op.index[i] = 64'((first + i % 2 + i / 16) % 4) * 64'h400 + 64'(i % 16) * 8;
+      issue(op);
+    end
+    wait_idle();
+    l1_ready_percent = 100;
+    lines_delay_min = 2;
+    lines_delay_max = 2;
+    lines_extra_percent = 0;
 
     $display("unit-stride store, then loads of the same rows");
     issue(make_op(KIND_UNIT, 1'b1, 4, 1'b0, 256, UNTAGGED + 64'h3_0000, '0));

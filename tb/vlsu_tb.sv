@@ -1989,6 +1989,16 @@ module vlsu_tb;
     return n;
   endfunction
 
+  // An indexed store of 64-bit elements on consecutive words from a region
+  function automatic int add_word_store(int vl, logic [63:0] region);
+    int n = add_op(blank_op());
+    ops[n].kind = KIND_INDEXED;
+    ops[n].store = 1;
+    ops[n].vl = vl;
+    for (int i = 0; i < vl; i++) index_override[longint'(n) * 2048 + i] = region + 64'(i) * 8 - DATA_BASE;
+    return n;
+  endfunction
+
   function automatic void clear_rate();
     rate_log.delete();
     measured_requests = 0;
@@ -2077,6 +2087,21 @@ module vlsu_tb;
     rate = window_rate();
   endtask
 
+  // Stores of one shape at L1 latencies 2 to 4, the lowest rate
+  task automatic lowest_store_rate(int shape, logic [63:0] region, output real rate);
+    rate = 1.0e9;
+    for (int latency = 2; latency <= 4; latency++) begin
+      real measured;
+      stress(100, latency, latency, 100, 3, 3, 100, 0);
+      case (shape)
+        0: scatter_rate(32, region, measured);
+        default: stream_rate(KIND_STRIDED, 1, 32, region, 64'd8, 4, measured);
+      endcase
+      if (measured < rate) rate = measured;
+    end
+    ideal();
+  endtask
+
   // Warm every lane's tag banks with the lines of a region
   task automatic warm_lines(logic [63:0] region, int lines);
     op_t op = blank_op();
@@ -2098,6 +2123,8 @@ module vlsu_tb;
     real unit_store_rate;
     real capability_store_rate;
     real tagged_store_rate;
+    real line_scatter_rate;
+    real line_stride_rate;
     realtime gather_start;
     realtime gather_end;
     longint misses_before;
@@ -2165,12 +2192,22 @@ module vlsu_tb;
       fail($sformatf("unit-stride stores at %0.2f bytes per cycle, below 128", unit_store_rate));
     scatter_rate(24, DATA_BASE + 64'h76000, indexed_store_rate);
     stream_rate(KIND_STRIDED, 1, 24, DATA_BASE + 64'h78000, 64'd24, 4, strided_store_rate);
+
+    // Stores of 1 KiB each, store k on line k mod 8, at latencies 2 to 4
+    lowest_store_rate(0, DATA_BASE + 64'h76000, line_scatter_rate);
+    lowest_store_rate(1, DATA_BASE + 64'h74000, line_stride_rate);
+    if (line_scatter_rate < 16.0)
+      fail($sformatf("indexed stores of one line each at %0.2f elements per cycle, below 16", line_scatter_rate));
+    if (line_stride_rate < 16.0)
+      fail($sformatf("strided stores of one line each at %0.2f elements per cycle, below 16", line_stride_rate));
     wait_quiet();
     check_memory();
     if (total_misses != misses_before)
       fail($sformatf("%0d MISS messages in stores over held lines", total_misses - misses_before));
-    end_check($sformatf("unit-stride %0.2f bytes, indexed %0.2f and strided %0.2f elements per cycle",
-                        unit_store_rate, indexed_store_rate, strided_store_rate));
+    end_check($sformatf("unit-stride %0.2f bytes, indexed %0.2f and strided %0.2f elements per cycle, one line each %0.2f and %0.2f",
+                        unit_store_rate, indexed_store_rate, strided_store_rate, line_scatter_rate, line_stride_rate));
+    if (line_scatter_rate < indexed_store_rate) indexed_store_rate = line_scatter_rate;
+    if (line_stride_rate < strided_store_rate) strided_store_rate = line_stride_rate;
 
     // Indexed capability stores, untagged over untagged lines that every lane
     // holds, and with random tags over the tagged lines of the gather
@@ -3291,6 +3328,54 @@ module vlsu_tb;
       end
     end
     wait_quiet();
+    check_memory();
+    end_check("");
+
+    // Indexed stores back to back on words of one to three of four lines,
+    // so that a later store's element meets an earlier store's word in
+    // another lane, or misses its lines. The L1 takes requests at 50 to 100%
+    // and answers in 2 to 13 cycles.
+    begin_check("ordering.indexed_stores_meeting");
+
+    // First hold lane 3 on a slow tag fill with the last two rows of a store
+    // still before E2, then offer a store whose element in lane 1 meets one
+    // of those rows' words. The later store must wait for lane 3's lines.
+    slow_latency = 150;
+    for (int round = 0; round < 4; round++) begin
+      logic [63:0] region = x + 64'h20000 + 64'(round) * 64'h1000;
+      int first;
+      int second;
+      stress(100, 2, 4, 100, 3, 3, 100, 0);
+      slow_lines.delete();
+      slow_lines[(region + 64'hC00) >> 10] = 1;
+      first = add_word_store(80, region);
+      index_override[longint'(first) * 2048 + 6] = region + 64'hC00 - DATA_BASE;
+      for (int i = 54; i < 72; i++)
+        if ((i / 2) % 8 == 3) index_override[longint'(first) * 2048 + i] = region + 64'h400 + 64'(i) * 8 - DATA_BASE;
+      second = add_word_store(16, region + 64'h400);
+      index_override[longint'(second) * 2048 + 2 + round % 2] = region + 64'h400 + 64'(70 + round / 2) * 8 - DATA_BASE;
+      wait_quiet();
+    end
+    slow_lines.delete();
+    slow_latency = 300;
+
+    for (int round = 0; round < 8; round++) begin
+      stress(50 + 7 * round, 2, 13, 100, 3, 3, 100, 0);
+      for (int k = 0; k < 12; k++) begin
+        logic [63:0] words[$];
+        int n;
+        int lines = $urandom_range(3, 1);
+        int first = $urandom_range(3, 0);
+        for (int line = 0; line < lines; line++)
+          for (int word = 0; word < 16; word++)
+            words.push_back(64'((first + line) % 4) * 64'h400 + 64'(word) * 8);
+        words.shuffle();
+        n = add_word_store(lines * 16, DATA_BASE);
+        for (int i = 0; i < lines * 16; i++)
+          index_override[longint'(n) * 2048 + i] = x + 64'h4000 + 64'(round) * 64'h1000 + words[i] - DATA_BASE;
+      end
+      wait_quiet();
+    end
     check_memory();
     end_check("");
     slow_latency = 300;

@@ -23,6 +23,9 @@ module vlsu_lane_reset_tb;
   wire [1:0]   seq_lane_req_opn;
   wire         seq_lane_done;
   wire [1:0]   seq_lane_done_opn;
+  wire         seq_lane_lines;
+  wire [1:0]   seq_lane_lines_opn;
+  wire [15:0]  seq_lane_lines_set;
   wire         flt_valid;
   wire [1:0]   flt_opn;
   wire [10:0]  flt_elem;
@@ -81,10 +84,15 @@ module vlsu_lane_reset_tb;
     .seq_op_done      (4'd0),
     .seq_overlap      (4'd0),
     .seq_turn         (4'hF),
+    .seq_lines_known  (4'd0),
+    .seq_lines        (wide_zero[63:0]),
     .seq_lane_req     (seq_lane_req),
     .seq_lane_req_opn (seq_lane_req_opn),
     .seq_lane_done    (seq_lane_done),
     .seq_lane_done_opn(seq_lane_done_opn),
+    .seq_lane_lines   (seq_lane_lines),
+    .seq_lane_lines_opn(seq_lane_lines_opn),
+    .seq_lane_lines_set(seq_lane_lines_set),
     .flt_valid        (flt_valid),
     .flt_opn          (flt_opn),
     .flt_elem         (flt_elem),
@@ -149,6 +157,7 @@ module vlsu_lane_reset_tb;
   task automatic check_outputs(input int cycle);
     check("seq_lane_req", seq_lane_req, 1, cycle);
     check("seq_lane_done", seq_lane_done, 1, cycle);
+    check("seq_lane_lines", seq_lane_lines, 1, cycle);
     check("flt_valid", flt_valid, 1, cycle);
     check("tag_req_valid", tag_req_valid, 1, cycle);
     check("tag_rsp_ready", tag_rsp_ready, 1, cycle);
