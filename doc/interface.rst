@@ -410,8 +410,6 @@ seq_req_done         in   4      operation n has all L1 requests accepted in
 seq_op_done          in   4      operation n is complete in every lane
 seq_overlap          in   4      operation n can share a granule with the
                                  broadcast one
-seq_turn             in   4      every lane west of this one has completed
-                                 operation n
 seq_lines_known      in   4      every lane has reported operation n's lines
 seq_lines            in   64     lines of operation n over all lanes, bits
                                  16n to 16n+15
@@ -424,6 +422,13 @@ seq_lane_lines       out  1      this lane has every unit of an operation past
                                  E2
 seq_lane_lines_opn   out  2      its operation number
 seq_lane_lines_set   out  16     the lines of those units
+seq_token            in   1      a round of the tag-change token is open
+seq_token_opn        in   2      the round's operation
+seq_token_grant      in   1      this lane holds the token
+seq_lane_token       out  1      this lane asks for or holds the token
+seq_lane_token_opn   out  2      for this operation
+seq_lane_quiet       out  1      this lane has stopped the round's operation
+                                 and has none of its requests at its ports
 flt_valid            out  1      fault record
 flt_opn              out  2      its operation number
 flt_elem             out  11     failing element
@@ -518,31 +523,41 @@ after another apply only to operations that can share a granule.
 * Operations of one kind overlap. Within one operation, elements on one
   address complete in any order, and so do the indexed and strided elements
   of a store that write one address (the order is free).
-* A capability store whose elements can meet on one granule runs in lane
-  order when its capability has PERMIT_STORE_CAP. These are indexed stores
-  and strided stores whose stride is a multiple of 2^55, 0 included. A lane
-  starts such a store once every lane west of it has completed it
-  (``seq_turn``), so a granule that several of its elements write ends with
-  one element's data and that element's tag.
 * A load's L1 requests wait until every earlier store has had all its L1
   requests accepted in every lane, so a load returns the data of every earlier
   store.
-* A store's L1 requests wait until every earlier load has completed. A
-  capability store's also wait until every earlier store has had all its L1
-  requests accepted in every lane.
-* An element of a data store waits in E4, before its tag lookup decides
-  anything, while an earlier store has not had all its L1 requests accepted
-  in every lane (an earlier capability store: has not completed), unless that
-  store's ``seq_lines`` is known and lacks the element's line. Of two stores
-  to one address, the later one's data remains. An earlier data store's tag
-  clears are acknowledged before its data is requested, so their
-  invalidation rounds reach the held element and its lookup sees them.
-* A store, and a capability load, looks up its tags only once every earlier
-  capability store has completed. A capability load, and a store that reads
-  tags, therefore sees the tags that every earlier store of the unit leaves.
-  Its MISS can reach the controller while an earlier tag write of the unit is
+* A store's L1 requests wait until every earlier load has completed.
+* An element of a store waits in E4, before its tag lookup decides anything,
+  while an earlier store has not had all its L1 requests accepted in every
+  lane (an earlier capability store: has not completed), unless that store's
+  ``seq_lines`` is known and lacks the element's line. Of two stores to one
+  address, the later one's data remains. A data store's tag clears are
+  acknowledged before its data is requested, and a capability store
+  completes only after its tag sets are acknowledged, so the invalidation
+  rounds of both reach the held element, and a store sees the tags that
+  every earlier store of the unit leaves.
+* A capability load looks up its tags only once every earlier capability
+  store has completed, and so sees the tags that every earlier store leaves.
+  A MISS can reach the controller while an earlier tag write of the unit is
   unacknowledged, and tag writes of different granules can reach the
   controller in any order.
+* A capability store whose elements can meet on one granule changes a tag
+  only with the tag-change token, when its capability has PERMIT_STORE_CAP.
+  These are indexed stores and strided stores whose stride is a multiple of
+  2^55, 0 included. An element that would set or clear a tag asks for the
+  token (``seq_lane_token``) and waits in E4. The spine opens a round for the
+  lowest lane that asks. Every other lane stops that store's elements in E4
+  from the second cycle in which ``seq_token`` is high, and reports
+  ``seq_lane_quiet`` once none of the store's requests is left at its ports.
+  The spine takes these reports from the third cycle of the round on and
+  grants the token once every other lane is quiet. The holder then changes
+  the tag, keeps the store's other elements in E4 until the element's data
+  is accepted and its tag write acknowledged, and drops its request, which
+  ends the round. Every element that decided on the old tag therefore has
+  its data accepted before the changing element's, every other element sees
+  the change through its invalidation round, and a granule that several
+  elements write ends with one element's data and that element's tag.
+  Elements that change no tag take no token and are not ordered.
 * A data store that clears a tag sends its L1 write only after the tag write
   is acknowledged. A capability store that sets a tag sends the tag write only
   after the L1 acknowledges its data. A lane has at most one tag write

@@ -27,6 +27,8 @@ vlsu_cap_decode     top    bounds and permissions of the base capability
 vlsu_fault_reduce   top    lowest failing element per operation over the eight
                            lane records, into the trim registers
 vlsu_line_merge     top    each operation's lines over the eight lanes
+vlsu_tag_token      top    tag-change token of capability stores whose
+                           elements can meet on one granule
 vlsu_tag_link       top    merges lane tag messages by line, ordered returns
 vlsu_ctl            top    AXI4-Lite slave and registers
 vlsu_clocks         top    ctl_clk divider, scan phases, clock muxes, reset
@@ -115,7 +117,18 @@ cycle. A store whose last unit issues in cycle i is in E2 in i+2, its
 report leaves the lane's register in i+3, the merged set leaves the spine's
 register in i+4 and is in the lanes' input registers in i+5. The next
 store's first element, issued in i+1, reaches E4 in i+5, so back-to-back
-stores on other lines run at 16 elements per cycle. On an idle unit, an indexed load of
+stores on other lines run at 16 elements per cycle.
+
+Within a capability store whose elements can meet on one granule, only an
+element that sets or clears a tag is ordered. ``vlsu_tag_token`` grants one
+lane at a time the right to change a tag, once every other lane has stopped
+that store's elements in E4 and drained its ports of them, and the lanes'
+quiet reports reach the grant register straight from the lanes' registers,
+a fourth path across the row in one cycle. A round takes at least six cycles
+from the request to the grant and lasts until the element's tag write is
+acknowledged, so stores that change many tags run far below the rate, while
+untagged stores over untagged lines take no round and run at 8 capability
+elements per cycle. On an idle unit, an indexed load of
 one element has ``iss_cpl_valid`` in E10 if the element fails, and five
 cycles after its register-file beat if it passes.
 

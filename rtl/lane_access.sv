@@ -30,6 +30,15 @@ module lane_access
   input  logic [3:0]              lines_known,
   input  logic [3:0][LINE_SETS-1:0] lines,
 
+  // tag-change token of capability stores whose elements can meet
+  input  logic [3:0]              serial,
+  input  logic                    seq_token,
+  input  logic [OPN_W-1:0]        seq_token_opn,
+  input  logic                    seq_token_grant,
+  output logic                    seq_lane_token,
+  output logic [OPN_W-1:0]        seq_lane_token_opn,
+  output logic                    seq_lane_quiet,
+
   // units leaving E4 without a request
   output logic [1:0]              drop_valid,
   output logic [1:0][OPN_W-1:0]   drop_opn,
@@ -652,12 +661,111 @@ module lane_access
     end
   end
 
-  // Clears of both slots on one line go out as one write
-  logic [1:0] clear_now;
+  // Tag-change token
+  // An element of a capability store whose elements can meet on one granule
+  // sets or clears a tag only with the spine's grant. The grant comes once
+  // every other lane has stopped that store's elements in E4 and has none of
+  // them left at its L1 ports, so no element that decided without the change
+  // is accepted after the changing one's data, and the change's invalidation
+  // round reaches the stopped ones. The lane then keeps the store's other
+  // elements in E4 until the changing element's data is accepted and its tag
+  // write acknowledged.
+  logic             capability_pair;
+  logic [1:0]       push;
+  logic [1:0]       clear_now;
+  logic             token_pair;
+  logic             token_message;
+  logic             token_busy;
+  logic [OPN_W-1:0] token_opn;
+  logic             token_grant;
+  logic             token_spent;
+  logic             token_holder;
+  logic             token_go;
+  logic             token_stop;
+  logic             token_act;
+  logic             token_active;
+  logic             token_pushed;
+  logic [OPN_W-1:0] token_active_opn;
+  logic             token_release;
+  logic             token_next;
+  logic [3:0]       queue_ops;
 
+  assign capability_pair = e4_valid[0] && e4_capability[0];
+  assign token_pair = capability_pair && e4_store[0] && serial[e4_opn[0]];
+  assign token_message = token_pair && (clear_wanted[0] || set_flag[0]);
+  assign token_holder = (token_grant && !token_spent) || token_active;
+  assign token_go = token_grant && !token_spent && token_opn == e4_opn[0] && !token_active;
+  assign token_stop = token_pair && ((token_busy && token_opn == e4_opn[0] && !token_holder) ||
+                                     (token_active && token_pushed && token_active_opn == e4_opn[0]));
+  assign token_act = token_go && token_message && (clear_now[0] || push[0]);
+  assign token_release = token_active && token_pushed && !write_pending && !queue_ops[token_active_opn];
+  assign token_next = (token_message && !token_active) || (token_active && !token_release);
+
+  // Take the spine's token broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_busy <= 1'b0;
+      token_grant <= 1'b0;
+    end else begin
+      token_busy <= seq_token;
+      token_grant <= seq_token_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_opn <= seq_token_opn;
+  end
+
+  // A grant still showing after the lane dropped its request is spent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_spent <= 1'b0;
+    end else if (seq_lane_token && !token_next) begin
+      token_spent <= 1'b1;
+    end else if (!token_grant) begin
+      token_spent <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_active <= 1'b0;
+      token_pushed <= 1'b0;
+    end else if (token_act) begin
+      token_active <= 1'b1;
+      token_pushed <= push[0];
+    end else if (token_release) begin
+      token_active <= 1'b0;
+      token_pushed <= 1'b0;
+    end else if (token_active && push[0] && e4_opn[0] == token_active_opn) begin
+      token_pushed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_act) begin
+      token_active_opn <= e4_opn[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      seq_lane_token <= 1'b0;
+      seq_lane_quiet <= 1'b0;
+    end else begin
+      seq_lane_token <= token_next;
+      seq_lane_quiet <= token_busy && !token_holder && !queue_ops[token_opn];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_lane_token_opn <= token_active ? token_active_opn : e4_opn[0];
+  end
+
+  // Clears of both slots on one line go out as one write
   always_comb begin
     clear_now = '0;
-    if (clear_wanted[0]) begin
+    if (clear_wanted[0] && !(token_pair && !token_go)) begin
       clear_now[0] = 1'b1;
       clear_now[1] = clear_wanted[1] && e4_address[1][52:10] == e4_address[0][52:10];
     end else if (clear_wanted[1]) begin
@@ -924,13 +1032,23 @@ module lane_access
     end
   end
 
+  // Operations with an entry at the ports
+  always_comb begin
+    queue_ops = '0;
+    for (int port = 0; port < 2; port++) begin
+      if (port_valid[port]) begin
+        queue_ops[port_opn[port]] = 1'b1;
+      end
+      if (spare_valid[port]) begin
+        queue_ops[spare[port].opn] = 1'b1;
+      end
+    end
+  end
+
   // Decide which E4 units leave this cycle
-  logic [1:0]         push;
   logic               tags_blocked;
-  logic               capability_pair;
 
   assign tags_blocked = invalidate_seen || replay_sent;
-  assign capability_pair = e4_valid[0] && e4_capability[0];
 
   always_comb begin
     push = '0;
@@ -944,8 +1062,8 @@ module lane_access
         e4_leave = 2'b11;
         drop_valid = 2'b11;
       end else if (tag_ready[0] && !replay_sent && !(tags_blocked && e4_need[0]) &&
-                   port_space == 2'b11 && !(set_flag[0] && write_pending) &&
-                   (e4_store[0] || alloc_space == 2'b11)) begin
+                   port_space == 2'b11 && !(set_flag[0] && write_pending) && !token_stop &&
+                   !(token_pair && set_flag[0] && !token_go) && (e4_store[0] || alloc_space == 2'b11)) begin
         e4_leave = 2'b11;
         push = 2'b11;
         alloc_valid = e4_store[0] ? 2'b00 : 2'b11;

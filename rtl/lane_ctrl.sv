@@ -30,7 +30,6 @@ module lane_ctrl
   input  logic [3:0]             seq_req_done,
   input  logic [3:0]             seq_op_done,
   input  logic [3:0]             seq_overlap,
-  input  logic [3:0]             seq_turn,
   input  logic [3:0]             seq_lines_known,
   input  logic [3:0][LINE_SETS-1:0] seq_lines,
 
@@ -83,10 +82,12 @@ module lane_ctrl
   input  logic [1:0][OPN_W-1:0]  e2_opn,
   input  logic [1:0][3:0]        e2_line,
 
-  // earlier stores that hold a store's elements, and their lines
+  // earlier stores that hold a store's elements, and their lines, and the
+  // capability stores whose elements can meet on one granule
   output logic [3:0][3:0]        store_wait,
   output logic [3:0]             lines_known,
   output logic [3:0][LINE_SETS-1:0] lines,
+  output logic [3:0]             serial,
 
   // fault records leaving E2
   input  logic [1:0]             fault_valid,
@@ -286,29 +287,16 @@ module lane_ctrl
   end
 
   // Capability stores whose elements can meet on one granule in different lanes
-  // Such a store runs in lane order, each lane once every lane west of it has
-  // completed it. An element that sets a tag does so after its data write is
-  // acknowledged, and no write of another lane may fall between the two.
-  // Without PERMIT_STORE_CAP no element sets a tag, so the lanes need no order.
-  // Unit-stride elements never share a granule. Strided ones can only when the
-  // stride is a multiple of 2^55 (0 included), because otherwise an address
-  // comes round again only after more than 1024 elements.
-  logic [3:0] op_serial;
-  logic [3:0] turn_now;
-
+  // Their elements change tags only with the spine's token. Without
+  // PERMIT_STORE_CAP no element sets a tag, so they need none. Unit-stride
+  // elements never share a granule. Strided ones can only when the stride is
+  // a multiple of 2^55 (0 included), because otherwise an address comes
+  // round again only after more than 1024 elements.
   always_ff @(posedge clk) begin
     if (capture_valid) begin
-      op_serial[capture_opn] <= capture_store && capture_capability && capture_store_cap &&
-                                (capture_kind == KIND_INDEXED ||
-                                 (capture_kind == KIND_STRIDED && capture_stride[54:0] == '0));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      turn_now <= '0;
-    end else begin
-      turn_now <= seq_turn;
+      serial[capture_opn] <= capture_store && capture_capability && capture_store_cap &&
+                             (capture_kind == KIND_INDEXED ||
+                              (capture_kind == KIND_STRIDED && capture_stride[54:0] == '0));
     end
   end
 
@@ -404,30 +392,22 @@ module lane_ctrl
   end
 
   // Wait only for earlier operations that can share a granule with the head
-  // Loads wait for such stores' requests, and stores for such loads'
-  // requests. A store also waits for such loads to complete, because a
-  // replayed capability load reads again. A capability store sets its tags
-  // after its data, so a store or capability load starts only once such
-  // capability stores have completed and its lookups see their tags. A
-  // capability store also waits for every such store's requests, while a data
-  // store is held element by element in E4 (store_wait).
-  logic head_tags;
-  logic head_data_store;
-
-  assign head_tags = op_store[head] || op_capability[head];
-  assign head_data_store = op_store[head] && !op_capability[head];
-
+  // Loads wait for such stores' requests, and stores for such loads to
+  // complete, because a replayed capability load reads again. A capability
+  // store sets its tags after its data, so a capability load starts only
+  // once such capability stores have completed and its lookups see their
+  // tags. A store is held element by element in E4 instead (store_wait).
   always_comb begin
-    head_clear = ready[head] && (!op_serial[head] || turn_now[head]);
+    head_clear = ready[head];
     for (int n = 0; n < 4; n++) begin
       if (earlier[head][n] && shared[head][n] && live[n]) begin
-        if ((op_store[n] || op_store[head]) && !(op_store[n] && head_data_store) && !req_seen[n]) begin
+        if (!op_store[head] && op_store[n] && !req_seen[n]) begin
           head_clear = 1'b0;
         end
         if (op_store[head] && !op_store[n] && !done_seen[n]) begin
           head_clear = 1'b0;
         end
-        if (head_tags && op_store[n] && op_capability[n] && !done_seen[n]) begin
+        if (!op_store[head] && op_capability[head] && op_store[n] && op_capability[n] && !done_seen[n]) begin
           head_clear = 1'b0;
         end
       end
@@ -439,7 +419,9 @@ module lane_ctrl
   // its requests are accepted in every lane, and a capability store sets tags
   // after its data, so until it completes. An entry rises only when the later
   // store is captured, cycles before its first element reaches E4, so the
-  // copy may be a register.
+  // copy may be a register. The spine can broadcast a number again before the
+  // lane sees its old operation done, so the capture of a number clears its
+  // column at once rather than a cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_wait <= '0;
@@ -447,7 +429,8 @@ module lane_ctrl
       for (int b = 0; b < 4; b++) begin
         for (int n = 0; n < 4; n++) begin
           store_wait[b][n] <= earlier[b][n] && shared[b][n] && live[n] && op_store[n] &&
-                              (op_capability[n] ? !done_seen[n] : !req_seen[n]);
+                              (op_capability[n] ? !done_seen[n] : !req_seen[n]) &&
+                              !(capture_valid && capture_opn == n[1:0]);
         end
       end
     end

@@ -132,7 +132,9 @@ module vlsu
   logic [3:0]           seq_req_done;
   logic [3:0]           seq_op_done;
   logic [3:0]           seq_overlap;
-  logic [NUM_LANES-1:0][3:0] seq_turn;
+  logic                 seq_token;
+  logic [OPN_W-1:0]     seq_token_opn;
+  logic [NUM_LANES-1:0] seq_token_grant;
   logic [3:0]           seq_lines_known;
   logic [3:0][LINE_SETS-1:0] seq_lines;
 
@@ -144,6 +146,9 @@ module vlsu
   logic [NUM_LANES-1:0]             lane_lines;
   logic [NUM_LANES-1:0][OPN_W-1:0]  lane_lines_opn;
   logic [NUM_LANES-1:0][LINE_SETS-1:0] lane_lines_set;
+  logic [NUM_LANES-1:0]             lane_token;
+  logic [NUM_LANES-1:0][OPN_W-1:0]  lane_token_opn;
+  logic [NUM_LANES-1:0]             lane_quiet;
   logic [NUM_LANES-1:0]             flt_valid;
   logic [NUM_LANES-1:0][OPN_W-1:0]  flt_opn;
   logic [NUM_LANES-1:0][ELEM_W-1:0] flt_elem;
@@ -269,7 +274,6 @@ module vlsu
     .seq_req_done  (seq_req_done),
     .seq_op_done   (seq_op_done),
     .seq_overlap   (seq_overlap),
-    .seq_turn      (seq_turn),
     .lane_req      (lane_req),
     .lane_req_opn  (lane_req_opn),
     .lane_done     (lane_done),
@@ -291,6 +295,18 @@ module vlsu
     .lane_lines_set (lane_lines_set),
     .seq_lines_known(seq_lines_known),
     .seq_lines      (seq_lines)
+  );
+
+  // Tag-change token, clock group 1 beside the sequencer
+  vlsu_tag_token u_tag_token (
+    .clk            (group_clk[1]),
+    .core_run       (core_run),
+    .lane_token     (lane_token),
+    .lane_token_opn (lane_token_opn),
+    .lane_quiet     (lane_quiet),
+    .seq_token      (seq_token),
+    .seq_token_opn  (seq_token_opn),
+    .seq_token_grant(seq_token_grant)
   );
 
   // Tag-controller link, clock group 2
@@ -372,7 +388,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[0]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[0]),
@@ -382,6 +397,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[0]),
     .seq_lane_lines_opn(lane_lines_opn[0]),
     .seq_lane_lines_set(lane_lines_set[0]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[0]),
+    .seq_lane_token   (lane_token[0]),
+    .seq_lane_token_opn(lane_token_opn[0]),
+    .seq_lane_quiet   (lane_quiet[0]),
     .flt_valid        (flt_valid[0]),
     .flt_opn          (flt_opn[0]),
     .flt_elem         (flt_elem[0]),
@@ -456,7 +477,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[1]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[1]),
@@ -466,6 +486,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[1]),
     .seq_lane_lines_opn(lane_lines_opn[1]),
     .seq_lane_lines_set(lane_lines_set[1]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[1]),
+    .seq_lane_token   (lane_token[1]),
+    .seq_lane_token_opn(lane_token_opn[1]),
+    .seq_lane_quiet   (lane_quiet[1]),
     .flt_valid        (flt_valid[1]),
     .flt_opn          (flt_opn[1]),
     .flt_elem         (flt_elem[1]),
@@ -540,7 +566,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[2]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[2]),
@@ -550,6 +575,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[2]),
     .seq_lane_lines_opn(lane_lines_opn[2]),
     .seq_lane_lines_set(lane_lines_set[2]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[2]),
+    .seq_lane_token   (lane_token[2]),
+    .seq_lane_token_opn(lane_token_opn[2]),
+    .seq_lane_quiet   (lane_quiet[2]),
     .flt_valid        (flt_valid[2]),
     .flt_opn          (flt_opn[2]),
     .flt_elem         (flt_elem[2]),
@@ -624,7 +655,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[3]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[3]),
@@ -634,6 +664,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[3]),
     .seq_lane_lines_opn(lane_lines_opn[3]),
     .seq_lane_lines_set(lane_lines_set[3]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[3]),
+    .seq_lane_token   (lane_token[3]),
+    .seq_lane_token_opn(lane_token_opn[3]),
+    .seq_lane_quiet   (lane_quiet[3]),
     .flt_valid        (flt_valid[3]),
     .flt_opn          (flt_opn[3]),
     .flt_elem         (flt_elem[3]),
@@ -708,7 +744,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[4]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[4]),
@@ -718,6 +753,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[4]),
     .seq_lane_lines_opn(lane_lines_opn[4]),
     .seq_lane_lines_set(lane_lines_set[4]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[4]),
+    .seq_lane_token   (lane_token[4]),
+    .seq_lane_token_opn(lane_token_opn[4]),
+    .seq_lane_quiet   (lane_quiet[4]),
     .flt_valid        (flt_valid[4]),
     .flt_opn          (flt_opn[4]),
     .flt_elem         (flt_elem[4]),
@@ -792,7 +833,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[5]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[5]),
@@ -802,6 +842,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[5]),
     .seq_lane_lines_opn(lane_lines_opn[5]),
     .seq_lane_lines_set(lane_lines_set[5]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[5]),
+    .seq_lane_token   (lane_token[5]),
+    .seq_lane_token_opn(lane_token_opn[5]),
+    .seq_lane_quiet   (lane_quiet[5]),
     .flt_valid        (flt_valid[5]),
     .flt_opn          (flt_opn[5]),
     .flt_elem         (flt_elem[5]),
@@ -876,7 +922,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[6]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[6]),
@@ -886,6 +931,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[6]),
     .seq_lane_lines_opn(lane_lines_opn[6]),
     .seq_lane_lines_set(lane_lines_set[6]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[6]),
+    .seq_lane_token   (lane_token[6]),
+    .seq_lane_token_opn(lane_token_opn[6]),
+    .seq_lane_quiet   (lane_quiet[6]),
     .flt_valid        (flt_valid[6]),
     .flt_opn          (flt_opn[6]),
     .flt_elem         (flt_elem[6]),
@@ -960,7 +1011,6 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[7]),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[7]),
@@ -970,6 +1020,12 @@ module vlsu
     .seq_lane_lines   (lane_lines[7]),
     .seq_lane_lines_opn(lane_lines_opn[7]),
     .seq_lane_lines_set(lane_lines_set[7]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[7]),
+    .seq_lane_token   (lane_token[7]),
+    .seq_lane_token_opn(lane_token_opn[7]),
+    .seq_lane_quiet   (lane_quiet[7]),
     .flt_valid        (flt_valid[7]),
     .flt_opn          (flt_opn[7]),
     .flt_elem         (flt_elem[7]),

@@ -35,7 +35,6 @@ module vlsu_lane
   input  logic [3:0]                  seq_req_done,
   input  logic [3:0]                  seq_op_done,
   input  logic [3:0]                  seq_overlap,
-  input  logic [3:0]                  seq_turn,
   input  logic [3:0]                  seq_lines_known,
   input  logic [3:0][LINE_SETS-1:0]   seq_lines,
   output logic                        seq_lane_req,
@@ -45,6 +44,12 @@ module vlsu_lane
   output logic                        seq_lane_lines,
   output logic [OPN_W-1:0]            seq_lane_lines_opn,
   output logic [LINE_SETS-1:0]        seq_lane_lines_set,
+  input  logic                        seq_token,
+  input  logic [OPN_W-1:0]            seq_token_opn,
+  input  logic                        seq_token_grant,
+  output logic                        seq_lane_token,
+  output logic [OPN_W-1:0]            seq_lane_token_opn,
+  output logic                        seq_lane_quiet,
 
   // fault record
   output logic                        flt_valid,
@@ -197,6 +202,7 @@ module vlsu_lane
   logic [3:0][3:0]         store_wait;
   logic [3:0]              lines_known;
   logic [3:0][LINE_SETS-1:0] lines;
+  logic [3:0]              serial;
 
   // Tracking entries
   logic [1:0][ENTRY_W-1:0] next_id;
@@ -269,7 +275,6 @@ module vlsu_lane
     .seq_req_done       (seq_req_done),
     .seq_op_done        (seq_op_done),
     .seq_overlap        (seq_overlap),
-    .seq_turn           (seq_turn),
     .seq_lines_known    (seq_lines_known),
     .seq_lines          (seq_lines),
     .seq_lane_req       (seq_lane_req),
@@ -316,6 +321,7 @@ module vlsu_lane
     .store_wait         (store_wait),
     .lines_known        (lines_known),
     .lines              (lines),
+    .serial             (serial),
     .fault_valid        (e2_fault & {2{advance}}),
     .fault_opn          (e2_opn),
     .fault_elem         (e2_fault_elem),
@@ -424,6 +430,13 @@ module vlsu_lane
     .store_wait      (store_wait),
     .lines_known     (lines_known),
     .lines           (lines),
+    .serial          (serial),
+    .seq_token       (seq_token),
+    .seq_token_opn   (seq_token_opn),
+    .seq_token_grant (seq_token_grant),
+    .seq_lane_token  (seq_lane_token),
+    .seq_lane_token_opn(seq_lane_token_opn),
+    .seq_lane_quiet  (seq_lane_quiet),
     .drop_valid      (drop_valid),
     .drop_opn        (drop_opn),
     .l1_req_valid    (l1_req_valid),

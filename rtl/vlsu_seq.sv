@@ -51,7 +51,6 @@ module vlsu_seq
   output logic [3:0]                        seq_req_done,
   output logic [3:0]                        seq_op_done,
   output logic [3:0]                        seq_overlap,
-  output logic [NUM_LANES-1:0][3:0]         seq_turn,
 
   input  logic [NUM_LANES-1:0]              lane_req,
   input  logic [NUM_LANES-1:0][OPN_W-1:0]   lane_req_opn,
@@ -626,19 +625,6 @@ module vlsu_seq
       for (int n = 0; n < 4; n++) begin
         seq_req_done[n] <= &lanes_requested_next[n];
         seq_op_done[n] <= &lanes_done_seen[n];
-      end
-    end
-  end
-
-  // Tell each lane which operations every lane west of it has completed
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      seq_turn <= '1;
-    end else begin
-      for (int lane = 0; lane < NUM_LANES; lane++) begin
-        for (int n = 0; n < 4; n++) begin
-          seq_turn[lane][n] <= &(lanes_done_next[n] | ~(NUM_LANES'(1 << lane) - NUM_LANES'(1)));
-        end
       end
     end
   end

@@ -38,7 +38,6 @@ module vlsu_lane_tb;
   logic [3:0] seq_req_done = '0;
   logic [3:0] seq_op_done = '0;
   logic [3:0] seq_overlap = '0;
-  logic [3:0] seq_turn = '0;
   logic [3:0] seq_lines_known = '0;
   logic [3:0][15:0] seq_lines = '0;
   logic seq_lane_req;
@@ -48,6 +47,12 @@ module vlsu_lane_tb;
   logic seq_lane_lines;
   logic [1:0] seq_lane_lines_opn;
   logic [15:0] seq_lane_lines_set;
+  logic seq_token = 1'b0;
+  logic [1:0] seq_token_opn = '0;
+  logic seq_token_grant = 1'b0;
+  logic seq_lane_token;
+  logic [1:0] seq_lane_token_opn;
+  logic seq_lane_quiet;
   logic flt_valid;
   logic [1:0] flt_opn;
   logic [10:0] flt_elem;
@@ -122,7 +127,6 @@ module vlsu_lane_tb;
     .seq_req_done(seq_req_done),
     .seq_op_done(seq_op_done),
     .seq_overlap(seq_overlap),
-    .seq_turn(seq_turn),
     .seq_lines_known(seq_lines_known),
     .seq_lines(seq_lines),
     .seq_lane_req(seq_lane_req),
@@ -132,6 +136,12 @@ module vlsu_lane_tb;
     .seq_lane_lines(seq_lane_lines),
     .seq_lane_lines_opn(seq_lane_lines_opn),
     .seq_lane_lines_set(seq_lane_lines_set),
+    .seq_token(seq_token),
+    .seq_token_opn(seq_token_opn),
+    .seq_token_grant(seq_token_grant),
+    .seq_lane_token(seq_lane_token),
+    .seq_lane_token_opn(seq_lane_token_opn),
+    .seq_lane_quiet(seq_lane_quiet),
     .flt_valid(flt_valid),
     .flt_opn(flt_opn),
     .flt_elem(flt_elem),
@@ -197,8 +207,25 @@ module vlsu_lane_tb;
   int ack_latency_min = 4;
   int ack_latency_max = 4;
 
-  // cycles from a lane-ordered store's broadcast to its turn, 0 for 1 to 40 at random
-  int turn_delay = 0;
+  // The spine's tag-change token: cycles from the round's third cycle to the
+  // grant of this lane's request, and rounds that another lane holds, each
+  // started with the given chance per cycle and held for up to the given
+  // cycles once this lane reports quiet
+  int token_grant_delay = 0;
+  int token_other_percent = 0;
+  int token_other_cycles = 20;
+
+  // the round in progress
+  bit token_round = 1'b0;
+  bit token_other = 1'b0;
+  bit [1:0] token_opn_now = '0;
+  int token_start = 0;
+  int token_grant_at = 0;
+  int token_granted = -1;
+  int token_other_quiet = -1;
+  int token_other_end = 0;
+  int count_token_rounds = 0;
+  int count_token_other = 0;
 
   // cycles from the lane's line set to the merged set, and the share of
   // merged sets to which the other lanes add a line, standing in for the spine
@@ -264,8 +291,6 @@ module vlsu_lane_tb;
     bit [63:0] first_granule;
     bit [63:0] last_granule;
     bit shares[int];
-    int turn_at;
-    int turn_visible;
   endclass
 
   typedef struct {
@@ -1084,6 +1109,19 @@ module vlsu_lane_tb;
     return changed;
   endfunction
 
+  // A tag change that only capability stores needing the token in flight make
+  function automatic bit token_needed(bit [64:0] key);
+    bit found = 1'b0;
+    foreach (inflight[k])
+      foreach (inflight[k].tag_keys[j])
+        if (inflight[k].tag_keys[j] == key) begin
+          if (!serial(inflight[k]))
+            return 1'b0;
+          found = 1'b1;
+        end
+    return found;
+  endfunction
+
   function automatic void accept_tag_request();
     bit [63:0] line;
     bit [63:0] granule;
@@ -1116,6 +1154,8 @@ module vlsu_lane_tb;
           key = {tag_req_value[g], granule};
           if (!tag_write_ok.exists(key) || tag_write_ok[key] <= 0)
             fail($sformatf("WRITE sets granule %h to %0d, which no store in flight writes", granule, tag_req_value[g]));
+          if (token_needed(key) && !(token_round && !token_other && token_granted >= 0 && token_granted <= cycle))
+            fail($sformatf("WRITE of granule %h for a capability store without the tag-change token", granule));
           if (tag_req_value[g]) begin
             if (!pair_writes_done.exists(granule) || pair_writes_done[granule] == 0 ||
                 (pair_writes_open.exists(granule) && pair_writes_open[granule] != 0))
@@ -1264,19 +1304,21 @@ module vlsu_lane_tb;
     end
   endfunction
 
-  // A capability store whose elements can meet on one granule runs once the
-  // lanes west of this one have completed it, which the bench stands in for
+  // A capability store whose elements can meet on one granule changes tags
+  // only with the tag-change token
   function automatic bit serial(operation op);
     return op.store && op.cap && op.perm_store_cap && (op.kind == KIND_INDEXED || (op.kind == KIND_STRIDED && op.stride[54:0] == '0));
   endfunction
 
   // Hold each access to the ordering rules between operations that share granules
-  // A data store may pass an earlier data store whose merged line set is
-  // known and lacks the access's line.
-  function automatic void check_order(operation op, bit [63:0] address);
+  // A store may pass an earlier store whose merged line set is known and
+  // lacks the access's line.
+  function automatic void check_order(operation op, bit [63:0] address, bit write);
     bit outside;
-    if (serial(op) && !(op.turn_visible >= 0 && op.turn_visible <= cycle))
-      fail($sformatf("capability store op %0d reached the L1 before the lanes west of it completed it", op.serial));
+    if (write && serial(op) && token_other && token_other_quiet >= 0 && token_other_quiet <= cycle &&
+        token_opn_now == op.opn)
+      fail($sformatf("capability store op %0d reached the L1 while another lane held the tag-change token",
+                     op.serial));
     foreach (inflight[k]) begin
       operation earlier;
       earlier = inflight[k];
@@ -1286,19 +1328,18 @@ module vlsu_lane_tb;
       if (!op.store && earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
         fail($sformatf("load op %0d reached the L1 before store op %0d had all requests accepted",
                        op.serial, earlier.serial));
-      if (op.store && earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle) &&
-          !(!op.cap && !earlier.cap && outside))
-        fail($sformatf("store op %0d reached the L1 on line %h before op %0d had all requests accepted",
-                       op.serial, address >> 10, earlier.serial));
-      if (op.store && !earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
-        fail($sformatf("store op %0d reached the L1 before load op %0d had all requests accepted",
-                       op.serial, earlier.serial));
+      if (op.store && earlier.store && !outside &&
+          !(earlier.cap ? earlier.done_visible >= 0 && earlier.done_visible <= cycle
+                        : earlier.req_visible >= 0 && earlier.req_visible <= cycle))
+        fail($sformatf("store op %0d reached the L1 on line %h before %s op %0d was %s", op.serial,
+                       address >> 10, earlier.cap ? "capability store" : "store", earlier.serial,
+                       earlier.cap ? "complete" : "accepted"));
       if (op.store && !earlier.store && !(earlier.done_visible >= 0 && earlier.done_visible <= cycle))
         fail($sformatf("store op %0d reached the L1 before load op %0d completed", op.serial, earlier.serial));
-      if ((op.store || op.cap) && earlier.store && earlier.cap &&
+      if (!op.store && op.cap && earlier.store && earlier.cap &&
           !(earlier.done_visible >= 0 && earlier.done_visible <= cycle))
-        fail($sformatf("%s op %0d reached the L1 before capability store op %0d completed",
-                       op.store ? "store" : "capability load", op.serial, earlier.serial));
+        fail($sformatf("capability load op %0d reached the L1 before capability store op %0d completed",
+                       op.serial, earlier.serial));
     end
 
     // Every request lies in its operation's line set
@@ -1356,7 +1397,7 @@ module vlsu_lane_tb;
       pending.serial = request.serial;
       op = op_by_serial[request.serial];
       op.l1_left--;
-      check_order(op, address);
+      check_order(op, address, we);
       if (!request_cycle.exists(key_of(request.serial, request.elem, port)))
         request_cycle[key_of(request.serial, request.elem, port)] = cycle;
       if (stamp_phase >= 0)
@@ -1681,8 +1722,11 @@ module vlsu_lane_tb;
     seq_gen <= ~seq_gen;
     seq_req_done <= '0;
     seq_op_done <= '0;
-    seq_turn <= '0;
     seq_lines_known <= '0;
+    seq_token <= 1'b0;
+    seq_token_grant <= 1'b0;
+    token_round = 1'b0;
+    token_other = 1'b0;
     next_opn = 0;
   endtask
 
@@ -1692,13 +1736,6 @@ module vlsu_lane_tb;
     operation op;
     op = null;
     seq_valid <= 1'b0;
-
-    // Raise each operation's turn some cycles after its broadcast
-    for (int n = 0; n < 4; n++)
-      if (ops_by_opn[n] != null && ops_by_opn[n].turn_visible < 0 && cycle >= ops_by_opn[n].turn_at) begin
-        seq_turn[n] <= 1'b1;
-        ops_by_opn[n].turn_visible = cycle + 1;
-      end
 
     // Show each merged line set when it is due
     for (int n = 0; n < 4; n++)
@@ -1716,10 +1753,6 @@ module vlsu_lane_tb;
     op = script.pop_front();
     op.opn = next_opn;
     op.serial = next_serial++;
-
-    op.turn_at = !serial(op) ? cycle + 1 : turn_delay > 0 ? cycle + turn_delay : cycle + $urandom_range(40, 1);
-    op.turn_visible = -1;
-    seq_turn[op.opn] <= 1'b0;
 
     // Mark the operations in flight whose granules this one can share
     find_granules(op);
@@ -1759,6 +1792,60 @@ module vlsu_lane_tb;
     seq_req_done[op.opn] <= 1'b0;
     seq_op_done[op.opn] <= 1'b0;
     seq_lines_known[op.opn] <= 1'b0;
+  endtask
+
+  // Stand in for the spine's token. The lane's request gets a round of its
+  // own, granted from the round's fourth cycle on. Rounds of another lane
+  // stop the lane's elements of a capability store in flight, and last some
+  // cycles after the lane reports quiet.
+  task automatic drive_token();
+    int picks[$];
+    if (!token_round) begin
+      if (seq_lane_token) begin
+        token_round = 1'b1;
+        token_other = 1'b0;
+        token_opn_now = seq_lane_token_opn;
+        token_start = cycle;
+        token_grant_at = cycle + 3 + $urandom_range(token_grant_delay, 0);
+        token_granted = -1;
+        seq_token <= 1'b1;
+        seq_token_opn <= seq_lane_token_opn;
+        count_token_rounds++;
+      end else if (token_other_percent > 0 && $urandom_range(99, 0) < token_other_percent) begin
+        for (int n = 0; n < 4; n++)
+          if (ops_by_opn[n] != null && serial(ops_by_opn[n]) && !ops_by_opn[n].done_seen)
+            picks.push_back(n);
+        if (picks.size() != 0) begin
+          picks.shuffle();
+          token_round = 1'b1;
+          token_other = 1'b1;
+          token_opn_now = 2'(picks[0]);
+          token_start = cycle;
+          token_other_quiet = -1;
+          seq_token <= 1'b1;
+          seq_token_opn <= 2'(picks[0]);
+        end
+      end
+    end else if (!token_other) begin
+      if (!seq_lane_token || seq_lane_token_opn != token_opn_now) begin
+        token_round = 1'b0;
+        seq_token <= 1'b0;
+        seq_token_grant <= 1'b0;
+      end else if (token_granted < 0 && cycle >= token_grant_at) begin
+        seq_token_grant <= 1'b1;
+        token_granted = cycle + 1;
+      end
+    end else if (token_other_quiet < 0) begin
+      if (cycle >= token_start + 3 && seq_lane_quiet) begin
+        token_other_quiet = cycle;
+        token_other_end = cycle + $urandom_range(token_other_cycles, 1);
+        count_token_other++;
+      end
+    end else if (cycle >= token_other_end) begin
+      token_round = 1'b0;
+      token_other = 1'b0;
+      seq_token <= 1'b0;
+    end
   endtask
 
   task automatic drive_inputs();
@@ -1943,6 +2030,7 @@ module vlsu_lane_tb;
     seq_flush <= flush_request;
     flush_request = 1'b0;
     drive_broadcast();
+    drive_token();
     drive_inputs();
     drive_l1();
     drive_tag();
@@ -2054,6 +2142,8 @@ module vlsu_lane_tb;
              test_name, cycle, count_beats, count_l1, count_replay, count_faults, count_miss, count_fill, count_write);
     $display("tag link: %0d broadcasts, %0d of them while tag_rsp_ready was low", count_broadcast, count_low_ready);
     $display("replays: %0d L1 reads owed to INVALIDATEs, %0d replayed in all", owed, count_replay);
+    $display("tag-change token: %0d rounds of this lane, %0d rounds of another lane that it went quiet for",
+             count_token_rounds, count_token_other);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
     else
@@ -2111,6 +2201,8 @@ module vlsu_lane_tb;
     lines_delay_min = 1;
     lines_delay_max = 12;
     lines_extra_percent = 30;
+    token_grant_delay = 10;
+    token_other_percent = 3;
   endfunction
 
   function automatic bit [63:0] workload_line(int n);
@@ -3150,6 +3242,8 @@ module vlsu_lane_tb;
     ack_latency_max = 30;
     x = TAGGED + 64'hD0_0000;
     y = TAGGED + 64'hD8_0000;
+    token_grant_delay = 8;
+    token_other_percent = 5;
     set_line_tags(x >> 10, 1'b1);
 
     $display("store held by a tag clear, then a load of the same address");
@@ -3192,12 +3286,14 @@ module vlsu_lane_tb;
     end
     wait_idle();
 
-    // The store's number comes round again to a later store while the
-    // capability store still waits, and the capability store must not wait
-    // for that later one. Five operations a round move the capability store
-    // through every operation number.
-    $display("capability store waiting for its turn, a later store on the first one's number");
-    turn_delay = 80;
+    // Another lane holds the tag-change token for the capability store long
+    // enough for the store's number to come round again to a later store,
+    // and the capability store must not wait for that later one. Five
+    // operations a round move the capability store through every operation
+    // number.
+    $display("capability store stopped by another lane's token, a later store on the first one's number");
+    token_other_percent = 100;
+    token_other_cycles = 80;
     for (int round = 0; round < 4; round++) begin
       issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
       issue(scattered(1'b1, 16, 1'b1, 8, UNTAGGED + 64'h4_0000, 1));
@@ -3206,7 +3302,8 @@ module vlsu_lane_tb;
       issue(make_op(KIND_UNIT, 1'b1, 8, 1'b0, 16, UNTAGGED + 64'h4_0000, '0));
     end
     wait_idle();
-    turn_delay = 0;
+    token_other_percent = 5;
+    token_other_cycles = 20;
 
     // The lane's words of each store lie on two or three of four lines, so a
     // store meets the one before it on some lines and misses others. The merged line sets come 1 to

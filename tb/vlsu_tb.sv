@@ -964,6 +964,9 @@ module vlsu_tb;
   // capability writes of one lane answered only when the run says
   int l1_hold_lane = -1;
 
+  // a lane whose L1 ports take no request while the run says
+  int l1_refuse_lane = -1;
+
   // other agents' changes requested with each of this unit's tag writes
   int burst_size = 0;
   int chase_size = 0;
@@ -1801,8 +1804,8 @@ module vlsu_tb;
         l1_rsp_id[4*p +: 4] <= 4'($urandom);
         l1_rsp_gen[p] <= 1'($urandom);
       end
-      l1_port_chance[p] <= $urandom_range(99) < l1_ready_percent;
-      if (p < 8) l1_lane_chance[p] <= $urandom_range(99) < l1_ready_percent;
+      l1_port_chance[p] <= $urandom_range(99) < l1_ready_percent && p / 2 != l1_refuse_lane;
+      if (p < 8) l1_lane_chance[p] <= $urandom_range(99) < l1_ready_percent && p != l1_refuse_lane;
     end
 
     // tag controller, with no transfer once rst_n has fallen since the snapshot
@@ -2036,23 +2039,27 @@ module vlsu_tb;
     rate = window_rate();
   endtask
 
-  // Indexed stores of 64-bit elements, each a shuffle of the words of one line
-  task automatic scatter_rate(int count, logic [63:0] region, output real rate);
+  // Indexed stores of 64-bit or untagged capability elements, each a shuffle
+  // of the words or granules of one line, store k on line k mod 8
+  task automatic scatter_rate(bit cap_elem, int count, logic [63:0] region, output real rate);
+    int width = cap_elem ? 16 : 8;
     clear_rate();
-    rate_kind = 4;
+    rate_kind = cap_elem ? 5 : 4;
     measuring = 1;
     for (int k = 0; k < count; k++) begin
       op_t op = blank_op();
-      int words[128];
+      int places[];
       int n;
       op.kind = KIND_INDEXED;
       op.store = 1;
-      op.vl = 128;
+      op.cap_elem = cap_elem;
+      op.vl = 1024 / width;
       n = add_op(op);
-      foreach (words[i]) words[i] = i;
-      words.shuffle();
-      foreach (words[i])
-        index_override[longint'(n) * 2048 + longint'(i)] = region + 64'(k % 8) * 64'h400 + 64'(words[i]) * 8 - DATA_BASE;
+      places = new[1024 / width];
+      foreach (places[i]) places[i] = i;
+      places.shuffle();
+      foreach (places[i])
+        index_override[longint'(n) * 2048 + longint'(i)] = region + 64'(k % 8) * 64'h400 + 64'(places[i] * width) - DATA_BASE;
     end
     wait_idle();
     measuring = 0;
@@ -2094,9 +2101,11 @@ module vlsu_tb;
       real measured;
       stress(100, latency, latency, 100, 3, 3, 100, 0);
       case (shape)
-        0: scatter_rate(32, region, measured);
-        default: stream_rate(KIND_STRIDED, 1, 32, region, 64'd8, 4, measured);
+        0: scatter_rate(0, 32, region, measured);
+        1: stream_rate(KIND_STRIDED, 1, 32, region, 64'd8, 4, measured);
+        default: scatter_rate(1, 32, region, measured);
       endcase
+      $display("  shape %0d at L1 latency %0d: %0.2f per cycle", shape, latency, measured);
       if (measured < rate) rate = measured;
     end
     ideal();
@@ -2125,6 +2134,7 @@ module vlsu_tb;
     real tagged_store_rate;
     real line_scatter_rate;
     real line_stride_rate;
+    real capability_line_store_rate;
     realtime gather_start;
     realtime gather_end;
     longint misses_before;
@@ -2190,7 +2200,7 @@ module vlsu_tb;
     stream_rate(KIND_UNIT, 1, 48, DATA_BASE + 64'h74000, 64'd8, 3, unit_store_rate);
     if (unit_store_rate < 128.0)
       fail($sformatf("unit-stride stores at %0.2f bytes per cycle, below 128", unit_store_rate));
-    scatter_rate(24, DATA_BASE + 64'h76000, indexed_store_rate);
+    scatter_rate(0, 24, DATA_BASE + 64'h76000, indexed_store_rate);
     stream_rate(KIND_STRIDED, 1, 24, DATA_BASE + 64'h78000, 64'd24, 4, strided_store_rate);
 
     // Stores of 1 KiB each, store k on line k mod 8, at latencies 2 to 4
@@ -2214,14 +2224,20 @@ module vlsu_tb;
     begin_check("workload.capability_scatter");
     misses_before = total_misses;
     capability_scatter_rate(8, DATA_BASE + 64'h78000, 32'h4000, 0, capability_store_rate);
+
+    // 32 stores of 64 elements, store k on line k mod 8, at latencies 2 to 4
+    lowest_store_rate(2, DATA_BASE + 64'h78000, capability_line_store_rate);
+    if (capability_line_store_rate < 8.0)
+      fail($sformatf("untagged capability stores of one line each at %0.2f elements per cycle, below 8",
+                     capability_line_store_rate));
     wait_quiet();
     if (total_misses != misses_before)
       fail($sformatf("%0d MISS messages in untagged stores over held lines", total_misses - misses_before));
     capability_scatter_rate(8, TAGGED_BASE, 32'h10000, 1, tagged_store_rate);
     wait_quiet();
     check_memory();
-    end_check($sformatf("%0.2f capability elements per cycle untagged, %0.2f with random tags", capability_store_rate,
-                        tagged_store_rate));
+    end_check($sformatf("%0.2f capability elements per cycle untagged, %0.2f of one line each, %0.2f with random tags",
+                        capability_store_rate, capability_line_store_rate, tagged_store_rate));
 
     // Each figure is the lower of loads and stores
     $display("FIGURE indexed_elements_per_cycle %0.2f",
@@ -3375,6 +3391,122 @@ module vlsu_tb;
           index_override[longint'(n) * 2048 + i] = x + 64'h4000 + 64'(round) * 64'h1000 + words[i] - DATA_BASE;
       end
       wait_quiet();
+    end
+    check_memory();
+    end_check("");
+
+    // Indexed capability stores back to back, each element on one of 16
+    // granules of two lines, so that elements of one store and of the next
+    // meet on a granule in different lanes, with random tags over granules
+    // of random tags. Each granule must end with the data and tag of one
+    // element of the last store that wrote it.
+    begin_check("ordering.capability_stores_sharing_granules");
+
+    // Elements 2 (lane 2) and 3 or 11 (lane 3) of one store write one
+    // granule, one of them with a tag. In the first four rounds lane 3's
+    // ports take nothing for 60 cycles, so the element that sets the tag
+    // must not take the token while the other's data still waits there. In
+    // the last two, element 3 waits for a slow fill and the controller takes
+    // no message for 60 cycles once it has taken that MISS, so element 11
+    // reaches E4 during the round of element 2's tag set, before its
+    // invalidation, and must wait for the round to end.
+    slow_latency = 30;
+    for (int round = 0; round < 6; round++) begin
+      logic [63:0] line = DATA_BASE + 64'hC0000 + 64'(round) * 64'h1000;
+      logic [63:0] granule = line + 64'h60;
+      int partner = round < 4 ? 3 : 11;
+      op_t store = blank_op();
+      longint misses_before;
+      bit found = 0;
+      int n;
+      ideal();
+      warm_lines(line, 2);
+      slow_lines.delete();
+      slow_lines[(line + 64'hC00) >> 10] = 1;
+      stress(100, 2, 6, 100, 2, 6, 100, 0);
+      store.kind = KIND_INDEXED;
+      store.store = 1;
+      store.cap_elem = 1;
+      store.cap = CAP_WHOLE;
+      store.vl = 16;
+      store.tag_pattern = '0;
+      store.tag_pattern[round < 4 && round % 2 == 1 ? partner : 2] = 1'b1;
+      misses_before = total_misses;
+      n = add_op(store);
+      for (int i = 0; i < 16; i++)
+        index_override[longint'(n) * 2048 + i] = (i == 2 || i == partner ? granule : line + 64'h400 + 64'(i) * 16) - DATA_BASE;
+      if (round < 4) begin
+        l1_refuse_lane = 3;
+        idle(60);
+        l1_refuse_lane = -1;
+      end else begin
+        index_override[longint'(n) * 2048 + 3] = line + 64'hC00 - DATA_BASE;
+        for (int wait_cycles = 0; wait_cycles < 200 && total_misses == misses_before; wait_cycles++) @(negedge clk);
+        tc_ready_percent = 0;
+        idle(60);
+        tc_ready_percent = 100;
+      end
+      wait_quiet();
+      for (int i = 0; i < 16; i++)
+        if ((i == 2 || i == partner) && l1_word(granule >> 3) == register_word(ops[n].seed, 16 * i) &&
+            l1_word((granule >> 3) + 1) == register_word(ops[n].seed, 16 * i + 8) && tc_tag(granule) == op_store_tag(n, i))
+          found = 1;
+      if (!found)
+        fail($sformatf("round %0d: granule %016h ends with %016h_%016h and tag %0d, no element's data with its tag",
+                       round, granule, l1_word((granule >> 3) + 1), l1_word(granule >> 3), tc_tag(granule)));
+      shadow_mem[granule >> 3] = l1_word(granule >> 3);
+      shadow_mem[(granule >> 3) + 1] = l1_word((granule >> 3) + 1);
+      shadow_set_tag(granule, tc_tag(granule));
+    end
+    slow_lines.delete();
+    slow_latency = 300;
+
+    for (int round = 0; round < 6; round++) begin
+      logic [63:0] base = TAGGED_BASE + 64'h8000 + 64'(round) * 64'h800;
+      int stores[3];
+      int matched = 0;
+      stress(50 + 10 * round, 2, 13, 30 + 14 * round, 2, 8, 100, 0);
+      foreach (stores[k]) begin
+        op_t store = blank_op();
+        store.kind = KIND_INDEXED;
+        store.store = 1;
+        store.cap_elem = 1;
+        store.cap = CAP_WHOLE;
+        store.vl = 32;
+        store.tag_pattern = {$urandom, $urandom};
+        stores[k] = add_op(store);
+        for (int i = 0; i < 32; i++) begin
+          int g = $urandom_range(15, 0);
+          index_override[longint'(stores[k]) * 2048 + i] = base + 64'(g % 2) * 64'h400 + 64'(g / 2) * 16 - DATA_BASE;
+        end
+      end
+      wait_quiet();
+      for (int g = 0; g < 16; g++) begin
+        logic [63:0] granule = base + 64'(g % 2) * 64'h400 + 64'(g / 2) * 16;
+        logic [63:0] low = l1_word(granule >> 3);
+        logic [63:0] high = l1_word((granule >> 3) + 1);
+        bit tag = tc_tag(granule);
+        bit written = 0;
+        bit found = 0;
+        for (int k = 2; k >= 0 && !written; k--)
+          for (int i = 0; i < 32; i++)
+            if (index_override[longint'(stores[k]) * 2048 + i] == granule - DATA_BASE) begin
+              written = 1;
+              if (low == register_word(ops[stores[k]].seed, 16 * i) &&
+                  high == register_word(ops[stores[k]].seed, 16 * i + 8) && tag == op_store_tag(stores[k], i))
+                found = 1;
+            end
+        if (written && !found)
+          fail($sformatf("round %0d: granule %016h ends with %016h_%016h and tag %0d, no element of its last store",
+                         round, granule, high, low, tag));
+        matched += found;
+
+        // take the order that the unit chose within the last store
+        shadow_mem[granule >> 3] = low;
+        shadow_mem[(granule >> 3) + 1] = high;
+        shadow_set_tag(granule, tag);
+      end
+      $display("  round %0d: %0d granules end with one element of their last store", round, matched);
     end
     check_memory();
     end_check("");

@@ -16,9 +16,9 @@ set spine_ports {
     seq_valid seq_opn seq_kind seq_store seq_eew seq_cap_elem seq_masked seq_vl
     seq_base seq_stride seq_lo seq_top seq_cause seq_load_cap seq_store_cap
     seq_us_first seq_us_end seq_us_cause seq_gen seq_flush seq_req_done seq_op_done seq_overlap
-    seq_turn seq_lines_known seq_lines
+    seq_lines_known seq_lines seq_token seq_token_opn seq_token_grant
     seq_lane_req seq_lane_req_opn seq_lane_done seq_lane_done_opn
-    seq_lane_lines seq_lane_lines_opn seq_lane_lines_set
+    seq_lane_lines seq_lane_lines_opn seq_lane_lines_set seq_lane_token seq_lane_token_opn seq_lane_quiet
     flt_valid flt_opn flt_elem flt_cause
     clk rst_n lane_number
     tag_req_valid tag_req_ready tag_req_kind tag_req_line tag_req_mask tag_req_value

@@ -26,6 +26,9 @@ module vlsu_lane_reset_tb;
   wire         seq_lane_lines;
   wire [1:0]   seq_lane_lines_opn;
   wire [15:0]  seq_lane_lines_set;
+  wire         seq_lane_token;
+  wire [1:0]   seq_lane_token_opn;
+  wire         seq_lane_quiet;
   wire         flt_valid;
   wire [1:0]   flt_opn;
   wire [10:0]  flt_elem;
@@ -83,7 +86,6 @@ module vlsu_lane_reset_tb;
     .seq_req_done     (4'd0),
     .seq_op_done      (4'd0),
     .seq_overlap      (4'd0),
-    .seq_turn         (4'hF),
     .seq_lines_known  (4'd0),
     .seq_lines        (wide_zero[63:0]),
     .seq_lane_req     (seq_lane_req),
@@ -93,6 +95,12 @@ module vlsu_lane_reset_tb;
     .seq_lane_lines   (seq_lane_lines),
     .seq_lane_lines_opn(seq_lane_lines_opn),
     .seq_lane_lines_set(seq_lane_lines_set),
+    .seq_token        (1'b0),
+    .seq_token_opn    (2'd0),
+    .seq_token_grant  (1'b0),
+    .seq_lane_token   (seq_lane_token),
+    .seq_lane_token_opn(seq_lane_token_opn),
+    .seq_lane_quiet   (seq_lane_quiet),
     .flt_valid        (flt_valid),
     .flt_opn          (flt_opn),
     .flt_elem         (flt_elem),
@@ -158,6 +166,8 @@ module vlsu_lane_reset_tb;
     check("seq_lane_req", seq_lane_req, 1, cycle);
     check("seq_lane_done", seq_lane_done, 1, cycle);
     check("seq_lane_lines", seq_lane_lines, 1, cycle);
+    check("seq_lane_token", seq_lane_token, 1, cycle);
+    check("seq_lane_quiet", seq_lane_quiet, 1, cycle);
     check("flt_valid", flt_valid, 1, cycle);
     check("tag_req_valid", tag_req_valid, 1, cycle);
     check("tag_rsp_ready", tag_rsp_ready, 1, cycle);

@@ -31,7 +31,6 @@ module vlsu_lane (
   input  logic [3:0]   seq_req_done,
   input  logic [3:0]   seq_op_done,
   input  logic [3:0]   seq_overlap,
-  input  logic [3:0]   seq_turn,
   input  logic [3:0]   seq_lines_known,
   input  logic [63:0]  seq_lines,
   output logic         seq_lane_req,
@@ -41,6 +40,12 @@ module vlsu_lane (
   output logic         seq_lane_lines,
   output logic [1:0]   seq_lane_lines_opn,
   output logic [15:0]  seq_lane_lines_set,
+  input  logic         seq_token,
+  input  logic [1:0]   seq_token_opn,
+  input  logic         seq_token_grant,
+  output logic         seq_lane_token,
+  output logic [1:0]   seq_lane_token_opn,
+  output logic         seq_lane_quiet,
   output logic         flt_valid,
   output logic [1:0]   flt_opn,
   output logic [10:0]  flt_elem,
@@ -98,6 +103,8 @@ module vlsu_lane (
   assign seq_lane_req = handshake;
   assign seq_lane_done = handshake;
   assign seq_lane_lines = handshake;
+  assign seq_lane_token = handshake;
+  assign seq_lane_quiet = handshake;
   assign tag_req_valid = handshake;
   assign tag_rsp_ready = handshake;
   assign vrf_in_ready = {2{handshake}};
@@ -118,6 +125,7 @@ module vlsu_lane (
   assign seq_lane_done_opn = '0;
   assign seq_lane_lines_opn = '0;
   assign seq_lane_lines_set = '0;
+  assign seq_lane_token_opn = '0;
   assign flt_opn = '0;
   assign flt_elem = '0;
   assign flt_cause = '0;
