@@ -132,13 +132,23 @@ module vlsu
   logic [3:0]           seq_req_done;
   logic [3:0]           seq_op_done;
   logic [3:0]           seq_overlap;
-  logic [NUM_LANES-1:0][3:0] seq_turn;
+  logic                 seq_token;
+  logic [OPN_W-1:0]     seq_token_opn;
+  logic [NUM_LANES-1:0] seq_token_grant;
+  logic [3:0]           seq_lines_known;
+  logic [3:0][LINE_SETS-1:0] seq_lines;
 
   // Lane reports
   logic [NUM_LANES-1:0]             lane_req;
   logic [NUM_LANES-1:0][OPN_W-1:0]  lane_req_opn;
   logic [NUM_LANES-1:0]             lane_done;
   logic [NUM_LANES-1:0][OPN_W-1:0]  lane_done_opn;
+  logic [NUM_LANES-1:0]             lane_lines;
+  logic [NUM_LANES-1:0][OPN_W-1:0]  lane_lines_opn;
+  logic [NUM_LANES-1:0][LINE_SETS-1:0] lane_lines_set;
+  logic [NUM_LANES-1:0]             lane_token;
+  logic [NUM_LANES-1:0][OPN_W-1:0]  lane_token_opn;
+  logic [NUM_LANES-1:0]             lane_quiet;
   logic [NUM_LANES-1:0]             flt_valid;
   logic [NUM_LANES-1:0][OPN_W-1:0]  flt_opn;
   logic [NUM_LANES-1:0][ELEM_W-1:0] flt_elem;
@@ -264,7 +274,6 @@ module vlsu
     .seq_req_done  (seq_req_done),
     .seq_op_done   (seq_op_done),
     .seq_overlap   (seq_overlap),
-    .seq_turn      (seq_turn),
     .lane_req      (lane_req),
     .lane_req_opn  (lane_req_opn),
     .lane_done     (lane_done),
@@ -273,6 +282,31 @@ module vlsu
     .flt_opn       (flt_opn),
     .flt_elem      (flt_elem),
     .flt_cause     (flt_cause)
+  );
+
+  // Lines of each operation, clock group 1 beside the sequencer
+  vlsu_line_merge u_line_merge (
+    .clk            (group_clk[1]),
+    .core_run       (core_run),
+    .seq_valid      (seq_valid),
+    .seq_opn        (seq_opn),
+    .lane_lines     (lane_lines),
+    .lane_lines_opn (lane_lines_opn),
+    .lane_lines_set (lane_lines_set),
+    .seq_lines_known(seq_lines_known),
+    .seq_lines      (seq_lines)
+  );
+
+  // Tag-change token, clock group 1 beside the sequencer
+  vlsu_tag_token u_tag_token (
+    .clk            (group_clk[1]),
+    .core_run       (core_run),
+    .lane_token     (lane_token),
+    .lane_token_opn (lane_token_opn),
+    .lane_quiet     (lane_quiet),
+    .seq_token      (seq_token),
+    .seq_token_opn  (seq_token_opn),
+    .seq_token_grant(seq_token_grant)
   );
 
   // Tag-controller link, clock group 2
@@ -354,11 +388,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[0]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[0]),
     .seq_lane_req_opn (lane_req_opn[0]),
     .seq_lane_done    (lane_done[0]),
     .seq_lane_done_opn(lane_done_opn[0]),
+    .seq_lane_lines   (lane_lines[0]),
+    .seq_lane_lines_opn(lane_lines_opn[0]),
+    .seq_lane_lines_set(lane_lines_set[0]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[0]),
+    .seq_lane_token   (lane_token[0]),
+    .seq_lane_token_opn(lane_token_opn[0]),
+    .seq_lane_quiet   (lane_quiet[0]),
     .flt_valid        (flt_valid[0]),
     .flt_opn          (flt_opn[0]),
     .flt_elem         (flt_elem[0]),
@@ -433,11 +477,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[1]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[1]),
     .seq_lane_req_opn (lane_req_opn[1]),
     .seq_lane_done    (lane_done[1]),
     .seq_lane_done_opn(lane_done_opn[1]),
+    .seq_lane_lines   (lane_lines[1]),
+    .seq_lane_lines_opn(lane_lines_opn[1]),
+    .seq_lane_lines_set(lane_lines_set[1]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[1]),
+    .seq_lane_token   (lane_token[1]),
+    .seq_lane_token_opn(lane_token_opn[1]),
+    .seq_lane_quiet   (lane_quiet[1]),
     .flt_valid        (flt_valid[1]),
     .flt_opn          (flt_opn[1]),
     .flt_elem         (flt_elem[1]),
@@ -512,11 +566,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[2]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[2]),
     .seq_lane_req_opn (lane_req_opn[2]),
     .seq_lane_done    (lane_done[2]),
     .seq_lane_done_opn(lane_done_opn[2]),
+    .seq_lane_lines   (lane_lines[2]),
+    .seq_lane_lines_opn(lane_lines_opn[2]),
+    .seq_lane_lines_set(lane_lines_set[2]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[2]),
+    .seq_lane_token   (lane_token[2]),
+    .seq_lane_token_opn(lane_token_opn[2]),
+    .seq_lane_quiet   (lane_quiet[2]),
     .flt_valid        (flt_valid[2]),
     .flt_opn          (flt_opn[2]),
     .flt_elem         (flt_elem[2]),
@@ -591,11 +655,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[3]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[3]),
     .seq_lane_req_opn (lane_req_opn[3]),
     .seq_lane_done    (lane_done[3]),
     .seq_lane_done_opn(lane_done_opn[3]),
+    .seq_lane_lines   (lane_lines[3]),
+    .seq_lane_lines_opn(lane_lines_opn[3]),
+    .seq_lane_lines_set(lane_lines_set[3]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[3]),
+    .seq_lane_token   (lane_token[3]),
+    .seq_lane_token_opn(lane_token_opn[3]),
+    .seq_lane_quiet   (lane_quiet[3]),
     .flt_valid        (flt_valid[3]),
     .flt_opn          (flt_opn[3]),
     .flt_elem         (flt_elem[3]),
@@ -670,11 +744,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[4]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[4]),
     .seq_lane_req_opn (lane_req_opn[4]),
     .seq_lane_done    (lane_done[4]),
     .seq_lane_done_opn(lane_done_opn[4]),
+    .seq_lane_lines   (lane_lines[4]),
+    .seq_lane_lines_opn(lane_lines_opn[4]),
+    .seq_lane_lines_set(lane_lines_set[4]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[4]),
+    .seq_lane_token   (lane_token[4]),
+    .seq_lane_token_opn(lane_token_opn[4]),
+    .seq_lane_quiet   (lane_quiet[4]),
     .flt_valid        (flt_valid[4]),
     .flt_opn          (flt_opn[4]),
     .flt_elem         (flt_elem[4]),
@@ -749,11 +833,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[5]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[5]),
     .seq_lane_req_opn (lane_req_opn[5]),
     .seq_lane_done    (lane_done[5]),
     .seq_lane_done_opn(lane_done_opn[5]),
+    .seq_lane_lines   (lane_lines[5]),
+    .seq_lane_lines_opn(lane_lines_opn[5]),
+    .seq_lane_lines_set(lane_lines_set[5]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[5]),
+    .seq_lane_token   (lane_token[5]),
+    .seq_lane_token_opn(lane_token_opn[5]),
+    .seq_lane_quiet   (lane_quiet[5]),
     .flt_valid        (flt_valid[5]),
     .flt_opn          (flt_opn[5]),
     .flt_elem         (flt_elem[5]),
@@ -828,11 +922,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[6]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[6]),
     .seq_lane_req_opn (lane_req_opn[6]),
     .seq_lane_done    (lane_done[6]),
     .seq_lane_done_opn(lane_done_opn[6]),
+    .seq_lane_lines   (lane_lines[6]),
+    .seq_lane_lines_opn(lane_lines_opn[6]),
+    .seq_lane_lines_set(lane_lines_set[6]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[6]),
+    .seq_lane_token   (lane_token[6]),
+    .seq_lane_token_opn(lane_token_opn[6]),
+    .seq_lane_quiet   (lane_quiet[6]),
     .flt_valid        (flt_valid[6]),
     .flt_opn          (flt_opn[6]),
     .flt_elem         (flt_elem[6]),
@@ -907,11 +1011,21 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
-    .seq_turn         (seq_turn[7]),
+    .seq_lines_known  (seq_lines_known),
+    .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[7]),
     .seq_lane_req_opn (lane_req_opn[7]),
     .seq_lane_done    (lane_done[7]),
     .seq_lane_done_opn(lane_done_opn[7]),
+    .seq_lane_lines   (lane_lines[7]),
+    .seq_lane_lines_opn(lane_lines_opn[7]),
+    .seq_lane_lines_set(lane_lines_set[7]),
+    .seq_token        (seq_token),
+    .seq_token_opn    (seq_token_opn),
+    .seq_token_grant  (seq_token_grant[7]),
+    .seq_lane_token   (lane_token[7]),
+    .seq_lane_token_opn(lane_token_opn[7]),
+    .seq_lane_quiet   (lane_quiet[7]),
     .flt_valid        (flt_valid[7]),
     .flt_opn          (flt_opn[7]),
     .flt_elem         (flt_elem[7]),
