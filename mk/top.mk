@@ -182,6 +182,14 @@ top-eco:
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/vlsu/eco
 
+# Route the ECO's result further, from its own wires and violations
+TOP_ECO_MORE_ROUTE_ARGS ?= -verbose 1 -drc_report_iter_step 5
+.PHONY: top-eco-route
+top-eco-route:
+	$(TOP_ECO_ORFS) ECO_ROUTE_ARGS='$(TOP_ECO_MORE_ROUTE_ARGS)' run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
 # List the signal nets in the router's last violations
 # Passed as TOP_ECO_EXTRA_NETS, they lose their wires in the ECO and are
 # routed again with the changed nets, since the incremental route leaves
@@ -283,3 +291,4 @@ top-build:
 	$(TOP_BUILD) top-eco-drc-nets
 	$(TOP_BUILD) top-base-parasitics TOP_CORES=$(TOP_TREE_CORES)
 	$(TOP_BUILD) top-eco TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_EXTRA_NETS=$(TOP_WORK)/eco_drc_nets.txt
+	$(TOP_BUILD) top-eco-route TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES)

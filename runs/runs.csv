@@ -100,3 +100,6 @@ top_route_26,top,routed (flow's router; no ECO and no sign-off yet),,,,,14,,,top
 top_place_27,top,placement on the routed lane's views (RTL of c3a9287),-24.9,-901.3,9.0,,,6140,48150,top_route_15.rst
 top_place_27,top,global route (tree and hold on the routed lane's views; no repair after it),-49.1,-1473.2,-98.4,0,,,,top_route_15.rst
 top_route_27,top,routed (sign-off as routed: slack and electrical only),-93.9,-3204.0,-96.6,,8,,,top_route_15.rst
+top_place_28t,top,trial placement on r26's lane (RTL of 1a8d4ed; stride times vl - 1),-229.8,-46955.3,12.3,,,,,top_place_8.rst
+top_place_28t,top,trial placement on r26's lane (RTL of 41d4458; stride times 2^k - 1),-105.6,-7892.9,11.1,,,,,top_place_8.rst
+top_route_27,top,ECO's result routed further (sign-off: routing passes; setup through ECO hold buffers at ports),-589.8,,-90.4,,0,,,top_route_15.rst

@@ -233,6 +233,45 @@ LVS, IR and clocks)::
     fail hold/shift/FF: -0.090383 ns (at least 0), vrf_in_data[929] to u_lane7/vrf_in_data[33]; 1831 of 18503 endpoints miss
     fail slew/func/SS: 434 pins over; worst u_tag_link.g_stage[4].mask_q[58]$_DFFE_PP_/SI 1.262 ns (at most 0.32)
 
-The ECO halved the slew misses and nearly closed func hold, but its
-unfinished routing made setup worse than as routed (-589.8 against -93.9
-ps), so r27's base variant remains the better database.
+The ECO halved the slew misses and nearly closed func hold, but setup is
+worse than as routed (-589.8 against -93.9 ps); the next section finds the
+cause, which is not the unfinished routing.
+
+Further routing rounds on the ECO's result
+------------------------------------------
+
+``make top-eco-route`` (flow/top/eco_route.tcl, 10 threads) reads the eco
+variant's routed database and runs the router again from its wires with
+the router's full schedule of rounds. Its first round found 3 violations
+(the ECO session's own count after its last round had been 2,444), and its
+sixth left none (6_0_eco_route.log, 41 minutes with a peak of 31.4 GB). The
+stage then wrote the final report and GDS again (50 minutes in all).
+
+Sign-off's slack, electrical and routing checks on the result
+(``signoff run signoff/vlsu.toml -D top=build/top27 -D variant=eco --only
+slack,electrical,routing -j 3``, build/signoff/vlsu_r27_rounds)::
+
+    FAIL  routing      6 of 7 items passed, 1533 s
+            fail pending/*: nothing fails under the pending row vlsu:routing: remove the row
+    fail setup/func/SS: -0.58976 ns (at least 0), tc_rsp_data[53] to u_tag_link.response_data[117]$_DFFE_PP_/D; 146 of 18503 endpoints miss
+    fail hold/func/SS: -0.00921 ns (at least 0), scan_in[14] to u_tag_link.g_stage[4].mask_q[62]$_DFFE_PP_/SI; 4 of 18503 endpoints miss
+    fail hold/shift/FF: -0.090383 ns (at least 0), vrf_in_data[929] to u_lane7/vrf_in_data[33]; 1831 of 18503 endpoints miss
+    fail slew/func/SS: 436 pins over; worst u_tag_link.g_stage[4].mask_q[58]$_DFFE_PP_/SI 1.262 ns (at most 0.32), hold40709/Y 1.221 ns (at most 0.32)
+    fail capacitance/func/SS: 48 pins over; worst hold40709/Y 51.25 fF (at most 23.04)
+
+The routing check passes in every item. Setup is unchanged, and its worst
+path shows why::
+
+    tc_rsp_data[53] (in)                 1.5599
+    hold40681/Y (HB4xp67_ASAP7_75t_R)    2.0688   41.3 fF, slew 0.98 ns
+    wire28709/Y (BUFx12f_ASAP7_75t_R)    2.3171
+    hold40682/Y (HB4xp67_ASAP7_75t_R)    2.4353
+    u_tag_link.response_data[117]/D      2.4757   slack -589.8 ps
+
+The ECO's hold repair put a hold buffer at the port, where it drives the
+port's whole wire to the tag link, since its session times a new net by
+wire load without the wire. The slew and capacitance misses of the eco
+variant are the same buffers (hold40709 drives 51.3 fF). The ECO needs its
+hold buffers kept off long nets, or a slew repair that sees their wires;
+neither was tried here. r27's RTL is no longer the design's, so r27 gets no
+further ECO.

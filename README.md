@@ -118,7 +118,8 @@ Other targets:
 | `make top-eco-drc-nets` | the signal nets of the router's last violations, for the ECO to route again (`TOP_ECO_EXTRA_NETS`) |
 | `make top-base-parasitics`, `make top-eco` | sign-off's extraction of the routed top, and the ECO stage on it (`flow/top/eco.tcl`) into the eco variant |
 | `make layout-top-drc-macros` | the top's DRC markers of M4.W.3 placed against the lanes' SRAMs (`LAYOUT_TOP_DRC`: a sign-off run's drc folder) |
-| `make top-build` | the top from a clean folder to its eco variant in the order of the run of record (r27): placed, its tree built and hold repaired on the routed lane's abstract and models, routing, sign-off's extraction and the ECO stage |
+| `make top-eco-route` | further rounds of the router on the ECO's result, from its own wires (`flow/top/eco_route.tcl`); on r27 they took the ECO's routing to no violation |
+| `make top-build` | the top from a clean folder to its eco variant: placed, its tree built and hold repaired on the routed lane's abstract and models, routing, sign-off's extraction, the ECO stage and its further routing rounds |
 | `make signoff` | both levels from a clean checkout to their eco variants, `signoff run` on each and the project's own checks (hours) |
 | `make layout-lane`, `make layout-top` | utilization, SLVT and hold-buffer shares, chains, skew, flat timing and IR drop at 1.25 times |
 | `make reset-sim`, `make scan-shift LEVEL=lane` | four-state reset simulation; shift through every chain of a netlist |
