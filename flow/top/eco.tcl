@@ -83,10 +83,23 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) eq "1"} {
 # barred, they served slew repair as wire buffers on the first ECO of r22:
 # an HB1xp67 drove 221 fF of route with 3.3 ns of slew at sign-off, since
 # the session times each new net by wire load, without its wire.
+# The hold repair is timed on placement's wire estimates. Timed on
+# sign-off's extraction, the repair of r27 put HB4xp67 buffers at the tag
+# controller's data ports, each driving the port's whole 41 fF wire with
+# 0.98 ns of slew, since a new net had no wire in that session, and setup at
+# sign-off fell to -589.8 ps through them. Slew is then repaired again with
+# the hold buffers barred.
 if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"} {
+  estimate_parasitics -placement
+  eco_report "on placement's estimates"
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -verbose
   eco_report "after hold repair"
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports scan_mode]
+  eco_report "after the second slew repair"
 }
 
 # Move only new and resized cells into legal sites
