@@ -9,37 +9,29 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Routed lane partition, run r26 after its threshold swap](runs/lane_route.png)
 
-![Top, run r27, routed with 8 violations left, M8 and M9 straps not drawn](runs/top_route.png)
+![Top, run r27 as routed (RTL of c3a9287), M8 and M9 straps not drawn](runs/top_route.png)
 
-The design is **not signed off**. The RTL of commit c3a9287, which toggles
-the reset generation at every core reset, reduces the lanes' fault records
-in one cycle, orders operations only where they can share a granule and
-runs same-granule capability stores in lane order, was laid out again at
-both levels from a clean folder as run r26 (runs/top_route_14.rst).
+The design is **not signed off**, and its current RTL has not been laid
+out at the top. Since the last layouts the RTL has changed four times
+(Status below): the reset generation is cleared by a core reset of 64
+cycles or more and toggled by a shorter one, a unit-stride operation that
+wraps past 2^64 and a strided operation now get the granules they can
+really touch, stores wait element by element in E4 on the lines of earlier
+stores instead of at issue, and a capability store orders only its
+tag-changing elements, through a spine token, instead of running lane
+after lane. The benches of both levels, the four-state reset simulation with
+traffic and the rate figures are measured on this RTL; layout figures
+below name the earlier run they come from.
 
-The lane as laid out for r26 missed setup at sign-off by 3.1 ps at SS on 4
-endpoints. `make lane-vt-swap` then swapped three cells on those paths to
-SLVT. A whole sign-off run of the swapped lane, with the bench figures
-recorded again, printed SIGNOFF OPEN: 28 checks pass (setup +3.9 ps at SS,
-hold +6.3 ps at FF, DRC, LVS, IR, clocks, gate-level simulation, coverage
-and mutants among them), and the one open item is the goal on the
-index-to-tag-bit figure (14 cycles against 6, signoff/pending). The last
-lane that printed SIGNOFF PASS is the one before these RTL changes
-(runs/top_route_13.rst).
-
-The top was laid out again on that lane as run r27 (runs/top_route_15.rst),
-its tree built and its hold repaired on the routed lane's models from the
-start, with far registers moved to a nearer leaf. Against r26 its tree took
-3,571 hold buffers (5.45% of cell area) instead of 8,323, its global route
-had no overflow instead of 135, and its router left 8 violations instead
-of 14. Sign-off's slack and electrical checks on r27 as routed read setup
--93.9 ps at SS on 136 endpoints (r26 -334.5 ps on 1,089, r25 -99.4 ps),
-output setup -4.3 ps on 4 ports, func hold -96.6 ps (scan inputs into SI
-pins), shift hold -86.2 ps (functional ports into D pins) and 923 slew pins
-over. Its ECO stage reached setup -16.9 ps and hold -37.3 ps in its own
-session, but its detailed routing stopped at its round limit with 2,444
-violations in the spine, so the eco variant, which `make signoff` judges,
-is not fit for sign-off. The top has had no whole sign-off run since r24.
+The last layouts are r26's lane and r27's top (runs/top_route_15.rst), of
+the RTL of commit c3a9287. The lane, after a threshold swap of three cells,
+printed SIGNOFF OPEN in a whole sign-off run with 28 checks passing and the
+index-to-tag-bit goal open (14 cycles against 6). The top as routed missed
+setup by 93.9 ps at SS and hold on scan inputs, and its ECO stage missed
+setup by 589.8 ps through hold buffers that it put at the tag
+controller's data ports; further router rounds on the ECO's result left no
+violation and pass sign-off's routing check. The top has had no whole
+sign-off run since r24.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -55,14 +47,14 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| unit-stride rate | 128 B/cycle | 128 B/cycle, the lower of loads and stores (48 back-to-back 1 KiB stores also at 128) | tb/vlsu_tb.sv test=workload, runs/top_route_14.rst |
-| strided rate | 16 elements/cycle | **6.57**, missed: loads 16, stores 6.57, since strided stores through one capability can share granules and each waits for the one before in every lane | tb/vlsu_tb.sv test=workload, runs/top_route_14.rst |
-| indexed rate | 16 elements/cycle | **6.57**, missed: loads 16 (capability gather 8, two slots each), stores 6.57 for the same cause; capability scatter 0.51 (untagged) in lane order | tb/vlsu_tb.sv test=workload, runs/top_route_14.rst |
+| unit-stride rate | 128 B/cycle | 128 B/cycle, the lower of loads and stores (48 back-to-back 1 KiB stores also at 128) | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
+| strided rate | 16 elements/cycle | **8.40**, missed: the lower of loads (16) and stores of the loads' shape (stride 24, 1 KiB apart), which span three lines and wait in E4 on the line set of the store before; stores of one line each 16.00 at L1 latencies 2 to 4 | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
+| indexed rate | 16 elements/cycle | 16, the lower of loads (16; capability gather 8, two slots each) and stores (16.00 at L1 latencies 2 to 4); untagged capability scatter of one line each 8.00, over 16 lines 4.60, with random tags 0.05 | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
 | index to check and tag bit at the lane outputs | at most 6 cycles | **14**, missed: a capability element's tag bit leaves only with its data beat at an L1 hit latency of 4; the check leaves in 4 (fault record) or 6 (L1 request) | tb/vlsu_lane_tb.sv gather workload (sign-off figure bench_index_check_cycles) |
 | bench runs | all pass | all pass at each level | runs/lane_route_5.rst, runs/top_route_2.rst |
-| lane coverage | 90% of lines and branches | 100% and 100% | runs/top_route_14.rst |
-| lane mutants | 85% of all, 70% of control | 96.7%, 90% (survivors 33, equivalent, and 97 and 104 in the tracker's and the tag stage's control logic, with no test yet) | runs/top_route_14.rst |
-| top coverage and mutants | as the lane | lines 99.80%, branches 99.64%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic | runs/top_route_14.rst |
+| lane coverage | 90% of lines and branches | 100% and 100% | `signoff run --only design,bench,coverage,mutants`, RTL of commit 1a9d12d |
+| lane mutants | 85% of all, 70% of control | 96.7%, 90% (survivors 33, and 97 and 104 in the tracker's and the tag stage's control logic, with no test yet) | the same run |
+| top coverage and mutants | as the lane | lines 99.81%, branches 99.46%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic (survivors 18, a return buffer's write enable stuck at 1, and 21, the scan phase synchronizer's clock inverted, with no test yet) | the same run on the top |
 | lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
 | lane setup at SS, routed | WNS at least 0 | +3.9 ps (r26 lane after its threshold swap, sign-off; -3.1 ps before it) | runs/top_route_14.rst |
@@ -84,7 +76,7 @@ estimates.
 | skew | 80 ps lane, 100 ps top | lane 32.9 ps slow, 23.7 ps fast (r26 lane); top **169.9 ps** slow, 136.5 ps fast for clk across the top's four groups, ctl_clk 92.7 ps slow (r24; r23 118.9 ps) | runs/lane_eco_2.rst, runs/top_route_9.rst |
 | clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
 | static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.471% VDD, 0.539% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.040% and 0.039% shift (r26 lane; r20b's build 0.464% and 0.523%); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass), 2.32% VSS at lane 6 on r22 and r23 (failed 2%), 1.72% VDD and 1.79% VSS on r24, whose grid straddles each lane's centre line with an M7 pair (pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst, runs/top_route_10.rst, runs/top_route_12.rst |
-| four-state reset | no unknown control output | both levels' RTL, the routed lane netlist and the routed r24 and r23 top netlists pass | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_10.rst |
+| four-state reset | no unknown control output | both levels' RTL pass (the top's with loads, stores, L1 and tag-controller answers, and core, control and double resets in mid-traffic; RTL of commit 1a9d12d); the routed lane netlist and the routed r24 and r23 top netlists passed the earlier bench without traffic | scripts/reset_sim, runs/lane_eco_2.rst, runs/top_route_12.rst |
 
 ## Using the repository
 
@@ -164,6 +156,21 @@ unit-stride stores run at 128 B/cycle, and indexed and same-address strided
 capability stores run in lane order (lane input `seq_turn`), so one store
 can no longer leave a granule with one element's data and another's tag.
 
+After r26 and r27 the RTL changed again for failing bench checks. At
+commit a413fbd a core reset of 64 cycles or more clears the reset
+generation and a shorter one toggles it, so a four-state simulation gives
+it a value after power-up, and two one-hot writes in the tag banks and the
+return buffer no longer turn unknown on an unused index. At commits 1a8d4ed
+and 41d4458 a unit-stride operation from an address at or above 2^53 takes
+every granule, since its wrapped elements can pass, and a strided operation
+takes the granules from its address to 2^k - 1 strides on (2^k at or above
+vl) instead of its capability's bounds. At commit 1a9d12d stores wait in E4
+only on the lines of earlier unfinished stores (lane ports `seq_lines*`,
+`seq_lane_lines*`), and a capability store's tag-changing elements take a
+spine token (`seq_token*`, `seq_lane_token*`, `seq_lane_quiet`) in place of
+lane order (`seq_turn` is gone). The lane gains 87 south-edge pins and
+about 3% of cells (Yosys, flat).
+
 Closed: the specification, the review table with every finding's test or
 run (findings DR, R2, R3, M and L), both Murphi models under `make model`,
 the reference model with its tests, the full-size RTL of both levels, both
@@ -175,26 +182,29 @@ on commit ef13a6c, runs/top_route_5.rst). The top's placement meets its
 
 Open, each with its record in `runs/` and its row in `signoff/pending`:
 
-- Run r27 (runs/top_route_15.rst) lays out the top of the RTL of commit
-  c3a9287 again on r26's lane. As routed it misses setup by 93.9 ps at SS
-  (136 endpoints, worst lane 2's tag request into the tag link's stage 2),
-  output setup by 4.3 ps, func hold by 96.6 ps on scan inputs into SI pins,
-  shift hold by 86.2 ps on functional ports into D pins, and has 923 slew
-  and 27 capacitance pins over and 8 router violations (4 shorts). Its ECO
-  stage's routing of 16,137 nets stopped at its limit of five rounds with
-  2,444 violations in the spine, so the eco variant that `make signoff`
-  judges is not yet fit for sign-off. r26's
-  top (runs/top_route_14.rst) was worse at every step; its tree on the
-  lane's global-route views and a late clock leaf of the tag link, from
-  which the ports take their reference, account for it. The placed top's
-  worst path is the one-cycle first-fault reduction (-24.9 ps on ideal
-  clocks, r27).
-- Indexed and strided stores run at 6.57 elements per cycle against 16,
-  since stores through one capability can share granules and each waits for
-  the one before in every lane. Same-granule capability stores run in lane
-  order, which takes capability scatter from 3.92 to 0.51 elements per cycle
-  (untagged, lines held). A capability element's tag bit leaves the lane 14
-  cycles after its index, against 6.
+- The current RTL (commit 1a9d12d and later) has no layout at the top; a
+  lane run of it was started at this commit. Run r27 (runs/top_route_15.rst)
+  laid out the top of commit c3a9287 on r26's lane. As routed it misses
+  setup by 93.9 ps at SS (136 endpoints, worst lane 2's tag request into the
+  tag link's stage 2), output setup by 4.3 ps, func hold by 96.6 ps on scan
+  inputs into SI pins, shift hold by 86.2 ps on functional ports into D
+  pins, and has 923 slew and 27 capacitance pins over and 8 router
+  violations. Its ECO stage reached setup -16.9 ps in its own session, but
+  its hold repair put hold buffers at the tag controller's data ports,
+  driving their whole wires, and sign-off reads setup -589.8 ps and 436 slew
+  pins through them. Further router rounds on the ECO's result
+  (`make top-eco-route`) left no violation, and sign-off's routing check
+  passes on it. The ECO's hold repair needs to keep its buffers off long
+  nets before the next top run.
+- Strided stores of the loads' shape (stride 24, 1 KiB apart) run at 8.40
+  elements per cycle against 16: each spans three lines and waits in E4 on
+  the line set of the store before, although no two of their elements meet
+  on a byte. Stores of one line each run at 16. Capability scatter with
+  random tags runs at 0.05 elements per cycle, since every tag-changing
+  element takes its own token round. A capability element's tag bit leaves
+  the lane 14 cycles after its index, against 6.
+- The line sets, the tag-change token and the new reset rule have had no
+  Murphi model run; a design review of them was under way at this commit.
 - The lane's ECO stage has no setup repair: `repair_timing -setup` in its
   session stopped with RSZ-0074 on a scan-enable net, so
   `make lane-vt-swap` swaps cells to SLVT instead.
