@@ -1696,7 +1696,11 @@ module vlsu_tb;
     end else begin
       if (in_reset) begin
         in_reset = 0;
-        expected_gen = !expected_gen;
+
+        // A reset of 64 cycles or more clears the generation. The
+        // synchronizer holds the clk domain about two cycles longer than
+        // rst_n is low, and no run gives a reset near that length.
+        expected_gen = reset_cycles >= 64 ? 1'b0 : !expected_gen;
         release_cycle = cycle;
         reset_cycles = 0;
         since_release = 0;
@@ -2000,6 +2004,34 @@ module vlsu_tb;
     ops[n].vl = vl;
     for (int i = 0; i < vl; i++) index_override[longint'(n) * 2048 + i] = region + 64'(i) * 8 - DATA_BASE;
     return n;
+  endfunction
+
+  // An indexed capability store of 16 elements through CAP_WHOLE, elements 2
+  // and partner on one granule and the others on granules of their own in
+  // the next line, with only element tagged_element carrying a tag
+  function automatic int add_meeting_store(logic [63:0] line, logic [63:0] granule, int partner, int tagged_element);
+    op_t store = blank_op();
+    int n;
+    store.kind = KIND_INDEXED;
+    store.store = 1;
+    store.cap_elem = 1;
+    store.cap = CAP_WHOLE;
+    store.vl = 16;
+    store.tag_pattern = '0;
+    store.tag_pattern[tagged_element] = 1'b1;
+    n = add_op(store);
+    for (int i = 0; i < 16; i++)
+      index_override[longint'(n) * 2048 + i] = (i == 2 || i == partner ? granule : line + 64'h400 + 64'(i) * 16) - DATA_BASE;
+    return n;
+  endfunction
+
+  // The granule holds the data and tag of element 2 or partner of store n
+  function automatic bit holds_meeting_element(int n, logic [63:0] granule, int partner);
+    for (int i = 0; i < 16; i++)
+      if ((i == 2 || i == partner) && l1_word(granule >> 3) == register_word(ops[n].seed, 16 * i) &&
+          l1_word((granule >> 3) + 1) == register_word(ops[n].seed, 16 * i + 8) && tc_tag(granule) == op_store_tag(n, i))
+        return 1;
+    return 0;
   endfunction
 
   function automatic void clear_rate();
@@ -2771,6 +2803,90 @@ module vlsu_tb;
 
     check_reset_generation("reset_core.both_resets_together", 0);
     check_reset_generation("reset_core.ctl_then_core_reset", 1);
+    check_long_reset_generation();
+    check_reset_in_round();
+  endtask
+
+  // Core resets of 100, 100 and 20 cycles with nothing outstanding. The first
+  // two clear the generation, so the first request after each carries 0,
+  // and the short one toggles it to 1.
+  task automatic check_long_reset_generation();
+    int lengths [3] = '{100, 100, 20};
+    bit wanted [3] = '{1'b0, 1'b0, 1'b1};
+    bit seen [3];
+    begin_check("reset_core.long_reset_clears_generation");
+    ideal();
+    foreach (lengths[k]) begin
+      op_t load = blank_op();
+      wait_quiet();
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      idle(lengths[k]);
+      rst_n = 1'b1;
+      first_gen_wanted = 1;
+      load.vl = 16;
+      load.address = DATA_BASE + 64'h7_0000 + 64'(k) * 64'h400;
+      void'(add_op(load));
+      wait_quiet();
+      seen[k] = first_gen;
+      if (first_gen_wanted) fail($sformatf("no L1 request after the reset of %0d cycles", lengths[k]));
+      else if (first_gen != wanted[k])
+        fail($sformatf("first L1 request after a reset of %0d cycles carries generation %0d, expected %0d", lengths[k],
+                       first_gen, wanted[k]));
+    end
+    check_memory();
+    end_check($sformatf("generations %0d, %0d, %0d after resets of 100, 100 and 20 cycles", seen[0], seen[1], seen[2]));
+  endtask
+
+  // A core reset while a tag-change round is open. Element 2 (lane 2) of an
+  // indexed capability store sets the tag of a granule that element 3 (lane
+  // 3) also writes, and lane 2's L1 holds the acknowledgement of its data,
+  // so lane 2 keeps the token and lane 3 stays stopped. After the reset the
+  // held acknowledgement arrives with the old generation, and a second such
+  // store on the granule must take the token again and end with one
+  // element's data and tag.
+  task automatic check_reset_in_round();
+    logic [63:0] line = DATA_BASE + 64'hE8000;
+    logic [63:0] granule = line + 64'h60;
+    int stores [2];
+    int held = 0;
+    begin_check("reset_core.reset_in_tag_round");
+    ideal();
+    warm_lines(line, 2);
+    stress(100, 2, 4, 100, 2, 4, 100, 0);
+    foreach (stores[k]) begin
+      stores[k] = add_meeting_store(line, granule, k == 0 ? 3 : 11, k == 0 ? 2 : 11);
+
+      // Hold lane 2's capability writes in the first store, then reset
+      if (k == 0) begin
+        l1_hold_lane = 2;
+        for (int wait_cycles = 0; wait_cycles < 400 && held == 0; wait_cycles++) begin
+          foreach (l1_pending[4][j]) if (l1_pending[4][j].we && l1_pending[4][j].pair &&
+                                          (l1_pending[4][j].address >> 4) == (granule >> 4)) held++;
+          @(negedge clk);
+        end
+        if (held == 0) fail("lane 2's capability write of the granule did not reach the L1");
+        idle(20);
+        #(period_ns * 0.3);
+        rst_n = 1'b0;
+        idle(5);
+        rst_n = 1'b1;
+        l1_hold_lane = -1;
+        for (int p = 4; p <= 5; p++) foreach (l1_pending[p][j]) if (l1_pending[p][j].due > cycle + 2) l1_pending[p][j].due = cycle + 2;
+        idle(10);
+      end
+    end
+    wait_quiet();
+
+    // one element of the second store, with its tag
+    if (!holds_meeting_element(stores[1], granule, 11))
+      fail($sformatf("granule %016h ends with %016h_%016h and tag %0d, no element of the store after the reset", granule,
+                     l1_word((granule >> 3) + 1), l1_word(granule >> 3), tc_tag(granule)));
+    shadow_mem[granule >> 3] = l1_word(granule >> 3);
+    shadow_mem[(granule >> 3) + 1] = l1_word((granule >> 3) + 1);
+    shadow_set_tag(granule, tc_tag(granule));
+    check_memory();
+    end_check("");
   endtask
 
   // A reset of both domains in mid-traffic, given together or the control
@@ -3414,26 +3530,15 @@ module vlsu_tb;
       logic [63:0] line = DATA_BASE + 64'hC0000 + 64'(round) * 64'h1000;
       logic [63:0] granule = line + 64'h60;
       int partner = round < 4 ? 3 : 11;
-      op_t store = blank_op();
       longint misses_before;
-      bit found = 0;
       int n;
       ideal();
       warm_lines(line, 2);
       slow_lines.delete();
       slow_lines[(line + 64'hC00) >> 10] = 1;
       stress(100, 2, 6, 100, 2, 6, 100, 0);
-      store.kind = KIND_INDEXED;
-      store.store = 1;
-      store.cap_elem = 1;
-      store.cap = CAP_WHOLE;
-      store.vl = 16;
-      store.tag_pattern = '0;
-      store.tag_pattern[round < 4 && round % 2 == 1 ? partner : 2] = 1'b1;
       misses_before = total_misses;
-      n = add_op(store);
-      for (int i = 0; i < 16; i++)
-        index_override[longint'(n) * 2048 + i] = (i == 2 || i == partner ? granule : line + 64'h400 + 64'(i) * 16) - DATA_BASE;
+      n = add_meeting_store(line, granule, partner, round < 4 && round % 2 == 1 ? partner : 2);
       if (round < 4) begin
         l1_refuse_lane = 3;
         idle(60);
@@ -3446,11 +3551,7 @@ module vlsu_tb;
         tc_ready_percent = 100;
       end
       wait_quiet();
-      for (int i = 0; i < 16; i++)
-        if ((i == 2 || i == partner) && l1_word(granule >> 3) == register_word(ops[n].seed, 16 * i) &&
-            l1_word((granule >> 3) + 1) == register_word(ops[n].seed, 16 * i + 8) && tc_tag(granule) == op_store_tag(n, i))
-          found = 1;
-      if (!found)
+      if (!holds_meeting_element(n, granule, partner))
         fail($sformatf("round %0d: granule %016h ends with %016h_%016h and tag %0d, no element's data with its tag",
                        round, granule, l1_word((granule >> 3) + 1), l1_word(granule >> 3), tc_tag(granule)));
       shadow_mem[granule >> 3] = l1_word(granule >> 3);
@@ -3562,6 +3663,159 @@ module vlsu_tb;
       end_check("");
     end
     slow_latency = 300;
+    check_mixed_stores(10);
+  endtask
+
+  // Answer the capability writes that l1_hold_lane kept back
+  function automatic void release_held_writes();
+    if (l1_hold_lane < 0) return;
+    for (int p = 2 * l1_hold_lane; p <= 2 * l1_hold_lane + 1; p++)
+      foreach (l1_pending[p][k]) if (l1_pending[p][k].due > cycle + 2) l1_pending[p][k].due = cycle + 2;
+  endfunction
+
+  // Stores of every kind back to back with loads between them, over six
+  // lines of which pairs lie 16 KiB apart and share a bit of the line sets.
+  // The mix takes operations of vl 0, of the reserved kind, stores whose
+  // elements all fail, and capability stores, most with PERMIT_STORE_CAP,
+  // whose elements meet on four granules kept for them. One lane at a time
+  // has its L1 ports refuse requests, its register-file beats held back or
+  // its capability writes answered late, and other agents' changes go out
+  // with the unit's tag writes. Every load must see every earlier store, and
+  // each kept granule must end with the data and tag of one element of the
+  // last store that wrote it.
+  task automatic check_mixed_stores(int rounds);
+    logic [63:0] lines [6] = '{TAGGED_BASE + 64'h0000, TAGGED_BASE + 64'h0400, TAGGED_BASE + 64'h4000,
+                               TAGGED_BASE + 64'h4400, TAGGED_BASE + 64'h8000, TAGGED_BASE + 64'hC400};
+    logic [63:0] kept [4] = '{TAGGED_BASE + 64'hD000, TAGGED_BASE + 64'hD010, TAGGED_BASE + 64'hD400,
+                              TAGGED_BASE + 64'h11000};
+    int last_writer [logic [63:0]];
+    int matched = 0;
+    begin_check("ordering.mixed_stores_on_aliased_lines");
+    for (int round = 0; round < rounds; round++) begin
+      stress($urandom_range(100, 40), 2, $urandom_range(14, 2), $urandom_range(100, 40), 2, $urandom_range(10, 2),
+             $urandom_range(100, 60), $urandom_range(20));
+      slow_lines.delete();
+      if ($urandom_range(1)) slow_lines[lines[$urandom_range(5)] >> 10] = 1;
+      slow_latency = $urandom_range(60, 10);
+
+      // Queue the round's operations
+      for (int k = 0; k < 16; k++) begin
+        int kind = $urandom_range(13);
+        op_t op = blank_op();
+        bit used [logic [63:0]];
+        int n;
+        op.cap = CAP_WHOLE;
+        op.kind = KIND_INDEXED;
+        op.store = kind < 5 || kind >= 8;
+        op.vl = $urandom_range(16, 1);
+        case (kind)
+          0, 1: op.vl = $urandom_range(24, 1);
+          2, 3: begin
+            op.cap_elem = 1;
+            op.tag_pattern = {$urandom, $urandom};
+          end
+          4: begin
+            op.kind = KIND_UNIT;
+            op.eew = 2'($urandom_range(3));
+            op.vl = $urandom_range(32, 1);
+            op.address = lines[$urandom_range(5)] + 64'($urandom_range(7) * 8);
+          end
+          5: ;
+          6, 7: op.cap_elem = 1;
+          8: begin
+            op.kind = $urandom_range(1) ? KIND_RESERVED : KIND_INDEXED;
+            op.vl = 0;
+          end
+          9: begin
+            if ($urandom_range(1)) begin
+              op.cap = 4;
+            end else begin
+              op.masked = 1;
+              op.mask_pattern = '0;
+            end
+          end
+          10: begin
+            op.kind = KIND_STRIDED;
+            op.stride = $urandom_range(1) ? 64'h400 : -64'sh3F0;
+            op.address = lines[$urandom_range(3)] + 64'($urandom_range(7) * 16);
+          end
+          11: begin
+            op.kind = KIND_UNIT;
+            op.cap_elem = 1;
+            op.vl = $urandom_range(8, 1);
+            op.tag_pattern = {$urandom, $urandom};
+            op.address = lines[$urandom_range(5)] + 64'($urandom_range(7) * 16);
+          end
+          default: begin
+            op.kind = kind == 12 ? KIND_STRIDED : KIND_INDEXED;
+            op.cap_elem = 1;
+            op.vl = $urandom_range(12, 2);
+            op.stride = '0;
+            op.tag_pattern = {$urandom, $urandom};
+            op.address = kind == 12 ? kept[$urandom_range(3)] : DATA_BASE;
+            if ($urandom_range(2) == 0) op.cap = 5;
+          end
+        endcase
+        n = add_op(op);
+
+        // Place indexed elements, a store's on words or granules of their own
+        if (kind >= 12) begin
+          if (kind == 13)
+            for (int i = 0; i < op.vl; i++) index_override[longint'(n) * 2048 + i] = kept[$urandom_range(3)] - DATA_BASE;
+          for (int i = 0; i < op.vl; i++) if (element_cause(n, i) == CAUSE_NONE) last_writer[op_address(n, i)] = n;
+        end else if (op.kind != KIND_UNIT && op.kind != KIND_STRIDED) begin
+          for (int i = 0; i < op.vl; i++) begin
+            logic [63:0] a;
+            do a = lines[$urandom_range(5)] + 64'($urandom_range(7)) * 16 + (op.cap_elem ? 64'd0 : 64'($urandom_range(1)) * 8);
+            while (op.store && used.exists(a));
+            used[a] = 1;
+            index_override[longint'(n) * 2048 + i] = a - DATA_BASE;
+          end
+        end
+      end
+
+      // Hold back one lane at a time while the round runs
+      for (int t = 0; t < 400 && (issue_queue.size() > 0 || inflight.size() > 0); t++) begin
+        if (t % 17 == 0) l1_refuse_lane = $urandom_range(9) < 8 ? $urandom_range(7) : -1;
+        if (t % 19 == 0) rf_hold = $urandom_range(1) ? 16'h3 << (2 * $urandom_range(7)) : '0;
+        if (t % 23 == 0) burst_size = $urandom_range(2);
+        if (t % 29 == 0) begin
+          release_held_writes();
+          l1_hold_lane = $urandom_range(1) ? $urandom_range(7) : -1;
+        end
+        @(negedge clk);
+      end
+      l1_refuse_lane = -1;
+      rf_hold = '0;
+      burst_size = 0;
+      release_held_writes();
+      l1_hold_lane = -1;
+      wait_quiet();
+
+      // Check the kept granules, then take their contents
+      foreach (last_writer[g]) begin
+        int w = last_writer[g];
+        bit found = 0;
+        for (int i = 0; i < ops[w].vl; i++)
+          if (op_address(w, i) == g && element_cause(w, i) == CAUSE_NONE &&
+              l1_word(g >> 3) == register_word(ops[w].seed, 16 * i) &&
+              l1_word((g >> 3) + 1) == register_word(ops[w].seed, 16 * i + 8) && tc_tag(g) == op_store_tag(w, i))
+            found = 1;
+        if (!found)
+          fail($sformatf("round %0d: granule %016h ends with %016h_%016h and tag %0d, no element of its last store",
+                         round, g, l1_word((g >> 3) + 1), l1_word(g >> 3), tc_tag(g)));
+        matched += found;
+        shadow_mem[g >> 3] = l1_word(g >> 3);
+        shadow_mem[(g >> 3) + 1] = l1_word((g >> 3) + 1);
+        shadow_set_tag(g, tc_tag(g));
+      end
+      last_writer.delete();
+      check_memory();
+    end
+    slow_lines.delete();
+    slow_latency = 300;
+    end_check($sformatf("%0d rounds of 16 operations, %0d kept granules ended with one element of their last store",
+                        rounds, matched));
   endtask
 
   // DR-5: long miss under back-to-back operations
