@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements (findings DR), and reviewed
 again once the interface specification stood (R2) and once the L1 response
-header and the replay path changed (R3). The tag protocol models
+header and the replay path changed (R3). A fourth review (R4) took the
+store line sets, the tag-change token, the strided granule ranges and the
+reset generation. The tag protocol models
 then added the findings marked M, and synthesis, placement and the benches
 the findings marked L. Each row gives the case that fails, its
 severity, the fix now in the plan or the specification (or why there is none),
@@ -415,3 +417,114 @@ protocol models document.
      - low
      - Reworded.
      - doc/interface.rst, rtl/lane_access.sv, rtl/lane_tracker.sv.
+   * - R4-1
+     - The store ordering rests on rules that neither tag protocol model
+       holds. The message model lets a store look up its tags only
+       once every older store is settled and write the L1 only once every
+       older operation has issued, and it has no tag-change token. The RTL
+       looks a store's tags up in E3, holds only its decision in E4 on
+       older stores of its line, and orders the tag changes of one
+       capability store between lanes by token rounds. The pipeline model
+       has no stores and no E4 hold. The tag protocol models document
+       (section Message model) still says that the message model keeps the
+       ordering gates of the interface specification. No run of make model
+       checks a held lookup reached by an invalidation round, two elements
+       of one store on one granule, or a round against E4 holds for
+       deadlock.
+     - medium
+     - Open. The message model should take the early lookup with the held
+       decision, the hold per line (a data store until its requests are
+       accepted, a capability store until it completes), and a capability
+       store with an element in each lane on one granule that takes the
+       token (stop, quiet, grant, hold until its data is accepted and its
+       tag write acknowledged). The pipeline model should take the E4 hold,
+       which stops both slots. The document should say what the models
+       leave out until then.
+     - Not covered by a model. The top bench's checks
+       ordering.capability_stores_sharing_granules and
+       ordering.mixed_stores_on_aliased_lines are the only checks.
+   * - R4-2
+     - Row R2-3 gives as its fix that a store waits until every earlier
+       operation that can share a granule has all its L1 requests accepted
+       in every lane. The lanes hold a store at issue only for earlier
+       loads, and the interface specification (section Ordering) gives the
+       E4 hold on earlier stores instead.
+     - low
+     - Open. Row R2-3's fix should name the E4 hold on the lines of earlier
+       unfinished stores.
+     - tb/vlsu_tb.sv run test=ordering, check
+       ordering.older_store_after_younger, still covers R2-3's case.
+   * - R4-3
+     - Line sets that cannot order stores. Lines 16 KiB apart share a bit.
+       An operation of ``vl`` 0 or of the reserved kind takes a number
+       without a broadcast, so ``seq_lines_known`` of that number keeps
+       its previous value. A store whose elements all fail or are all
+       masked off reports lines that it never writes. A later store could
+       then wait for a set that is never known, or pass an earlier store on
+       a line that the set misses.
+     - none
+     - No fault. A number taken without a broadcast is never live in a
+       lane, so no hold refers to it. Failing and masked-off units pass E2
+       and are reported like others, and every store that holds an element
+       is earlier than it and finishes without it, so a shared bit only
+       delays.
+     - tb/vlsu_tb.sv run test=ordering, check
+       ordering.mixed_stores_on_aliased_lines: ten rounds of 16
+       operations on six lines, two pairs of them 16 KiB apart, with these
+       operations, capability stores that meet on kept granules and loads
+       between them, one lane at a time held back. Run alone, it fails on
+       copies of the RTL without the E4 hold or with tag changes taken
+       without the token.
+   * - R4-4
+     - A token round against E4 holds. The holder keeps its element in E4
+       until its data is accepted and its tag write acknowledged, every
+       other lane stops the store's elements in E4, and a lane's element of
+       the same store can at the same time be held on an earlier store's
+       line, each stopping its lane's pipeline.
+     - none
+     - No fault. The grant needs only that the other lanes' requests of the
+       store already at their ports are accepted, which no pipeline stall
+       delays, and every E4 hold waits for an earlier operation, so the
+       oldest operation always moves.
+     - tb/vlsu_tb.sv run test=ordering, checks
+       ordering.capability_stores_sharing_granules and
+       ordering.mixed_stores_on_aliased_lines.
+   * - R4-5
+     - A core reset while a token round is open, with the holder's
+       capability data accepted and its acknowledgement still out. A round
+       or a grant left over would let the next store change a tag without
+       stopping the other lanes, and the late acknowledgement could send
+       the old element's tag write.
+     - none
+     - No fault. The token, the line sets and each lane's token state take
+       the core reset, and the acknowledgement arrives with the old
+       generation and is dropped.
+     - tb/vlsu_tb.sv run test=reset_core, check
+       reset_core.reset_in_tag_round: the next such store on the
+       granule takes the token again and ends with one element's data and
+       tag.
+   * - R4-6
+     - The reset generation is cleared by a core reset of 64 cycles or more
+       instead of toggling, so two long resets leave it at 0 both times. A
+       response of a request sent before such a reset that arrives after it
+       would be taken when the generation was already 0.
+     - none
+     - No fault of the RTL. The integration rules allow a long core reset
+       only when no response can still arrive, and the bench's generation
+       model follows it.
+     - tb/vlsu_tb.sv run test=reset_core, check
+       reset_core.long_reset_clears_generation: generations 0, 0 and
+       1 after resets of 100, 100 and 20 cycles.
+   * - R4-7
+     - A strided operation's granule range that misses an element. The
+       range runs from the address to ``addr + (2^k - 1)*stride``, with a
+       negative stride below the address, and elements can wrap past 2^64.
+     - none
+     - No fault. Every element below ``vl`` lies between the address and
+       ``addr + (2^k - 1)*stride`` in exact arithmetic, which the 76-bit
+       sum holds for any 64-bit stride and ``2^k`` up to 2^11, and a sum
+       outside 0 to 2^64 - 1 takes the capability's bounds instead.
+     - tb/vlsu_tb.sv run test=ordering, checks
+       ordering.strided_negative_stride, ordering.strided_positive_stride,
+       ordering.wrap_strided_store_then_load and
+       ordering.wrap_strided_load_then_store.
