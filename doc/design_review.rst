@@ -219,11 +219,12 @@ protocol models document.
      - With independent lanes, an older store to an address can land after a
        younger one.
      - high
-     - A store waits until every earlier operation that can share a granule
-       with it has all L1 requests accepted in every lane (interface
-       specification).
-     - tb/vlsu_tb.sv run test=ordering, check
-       ordering.older_store_after_younger.
+     - A store's element waits in E4 while an earlier unfinished store's
+       line set is unknown or holds its line (interface specification,
+       Ordering; row R4-2).
+     - tb/vlsu_tb.sv run test=ordering, checks
+       ordering.older_store_after_younger, ordering.indexed_stores_meeting and
+       ordering.mixed_stores_on_aliased_lines.
    * - R2-4
      - A capability load replayed by an invalidation reads again after a
        younger store has written the same address.
@@ -438,8 +439,8 @@ protocol models document.
        store with an element in each lane on one granule that takes the
        token (stop, quiet, grant, hold until its data is accepted and its
        tag write acknowledged). The pipeline model should take the E4 hold,
-       which stops both slots. The document should say what the models
-       leave out until then.
+       which stops both slots. Until then the tag protocol models document
+       says what the message model leaves out.
      - Not covered by a model. The top bench's checks
        ordering.capability_stores_sharing_granules and
        ordering.mixed_stores_on_aliased_lines are the only checks.
@@ -450,7 +451,7 @@ protocol models document.
        loads, and the interface specification (section Ordering) gives the
        E4 hold on earlier stores instead.
      - low
-     - Open. Row R2-3's fix should name the E4 hold on the lines of earlier
+     - Row R2-3's fix now names the E4 hold on the lines of earlier
        unfinished stores.
      - tb/vlsu_tb.sv run test=ordering, check
        ordering.older_store_after_younger, still covers R2-3's case.

@@ -67,12 +67,15 @@ granules.
 The unit runs two operation slots. Each operation is a capability load, a data
 store, a capability store of a tagged capability, or a masked unit-stride
 store. A single-element operation may use either lane and either granule, and
-a unit-stride store places granule ``g`` in lane ``g``. The ordering gates of
-the interface specification, section Ordering, hold between the slots as for
-operations that can share a granule, so the model does not cover operations
-that run without waiting for each other because they share none. A core
-reset drops the unit's state, toggles the generation and lowers
-``tc_active``.
+a unit-stride store places granule ``g`` in lane ``g``. The model holds a
+later store at issue until every earlier store is settled, which is the
+ordering of the design before the E4 hold and the tag-change token (design
+review row R4-1). It leaves out a store's lookup ahead of the hold, the
+hold on the lines of earlier stores, the token rounds of a capability store
+whose elements meet on one granule, and operations that run without waiting
+for each other because they share no granule. A core reset drops the
+unit's state, toggles the generation and lowers ``tc_active``; the model
+has no long reset.
 
 Every run is bounded: two operations, two stores of the other agent and one
 core reset. A state in which no rule changes anything, other than the state in

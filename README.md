@@ -203,8 +203,11 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   random tags runs at 0.05 elements per cycle, since every tag-changing
   element takes its own token round. A capability element's tag bit leaves
   the lane 14 cycles after its index, against 6.
-- The line sets, the tag-change token and the new reset rule have had no
-  Murphi model run; a design review of them was under way at this commit.
+- The line sets, the tag-change token and the new reset rule were reviewed
+  (design review rows R4-1 to R4-7), with no RTL fault found and new bench
+  checks for aliased lines, a reset in a token round and the long reset.
+  Neither Murphi model holds the E4 hold or the token yet (row R4-1, open);
+  the tag protocol models document says what the message model leaves out.
 - The lane's ECO stage has no setup repair: `repair_timing -setup` in its
   session stopped with RSZ-0074 on a scan-enable net, so
   `make lane-vt-swap` swaps cells to SLVT instead.
