@@ -2205,6 +2205,13 @@ module vlsu_lane_tb;
     token_other_percent = 3;
   endfunction
 
+  function automatic void fix_latencies(int l1, int fill);
+    l1_latency_min = l1;
+    l1_latency_max = l1;
+    fill_latency_min = fill;
+    fill_latency_max = fill;
+  endfunction
+
   function automatic bit [63:0] workload_line(int n);
     int bank;
     int row;
@@ -2883,6 +2890,7 @@ module vlsu_lane_tb;
     int replays_before;
     int fills_before;
     int writes_before;
+    int pairs;
     loose_timing();
     l1_latency_min = 6;
     l1_latency_max = 12;
@@ -3082,6 +3090,35 @@ module vlsu_lane_tb;
       tag_ready_percent = 100;
       wait_idle();
     end
+
+    // A capability load without PERMIT_LOAD_CAP reads no tag. Its pairs hold
+    // every pair entry when its tagged line is invalidated, and whether or not
+    // one of them replays, each beat must still carry tag 0.
+    $display("invalidation of a tagged line under loads without PERMIT_LOAD_CAP in every pair entry");
+    fix_latencies(24, 4);
+    line = (TAGGED + 64'h3a0_0000) >> 10;
+    set_line_tags(line, 1'b1);
+    requests_before = count_l1;
+    replays_before = count_replay;
+    for (int n = 0; n < 2; n++) begin
+      op = make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 64, line << 10, 64'd16);
+      op.perm_load_cap = 1'b0;
+      issue(op);
+    end
+    while (count_l1 < requests_before + REQ_ENTRIES)
+      @(negedge clk);
+
+    // Check that the pairs still wait for their data
+    pairs = 0;
+    foreach (l1_pending0[k])
+      if (l1_pending0[k].pair && l1_pending0[k].due > cycle + REPLAY_MARGIN)
+        pairs++;
+    if (pairs != REQ_ENTRIES / 2)
+      fail($sformatf("%0d of %0d pair entries hold a load at the INVALIDATE", pairs, REQ_ENTRIES / 2));
+    invalidations.push_back(line);
+    send_message(TRSP_INVALIDATE, line, '0, 1'b0);
+    wait_idle();
+    $display("%0d pairs in flight at the INVALIDATE, %0d replayed", pairs, count_replay - replays_before);
 
     $display("invalidation of a line that is not cached");
     invalidations.push_back(64'h123);
