@@ -439,6 +439,8 @@ module vlsu_lane_tb;
   int stamp_phase = -1;
   int phase_start = 0;
   int misses_seen[bit [63:0]];
+  int last_fill[bit [63:0]];
+  int acknowledged_at = -1;
   int writes_seen[bit [63:0]];
   int count_miss = 0;
   bit [63:0] last_miss_line = '0;
@@ -1232,8 +1234,12 @@ module vlsu_lane_tb;
     count_broadcast++;
     if (!tag_rsp_ready)
       count_low_ready++;
-    if (message.kind == TRSP_FILL)
+    if (message.kind == TRSP_FILL) begin
       count_fill++;
+      last_fill[message.line] = cycle;
+    end
+    if (message.kind == TRSP_WRITE_ACK)
+      acknowledged_at = cycle;
 
     // Owe a replay for each capability load of the line whose L1 data is still
     // well ahead, when no earlier INVALIDATE can hold this one back
@@ -2891,6 +2897,7 @@ module vlsu_lane_tb;
     int fills_before;
     int writes_before;
     int pairs;
+    bit [63:0] replay_line;
     loose_timing();
     l1_latency_min = 6;
     l1_latency_max = 12;
@@ -3119,6 +3126,61 @@ module vlsu_lane_tb;
     send_message(TRSP_INVALIDATE, line, '0, 1'b0);
     wait_idle();
     $display("%0d pairs in flight at the INVALIDATE, %0d replayed", pairs, count_replay - replays_before);
+
+    // A data store's slot 1 element misses and its line is invalidated. The
+    // FILL comes while slot 0's tag clear waits for its acknowledgement, and
+    // a replay's FILL comes after it, before the acknowledgement. The bank
+    // then holds the line, so the element must not send a second MISS.
+    $display("fill of an invalidated line under a pending tag write, then another fill");
+    line = (TAGGED + 64'h3b0_0000) >> 10;
+    replay_line = line + 64'd5;
+    set_line_tags(line, 1'b0);
+    set_line_tags(line + 64'd1, 1'b1);
+    set_line_tags(replay_line, 1'b1);
+
+    // Cache the tagged line of slot 0
+    issue(make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 64, (line + 64'd1) << 10, 64'd16));
+    wait_idle();
+
+    // Replay a capability load whose FILL comes late
+    fix_latencies(30, 4);
+    requests_before = count_l1;
+    issue(make_op(KIND_STRIDED, 1'b0, 16, 1'b1, 16, replay_line << 10, 64'd16));
+    while (count_l1 < requests_before + 4)
+      @(negedge clk);
+    fill_latency_min = 60;
+    fill_latency_max = 60;
+    misses_before = count_miss;
+    invalidations.push_back(replay_line);
+    send_message(TRSP_INVALIDATE, replay_line, '0, 1'b0);
+    while (count_miss == misses_before)
+      @(negedge clk);
+
+    // Store to a tagged granule on slot 0 and an untagged one on slot 1
+    fix_latencies(4, 8);
+    ack_latency_min = 100;
+    ack_latency_max = 100;
+    op = make_op(KIND_INDEXED, 1'b1, 8, 1'b0, 2, line << 10, '0);
+    op.index[0] = 64'h400;
+    op.index[1] = 64'h80;
+    misses_before = count_miss;
+    issue(op);
+    while (count_miss == misses_before || last_miss_line != line)
+      @(negedge clk);
+    invalidations.push_back(line);
+    send_message(TRSP_INVALIDATE, line, '0, 1'b0);
+    wait_idle();
+
+    // Check the MISS count, then that the messages came in the intended order
+    if (misses_seen[line] != 1)
+      fail($sformatf("%0d MISSes of line %h, expected 1, since its bank holds the line after the first FILL",
+                     misses_seen[line], line));
+    else if (!(last_fill[line] < last_fill[replay_line] && last_fill[replay_line] < acknowledged_at))
+      fail($sformatf("FILLs in cycles %0d and %0d and WRITE_ACK in cycle %0d came out of the intended order",
+                     last_fill[line], last_fill[replay_line], acknowledged_at));
+    else
+      $display("one MISS of line %h, FILL in cycle %0d, replay FILL in cycle %0d, WRITE_ACK in cycle %0d", line,
+               last_fill[line], last_fill[replay_line], acknowledged_at);
 
     $display("invalidation of a line that is not cached");
     invalidations.push_back(64'h123);
