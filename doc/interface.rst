@@ -498,7 +498,9 @@ messages.
 It merges MISS and WRITE messages of one line from several lanes into one
 message to the controller, and a FILL is taken by every bank that waits for its
 line. A bank whose MISS has not yet been sent drops it when a FILL of its line
-arrives first. A bank sends no MISS for a line that it holds valid. The link
+arrives first. An element whose lookup read its bank before a FILL of the
+line landed there can still send a MISS of that line once the bank holds it,
+and the controller answers it like any other. The link
 keeps the lines of up to eight outstanding MISS messages and drops a MISS of
 one of them; with more lines outstanding a second MISS of a line can go out,
 and the controller answers each. A MISS is outstanding from when the link

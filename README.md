@@ -53,7 +53,7 @@ estimates.
 | index to check and tag bit at the lane outputs | at most 6 cycles | **14**, missed: a capability element's tag bit leaves only with its data beat at an L1 hit latency of 4; the check leaves in 4 (fault record) or 6 (L1 request) | tb/vlsu_lane_tb.sv gather workload (sign-off figure bench_index_check_cycles) |
 | bench runs | all pass | all pass at each level | runs/lane_route_5.rst, runs/top_route_2.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% | `signoff run --only design,bench,coverage,mutants`, RTL of commit 1a9d12d |
-| lane mutants | 85% of all, 70% of control | 96.7%, 90% (survivors 33, and 97 and 104 in the tracker's and the tag stage's control logic, with no test yet) | the same run |
+| lane mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) in control logic; the survivor 33 changes no port (slot 1's failing bit of a unit-stride capability element, whose request takes slot 0's values) | `signoff run --only design,bench,coverage,mutants` on the lane with the checks of commit 45012b7 |
 | top coverage and mutants | as the lane | lines 99.81%, branches 99.46%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic (survivors 18, a return buffer's write enable stuck at 1, and 21, the scan phase synchronizer's clock inverted, with no test yet) | the same run on the top |
 | lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
