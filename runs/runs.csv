@@ -103,3 +103,5 @@ top_route_27,top,routed (sign-off as routed: slack and electrical only),-93.9,-3
 top_place_28t,top,trial placement on r26's lane (RTL of 1a8d4ed; stride times vl - 1),-229.8,-46955.3,12.3,,,,,top_place_8.rst
 top_place_28t,top,trial placement on r26's lane (RTL of 41d4458; stride times 2^k - 1),-105.6,-7892.9,11.1,,,,,top_place_8.rst
 top_route_27,top,ECO's result routed further (sign-off: routing passes; setup through ECO hold buffers at ports),-589.8,,-90.4,,0,,,top_route_15.rst
+lane_route_10,lane,rebuilt with the RTL of 1a9d12d (sign-off after the ECO and a 282-cell threshold swap),-11.4,-177.4,5.7,,0,8663,,lane_route_6.rst
+top_place_28,top,placement on r28's lane (RTL of 1a9d12d),-224.2,-6826.1,5.2,,,,,top_route_16.rst

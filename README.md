@@ -23,7 +23,16 @@ after lane. The benches of both levels, the four-state reset simulation with
 traffic and the rate figures are measured on this RTL; layout figures
 below name the earlier run they come from.
 
-The last layouts are r26's lane and r27's top (runs/top_route_15.rst), of
+The lane of the current RTL was laid out as run r28 (runs/lane_route_6.rst):
+routed and taken through its ECO and a threshold swap with no router
+violation, it misses setup by 11.4 ps at SS on 43 endpoints (the tag bank's
+read index to slot 0's E1 tag register), and its whole sign-off run passes
+26 checks, DRC, LVS, IR, clocks, gate-level simulation and mutants among
+them, with slack and the record of its figures failing and the
+index-to-tag-bit goal open. The top of r28 is placed and its tree built on
+that lane (runs/top_route_16.rst); it is not yet routed.
+
+The last routed layouts are r26's lane and r27's top (runs/top_route_15.rst), of
 the RTL of commit c3a9287. The lane, after a threshold swap of three cells,
 printed SIGNOFF OPEN in a whole sign-off run with 28 checks passing and the
 index-to-tag-bit goal open (14 cycles against 6). The top as routed missed
@@ -57,15 +66,15 @@ estimates.
 | top coverage and mutants | as the lane | lines 99.81%, branches 99.46%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic (survivors 18, a return buffer's write enable stuck at 1, and 21, the scan phase synchronizer's clock inverted, with no test yet) | the same run on the top |
 | lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
-| lane setup at SS, routed | WNS at least 0 | +3.9 ps (r26 lane after its threshold swap, sign-off; -3.1 ps before it) | runs/top_route_14.rst |
-| lane hold at SS and FF | at least 0 | +6.3 ps (r26 lane after its threshold swap, sign-off) | runs/top_route_14.rst |
+| lane setup at SS, routed | WNS at least 0 | **-11.4 ps** on 43 endpoints (r28 lane of the current RTL after its ECO and threshold swap, sign-off); r26 lane +3.9 ps | runs/lane_route_6.rst, runs/top_route_14.rst |
+| lane hold at SS and FF | at least 0 | +5.7 ps (r28 lane, sign-off); r26 +6.3 ps | runs/lane_route_6.rst |
 | lane shift mode | at least 0 | met at every corner | runs/lane_eco_2.rst |
 | lane flat timing | at least 0 | func slow setup +3.9 ps, fast hold +6.3 ps, shift met (r26 lane after its threshold swap) | runs/top_route_15.rst |
 | top setup at SS, placement | WNS no worse than -62 ps | -18.0 ps (r16, with a port-gate synchronizer beside each lane and the link's head selected by its ready alone); r14 -168.3 ps; after the clock tree **-80.5 ps** at lane 6's `l1_req_ready` (r16) | runs/top_route_5.rst (r16), runs/top_route_4.rst (r14) |
 | first-fault reduction | one cycle | one cycle from the lanes' records to the trim register; **-24.9 ps** at placement, the placed top's worst path (r27; r26 -24.2 ps) | runs/top_route_15.rst |
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
 | lane utilization | 53% | 57.3% of a 139.1 x 139.3 um core | runs/lane_eco_2.rst |
-| lane routing | no violation | 0 router and 0 DRC violations, LVS pass | runs/lane_eco_2.rst |
+| lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r28 lane, sign-off) | runs/lane_route_6.rst |
 | top global route | no overflow | 0 (r27, r24 and r23); 135 in r26, 6 in r22, 749 in r14 | runs/top_route_15.rst, runs/top_route_11.rst, runs/top_route_9.rst |
 | top setup at SS, routed | WNS at least 0 | **-93.9 ps** (r27, sign-off, 136 endpoints, as routed; r26 -334.5 ps, r25 -99.4 ps) | runs/top_route_15.rst, runs/top_route_14.rst |
 | SLVT share | at most 25% of cells | lane 10.3% routed, top 6.9% routed (r24) | runs/lane_eco_2.rst, runs/top_route_12.rst |
@@ -182,8 +191,11 @@ on commit ef13a6c, runs/top_route_5.rst). The top's placement meets its
 
 Open, each with its record in `runs/` and its row in `signoff/pending`:
 
-- The current RTL (commit 1a9d12d and later) has no layout at the top; a
-  lane run of it was started at this commit. Run r27 (runs/top_route_15.rst)
+- The current RTL's lane (r28) misses setup by 11.4 ps at SS after its
+  threshold swap stopped at its round limit, and runs/signoff.csv still
+  holds the frozen lane's figures. The current RTL's top (r28) is placed,
+  with the worst path a scan output in functional mode (-224.2 ps), and not
+  yet routed. Run r27 (runs/top_route_15.rst)
   laid out the top of commit c3a9287 on r26's lane. As routed it misses
   setup by 93.9 ps at SS (136 endpoints, worst lane 2's tag request into the
   tag link's stage 2), output setup by 4.3 ps, func hold by 96.6 ps on scan
