@@ -7,7 +7,7 @@ to 128 bytes per cycle between the vector register file and the L1. It is
 built in ASAP7 at 800 MHz as a top level `vlsu` with eight copies of the
 hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
-![Routed lane partition, run r26 after its threshold swap](runs/lane_route.png)
+![Routed lane partition, run r28 (current RTL) after its ECO and threshold swap](runs/lane_route.png)
 
 ![Top, run r27 as routed (RTL of c3a9287), M8 and M9 straps not drawn](runs/top_route.png)
 
