@@ -121,16 +121,22 @@ clock group the chains it needs and keeps each chain within its group, so
 that it shifts on that group's phase. Where the groups need more than 24
 chains, the flow cuts the flops in group order into 24 equal chains instead,
 and a chain that passes from one group to the next gets a lockup latch
-(DLLx1) on the clock of the group it leaves. The RTL at commit 096330b needs
-24 chains within groups, and its placed chains (run r14) are:
+(DLLx1) on the clock of the group it leaves. Within a group the flops are
+dealt to the chains by place, every n-th from west to east, and each
+group's run in a chain goes out from the scan ports and back. Each chain
+ends on its flop nearest its ``scan_out`` port, which that flop also drives
+in functional mode. The RTL of run r29 needs 25 chains within groups
+(groups of 203, 2,366, 2,978 and 434 flops), and its placed chains are:
 
 ==========  ===========  ======================  ============
-chain       group        shift phase             flops
+chain       groups       shift phases            flops
 ==========  ===========  ======================  ============
-0           0            scan_phase0             139
-1 to 8      1            scan_phase1             220 or 221
-9 to 21     2            scan_phase2             228 or 229
-22, 23      3            scan_phase3             217
+0           0, then 1    scan_phase0, then 1     203 + 46
+1 to 9      1            scan_phase1             249 or 250
+10          1, then 2    scan_phase1, then 2     77 + 172
+11 to 21    2            scan_phase2             249 or 250
+22          2, then 3    scan_phase2, then 3     65 + 184
+23          3            scan_phase3             250
 ==========  ===========  ======================  ============
 
 Group 0 includes the registers on ``ctl_clk``. The ctl_clk divider, the

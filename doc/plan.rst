@@ -273,9 +273,15 @@ behind them, so the controller sees the same requests in the same cycles.
 The head's next value is prepared both for a pop and for no pop, and the
 controller's late ready only selects between the two, which took the
 queue's paths from -79.5 ps to out of the worst twenty at placement
-(runs/top_route_4.rst). The link's response ready counts an offer as taken whenever ready is high,
-so the controller's late valid reaches only the queue's pointers and counts;
-an idle offer can hold ready low for a cycle.
+(runs/top_route_4.rst). A pop that empties the queue loads the push bus into
+the head, and the value for no pop is a kept net: where the pop could hold
+the head, synthesis made the ready the head registers' enable again, three
+gates ahead of their select tree (r28: -69.8 ps at placement). The link's
+response ready counts an offer as taken whenever ready is high, so the
+controller's late valid reaches only the queue's pointers and counts; an
+idle offer can hold ready low for a cycle. Each count's next value is
+prepared for both outcomes of the offer, which selects between them
+(runs/top_place_9.rst).
 
 Budgets
 -------
@@ -343,9 +349,11 @@ Scan
 
 Every flop but the synchronizers, the phase generator and the ctl_clk divider
 is replaced by SDFHx1 after floorplan, and chains are stitched by location
-after global placement. A chain holds at most 250 flops and stays inside one
-phase. A lockup latch (DLLx1) goes wherever a chain crosses between phases.
-Each partition's chains run between its own scan ports, and the top's chains
-stay in their clock group, so each phase holds two partitions and a quarter of
-the top, about 25 % of the scan flops. Shift hold buffers go on SI pins only,
+after global placement. A chain holds at most 250 flops. A lockup latch (DLLx1) goes wherever a chain crosses between phases.
+Each partition's chains run between its own scan ports. The top's chains
+stay in their clock group where its 24 chains suffice; the RTL of run r29
+needs 25, so three chains pass from one group to the next through a lockup
+latch (doc/integration.rst, Scan chains). Each phase holds two partitions
+and one of the top's groups, within the 20 to 30 % of scan flops that the
+layout check holds each phase to. Shift hold buffers go on SI pins only,
 so that they do not load flops that close 800 MHz setup.

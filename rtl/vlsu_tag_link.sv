@@ -98,6 +98,8 @@ module vlsu_tag_link
   logic [1:0]                          invalidate_write;
   logic [2:0]                          invalidate_count;
   logic [2:0]                          invalidate_count_next;
+  (* keep *) logic [2:0]               invalidate_count_taken;
+  (* keep *) logic [2:0]               invalidate_count_kept;
   logic [2:0]                          invalidate_count_bound;
   logic                                invalidate_push;
   logic                                invalidate_pop;
@@ -128,16 +130,20 @@ module vlsu_tag_link
   logic [63:0]                         pop_mask;
   logic [63:0]                         pop_value;
   logic                                pop_gen;
-  logic [1:0]                          stay_kind;
-  logic [LINE_W-1:0]                   stay_line;
-  logic [63:0]                         stay_mask;
-  logic [63:0]                         stay_value;
-  logic                                stay_gen;
   logic [1:0]                          ready_kind;
   logic [LINE_W-1:0]                   ready_line;
   logic [63:0]                         ready_mask;
   logic [63:0]                         ready_value;
   logic                                ready_gen;
+  // Keep the head's value for no pop apart from the ready's multiplexer
+  // Left whole, synthesis folds the ready back into the queue's selects:
+  // on r28 three gates and the select tree lay between the port and the
+  // head registers, and tc_req_mask missed setup by 69.8 ps at placement.
+  (* keep *) logic [1:0]               stay_kind;
+  (* keep *) logic [LINE_W-1:0]        stay_line;
+  (* keep *) logic [63:0]              stay_mask;
+  (* keep *) logic [63:0]              stay_value;
+  (* keep *) logic                     stay_gen;
   logic [1:0]                          request_count;
   logic                                request_room;
   logic                                request_push;
@@ -156,6 +162,8 @@ module vlsu_tag_link
   logic                                response_write;
   logic [1:0]                          response_count;
   logic [1:0]                          response_count_next;
+  (* keep *) logic [1:0]               response_count_taken;
+  (* keep *) logic [1:0]               response_count_kept;
   logic [1:0]                          response_count_bound;
   logic                                response_ready;
   logic                                response_take;
@@ -340,9 +348,18 @@ module vlsu_tag_link
     end
   end
 
+  // The kind is reset, since a pop that empties the request queue loads
+  // the push bus into the head, whose kind must stay known
+  always_ff @(posedge clk) begin
+    if (!core_run) begin
+      merge_kind <= TREQ_MISS;
+    end else if (merge_load) begin
+      merge_kind <= group_kind;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (merge_load) begin
-      merge_kind <= group_kind;
       merge_group <= group_lanes;
       merge_line <= group_line;
       merge_mask <= group_mask;
@@ -452,13 +469,17 @@ module vlsu_tag_link
   // Without a pop a push goes to the head of an empty queue only. The spare
   // entry takes every push into a queue that is not empty, whether the head
   // leaves or not, since it is read only when two requests wait.
+  // A pop that empties the queue loads the push bus into the head, which
+  // nothing reads until the next push: a pop value that held the head
+  // instead let synthesis turn the ready into the head registers' enable,
+  // three gates ahead of their select tree.
   assign head_from_push = request_push && request_count == 2'd0;
   assign spare_load = request_push && request_count != 2'd0;
-  assign pop_kind = request_count == 2'd2 ? spare_kind : request_push ? push_kind : head_kind;
-  assign pop_line = request_count == 2'd2 ? spare_line : request_push ? push_line : head_line;
-  assign pop_mask = request_count == 2'd2 ? spare_mask : request_push ? push_mask : head_mask;
-  assign pop_value = request_count == 2'd2 ? spare_value : request_push ? push_value : head_value;
-  assign pop_gen = request_count == 2'd2 ? spare_gen : request_push ? generation : head_gen;
+  assign pop_kind = request_count == 2'd2 ? spare_kind : push_kind;
+  assign pop_line = request_count == 2'd2 ? spare_line : push_line;
+  assign pop_mask = request_count == 2'd2 ? spare_mask : push_mask;
+  assign pop_value = request_count == 2'd2 ? spare_value : push_value;
+  assign pop_gen = request_count == 2'd2 ? spare_gen : generation;
   assign stay_kind = head_from_push ? push_kind : head_kind;
   assign stay_line = head_from_push ? push_line : head_line;
   assign stay_mask = head_from_push ? push_mask : head_mask;
@@ -562,8 +583,17 @@ module vlsu_tag_link
   assign response_stale = tc_rsp_kind != TRSP_INVALIDATE && tc_rsp_gen != generation;
   assign response_push = response_take & ~response_stale;
   assign invalidate_push = response_push & (tc_rsp_kind == TRSP_INVALIDATE);
-  assign response_count_next = response_count + 2'(response_push) - 2'(response_pop);
-  assign invalidate_count_next = invalidate_count + 3'(invalidate_push) - 3'(invalidate_pop);
+  // Each count's next value is ready for either outcome of this cycle's
+  // offer, so that the offer reaches only the last multiplexer: added up
+  // after it, tc_rsp_kind took six gates into invalidate_count and missed
+  // setup by 104.4 ps at placement (run r29). The kept names hold synthesis
+  // to that order.
+  assign response_count_taken = response_count + 2'd1 - 2'(response_pop);
+  assign response_count_kept = response_count - 2'(response_pop);
+  assign response_count_next = response_push ? response_count_taken : response_count_kept;
+  assign invalidate_count_taken = invalidate_count + 3'd1 - 3'(invalidate_pop);
+  assign invalidate_count_kept = invalidate_count - 3'(invalidate_pop);
+  assign invalidate_count_next = invalidate_push ? invalidate_count_taken : invalidate_count_kept;
   assign response_count_bound = response_count + 2'(tc_rsp_ready) - 2'(response_pop);
   assign invalidate_count_bound = invalidate_count + 3'(tc_rsp_ready) - 3'(invalidate_pop);
 

@@ -136,14 +136,63 @@ if {$given <= $chains} {
     }
   }
 } else {
+  # Cut from each group sorted west to east, a chain held one stretch of the
+  # spine, and a stretch far from the ports ended far from them: on r28,
+  # scan_out[10] in functional mode missed setup by 224.2 ps at placement,
+  # its last flop 600 um away behind 14 wire buffers. Each group's flops are
+  # now dealt out by place, every n-th to a stretch of the order, so a chain
+  # samples its group across the spine, and each group's run in a chain is
+  # folded about the ports.
   utl::warn FLW 31 "top scan stitch: the clock groups need $given chains of at most $longest, and the top has $chains, so chains cross groups through lockup latches"
+  set total 0
+  dict for {group flops} $groups {
+    incr total [llength $flops]
+  }
   set ordered {}
   dict for {group flops} $groups {
-    lappend ordered {*}[lmap flop [lsort -integer -index 0 $flops] {list $group {*}$flop}]
+    set flops [lsort -integer -index 0 $flops]
+    set count [expr {max(1, int(ceil(double([llength $flops]) * $chains / $total)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      for {set index $part} {$index < [llength $flops]} {incr index $count} {
+        lappend ordered [list $group {*}[lindex $flops $index]]
+      }
+    }
   }
   for {set part 0} {$part < $chains} {incr part} {
-    lappend parts [lrange $ordered [expr {$part * [llength $ordered] / $chains}] [expr {($part + 1) * [llength $ordered] / $chains - 1}]]
+    set cut [lrange $ordered [expr {$part * [llength $ordered] / $chains}] [expr {($part + 1) * [llength $ordered] / $chains - 1}]]
+    set folded {}
+    foreach group [lsort -unique -integer [lmap flop $cut {lindex $flop 0}]] {
+      set run [lsearch -all -inline -exact -integer -index 0 $cut $group]
+      lappend folded {*}[fold [lsort -integer -index 1 $run] $ports_centre]
+    }
+    lappend parts $folded
   }
+}
+
+# End each chain on its flop nearest the chain's scan_out port
+# The last flop drives the port in functional mode too, within the 625 ps
+# left inside the cycle; only the shift path into it grows.
+proc nearest_last {block part port} {
+  set box [[$block findBTerm $port] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set last_group [lindex $part end 0]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $part {
+    if {[lindex $flop 0] == $last_group} {
+      set flop_box [[lindex $flop 3] getBBox]
+      set distance [expr {abs(([$flop_box xMin] + [$flop_box xMax]) / 2 - $port_x) +
+                          abs(([$flop_box yMin] + [$flop_box yMax]) / 2 - $port_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return [list {*}[lreplace $part $best $best] [lindex $part $best]]
 }
 
 # Hold a chain's data through a lockup latch on the clock of the flop before
@@ -166,6 +215,7 @@ set chain 0
 set latches 0
 set buffered 0
 foreach part $parts {
+  set part [nearest_last $block $part "scan_out\[$chain\]"]
   set net [chain_start $block "scan_in\[$chain\]"]
   set names {}
   set previous {}
