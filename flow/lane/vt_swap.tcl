@@ -14,9 +14,14 @@ set ::clock_tree_built 1
 source flow/lane/func.sdc
 
 # Swap the slowest cell of each path short of the margin, a round at a time
+# Ten rounds left r28's lane 11.4 ps short on 43 endpoints behind one tag
+# bank's read index, each round still swapping cells on them
+# (runs/lane_route_6.rst); the swap goes on until no path is short or no
+# cell is left to swap, within a bound on the rounds.
 set margin [expr {[info exists ::env(SWAP_MARGIN_PS)] ? $::env(SWAP_MARGIN_PS) : 3.0}]
+set rounds [expr {[info exists ::env(SWAP_ROUNDS)] ? $::env(SWAP_ROUNDS) : 40}]
 set swapped {}
-for {set round 1} {$round <= 10} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
   if {![llength $ends]} {
     break
