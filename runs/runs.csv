@@ -105,3 +105,9 @@ top_place_28t,top,trial placement on r26's lane (RTL of 41d4458; stride times 2^
 top_route_27,top,ECO's result routed further (sign-off: routing passes; setup through ECO hold buffers at ports),-589.8,,-90.4,,0,,,top_route_15.rst
 lane_route_10,lane,rebuilt with the RTL of 1a9d12d (sign-off after the ECO and a 282-cell threshold swap),-11.4,-177.4,5.7,,0,8663,,lane_route_6.rst
 top_place_28,top,placement on r28's lane (RTL of 1a9d12d),-224.2,-6826.1,5.2,,,,,top_route_16.rst
+lane_route_11,lane,ECO again and threshold swap to its end (324 cells; RTL of 1a9d12d; sign-off),2.8,0.0,5.7,,0,8663,,lane_route_7.rst
+top_place_29t,top,trial placement: scan stitch and request queue's line/mask/value (on r28's lane views),-134.2,-11372.5,7.2,,,7149,54420,top_place_9.rst
+top_place_29t,top,trial placement: request queue's kind and generation as well,-104.4,-3703.4,7.3,,,6975,54174,top_place_9.rst
+top_place_29,top,placement on r29's lane (RTL of 74bfa60),-44.8,-2665.5,6.8,,,7166,54515,top_place_9.rst
+top_route_29,top,global route after a tree whose setup repair removed placement's buffers (top29c),-82.5,-17378.8,-29.1,0,,,,top_route_17.rst
+top_route_29,top,global route after a tree that keeps placement's buffers (top29d),-53.2,-17317.7,-29.5,0,,,,top_route_17.rst

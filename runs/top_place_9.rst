@@ -20,8 +20,11 @@ placement. Its two worst kinds of path were read from the placed database
   (a pop that empties the queue kept the head) and made the ready part of
   the head registers' enable.
 
-Changes, each placed on r29's lane views (``make top-place TOP_LANE_FINAL=1
-TOP_CORES=4``, about 20 minutes each; build/top29, top29b, top29c):
+Changes, each placed with the lane's final views (``make top-place
+TOP_LANE_FINAL=1 TOP_CORES=4``, about 20 minutes each; build/top29, top29b,
+top29c). The first two read r28's views and the last r29's, which have the
+same abstract and differ in the lane's internal timing only
+(runs/lane_route_7.rst):
 
 ==========================================  ==================  ===================================================
 change                                      setup WNS, TNS      worst endpoints

@@ -76,6 +76,10 @@ set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
 # session's repair of both corners put 3,110 hold buffers against the
 # untrimmed tree and the sessions after it 771 more, and r23 as routed held
 # 5,187 hold buffers, 8.19% of its cell area (runs/top_route_9.rst).
-repair_timing_helper -setup -max_iterations 300
+# Placement's buffers stay: on r29 the repair removed those on lane 7's
+# fault-record wire to the sequencer's trim registers, whose two remaining
+# buffers then drove 500 um of wire in 620 ps, and the worst slack went from
+# -141.2 to -177.6 ps while the total improved (runs/top_route_17.rst).
+repair_timing_helper -setup -max_iterations 300 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
