@@ -7,35 +7,33 @@ to 128 bytes per cycle between the vector register file and the L1. It is
 built in ASAP7 at 800 MHz as a top level `vlsu` with eight copies of the
 hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
-![Routed lane partition, run r28 (current RTL) after its ECO and threshold swap](runs/lane_route.png)
+![Routed lane partition, run r29 (current RTL) after its ECO and threshold swap](runs/lane_route.png)
 
 ![Top, run r27 as routed (RTL of c3a9287), M8 and M9 straps not drawn](runs/top_route.png)
 
-The design is **not signed off**, and its current RTL has not been laid
-out at the top. Since the last layouts the RTL has changed four times
-(Status below): the reset generation is cleared by a core reset of 64
-cycles or more and toggled by a shorter one, a unit-stride operation that
-wraps past 2^64 and a strided operation now get the granules they can
-really touch, stores wait element by element in E4 on the lines of earlier
-stores instead of at issue, and a capability store orders only its
-tag-changing elements, through a spine token, instead of running lane
-after lane. The benches of both levels, the four-state reset simulation with
-traffic and the rate figures are measured on this RTL; layout figures
-below name the earlier run they come from.
+The design is **not signed off**. The lane of the current RTL, run r29
+(runs/lane_route_7.rst), prints SIGNOFF OPEN in a whole sign-off run: 28
+checks pass, slack, DRC, LVS, IR, clocks, gate-level
+simulation, coverage and mutants among them, and the index-to-tag-bit goal
+is open (14 cycles against 6). The top of the current RTL, run r29, is
+placed on that lane, its tree built and its hold repaired, and globally
+routed with no overflow at -53.2 ps of setup (runs/top_place_9.rst,
+runs/top_route_17.rst). Its detailed routing and ECO stages had not
+finished at this commit, so the top has no sign-off run on this RTL.
 
-The lane of the current RTL was laid out as run r28 (runs/lane_route_6.rst):
-routed and taken through its ECO and a threshold swap with no router
-violation, it misses setup by 11.4 ps at SS on 43 endpoints (the tag bank's
-read index to slot 0's E1 tag register), and its whole sign-off run passes
-26 checks, DRC, LVS, IR, clocks, gate-level simulation and mutants among
-them, with slack and the record of its figures failing and the
-index-to-tag-bit goal open. The top of r28 is placed and its tree built on
-that lane (runs/top_route_16.rst); it is not yet routed.
+Since the last routed top (r27, RTL of commit c3a9287) the RTL changed for
+failing bench checks and for the top's timing (Status below): the reset
+generation is cleared by a core reset of 64 cycles or more and toggled by a
+shorter one, a unit-stride operation that wraps past 2^64 and a strided
+operation get the granules they can really touch, stores wait element by
+element in E4 on the lines of earlier stores instead of at issue, a
+capability store orders only its tag-changing elements, through a spine
+token, and the tag link's queues take the tag controller's late inputs at
+their last gates. The benches of both levels, the four-state reset
+simulation with traffic and the rate figures are measured on this RTL;
+layout figures below name the run they come from.
 
-The last routed layouts are r26's lane and r27's top (runs/top_route_15.rst), of
-the RTL of commit c3a9287. The lane, after a threshold swap of three cells,
-printed SIGNOFF OPEN in a whole sign-off run with 28 checks passing and the
-index-to-tag-bit goal open (14 cycles against 6). The top as routed missed
+The last routed top is r27 (runs/top_route_15.rst). As routed it missed
 setup by 93.9 ps at SS and hold on scan inputs, and its ECO stage missed
 setup by 589.8 ps through hold buffers that it put at the tag
 controller's data ports; further router rounds on the ECO's result left no
@@ -60,32 +58,32 @@ estimates.
 | strided rate | 16 elements/cycle | **8.40**, missed: the lower of loads (16) and stores of the loads' shape (stride 24, 1 KiB apart), which span three lines and wait in E4 on the line set of the store before; stores of one line each 16.00 at L1 latencies 2 to 4 | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
 | indexed rate | 16 elements/cycle | 16, the lower of loads (16; capability gather 8, two slots each) and stores (16.00 at L1 latencies 2 to 4); untagged capability scatter of one line each 8.00, over 16 lines 4.60, with random tags 0.05 | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
 | index to check and tag bit at the lane outputs | at most 6 cycles | **14**, missed: a capability element's tag bit leaves only with its data beat at an L1 hit latency of 4; the check leaves in 4 (fault record) or 6 (L1 request) | tb/vlsu_lane_tb.sv gather workload (sign-off figure bench_index_check_cycles) |
-| bench runs | all pass | all pass at each level | runs/lane_route_5.rst, runs/top_route_2.rst |
+| bench runs | all pass | all pass at each level (lane in r29's sign-off, top on the RTL of commit 74bfa60) | runs/lane_route_7.rst, runs/top_place_9.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% | `signoff run --only design,bench,coverage,mutants`, RTL of commit 1a9d12d |
 | lane mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) in control logic; the survivor 33 changes no port (slot 1's failing bit of a unit-stride capability element, whose request takes slot 0's values) | `signoff run --only design,bench,coverage,mutants` on the lane with the checks of commit 45012b7 |
-| top coverage and mutants | as the lane | lines 99.81%, branches 99.46%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic (survivors 18, a return buffer's write enable stuck at 1, and 21, the scan phase synchronizer's clock inverted, with no test yet) | the same run on the top |
-| lane cells | 21,000 planned (setting 42,000) | 56,925 at synthesis, 61,828 routed | runs/lane_route_5.rst (r5) |
+| top coverage and mutants | as the lane | lines 99.91%, branches 99.67%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic (survivors 18, a return buffer's write enable stuck at 1, and 21, the scan phase synchronizer's clock inverted, with no test yet) | `signoff run --only design,bench,coverage,mutants` on the top, RTL of commit 74bfa60 |
+| lane cells | 21,000 planned (setting 42,000) | 58,697 at synthesis, 63,949 routed (r29) | runs/lane_route_7.rst |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
-| lane setup at SS, routed | WNS at least 0 | **-11.4 ps** on 43 endpoints (r28 lane of the current RTL after its ECO and threshold swap, sign-off); r26 lane +3.9 ps | runs/lane_route_6.rst, runs/top_route_14.rst |
-| lane hold at SS and FF | at least 0 | +5.7 ps (r28 lane, sign-off); r26 +6.3 ps | runs/lane_route_6.rst |
-| lane shift mode | at least 0 | met at every corner | runs/lane_eco_2.rst |
-| lane flat timing | at least 0 | func slow setup +3.9 ps, fast hold +6.3 ps, shift met (r26 lane after its threshold swap) | runs/top_route_15.rst |
-| top setup at SS, placement | WNS no worse than -62 ps | -18.0 ps (r16, with a port-gate synchronizer beside each lane and the link's head selected by its ready alone); r14 -168.3 ps; after the clock tree **-80.5 ps** at lane 6's `l1_req_ready` (r16) | runs/top_route_5.rst (r16), runs/top_route_4.rst (r14) |
-| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register; **-24.9 ps** at placement, the placed top's worst path (r27; r26 -24.2 ps) | runs/top_route_15.rst |
+| lane setup at SS, routed | WNS at least 0 | +2.8 ps (r29 lane of the current RTL after its ECO and threshold swap, sign-off); r28 -11.4 ps after ten swap rounds | runs/lane_route_7.rst, runs/lane_route_6.rst |
+| lane hold at SS and FF | at least 0 | +5.7 ps (r29 lane, sign-off) | runs/lane_route_7.rst |
+| lane shift mode | at least 0 | met at every corner (r29 lane, sign-off) | runs/lane_route_7.rst |
+| lane flat timing | at least 0 | func slow setup +2.8 ps, fast hold +5.7 ps, shift met (r29 lane) | runs/lane_route_7.rst |
+| top setup at SS, placement | WNS no worse than -62 ps | -44.8 ps (r29, current RTL; r28 -224.2 ps); after the tree -30.6 ps, at global route -53.2 ps (r29) | runs/top_place_9.rst, runs/top_route_17.rst |
+| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register; **-44.8 ps** at placement, the placed top's worst path (r29); not among the worst twenty at global route | runs/top_place_9.rst, runs/top_route_17.rst |
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
-| lane utilization | 53% | 57.3% of a 139.1 x 139.3 um core | runs/lane_eco_2.rst |
-| lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r28 lane, sign-off) | runs/lane_route_6.rst |
-| top global route | no overflow | 0 (r27, r24 and r23); 135 in r26, 6 in r22, 749 in r14 | runs/top_route_15.rst, runs/top_route_11.rst, runs/top_route_9.rst |
+| lane utilization | 53% | 57.5% of the core, 142.722 x 142.830 um die (r29) | runs/lane_route_7.rst |
+| lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r29 lane, sign-off) | runs/lane_route_7.rst |
+| top global route | no overflow | 0 (r29, r27, r24 and r23); 135 in r26, 6 in r22, 749 in r14 | runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
 | top setup at SS, routed | WNS at least 0 | **-93.9 ps** (r27, sign-off, 136 endpoints, as routed; r26 -334.5 ps, r25 -99.4 ps) | runs/top_route_15.rst, runs/top_route_14.rst |
-| SLVT share | at most 25% of cells | lane 10.3% routed, top 6.9% routed (r24) | runs/lane_eco_2.rst, runs/top_route_12.rst |
-| hold buffers | under 8% of cell area | lane 4.92% (r26 lane, own check); top 5.45% after the tree (r27), 11.71% (r26), 8.57% routed (r24) | runs/top_route_15.rst, runs/top_route_12.rst |
-| scan chains | at most 250 flops | lane 36, longest 225; top 24, longest 229, each in its clock group (placed) | runs/lane_eco_2.rst, runs/top_route_4.rst |
+| SLVT share | at most 25% of cells | lane 11.8% (r29, routed); top 6.9% routed (r24), 5.9% placed (r29) | runs/lane_route_7.rst, runs/top_route_12.rst, runs/top_place_9.rst |
+| hold buffers | under 8% of cell area | lane 4.97% (r29 lane, own check); top 5.45% after the tree (r27), 11.71% (r26), 8.57% routed (r24) | runs/lane_route_7.rst, runs/top_route_15.rst, runs/top_route_12.rst |
+| scan chains | at most 250 flops | lane 36, longest 231 (r29); top 24, longest 250, three of them crossing from one clock group to the next through a lockup latch (r29, placed) | runs/lane_route_7.rst, doc/integration.rst |
 | scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r24 (and r23) | runs/lane_eco_2.rst, runs/top_route_12.rst, runs/top_route_10.rst |
-| phase shares | 20 to 30% of scan flops | 23.3, 25.6, 27.3, 23.7%, from the group sizes of the placed r14 top and the lane's 8,097 flops | runs/top_route_4.rst |
-| skew | 80 ps lane, 100 ps top | lane 32.9 ps slow, 23.7 ps fast (r26 lane); top **169.9 ps** slow, 136.5 ps fast for clk across the top's four groups, ctl_clk 92.7 ps slow (r24; r23 118.9 ps) | runs/lane_eco_2.rst, runs/top_route_9.rst |
-| clock slew | 60 ps | lane 20.7 ps at TT (sign-off) | runs/lane_eco_2.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.471% VDD, 0.539% VSS at 1.25x functional under the top's grid (VSS misses its 0.5% share)**, 0.040% and 0.039% shift (r26 lane; r20b's build 0.464% and 0.523%); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass), 2.32% VSS at lane 6 on r22 and r23 (failed 2%), 1.72% VDD and 1.79% VSS on r24, whose grid straddles each lane's centre line with an M7 pair (pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst, runs/top_route_10.rst, runs/top_route_12.rst |
-| four-state reset | no unknown control output | both levels' RTL pass (the top's with loads, stores, L1 and tag-controller answers, and core, control and double resets in mid-traffic; RTL of commit 1a9d12d); the routed lane netlist and the routed r24 and r23 top netlists passed the earlier bench without traffic | scripts/reset_sim, runs/lane_eco_2.rst, runs/top_route_12.rst |
+| phase shares | 20 to 30% of scan flops | 23.2, 26.2, 27.1, 23.5%, from the group sizes of the placed r29 top (203, 2,366, 2,978, 434) and the r29 lane's 8,297 flops | doc/integration.rst, runs/lane_route_7.rst |
+| skew | 80 ps lane, 100 ps top | lane 27.7 ps slow, 20.8 ps fast (r29 lane); top **169.9 ps** slow, 136.5 ps fast for clk across the top's four groups, ctl_clk 92.7 ps slow (r24; r23 118.9 ps) | runs/lane_route_7.rst, runs/top_route_9.rst |
+| clock slew | 60 ps | lane 21.0 ps at TT (r29, sign-off) | runs/lane_route_7.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.568% VDD, 0.499% VSS at 1.25x functional under the top's grid (VDD misses its 0.5% share)**, 0.042% and 0.041% shift (r29 lane; r26 0.471% and 0.539%); top (r20b) 1.618% VDD and 1.881% VSS at 1.25x functional, with the lane 2.083% and 2.404% over both levels, shift 0.728% and 0.784% (pass), where r14 read 4.291% and 9.089%; sign-off at 1x: lane 0.26% (pass), top 0.70% VDD and 0.74% VSS from the bumps (r20b, pass), 2.32% VSS at lane 6 on r22 and r23 (failed 2%), 1.72% VDD and 1.79% VSS on r24, whose grid straddles each lane's centre line with an M7 pair (pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_route_7.rst, runs/lane_eco_2.rst, runs/top_route_5.rst, runs/top_route_7.rst, runs/top_route_10.rst, runs/top_route_12.rst |
+| four-state reset | no unknown control output | both levels' RTL pass (the top's with loads, stores, L1 and tag-controller answers, and core, control and double resets in mid-traffic; RTL of commit 74bfa60); the r29 lane netlist passes; the routed r24 and r23 top netlists passed the earlier bench without traffic | scripts/reset_sim, runs/lane_eco_2.rst, runs/top_route_12.rst |
 
 ## Using the repository
 
@@ -178,36 +176,44 @@ only on the lines of earlier unfinished stores (lane ports `seq_lines*`,
 `seq_lane_lines*`), and a capability store's tag-changing elements take a
 spine token (`seq_token*`, `seq_lane_token*`, `seq_lane_quiet`) in place of
 lane order (`seq_turn` is gone). The lane gains 87 south-edge pins and
-about 3% of cells (Yosys, flat).
+about 3% of cells (Yosys, flat). At commit 74bfa60 the tag link's request
+queue loads the push bus into its head when a pop empties it and keeps the
+head's value for no pop as a kept net, its pushed kind is reset, and the
+response queue's counts are prepared for a taken and a refused offer, so
+that the tag controller's late ready, valid and kind reach only the last
+gates (runs/top_place_9.rst); the lane is unchanged.
 
 Closed: the specification, the review table with every finding's test or
 run (findings DR, R2, R3, M and L), both Murphi models under `make model`,
 the reference model with its tests, the full-size RTL of both levels, both
 benches with the rate figures, lane coverage and mutants, top coverage,
-the project's own checks with their failing cases, and the lane partition,
-routed, taken through two ECO rounds, streamed and signed off (SIGNOFF PASS
-on commit ef13a6c, runs/top_route_5.rst). The top's placement meets its
--62 ps target in run r16 (-18.0 ps).
+the project's own checks with their failing cases, and the lane partition
+of the current RTL, routed, taken through its ECO and threshold swap and
+streamed, with every sign-off check passing and the index-to-tag-bit goal
+open (SIGNOFF OPEN, run r29, runs/lane_route_7.rst; the frozen lane printed
+SIGNOFF PASS on commit ef13a6c, runs/top_route_5.rst). The top's placement
+meets its -62 ps target in run r29 (-44.8 ps).
 
 Open, each with its record in `runs/` and its row in `signoff/pending`:
 
-- The current RTL's lane (r28) misses setup by 11.4 ps at SS after its
-  threshold swap stopped at its round limit, and runs/signoff.csv still
-  holds the frozen lane's figures. The current RTL's top (r28) is placed,
-  with the worst path a scan output in functional mode (-224.2 ps), and not
-  yet routed. Run r27 (runs/top_route_15.rst)
-  laid out the top of commit c3a9287 on r26's lane. As routed it misses
-  setup by 93.9 ps at SS (136 endpoints, worst lane 2's tag request into the
-  tag link's stage 2), output setup by 4.3 ps, func hold by 96.6 ps on scan
-  inputs into SI pins, shift hold by 86.2 ps on functional ports into D
-  pins, and has 923 slew and 27 capacitance pins over and 8 router
-  violations. Its ECO stage reached setup -16.9 ps in its own session, but
-  its hold repair put hold buffers at the tag controller's data ports,
-  driving their whole wires, and sign-off reads setup -589.8 ps and 436 slew
-  pins through them. Further router rounds on the ECO's result
+- The current RTL's top (r29) is placed at -44.8 ps, its tree built at
+  -30.6 ps and its global route at -53.2 ps with no overflow
+  (runs/top_route_17.rst); its detailed routing, the ECO stage and its
+  further routing rounds (the rest of `make top-build`) were running at this
+  commit, and it has no sign-off run. The ECO's hold repair now times its
+  buffers on placement's estimates and repairs slew again after them; that
+  change has not yet been through routing and sign-off. Run r27
+  (runs/top_route_15.rst) laid out the top of commit c3a9287 on r26's lane.
+  As routed it misses setup by 93.9 ps at SS (136 endpoints, worst lane 2's
+  tag request into the tag link's stage 2), output setup by 4.3 ps, func
+  hold by 96.6 ps on scan inputs into SI pins, shift hold by 86.2 ps on
+  functional ports into D pins, and has 923 slew and 27 capacitance pins
+  over and 8 router violations. Its ECO stage reached setup -16.9 ps in its
+  own session, but its hold repair put hold buffers at the tag controller's
+  data ports, driving their whole wires, and sign-off reads setup -589.8 ps
+  and 436 slew pins through them. Further router rounds on the ECO's result
   (`make top-eco-route`) left no violation, and sign-off's routing check
-  passes on it. The ECO's hold repair needs to keep its buffers off long
-  nets before the next top run.
+  passes on it.
 - Strided stores of the loads' shape (stride 24, 1 KiB apart) run at 8.40
   elements per cycle against 16: each spans three lines and waits in E4 on
   the line set of the store before, although no two of their elements meet
@@ -225,10 +231,11 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
   `make lane-vt-swap` swaps cells to SLVT instead.
 
 - The lane's own IR check at 1.25 times the workload's load, under the top's
-  grid, reads 0.464% VDD and 0.523% VSS against the lane's 0.5% share;
-  sign-off's IR at 1x passes (0.26% against 0.4%). Both rest on
-  typical-only SRAM views and are estimates (runs/top_route_7.rst,
-  runs/lane_eco_2.rst).
+  grid, reads 0.568% VDD and 0.499% VSS on r29's lane against the lane's
+  0.5% share (runs/lane_route_7.rst; r20b's build 0.464% and 0.523%);
+  sign-off's IR at 1x passes (r29: 0.26% VSS and 0.26% VDD against 0.4%).
+  Both rest on typical-only SRAM views and are estimates
+  (runs/lane_route_7.rst, runs/top_route_7.rst).
 - The last routed top, r24 (runs/top_route_12.rst, runs/top_route_11.rst),
   has an M7 supply pair straddling every lane's centre line and three M9
   straps under every bump pad, which took sign-off's IR on VSS from 2.32%
