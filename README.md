@@ -61,7 +61,7 @@ estimates.
 | bench runs | all pass | all pass at each level (lane in r29's sign-off, top on the RTL of commit 74bfa60) | runs/lane_route_7.rst, runs/top_place_9.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% | `signoff run --only design,bench,coverage,mutants`, RTL of commit 1a9d12d |
 | lane mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) in control logic; the survivor 33 changes no port (slot 1's failing bit of a unit-stride capability element, whose request takes slot 0's values) | `signoff run --only design,bench,coverage,mutants` on the lane with the checks of commit 45012b7 |
-| top coverage and mutants | as the lane | lines 99.91%, branches 99.67%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic (survivors 18, a return buffer's write enable stuck at 1, and 21, the scan phase synchronizer's clock inverted, with no test yet) | `signoff run --only design,bench,coverage,mutants` on the top, RTL of commit 74bfa60 |
+| top coverage and mutants | as the lane | lines 99.91%, branches 99.67%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic; the survivors change no port that the specification defines: 18 holds a return buffer's write enable at 1, which writes the last write's word again each cycle, since the write's address and data registers keep it, and 21 clocks the scan reset synchronizer's first stage on the falling edge, which starts the phases one scan_clk cycle earlier, within the 16 cycles after `scan_mode` rises that doc/interface.rst leaves free | `signoff run --only design,bench,coverage,mutants` on the top, RTL of commit 74bfa60 |
 | lane cells | 21,000 planned (setting 42,000) | 58,697 at synthesis, 63,949 routed (r29) | runs/lane_route_7.rst |
 | top cells of its own | 17,000 planned (setting 34,000) | 29,790 at synthesis, 45,577 placed | runs/top_route_2.rst (r10) |
 | lane setup at SS, routed | WNS at least 0 | +2.8 ps (r29 lane of the current RTL after its ECO and threshold swap, sign-off); r28 -11.4 ps after ten swap rounds | runs/lane_route_7.rst, runs/lane_route_6.rst |
