@@ -111,3 +111,4 @@ top_place_29t,top,trial placement: request queue's kind and generation as well,-
 top_place_29,top,placement on r29's lane (RTL of 74bfa60),-44.8,-2665.5,6.8,,,7166,54515,top_place_9.rst
 top_route_29,top,global route after a tree whose setup repair removed placement's buffers (top29c),-82.5,-17378.8,-29.1,0,,,,top_route_17.rst
 top_route_29,top,global route after a tree that keeps placement's buffers (top29d),-53.2,-17317.7,-29.5,0,,,,top_route_17.rst
+top_route_29,top,routed (top29d; sign-off of the base variant: slack and electrical),-103.3,-25800,-15.8,,13,,,top_route_17.rst

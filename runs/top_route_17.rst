@@ -66,3 +66,51 @@ scan output path is among the worst twenty. The hold miss is a scan hop
 into ``u_seq.u_decode.address[58]``'s SI pin (-29.5 ps), which hold repair
 on the routed wires takes. Detailed routing and the ECO stages follow on
 top29d.
+
+Detailed routing
+----------------
+
+``make top-post-tree TOP_POST_PLACE_STEPS="do-5_2_route ..."`` at 13
+threads (beside a CI trial at low priority for its first hour): the
+router's rounds left 30,735, 5,739, 4,326, 144 and 13 violations in 92
+minutes, at 33 GB (r27: 25,249 to 8). The 13 lie on 8 signal nets, which
+``make top-eco-drc-nets`` hands to the ECO.
+
+As routed, sign-off's slack and electrical checks on the base variant
+(``signoff run signoff/vlsu.toml -D top=build/top29d -D variant=base -j 3
+--only parasitics,slack,electrical,routing``, build/signoff/vlsu_r29_base;
+its routing check had not finished at this commit)::
+
+    fail setup/func/SS: -0.10327 ns (at least 0), u_tag_link.lane_rsp_line[5]$_DFFE_PP_/QN to u_lane7/tag_rsp_line[5]; 917 of 19670 endpoints miss, by 25.8 ns in all
+    fail output_setup/func/SS: -0.0364 ns (at least 0), u_lane1/l1_req_valid[0] to l1_req_valid[2]; 30 of 4044 endpoints miss, by 0.2542 ns in all
+    fail hold/func/SS: -0.015808 ns (at least 0), scan_in[23] to u_seq.u_decode.address[58]$_DFFE_PP_/SI; 1 of 19670 endpoints miss
+    fail hold/func/FF: -0.0005 ns (at least 0), u_clocks.u_core_reset.u_second/QN to u_tag_link.tc_req_gen$_SDFF_PN0_/D; 1 of 19670 endpoints miss
+    fail hold/shift/FF: -0.12623 ns (at least 0), l1_req_ready[1] to u_lane0/l1_req_ready[1]; 2449 of 19670 endpoints miss, by 101.6 ns in all
+    fail slew/func/SS: 1136 pins over; worst output6585/A 0.599 ns (at most 0.32)
+    fail capacitance/func/SS: 41 pins over; worst place35412/Y 112.9 fF (at most 92.16)
+
+Against r27 as routed (-93.9 ps on 136 endpoints, func hold -96.6 ps on
+scan inputs), setup is 9 ps worse on many more endpoints, while the func
+hold misses are gone but for one scan input and one reset path of 0.5 ps.
+Shift hold of the functional ports into the lanes' and the top's D pins
+stays the largest miss (pending row ``vlsu:slack:hold/*``).
+
+The ECO stage
+-------------
+
+``make top-eco`` at 12 threads on sign-off's extraction of the routed top
+(its own session's figures)::
+
+    Top ECO, as routed: setup -103.3 ps, hold -26.8 ps, TNS -24727.6 ps
+    Top ECO, after slew repair: setup -99.8 ps, hold -26.8 ps, TNS -21540.3 ps
+    Top ECO, after setup repair: setup -49.8 ps, hold -26.8 ps, TNS -332.9 ps
+    Top ECO, on placement's estimates: setup -36.4 ps, hold -13.3 ps, TNS -1071.9 ps
+    Top ECO, after hold repair: setup -36.4 ps, hold 5.8 ps, TNS -1071.9 ps
+    Top ECO, after the second slew repair: setup -36.4 ps, hold 5.8 ps, TNS -1071.9 ps
+    Top ECO: 24925 nets on 1303 changed cells and 18599 cells beside them
+
+The setup repair stopped at its bound of 300 moves with -49.8 ps left. The
+24,927 nets to route again were in the router at this commit; the further
+routing rounds (``make top-eco-route``) and a whole sign-off run of the eco
+variant are chained after it in the same build folder, and their results
+are not part of this record.

@@ -9,17 +9,18 @@ hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
 ![Routed lane partition, run r29 (current RTL) after its ECO and threshold swap](runs/lane_route.png)
 
-![Top, run r27 as routed (RTL of c3a9287), M8 and M9 straps not drawn](runs/top_route.png)
+![Top, run r29 as routed before its ECO (current RTL), M8 and M9 straps not drawn](runs/top_route.png)
 
 The design is **not signed off**. The lane of the current RTL, run r29
 (runs/lane_route_7.rst), prints SIGNOFF OPEN in a whole sign-off run: 28
 checks pass, slack, DRC, LVS, IR, clocks, gate-level
 simulation, coverage and mutants among them, and the index-to-tag-bit goal
 is open (14 cycles against 6). The top of the current RTL, run r29, is
-placed on that lane, its tree built and its hold repaired, and globally
-routed with no overflow at -53.2 ps of setup (runs/top_place_9.rst,
-runs/top_route_17.rst). Its detailed routing and ECO stages had not
-finished at this commit, so the top has no sign-off run on this RTL.
+placed on that lane, its tree built and its hold repaired, globally
+routed with no overflow at -53.2 ps of setup and routed in detail, where
+sign-off reads -103.3 ps (runs/top_place_9.rst, runs/top_route_17.rst). Its
+ECO stage had not finished at this commit, so the top has no whole sign-off
+run on this RTL.
 
 Since the last routed top (r27, RTL of commit c3a9287) the RTL changed for
 failing bench checks and for the top's timing (Status below): the reset
@@ -74,7 +75,7 @@ estimates.
 | lane utilization | 53% | 57.5% of the core, 142.722 x 142.830 um die (r29) | runs/lane_route_7.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r29 lane, sign-off) | runs/lane_route_7.rst |
 | top global route | no overflow | 0 (r29, r27, r24 and r23); 135 in r26, 6 in r22, 749 in r14 | runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
-| top setup at SS, routed | WNS at least 0 | **-93.9 ps** (r27, sign-off, 136 endpoints, as routed; r26 -334.5 ps, r25 -99.4 ps) | runs/top_route_15.rst, runs/top_route_14.rst |
+| top setup at SS, routed | WNS at least 0 | **-103.3 ps** (r29, sign-off, 917 endpoints, as routed before its ECO; r27 -93.9 ps, r26 -334.5 ps) | runs/top_route_17.rst, runs/top_route_15.rst |
 | SLVT share | at most 25% of cells | lane 11.8% (r29, routed); top 6.9% routed (r24), 5.9% placed (r29) | runs/lane_route_7.rst, runs/top_route_12.rst, runs/top_place_9.rst |
 | hold buffers | under 8% of cell area | lane 4.97% (r29 lane, own check); top 5.45% after the tree (r27), 11.71% (r26), 8.57% routed (r24) | runs/lane_route_7.rst, runs/top_route_15.rst, runs/top_route_12.rst |
 | scan chains | at most 250 flops | lane 36, longest 231 (r29); top 24, longest 250, three of them crossing from one clock group to the next through a lockup latch (r29, placed) | runs/lane_route_7.rst, doc/integration.rst |
@@ -198,9 +199,13 @@ Open, each with its record in `runs/` and its row in `signoff/pending`:
 
 - The current RTL's top (r29) is placed at -44.8 ps, its tree built at
   -30.6 ps and its global route at -53.2 ps with no overflow
-  (runs/top_route_17.rst); its detailed routing, the ECO stage and its
-  further routing rounds (the rest of `make top-build`) were running at this
-  commit, and it has no sign-off run. The ECO's hold repair now times its
+  (runs/top_route_17.rst). Routed (13 router violations), sign-off's slack
+  and electrical checks read setup -103.3 ps at SS on 917 endpoints, output
+  setup -36.4 ps, func hold -15.8 ps on one scan input, shift hold -126.2
+  ps on 2,449 functional ports into D pins, and 1,136 slew and 41
+  capacitance pins over. The ECO stage reached -36.4 ps of setup and +5.8
+  ps of hold in its own session; its routing, further routing rounds and a
+  whole sign-off run of the result were running at this commit. The ECO's hold repair now times its
   buffers on placement's estimates and repairs slew again after them; that
   change has not yet been through routing and sign-off. Run r27
   (runs/top_route_15.rst) laid out the top of commit c3a9287 on r26's lane.
