@@ -79,7 +79,7 @@ minutes, at 33 GB (r27: 25,249 to 8). The 13 lie on 8 signal nets, which
 As routed, sign-off's slack and electrical checks on the base variant
 (``signoff run signoff/vlsu.toml -D top=build/top29d -D variant=base -j 3
 --only parasitics,slack,electrical,routing``, build/signoff/vlsu_r29_base;
-its routing check had not finished at this commit)::
+its routing check was stopped, below)::
 
     fail setup/func/SS: -0.10327 ns (at least 0), u_tag_link.lane_rsp_line[5]$_DFFE_PP_/QN to u_lane7/tag_rsp_line[5]; 917 of 19670 endpoints miss, by 25.8 ns in all
     fail output_setup/func/SS: -0.0364 ns (at least 0), u_lane1/l1_req_valid[0] to l1_req_valid[2]; 30 of 4044 endpoints miss, by 0.2542 ns in all
@@ -110,7 +110,9 @@ The ECO stage
     Top ECO: 24925 nets on 1303 changed cells and 18599 cells beside them
 
 The setup repair stopped at its bound of 300 moves with -49.8 ps left. The
-24,927 nets to route again were in the router at this commit; the further
-routing rounds (``make top-eco-route``) and a whole sign-off run of the eco
-variant are chained after it in the same build folder, and their results
-are not part of this record.
+router then took the 24,927 nets, and the kernel killed it for memory 23
+minutes in (34 GB, beside the sign-off run above, whose routing check was
+stopped for it). The stage was started again alone; it, the further routing
+rounds (``make top-eco-route``) and a whole sign-off run of the eco variant
+are chained in the same build folder, and their results are not part of
+this record. The routing check of the base variant did not finish.
