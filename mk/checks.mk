@@ -18,6 +18,27 @@ SCAN_SHIFT = python3 scripts/scan_shift/scan_shift.py
 
 .PHONY: reset-sim reset-sim-netlist reset-sim-case scan-shift scan-shift-case
 
+# Show from a netlist that no register takes a scan input in functional mode
+# The top's functional constraints take the scan inputs' paths as false
+# (flow/top/func.sdc); this holds the netlist to the reason given there.
+SCAN_INPUTS = python3 scripts/scan_shift/scan_inputs.py
+.PHONY: scan-inputs scan-inputs-case
+scan-inputs:
+	$(SCAN_INPUTS) --netlist $(NETLIST)
+
+# Show that the check fails on a scan input that reaches a D pin, and only there
+scan-inputs-case:
+	@echo "scan inputs case: scan_in[1] reaches a D pin"
+	@mkdir -p $(SIMS_BUILD)
+	@$(SCAN_INPUTS) --netlist tests/cases/scan_input_to_d.v > $(SIMS_BUILD)/scan_inputs_case.out 2>&1; \
+	status=$$?; cat $(SIMS_BUILD)/scan_inputs_case.out; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL scan inputs vlsu: 1 problems$$' $(SIMS_BUILD)/scan_inputs_case.out && \
+	   grep -q 'scan_in\[1\] reaches stray (SDFHx1_ASAP7_75t_R) pin D' $(SIMS_BUILD)/scan_inputs_case.out; then \
+	  echo "scan inputs case: the check failed on the D pin alone, as it must"; \
+	else \
+	  echo "scan inputs case: the check did not fail on the D pin alone"; false; \
+	fi
+
 # Run both levels' RTL, and fail if either fails
 reset-sim:
 	@status=0; \

@@ -83,6 +83,7 @@ ci-reset-sim:
 # The own checks' failing cases that need no layout
 ci-own-cases:
 	$(call ci_step,own-cases,$(MAKE) --no-print-directory reset-sim-case SIMS_BUILD=$(CI_DIR)/sims && \
+	  $(MAKE) --no-print-directory scan-inputs-case SIMS_BUILD=$(CI_DIR)/sims && \
 	  $(MAKE) --no-print-directory layout-case-utilization layout-case-slvt layout-case-hold layout-case-scan layout-case-ir-grid layout-case-drc-macros \
 	  LAYOUT_OUT=$(CI_DIR)/layout)
 

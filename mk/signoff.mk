@@ -15,6 +15,7 @@ signoff-lane: lane-views
 	$(MAKE) --no-print-directory layout-lane || status=1; \
 	$(MAKE) --no-print-directory reset-sim-netlist LEVEL=lane || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=lane || status=1; \
+	$(MAKE) --no-print-directory scan-inputs LEVEL=lane || status=1; \
 	echo "signoff: lane checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
 
 # The top is built to its eco variant, whose database the hand-off comes from
@@ -25,4 +26,5 @@ signoff-top: lane-views
 	$(MAKE) --no-print-directory layout-top || status=1; \
 	$(MAKE) --no-print-directory reset-sim-netlist LEVEL=top || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=top || status=1; \
+	$(MAKE) --no-print-directory scan-inputs LEVEL=top || status=1; \
 	echo "signoff: top checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status

@@ -176,7 +176,7 @@ top-base-parasitics:
 
 top-eco:
 	$(TOP_ECO_ORFS) ECO_PARASITICS=$(abspath $(TOP_ECO_PARASITICS)) ECO_SETUP=$(TOP_ECO_SETUP) \
-	  ECO_INPUT_ODB=$(TOP_ECO_INPUT_ODB) ECO_EXTRA_NETS=$(TOP_ECO_EXTRA_NETS) \
+	  ECO_INPUT_ODB=$(TOP_ECO_INPUT_ODB) ECO_EXTRA_NETS=$(TOP_ECO_EXTRA_NETS) ECO_CHANGED_INSTS=$(TOP_ECO_CHANGED_INSTS) \
 	  ECO_HOLD=$(TOP_ECO_HOLD) ECO_REROUTE_ALL=$(TOP_ECO_REROUTE_ALL) ECO_ROUTE_ARGS='$(TOP_ECO_ROUTE_ARGS)' run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
@@ -201,6 +201,25 @@ top-eco-drc-nets:
 	@echo "top: $$(wc -l < $(TOP_WORK)/eco_drc_nets.txt) nets in the router's violations"
 TOP_ECO_INPUT_ODB ?=
 TOP_ECO_EXTRA_NETS ?=
+TOP_ECO_CHANGED_INSTS ?=
+
+# Repair shift-mode hold on the routed top, ahead of the ECO
+# A fast-corner session on sign-off's extraction of the base variant
+# (flow/top/shift_hold.tcl) buffers the scan inputs whose shift hold is
+# missed; the ECO then reads its database (TOP_ECO_INPUT_ODB) and legalizes
+# and routes the cells it lists (TOP_ECO_CHANGED_INSTS).
+TOP_SHIFT_HOLD_OUT = $(TOP_WORK)/results/asap7/vlsu/base/6_0_shift_hold.odb
+TOP_SHIFT_HOLD_INSTS = $(TOP_WORK)/shift_hold_insts.txt
+TOP_SHIFT_HOLD_MARGIN_PS ?= 15
+TOP_SHIFT_HOLD_CELL ?= HB4xp67_ASAP7_75t_R
+TOP_SHIFT_HOLD_CELL_PS ?= 35
+.PHONY: top-shift-hold
+top-shift-hold:
+	$(TOP_ORFS) SHIFT_HOLD_ODB_IN=$(TOP_RESULTS)/6_final.odb SHIFT_HOLD_SPEF=$(abspath $(TOP_ECO_PARASITICS))/FF.spef \
+	  SHIFT_HOLD_MARGIN_PS=$(TOP_SHIFT_HOLD_MARGIN_PS) SHIFT_HOLD_CELL=$(TOP_SHIFT_HOLD_CELL) \
+	  SHIFT_HOLD_CELL_PS=$(TOP_SHIFT_HOLD_CELL_PS) SHIFT_HOLD_INSTS=$(TOP_SHIFT_HOLD_INSTS) \
+	  SHIFT_HOLD_ODB_OUT=$(TOP_SHIFT_HOLD_OUT) RUN_SCRIPT=$(CURDIR)/flow/top/shift_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_0_shift_hold run
 
 # Balance the scan phases and trim the functional tree's skew
 # Both stages run after the tree, before hold repair and routing, on
@@ -290,5 +309,7 @@ top-build:
 	  TOP_POST_PLACE_STEPS="do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
 	$(TOP_BUILD) top-eco-drc-nets
 	$(TOP_BUILD) top-base-parasitics TOP_CORES=$(TOP_TREE_CORES)
-	$(TOP_BUILD) top-eco TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_EXTRA_NETS=$(TOP_WORK)/eco_drc_nets.txt
+	$(TOP_BUILD) top-shift-hold TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES)
+	$(TOP_BUILD) top-eco TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_EXTRA_NETS=$(TOP_WORK)/eco_drc_nets.txt \
+	  TOP_ECO_INPUT_ODB=$(TOP_SHIFT_HOLD_OUT) TOP_ECO_CHANGED_INSTS=$(TOP_SHIFT_HOLD_INSTS)
 	$(TOP_BUILD) top-eco-route TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES)

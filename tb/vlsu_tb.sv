@@ -59,6 +59,23 @@ module vlsu_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // Scan inputs in functional mode
+  // scan_en stays at 0, so no register may take a scan input: every scan
+  // input gets a new pseudo-random bit at each falling clk edge, from a
+  // generator of its own that leaves the bench's random sequence alone. On a
+  // netlist the checks then pass only if no scan input reaches a register,
+  // as the functional mode's false path from the scan inputs states
+  // (flow/top/func.sdc).
+  logic [63:0] scan_random = 64'h9e37_79b9_7f4a_7c15;
+  always @(negedge clk) begin
+    if (!scan_en) begin
+      for (int bit_index = 0; bit_index < SCAN_CHAINS; bit_index++) begin
+        scan_random = {scan_random[62:0], scan_random[63] ^ scan_random[62] ^ scan_random[60] ^ scan_random[59]};
+        scan_in[bit_index] <= scan_random[0];
+      end
+    end
+  end
+
   logic iss_valid = 1'b0;
   logic iss_ready;
   logic [1:0] iss_kind = '0;

@@ -50,8 +50,24 @@ eco_report "as routed"
 # (ECO_INPUT_ODB), their cells count as changed, so that the nets of their
 # neighbours are routed again too. Cells they placed before routing are
 # routed already.
+# A stage that lists its new and resized cells (ECO_CHANGED_INSTS, such as
+# the shift hold repair, flow/top/shift_hold.tcl) has those alone count as
+# changed.
 set before [eco::record $block]
-if {[info exists ::env(ECO_INPUT_ODB)] && $::env(ECO_INPUT_ODB) ne ""} {
+if {[info exists ::env(ECO_CHANGED_INSTS)] && $::env(ECO_CHANGED_INSTS) ne ""} {
+  set stream [open $::env(ECO_CHANGED_INSTS) r]
+  set listed 0
+  foreach name [split [string trim [read $stream]] \n] {
+    if {$name eq ""} continue
+    if {![dict exists $before $name]} {
+      utl::error FLW 943 "Top ECO: instance $name of $::env(ECO_CHANGED_INSTS) is not in the database"
+    }
+    dict unset before $name
+    incr listed
+  }
+  close $stream
+  puts "Top ECO: $listed instances of the earlier stage count as changed"
+} elseif {[info exists ::env(ECO_INPUT_ODB)] && $::env(ECO_INPUT_ODB) ne ""} {
   foreach pattern {phase_delay_* skew_trim_* *_far} {
     foreach name [dict keys $before $pattern] {
       dict unset before $name

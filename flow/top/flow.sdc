@@ -16,3 +16,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # the top took the whole of the clock tree's setup repair: 6,007 endpoints,
 # worst -416 ps at an SE pin (run r13's first clock tree stage).
 set_false_path -setup -from [get_ports scan_en]
+
+# No setup from the scan inputs in the flow
+# Functional mode holds scan_en at 0 and sign-off takes the scan inputs'
+# paths as false there (flow/top/func.sdc); in shift they have 20 ns phases.
+# The flow keeps them for hold repair only: their setup against clk stopped
+# r29's first ECO setup repair at -49.8 ps on lane 4's scan_in[22].
+set_false_path -setup -from [get_ports scan_in*]

@@ -78,6 +78,24 @@ if {[info exists ::scan_free]} {
     port_budget $core {scan_en scan_mode} 625
 }
 
+# No register takes a scan input in functional mode
+# With scan_en held at 0, every scan flop's multiplexer selects its
+# functional input, and each scan input port reaches only chain heads' SI
+# pins, at the top or inside a lane behind its scan_in pin. Its paths are
+# false in this mode: r29's routed top read setup -55.0 ps at SS from
+# scan_in[190] into lane 4's scan_in[22] and hold -15.8 ps at SS from
+# scan_in[23], neither of which can change a register. Proof on each
+# level's final netlist (make scan-inputs, scripts/scan_shift/scan_inputs.py):
+# the scan inputs reach, through buffers alone, only SI pins and the lanes'
+# scan_in pins, and every scan flop's SE pin hangs on scan_en. Assertion: the
+# top bench (tb/vlsu_tb.sv) drives every scan input with new pseudo-random
+# bits on each falling clk edge while scan_en is 0, and its checks must still
+# pass on the netlists. The flow's constraints (flow/top/flow.sdc) keep these
+# paths for hold repair, since they are the shift paths there.
+if {![info exists ::scan_free]} {
+    set_false_path -from [get_ports scan_in*]
+}
+
 # Asynchronous resets
 # Both resets assert asynchronously and are released through synchronizers
 # on clk, so they are bounded to one clk period with no hold check.

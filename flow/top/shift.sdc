@@ -78,3 +78,17 @@ phase_budget $phase_of $references clk_div_phase 625
 # leaves 2 ns outside. The phases reach their registers 0.5 to 0.7 ns later
 # than scan_clk reaches the phase generator's own registers.
 phase_budget $phase_of $references {scan_in* scan_out*} 2000
+
+# No register takes a functional input in shift
+# With scan_en held at 1, every scan flop's multiplexer selects its scan
+# input, so a functional input's paths to D pins (in the lanes too, behind
+# their pins) end in no capture. Their hold in this mode is false: r29's
+# routed top read -126.2 ps at FF on 2,449 such endpoints, all functional
+# inputs into lane pins, since each lane's model takes its hold from the
+# functional mode. Assertion: the scan shift bench
+# (scripts/scan_shift/vlsu_shift_tb.sv) leaves every functional input
+# floating, so unknown in the netlist, and requires each chain bit to come
+# out as a known 0 or 1 as predicted; a functional input that reached a
+# captured value would turn it unknown. The path from each input is false
+# in this mode only; scan inputs, the resets and the scan pins stay timed.
+set_false_path -from [get_ports -filter "direction == input" {iss_* vrf_* l1_* tc_* ctl_aw* ctl_w* ctl_b* ctl_ar* ctl_r*}]
