@@ -146,6 +146,28 @@ each chain's flops in order to ``scan_chains.txt`` beside its placed
 database. Lane ``l``'s 36 chains are the lane's own, on ``scan_in`` and
 ``scan_out`` bits 24 + 36l to 24 + 36l + 35.
 
+Timing exceptions at the top
+----------------------------
+
+The top's sign-off constraints (``flow/top/func.sdc``, ``flow/top/shift.sdc``)
+take two groups of paths as false, each in one mode only:
+
+- In functional mode, ``scan_en`` is held at 0, so no register takes a scan
+  input: the paths from ``scan_in`` are false. On every final netlist
+  ``make scan-inputs`` shows that the scan inputs reach only SI pins and
+  the lanes' ``scan_in`` pins, through buffers alone, and that every scan
+  flop's SE pin hangs on ``scan_en``; the top bench drives the scan inputs
+  with pseudo-random bits while ``scan_en`` is 0. An integrator need not
+  time ``scan_in`` against ``clk``.
+- In shift mode, ``scan_en`` is held at 1, so no register takes a
+  functional input: the paths from the functional inputs (``iss_*``,
+  ``vrf_*``, ``l1_*``, ``tc_*`` and the AXI4-Lite inputs) are false. The
+  scan shift simulation leaves every functional input floating and needs
+  each chain bit to come out known and as predicted.
+
+The resets are bounded to one ``clk`` period with no hold check, as
+asynchronous inputs released through synchronizers.
+
 Power
 -----
 

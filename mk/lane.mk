@@ -62,7 +62,7 @@ LANE_SWAP_PARASITICS ?= build/signoff/vlsu_lane_eco_parasitics/parasitics
 lane-vt-swap:
 	signoff run signoff/vlsu_lane.toml -D variant=eco -j $(LANE_THREADS) --only parasitics \
 	  --out $(patsubst %/parasitics,%,$(LANE_SWAP_PARASITICS))
-	$(LANE_ECO_FLOW) SWAP_PARASITICS=$(abspath $(LANE_SWAP_PARASITICS)) run RUN_SCRIPT=$(CURDIR)/flow/lane/vt_swap.tcl \
+	$(LANE_ECO_FLOW) SWAP_PARASITICS=$(abspath $(LANE_SWAP_PARASITICS)) run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl \
 	  RUN_LOG_NAME_STEM=6_0_vt_swap
 	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 

@@ -190,6 +190,20 @@ top-eco-route:
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
+# Swap the slowest cell of each path short of setup to its SLVT twin
+# The routed ECO result is timed on sign-off's extraction of it in
+# functional mode (flow/vt_swap.tcl, as the lane's); a swap keeps footprint
+# and pins, so only the final database and GDS are written again. A swapped
+# cell that then sits on a hold miss gets its old master back.
+TOP_SWAP_PARASITICS ?= $(TOP_WORK)/signoff_eco_parasitics/parasitics
+.PHONY: top-vt-swap
+top-vt-swap:
+	signoff run signoff/vlsu.toml -D top=$(TOP_WORK) -D variant=eco -j $(TOP_CORES) --only parasitics \
+	  --out $(patsubst %/parasitics,%,$(TOP_SWAP_PARASITICS))
+	$(TOP_ECO_ORFS) SWAP_LEVEL=top SWAP_HOLD_BACK=1 SWAP_PARASITICS=$(abspath $(TOP_SWAP_PARASITICS)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
 # List the signal nets in the router's last violations
 # Passed as TOP_ECO_EXTRA_NETS, they lose their wires in the ECO and are
 # routed again with the changed nets, since the incremental route leaves
@@ -313,3 +327,4 @@ top-build:
 	$(TOP_BUILD) top-eco TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES) TOP_ECO_EXTRA_NETS=$(TOP_WORK)/eco_drc_nets.txt \
 	  TOP_ECO_INPUT_ODB=$(TOP_SHIFT_HOLD_OUT) TOP_ECO_CHANGED_INSTS=$(TOP_SHIFT_HOLD_INSTS)
 	$(TOP_BUILD) top-eco-route TOP_LANE_FINAL=1 TOP_CORES=$(TOP_ECO_CORES)
+	$(TOP_BUILD) top-vt-swap TOP_LANE_FINAL=1 TOP_CORES=$(TOP_TREE_CORES)
