@@ -98,6 +98,15 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# Lockup latches of the scan chains
+# A chain that passes from one clock group to the next gets a DLLx1 on the
+# clock of the group it leaves (doc/integration.rst, Scan chains), as the
+# requirements' scan paragraph asks where a chain crosses between phases.
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "lockup latches where a scan chain crosses from one clock group's phase to the next"
+
 # Constant and unread ports
 [[allow]]
 what = "constant_output"
@@ -131,6 +140,18 @@ scheme = "reset"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously"
+
+# Scan inputs in functional mode
+# The functional constraints take the scan inputs' paths as false
+# (flow/top/func.sdc), so the check reads them as asynchronous inputs into
+# the lanes' scan_in pins. With scan_en at 0 no register takes them: inside
+# each lane they reach only SI pins (make scan-inputs on both netlists).
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan inputs, which reach only SI pins, and scan_en holds every scan flop on its functional input in this mode"
 
 # Sustained capability gather
 # The SRAMs sit inside the lanes, and each lane counts with its own run's
