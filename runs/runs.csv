@@ -112,3 +112,6 @@ top_place_29,top,placement on r29's lane (RTL of 74bfa60),-44.8,-2665.5,6.8,,,71
 top_route_29,top,global route after a tree whose setup repair removed placement's buffers (top29c),-82.5,-17378.8,-29.1,0,,,,top_route_17.rst
 top_route_29,top,global route after a tree that keeps placement's buffers (top29d),-53.2,-17317.7,-29.5,0,,,,top_route_17.rst
 top_route_29,top,routed (top29d; sign-off of the base variant: slack and electrical),-103.3,-25800,-15.8,,13,,,top_route_17.rst
+top_route_29,top,shift hold stage on the routed base variant (one FF session; hold in shift),,,2.7,,,,,top_route_18.rst
+top_route_29,top,ECO on sign-off's extraction (own session after its setup repair),-24.6,-222.5,-26.8,,7,,,top_route_18.rst
+top_route_29,top,eco variant after the threshold swap (sign-off: slack and electrical; router violations),-42.7,-2214,-2.4,,7,7841.7,60088,top_route_18.rst

@@ -1,22 +1,22 @@
 name,figure,value
 vlsu,bench_gather_end_ns,2170
 vlsu,bench_gather_start_ns,1652.5
-vlsu,bench_indexed_elements_per_cycle,6.57
-vlsu,bench_strided_elements_per_cycle,6.57
+vlsu,bench_indexed_elements_per_cycle,16
+vlsu,bench_strided_elements_per_cycle,8.4
 vlsu,bench_unit_stride_bytes_per_cycle,128
-vlsu,cell_area_um2,6456.64
-vlsu,core_area_um2,286131
-vlsu,die_area_um2,287709
-vlsu,excepted_endpoints,56
-vlsu,exceptions,10
-vlsu,hold_slack_ns,-0.157048
+vlsu,cell_area_um2,7841.71
+vlsu,core_area_um2,290967
+vlsu,die_area_um2,292561
+vlsu,excepted_endpoints,4718
+vlsu,exceptions,12
+vlsu,hold_slack_ns,-0.002366
 vlsu,max_delays_ns,1.25
 vlsu,period_ns,1.25
-vlsu,power_mw,498.363
-vlsu,setup_slack_ns,-0.216683
-vlsu,synth_cells,31594
-vlsu,timed_endpoints,43570
-vlsu,wire_length_um,1.99093e+06
+vlsu,power_mw,505.479
+vlsu,setup_slack_ns,-0.042693
+vlsu,synth_cells,40266
+vlsu,timed_endpoints,43824
+vlsu,wire_length_um,2.30991e+06
 vlsu_lane,bench_gather_end_ns,774
 vlsu_lane,bench_gather_start_ns,293
 vlsu_lane,bench_index_check_cycles,14
