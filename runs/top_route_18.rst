@@ -179,7 +179,12 @@ skew, shift                     the top's own groups 15.1 to 88.2 ps SS and
 flat timing, func               fast setup +20.1 ps (pass), fast hold -13.4 ps
                                 on 7 endpoints (fail); slow setup -462.1 ps
                                 on 1,949 endpoints (fail), slow hold +2.8 ps
-flat timing shift, IR 1.25x     not finished at this record's commit
+flat timing, shift              setup met at both corners (+2,823.1 ps SS);
+                                hold -1.3 ps at SS on 1 endpoint and -14.0
+                                ps at FF on 10 (fail)
+IR drop at 1.25 times           not finished at this record's commit: its
+                                workload simulation of both netlists was
+                                still being built after 20 minutes
 ==============================  =============================================
 
 Flat timing disagrees with sign-off's timing through the lanes' models by

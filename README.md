@@ -191,7 +191,8 @@ row in `signoff/pending`:
   -462.1 ps at SS on 1,949 endpoints, against sign-off's -42.7 ps on the
   lanes' models: its worst path enters lane 0 through an input hold buffer
   that takes 1,177 ps with its wire, and which of the two is right has not
-  been traced.
+  been traced. Flat hold misses by up to 13.4 ps in func and 14.0 ps in
+  shift at FF.
 - Strided stores of the loads' shape (stride 24, 1 KiB apart) run at 8.40
   elements per cycle against 16: each spans three lines and waits in E4 on
   the line set of the store before, although no two of their elements meet
