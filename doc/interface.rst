@@ -584,7 +584,15 @@ may still be running.
 * A data store that clears a tag sends its L1 write only after the tag write
   is acknowledged. A capability store that sets a tag sends the tag write only
   after the L1 acknowledges its data. A lane has at most one tag write
-  outstanding, and its elements that read tags wait until it is acknowledged.
+  outstanding, and its elements that read tags in E4 wait until it is
+  acknowledged. A replayed capability pair waits only for an outstanding tag
+  write of its lane that covers its own granule; it does not wait for a
+  lane's tag write of another granule, which may itself wait for the
+  acknowledgement of a store's data behind the L1 entry that the replay
+  holds. A store that can share a granule with an earlier load waits until
+  that load is complete in every lane, and a capability load until every
+  earlier capability store that can share a granule with it is, so every
+  tag write that a replayed pair must see is of its own granule.
 * Two slots of a lane on one tag bank and different lines conflict, and the
   younger element waits one cycle. Two slots on the same line share one read.
 * A fill that waits for its bank's SRAM port holds later responses behind it.

@@ -787,9 +787,16 @@ module lane_access
   logic              replay_offer;
   logic              replay_accept;
 
+  // A replay waits only for a pending tag write of its own granule. Every tag
+  // write that its element must see is of such a granule, and a pending write
+  // of another granule may itself wait for a data acknowledgement behind the
+  // entry that the replay holds.
+  logic              replay_write_wait;
+
+  assign replay_write_wait = write_pending && write_line == replay_address[48:6] && write_mask[replay_address[5:0]];
   assign replay_recent = recent_valid && recent_line == replay_address[48:6];
   assign replay_take = replay_valid && !replay_active;
-  assign replay_miss = replay_active && !replay_looked && !replay_recent && !write_pending;
+  assign replay_miss = replay_active && !replay_looked && !replay_recent && !replay_write_wait;
 
   // Clear with the port reset, since an offered replay drives l1_req_valid
   always_ff @(posedge clk) begin
@@ -803,7 +810,7 @@ module lane_access
       replay_active <= 1'b0;
     end else if (invalidate_seen && response_line == replay_address[48:6]) begin
       replay_looked <= 1'b0;
-    end else if (replay_active && !replay_looked && replay_recent && !write_pending) begin
+    end else if (replay_active && !replay_looked && replay_recent && !replay_write_wait) begin
       replay_looked <= 1'b1;
     end
   end
@@ -940,7 +947,7 @@ module lane_access
   // A replay must not queue behind a head that waits for an entry, because
   // that entry may be the held one. So new heads take no entry while a replay
   // waits, and the replay goes out once neither head holds an entry.
-  assign replay_wanted = replay_active && replay_looked && !write_pending && !invalidate_seen;
+  assign replay_wanted = replay_active && replay_looked && !replay_write_wait && !invalidate_seen;
   assign replay_hold = replay_wanted || replay_offered;
   assign replay_offer = replay_offered ||
                         (replay_wanted && !(port_valid[0] && port_bound[0]) && !(port_valid[1] && port_bound[1]));

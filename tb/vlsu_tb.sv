@@ -2143,6 +2143,43 @@ module vlsu_tb;
     rate = window_rate();
   endtask
 
+  function automatic int add_capability_unit(bit store, int vl, logic [63:0] address, int cap, logic [63:0] tags);
+    op_t op = blank_op();
+    op.kind = KIND_UNIT;
+    op.store = store;
+    op.cap_elem = 1;
+    op.vl = vl;
+    op.cap = cap;
+    op.address = address;
+    op.tag_pattern = tags;
+    return add_op(op);
+  endfunction
+
+  // Indexed capability stores of 64 untagged elements over the 16 lines of a
+  // 16 KiB region: element j of store k on line j mod 16, granule
+  // 4 * (j / 16) + 16 * (k mod 4), so that no granule is written by two
+  // stores in a row
+  task automatic capability_spread_rate(int count, logic [63:0] region, output real rate);
+    clear_rate();
+    rate_kind = 5;
+    measuring = 1;
+    for (int k = 0; k < count; k++) begin
+      op_t op = blank_op();
+      int n;
+      op.kind = KIND_INDEXED;
+      op.store = 1;
+      op.cap_elem = 1;
+      op.vl = 64;
+      n = add_op(op);
+      for (int j = 0; j < 64; j++)
+        index_override[longint'(n) * 2048 + longint'(j)] =
+          region + 64'(j % 16) * 64'h400 + 64'(4 * (j / 16) + 16 * (k % 4)) * 16 - DATA_BASE;
+    end
+    wait_idle();
+    measuring = 0;
+    rate = window_rate();
+  endtask
+
   // Stores of one shape at L1 latencies 2 to 4, the lowest rate
   task automatic lowest_store_rate(int shape, logic [63:0] region, output real rate);
     rate = 1.0e9;
@@ -2152,7 +2189,9 @@ module vlsu_tb;
       case (shape)
         0: scatter_rate(0, 32, region, measured);
         1: stream_rate(KIND_STRIDED, 1, 32, region, 64'd8, 4, measured);
-        default: scatter_rate(1, 32, region, measured);
+        2: scatter_rate(1, 32, region, measured);
+        3: stream_rate(KIND_STRIDED, 1, 32, region, 64'd24, 4, measured);
+        default: capability_spread_rate(32, region, measured);
       endcase
       $display("  shape %0d at L1 latency %0d: %0.2f per cycle", shape, latency, measured);
       if (measured < rate) rate = measured;
@@ -2184,6 +2223,8 @@ module vlsu_tb;
     real line_scatter_rate;
     real line_stride_rate;
     real capability_line_store_rate;
+    real spread_stride_rate;
+    real capability_spread_store_rate;
     realtime gather_start;
     realtime gather_end;
     longint misses_before;
@@ -2254,6 +2295,9 @@ module vlsu_tb;
     // Stores of 1 KiB each, store k on line k mod 8, at latencies 2 to 4
     lowest_store_rate(0, DATA_BASE + 64'h76000, line_scatter_rate);
     lowest_store_rate(1, DATA_BASE + 64'h74000, line_stride_rate);
+
+    // Stores of the loads' strided shape, 1 KiB apart, at latencies 2 to 4
+    lowest_store_rate(3, DATA_BASE + 64'h78000, spread_stride_rate);
     if (line_scatter_rate < 16.0)
       fail($sformatf("indexed stores of one line each at %0.2f elements per cycle, below 16", line_scatter_rate));
     if (line_stride_rate < 16.0)
@@ -2262,10 +2306,12 @@ module vlsu_tb;
     check_memory();
     if (total_misses != misses_before)
       fail($sformatf("%0d MISS messages in stores over held lines", total_misses - misses_before));
-    end_check($sformatf("unit-stride %0.2f bytes, indexed %0.2f and strided %0.2f elements per cycle, one line each %0.2f and %0.2f",
-                        unit_store_rate, indexed_store_rate, strided_store_rate, line_scatter_rate, line_stride_rate));
+    end_check($sformatf("unit-stride %0.2f bytes, indexed %0.2f and strided %0.2f elements per cycle, one line each %0.2f and %0.2f, strided 1 KiB apart at latencies 2 to 4 %0.2f",
+                        unit_store_rate, indexed_store_rate, strided_store_rate, line_scatter_rate, line_stride_rate,
+                        spread_stride_rate));
     if (line_scatter_rate < indexed_store_rate) indexed_store_rate = line_scatter_rate;
     if (line_stride_rate < strided_store_rate) strided_store_rate = line_stride_rate;
+    if (spread_stride_rate < strided_store_rate) strided_store_rate = spread_stride_rate;
 
     // Indexed capability stores, untagged over untagged lines that every lane
     // holds, and with random tags over the tagged lines of the gather
@@ -2275,6 +2321,9 @@ module vlsu_tb;
 
     // 32 stores of 64 elements, store k on line k mod 8, at latencies 2 to 4
     lowest_store_rate(2, DATA_BASE + 64'h78000, capability_line_store_rate);
+
+    // 32 stores of 64 elements over 16 lines, at latencies 2 to 4
+    lowest_store_rate(4, DATA_BASE + 64'h78000, capability_spread_store_rate);
     if (capability_line_store_rate < 8.0)
       fail($sformatf("untagged capability stores of one line each at %0.2f elements per cycle, below 8",
                      capability_line_store_rate));
@@ -2284,8 +2333,9 @@ module vlsu_tb;
     capability_scatter_rate(8, TAGGED_BASE, 32'h10000, 1, tagged_store_rate);
     wait_quiet();
     check_memory();
-    end_check($sformatf("%0.2f capability elements per cycle untagged, %0.2f of one line each, %0.2f with random tags",
-                        capability_store_rate, capability_line_store_rate, tagged_store_rate));
+    end_check($sformatf("%0.2f capability elements per cycle untagged, %0.2f of one line each, %0.2f over 16 lines at latencies 2 to 4, %0.2f with random tags",
+                        capability_store_rate, capability_line_store_rate, capability_spread_store_rate,
+                        tagged_store_rate));
 
     // Each figure is the lower of loads and stores
     $display("FIGURE indexed_elements_per_cycle %0.2f",
@@ -2294,6 +2344,8 @@ module vlsu_tb;
              strided_store_rate < strided_rate ? strided_store_rate : strided_rate);
     $display("FIGURE unit_stride_bytes_per_cycle %0.2f", unit_store_rate < unit_rate ? unit_store_rate : unit_rate);
     $display("capability gather: %0.2f elements per cycle (%0.1f bytes per cycle)", cap_rate, cap_rate * 16.0);
+    $display("capability scatter: %0.2f elements per cycle, the lowest of the untagged shapes",
+             capability_spread_store_rate < capability_store_rate ? capability_spread_store_rate : capability_store_rate);
 
     // window of the gather, for the power run
     $display("FIGURE gather_start_ns %0.2f", gather_start);
@@ -3277,23 +3329,54 @@ module vlsu_tb;
       logic [63:0] a = TAGGED_BASE + 64'h5000;
       int load;
       int store;
-      load = add_op(blank_op());
-      ops[load].kind = KIND_UNIT;
-      ops[load].cap_elem = 1;
-      ops[load].vl = 16;
-      ops[load].address = a;
-      store = add_op(blank_op());
-      ops[store].kind = KIND_UNIT;
-      ops[store].store = 1;
-      ops[store].cap_elem = 1;
-      ops[store].vl = 16;
-      ops[store].address = a;
-      ops[store].tag_pattern = 64'h5555;
+      load = add_capability_unit(0, 16, a, CAP_DATA, '0);
+      store = add_capability_unit(1, 16, a, CAP_DATA, 64'h5555);
       wait_issued(load);
       idle(8);
       // another granule of the same line, so the store and the change never meet
       void'(external_change(a + 64'h280, 64'h1111_2222_3333_4444, 64'h5555_6666_7777_8888, 1'b1));
       wait_quiet();
+    end
+    check_memory();
+    end_check("");
+
+    // A capability load whose reads wait at the L1 when another agent's
+    // invalidation of its line arrives replays its pairs, while a capability
+    // store of the next line sets a tag in every lane. Each lane's tag write
+    // waits for its data acknowledgement, its pair write for the port entry
+    // that the load's marked pair holds, so the replay must not wait for that
+    // tag write, which is of another granule.
+    begin_check("tag_races.replay_beside_tag_setting_store");
+    stress(100, 30, 30, 100, 2, 2, 100, 0);
+    begin
+      logic [63:0] a = 64'h0000_1234_5678_6000;
+      int load;
+      int store;
+      int reads;
+      longint start;
+      load = add_capability_unit(0, 32, a, CAP_WHOLE, '0);
+      store = add_capability_unit(1, 8, a + 64'h400, CAP_WHOLE, '1);
+      wait_issued(load);
+
+      // the invalidation comes once all 32 of the load's pair reads are out
+      start = cycle;
+      do begin
+        @(negedge clk);
+        reads = 0;
+        for (int p = 0; p < 16; p++)
+          foreach (l1_pending[p][k]) if (!l1_pending[p][k].we && (l1_pending[p][k].address >> 10) == (a >> 10)) reads++;
+      end while (reads < 32 && cycle - start < 200);
+      if (reads < 32) fail($sformatf("%0d of the load's 32 pair reads reached the L1", reads));
+      // granule 40 of the line, which the load does not read
+      void'(external_change(a + 64'h280, 64'h0123_4567_89ab_cdef, 64'hfedc_ba98_7654_3210, 1'b1));
+
+      start = cycle;
+      while (!(ops[load].done && ops[store].done) && cycle - start < 3000) @(negedge clk);
+      if (!ops[load].done || !ops[store].done)
+        fail($sformatf("hang: load %0s, store %0s, 3000 cycles after the invalidation",
+                       ops[load].done ? "complete" : "not complete", ops[store].done ? "complete" : "not complete"));
+      else
+        wait_quiet();
     end
     check_memory();
     end_check("");
