@@ -220,8 +220,8 @@ protocol models document.
        younger one.
      - high
      - A store's element waits in E4 while an earlier unfinished store's
-       line set is unknown or holds its line (interface specification,
-       Ordering; row R4-2).
+       line set is unknown or holds both its line and its 64-byte block
+       (interface specification, Ordering; row R4-2).
      - tb/vlsu_tb.sv run test=ordering, checks
        ordering.older_store_after_younger, ordering.indexed_stores_meeting and
        ordering.mixed_stores_on_aliased_lines.

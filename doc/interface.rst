@@ -415,8 +415,8 @@ seq_op_done          in   4      operation n is complete in every lane
 seq_overlap          in   4      operation n can share a granule with the
                                  broadcast one
 seq_lines_known      in   4      every lane has reported operation n's lines
-seq_lines            in   64     lines of operation n over all lanes, bits
-                                 16n to 16n+15
+seq_lines            in   128    line set of operation n over all lanes, bits
+                                 32n to 32n+31
 seq_lane_req         out  1      this lane has all requests of an operation
                                  accepted
 seq_lane_req_opn     out  2      its operation number
@@ -425,7 +425,7 @@ seq_lane_done_opn    out  2      its operation number
 seq_lane_lines       out  1      this lane has every unit of an operation past
                                  E2
 seq_lane_lines_opn   out  2      its operation number
-seq_lane_lines_set   out  16     the lines of those units
+seq_lane_lines_set   out  32     the line set of those units
 seq_token            in   1      a round of the tag-change token is open
 seq_token_opn        in   2      the round's operation
 seq_token_grant      in   1      this lane holds the token
@@ -466,11 +466,14 @@ counting a later replay of a capability load, and
 store and tag write acknowledged, and after its last fault record for that
 operation.
 
-A line set has bit ``k`` set for lines whose address bits 13:10 are ``k``, so
-lines 16 KiB apart share a bit. Each lane reports ``seq_lane_lines`` once per
+A line set has bit ``k`` set for the lines whose address bits 13:10 are
+``k``, and bit ``16+m`` for the 64-byte blocks whose address bits 9:6 are
+``m``, so lines 16 KiB apart share a line bit and blocks 1 KiB apart a block
+bit. A word is in the set when both its line bit and its block bit are.
+Each lane reports ``seq_lane_lines`` once per
 operation, once every unit of it has passed E2 and before ``seq_lane_done``,
-with the lines of every unit it checked, failing and masked-off ones
-included. The spine ORs the eight reports of an operation into
+with the line and block of every unit it checked, failing and masked-off
+ones included. The spine ORs the eight reports of an operation into
 ``seq_lines[n]`` and raises ``seq_lines_known[n]`` in the cycle after the last
 lane's report. Both hold until the number is broadcast again, and
 ``seq_lines_known[n]`` is low from the cycle after that broadcast until every
@@ -552,7 +555,8 @@ may still be running.
 * An element of a store waits in E4, before its tag lookup decides anything,
   while an earlier store has not had all its L1 requests accepted in every
   lane (an earlier capability store: is not complete in every lane), unless
-  that store's ``seq_lines`` is known and lacks the element's line. Of two
+  that store's ``seq_lines`` is known and lacks the element's line bit or
+  its block bit. Of two
   stores to one address, the later one's data remains. A data store's tag
   clears are acknowledged before its data is requested, and a capability
   store is complete only after its tag sets are acknowledged, so the

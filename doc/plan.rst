@@ -109,9 +109,9 @@ reports also go straight to the sequencer, so the trim register is final
 when the last report arrives. The operation's ``iss_cpl_valid`` is high two
 cycles after the last lane's done report.
 
-A store's element waits in E4 only for earlier stores on its lines, so each
-lane reports the lines of an operation's units once the last of them is in
-E2, and ``vlsu_line_merge`` ORs the eight reports straight from the lanes'
+A store's element waits in E4 only for earlier stores on its lines and
+64-byte blocks, so each lane reports the lines and blocks of an operation's
+units once the last of them is in E2, and ``vlsu_line_merge`` ORs the eight reports straight from the lanes'
 output registers into ``seq_lines``, a third path across the row in one
 cycle. A store whose last unit issues in cycle i is in E2 in i+2, its
 report leaves the lane's register in i+3, the merged set leaves the spine's

@@ -609,7 +609,8 @@ module lane_access
     for (int slot = 0; slot < 2; slot++) begin
       held[slot] = 1'b0;
       for (int n = 0; n < 4; n++) begin
-        if (store_wait[e4_opn[slot]][n] && (!lines_known[n] || lines[n][e4_address[slot][13:10]])) begin
+        if (store_wait[e4_opn[slot]][n] &&
+            (!lines_known[n] || (lines[n][e4_address[slot][13:10]] && lines[n][16 + e4_address[slot][9:6]]))) begin
           held[slot] = e4_store[slot];
         end
       end

@@ -80,7 +80,7 @@ module lane_ctrl
   input  logic [1:0][3:0]        front_ops,
   input  logic [1:0]             e2_valid,
   input  logic [1:0][OPN_W-1:0]  e2_opn,
-  input  logic [1:0][3:0]        e2_line,
+  input  logic [1:0][7:0]        e2_line,
 
   // earlier stores that hold a store's elements, and their lines, and the
   // capability stores whose elements can meet on one granule
@@ -802,7 +802,8 @@ module lane_ctrl
       lines_next[n] = lines_taken[n];
       for (int slot = 0; slot < 2; slot++) begin
         if (e2_valid[slot] && e2_opn[slot] == n[1:0]) begin
-          lines_next[n][e2_line[slot]] = 1'b1;
+          lines_next[n][e2_line[slot][7:4]] = 1'b1;
+          lines_next[n][16 + e2_line[slot][3:0]] = 1'b1;
         end
       end
     end

@@ -161,7 +161,7 @@ module vlsu_lane
   logic                   room;
   logic [1:0]             spare_busy;
   logic [1:0][3:0]        front_ops;
-  logic [1:0][3:0]        e2_line;
+  logic [1:0][7:0]        e2_line;
   logic [1:0]             beat_valid;
   logic [1:0]             issue;
   logic [1:0]             issue_pop;
@@ -342,7 +342,7 @@ module vlsu_lane
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      e2_line[slot] = e2_address[slot][13:10];
+      e2_line[slot] = e2_address[slot][13:6];
     end
   end
 

@@ -11,8 +11,9 @@ package vlsu_pkg;
   localparam int ELEM_W = 11;
   localparam int LINE_W = 43;
 
-  // An operation's lines are reported as a set of address bits 13:10
-  localparam int LINE_SETS = 16;
+  // An operation's lines are reported as a set of address bits 13:10 in the
+  // low half and a set of its 64-byte blocks, address bits 9:6, in the high
+  localparam int LINE_SETS = 32;
 
   // scan chains per level
   localparam int LANE_SCAN_CHAINS = 36;

@@ -39,14 +39,14 @@ module vlsu_lane_tb;
   logic [3:0] seq_op_done = '0;
   logic [3:0] seq_overlap = '0;
   logic [3:0] seq_lines_known = '0;
-  logic [3:0][15:0] seq_lines = '0;
+  logic [3:0][LINE_SETS-1:0] seq_lines = '0;
   logic seq_lane_req;
   logic [1:0] seq_lane_req_opn;
   logic seq_lane_done;
   logic [1:0] seq_lane_done_opn;
   logic seq_lane_lines;
   logic [1:0] seq_lane_lines_opn;
-  logic [15:0] seq_lane_lines_set;
+  logic [LINE_SETS-1:0] seq_lane_lines_set;
   logic seq_token = 1'b0;
   logic [1:0] seq_token_opn = '0;
   logic seq_token_grant = 1'b0;
@@ -283,8 +283,8 @@ module vlsu_lane_tb;
     bit lines_seen;
     int lines_at;
     int lines_visible;
-    bit [15:0] lines_set;
-    bit [15:0] lines_used;
+    bit [LINE_SETS-1:0] lines_set;
+    bit [LINE_SETS-1:0] lines_used;
     int broadcast_cycle;
     bit [63:0] miss_lines[$];
     bit [64:0] tag_keys[$];
@@ -1318,7 +1318,13 @@ module vlsu_lane_tb;
 
   // Hold each access to the ordering rules between operations that share granules
   // A store may pass an earlier store whose merged line set is known and
-  // lacks the access's line.
+  // lacks the access's line or its 64-byte block.
+  function automatic bit [LINE_SETS-1:0] line_bits(bit [63:0] address);
+    line_bits = '0;
+    line_bits[address[13:10]] = 1'b1;
+    line_bits[16 + address[9:6]] = 1'b1;
+  endfunction
+
   function automatic void check_order(operation op, bit [63:0] address, bit write);
     bit outside;
     if (write && serial(op) && token_other && token_other_quiet >= 0 && token_other_quiet <= cycle &&
@@ -1330,7 +1336,8 @@ module vlsu_lane_tb;
       earlier = inflight[k];
       if (earlier.serial >= op.serial || !op.shares.exists(earlier.serial))
         continue;
-      outside = earlier.lines_visible >= 0 && earlier.lines_visible <= cycle && !earlier.lines_set[address[13:10]];
+      outside = earlier.lines_visible >= 0 && earlier.lines_visible <= cycle &&
+                (line_bits(address) & ~earlier.lines_set) != 0;
       if (!op.store && earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
         fail($sformatf("load op %0d reached the L1 before store op %0d had all requests accepted",
                        op.serial, earlier.serial));
@@ -1349,8 +1356,8 @@ module vlsu_lane_tb;
     end
 
     // Every request lies in its operation's line set
-    op.lines_used[address[13:10]] = 1'b1;
-    if (op.lines_seen && !op.lines_set[address[13:10]])
+    op.lines_used |= line_bits(address);
+    if (op.lines_seen && (line_bits(address) & ~op.lines_set) != 0)
       fail($sformatf("op %0d reached the L1 on line %h outside the line set %h that the lane reported",
                      op.serial, address >> 10, op.lines_set));
   endfunction

@@ -2324,6 +2324,9 @@ module vlsu_tb;
 
     // 32 stores of 64 elements over 16 lines, at latencies 2 to 4
     lowest_store_rate(4, DATA_BASE + 64'h78000, capability_spread_store_rate);
+    if (capability_spread_store_rate < 8.0)
+      fail($sformatf("untagged capability stores over 16 lines at %0.2f elements per cycle, below 8",
+                     capability_spread_store_rate));
     if (capability_line_store_rate < 8.0)
       fail($sformatf("untagged capability stores of one line each at %0.2f elements per cycle, below 8",
                      capability_line_store_rate));
