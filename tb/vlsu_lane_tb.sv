@@ -285,6 +285,7 @@ module vlsu_lane_tb;
     int lines_visible;
     bit [LINE_SETS-1:0] lines_set;
     bit [LINE_SETS-1:0] lines_used;
+    bit [LINE_SETS-1:0] lines_planned;
     int broadcast_cycle;
     bit [63:0] miss_lines[$];
     bit [64:0] tag_keys[$];
@@ -744,6 +745,7 @@ module vlsu_lane_tb;
     bit tag;
     for (int i = 0; i < op.vl; i += 8) begin
       address = elem_addr(op, i);
+      op.lines_planned |= line_bits(address);
       cause = op.active[i] ? elem_cause(op, i) : CAUSE_NONE;
 
       // Issue the input beats to both slots
@@ -820,6 +822,7 @@ module vlsu_lane_tb;
       slot = offset / 8;
       word = (i * op.w) / 8;
       address = elem_addr(op, i);
+      op.lines_planned |= line_bits(address);
       cause = op.active[i] ? elem_cause(op, i) : CAUSE_NONE;
 
       // Issue the element's input beat
@@ -901,6 +904,8 @@ module vlsu_lane_tb;
         start = row * 128 + 8 * s;
         if (start >= total)
           continue;
+        word_addr = {op.base[63:3], 3'b000} + 64'(start);
+        op.lines_planned |= line_bits(word_addr) | line_bits(word_addr + 64'd8);
 
         // Collect the word's active and passing bytes
         good = '0;
@@ -1009,6 +1014,7 @@ module vlsu_lane_tb;
     op.lines_visible = -1;
     op.lines_set = '0;
     op.lines_used = '0;
+    op.lines_planned = '0;
     sequencer_setup(op);
     if (op.cap)
       plan_cap(op);
@@ -1593,10 +1599,13 @@ module vlsu_lane_tb;
     if ((op.lines_used & ~seq_lane_lines_set) != 0)
       fail($sformatf("op %0d line set %h lacks lines %h that its requests used", op.serial, seq_lane_lines_set,
                      op.lines_used & ~seq_lane_lines_set));
+    if ((seq_lane_lines_set & ~op.lines_planned) != 0)
+      fail($sformatf("op %0d line set %h holds lines or blocks %h of none of its units", op.serial,
+                     seq_lane_lines_set, seq_lane_lines_set & ~op.lines_planned));
     op.lines_seen = 1'b1;
     op.lines_set = seq_lane_lines_set;
     if ($urandom_range(99, 0) < lines_extra_percent)
-      op.lines_set[$urandom_range(15, 0)] = 1'b1;
+      op.lines_set[$urandom_range(LINE_SETS - 1, 0)] = 1'b1;
     op.lines_at = cycle + $urandom_range(lines_delay_max, lines_delay_min);
   endtask
 
