@@ -791,10 +791,20 @@ module lane_access
   // A replay waits only for a pending tag write of its own granule. Every tag
   // write that its element must see is of such a granule, and a pending write
   // of another granule may itself wait for a data acknowledgement behind the
-  // entry that the replay holds.
+  // entry that the replay holds. The comparison is registered, since the
+  // replay's offer drives the L1 ports, so it also holds the replay for the
+  // cycle after a new replay or a new tag write.
   logic              replay_write_wait;
 
-  assign replay_write_wait = write_pending && write_line == replay_address[48:6] && write_mask[replay_address[5:0]];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_write_wait <= 1'b0;
+    end else begin
+      replay_write_wait <= replay_take || write_create ||
+                           (write_pending && write_line == replay_address[48:6] && write_mask[replay_address[5:0]]);
+    end
+  end
+
   assign replay_recent = recent_valid && recent_line == replay_address[48:6];
   assign replay_take = replay_valid && !replay_active;
   assign replay_miss = replay_active && !replay_looked && !replay_recent && !replay_write_wait;
