@@ -184,8 +184,11 @@ eco::legalize $block $before
 eco::destroy_wires $block [eco::touched_nets $block $before "Lane ECO" 2 0]
 
 # Route the changed nets again
+# A pin left without an access point by the wires around it stops the router
+# (DRT-1231), so the wires of the cells near that pin are destroyed and the
+# router started again.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+eco::detailed_route_retrying $block "Lane ECO" 2 6 [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 
 # Fill and hand the database to the final report
 eco::finish $base
