@@ -16,7 +16,7 @@ LANE_FLOW = $(LANE_ORFS) FLOW_VARIANT=base
 # The ECO works on the routed database and keeps its results apart
 LANE_ECO_FLOW = $(LANE_ORFS) FLOW_VARIANT=eco
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-base-parasitics lane-eco lane-vt-swap lane-views lane-views-early lane-early lane-report lane-picture lane-route-picture
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-base-parasitics lane-eco lane-swap-base lane-vt-swap lane-views lane-views-early lane-early lane-report lane-picture lane-route-picture
 
 lane-synth:
 	$(LANE_FLOW) synth
@@ -66,8 +66,21 @@ lane-vt-swap:
 	  RUN_LOG_NAME_STEM=6_0_vt_swap
 	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 
+# Swap cells on the routed base variant into the eco variant, with no ECO
+# r31's ECO router stopped at 1,862 violations after the stage had rerouted
+# 2,021 nets (runs/lane_route_8.rst), so its lane of record is the routed
+# lane with the swap alone (LANE_ECO=0).
+lane-swap-base: lane-base-parasitics
+	$(LANE_ECO_FLOW) SWAP_PARASITICS=$(abspath $(LANE_ECO_PARASITICS)) \
+	  SWAP_INPUT=$(LANE_WORK)/results/asap7/vlsu_lane/base/6_1_fill.odb \
+	  SWAP_OUTPUT=$(LANE_WORK)/results/asap7/vlsu_lane/eco/6_1_fill.odb \
+	  run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap
+	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
+
 # Write the lane's abstract and a timing model for each corner
-lane-views: lane-eco
+# LANE_ECO=1 takes the ECO stage and its swap instead (r29's lane of record).
+LANE_ECO ?= 0
+lane-views: $(if $(filter 0,$(LANE_ECO)),lane-swap-base,lane-eco)
 	for corner in slow typical fast; do \
 	  $(LANE_ORFS) FLOW_VARIANT=$(LANE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl VIEW_CORNER=$$corner \
 	    LANE_VIEWS=$(LANE_WORK)/views RUN_LOG_NAME_STEM=lane_views_$$corner || exit 1; \
