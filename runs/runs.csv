@@ -115,3 +115,8 @@ top_route_29,top,routed (top29d; sign-off of the base variant: slack and electri
 top_route_29,top,shift hold stage on the routed base variant (one FF session; hold in shift),,,2.7,,,,,top_route_18.rst
 top_route_29,top,ECO on sign-off's extraction (own session after its setup repair),-24.6,-222.5,-26.8,,7,,,top_route_18.rst
 top_route_29,top,eco variant after the threshold swap (sign-off: slack and electrical; router violations),-42.7,-2214,-2.4,,7,7841.7,60088,top_route_18.rst
+lane_route_30,lane,after its ECO and threshold swap (62 cells; RTL of 65b59f7; own session on sign-off's extraction),-30.1,,11.8,,0,,,lane_route_8.rst
+top_place_30,top,placement on r30's lane views (RTL of 65b59f7),-160.1,-14522.7,12.6,,,7197,56068,top_place_10.rst
+top_place_30,top,global route of the placement for its congestion map,-234.4,-47102.2,,2,,,,top_place_10.rst
+lane_route_31,lane,routed (RTL of 38608bf; global route after its repair),-29.3,,,0,0,,,lane_route_8.rst
+lane_route_31,lane,threshold swap on the routed lane without ECO (157 cells; sign-off: SIGNOFF OPEN),3.0,0.0,10.1,,0,8887,65797,lane_route_8.rst

@@ -7,24 +7,27 @@ to 128 bytes per cycle between the vector register file and the L1. It is
 built in ASAP7 at 800 MHz as a top level `vlsu` with eight copies of the
 hardened lane partition `vlsu_lane`, 48 SRAM macros in all.
 
-![Routed lane partition, run r29 (current RTL) after its ECO and threshold swap](runs/lane_route.png)
+![Routed lane partition, run r31 (current RTL) after its ECO and threshold swap](runs/lane_route.png)
 
-![Top, run r29 after its ECO and threshold swap (current RTL), M8 and M9 straps not drawn](runs/top_route.png)
+![Top, run r29 (RTL of commit 74bfa60) after its ECO and threshold swap, M8 and M9 straps not drawn](runs/top_route.png)
 
-The design is **not signed off**. The lane of the current RTL, run r29
-(runs/lane_route_7.rst), prints SIGNOFF OPEN in a whole sign-off run: 28
-checks pass, slack, DRC, LVS, IR, clocks, gate-level simulation, coverage
-and mutants among them, and the index-to-tag-bit goal is open (14 cycles
-against 6). The top of the current RTL, run r29, on that lane, is routed,
-taken through a shift hold stage, its ECO and a threshold swap, and has a
-whole sign-off run (runs/top_route_18.rst) that prints SIGNOFF FAIL. It
-misses setup by 42.7 ps at SS (151 endpoints, all in the tag link behind
-the tag controller's ready), output setup by 13.4 ps (10 `l1_req_*` ports)
-and func hold by 2.4 ps at FF (4 endpoints); its router left 7
-violations, two of them shorts on M7 that LVS finds too; 384 pins break the
-slew limit and 17 clock pins the clock slew limit. Shift hold, IR drop,
-gate-level simulation, equivalence, coverage, mutants, power, the grid and
-the exceptions pass.
+The design is **not signed off**. The lane of the current RTL (commit
+38608bf), run r31 (runs/lane_route_8.rst), prints SIGNOFF OPEN in a whole sign-off run:
+27 checks pass, slack, DRC, LVS, IR, clocks, gate-level simulation,
+coverage and mutants among them, and the index-to-tag-bit goal is open (14
+cycles against 6). Its own IR check at 1.25 times the load misses the
+lane's 0.5% share (0.565% VSS). The top of the
+current RTL is placed only (run r30, runs/top_place_10.rst: setup -160.1 ps
+at placement against the -62 ps allowed there). The last routed top is run
+r29, of the RTL of commit 74bfa60, which lacks the repairs of the replayed
+capability pair and of the store holds; its whole sign-off run
+(runs/top_route_18.rst) prints SIGNOFF FAIL. It misses setup by 42.7 ps at
+SS (151 endpoints, all in the tag link behind the tag controller's ready),
+output setup by 13.4 ps (10 `l1_req_*` ports) and func hold by 2.4 ps at
+FF (4 endpoints); its router left 7 violations, two of them shorts on M7
+that LVS finds too; 384 pins break the slew limit and 17 clock pins the
+clock slew limit. Shift hold, IR drop, gate-level simulation, equivalence,
+coverage, mutants, power, the grid and the exceptions pass there.
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, the review
 table in `doc/design_review.rst`, the tag protocol models in
@@ -40,36 +43,36 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| unit-stride rate | 128 B/cycle | 128 B/cycle, the lower of loads and stores (48 back-to-back 1 KiB stores also at 128) | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
-| strided rate | 16 elements/cycle | **8.40**, missed: the lower of loads (16) and stores of the loads' shape (stride 24, 1 KiB apart), which span three lines and wait in E4 on the line set of the store before; stores of one line each 16.00 at L1 latencies 2 to 4 | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
-| indexed rate | 16 elements/cycle | 16, the lower of loads (16; capability gather 8, two slots each) and stores (16.00 at L1 latencies 2 to 4); untagged capability scatter of one line each 8.00, over 16 lines 4.60, with random tags 0.05 | tb/vlsu_tb.sv test=workload (RTL of commit 1a9d12d) |
+| unit-stride rate | 128 B/cycle | 128 B/cycle, the lower of loads and stores (48 back-to-back 1 KiB stores also at 128) | tb/vlsu_tb.sv test=workload (RTL of commit 38608bf) |
+| strided rate | 16 elements/cycle | **8.40**, missed: the lower of loads (16) and stores of the loads' shape (stride 24, 1 KiB apart; 8.71 at L1 latencies 2 to 4), whose elements lie in the lines and 64-byte blocks of the store before and wait in E4 for it, although no two of them meet on a byte; stores of one line each 16.00 at L1 latencies 2 to 4 | tb/vlsu_tb.sv test=workload (RTL of commit 38608bf) |
+| indexed rate | 16 elements/cycle | 16, the lower of loads (16; capability gather 8, two slots each) and stores (16.00 at L1 latencies 2 to 4); untagged capability scatter 8.00 of one line each and 8.00 over 16 lines with no granule written by two stores in a row (L1 latencies 2 to 4); over 16 lines on random granules, where stores in a row share granules, 4.60; with random tags **0.06**, missed | tb/vlsu_tb.sv test=workload (RTL of commit 38608bf) |
 | index to check and tag bit at the lane outputs | at most 6 cycles | **14**, missed: a capability element's tag bit leaves only with its data beat at an L1 hit latency of 4; the check leaves in 4 (fault record) or 6 (L1 request) | tb/vlsu_lane_tb.sv gather workload (sign-off figure bench_index_check_cycles) |
-| bench runs | all pass | all pass at each level and on each level's netlist (lane and top in their r29 sign-off runs) | runs/lane_route_7.rst, runs/top_route_18.rst |
-| lane coverage | 90% of lines and branches | 100% and 100% | `signoff run --only design,bench,coverage,mutants`, RTL of commit 1a9d12d |
-| lane mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) in control logic; the survivor 33 changes no port (slot 1's failing bit of a unit-stride capability element, whose request takes slot 0's values) | `signoff run --only design,bench,coverage,mutants` on the lane with the checks of commit 45012b7 |
-| top coverage and mutants | as the lane | lines 99.91%, branches 99.67%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic; the survivors change no port that the specification defines: 18 holds a return buffer's write enable at 1, which writes the last write's word again each cycle, since the write's address and data registers keep it, and 21 clocks the scan reset synchronizer's first stage on the falling edge, which starts the phases one scan_clk cycle earlier, within the 16 cycles after `scan_mode` rises that doc/interface.rst leaves free | `signoff run --only design,bench,coverage,mutants` on the top, RTL of commit 74bfa60 |
-| lane cells | 21,000 planned (setting 42,000) | 58,697 at synthesis, 63,949 routed (r29) | runs/lane_route_7.rst |
-| top cells of its own | 17,000 planned (setting 34,000) | 40,266 in the synthesized netlist (sign-off's synth_cells), 60,088 standard cells routed (r29, SLVT check) | runs/top_route_18.rst |
-| lane setup at SS, routed | WNS at least 0 | +2.8 ps (r29 lane of the current RTL after its ECO and threshold swap, sign-off); r28 -11.4 ps after ten swap rounds | runs/lane_route_7.rst, runs/lane_route_6.rst |
-| lane hold at SS and FF | at least 0 | +5.7 ps (r29 lane, sign-off) | runs/lane_route_7.rst |
-| lane shift mode | at least 0 | met at every corner (r29 lane, sign-off) | runs/lane_route_7.rst |
-| lane flat timing | at least 0 | func slow setup +2.8 ps, fast hold +5.7 ps, shift met (r29 lane) | runs/lane_route_7.rst |
-| top setup at SS, placement | WNS no worse than -62 ps | -44.8 ps (r29, current RTL; r28 -224.2 ps); after the tree -30.6 ps, at global route -53.2 ps (r29) | runs/top_place_9.rst, runs/top_route_17.rst |
-| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register; **-44.8 ps** at placement, the placed top's worst path (r29); not among the worst twenty at global route | runs/top_place_9.rst, runs/top_route_17.rst |
+| bench runs | all pass | all pass at each level and on each level's netlist (the r31 lane in its sign-off run; the top on r29's netlist, RTL of commit 74bfa60) | runs/lane_route_8.rst, runs/top_route_18.rst |
+| lane coverage | 90% of lines and branches | 100% and 100% | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 38608bf |
+| lane mutants | 85% of all, 70% of control | 100% (30 of 30), 100% (20 of 20) in control logic | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 38608bf |
+| top coverage and mutants | as the lane | lines 99.81%, branches 99.56%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic; the survivors change no port that the specification defines: 18 holds a return buffer's write enable at 1, which writes the last write's word again each cycle, since the write's address and data registers keep it, and 21 clocks the scan reset synchronizer's first stage on the falling edge, which starts the phases one scan_clk cycle earlier, within the 16 cycles after `scan_mode` rises that doc/interface.rst leaves free | `signoff run --only lock,design,bench,coverage,mutants` on the top, RTL of commit 38608bf |
+| lane cells | 21,000 planned (setting 42,000) | 60,118 at synthesis, 65,797 routed (r31) | runs/lane_route_8.rst |
+| top cells of its own | 17,000 planned (setting 34,000) | 40,642 at synthesis of the current RTL (r30); r29 (RTL of commit 74bfa60) 40,266 in sign-off's synth_cells and 60,088 standard cells routed | runs/top_place_10.rst, runs/top_route_18.rst |
+| lane setup at SS, routed | WNS at least 0 | +3.0 ps, output setup +6.7 ps (r31 lane of the current RTL after its threshold swap, sign-off); r30 -30.1 ps after its swap, on the replay's wait | runs/lane_route_8.rst |
+| lane hold at SS and FF | at least 0 | +10.1 ps at FF, +37.3 ps at SS (r31 lane, sign-off) | runs/lane_route_8.rst |
+| lane shift mode | at least 0 | met at every corner (r31 lane, sign-off) | runs/lane_route_8.rst |
+| lane flat timing | at least 0 | func slow setup +3.0 ps, fast hold +10.1 ps, shift met (r31 lane, own check) | runs/lane_route_8.rst |
+| top setup at SS, placement | WNS no worse than -62 ps | **-160.1 ps** on the current RTL (r30, on r30's lane views), worst in the tag link's stage 1 behind lane 1's tag request line; r29 (RTL of commit 74bfa60) -44.8 ps, after its tree -30.6 ps, at global route -53.2 ps | runs/top_place_10.rst, runs/top_place_9.rst, runs/top_route_17.rst |
+| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register in the RTL; **not shown met on a signed-off top**: -40.3 ps at placement on the current RTL (r30); r29 (RTL of commit 74bfa60) meets it by 6.4 ps in its whole sign-off run on the lanes' models, a run that fails, and its flat timing was not read for it | runs/top_place_10.rst, runs/top_route_18.rst, signoff/pending |
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
-| lane utilization | 53% | 57.5% of the core, 142.722 x 142.830 um die (r29) | runs/lane_route_7.rst |
-| lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r29 lane, sign-off) | runs/lane_route_7.rst |
-| top global route | no overflow | 0 (r29, r27, r24 and r23); 135 in r26, 6 in r22, 749 in r14 | runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
-| top setup at SS, routed | WNS at least 0 | **-42.7 ps** on 151 endpoints, worst the tag controller's ready into the tag link (r29 after its shift hold stage, ECO and threshold swap, sign-off); output setup **-13.4 ps** on 10 `l1_req_*` ports; as routed before the ECO -103.3 ps on 917 | runs/top_route_18.rst, runs/top_route_17.rst |
-| SLVT share | at most 25% of cells | lane 11.8% (r29, routed); top 8.3% (r29 routed, after its swap) | runs/lane_route_7.rst, runs/top_route_18.rst |
-| hold buffers | under 8% of cell area | lane 4.97% (r29 lane, own check); top 5.14% (r29 routed, own check) | runs/lane_route_7.rst, runs/top_route_18.rst |
-| scan chains | at most 250 flops | lane 36, longest 231 (r29); top 24, longest 250, three of them crossing from one clock group to the next through a lockup latch (r29 routed, own check) | runs/lane_route_7.rst, runs/top_route_18.rst, doc/integration.rst |
-| scan shift, all four phases | every chain | lane 36 of 36 on the routed lane after its second ECO round; top 312 of 312 on the routed r29 top | runs/lane_eco_2.rst, runs/top_route_18.rst |
+| lane utilization | 53% | 57.7% of the core, die 143.802 x 143.910 um (r31) | runs/lane_route_8.rst |
+| lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r31 lane, sign-off) | runs/lane_route_8.rst |
+| top global route | no overflow | current RTL not routed; 2 overflow on M6 in a global route of its placement (r30); 0 in r29, r27, r24 and r23 after the tree; 135 in r26, 6 in r22, 749 in r14 | runs/top_place_10.rst, runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
+| top setup at SS, routed | WNS at least 0 | current RTL not routed; r29 (RTL of commit 74bfa60): **-42.7 ps** on 151 endpoints, worst the tag controller's ready into the tag link (r29 after its shift hold stage, ECO and threshold swap, sign-off); output setup **-13.4 ps** on 10 `l1_req_*` ports; as routed before the ECO -103.3 ps on 917 | runs/top_route_18.rst, runs/top_route_17.rst |
+| SLVT share | at most 25% of cells | lane 8.1% (r31, routed); top 8.3% (r29 routed, after its swap) | runs/lane_route_8.rst, runs/top_route_18.rst |
+| hold buffers | under 8% of cell area | lane 5.26% (r31 lane, own check); top 5.14% (r29 routed, own check) | runs/lane_route_8.rst, runs/top_route_18.rst |
+| scan chains | at most 250 flops | lane 36, longest 235 (r31); top 24, longest 250, three of them crossing from one clock group to the next through a lockup latch (r29 routed, own check) | runs/lane_route_8.rst, runs/top_route_18.rst, doc/integration.rst |
+| scan shift, all four phases | every chain | lane 36 of 36 on the routed r31 lane; top 312 of 312 on the routed r29 top | runs/lane_route_8.rst, runs/top_route_18.rst |
 | phase shares | 20 to 30% of scan flops | 23.2, 26.2, 27.1, 23.5%, from the group sizes of the placed r29 top (203, 2,366, 2,978, 434) and the r29 lane's 8,297 flops | doc/integration.rst, runs/lane_route_7.rst |
-| skew | 80 ps lane, 100 ps top | lane 27.7 ps slow, 20.8 ps fast (r29 lane); top (r29 routed, own check) clk through the lanes 96.6 ps slow, **100.8 ps** fast, ctl_clk **114.8 ps** slow and **101.2 ps** fast, the shift phases through the lanes **194.1 to 215.4 ps** slow (over the top's own registers 15.1 to 88.2 ps, inside each lane 27.7 ps) | runs/lane_route_7.rst, runs/top_route_18.rst |
-| clock slew | 60 ps | lane 21.0 ps at TT (r29, sign-off); top **248.8 ps** at TT on a ctl_clk register, 17 pins over (r29, sign-off) | runs/lane_route_7.rst, runs/top_route_18.rst |
-| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.568% VDD, 0.499% VSS at 1.25x functional under the top's grid (VDD misses its 0.5% share)**, 0.042% and 0.041% shift (r29 lane); sign-off at 1x: lane 0.26% (r29), top 1.841% from the bumps (r29, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_route_7.rst, runs/top_route_18.rst |
-| four-state reset | no unknown control output | both levels' RTL pass (the top's with loads, stores, L1 and tag-controller answers, and core, control and double resets in mid-traffic); the r29 lane and the routed r29 top netlists pass | scripts/reset_sim, runs/lane_eco_2.rst, runs/top_route_18.rst |
+| skew | 80 ps lane, 100 ps top | lane 33.9 ps slow, 24.9 ps fast (r31 lane); top (r29 routed, own check) clk through the lanes 96.6 ps slow, **100.8 ps** fast, ctl_clk **114.8 ps** slow and **101.2 ps** fast, the shift phases through the lanes **194.1 to 215.4 ps** slow (over the top's own registers 15.1 to 88.2 ps, inside each of r29's lanes 27.7 ps) | runs/lane_route_8.rst, runs/top_route_18.rst |
+| clock slew | 60 ps | lane 22.1 ps at TT (r31, sign-off); top **248.8 ps** at TT on a ctl_clk register, 17 pins over (r29, sign-off) | runs/lane_route_8.rst, runs/top_route_18.rst |
+| static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.504% VDD and 0.565% VSS at 1.25x functional under the top's grid, both over the 0.5% share**, 0.039% shift (r31 lane); sign-off at 1x: lane 0.249% (r31), top 1.841% from the bumps (r29, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/lane_route_8.rst, runs/top_route_18.rst |
+| four-state reset | no unknown control output | both levels' RTL pass (the top's with loads, stores, L1 and tag-controller answers, and core, control and double resets in mid-traffic); the r31 lane and the routed r29 top netlists pass | scripts/reset_sim, runs/lane_route_8.rst, runs/top_route_18.rst |
 
 ## Using the repository
 
@@ -94,8 +97,8 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through placement under `build/` |
-| `make lane-views` | the lane through clock tree, routing, its ECO stage, GDS and a timing view per corner |
-| `make lane-eco` | the ECO stage on the routed lane (`flow/lane/eco.tcl`) against sign-off's extraction of it, into the eco variant, the lane of record |
+| `make lane-views` | the lane through clock tree, routing, the threshold swap on sign-off's extraction of the routed lane (`lane-swap-base`), GDS and a timing view per corner; with `LANE_ECO=1` the ECO stage and its swap take the swap's place, as for r29's lane |
+| `make lane-eco` | the ECO stage on the routed lane (`flow/lane/eco.tcl`) against sign-off's extraction of it, into the eco variant, and the swap on that (r29's lane of record; r31's ECO route did not converge) |
 | `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start; with `make top-lane-swap` and `make top-lane-reswap` below, the order of r26 (commit 7aa602c), no longer part of `make top-build` |
 | `make top-lane-swap TOP_LANE_FINAL=1` | the routed lane's abstract put in place of the placed lane's in a top placed on the latter, after a check that outline and pins agree |
 | `make top-lane-reswap TOP_LANE_FINAL=1` | the routed lane's final abstract put in place of the early one in a later stage of the top (`TOP_SWAP_STAGE`, 4_cts by default) |
@@ -127,7 +130,7 @@ Lane partition; runs/lane_route_4.rst). After freeze an RTL change needs a
 reason from a report, a review or a failing test; each change, its reason
 and its runs are in the commit messages and in `runs/`.
 
-The current RTL (commit 74bfa60) differs from the frozen one as follows,
+The current RTL (commit 38608bf) differs from the frozen one as follows,
 each part described in doc/plan.rst and doc/interface.rst:
 
 - The top has 24 scan chains (312 scan ports), and each lane's handshake
@@ -146,71 +149,96 @@ each part described in doc/plan.rst and doc/interface.rst:
   share (lane input `seq_overlap`): a unit-stride operation that wraps past
   2^64 or starts at or above 2^53 takes every granule, and a strided one the
   granules from its address to 2^k - 1 strides on. Stores wait in E4 only on
-  the lines of earlier unfinished stores (`seq_lines*`, `seq_lane_lines*`),
-  and a capability store's tag-changing elements take a spine token
-  (`seq_token*`, `seq_lane_token*`, `seq_lane_quiet`).
+  the lines and 64-byte blocks of earlier unfinished stores (`seq_lines*`,
+  `seq_lane_lines*`), and a capability store's tag-changing elements take a
+  spine token (`seq_token*`, `seq_lane_token*`, `seq_lane_quiet`).
+- A replayed capability pair waits only for its lane's tag write of its own
+  granule, not for a tag write that may itself wait behind the L1 entry
+  that the replay holds.
 
 Closed: the specification, the review table with every finding's test or
 run (findings DR, R2, R3, M and L), both Murphi models under `make model`,
 the reference model with its tests, the full-size RTL of both levels, both
 benches with the rate figures, coverage and mutants of both levels, the
 project's own checks with their failing cases, and the lane partition of
-the current RTL, routed, taken through its ECO and threshold swap and
-streamed, with every sign-off check passing and the index-to-tag-bit goal
-open (SIGNOFF OPEN, run r29, runs/lane_route_7.rst).
+the current RTL, routed, taken through its threshold swap and streamed, with
+every sign-off check passing and the index-to-tag-bit goal open (SIGNOFF
+OPEN, run r31, runs/lane_route_8.rst).
 
-The top of the current RTL, run r29, passes these sign-off checks in its
-whole run (runs/top_route_18.rst): bench, gate-level simulation, coverage
-and mutants, equivalence, design, placement, macros, grid, power, IR drop
-(1.841% from the bumps), parasitics, corners, the SDC, its exceptions and
-constraints, and the scan shift through all 312 chains, the four-state
-reset simulation of its netlist, and the hold-buffer, SLVT and chain
-checks of its own. The two timing exceptions, each in one mode, are
-described in doc/integration.rst with their proofs.
+The last routed top, run r29 (RTL of commit 74bfa60), passes these sign-off
+checks in its whole run (runs/top_route_18.rst): bench, gate-level
+simulation, coverage and mutants, equivalence, design, placement, macros,
+grid, power, IR drop (1.841% from the bumps), parasitics, corners, the SDC,
+its exceptions and constraints, and the scan shift through all 312 chains,
+the four-state reset simulation of its netlist, and the hold-buffer, SLVT
+and chain checks of its own. The two timing exceptions, each in one mode,
+are described in doc/integration.rst with their proofs.
 
 Open, each with its record in `runs/` and, where sign-off judges it, its
 row in `signoff/pending`:
 
-- The top, run r29 (runs/top_route_18.rst), whole sign-off: setup -42.7
-  ps at SS on 151 endpoints, all tag link registers loaded on the tag
-  controller's ready (`tc_req_ready` crosses the die from its port and
-  fans out through a 69-load buffer to the head registers), output setup
-  -13.4 ps on 10 `l1_req_*` ports (the lane's own output path takes 902 ps
-  of the 1,250 from its clock pin), func hold -2.4 ps at FF on 4 endpoints,
-  384 slew pins over at SS, and 17 clock pins over the 60 ps clock slew
-  limit, worst 248.8 ps on a ctl_clk register. The ECO's router left 7
-  violations: two shorts on M7 over lanes between wire-buffer nets of the
-  ECO's slew repair, which LVS also reports, and five spacing marks; two
-  further router rounds from its wires left them as they were. The
+- The top of the current RTL is placed only (run r30 on r30's lane views,
+  runs/top_place_10.rst): setup -160.1 ps at placement, worst in the tag
+  link's stage 1 behind lane 1's tag request line (not among the worst
+  twenty in r29, with the same tag link RTL; not traced), and 2 overflow on
+  M6 in a global route of the placement. Its tree, routing, ECO and
+  sign-off were not run.
+- The one-cycle first-fault reduction is not shown met on a signed-off top:
+  r29's whole sign-off run meets the trim register's paths by 6.4 ps on the
+  lanes' timing models, but that run fails and its flat timing was not read
+  for them; the current RTL's placed top misses them by 40.3 ps
+  (signoff/pending `first-fault-reduction`).
+- The last routed top, run r29 (runs/top_route_18.rst), whole sign-off:
+  setup -42.7 ps at SS on 151 endpoints, all tag link registers loaded on
+  the tag controller's ready (`tc_req_ready` crosses the die from its port
+  and fans out through a 69-load buffer to the head registers), output
+  setup -13.4 ps on 10 `l1_req_*` ports (the lane's own output path takes
+  902 ps of the 1,250 from its clock pin), func hold -2.4 ps at FF on 4
+  endpoints, 384 slew pins over at SS, and 17 clock pins over the 60 ps
+  clock slew limit, worst 248.8 ps on a ctl_clk register. The ECO's router
+  left 7 violations: two shorts on M7 over lanes between wire-buffer nets
+  of the ECO's slew repair, which LVS also reports, and five spacing marks;
+  two further router rounds from its wires left them as they were. The
   structure and crossings checks failed on the three lockup latches and on
-  the scan inputs into the lanes, which `signoff/vlsu.toml` now lists
-  (a run of those two checks with the listing passes, build/signoff/vlsu_r29_sc). The top's own skew check misses: clk through the lanes
-  100.8 ps at FF, ctl_clk 114.8 ps at SS, and the shift phases through the
-  lanes 194 to 215 ps at SS (the top's registers are clocked about 200 ps
-  before the lanes' in shift). Flat timing of both netlists reads setup
-  -462.1 ps at SS on 1,949 endpoints, against sign-off's -42.7 ps on the
-  lanes' models: its worst path enters lane 0 through an input hold buffer
-  that takes 1,177 ps with its wire, and which of the two is right has not
-  been traced. Flat hold misses by up to 13.4 ps in func and 14.0 ps in
-  shift at FF.
+  the scan inputs into the lanes, which `signoff/vlsu.toml` now lists (a
+  run of those two checks with the listing passes). The top's own skew
+  check misses: clk through the lanes 100.8 ps at FF, ctl_clk 114.8 ps at
+  SS, and the shift phases through the lanes 194 to 215 ps at SS (the top's
+  registers are clocked about 200 ps before the lanes' in shift). Flat
+  timing of both netlists reads setup -462.1 ps at SS on 1,949 endpoints,
+  against sign-off's -42.7 ps on the lanes' models: its worst path enters
+  lane 0 through an input hold buffer that takes 1,177 ps with its wire,
+  and which of the two is right has not been traced. Flat hold misses by up
+  to 13.4 ps in func and 14.0 ps in shift at FF.
 - Strided stores of the loads' shape (stride 24, 1 KiB apart) run at 8.40
-  elements per cycle against 16: each spans three lines and waits in E4 on
-  the line set of the store before, although no two of their elements meet
-  on a byte. Stores of one line each run at 16. Capability scatter with
-  random tags runs at 0.05 elements per cycle, since every tag-changing
-  element takes its own token round. A capability element's tag bit leaves
-  the lane 14 cycles after its index, against 6.
+  elements per cycle against 16 (8.71 at L1 latencies 2 to 4): the elements
+  of one store lie in the lines and 64-byte blocks of the store before, so
+  they wait in E4 for it, although no two of them meet on a byte. Stores of
+  one line each run at 16. Capability scatter with random tags runs at 0.06
+  elements per cycle, since every tag-changing element takes its own token
+  round. A capability element's tag bit leaves the lane 14 cycles after its
+  index, against 6.
+- The top bench's random test fails on 2 of 1,000 seeds (71 and 642, not
+  the seed that sign-off runs) on its check that every MISS belongs to an
+  operation in flight: a lane's MISS that is still in the tag link's chain
+  when the FILL of its line is broadcast is forwarded and reaches the
+  controller after its operation completes. The interface specification
+  does not forbid that, so the check is stricter than the specification;
+  it is left as it is.
 - Neither Murphi model holds the E4 hold or the tag-change token (review row
   R4-1, open); the tag protocol models document says what the message model
   leaves out. The line sets, the token and the reset rule were reviewed
   (rows R4-1 to R4-7) with no RTL fault found.
-- The lane's ECO stage has no setup repair: `repair_timing -setup` in its
-  session stopped with RSZ-0074 on a scan-enable net, so `make lane-vt-swap`
-  swaps cells to SLVT instead.
+- The lane's ECO stage did not converge on r31: after it rerouted 2,021
+  nets its router stopped falling at 1,862 violations, and why was not
+  traced, so r31's lane of record has the threshold swap alone on its
+  routed database (runs/lane_route_8.rst). The stage has no setup repair
+  either: `repair_timing -setup` in its session stopped with RSZ-0074 on a
+  scan-enable net.
 - The lane's own IR check at 1.25 times the workload's load, under the top's
-  grid, reads 0.568% VDD and 0.499% VSS on r29's lane against the lane's
-  0.5% share; sign-off's IR at 1x passes (0.26%). Both rest on typical-only
-  SRAM views and are estimates (runs/lane_route_7.rst).
+  grid, reads 0.504% VDD and 0.565% VSS on r31's lane against the lane's
+  0.5% share; sign-off's IR at 1x passes (0.249%). Both rest on
+  typical-only SRAM views and are estimates (runs/lane_route_8.rst).
 - At the top, sign-off's DRC reads the lanes' SRAMs as the empty cells of
   the lane's GDS rather than as the black boxes with LEF pins it uses at the
   lane's own sign-off, so M4.W.3 marks the lane grid's landing pads over
