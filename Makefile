@@ -4,7 +4,8 @@
 
 all: lane-place top-place
 
-# The lane's database of record: the ECO stage's result on the routed lane
+# The lane's database of record: the eco variant, the routed lane with its
+# threshold swap (or, with LANE_ECO=1, the ECO stage's result and its swap)
 LANE_VARIANT ?= eco
 
 # The top's database of record: the ECO stage's result on the routed top

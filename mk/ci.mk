@@ -3,6 +3,8 @@
 CI_DIR = build/ci
 CI_THREADS ?= 4
 CI_JOBS ?= 4
+# Threads of the lane's placement in CI, beside the other steps
+CI_LANE_THREADS ?= 6
 CI_LEVELS = vlsu vlsu_lane
 
 # Levels whose mutants run; a level joins once its bench passes
@@ -56,7 +58,7 @@ $(addprefix ci-signoff-,$(CI_LEVELS)): ci-signoff-%:
 # ORFS's own makefile runs its steps one at a time, so the flow steps start
 # their makes with -j1 and keep their threads in NUM_CORES.
 ci-lane-flow:
-	$(call ci_step,lane-flow,$(MAKE) --no-print-directory -j1 lane-place && scripts/check_flow_logs.sh build/lane/logs/asap7/vlsu_lane/base)
+	$(call ci_step,lane-flow,$(MAKE) --no-print-directory -j1 lane-place LANE_THREADS=$(CI_LANE_THREADS) && scripts/check_flow_logs.sh build/lane/logs/asap7/vlsu_lane/base)
 
 # Early sign-off of the placed lane and the synthesized top
 ci-lane-early: ci-lane-flow

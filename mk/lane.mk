@@ -1,7 +1,11 @@
 # Lane partition flow
 
 LANE_WORK = $(CURDIR)/build/lane
-LANE_THREADS = 6
+LANE_BASE_RESULTS = $(LANE_WORK)/results/asap7/vlsu_lane/base
+LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/vlsu_lane/eco
+# The thread count of the lane of record (r31); the placer and router repeat
+# exactly only at a fixed one
+LANE_THREADS ?= 12
 
 # Run ORFS on the lane
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -40,8 +44,9 @@ lane-final: lane-route
 # Split slow nets on the routed lane, against sign-off's own extraction
 # The stage reads the parasitics of a sign-off run on the routed lane before
 # it (lane-base-parasitics), splits each net whose loads see slew near the
-# limit, and routes the changed nets again; its result, the eco variant, is
-# the lane of record for the views, sign-off and the top (runs/lane_route_5.rst).
+# limit, and routes the changed nets again into the eco variant; with
+# LANE_ECO=1 that result is the lane for the views, sign-off and the top, as
+# for r29 (runs/lane_route_5.rst).
 LANE_ECO_PARASITICS ?= build/signoff/vlsu_lane_base/parasitics
 lane-base-parasitics: lane-final
 	signoff run signoff/vlsu_lane.toml -D variant=base -j $(LANE_THREADS) --only parasitics \
@@ -70,10 +75,15 @@ lane-vt-swap:
 # r31's ECO router stopped at 1,862 violations after the stage had rerouted
 # 2,021 nets (runs/lane_route_8.rst), so its lane of record is the routed
 # lane with the swap alone (LANE_ECO=0).
+# The eco variant takes the routed lane's constraints and scan description
+# with the swapped database, as the ECO stage's eco::finish gives them.
 lane-swap-base: lane-base-parasitics
+	mkdir -p $(LANE_ECO_RESULTS)
+	cp $(LANE_BASE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/5_route.sdc
+	cp $(LANE_BASE_RESULTS)/5_route.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
+	cp $(LANE_BASE_RESULTS)/scan_chains.txt $(LANE_ECO_RESULTS)/scan_chains.txt
 	$(LANE_ECO_FLOW) SWAP_PARASITICS=$(abspath $(LANE_ECO_PARASITICS)) \
-	  SWAP_INPUT=$(LANE_WORK)/results/asap7/vlsu_lane/base/6_1_fill.odb \
-	  SWAP_OUTPUT=$(LANE_WORK)/results/asap7/vlsu_lane/eco/6_1_fill.odb \
+	  SWAP_INPUT=$(LANE_BASE_RESULTS)/6_1_fill.odb SWAP_OUTPUT=$(LANE_ECO_RESULTS)/6_1_fill.odb \
 	  run RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap
 	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 

@@ -9,9 +9,13 @@ SIGNOFF_OUT = build/signoff
 # Each check runs whatever the others gave, and the target fails if any did.
 signoff: signoff-lane signoff-top
 
+# The lane's IR check reads the M7 straps over a lane from the top's placed
+# grid (LAYOUT_TOP_GRID), so the top is placed first if that database is
+# missing, as the first stage of top-build places it.
 signoff-lane: lane-views
 	@status=0; \
 	signoff run signoff/vlsu_lane.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/vlsu_lane || status=1; \
+	[ -f $(LAYOUT_TOP_GRID) ] || $(TOP_BUILD) top-place TOP_LANE_FINAL=1 TOP_CORES=$(TOP_PLACE_CORES) || status=1; \
 	$(MAKE) --no-print-directory layout-lane || status=1; \
 	$(MAKE) --no-print-directory reset-sim-netlist LEVEL=lane || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=lane || status=1; \

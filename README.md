@@ -97,7 +97,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through placement under `build/` |
-| `make lane-views` | the lane through clock tree, routing, the threshold swap on sign-off's extraction of the routed lane (`lane-swap-base`), GDS and a timing view per corner; with `LANE_ECO=1` the ECO stage and its swap take the swap's place, as for r29's lane |
+| `make lane-views` | the lane through clock tree, routing, the threshold swap on sign-off's extraction of the routed lane (`lane-swap-base`, which gives the eco variant the routed lane's constraints and scan description), GDS and a timing view per corner, at the lane of record's 12 threads (`LANE_THREADS`); with `LANE_ECO=1` the ECO stage and its swap take the swap's place, as for r29's lane |
 | `make lane-eco` | the ECO stage on the routed lane (`flow/lane/eco.tcl`) against sign-off's extraction of it, into the eco variant, and the swap on that (r29's lane of record; r31's ECO route did not converge) |
 | `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start; with `make top-lane-swap` and `make top-lane-reswap` below, the order of r26 (commit 7aa602c), no longer part of `make top-build` |
 | `make top-lane-swap TOP_LANE_FINAL=1` | the routed lane's abstract put in place of the placed lane's in a top placed on the latter, after a check that outline and pins agree |
@@ -110,7 +110,7 @@ Other targets:
 | `make top-vt-swap`, `make lane-vt-swap` | the slowest cell of each path short of setup swapped to its SLVT twin on the routed eco variant, timed on sign-off's extraction of it (`flow/vt_swap.tcl`) |
 | `make top-eco-route` | further rounds of the router on the ECO's result, from its own wires (`flow/top/eco_route.tcl`); on r27 they took the ECO's routing to no violation |
 | `make top-build` | the top from a clean folder to its eco variant: placed, its tree built and hold repaired on the routed lane's abstract and models, routing, sign-off's extraction, the shift hold repair, the ECO stage, its further routing rounds and the threshold swap |
-| `make signoff` | both levels from a clean checkout to their eco variants, `signoff run` on each and the project's own checks (hours) |
+| `make signoff` | both levels from a clean checkout to their eco variants, `signoff run` on each and the project's own checks (hours): the lane's views, the lane's sign-off and checks (the top placed first if its grid, which the lane's IR check reads, is missing), then `make top-build` and the top's sign-off and checks |
 | `make layout-lane`, `make layout-top` | utilization, SLVT and hold-buffer shares, chains, skew, flat timing and IR drop at 1.25 times |
 | `make reset-sim`, `make scan-shift LEVEL=lane` | four-state reset simulation; shift through every chain of a netlist |
 | `make scan-inputs LEVEL=top` | the proof on a netlist behind the functional mode's false path from the scan inputs: they reach only SI and lane `scan_in` pins through buffers, and every scan flop's SE hangs on `scan_en` |
