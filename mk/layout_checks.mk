@@ -8,8 +8,9 @@ LAYOUT_MODES = func shift
 LAYOUT_CORNERS = slow fast
 
 # Any database of the top with its power grid, for the M7 straps over a lane:
-# by default the placed database of the run being judged
-LAYOUT_TOP_GRID ?= $(LAYOUT_TOP)/../base/3_place.odb
+# by default the placed database of the run being judged, named without the
+# eco variant's folder, which the top has only after its ECO
+LAYOUT_TOP_GRID ?= $(dir $(LAYOUT_TOP))base/3_place.odb
 
 # Sources of the workload around each netlist
 # A run on an older database names the bench and package of its own RTL.
