@@ -22,11 +22,14 @@ signoff-lane: lane-views
 	$(MAKE) --no-print-directory scan-inputs LEVEL=lane || status=1; \
 	echo "signoff: lane checks $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
 
-# The top is built to its eco variant, whose database the hand-off comes from
+# The top is built to its eco variant, whose database the hand-off comes from;
+# the check of the DRC markers against the lanes' SRAMs, which stands in for
+# sign-off's M4.W.3 at the top, reads the top's sign-off run
 signoff-top: lane-views
 	@status=0; \
 	$(MAKE) --no-print-directory -j1 top-build || status=1; \
 	signoff run signoff/vlsu.toml -D variant=$(TOP_VARIANT) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/vlsu || status=1; \
+	$(MAKE) --no-print-directory layout-top-drc-macros LAYOUT_TOP_DRC=$(SIGNOFF_OUT)/vlsu/drc || status=1; \
 	$(MAKE) --no-print-directory layout-top || status=1; \
 	$(MAKE) --no-print-directory reset-sim-netlist LEVEL=top || status=1; \
 	$(MAKE) --no-print-directory scan-shift LEVEL=top || status=1; \
