@@ -120,3 +120,8 @@ top_place_30,top,placement on r30's lane views (RTL of 65b59f7),-160.1,-14522.7,
 top_place_30,top,global route of the placement for its congestion map,-234.4,-47102.2,,2,,,,top_place_10.rst
 lane_route_31,lane,routed (RTL of 38608bf; global route after its repair),-29.3,,,0,0,,,lane_route_8.rst
 lane_route_31,lane,threshold swap on the routed lane without ECO (157 cells; sign-off: SIGNOFF OPEN),3.0,0.0,10.1,,0,8887,65797,lane_route_8.rst
+lane_route_32,lane,routed from a clean folder (RTL of 38608bf; global route after its repair),-29.3,,,0,0,,,flow_clean_1.rst
+lane_route_32,lane,threshold swap on the routed lane without ECO (157 cells; sign-off: SIGNOFF OPEN),3.0,0.0,10.1,,0,8887,65797,flow_clean_1.rst
+top_place_32,top,placement on r32's lane views (RTL of 38608bf),-127.0,-5533.1,9.7,,,7077,55767,flow_clean_1.rst
+top_route_32,top,global route after tree and hold repair (SS; hold with both corners in one session),-80.2,,-28.5,0,,,,flow_clean_1.rst
+top_route_32,top,detailed route (5 rounds),,,,,18,,,flow_clean_1.rst

@@ -17,9 +17,10 @@ The design is **not signed off**. The lane of the current RTL (commit
 coverage and mutants among them, and the index-to-tag-bit goal is open (14
 cycles against 6). Its own IR check at 1.25 times the load misses the
 lane's 0.5% share (0.565% VSS). The top of the
-current RTL is placed only (run r30, runs/top_place_10.rst: setup -160.1 ps
-at placement against the -62 ps allowed there). The last routed top is run
-r29, of the RTL of commit 74bfa60, which lacks the repairs of the replayed
+current RTL is routed but has no ECO and no sign-off (run r32,
+runs/flow_clean_1.rst: setup -127.0 ps at placement against the -62 ps
+allowed there, and 18 router violations). The last top taken through
+sign-off is run r29, of the RTL of commit 74bfa60, which lacks the repairs of the replayed
 capability pair and of the store holds; its whole sign-off run
 (runs/top_route_18.rst) prints SIGNOFF FAIL. It misses setup by 42.7 ps at
 SS (151 endpoints, all in the tag link behind the tag controller's ready),
@@ -52,18 +53,18 @@ estimates.
 | lane mutants | 85% of all, 70% of control | 100% (30 of 30), 100% (20 of 20) in control logic | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 38608bf |
 | top coverage and mutants | as the lane | lines 99.81%, branches 99.56%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic; the survivors change no port that the specification defines: 18 holds a return buffer's write enable at 1, which writes the last write's word again each cycle, since the write's address and data registers keep it, and 21 clocks the scan reset synchronizer's first stage on the falling edge, which starts the phases one scan_clk cycle earlier, within the 16 cycles after `scan_mode` rises that doc/interface.rst leaves free | `signoff run --only lock,design,bench,coverage,mutants` on the top, RTL of commit 38608bf |
 | lane cells | 21,000 planned (setting 42,000) | 60,118 at synthesis, 65,797 routed (r31) | runs/lane_route_8.rst |
-| top cells of its own | 17,000 planned (setting 34,000) | 40,642 at synthesis of the current RTL (r30); r29 (RTL of commit 74bfa60) 40,266 in sign-off's synth_cells and 60,088 standard cells routed | runs/top_place_10.rst, runs/top_route_18.rst |
+| top cells of its own | 17,000 planned (setting 34,000) | 40,642 at synthesis of the current RTL (r30, r32); r29 (RTL of commit 74bfa60) 40,266 in sign-off's synth_cells and 60,088 standard cells routed | runs/top_place_10.rst, runs/flow_clean_1.rst, runs/top_route_18.rst |
 | lane setup at SS, routed | WNS at least 0 | +3.0 ps, output setup +6.7 ps (r31 lane of the current RTL after its threshold swap, sign-off); r30 -30.1 ps after its swap, on the replay's wait | runs/lane_route_8.rst |
 | lane hold at SS and FF | at least 0 | +10.1 ps at FF, +37.3 ps at SS (r31 lane, sign-off) | runs/lane_route_8.rst |
 | lane shift mode | at least 0 | met at every corner (r31 lane, sign-off) | runs/lane_route_8.rst |
 | lane flat timing | at least 0 | func slow setup +3.0 ps, fast hold +10.1 ps, shift met (r31 lane, own check) | runs/lane_route_8.rst |
-| top setup at SS, placement | WNS no worse than -62 ps | **-160.1 ps** on the current RTL (r30, on r30's lane views), worst in the tag link's stage 1 behind lane 1's tag request line; r29 (RTL of commit 74bfa60) -44.8 ps, after its tree -30.6 ps, at global route -53.2 ps | runs/top_place_10.rst, runs/top_place_9.rst, runs/top_route_17.rst |
-| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register in the RTL; **not shown met on a signed-off top**: -40.3 ps at placement on the current RTL (r30); r29 (RTL of commit 74bfa60) meets it by 6.4 ps in its whole sign-off run on the lanes' models, a run that fails, and its flat timing was not read for it | runs/top_place_10.rst, runs/top_route_18.rst, signoff/pending |
+| top setup at SS, placement | WNS no worse than -62 ps | **-127.0 ps** on the current RTL (r32, built from an empty folder), worst on the tag link's response registers behind `tc_rsp_ready`; r30 -160.1 ps on r30's lane views; r29 (RTL of commit 74bfa60) -44.8 ps, after its tree -30.6 ps, at global route -53.2 ps | runs/flow_clean_1.rst, runs/top_place_10.rst, runs/top_place_9.rst, runs/top_route_17.rst |
+| first-fault reduction | one cycle | one cycle from the lanes' records to the trim register in the RTL; **not shown met on a signed-off top**: -67.5 ps at placement on the current RTL (r32; r30 -40.3 ps); r29 (RTL of commit 74bfa60) meets it by 6.4 ps in its whole sign-off run on the lanes' models, a run that fails, and its flat timing was not read for it | runs/flow_clean_1.rst, runs/top_place_10.rst, runs/top_route_18.rst, signoff/pending |
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
 | lane utilization | 53% | 57.7% of the core, die 143.802 x 143.910 um (r31) | runs/lane_route_8.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r31 lane, sign-off) | runs/lane_route_8.rst |
-| top global route | no overflow | current RTL not routed; 2 overflow on M6 in a global route of its placement (r30); 0 in r29, r27, r24 and r23 after the tree; 135 in r26, 6 in r22, 749 in r14 | runs/top_place_10.rst, runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
-| top setup at SS, routed | WNS at least 0 | current RTL not routed; r29 (RTL of commit 74bfa60): **-42.7 ps** on 151 endpoints, worst the tag controller's ready into the tag link (r29 after its shift hold stage, ECO and threshold swap, sign-off); output setup **-13.4 ps** on 10 `l1_req_*` ports; as routed before the ECO -103.3 ps on 917 | runs/top_route_18.rst, runs/top_route_17.rst |
+| top global route | no overflow | 0 on the current RTL after the tree (r32), 2 on M6 in a global route of r30's placement; 0 in r29, r27, r24 and r23 after the tree; 135 in r26, 6 in r22, 749 in r14 | runs/flow_clean_1.rst, runs/top_place_10.rst, runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
+| top setup at SS, routed | WNS at least 0 | current RTL routed (r32) but not through its ECO or sign-off, -80.2 ps at its global route; r29 (RTL of commit 74bfa60): **-42.7 ps** on 151 endpoints, worst the tag controller's ready into the tag link (r29 after its shift hold stage, ECO and threshold swap, sign-off); output setup **-13.4 ps** on 10 `l1_req_*` ports; as routed before the ECO -103.3 ps on 917 | runs/top_route_18.rst, runs/top_route_17.rst |
 | SLVT share | at most 25% of cells | lane 8.1% (r31, routed); top 8.3% (r29 routed, after its swap) | runs/lane_route_8.rst, runs/top_route_18.rst |
 | hold buffers | under 8% of cell area | lane 5.26% (r31 lane, own check); top 5.14% (r29 routed, own check) | runs/lane_route_8.rst, runs/top_route_18.rst |
 | scan chains | at most 250 flops | lane 36, longest 235 (r31); top 24, longest 250, three of them crossing from one clock group to the next through a lockup latch (r29 routed, own check) | runs/lane_route_8.rst, runs/top_route_18.rst, doc/integration.rst |
@@ -163,7 +164,9 @@ benches with the rate figures, coverage and mutants of both levels, the
 project's own checks with their failing cases, and the lane partition of
 the current RTL, routed, taken through its threshold swap and streamed, with
 every sign-off check passing and the index-to-tag-bit goal open (SIGNOFF
-OPEN, run r31, runs/lane_route_8.rst).
+OPEN, run r31, runs/lane_route_8.rst); run r32 built it again from an empty
+folder with `make lane-views` and gave the same figures in sign-off and the
+own checks (runs/flow_clean_1.rst).
 
 The last routed top, run r29 (RTL of commit 74bfa60), passes these sign-off
 checks in its whole run (runs/top_route_18.rst): bench, gate-level
@@ -177,17 +180,19 @@ are described in doc/integration.rst with their proofs.
 Open, each with its record in `runs/` and, where sign-off judges it, its
 row in `signoff/pending`:
 
-- The top of the current RTL is placed only (run r30 on r30's lane views,
-  runs/top_place_10.rst): setup -160.1 ps at placement, worst in the tag
-  link's stage 1 behind lane 1's tag request line (not among the worst
-  twenty in r29, with the same tag link RTL; not traced), and 2 overflow on
-  M6 in a global route of the placement. Its tree, routing, ECO and
-  sign-off were not run.
+- The top of the current RTL is routed but has no ECO and no sign-off
+  (run r32, `make top-build` from an empty folder on r32's lane,
+  runs/flow_clean_1.rst): setup -127.0 ps at placement, worst on the tag
+  link's response registers behind `tc_rsp_ready`, -80.2 ps at global
+  route with no overflow, and 18 violations left by the router's five
+  rounds. Its ECO, threshold swap, sign-off and own checks were not run to
+  the end, so `make signoff` has not been seen to finish from a clean
+  checkout; its lane half has (r32).
 - The one-cycle first-fault reduction is not shown met on a signed-off top:
   r29's whole sign-off run meets the trim register's paths by 6.4 ps on the
   lanes' timing models, but that run fails and its flat timing was not read
-  for them; the current RTL's placed top misses them by 40.3 ps
-  (signoff/pending `first-fault-reduction`).
+  for them; the current RTL's placed top misses them by 67.5 ps (r32; r30's
+  placement: 40.3 ps) (signoff/pending `first-fault-reduction`).
 - The last routed top, run r29 (runs/top_route_18.rst), whole sign-off:
   setup -42.7 ps at SS on 151 endpoints, all tag link registers loaded on
   the tag controller's ready (`tc_req_ready` crosses the die from its port
