@@ -406,6 +406,7 @@ module lane_access
   logic [1:0][63:0]        e4_write_data;
   logic [1:0]              e4_store_tag;
   logic [1:0][7:0]         e4_clear_rows;
+  logic [1:0][15:0]        e4_blocks;
   logic [1:0]              e4_looked;
   logic [1:0]              e4_hit;
   logic [1:0]              e4_bit;
@@ -602,7 +603,9 @@ module lane_access
   // Hold a store's element in E4, before its tag lookup decides anything,
   // while an earlier store that may write its line is unfinished. The
   // invalidation rounds of that store's tag changes then reach the held
-  // lookup, and its L1 requests follow the earlier ones on that line.
+  // lookup, and its L1 requests follow the earlier ones on that line. The
+  // blocks tested are those of every row that the element's tag write may
+  // clear (e4_blocks), its own block among them.
   logic [1:0] held;
 
   always_comb begin
@@ -610,8 +613,23 @@ module lane_access
       held[slot] = 1'b0;
       for (int n = 0; n < 4; n++) begin
         if (store_wait[e4_opn[slot]][n] &&
-            (!lines_known[n] || (lines[n][e4_address[slot][13:10]] && lines[n][16 + e4_address[slot][9:6]]))) begin
+            (!lines_known[n] || (lines[n][e4_address[slot][13:10]] && |(lines[n][31:16] & e4_blocks[slot])))) begin
           held[slot] = e4_store[slot];
+        end
+      end
+    end
+  end
+
+  // 64-byte blocks of the rows that an element's tag write may clear
+  // Row k of the line lies 128 bytes on, two blocks further than row 0.
+  logic [1:0][15:0] e3_blocks;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      e3_blocks[slot] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (e3_clear_rows[slot][k]) begin
+          e3_blocks[slot] = e3_blocks[slot] | (16'd1 << (e3_address[slot][9:6] + 4'(2 * k)));
         end
       end
     end
@@ -1271,6 +1289,7 @@ module lane_access
         e4_write_data[slot] <= e3_write_data[slot];
         e4_store_tag[slot] <= e3_store_tag[slot];
         e4_clear_rows[slot] <= e3_clear_rows[slot];
+        e4_blocks[slot] <= e3_blocks[slot];
         e4_hit[slot] <= e3_fresh[slot] ? e3_compare[slot][1] : e3_hit[slot];
         e4_bit[slot] <= e3_patch[slot] ? write_set : e3_fresh[slot] ? e3_compare[slot][0] : e3_bit[slot];
       end else begin

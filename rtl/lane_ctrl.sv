@@ -30,6 +30,9 @@ module lane_ctrl
   input  logic [3:0]             seq_req_done,
   input  logic [3:0]             seq_op_done,
   input  logic [3:0]             seq_overlap,
+  input  logic                   seq_apart_valid,
+  input  logic [OPN_W-1:0]       seq_apart_opn,
+  input  logic [3:0]             seq_apart,
   input  logic [3:0]             seq_lines_known,
   input  logic [3:0][LINE_SETS-1:0] seq_lines,
 
@@ -137,12 +140,17 @@ module lane_ctrl
   logic [ELEM_W-1:0]      capture_us_end;
   logic [3:0]             capture_us_cause;
   logic [3:0]             capture_overlap;
+  logic                   apart_valid;
+  logic [OPN_W-1:0]       apart_opn;
+  logic [3:0]             apart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      apart_valid <= 1'b0;
     end else begin
       capture_valid <= seq_valid;
+      apart_valid <= seq_apart_valid;
     end
   end
 
@@ -166,6 +174,8 @@ module lane_ctrl
     capture_us_end <= seq_us_end;
     capture_us_cause <= seq_us_cause;
     capture_overlap <= seq_overlap;
+    apart_opn <= seq_apart_opn;
+    apart <= seq_apart;
   end
 
   // Set up the strided start address and row jump over two cycles
@@ -346,6 +356,11 @@ module lane_ctrl
           req_seen[n] <= 1'b0;
           done_seen[n] <= 1'b0;
         end else begin
+          // a later strided data store drops the earlier ones that it
+          // writes no common byte with, as the spine finds after capture
+          if (apart_valid && apart_opn == n[1:0]) begin
+            shared[n] <= shared[n] & ~apart;
+          end
           if (req_done_now[n] && !req_done_last[n]) begin
             req_seen[n] <= 1'b1;
           end

@@ -132,6 +132,9 @@ module vlsu
   logic [3:0]           seq_req_done;
   logic [3:0]           seq_op_done;
   logic [3:0]           seq_overlap;
+  logic                 seq_apart_valid;
+  logic [OPN_W-1:0]     seq_apart_opn;
+  logic [3:0]           seq_apart;
   logic                 seq_token;
   logic [OPN_W-1:0]     seq_token_opn;
   logic [NUM_LANES-1:0] seq_token_grant;
@@ -297,6 +300,24 @@ module vlsu
     .seq_lines      (seq_lines)
   );
 
+  // Strided data stores apart from earlier ones, clock group 1 beside the sequencer
+  vlsu_store_apart u_store_apart (
+    .clk            (group_clk[1]),
+    .core_run       (core_run),
+    .seq_valid      (seq_valid),
+    .seq_opn        (seq_opn),
+    .seq_kind       (seq_kind),
+    .seq_store      (seq_store),
+    .seq_eew        (seq_eew),
+    .seq_cap_elem   (seq_cap_elem),
+    .seq_base       (seq_base),
+    .seq_stride     (seq_stride),
+    .seq_overlap    (seq_overlap),
+    .seq_apart_valid(seq_apart_valid),
+    .seq_apart_opn  (seq_apart_opn),
+    .seq_apart      (seq_apart)
+  );
+
   // Tag-change token, clock group 1 beside the sequencer
   vlsu_tag_token u_tag_token (
     .clk            (group_clk[1]),
@@ -388,6 +409,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[0]),
@@ -477,6 +501,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[1]),
@@ -566,6 +593,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[2]),
@@ -655,6 +685,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[3]),
@@ -744,6 +777,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[4]),
@@ -833,6 +869,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[5]),
@@ -922,6 +961,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[6]),
@@ -1011,6 +1053,9 @@ module vlsu
     .seq_req_done     (seq_req_done),
     .seq_op_done      (seq_op_done),
     .seq_overlap      (seq_overlap),
+    .seq_apart_valid  (seq_apart_valid),
+    .seq_apart_opn    (seq_apart_opn),
+    .seq_apart        (seq_apart),
     .seq_lines_known  (seq_lines_known),
     .seq_lines        (seq_lines),
     .seq_lane_req     (lane_req[7]),

@@ -38,6 +38,9 @@ module vlsu_lane_tb;
   logic [3:0] seq_req_done = '0;
   logic [3:0] seq_op_done = '0;
   logic [3:0] seq_overlap = '0;
+  logic seq_apart_valid = 1'b0;
+  logic [1:0] seq_apart_opn = '0;
+  logic [3:0] seq_apart = '0;
   logic [3:0] seq_lines_known = '0;
   logic [3:0][LINE_SETS-1:0] seq_lines = '0;
   logic seq_lane_req;
@@ -127,6 +130,9 @@ module vlsu_lane_tb;
     .seq_req_done(seq_req_done),
     .seq_op_done(seq_op_done),
     .seq_overlap(seq_overlap),
+    .seq_apart_valid(seq_apart_valid),
+    .seq_apart_opn(seq_apart_opn),
+    .seq_apart(seq_apart),
     .seq_lines_known(seq_lines_known),
     .seq_lines(seq_lines),
     .seq_lane_req(seq_lane_req),

@@ -47,7 +47,7 @@ port_budget $outside l1_* 560
 set broadcast {seq_valid* seq_opn* seq_kind* seq_store* seq_eew* seq_cap_elem*
     seq_masked* seq_vl* seq_base* seq_stride* seq_lo* seq_top*
     seq_cause* seq_load_cap* seq_store_cap* seq_us_first* seq_us_end* seq_us_cause*
-    seq_gen* seq_flush* seq_req_done* seq_op_done* seq_overlap* seq_lines* seq_token*}
+    seq_gen* seq_flush* seq_req_done* seq_op_done* seq_overlap* seq_apart* seq_lines* seq_token*}
 port_budget $outside $broadcast 960
 port_budget $outside {seq_lane_* flt_*} 1000
 # The link's ready reaches the lane's 175 request flops as an enable, which

@@ -16,6 +16,7 @@ set spine_ports {
     seq_valid seq_opn seq_kind seq_store seq_eew seq_cap_elem seq_masked seq_vl
     seq_base seq_stride seq_lo seq_top seq_cause seq_load_cap seq_store_cap
     seq_us_first seq_us_end seq_us_cause seq_gen seq_flush seq_req_done seq_op_done seq_overlap
+    seq_apart_valid seq_apart_opn seq_apart
     seq_lines_known seq_lines seq_token seq_token_opn seq_token_grant
     seq_lane_req seq_lane_req_opn seq_lane_done seq_lane_done_opn
     seq_lane_lines seq_lane_lines_opn seq_lane_lines_set seq_lane_token seq_lane_token_opn seq_lane_quiet
