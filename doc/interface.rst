@@ -414,6 +414,10 @@ seq_req_done         in   4      operation n has all L1 requests accepted in
 seq_op_done          in   4      operation n is complete in every lane
 seq_overlap          in   4      operation n can share a granule with the
                                  broadcast one
+seq_apart_valid      in   1      a strided data store is apart from earlier
+                                 ones
+seq_apart_opn        in   2      its operation number
+seq_apart            in   4      operation n writes no byte that it writes
 seq_lines_known      in   4      every lane has reported operation n's lines
 seq_lines            in   128    line set of operation n over all lanes, bits
                                  32n to 32n+31
@@ -459,7 +463,10 @@ fail with ``seq_us_cause``. Elements below and above the window can fail
 for different causes (RANGE or BOUNDS); the sequencer gives the completion
 the cause of the lowest failing element itself. ``seq_req_done`` and
 ``seq_op_done`` can still show an old operation in the cycle in which its
-number is broadcast again, and a lane takes the new broadcast first. Each lane reports ``seq_lane_req`` once per
+number is broadcast again, and a lane takes the new broadcast first.
+``seq_apart_valid`` comes nine cycles after the broadcast of the operation
+that ``seq_apart_opn`` names (Ordering gives the rule). Each lane reports
+``seq_lane_req`` once per
 operation when every L1 request of it is accepted (or none was needed), not
 counting a later replay of a capability load, and
 ``seq_lane_done`` once its last register-file beat has been sent, or its last
@@ -536,6 +543,20 @@ number whose granules meet these. Two operations that share no granule are
 not ordered against each other. The rules below that order one operation
 after another apply only to operations that can share a granule.
 
+Two strided data stores (no capability elements) of one stride ``s`` and
+one element width ``w`` that can share a granule are apart when the
+remainder of ``|b' - b|`` by ``|s|``, for start addresses ``b`` and ``b'``,
+lies from ``w`` to ``|s| - w``. Their elements then write no common byte,
+since a byte that both write would put ``b' - b`` within ``w - 1`` of a
+multiple of ``s``. The spine tests each broadcast strided
+data store against the earlier ones in flight where ``|s|`` is from ``2w``
+to 2048 and the starts lie in one aligned 512 KiB region less than 256
+strides apart, and sends ``seq_apart_valid`` with the apart ones in
+``seq_apart`` nine cycles after the broadcast. A lane then takes them out of the broadcast
+store's shared operations, so they no longer hold its elements in E4. Other
+pairs stay ordered. Stores of stride 24 placed 1 KiB apart, for example,
+share lines and blocks but are apart (remainder 16 for ``w`` = 8).
+
 An operation is complete in a lane once each of its elements there has its
 fault record sent or its L1 request answered (a load's last beat returned, a
 store's write acknowledged) and, for a store, the lane has no tag write
@@ -553,15 +574,24 @@ may still be running.
 * A store's L1 requests wait until every earlier load is complete in every
   lane.
 * An element of a store waits in E4, before its tag lookup decides anything,
-  while an earlier store has not had all its L1 requests accepted in every
-  lane (an earlier capability store: is not complete in every lane), unless
-  that store's ``seq_lines`` is known and lacks the element's line bit or
-  its block bit. Of two
-  stores to one address, the later one's data remains. A data store's tag
-  clears are acknowledged before its data is requested, and a capability
-  store is complete only after its tag sets are acknowledged, so the
-  invalidation rounds of both reach the held element, and a store sees the
-  tags that every earlier store of the unit leaves.
+  while an earlier store that it is not apart from has not had all its L1
+  requests accepted in every lane (an earlier capability store: is not
+  complete in every lane), unless that store's ``seq_lines`` is known and
+  lacks the element's line bit or every block bit that the element's tag
+  write can cover. An element of an unmasked, aligned unit-stride data store
+  clears in one tag write its lane's granules of every later row of the line
+  that the operation writes (row ``k`` lies ``128k`` bytes on), so the block
+  bits tested are those of each such row, its own among them; any other
+  element's tag write covers its own block alone. Of two stores to one
+  address, the later one's data remains. A data store's tag clears are
+  acknowledged before its data is requested, and a capability store is
+  complete only after its tag sets are acknowledged, so the invalidation
+  rounds of both reach the held element, and a store sees the tags that
+  every earlier store of the unit leaves, apart ones aside. The tag writes
+  of one granule therefore reach the controller in program order, except that a data
+  store apart from an earlier one may clear a granule of both before the
+  earlier one's clear of it. Both are clears, so the controller's tags and
+  every value they pass through are the same in either order.
 * A capability load looks up its tags only once every earlier capability
   store is complete in every lane, and so sees the tags that every earlier
   store leaves. A MISS can reach the controller while an earlier tag write of

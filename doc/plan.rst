@@ -27,6 +27,8 @@ vlsu_cap_decode     top    bounds and permissions of the base capability
 vlsu_fault_reduce   top    lowest failing element per operation over the eight
                            lane records, into the trim registers
 vlsu_line_merge     top    each operation's lines over the eight lanes
+vlsu_store_apart    top    strided data stores that write no byte of an
+                           earlier one
 vlsu_tag_token      top    tag-change token of capability stores whose
                            elements can meet on one granule
 vlsu_tag_link       top    merges lane tag messages by line, ordered returns
@@ -118,6 +120,16 @@ report leaves the lane's register in i+3, the merged set leaves the spine's
 register in i+4 and is in the lanes' input registers in i+5. The next
 store's first element, issued in i+1, reaches E4 in i+5, so back-to-back
 stores on other lines run at 16 elements per cycle.
+
+Strided stores that share lines and blocks, such as stores of stride 24
+placed 1 KiB apart, would still wait for the whole of the store before. For
+strided data stores of one stride and width, ``vlsu_store_apart`` finds
+from the distance of the starts whether they write a common byte, taking
+the remainder by the stride in eight compare-and-subtract steps, one a
+cycle, and tells the lanes nine cycles after the broadcast. A step is a
+19-bit subtraction and a select, which leaves room in the cycle on the
+crowded spine. The workload's stride-24 stores still run at 16 elements per
+cycle with that delay.
 
 Within a capability store whose elements can meet on one granule, only an
 element that sets or clears a tag is ordered. ``vlsu_tag_token`` grants one

@@ -28,10 +28,10 @@ module vlsu_store_apart
   // only if b' - b lies within w - 1 of a multiple of s, so the two write no
   // common byte when the remainder r of |b' - b| by |s| has w <= r <= |s| - w.
   // The remainder is taken in eight steps, so the test applies to strides of
-  // magnitude 2w to 2048 and to starts less than 256 strides and 2^19 bytes
-  // apart. Two stores outside it stay ordered.
+  // magnitude 2w to 2048 and to starts less than 256 strides apart in one
+  // aligned 512 KiB region. Two stores outside it stay ordered.
   localparam int STEPS = 8;
-  localparam int DISTANCE_W = 20;
+  localparam int DISTANCE_W = 19;
   localparam int STRIDE_W = 12;
 
   // Operation table, written at each broadcast
@@ -68,98 +68,80 @@ module vlsu_store_apart
     end
   end
 
-  // Stage 1: pairs of the same stride and width, and the distance of their starts
-  logic [3:0][63:0]            distance;
-  logic [3:0]                  distance_short;
+  // Stage 1: pairs of the same stride, width and region, and the distance of their starts
+  // The distance is taken both ways, so no negation follows the subtraction.
+  logic [3:0][DISTANCE_W:0]    distance;
+  logic [3:0][DISTANCE_W-1:0]  distance_back;
   logic [3:0]                  pair;
-  logic                        first_valid;
-  logic [OPN_W-1:0]            first_opn;
-  logic [3:0]                  first_pair;
-  logic [3:0][DISTANCE_W-1:0]  first_distance;
-  logic [STRIDE_W-1:0]         first_stride;
-  logic [STRIDE_W-1:0]         first_width;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      distance[n] = seq_base - entry_base[n];
-      distance_short[n] = distance[n][63:DISTANCE_W-1] == '0 || distance[n][63:DISTANCE_W-1] == '1;
+      distance[n] = {1'b0, seq_base[DISTANCE_W-1:0]} - {1'b0, entry_base[n][DISTANCE_W-1:0]};
+      distance_back[n] = entry_base[n][DISTANCE_W-1:0] - seq_base[DISTANCE_W-1:0];
       pair[n] = fits && seq_overlap[n] && entry_fits[n] && entry_eew[n] == seq_eew &&
-                entry_stride[n] == seq_stride[STRIDE_W-1:0] && distance_short[n];
+                entry_stride[n] == seq_stride[STRIDE_W-1:0] &&
+                entry_base[n][63:DISTANCE_W] == seq_base[63:DISTANCE_W];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!core_run) begin
-      first_valid <= 1'b0;
-    end else begin
-      first_valid <= seq_valid && fits;
-    end
-  end
+  // Stages 2 to 9 take one multiple of the stride each, from 2^7 down
+  localparam int STAGES = STEPS;
 
-  always_ff @(posedge clk) begin
-    first_opn <= seq_opn;
-    first_pair <= pair;
-    first_stride <= stride_magnitude;
-    first_width <= width;
-    for (int n = 0; n < 4; n++) begin
-      first_distance[n] <= distance[n][DISTANCE_W-1] ? -distance[n][DISTANCE_W-1:0] : distance[n][DISTANCE_W-1:0];
-    end
-  end
+  logic [STAGES-1:0]                   stage_valid;
+  logic [STAGES-1:0][OPN_W-1:0]        stage_opn;
+  logic [STAGES-1:0][3:0]              stage_pair;
+  logic [STAGES-1:0][3:0][DISTANCE_W-1:0] stage_remainder;
+  logic [STAGES-1:0][STRIDE_W-1:0]     stage_stride;
+  logic [STAGES-1:0][STRIDE_W-1:0]     stage_width;
+  logic [STAGES-1:0][3:0][DISTANCE_W-1:0] reduced;
 
-  // Stage 2: the upper half of the steps
-  logic                        second_valid;
-  logic [OPN_W-1:0]            second_opn;
-  logic [3:0]                  second_pair;
-  logic [3:0][DISTANCE_W-1:0]  second_remainder;
-  logic [STRIDE_W-1:0]         second_stride;
-  logic [STRIDE_W-1:0]         second_width;
-
-  // Take the multiples of the stride from 2^(STEPS-1) down, half of them
-  // in each of the stages 2 and 3
-  logic [3:0][DISTANCE_W-1:0]  upper_remainder;
+  // Each step keeps the difference unless it borrows
+  logic [STAGES-1:0][3:0][DISTANCE_W:0] difference;
 
   always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      upper_remainder[n] = first_distance[n];
-      for (int k = STEPS - 1; k >= STEPS / 2; k--) begin
-        if (upper_remainder[n] >= DISTANCE_W'(first_stride) << k) begin
-          upper_remainder[n] = upper_remainder[n] - (DISTANCE_W'(first_stride) << k);
-        end
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int n = 0; n < 4; n++) begin
+        difference[stage][n] = {1'b0, stage_remainder[stage][n]} -
+                               ((DISTANCE_W + 1)'(stage_stride[stage]) << (STEPS - 1 - stage));
+        reduced[stage][n] = difference[stage][n][DISTANCE_W] ? stage_remainder[stage][n]
+                                                               : difference[stage][n][DISTANCE_W-1:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_run) begin
-      second_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
-      second_valid <= first_valid;
+      stage_valid <= {stage_valid[STAGES-2:0], seq_valid && fits};
     end
   end
 
   always_ff @(posedge clk) begin
-    second_opn <= first_opn;
-    second_pair <= first_pair;
-    second_stride <= first_stride;
-    second_width <= first_width;
-    second_remainder <= upper_remainder;
+    stage_opn[0] <= seq_opn;
+    stage_pair[0] <= pair;
+    stage_stride[0] <= stride_magnitude;
+    stage_width[0] <= width;
+    for (int n = 0; n < 4; n++) begin
+      stage_remainder[0][n] <= distance[n][DISTANCE_W] ? distance_back[n] : distance[n][DISTANCE_W-1:0];
+    end
+    for (int stage = 1; stage < STAGES; stage++) begin
+      stage_opn[stage] <= stage_opn[stage - 1];
+      stage_pair[stage] <= stage_pair[stage - 1];
+      stage_stride[stage] <= stage_stride[stage - 1];
+      stage_width[stage] <= stage_width[stage - 1];
+      stage_remainder[stage] <= reduced[stage - 1];
+    end
   end
 
-  // Stage 3: the lower half, and the remainder's test
-  logic [3:0][DISTANCE_W-1:0]  remainder;
+  // Test the remainder after the last step
   logic [3:0]                  apart;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      remainder[n] = second_remainder[n];
-      for (int k = STEPS / 2 - 1; k >= 0; k--) begin
-        if (remainder[n] >= DISTANCE_W'(second_stride) << k) begin
-          remainder[n] = remainder[n] - (DISTANCE_W'(second_stride) << k);
-        end
-      end
-      apart[n] = second_pair[n] && remainder[n] < DISTANCE_W'(second_stride) &&
-                 remainder[n] >= DISTANCE_W'(second_width) &&
-                 remainder[n] <= DISTANCE_W'(second_stride - second_width);
+      apart[n] = stage_pair[STAGES-1][n] && reduced[STAGES-1][n] < DISTANCE_W'(stage_stride[STAGES-1]) &&
+                 reduced[STAGES-1][n] >= DISTANCE_W'(stage_width[STAGES-1]) &&
+                 reduced[STAGES-1][n] <= DISTANCE_W'(stage_stride[STAGES-1] - stage_width[STAGES-1]);
     end
   end
 
@@ -170,12 +152,12 @@ module vlsu_store_apart
     if (!core_run) begin
       seq_apart_valid <= 1'b0;
     end else begin
-      seq_apart_valid <= second_valid && |apart;
+      seq_apart_valid <= stage_valid[STAGES-1] && |apart;
     end
   end
 
   always_ff @(posedge clk) begin
-    seq_apart_opn <= second_opn;
+    seq_apart_opn <= stage_opn[STAGES-1];
     seq_apart <= apart;
   end
 
