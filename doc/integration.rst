@@ -92,12 +92,12 @@ pins                                place
 ``tc_``, ``tc_active``              spread from the middle of lane 3 to the
                                     middle of lane 4
 ``scan_in`` and ``scan_out`` of     spread over lane ``l``, 2 um in from its
-lane ``l`` (chains 24 + 36l to      edges
-24 + 36l + 35)
+lane ``l`` (chains 32 + 36l to      edges
+32 + 36l + 35)
 ``ctl_``, ``ctl_rst_n``,            spread over the west half of lane 3
 ``clk_div_phase``
 ``scan_clk``, ``scan_en``,          spread over the east half of lane 4
-``scan_mode``, chains 0 to 23
+``scan_mode``, chains 0 to 31
 ==================================  ==========================================
 
 Each group is in name order from west to east, lowest bit first, at an even
@@ -116,35 +116,27 @@ top wire runs in the spine or the north strip.
 Scan chains
 -----------
 
-The top's 24 chains hold at most 250 flops each. The top flow gives every
+The top's 32 chains hold at most 250 flops each. The top flow gives every
 clock group the chains it needs and keeps each chain within its group, so
-that it shifts on that group's phase. Where the groups need more than 24
-chains, the flow cuts the flops in group order into 24 equal chains instead,
-and a chain that passes from one group to the next gets a lockup latch
-(DLLx1) on the clock of the group it leaves. Within a group the flops are
-dealt to the chains by place, every n-th from west to east, and each
-group's run in a chain goes out from the scan ports and back. Each chain
-ends on its flop nearest its ``scan_out`` port, which that flop also drives
-in functional mode. The RTL of run r29 needs 25 chains within groups
-(groups of 203, 2,366, 2,978 and 434 flops), and its placed chains are:
-
-==========  ===========  ======================  ============
-chain       groups       shift phases            flops
-==========  ===========  ======================  ============
-0           0, then 1    scan_phase0, then 1     203 + 46
-1 to 9      1            scan_phase1             249 or 250
-10          1, then 2    scan_phase1, then 2     77 + 172
-11 to 21    2            scan_phase2             249 or 250
-22          2, then 3    scan_phase2, then 3     65 + 184
-23          3            scan_phase3             250
-==========  ===========  ======================  ============
+that it shifts on that group's phase, and gives the spare chains to the
+fullest groups. Where the groups need more than 32 chains, the flow cuts the
+flops in group order into 32 equal chains instead, and a chain that passes
+from one group to the next gets a lockup latch (DLLx1) on the clock of the
+group it leaves. Within a group the flops are dealt to the chains by place,
+every n-th from west to east, and each group's run in a chain goes out from
+the scan ports and back. Each chain ends on its flop nearest its
+``scan_out`` port, which that flop also drives in functional mode. The
+top of run r32 had 24 chains for 6,045 flops, which its groups needed 25
+of, so its chains held up to 252 flops; the store apart unit adds about 830
+flops to group 1, and the top now has 32 chains. The run record of the
+layout gives its chains.
 
 Group 0 includes the registers on ``ctl_clk``. The ctl_clk divider, the
 scan phase generator and the reset synchronizers are not scanned. Every
 stage inverts, since the scan flops have only a QN output. The flow writes
 each chain's flops in order to ``scan_chains.txt`` beside its placed
 database. Lane ``l``'s 36 chains are the lane's own, on ``scan_in`` and
-``scan_out`` bits 24 + 36l to 24 + 36l + 35.
+``scan_out`` bits 32 + 36l to 32 + 36l + 35.
 
 Timing exceptions at the top
 ----------------------------

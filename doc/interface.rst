@@ -152,8 +152,8 @@ tc_active          out  1      low while the clk domain is in reset
 scan_clk           in   1      200 MHz shift clock, asynchronous to clk
 scan_en            in   1      shift enable
 scan_mode          in   1      scan mode; 0 in functional operation
-scan_in            in   312    chain inputs (``SCAN_CHAINS``)
-scan_out           out  312    chain outputs
+scan_in            in   320    chain inputs (``SCAN_CHAINS``)
+scan_out           out  320    chain outputs
 =================  ===  =====  ================================================
 
 ``ctl_clk`` is clk divided by 2 inside the unit. The AXI4-Lite ports are timed
@@ -550,8 +550,8 @@ lies from ``w`` to ``|s| - w``. Their elements then write no common byte,
 since a byte that both write would put ``b' - b`` within ``w - 1`` of a
 multiple of ``s``. The spine tests each broadcast strided
 data store against the earlier ones in flight where ``|s|`` is from ``2w``
-to 2048 and the starts lie in one aligned 512 KiB region less than 256
-strides apart, and sends ``seq_apart_valid`` with the apart ones in
+to 2048 and the starts lie less than 2^19 bytes and 256 strides apart,
+and sends ``seq_apart_valid`` with the apart ones in
 ``seq_apart`` nine cycles after the broadcast. A lane then takes them out of the broadcast
 store's shared operations, so they no longer hold its elements in E4. Other
 pairs stay ordered. Stores of stride 24 placed 1 KiB apart, for example,

@@ -362,10 +362,10 @@ Scan
 Every flop but the synchronizers, the phase generator and the ctl_clk divider
 is replaced by SDFHx1 after floorplan, and chains are stitched by location
 after global placement. A chain holds at most 250 flops. A lockup latch (DLLx1) goes wherever a chain crosses between phases.
-Each partition's chains run between its own scan ports. The top's chains
-stay in their clock group where its 24 chains suffice; the RTL of run r29
-needs 25, so three chains pass from one group to the next through a lockup
-latch (doc/integration.rst, Scan chains). Each phase holds two partitions
+Each partition's chains run between its own scan ports. The top's 32
+chains stay in their clock group where they suffice, and pass from one
+group to the next through a lockup latch where they do not
+(doc/integration.rst, Scan chains). Each phase holds two partitions
 and one of the top's groups, within the 20 to 30 % of scan flops that the
 layout check holds each phase to. Shift hold buffers go on SI pins only,
 so that they do not load flops that close 800 MHz setup.

@@ -17,7 +17,7 @@ package vlsu_pkg;
 
   // scan chains per level
   localparam int LANE_SCAN_CHAINS = 36;
-  localparam int TOP_SCAN_CHAINS = 24;
+  localparam int TOP_SCAN_CHAINS = 32;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_LANES * LANE_SCAN_CHAINS;
 
   // operation kinds

@@ -9,7 +9,7 @@ module vlsu_reset_tb;
   localparam int RESET_CYCLES = 80;
   localparam int WINDOW_CYCLES = 64;
   localparam int PORTS = 16;
-  localparam int CHAINS = 312;
+  localparam int CHAINS = 320;
 
   int unknown = 0;
   int wrong = 0;

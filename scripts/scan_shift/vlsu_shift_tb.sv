@@ -4,7 +4,7 @@
 
 module vlsu_shift_tb;
 
-  parameter int CHAINS = 312;
+  parameter int CHAINS = 320;
   parameter int SLOTS = 512;
   localparam real TICK = 5.0;
 
