@@ -298,6 +298,19 @@ module vlsu_lane_tb;
     bit [63:0] first_granule;
     bit [63:0] last_granule;
     bit shares[int];
+    int first_request;
+    bit changes[bit [63:0]];
+    int apart_at[int];
+
+    // Other lanes, as the spine merges their reports: the cycles from which
+    // they have reported requests accepted and completion, or how many cycles
+    // after this lane they report, their lines and blocks, and the granules
+    // whose tags they change
+    int other_req_at;
+    int other_done_at;
+    int other_lag;
+    bit [LINE_SETS-1:0] other_lines;
+    bit other_changes[bit [63:0]];
   endclass
 
   typedef struct {
@@ -365,6 +378,12 @@ module vlsu_lane_tb;
     int cycle;
   } delivery_t;
 
+  typedef struct {
+    int due;
+    bit [1:0] opn;
+    bit [3:0] apart;
+  } apart_msg_t;
+
   // Bench state
   int cycle = 0;
   int errors = 0;
@@ -404,6 +423,17 @@ module vlsu_lane_tb;
   tag_write_t tag_writes[$];
   bit [63:0] invalidations[$];
   int last_acknowledge_due = 0;
+
+  // Spine messages of strided data stores apart from earlier ones
+  apart_msg_t apart_queue[$];
+  int count_apart = 0;
+
+  // Another lane's tag set, which takes effect once this lane acknowledges
+  // the invalidation of its line
+  bit other_set_pending = 1'b0;
+  bit [63:0] other_set_line = '0;
+  bit [63:0] other_set_granule = '0;
+  localparam int UNTIL_RELEASED = 32'h7FFF_FFFF;
 
   // Tag link as the spine sees it
   bit [1:0] ready_seen = '0;
@@ -449,6 +479,7 @@ module vlsu_lane_tb;
   int last_fill[bit [63:0]];
   int acknowledged_at = -1;
   int writes_seen[bit [63:0]];
+  int first_write_cycle[bit [63:0]];
   int count_miss = 0;
   bit [63:0] last_miss_line = '0;
   int count_write = 0;
@@ -581,6 +612,14 @@ module vlsu_lane_tb;
     op.perm_load_cap = 1'b1;
     op.perm_store_cap = 1'b1;
     op.gap = 0;
+    op.req_visible = -1;
+    op.done_visible = -1;
+    op.lines_visible = -1;
+    op.first_request = -1;
+    op.other_req_at = 0;
+    op.other_done_at = 0;
+    op.other_lag = 0;
+    op.other_lines = '0;
     size = op.w;
     row_bytes = ((vl * size + 127) / 128) * 128;
     op.index = new[vl];
@@ -735,6 +774,7 @@ module vlsu_lane_tb;
   function automatic void allow_tag_write(operation op, bit [63:0] address, bit value);
     bit [64:0] key;
     key = {value, address >> 4};
+    op.changes[address >> 4] = 1'b1;
     op.tag_keys.push_back(key);
     if (tag_write_ok.exists(key))
       tag_write_ok[key]++;
@@ -1136,6 +1176,67 @@ module vlsu_lane_tb;
     return found;
   endfunction
 
+  function automatic bit has_key(operation op, bit [64:0] key);
+    foreach (op.tag_keys[k])
+      if (op.tag_keys[k] == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A store holds later stores until the spine reports its requests accepted
+  // in every lane, or a capability store its completion
+  function automatic bit store_finished(operation op);
+    if (op.cap)
+      return op.done_visible >= 0 && op.done_visible <= cycle;
+    return op.req_visible >= 0 && op.req_visible <= cycle;
+  endfunction
+
+  // Find an earlier unfinished store that changes the granule's tag and
+  // still holds the operation's elements
+  function automatic operation blocking_store(operation op, bit [63:0] granule);
+    foreach (inflight[k]) begin
+      operation earlier;
+      earlier = inflight[k];
+      if (earlier.serial >= op.serial || !earlier.store || !op.shares.exists(earlier.serial))
+        continue;
+      if (!earlier.changes.exists(granule) && !earlier.other_changes.exists(granule))
+        continue;
+      if (op.apart_at.exists(earlier.serial) && op.apart_at[earlier.serial] <= cycle)
+        continue;
+      if (!store_finished(earlier))
+        return earlier;
+    end
+    return null;
+  endfunction
+
+  // Hold tag writes of one granule to program order
+  // The bench cannot tell which store in flight sent a write, so a write
+  // fails only when every store that writes that value is still held.
+  function automatic void check_tag_order(bit [63:0] granule, bit value);
+    operation held_store;
+    operation earlier;
+    operation blocker;
+    held_store = null;
+    earlier = null;
+    foreach (inflight[k]) begin
+      if (!inflight[k].store || !has_key(inflight[k], {value, granule}))
+        continue;
+      blocker = blocking_store(inflight[k], granule);
+      if (blocker == null)
+        return;
+      if (held_store == null) begin
+        held_store = inflight[k];
+        earlier = blocker;
+      end
+    end
+    if (held_store != null && earlier.cap)
+      fail($sformatf("WRITE sets granule %h to %0d for store op %0d before capability store op %0d was complete",
+                     granule, value, held_store.serial, earlier.serial));
+    else if (held_store != null)
+      fail($sformatf("WRITE sets granule %h to %0d for store op %0d before store op %0d had all requests accepted",
+                     granule, value, held_store.serial, earlier.serial));
+  endfunction
+
   function automatic void accept_tag_request();
     bit [63:0] line;
     bit [63:0] granule;
@@ -1170,6 +1271,9 @@ module vlsu_lane_tb;
             fail($sformatf("WRITE sets granule %h to %0d, which no store in flight writes", granule, tag_req_value[g]));
           if (token_needed(key) && !(token_round && !token_other && token_granted >= 0 && token_granted <= cycle))
             fail($sformatf("WRITE of granule %h for a capability store without the tag-change token", granule));
+          check_tag_order(granule, tag_req_value[g]);
+          if (!first_write_cycle.exists(granule))
+            first_write_cycle[granule] = cycle;
           if (tag_req_value[g]) begin
             if (!pair_writes_done.exists(granule) || pair_writes_done[granule] == 0 ||
                 (pair_writes_open.exists(granule) && pair_writes_open[granule] != 0))
@@ -1207,6 +1311,11 @@ module vlsu_lane_tb;
           if (armed && line == armed_line) begin
             apply_change(line);
             armed = 1'b0;
+          end
+          if (other_set_pending && line == other_set_line) begin
+            controller_tags[other_set_granule] = 1'b1;
+            acknowledged_tags[other_set_granule] = 1'b1;
+            other_set_pending = 1'b0;
           end
         end
       end
@@ -1320,12 +1429,65 @@ module vlsu_lane_tb;
       if (last > op.last_granule)
         op.last_granule = last;
     end
+
+    // Take in the granules that other lanes' elements change
+    foreach (op.other_changes[granule]) begin
+      if (granule < op.first_granule)
+        op.first_granule = granule;
+      if (granule > op.last_granule)
+        op.last_granule = granule;
+    end
   endfunction
 
   // A capability store whose elements can meet on one granule changes tags
   // only with the tag-change token
   function automatic bit serial(operation op);
     return op.store && op.cap && op.perm_store_cap && (op.kind == KIND_INDEXED || (op.kind == KIND_STRIDED && op.stride[54:0] == '0));
+  endfunction
+
+  // The spine's test of two strided data stores of one stride and width. It
+  // applies to strides of 2w to 2048 bytes either way and to starts less than
+  // 2^19 bytes and 256 strides apart, and the stores write no common byte when
+  // the remainder of the distance by the stride lies from w to the stride less w.
+  function automatic bit apart_candidate(operation op);
+    longint stride;
+    stride = longint'(op.stride);
+    return op.store && !op.cap && op.kind == KIND_STRIDED && stride >= -2048 && stride <= 2047 &&
+           (stride < 0 ? -stride : stride) >= longint'(2 * op.w);
+  endfunction
+
+  function automatic bit stores_apart(operation later, operation earlier);
+    longint distance;
+    longint stride;
+    longint remainder;
+    if (!apart_candidate(later) || !apart_candidate(earlier) || later.w != earlier.w || later.stride != earlier.stride)
+      return 1'b0;
+    distance = longint'(later.base - earlier.base);
+    if (distance < -(64'sd1 <<< 19) || distance >= (64'sd1 <<< 19))
+      return 1'b0;
+    distance = distance < 0 ? -distance : distance;
+    stride = longint'(later.stride);
+    stride = stride < 0 ? -stride : stride;
+    if (distance >= 256 * stride)
+      return 1'b0;
+    remainder = distance % stride;
+    return remainder >= longint'(later.w) && remainder <= stride - longint'(later.w);
+  endfunction
+
+  // Send a message that the spine never would, to check that the lane ignores it
+  function automatic void inject_apart(bit [1:0] opn, bit [3:0] apart);
+    apart_msg_t message;
+    int position;
+    message.due = cycle;
+    message.opn = opn;
+    message.apart = apart;
+    position = apart_queue.size();
+    foreach (apart_queue[k])
+      if (apart_queue[k].due > message.due) begin
+        position = k;
+        break;
+      end
+    apart_queue.insert(position, message);
   endfunction
 
   // Hold each access to the ordering rules between operations that share granules
@@ -1339,6 +1501,7 @@ module vlsu_lane_tb;
 
   function automatic void check_order(operation op, bit [63:0] address, bit write);
     bit outside;
+    bit apart;
     if (write && serial(op) && token_other && token_other_quiet >= 0 && token_other_quiet <= cycle &&
         token_opn_now == op.opn)
       fail($sformatf("capability store op %0d reached the L1 while another lane held the tag-change token",
@@ -1350,10 +1513,11 @@ module vlsu_lane_tb;
         continue;
       outside = earlier.lines_visible >= 0 && earlier.lines_visible <= cycle &&
                 (line_bits(address) & ~earlier.lines_set) != 0;
+      apart = op.apart_at.exists(earlier.serial) && op.apart_at[earlier.serial] <= cycle;
       if (!op.store && earlier.store && !(earlier.req_visible >= 0 && earlier.req_visible <= cycle))
         fail($sformatf("load op %0d reached the L1 before store op %0d had all requests accepted",
                        op.serial, earlier.serial));
-      if (op.store && earlier.store && !outside &&
+      if (op.store && earlier.store && !outside && !apart &&
           !(earlier.cap ? earlier.done_visible >= 0 && earlier.done_visible <= cycle
                         : earlier.req_visible >= 0 && earlier.req_visible <= cycle))
         fail($sformatf("store op %0d reached the L1 on line %h before %s op %0d was %s", op.serial,
@@ -1422,6 +1586,8 @@ module vlsu_lane_tb;
       pending.serial = request.serial;
       op = op_by_serial[request.serial];
       op.l1_left--;
+      if (op.first_request < 0)
+        op.first_request = cycle;
       check_order(op, address, we);
       if (!request_cycle.exists(key_of(request.serial, request.elem, port)))
         request_cycle[key_of(request.serial, request.elem, port)] = cycle;
@@ -1590,8 +1756,8 @@ module vlsu_lane_tb;
     if (op.l1_left != 0)
       fail($sformatf("seq_lane_req for op %0d with %0d L1 requests still to come", op.opn, op.l1_left));
     op.req_seen = 1'b1;
-    op.req_visible = cycle + 1;
-    seq_req_done[op.opn] <= 1'b1;
+    if (op.other_req_at < cycle + op.other_lag)
+      op.other_req_at = cycle + op.other_lag;
   endtask
 
   // Merge the lane's line set with the other lanes' after some cycles
@@ -1609,7 +1775,7 @@ module vlsu_lane_tb;
       fail($sformatf("op %0d line set %h holds lines or blocks %h of none of its units", op.serial,
                      seq_lane_lines_set, seq_lane_lines_set & ~op.lines_planned));
     op.lines_seen = 1'b1;
-    op.lines_set = seq_lane_lines_set;
+    op.lines_set = seq_lane_lines_set | op.other_lines;
     if ($urandom_range(99, 0) < lines_extra_percent)
       op.lines_set[$urandom_range(LINE_SETS - 1, 0)] = 1'b1;
     op.lines_at = cycle + $urandom_range(lines_delay_max, lines_delay_min);
@@ -1645,8 +1811,8 @@ module vlsu_lane_tb;
       end
     end
     op.done_seen = 1'b1;
-    op.done_visible = cycle + 1;
-    seq_op_done[op.opn] <= 1'b1;
+    if (op.other_done_at < cycle + op.other_lag)
+      op.other_done_at = cycle + op.other_lag;
     release_op(op);
   endtask
 
@@ -1747,6 +1913,8 @@ module vlsu_lane_tb;
     expected_mem = l1_mem;
     expected_tags = controller_tags;
     armed = 1'b0;
+    other_set_pending = 1'b0;
+    apart_queue.delete();
     seq_gen <= ~seq_gen;
     seq_req_done <= '0;
     seq_op_done <= '0;
@@ -1762,6 +1930,8 @@ module vlsu_lane_tb;
 
   task automatic drive_broadcast();
     operation op;
+    apart_msg_t message;
+    bit [3:0] apart;
     op = null;
     seq_valid <= 1'b0;
 
@@ -1774,6 +1944,30 @@ module vlsu_lane_tb;
         ops_by_opn[n].lines_visible = cycle + 1;
       end
 
+    // Raise the merged reports once the other lanes have theirs
+    for (int n = 0; n < 4; n++) begin
+      if (ops_by_opn[n] == null)
+        continue;
+      if (ops_by_opn[n].req_seen && ops_by_opn[n].req_visible < 0 && cycle >= ops_by_opn[n].other_req_at) begin
+        seq_req_done[n] <= 1'b1;
+        ops_by_opn[n].req_visible = cycle + 1;
+      end
+      if (ops_by_opn[n].done_seen && ops_by_opn[n].done_visible < 0 && ops_by_opn[n].req_visible >= 0 &&
+          cycle >= ops_by_opn[n].other_done_at) begin
+        seq_op_done[n] <= 1'b1;
+        ops_by_opn[n].done_visible = cycle + 1;
+      end
+    end
+
+    // Send each apart message when it is due
+    seq_apart_valid <= 1'b0;
+    if (apart_queue.size() != 0 && apart_queue[0].due <= cycle) begin
+      message = apart_queue.pop_front();
+      seq_apart_valid <= 1'b1;
+      seq_apart_opn <= message.opn;
+      seq_apart <= message.apart;
+    end
+
     if (script.size() == 0 || hold_broadcast || high_count < 1 || reset_request != 0)
       return;
     if (ops_by_opn[next_opn] != null || cycle + 1 - last_broadcast < script[0].gap)
@@ -1782,15 +1976,30 @@ module vlsu_lane_tb;
     op.opn = next_opn;
     op.serial = next_serial++;
 
-    // Mark the operations in flight whose granules this one can share
+    // Mark the operations in flight whose granules this one can share, and
+    // the strided data stores among them that it writes no common byte with
     find_granules(op);
+    apart = '0;
     for (int n = 0; n < 4; n++) begin
       seq_overlap[n] <= 1'b0;
       if (ops_by_opn[n] != null && op.first_granule <= ops_by_opn[n].last_granule &&
           ops_by_opn[n].first_granule <= op.last_granule) begin
         seq_overlap[n] <= 1'b1;
         op.shares[ops_by_opn[n].serial] = 1'b1;
+        if (stores_apart(op, ops_by_opn[n])) begin
+          apart[n] = 1'b1;
+          op.apart_at[ops_by_opn[n].serial] = cycle + 4;
+        end
       end
+    end
+
+    // Queue the apart message three cycles after the broadcast, as the spine does
+    if (apart != 0) begin
+      message.due = cycle + 3;
+      message.opn = 2'(next_opn);
+      message.apart = apart;
+      apart_queue.push_back(message);
+      count_apart++;
     end
     op.broadcast_cycle = cycle + 1;
     op_by_serial[op.serial] = op;
@@ -1979,6 +2188,9 @@ module vlsu_lane_tb;
   endtask
 
   function automatic bit bench_owes();
+    foreach (inflight[k])
+      if (inflight[k].other_req_at > cycle || inflight[k].other_done_at > cycle)
+        return 1'b1;
     return tag_queue.size() != 0 || l1_pending0.size() != 0 || l1_pending1.size() != 0 ||
            header_shown[0] || header_shown[1] || response_shown[0] || response_shown[1] || l1_hold ||
            hold_broadcast;
@@ -2006,7 +2218,7 @@ module vlsu_lane_tb;
   // Free operation numbers whose completion the sequencer has seen
   function automatic void retire_ops();
     for (int n = 0; n < 4; n++) begin
-      if (ops_by_opn[n] != null && ops_by_opn[n].done_seen && ops_by_opn[n].done_visible <= cycle) begin
+      if (ops_by_opn[n] != null && ops_by_opn[n].done_visible >= 0 && ops_by_opn[n].done_visible <= cycle) begin
         foreach (inflight[k])
           if (inflight[k] == ops_by_opn[n]) begin
             inflight.delete(k);
@@ -2172,6 +2384,7 @@ module vlsu_lane_tb;
     $display("replays: %0d L1 reads owed to INVALIDATEs, %0d replayed in all", owed, count_replay);
     $display("tag-change token: %0d rounds of this lane, %0d rounds of another lane that it went quiet for",
              count_token_rounds, count_token_other);
+    $display("spine: %0d apart messages of strided data stores", count_apart);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
     else
@@ -3453,9 +3666,164 @@ module vlsu_lane_tb;
     issue(make_op(KIND_UNIT, 1'b1, 4, 1'b0, 256, UNTAGGED + 64'h3_0000, '0));
     issue(make_op(KIND_UNIT, 1'b0, 4, 1'b0, 256, UNTAGGED + 64'h3_0000, '0));
     wait_idle();
+
+    order_line_clear(1);
+    order_line_clear(6);
+    order_apart_stores();
+    order_apart_messages();
   endtask
 
-  // Random mix, each store on its own region and loads anywhere
+  // Another lane's element of a capability store sets the tag of this lane's
+  // granule in a later row of a line. The row-0 element of a later whole-line
+  // store clears that granule too, in its one tag write, so it must wait in
+  // E4 on the row's block in the earlier store's line set, not on its own.
+  task automatic order_line_clear(int row);
+    operation earlier;
+    operation store;
+    bit [63:0] line;
+    bit [63:0] granule;
+    line = ((TAGGED + 64'hF0_0000) >> 10) + 64'(row);
+    granule = (line << 6) + 64'(8 * row);
+    $display("whole-line data store behind another lane's capability store to its row %0d", row);
+
+    // Tag the line but for the granule that the capability store sets
+    set_line_tags(line, 1'b1);
+    controller_tags[granule] = 1'b0;
+    acknowledged_tags[granule] = 1'b0;
+    first_write_cycle.delete(granule);
+
+    // The capability store's own element writes an untagged capability elsewhere
+    earlier = make_op(KIND_INDEXED, 1'b1, 16, 1'b1, 1, UNTAGGED + 64'h7_0340, '0);
+    earlier.cap_tags[0] = 1'b0;
+    earlier.other_lines = line_bits((line << 10) + 64'(128 * row));
+    earlier.other_changes[granule] = 1'b1;
+    earlier.other_req_at = UNTIL_RELEASED;
+    earlier.other_done_at = UNTIL_RELEASED;
+    expected_tags[granule] = 1'b1;
+    issue(earlier);
+    store = make_op(KIND_UNIT, 1'b1, 8, 1'b0, 128, line << 10, '0);
+    issue(store);
+
+    // Let the later store meet the merged line set
+    while (earlier.lines_visible < 0 || earlier.lines_visible > cycle)
+      @(negedge clk);
+    tick(24);
+
+    // Accept the other lane's data, and set its tag after the line's invalidation round
+    earlier.other_req_at = cycle;
+    other_set_line = line;
+    other_set_granule = granule;
+    other_set_pending = 1'b1;
+    invalidations.push_back(line);
+    send_message(TRSP_INVALIDATE, line, '0, 1'b0);
+    while (other_set_pending)
+      @(negedge clk);
+    tick(4);
+    earlier.other_done_at = cycle;
+    wait_idle();
+
+    // Check that the clear came, and only after the capability store completed
+    if (!first_write_cycle.exists(granule))
+      fail($sformatf("whole-line store op %0d sent no tag write of granule %h", store.serial, granule));
+    else begin
+      $display("granule %h: capability store op %0d complete in cycle %0d, first tag write of the granule in cycle %0d",
+               granule, earlier.serial, earlier.done_visible, first_write_cycle[granule]);
+      if (first_write_cycle[granule] < earlier.done_visible)
+        fail($sformatf("whole-line store op %0d cleared granule %h before capability store op %0d completed",
+                       store.serial, granule, earlier.serial));
+    end
+  endtask
+
+  // Strided stores of stride 24 placed 1 KiB and 2 KiB after an earlier one
+  // write no common byte with it (remainders 16 and 8), so they proceed while
+  // another lane still holds the earlier store's requests
+  task automatic order_apart_stores();
+    operation earlier;
+    operation later[2];
+    bit [63:0] base;
+    int start;
+    base = UNTAGGED + 64'h8_0000;
+    $display("strided data stores apart from an earlier one whose requests another lane holds");
+    earlier = make_op(KIND_STRIDED, 1'b1, 8, 1'b0, 128, base, 64'd24);
+    earlier.other_req_at = UNTIL_RELEASED;
+    earlier.other_done_at = UNTIL_RELEASED;
+    issue(earlier);
+    for (int k = 0; k < 2; k++) begin
+      later[k] = make_op(KIND_STRIDED, 1'b1, 8, 1'b0, 128, base + 64'(k + 1) * 64'h400, 64'd24);
+      issue(later[k]);
+    end
+
+    // Release the earlier store once both reach the L1, or after 200 cycles
+    start = cycle;
+    while ((later[0].first_request < 0 || later[1].first_request < 0) && cycle < start + 200)
+      @(negedge clk);
+    earlier.other_req_at = cycle;
+    earlier.other_done_at = cycle;
+    wait_idle();
+
+    // Check that both had L1 requests accepted before the earlier store's seq_req_done
+    for (int k = 0; k < 2; k++) begin
+      $display("store op %0d, %0d bytes on: first L1 request in cycle %0d, seq_req_done of op %0d in cycle %0d",
+               later[k].serial, 1024 * (k + 1), later[k].first_request, earlier.serial, earlier.req_visible);
+      if (later[k].first_request < 0 || later[k].first_request >= earlier.req_visible)
+        fail($sformatf("strided store op %0d apart from op %0d waited for its requests in every lane",
+                       later[k].serial, earlier.serial));
+    end
+  endtask
+
+  // A store that meets an earlier one on bytes stays held under apart
+  // messages that name another operation, a load or a free number, or that
+  // name it without the earlier store's bit
+  task automatic order_apart_messages();
+    operation load;
+    operation earlier;
+    operation store;
+    bit [63:0] base;
+    bit [3:0] earlier_bit;
+    base = UNTAGGED + 64'hA_0000;
+    $display("strided data store held by an earlier one under apart messages that must not release it");
+
+    // Another lane keeps the load in flight, away from the stores
+    load = make_op(KIND_INDEXED, 1'b0, 8, 1'b0, 1, UNTAGGED + 64'h9_0000, '0);
+    load.other_done_at = UNTIL_RELEASED;
+    earlier = make_op(KIND_STRIDED, 1'b1, 8, 1'b0, 128, base, 64'd24);
+    earlier.other_req_at = UNTIL_RELEASED;
+    earlier.other_done_at = UNTIL_RELEASED;
+
+    // Start 43 strides on, so that element i writes the word of the earlier store's element i + 43
+    store = make_op(KIND_STRIDED, 1'b1, 8, 1'b0, 128, base + 64'd1032, 64'd24);
+    issue(load);
+    issue(earlier);
+    issue(store);
+
+    // Wait until the later store is held in E4
+    while (!earlier.req_seen)
+      @(negedge clk);
+    tick(10);
+
+    // Send each message, a few cycles apart
+    earlier_bit = 4'b0001 << earlier.opn;
+    inject_apart(2'(store.opn + 1), earlier_bit);
+    tick(4);
+    inject_apart(2'(load.opn), earlier_bit);
+    tick(4);
+    inject_apart(2'(store.opn), ~earlier_bit);
+    tick(4);
+    inject_apart(2'(store.opn), 4'b0000);
+    tick(20);
+    $display("store op %0d: %s L1 request before the release of op %0d", store.serial,
+             store.first_request < 0 ? "no" : "an", earlier.serial);
+    if (store.first_request >= 0)
+      fail($sformatf("store op %0d reached the L1 in cycle %0d, released by an apart message without the bit of op %0d",
+                     store.serial, store.first_request, earlier.serial));
+    earlier.other_req_at = cycle;
+    earlier.other_done_at = cycle;
+    load.other_done_at = cycle;
+    wait_idle();
+  endtask
+
+  // Random mix, each store on its own region and loads anywhere, but a
+  // strided store may have a partner near it
   task automatic run_random();
     operation op;
     bit [63:0] region;
@@ -3483,7 +3851,10 @@ module vlsu_lane_tb;
         7: begin
           stores++;
           region = TAGGED + 64'h100_0000 + 64'(stores) * 64'h1_0000;
-          op = make_op(KIND_STRIDED, 1'b1, w, 1'b0, vl, region, 64'(w * $urandom_range(4, 1)));
+          if ($urandom_range(3, 0) == 0)
+            op = make_op(KIND_STRIDED, 1'b1, w, 1'b0, vl, region + 64'h8000, -64'(w * $urandom_range(4, 1)));
+          else
+            op = make_op(KIND_STRIDED, 1'b1, w, 1'b0, vl, region, 64'(w * $urandom_range(4, 1)));
         end
         8: begin
           stores++;
@@ -3505,7 +3876,20 @@ module vlsu_lane_tb;
       if ($urandom_range(19, 0) == 0)
         op.cap_tag = 1'b0;
       op.gap = $urandom_range(3, 0) == 0 ? $urandom_range(20, 0) : 0;
+
+      // Let the other lanes report some operations late
+      if ($urandom_range(3, 0) == 0)
+        op.other_lag = $urandom_range(20, 1);
       issue(op);
+
+      // Follow a strided store with one of its stride and width from a start
+      // up to 3 KiB on, which writes no common byte with it or meets it
+      if (choice == 7 && $urandom_range(1, 0) == 1) begin
+        op = make_op(KIND_STRIDED, 1'b1, op.w, 1'b0, $urandom_range(1024 / op.w, 0),
+                     op.base + 64'(op.w * $urandom_range(3072 / op.w, 0)), op.stride);
+        op.other_lag = $urandom_range(20, 0);
+        issue(op);
+      end
     end
     wait_idle();
   endtask
