@@ -81,7 +81,7 @@ name = [
   "seq_cap_elem*", "seq_masked*", "seq_vl*", "seq_base*", "seq_stride*",
   "seq_lo*", "seq_top*", "seq_cause*", "seq_load_cap*", "seq_store_cap*",
   "seq_us_first*", "seq_us_end*", "seq_us_cause*", "seq_gen*", "seq_flush*",
-  "seq_req_done*", "seq_op_done*", "seq_overlap*", "seq_lines*", "seq_token*",
+  "seq_req_done*", "seq_op_done*", "seq_overlap*", "seq_apart*", "seq_lines*", "seq_token*",
 ]
 input_ns = [0.0, 0.960]
 driver = "BUFx4_ASAP7_75t_R"
