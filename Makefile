@@ -4,8 +4,9 @@
 
 all: lane-place top-place
 
-# The lane's database of record: the eco variant, the routed lane with its
-# threshold swap (or, with LANE_ECO=1, the ECO stage's result and its swap)
+# The lane's database of record: the eco variant, the ECO stage's result on
+# the routed lane with its threshold swap (or, with LANE_ECO=0, the routed
+# lane with the swap alone)
 LANE_VARIANT ?= eco
 
 # The top's database of record: the ECO stage's result on the routed top

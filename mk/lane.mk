@@ -44,9 +44,8 @@ lane-final: lane-route
 # Split slow nets on the routed lane, against sign-off's own extraction
 # The stage reads the parasitics of a sign-off run on the routed lane before
 # it (lane-base-parasitics), splits each net whose loads see slew near the
-# limit, and routes the changed nets again into the eco variant; with
-# LANE_ECO=1 that result is the lane for the views, sign-off and the top, as
-# for r29 (runs/lane_route_5.rst).
+# limit, and routes the changed nets again into the eco variant, the lane
+# for the views, sign-off and the top.
 LANE_ECO_PARASITICS ?= build/signoff/vlsu_lane_base/parasitics
 lane-base-parasitics: lane-final
 	signoff run signoff/vlsu_lane.toml -D variant=base -j $(LANE_THREADS) --only parasitics \
@@ -73,8 +72,8 @@ lane-vt-swap:
 
 # Swap cells on the routed base variant into the eco variant, with no ECO
 # r31's ECO router stopped at 1,862 violations after the stage had rerouted
-# 2,021 nets (runs/lane_route_8.rst), so its lane of record is the routed
-# lane with the swap alone (LANE_ECO=0).
+# 2,021 nets (runs/lane_route_8.rst), so its lane of record (commit 38608bf)
+# is the routed lane with the swap alone, LANE_ECO=0.
 # The eco variant takes the routed lane's constraints and scan description
 # with the swapped database, as the ECO stage's eco::finish gives them.
 lane-swap-base: lane-base-parasitics
@@ -88,8 +87,10 @@ lane-swap-base: lane-base-parasitics
 	$(LANE_ECO_FLOW) do-6_final.sdc do-6_report do-gds
 
 # Write the lane's abstract and a timing model for each corner
-# LANE_ECO=1 takes the ECO stage and its swap instead (r29's lane of record).
-LANE_ECO ?= 0
+# The ECO stage and its swap come first (LANE_ECO=1): on r33's routed lane
+# sign-off found 17 pins over the slew limit on one scan-enable net, which
+# the stage's slew repair mended with one buffer and 214 nets routed again.
+LANE_ECO ?= 1
 lane-views: $(if $(filter 0,$(LANE_ECO)),lane-swap-base,lane-eco)
 	for corner in slow typical fast; do \
 	  $(LANE_ORFS) FLOW_VARIANT=$(LANE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl VIEW_CORNER=$$corner \

@@ -98,7 +98,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through placement under `build/` |
-| `make lane-views` | the lane through clock tree, routing, the threshold swap on sign-off's extraction of the routed lane (`lane-swap-base`, which gives the eco variant the routed lane's constraints and scan description), GDS and a timing view per corner, at the lane of record's 12 threads (`LANE_THREADS`); with `LANE_ECO=1` the ECO stage and its swap take the swap's place, as for r29's lane |
+| `make lane-views` | the lane through clock tree, routing, the ECO stage (`make lane-eco`) and the threshold swap on sign-off's extraction of its result, GDS and a timing view per corner, at the lane of record's 12 threads (`LANE_THREADS`); with `LANE_ECO=0` the swap alone on the routed lane (`lane-swap-base`, which gives the eco variant the routed lane's constraints and scan description), as for r31's lane |
 | `make lane-eco` | the ECO stage on the routed lane (`flow/lane/eco.tcl`) against sign-off's extraction of it, into the eco variant, and the swap on that (r29's lane of record; r31's ECO route did not converge) |
 | `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start; with `make top-lane-swap` and `make top-lane-reswap` below, the order of r26 (commit 7aa602c), no longer part of `make top-build` |
 | `make top-lane-swap TOP_LANE_FINAL=1` | the routed lane's abstract put in place of the placed lane's in a top placed on the latter, after a check that outline and pins agree |
