@@ -5,7 +5,8 @@ The plan was reviewed against the requirements (findings DR), and reviewed
 again once the interface specification stood (R2) and once the L1 response
 header and the replay path changed (R3). A fourth review (R4) took the
 store line sets, the tag-change token, the strided granule ranges and the
-reset generation. The tag protocol models
+reset generation, and a fifth (R5) the E4 hold of whole-line clears and the
+release of strided data stores that write no common byte. The tag protocol models
 then added the findings marked M, and synthesis, placement and the benches
 the findings marked L. Each row gives the case that fails, its
 severity, the fix now in the plan or the specification (or why there is none),
@@ -529,3 +530,70 @@ protocol models document.
        ordering.strided_negative_stride, ordering.strided_positive_stride,
        ordering.wrap_strided_store_then_load and
        ordering.wrap_strided_load_then_store.
+   * - R5-1
+     - A capability store sets granule 15 of line 0x48d159e20 and its pair
+       write is answered 10 cycles late. A whole-line unit-stride data store
+       over the line follows. Lane 7's row-0 element (block 1) is not held,
+       since the capability store's line set has only block 3, yet its tag
+       write clears granules 7, 15, 23 to 63, so the clear of granule 15
+       reaches the controller before the set.
+     - medium
+     - The E4 hold tests the block of every row that the element's tag
+       write covers (row ``k`` two blocks on), not only its own
+       (interface specification, Ordering).
+     - tb/vlsu_lane_tb.sv run test=order, cases of a capability store in
+       another lane on rows 1 and 6 (the row-6 case also catches a spacing
+       of one block a row); tb/vlsu_tb.sv run test=ordering, check
+       ordering.line_clear_after_tag_set.
+   * - R5-2
+     - 32 strided stores of stride 24, store i 1 KiB times (i mod 8) on,
+       run at 8.40 elements per cycle: each element finds its line and
+       block in the store before and waits for all of it, although no byte
+       is written by both.
+     - medium
+     - ``vlsu_store_apart`` finds strided data stores of one stride and
+       width that write no common byte and releases the later one's hold
+       (interface specification, Ordering). Other pairs stay ordered.
+     - tb/vlsu_tb.sv run test=workload, check workload.store_rates (fails
+       below 16); tb/vlsu_tb.sv run test=ordering, checks ordering.apart_*
+       (34 cases, a lane's L1 ports held so that an early release would
+       lose data); tb/vlsu_lane_tb.sv run test=order, apart and
+       non-releasing messages.
+   * - R5-3
+     - The first version of the unit took four compare-and-subtract steps
+       a cycle. A standalone synthesis at SS left 1,494 to 1,523 ps per
+       stage against the 1,250 ps cycle, on a spine already short of setup.
+     - high
+     - One step a cycle, nine cycles from broadcast to message: 588 ps in
+       the same synthesis of commit 473b9ba's unit. The stride-24 stores
+       still run at 16.
+     - Top placement of the repaired RTL (run r33).
+   * - R5-4
+     - The top of run r32 held 6,045 scan flops in 24 chains, which its
+       clock groups needed 25 of, so its longest chain had 252 flops
+       against 250. The unit adds about 830 flops to group 1.
+     - medium
+     - 32 top chains (320 scan ports), so every group keeps its chains
+       within itself.
+     - The top's chain check on run r33.
+   * - R5-5
+     - A stride of +2048 failed the unit's short-stride test while -2048
+       passed, so +2048 stores stayed ordered against the specification's
+       rule.
+     - low
+     - The test reads bits 63:12 of the stride.
+     - tb/vlsu_tb.sv run test=ordering, checks ordering.apart_stride_2048
+       and ordering.apart_stride_minus_2048.
+   * - R5-6
+     - A message that named a wrong operation, or an apart pair that shares
+       a byte (wrap past 2^64, negative strides, distances near 2^19 or 256
+       strides, every pair of operation numbers), would let a store's data
+       be overwritten by an earlier one.
+     - none
+     - No fault. Issue, E1 to E4, the done report and completion take at
+       least 13 cycles, so a number is not broadcast again before its
+       message, 9 cycles on. The remainder argument holds modulo 2^64 for
+       these limits. A harness of the unit alone over 6,000 pairs, run
+       once outside the project, found no apart pair sharing a byte.
+     - tb/vlsu_tb.sv run test=ordering, checks ordering.apart_* (wrap,
+       negative strides and distances, 255 to 257 strides, 2^19 bytes).

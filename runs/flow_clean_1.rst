@@ -98,3 +98,21 @@ threshold swap, and the top's sign-off and own checks. They were still
 running, or not started, when this record was written, so the top of the
 current RTL has no sign-off yet, and ``make signoff`` has not been seen to
 finish from a clean folder.
+
+The ECO stage was started again in the next session from the shift hold
+stage's database, all earlier stages being in place. It printed::
+
+    Top ECO, as routed: setup -127.4 ps, hold -20.1 ps, TNS -22606.1 ps
+    Top ECO, after slew repair: setup -118.1 ps, hold -20.1 ps, TNS -21112.8 ps
+    Top ECO, after setup repair: setup -77.3 ps, hold -20.1 ps, TNS -3590.9 ps
+    Top ECO, after hold repair: setup -57.2 ps, hold 5.1 ps, TNS -5253.0 ps
+    Top ECO: 21825 nets on 1486 changed cells and 15227 cells beside them
+
+Its detailed route of those 21,825 nets stood at 35,808 violations at 80%
+of its first round after 46 minutes and 34 GB, and was stopped there, to
+give the memory to the lane of the repaired RTL (run r33). The stage
+routes again the nets of its 1,486 changed cells and of the 15,227
+unchanged cells within its margin of them (flow/eco_common.tcl), as r29's
+ECO did for 25,281 nets (runs/top_route_18.rst). Nothing
+after the ECO stage (further routing, threshold swap, sign-off, own checks)
+was run on r32's top.

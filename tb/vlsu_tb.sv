@@ -20,6 +20,13 @@ module vlsu_tb;
   localparam int CAP_NEAR_TOP = 7;
   localparam int CAP_WIDE_EXPONENT = 12;
 
+  // A row the model's table lacks: bounds [0x0000_1234_5678_0000,
+  // 0x0000_1234_567a_0000), unsealed, every permission, address
+  // 0x0000_1234_5678_8000, as model/cap.py encodes it
+  localparam int CAP_HIGH_WINDOW = 13;
+  localparam logic [263:0] CAP_HIGH_WINDOW_ROW = {128'h003c_1fff_fc00_0005_0000_1234_5678_8000, 1'b1,
+                                                  64'h0000_1234_5678_0000, 65'h0_0000_1234_567a_0000, 6'b111100};
+
   // vector groups
   localparam int GROUP_LOADS = 1;
   localparam int GROUP_INDEX_WIDTHS = 2;
@@ -614,6 +621,102 @@ module vlsu_tb;
     return inflight.size() > 0 && number >= inflight[0];
   endfunction
 
+  // Tag changes of each granule in issue order, as the scoreboard works
+  // them out. Granules that another agent changes, or whose tag one
+  // operation's elements leave in an order of the unit's choosing, are not
+  // followed.
+  typedef struct {
+    int op;
+    bit value;
+    longint early_at;
+  } tag_step_t;
+
+  tag_step_t tag_steps [logic [63:0]][$];
+  logic [63:0] op_tag_granules [int][$];
+
+  // stores in flight on each granule, oldest first
+  int granule_writers [logic [63:0]][$];
+  logic [63:0] op_granules [int][$];
+  bit tag_order_free [logic [63:0]];
+  bit tag_order_foreign [logic [63:0]];
+
+  // Note the tag changes of store n, before the scoreboard applies it
+  function automatic void expect_tag_steps(int n, logic [3:0] causes[]);
+    int w = op_width(n);
+    bit value_of [logic [63:0]];
+    bit mixed [logic [63:0]];
+    for (int i = 0; i < ops[n].vl; i++) begin
+      if (causes[i] == CAUSE_NONE && op_active(n, i)) begin
+        logic [63:0] a = op_address(n, i);
+        bit tag = ops[n].cap_elem ? op_store_tag(n, i) : 1'b0;
+        for (logic [63:0] g = a >> 4; g <= (a + 64'(w) - 1) >> 4; g++) begin
+          if (value_of.exists(g) && value_of[g] != tag) mixed[g] = 1;
+          value_of[g] = tag;
+        end
+      end
+    end
+    foreach (value_of[g]) begin
+      granule_writers[g].push_back(n);
+      op_granules[n].push_back(g);
+      if (tag_order_foreign.exists(g) || tag_order_free.exists(g)) continue;
+      if (mixed.exists(g)) begin
+        tag_order_free[g] = 1;
+        tag_steps.delete(g);
+      end else if (shadow_tag(g << 4) != value_of[g]) begin
+        tag_step_t step;
+        step.op = n;
+        step.value = value_of[g];
+        step.early_at = -1;
+        tag_steps[g].push_back(step);
+        op_tag_granules[n].push_back(g);
+      end
+    end
+  endfunction
+
+  // A tag write of a granule is its next change in issue order, or writes
+  // the value already in place. The latter comes from a store issued before
+  // the one whose change is next, or is a later store's change that came
+  // early, which leaves that store's own change missing at its completion.
+  function automatic void take_tag_step(logic [42:0] line, logic [63:0] g, bit value);
+    if (!tag_steps.exists(g)) return;
+    if (tag_steps[g][0].value == value) begin
+      void'(tag_steps[g].pop_front());
+      if (tag_steps[g].size() == 0) tag_steps.delete(g);
+      return;
+    end
+    if (!granule_writers.exists(g) || granule_writers[g][0] >= tag_steps[g][0].op)
+      fail($sformatf("tag write of line %h writes %0d to granule %016h ahead of op %0d's change of it to %0d, and no earlier store in flight writes that granule",
+                     line, value, g << 4, tag_steps[g][0].op, tag_steps[g][0].value));
+    foreach (tag_steps[g][k]) begin
+      if (tag_steps[g][k].value == value) begin
+        if (tag_steps[g][k].early_at < 0) tag_steps[g][k].early_at = cycle;
+        break;
+      end
+    end
+  endfunction
+
+  // Every tag change of a completing store came after the earlier ones
+  function automatic void check_tag_steps(int n);
+    foreach (op_tag_granules[n][k]) begin
+      logic [63:0] g = op_tag_granules[n][k];
+      while (tag_steps.exists(g) && tag_steps[g][0].op == n) begin
+        tag_step_t step = tag_steps[g].pop_front();
+        if (tag_steps[g].size() == 0) tag_steps.delete(g);
+        fail($sformatf("op %0d completed without a tag write of granule %016h to %0d after the earlier stores' changes of it%s",
+                       n, g << 4, step.value,
+                       step.early_at >= 0 ? $sformatf(" (one came early, in cycle %0d)", step.early_at) : ""));
+      end
+    end
+    op_tag_granules.delete(n);
+    foreach (op_granules[n][k]) begin
+      logic [63:0] g = op_granules[n][k];
+      if (granule_writers.exists(g) && granule_writers[g].size() > 0 && granule_writers[g][0] == n)
+        void'(granule_writers[g].pop_front());
+      if (granule_writers.exists(g) && granule_writers[g].size() == 0) granule_writers.delete(g);
+    end
+    op_granules.delete(n);
+  endfunction
+
   function automatic void expect_beat(int p, int n, int elem, logic [63:0] data, logic [7:0] required,
                                       logic [7:0] allowed, bit tag, bit check_tag, logic [63:0] address);
     beat_t beat;
@@ -773,6 +876,7 @@ module vlsu_tb;
     end
 
     // store effects on the scoreboard's memory and tags
+    if (ops[n].store) expect_tag_steps(n, causes);
     if (ops[n].store) begin
       for (int i = 0; i < vl; i++) begin
         if (causes[i] == CAUSE_NONE && op_active(n, i)) begin
@@ -984,6 +1088,33 @@ module vlsu_tb;
   // a lane whose L1 ports take no request while the run says
   int l1_refuse_lane = -1;
 
+  // writes of one granule answered late, when the latency is not 0
+  logic [63:0] slow_write_granule = '0;
+  int slow_write_latency = 0;
+
+  // accepted L1 requests, kept while a run asks
+  typedef struct {
+    longint cycle;
+    int port;
+    bit we;
+    logic [63:0] address;
+    logic [7:0] be;
+    logic [63:0] wdata;
+  } l1_record_t;
+
+  bit l1_logging = 0;
+  l1_record_t l1_log[$];
+
+  // tag writes as the controller takes them
+  typedef struct {
+    longint cycle;
+    logic [42:0] line;
+    logic [63:0] mask;
+    logic [63:0] value;
+  } tag_write_record_t;
+
+  tag_write_record_t tag_write_log[$];
+
   // other agents' changes requested with each of this unit's tag writes
   int burst_size = 0;
   int chase_size = 0;
@@ -1092,6 +1223,11 @@ module vlsu_tb;
     issue_queue.delete();
     permit_word.delete();
     permit_line.delete();
+    tag_steps.delete();
+    op_tag_granules.delete();
+    tag_order_free.delete();
+    granule_writers.delete();
+    op_granules.delete();
   endfunction
 
   // Partial effects of dropped operations stay in memory, so the scoreboard
@@ -1196,7 +1332,11 @@ module vlsu_tb;
             permit_line[changes[k].address >> 10] == n)
           fail($sformatf("op %0d completed before its tag write of line %h was acknowledged", n,
                          changes[k].address >> 10));
+      check_tag_steps(n);
     end
+
+    // the unit's own order holds again once nothing is in flight
+    if (inflight.size() == 0 && issue_queue.size() == 0) tag_order_free.delete();
   endfunction
 
   function automatic bit beat_matches(beat_t expected, logic [63:0] data, logic [7:0] be, bit tag, int elem);
@@ -1272,6 +1412,16 @@ module vlsu_tb;
     int latency;
 
     l1_accepted++;
+    if (l1_logging) begin
+      l1_record_t record;
+      record.cycle = cycle;
+      record.port = p;
+      record.we = we;
+      record.address = a;
+      record.be = be;
+      record.wdata = wdata;
+      l1_log.push_back(record);
+    end
     if (!gen_known) begin
       expected_gen = s_l1_req_gen[p];
       gen_known = 1;
@@ -1338,6 +1488,7 @@ module vlsu_tb;
     response.accepted = cycle;
     response.due = cycle + longint'(latency);
     if (we && pair && p / 2 == l1_hold_lane) response.due = cycle + 1000000;
+    if (we && slow_write_latency > 0 && (a >> 4) == slow_write_granule) response.due = cycle + longint'(slow_write_latency);
     response.we = we;
     response.pair = pair;
     response.address = a;
@@ -1409,7 +1560,15 @@ module vlsu_tb;
       end
       TREQ_WRITE: begin
         change_t change;
+        tag_write_record_t record;
         tag_writes++;
+        record.cycle = cycle;
+        record.line = s_tc_req_line;
+        record.mask = s_tc_req_mask;
+        record.value = s_tc_req_value;
+        tag_write_log.push_back(record);
+        for (int g = 0; g < 64; g++)
+          if (s_tc_req_mask[g]) take_tag_step(s_tc_req_line, (line << 6) | 64'(g), s_tc_req_value[g]);
         if (!permit_line.exists(line) || !permitted(permit_line[line]))
           fail($sformatf("WRITE of line %h, which no store in flight uses", line));
         for (int g = 0; g < 64; g++) begin
@@ -2302,6 +2461,12 @@ module vlsu_tb;
       fail($sformatf("indexed stores of one line each at %0.2f elements per cycle, below 16", line_scatter_rate));
     if (line_stride_rate < 16.0)
       fail($sformatf("strided stores of one line each at %0.2f elements per cycle, below 16", line_stride_rate));
+    if (strided_store_rate < 16.0)
+      fail($sformatf("strided stores of stride 24, 1 KiB apart, at %0.2f elements per cycle at L1 latency %0d, below 16",
+                     strided_store_rate, REQ_ENTRIES / 2));
+    if (spread_stride_rate < 16.0)
+      fail($sformatf("strided stores of stride 24, 1 KiB apart, at %0.2f elements per cycle at L1 latencies 2 to 4, below 16",
+                     spread_stride_rate));
     wait_quiet();
     check_memory();
     if (total_misses != misses_before)
@@ -3086,6 +3251,8 @@ module vlsu_tb;
   // another agent's change, whose invalidation the caller sends
   function automatic int new_change(logic [63:0] address, logic [63:0] low, logic [63:0] high, bit tag);
     change_t change;
+    tag_order_foreign[address >> 4] = 1;
+    tag_steps.delete(address >> 4);
     change.write = 0;
     change.address = address;
     change.low = low;
@@ -3431,6 +3598,409 @@ module vlsu_tb;
     end
   endtask
 
+  // A capability store sets the tag of granule 15 of a line whose granule 7
+  // an earlier one has set, and a unit-stride data store over the whole line
+  // follows it in the next cycle. Lane 7's row-0 element clears granules 7,
+  // 15, ... 63 in one tag write, and the set of granule 15 waits for its L1
+  // write, which is answered 10 cycles late, so the clear must wait for it.
+  task automatic check_line_clear_after_tag_set();
+    logic [63:0] line = 64'h0000_1234_5678_8000;
+    logic [63:0] granule = line + 64'hF0;
+    longint set_at = -1;
+    longint clear_after_set = -1;
+    int setter;
+    int writer;
+    op_t whole_line = blank_op();
+
+    begin_check("ordering.line_clear_after_tag_set");
+    stress(100, 2, 2, 100, 3, 3, 100, 0);
+    cap_table[CAP_HIGH_WINDOW] = CAP_HIGH_WINDOW_ROW;
+
+    // Set granule 7 and let that store complete
+    void'(add_capability_unit(1, 1, line + 64'h70, CAP_HIGH_WINDOW, 64'h1));
+    wait_quiet();
+    if (!tc_tag(line + 64'h70)) fail("granule 7 is not tagged after the first capability store");
+
+    // The set of granule 15, and the whole line right behind it
+    slow_write_granule = granule >> 4;
+    slow_write_latency = 10;
+    tag_write_log.delete();
+    setter = add_capability_unit(1, 1, granule, CAP_HIGH_WINDOW, 64'h1);
+    whole_line.store = 1;
+    whole_line.vl = 128;
+    whole_line.cap = CAP_HIGH_WINDOW;
+    whole_line.address = line;
+    writer = add_op(whole_line);
+    wait_quiet();
+    slow_write_latency = 0;
+    if (ops[writer].issued_at != ops[setter].issued_at + 1)
+      fail($sformatf("the data store was accepted %0d cycles after the capability store, not in the next cycle",
+                     ops[writer].issued_at - ops[setter].issued_at));
+
+    // Granule 15 set first, then cleared
+    foreach (tag_write_log[k]) begin
+      if (64'(tag_write_log[k].line) == (line >> 10) && tag_write_log[k].mask[15]) begin
+        if (tag_write_log[k].value[15] && set_at < 0) set_at = tag_write_log[k].cycle;
+        if (!tag_write_log[k].value[15] && set_at >= 0 && clear_after_set < 0) clear_after_set = tag_write_log[k].cycle;
+        if (!tag_write_log[k].value[15] && set_at < 0)
+          fail($sformatf("tag write of line %h in cycle %0d (mask %016h, value %016h) clears granule 15 before its set",
+                         tag_write_log[k].line, tag_write_log[k].cycle, tag_write_log[k].mask, tag_write_log[k].value));
+      end
+    end
+    if (set_at < 0) fail("no tag write set granule 15");
+    if (clear_after_set < 0) fail("no tag write cleared granule 15 after its set");
+
+    // The data store's words and tag 0 remain
+    if (tc_tag(granule) || l1_word(granule >> 3) != register_word(ops[writer].seed, 240) ||
+        l1_word((granule >> 3) + 1) != register_word(ops[writer].seed, 248))
+      fail($sformatf("granule 15 ends with %016h_%016h and tag %0d, not the data store's words and tag 0",
+                     l1_word((granule >> 3) + 1), l1_word(granule >> 3), tc_tag(granule)));
+    check_memory();
+    end_check($sformatf("set of granule 15 in cycle %0d, its clear in cycle %0d", set_at, clear_after_set));
+  endtask
+
+  // Expected timing of a later operation against the first of a case
+  typedef enum {NOT_TIMED, AHEAD, HELD} release_t;
+
+  function automatic op_t strided_op(bit store, logic [63:0] address, logic [63:0] stride, logic [1:0] eew, int vl);
+    op_t op = blank_op();
+    op.kind = KIND_STRIDED;
+    op.store = store;
+    op.eew = eew;
+    op.vl = vl;
+    op.cap = CAP_WHOLE;
+    op.address = address;
+    op.stride = stride;
+    return op;
+  endfunction
+
+  function automatic logic [63:0] element_address(op_t op, int i);
+    int w = op.cap_elem ? 16 : (1 << op.eew);
+    return op.kind == KIND_UNIT ? op.address + 64'(i * w) : op.address + 64'(i) * op.stride;
+  endfunction
+
+  function automatic logic [7:0] l1_byte(logic [63:0] address);
+    logic [63:0] word = l1_word(address >> 3);
+    return word[8*address[2:0] +: 8];
+  endfunction
+
+  function automatic int element_lane(op_t op, int i);
+    int w = op.cap_elem ? 16 : (1 << op.eew);
+    return op.cap_elem ? i % 8 : ((i * w) % 128) / 16;
+  endfunction
+
+  // Operations back to back, the first held in one lane's L1 ports for hold
+  // cycles. That lane is one where the first operation has a byte that a
+  // later one writes from another lane, so a later store let go too early
+  // would have its data overwritten there. Every byte that two stores write
+  // ends with the later one's data. A later operation marked AHEAD has every
+  // request outside the held lane accepted before the first one's last, and
+  // one marked HELD has none on the first one's lines and blocks before it.
+  task automatic check_store_stream(string name, op_t stream[$], release_t expected[$], int hold);
+    int count = stream.size();
+    int numbers[6];
+    logic [7:0] bytes [6][logic [63:0]];
+    int element_at [6][logic [63:0]];
+    bit lines [16];
+    bit blocks [16];
+    int held_lane = -1;
+    longint first_last = -1;
+    int ahead [6];
+    int after [6];
+    int on_first_lines [6];
+    int misplaced [6];
+    longint misplaced_at [6];
+    int owners[];
+    bit case_chunks [logic [63:0]];
+    bit timed_ahead = 0;
+    int shared = 0;
+    string detail;
+
+    begin_check({"ordering.", name});
+    stress(100, 2, 4, 100, 3, 3, 100, 0);
+
+    // Bytes and elements of each operation, with other data than every
+    // earlier store's on the bytes they share
+    for (int k = 0; k < count; k++) begin
+      int w = stream[k].cap_elem ? 16 : (1 << stream[k].eew);
+      bit distinct = 0;
+      for (int attempt = 0; attempt < 64 && !distinct; attempt++) begin
+        if (attempt > 0) stream[k].seed = $urandom_range(65535);
+        distinct = 1;
+        bytes[k].delete();
+        element_at[k].delete();
+        for (int i = 0; i < stream[k].vl; i++) begin
+          logic [63:0] a = element_address(stream[k], i);
+          if ((a & 64'(w - 1)) != 0) continue;
+          for (int b = 0; b < w; b++) begin
+            bytes[k][a + 64'(b)] = register_byte(stream[k].seed, i * w + b);
+            element_at[k][a + 64'(b)] = i;
+          end
+        end
+        if (stream[k].store)
+          foreach (bytes[k][x])
+            for (int j = 0; j < k; j++)
+              if (stream[j].store && bytes[j].exists(x) && bytes[j][x] == bytes[k][x]) distinct = 0;
+      end
+      if (!distinct) fail($sformatf("no data found for operation %0d of the case that differs from the earlier stores' on every shared byte", k));
+    end
+
+    // Hold a lane where the first operation shares a byte with a later one
+    // in another lane, else the lane of its first element
+    for (int k = 1; k < count && held_lane < 0; k++)
+      foreach (bytes[k][x])
+        if (held_lane < 0 && bytes[0].exists(x) &&
+            element_lane(stream[0], element_at[0][x]) != element_lane(stream[k], element_at[k][x]))
+          held_lane = element_lane(stream[0], element_at[0][x]);
+    if (held_lane < 0) held_lane = element_lane(stream[0], 0);
+
+    // Lines and blocks of the first operation
+    foreach (lines[k]) lines[k] = 0;
+    foreach (blocks[k]) blocks[k] = 0;
+    for (int i = 0; i < stream[0].vl; i++) begin
+      logic [63:0] a = element_address(stream[0], i);
+      lines[a[13:10]] = 1;
+      blocks[a[9:6]] = 1;
+    end
+
+    // Warm every lane's banks with the case's lines, 16 KiB at a time
+    // A lane misses successive lines one after another, about 15 cycles
+    // each, which alone would keep an operation expected AHEAD past the hold.
+    foreach (expected[k]) timed_ahead |= expected[k] == AHEAD;
+    for (int k = 0; k < count && timed_ahead; k++)
+      for (int i = 0; i < stream[k].vl; i++) case_chunks[element_address(stream[k], i) >> 14] = 1;
+    foreach (case_chunks[chunk]) void'(add_capability_unit(0, 1024, chunk << 14, CAP_WHOLE, '0));
+    wait_idle();
+
+    // Run with the lane held
+    l1_log.delete();
+    l1_logging = 1;
+    l1_refuse_lane = held_lane;
+    for (int k = 0; k < count; k++) numbers[k] = add_op(stream[k]);
+    idle(hold);
+    l1_refuse_lane = -1;
+    wait_quiet();
+    l1_logging = 0;
+
+    // Credit each request to its operation: a read to the load on its
+    // address, a write to the latest store whose bytes and data it carries
+    owners = new[l1_log.size()];
+    foreach (l1_log[r]) begin
+      owners[r] = -1;
+      for (int k = count - 1; k >= 0 && owners[r] < 0; k--) begin
+        bit carries = stream[k].store == l1_log[r].we;
+        for (int b = 0; b < 8; b++)
+          if (l1_log[r].be[b] && (!bytes[k].exists(l1_log[r].address + 64'(b)) ||
+                                  (l1_log[r].we && bytes[k][l1_log[r].address + 64'(b)] != l1_log[r].wdata[8*b +: 8])))
+            carries = 0;
+        if (carries) owners[r] = k;
+      end
+      if (owners[r] < 0)
+        fail($sformatf("L1 %0s of %016h be %02h on port %0d in cycle %0d belongs to no operation of the case",
+                       l1_log[r].we ? "write" : "read", l1_log[r].address, l1_log[r].be, l1_log[r].port, l1_log[r].cycle));
+      if (owners[r] == 0 && l1_log[r].cycle > first_last) first_last = l1_log[r].cycle;
+    end
+
+    // Count each later operation's requests against the first one's last
+    foreach (ahead[k]) begin
+      ahead[k] = 0;
+      after[k] = 0;
+      on_first_lines[k] = 0;
+      misplaced[k] = 0;
+      misplaced_at[k] = -1;
+    end
+    foreach (l1_log[r]) begin
+      int k = owners[r];
+      logic [63:0] a = l1_log[r].address;
+      bit early = l1_log[r].cycle <= first_last;
+      if (k <= 0) continue;
+      if (early) ahead[k]++;
+      else after[k]++;
+      if (lines[a[13:10]] && blocks[a[9:6]]) on_first_lines[k]++;
+      if ((expected[k - 1] == HELD && early && lines[a[13:10]] && blocks[a[9:6]]) ||
+          (expected[k - 1] == AHEAD && !early && l1_log[r].port / 2 != held_lane)) begin
+        misplaced[k]++;
+        if (misplaced_at[k] < 0) misplaced_at[k] = l1_log[r].cycle;
+      end
+    end
+    for (int k = 1; k < count; k++) begin
+      if (expected[k - 1] == HELD && misplaced[k] > 0)
+        fail($sformatf("op %0d: %0d requests on the first store's lines and blocks accepted by its last in cycle %0d, the first in cycle %0d",
+                       numbers[k], misplaced[k], first_last, misplaced_at[k]));
+      if (expected[k - 1] == HELD && on_first_lines[k] == 0)
+        fail($sformatf("op %0d: no request on the first store's lines and blocks", numbers[k]));
+      if (expected[k - 1] == AHEAD && misplaced[k] > 0)
+        fail($sformatf("op %0d: %0d requests outside lane %0d accepted after the first store's last in cycle %0d, the first in cycle %0d",
+                       numbers[k], misplaced[k], held_lane, first_last, misplaced_at[k]));
+      if (expected[k - 1] == AHEAD && ahead[k] == 0)
+        fail($sformatf("op %0d: no request accepted ahead of the first store's last", numbers[k]));
+    end
+
+    // Bytes that two stores write hold the later one's data
+    for (int k = 1; k < count; k++) begin
+      if (!stream[k].store) continue;
+      foreach (bytes[k][x]) begin
+        bit later = 0;
+        bit earlier = 0;
+        for (int j = k + 1; j < count; j++) if (stream[j].store && bytes[j].exists(x)) later = 1;
+        for (int j = 0; j < k; j++) if (stream[j].store && bytes[j].exists(x)) earlier = 1;
+        if (later || !earlier) continue;
+        shared++;
+        if (l1_byte(x) != bytes[k][x])
+          fail($sformatf("byte %016h holds %02h, not %02h of op %0d, its last writer", x, l1_byte(x), bytes[k][x],
+                         numbers[k]));
+      end
+    end
+    check_memory();
+
+    detail = $sformatf("lane %0d held, %0d shared bytes, requests ahead/after the first's last:", held_lane, shared);
+    for (int k = 1; k < count; k++) detail = {detail, $sformatf(" %0d/%0d", ahead[k], after[k])};
+    end_check(detail);
+  endtask
+
+  // Pairs and short streams of strided stores of one stride and width,
+  // whose starts leave each remainder, against pairs the spine keeps in
+  // order: outside its stride and distance limits, of other strides,
+  // widths or kinds, capability stores, and loads
+  task automatic check_apart_stores();
+    logic [63:0] base;
+    op_t stream[$];
+
+    // remainders 0, w and s - w
+    base = 64'h0000_2000_0008_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd24, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_remainder_0", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_same_start", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_remainder_width", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd16, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_remainder_stride_less_width", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd12, 2'd2, 64), strided_op(1, base + 64'd4, 64'd12, 2'd2, 64)};
+    check_store_stream("apart_words_remainder_width", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd3, 2'd0, 128), strided_op(1, base + 64'd2, 64'd3, 2'd0, 128)};
+    check_store_stream("apart_bytes_remainder_stride_less_width", stream, '{AHEAD}, 60);
+
+    // Remainders below w and above s - w, from strides that are no multiple
+    // of w, whose misaligned elements fail: the passing elements write no
+    // common byte, but the spine keeps such pairs in order
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd20, 2'd3, 64), strided_op(1, base + 64'd16, 64'd20, 2'd3, 64)};
+    check_store_stream("apart_remainder_above_stride_less_width", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd5, 2'd1, 64), strided_op(1, base + 64'd1, 64'd5, 2'd1, 64)};
+    check_store_stream("apart_remainder_below_width", stream, '{HELD}, 60);
+
+    // negative strides and distances, and the stride limits
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, -64'sd24, 2'd3, 64), strided_op(1, base + 64'd8, -64'sd24, 2'd3, 64)};
+    check_store_stream("apart_negative_stride", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, -64'sd24, 2'd3, 64), strided_op(1, base - 64'd24, -64'sd24, 2'd3, 64)};
+    check_store_stream("apart_negative_stride_remainder_0", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base - 64'd16, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_negative_distance", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd776, -64'sd24, 2'd3, 32)};
+    check_store_stream("apart_opposite_strides", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base - 64'd8, 64'd24, 2'd3, 64), strided_op(1, base, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_across_2_19_boundary", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd16, 2'd3, 64), strided_op(1, base + 64'd8, 64'd16, 2'd3, 64)};
+    check_store_stream("apart_stride_twice_width", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, -64'sd2048, 2'd3, 64), strided_op(1, base + 64'd8, -64'sd2048, 2'd3, 64)};
+    check_store_stream("apart_stride_minus_2048", stream, '{AHEAD}, 200);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd2048, 2'd3, 64), strided_op(1, base + 64'd8, 64'd2048, 2'd3, 64)};
+    check_store_stream("apart_stride_2048", stream, '{AHEAD}, 200);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd2056, 2'd3, 64), strided_op(1, base + 64'd2056, 64'd2056, 2'd3, 64)};
+    check_store_stream("apart_stride_2056_remainder_0", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd2056, 2'd3, 64), strided_op(1, base + 64'd8, 64'd2056, 2'd3, 64)};
+    check_store_stream("apart_stride_2056", stream, '{HELD}, 60);
+
+    // A stride whose low 13 bits read as 2040, which would leave 32
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd10232, 2'd3, 16), strided_op(1, base + 64'd10232, 64'd10232, 2'd3, 16)};
+    check_store_stream("apart_stride_10232_remainder_0", stream, '{HELD}, 60);
+
+    // distance limits: 255 and 256 strides, and 2^19 bytes
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 300), strided_op(1, base + 64'd6128, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_255_strides_and_width", stream, '{AHEAD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 300), strided_op(1, base + 64'd6152, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_256_strides_and_width", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 300), strided_op(1, base + 64'd6168, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_257_strides_remainder_0", stream, '{HELD}, 60);
+
+    // Starts 255 strides and 8 bytes apart, just under 2^19 bytes, and 600
+    // strides apart, over 2^19 bytes, where the distance less 2^19 would
+    // leave 712. The first store's start is 8 bytes into a granule, so
+    // that the second meets it in a granule.
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base + 64'd8, -64'sd2048, 2'd3, 256), strided_op(1, base + 64'd8 - 64'd522248, -64'sd2048, 2'd3, 8)};
+    check_store_stream("apart_just_under_2_19", stream, '{AHEAD}, 600);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd1000, 2'd3, 608), strided_op(1, base + 64'd600000, 64'd1000, 2'd3, 8)};
+    check_store_stream("apart_over_2_19_remainder_0", stream, '{HELD}, 60);
+
+    // other strides, widths and kinds
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd32, 2'd3, 64)};
+    check_store_stream("apart_other_stride", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd4, 64'd24, 2'd2, 64)};
+    check_store_stream("apart_other_width", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd24, 2'd3, 64)};
+    stream[1].kind = KIND_UNIT;
+    check_store_stream("apart_unit_after_strided", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd24, 2'd3, 64)};
+    stream[0].kind = KIND_UNIT;
+    check_store_stream("apart_strided_after_unit", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd48, 2'd3, 32), strided_op(1, base + 64'd16, 64'd48, 2'd3, 32)};
+    stream[0].cap_elem = 1;
+    stream[1].cap_elem = 1;
+    check_store_stream("apart_capability_stores", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(0, base + 64'd8, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_load_after_store", stream, '{HELD}, 60);
+    base += 64'h20_0000;
+    stream = '{strided_op(0, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_store_after_load", stream, '{HELD}, 60);
+
+    // Over tagged granules, which both stores clear
+    base = TAGGED_BASE + 64'h5000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd24, 2'd3, 64)};
+    stream[0].cap = CAP_DATA;
+    stream[1].cap = CAP_DATA;
+    check_store_stream("apart_over_tagged_granules", stream, '{AHEAD}, 400);
+
+    // Streams: the third meets the first's bytes, the fourth the second's;
+    // then the workload's shape, stores 1 KiB apart
+    base = 64'h0000_2000_0008_0000 + 64'h400_0000;
+    stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd24, 2'd3, 64),
+               strided_op(1, base + 64'd24, 64'd24, 2'd3, 64), strided_op(1, base + 64'd32, 64'd24, 2'd3, 64)};
+    check_store_stream("apart_stream_of_four", stream, '{AHEAD, HELD, NOT_TIMED}, 60);
+    base += 64'h20_0000;
+    stream.delete();
+    for (int k = 0; k < 6; k++) stream.push_back(strided_op(1, base + 64'(k) * 64'h400, 64'd24, 2'd3, 128));
+    check_store_stream("apart_stream_1_kib_apart", stream, '{AHEAD, AHEAD, AHEAD, NOT_TIMED, NOT_TIMED}, 60);
+  endtask
+
   // one store held back in one lane by a slow tag miss
   task automatic run_ordering();
     logic [63:0] x = DATA_BASE + 64'h30000;
@@ -3767,6 +4337,8 @@ module vlsu_tb;
     end
     slow_latency = 300;
     check_mixed_stores(10);
+    check_line_clear_after_tag_set();
+    check_apart_stores();
   endtask
 
   // Answer the capability writes that l1_hold_lane kept back
