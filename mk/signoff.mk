@@ -7,7 +7,13 @@ SIGNOFF_OUT = build/signoff
 
 # Run every level's sign-off and the project's own checks
 # Each check runs whatever the others gave, and the target fails if any did.
-signoff: signoff-lane signoff-top
+# The top is built and judged after a failing lane too, since a listed miss
+# of the lane's would otherwise stop make before the top.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_LANE_BUILT=1 || status=1; \
+	echo "signoff: both levels $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
 
 # The lane's IR check reads the M7 straps over a lane from the top's placed
 # grid (LAYOUT_TOP_GRID), so the top is placed first if that database is
@@ -25,7 +31,7 @@ signoff-lane: lane-views
 # The top is built to its eco variant, whose database the hand-off comes from;
 # the check of the DRC markers against the lanes' SRAMs, which stands in for
 # sign-off's M4.W.3 at the top, reads the top's sign-off run
-signoff-top: lane-views
+signoff-top: $(if $(SIGNOFF_LANE_BUILT),,lane-views)
 	@status=0; \
 	$(MAKE) --no-print-directory -j1 top-build || status=1; \
 	signoff run signoff/vlsu.toml -D variant=$(TOP_VARIANT) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/vlsu || status=1; \
