@@ -3999,6 +3999,23 @@ module vlsu_tb;
     stream.delete();
     for (int k = 0; k < 6; k++) stream.push_back(strided_op(1, base + 64'(k) * 64'h400, 64'd24, 2'd3, 128));
     check_store_stream("apart_stream_1_kib_apart", stream, '{AHEAD, AHEAD, AHEAD, NOT_TIMED, NOT_TIMED}, 60);
+
+    // The fourth meets the first's bytes and is apart from the second, so
+    // each slot of the spine's test must report its own number. An
+    // operation of vl 0 between the two cases takes a number, so the fourth
+    // store has an even number in one case and an odd one in the other.
+    for (int shift = 0; shift < 2; shift++) begin
+      base += 64'h20_0000;
+      if (shift == 1) begin
+        op_t gap = blank_op();
+        gap.vl = 0;
+        void'(add_op(gap));
+        wait_idle();
+      end
+      stream = '{strided_op(1, base, 64'd24, 2'd3, 64), strided_op(1, base + 64'd8, 64'd24, 2'd3, 64),
+                 strided_op(1, base + 64'd16, 64'd24, 2'd3, 64), strided_op(1, base + 64'd48, 64'd24, 2'd3, 64)};
+      check_store_stream($sformatf("apart_fourth_meets_first_%0d", shift), stream, '{AHEAD, AHEAD, HELD}, 60);
+    end
   endtask
 
   // one store held back in one lane by a slow tag miss
