@@ -125,3 +125,8 @@ lane_route_32,lane,threshold swap on the routed lane without ECO (157 cells; sig
 top_place_32,top,placement on r32's lane views (RTL of 38608bf),-127.0,-5533.1,9.7,,,7077,55767,flow_clean_1.rst
 top_route_32,top,global route after tree and hold repair (SS; hold with both corners in one session),-80.2,,-28.5,0,,,,flow_clean_1.rst
 top_route_32,top,detailed route (5 rounds),,,,,18,,,flow_clean_1.rst
+lane_route_33,lane,global route after repair (RTL of 0fa1d8f's lane files),20.9,,,0,,,,flow_clean_2.rst
+lane_route_33,lane,detailed route (8 rounds) and threshold swap on it (0 cells; sign-off: SIGNOFF FAIL on 17 slew pins and the seq_apart input budgets),7.7,0.0,10.7,,0,,,flow_clean_2.rst
+lane_eco_33,lane,ECO stage (1 buffer on a scan-enable net; 214 nets routed again) and threshold swap (0 cells; sign-off: SIGNOFF OPEN),7.6,0.0,10.7,,0,8862,65311,flow_clean_2.rst
+top_place_33,top,placement before the lane's ECO stage (RTL of 0fa1d8f),-54.0,-3094.1,6.9,,,,62693,flow_clean_2.rst
+top_place_33,top,placement on the lane's final views (RTL of 0fa1d8f),-71.6,-3260.6,6.4,,,8235,62457,flow_clean_2.rst

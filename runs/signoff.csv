@@ -20,15 +20,15 @@ vlsu,wire_length_um,2.30991e+06
 vlsu_lane,bench_gather_end_ns,774
 vlsu_lane,bench_gather_start_ns,293
 vlsu_lane,bench_index_check_cycles,14
-vlsu_lane,cell_area_um2,8886.98
-vlsu_lane,core_area_um2,20085.4
-vlsu_lane,die_area_um2,20702.3
+vlsu_lane,cell_area_um2,8862.02
+vlsu_lane,core_area_um2,20093.1
+vlsu_lane,die_area_um2,20710.1
 vlsu_lane,excepted_endpoints,0
 vlsu_lane,exceptions,5
-vlsu_lane,hold_slack_ns,0.010141
+vlsu_lane,hold_slack_ns,0.010699
 vlsu_lane,period_ns,1.25
-vlsu_lane,power_mw,60.8015
-vlsu_lane,setup_slack_ns,0.00303
-vlsu_lane,synth_cells,60112
-vlsu_lane,timed_endpoints,35971
-vlsu_lane,wire_length_um,427982
+vlsu_lane,power_mw,61.008
+vlsu_lane,setup_slack_ns,0.00763
+vlsu_lane,synth_cells,59956
+vlsu_lane,timed_endpoints,36127
+vlsu_lane,wire_length_um,430835
