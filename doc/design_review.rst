@@ -556,7 +556,7 @@ protocol models document.
        (interface specification, Ordering). Other pairs stay ordered.
      - tb/vlsu_tb.sv run test=workload, check workload.store_rates (fails
        below 16); tb/vlsu_tb.sv run test=ordering, checks ordering.apart_*
-       (34 cases, a lane's L1 ports held so that an early release would
+       (36 cases, a lane's L1 ports held so that an early release would
        lose data); tb/vlsu_lane_tb.sv run test=order, apart and
        non-releasing messages.
    * - R5-3

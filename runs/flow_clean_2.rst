@@ -127,7 +127,10 @@ Synthesis gave 47,380 cells, the eight lanes among them; r32's RTL gave
 lanes' fault records (the first-fault reduction, -71.6 to -64.4 ps). The
 lanes' inputs meet with +91.9 ps or more (worst lane 7's ``rst_n``), and
 the capability broadcast with +122.4 ps. The store apart unit's stages are
-not among the endpoints listed. The scan stitch
+not among the endpoints listed. The worst path leaves lane 7's
+``flt_elem[6]`` 150 ps after the clock, takes 562 ps through seven
+buffers along the row to the spine, and 537 ps in the reduction logic
+into ``u_seq.trim_elem[22]``. The scan stitch
 gave::
 
     Top scan stitch: 32 chains, 0 lockup latches, 32 scan outputs buffered
@@ -135,6 +138,16 @@ gave::
 with 203, 3,261, 2,978 and 434 scan flops in groups 0 to 3, one to fifteen
 chains each, the longest 218 flops.
 
-Not in this record: the top's tree, routing, sign-off extraction, shift
+Tree and hold repair (8 threads)::
+
+    ctl hold, both (all): before repair, hold -383.8 ps, setup -64.9 ps
+    ctl hold, both (all): after repair, hold -173.9 ps, setup -74.1 ps
+    ctl hold, slow (crossings): after repair, hold 17.1 ps, setup -74.1 ps
+    ctl hold, fast (crossings): after repair, hold 15.0 ps, setup 180.2 ps
+
+The session with both corners mixes their latencies (r32 read -12.4 ps
+there); the crossings' hold is repaired one corner a session.
+
+Not in this record: the top's routing, sign-off extraction, shift
 hold repair, ECO, threshold swap, sign-off and own checks. They were
 running, or not started, when this record was written.

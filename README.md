@@ -53,7 +53,7 @@ estimates.
 | bench runs | all pass | all pass at each level and on the lane's netlist (the r33 lane in its sign-off run); the top's netlist was last simulated on r29 (RTL of commit 74bfa60) | runs/flow_clean_2.rst, runs/top_route_18.rst |
 | lane coverage | 90% of lines and branches | 100% and 100% (1,455 lines, 586 branches) | r33 lane's sign-off run (RTL of commit 0fa1d8f), runs/flow_clean_2.rst |
 | lane mutants | 85% of all, 70% of control | 100% (30 of 30), 100% (20 of 20) in control logic | r33 lane's sign-off run (RTL of commit 0fa1d8f), runs/flow_clean_2.rst |
-| top coverage and mutants | as the lane | lines 99.81%, branches 99.56%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic; the survivors change no port that the specification defines: 18 holds a return buffer's write enable at 1, which writes the last write's word again each cycle, since the write's address and data registers keep it, and 21 clocks the scan reset synchronizer's first stage on the falling edge, which starts the phases one scan_clk cycle earlier, within the 16 cycles after `scan_mode` rises that doc/interface.rst leaves free | `signoff run --only lock,design,bench,coverage,mutants` on the top, RTL of commit 38608bf |
+| top coverage and mutants | as the lane | lines 99.82%, branches 99.57%; mutants 28 of 30 (93.3%) over all modules and 20 of 20 in control logic; the survivors change no port that the specification defines: 19 holds a return buffer's write enable at 1, which writes the last write's word again each cycle, since the write's address and data registers keep it, and 22 clocks the scan reset synchronizer's first stage on the falling edge, which starts the phases one scan_clk cycle earlier, within the 16 cycles after `scan_mode` rises that doc/interface.rst leaves free; a draw at commit 5bdb6cf also left survivor 7 in `vlsu_store_apart`, which ordering.apart_fourth_meets_first now catches | `signoff run --only lock,design,bench,coverage,mutants` on the top, commit 8961fb5 |
 | lane cells | 21,000 planned (setting 42,000) | 59,956 at synthesis, 65,311 routed (r33) | runs/flow_clean_2.rst |
 | top cells of its own | 17,000 planned (setting 34,000) | 47,380 at synthesis of the current RTL (r33; r32's RTL, before `vlsu_store_apart`, 40,642), 62,457 placed; r29 (RTL of commit 74bfa60) 40,266 in sign-off's synth_cells and 60,088 standard cells routed | runs/flow_clean_2.rst, runs/flow_clean_1.rst, runs/top_route_18.rst |
 | lane setup at SS, routed | WNS at least 0 | +7.6 ps, output setup +9.2 ps (r33 lane after its ECO stage and threshold swap, sign-off) | runs/flow_clean_2.rst |
@@ -100,7 +100,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make lane-place`, `make top-place` | each level through placement under `build/` |
-| `make lane-views` | the lane through clock tree, routing, the ECO stage (`make lane-eco`) and the threshold swap on sign-off's extraction of its result, GDS and a timing view per corner, at the lane of record's 12 threads (`LANE_THREADS`); with `LANE_ECO=0` the swap alone on the routed lane (`lane-swap-base`, which gives the eco variant the routed lane's constraints and scan description), as for r31's lane |
+| `make lane-views` | the lane through clock tree, routing, the ECO stage (`make lane-eco`) and the threshold swap on sign-off's extraction of its result, GDS and a timing view per corner, at the lane of record's 12 threads (`LANE_THREADS`); with `LANE_ECO=0` the swap alone on the routed lane (`lane-swap-base`, which gives the eco variant the routed lane's constraints and scan description), as for r31's lane at commit 38608bf |
 | `make lane-eco` | the ECO stage on the routed lane (`flow/lane/eco.tcl`) against sign-off's extraction of it, into the eco variant, and the swap on that (the lane of record since r33, as for r29; r31's ECO route did not converge) |
 | `make lane-views-early` | slow and fast views of the lane's global route, on which the top's tree can start; with `make top-lane-swap` and `make top-lane-reswap` below, the order of r26 (commit 7aa602c), no longer part of `make top-build` |
 | `make top-lane-swap TOP_LANE_FINAL=1` | the routed lane's abstract put in place of the placed lane's in a top placed on the latter, after a check that outline and pins agree |
