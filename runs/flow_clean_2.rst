@@ -148,6 +148,13 @@ Tree and hold repair (8 threads)::
 The session with both corners mixes their latencies (r32 read -12.4 ps
 there); the crossings' hold is repaired one corner a session.
 
-Not in this record: the top's routing, sign-off extraction, shift
+Global route (8 threads) took 33 minutes, seven of its ten extra rounds
+(r32 needed four), and left no overflow (M2 to M7 at 8 to 29% usage). The
+flow's report after its repair read setup -82.7 ps at SS (TNS -15,739 ps)
+and hold -162.5 ps, the latter with both corners in one session, which
+mixes their latencies (r32: -80.2 and -28.5 ps). The detailed route
+started at 11:44 with 13 threads.
+
+Not in this record: the top's detailed route, sign-off extraction, shift
 hold repair, ECO, threshold swap, sign-off and own checks. They were
 running, or not started, when this record was written.

@@ -130,3 +130,4 @@ lane_route_33,lane,detailed route (8 rounds) and threshold swap on it (0 cells; 
 lane_eco_33,lane,ECO stage (1 buffer on a scan-enable net; 214 nets routed again) and threshold swap (0 cells; sign-off: SIGNOFF OPEN),7.6,0.0,10.7,,0,8862,65311,flow_clean_2.rst
 top_place_33,top,placement before the lane's ECO stage (RTL of 0fa1d8f),-54.0,-3094.1,6.9,,,,62693,flow_clean_2.rst
 top_place_33,top,placement on the lane's final views (RTL of 0fa1d8f),-71.6,-3260.6,6.4,,,8235,62457,flow_clean_2.rst
+top_route_33,top,global route after tree and hold repair (SS; hold with both corners in one session),-82.7,-15739.2,-162.5,0,,,,flow_clean_2.rst

@@ -18,8 +18,9 @@ simulation, coverage and mutants among them, and the index-to-tag-bit goal
 is open (14 cycles against 6). Its own IR check at 1.25 times the load
 misses the lane's 0.5% share (0.567% VSS). The top of the current RTL was
 placed on that lane (r33, setup -71.6 ps at placement against the -62 ps
-allowed there) and was still being built when this was written; it has no
-routing, ECO or sign-off yet, so `make signoff` has not been seen to finish
+allowed there, -82.7 ps at global route with no overflow) and was being
+routed when this was written; it has no detailed route, ECO or sign-off
+yet, so `make signoff` has not been seen to finish
 from a clean checkout. The last top taken through sign-off is run r29, of
 the RTL of commit 74bfa60, which lacks the repairs of the replayed
 capability pair, the store holds and the strided store rate; its whole
@@ -65,8 +66,8 @@ estimates.
 | capability broadcast | one cycle | +191 ps at placement | runs/top_route_2.rst (r10) |
 | lane utilization | 53% | 57.5% of the core, die area 20,710 um2 (r33) | runs/flow_clean_2.rst |
 | lane routing | no violation | 0 router and 0 DRC violations, LVS pass (r33 lane, sign-off) | runs/flow_clean_2.rst |
-| top global route | no overflow | the current RTL's top (r33) not yet routed; 0 on r32's RTL (commit 38608bf) after the tree, 2 on M6 in a global route of r30's placement; 0 in r29, r27, r24 and r23 after the tree; 135 in r26, 6 in r22, 749 in r14 | runs/flow_clean_1.rst, runs/top_place_10.rst, runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
-| top setup at SS, routed | WNS at least 0 | the current RTL's top (r33) not yet routed; r32's RTL (commit 38608bf) routed but not through its ECO or sign-off, -80.2 ps at its global route; r29 (RTL of commit 74bfa60): **-42.7 ps** on 151 endpoints, worst the tag controller's ready into the tag link (r29 after its shift hold stage, ECO and threshold swap, sign-off); output setup **-13.4 ps** on 10 `l1_req_*` ports; as routed before the ECO -103.3 ps on 917 | runs/top_route_18.rst, runs/top_route_17.rst |
+| top global route | no overflow | 0 on the current RTL after the tree (r33, seven extra rounds); 0 on r32's RTL (commit 38608bf) after the tree, 2 on M6 in a global route of r30's placement; 0 in r29, r27, r24 and r23 after the tree; 135 in r26, 6 in r22, 749 in r14 | runs/flow_clean_1.rst, runs/top_place_10.rst, runs/top_route_17.rst, runs/top_route_15.rst, runs/top_route_11.rst |
+| top setup at SS, routed | WNS at least 0 | the current RTL's top (r33) -82.7 ps at global route, its detailed route, ECO and sign-off not finished; r32's RTL (commit 38608bf) routed but not through its ECO or sign-off, -80.2 ps at its global route; r29 (RTL of commit 74bfa60): **-42.7 ps** on 151 endpoints, worst the tag controller's ready into the tag link (r29 after its shift hold stage, ECO and threshold swap, sign-off); output setup **-13.4 ps** on 10 `l1_req_*` ports; as routed before the ECO -103.3 ps on 917 | runs/top_route_18.rst, runs/top_route_17.rst |
 | SLVT share | at most 25% of cells | lane 13.2% (r33, routed); top 8.3% (r29 routed, after its swap) | runs/flow_clean_2.rst, runs/top_route_18.rst |
 | hold buffers | under 8% of cell area | lane 5.16% (r33 lane, own check); top 5.14% (r29 routed, own check) | runs/flow_clean_2.rst, runs/top_route_18.rst |
 | scan chains | at most 250 flops | lane 36, longest 236 (r33); top of the current RTL 32, longest 218, each within one clock group (r33 placed); r32's top had 24 chains of up to 252 flops; r29's 24, longest 250, three of them crossing from one clock group to the next through a lockup latch (routed, own check) | runs/flow_clean_2.rst, runs/top_route_18.rst, doc/integration.rst |
@@ -75,7 +76,7 @@ estimates.
 | skew | 80 ps lane, 100 ps top | lane 34.7 ps slow, 25.0 ps fast (r33 lane); top (r29 routed, own check) clk through the lanes 96.6 ps slow, **100.8 ps** fast, ctl_clk **114.8 ps** slow and **101.2 ps** fast, the shift phases through the lanes **194.1 to 215.4 ps** slow (over the top's own registers 15.1 to 88.2 ps, inside each of r29's lanes 27.7 ps) | runs/flow_clean_2.rst, runs/top_route_18.rst |
 | clock slew | 60 ps | lane 21.3 ps at TT (r33, sign-off); top **248.8 ps** at TT on a ctl_clk register, 17 pins over (r29, sign-off) | runs/flow_clean_2.rst, runs/top_route_18.rst |
 | static IR drop | 3% at 1.25x (0.5% lane share) | lane **0.506% VDD and 0.567% VSS at 1.25x functional under the top's grid, both over the 0.5% share**, 0.040% shift (r33 lane); sign-off at 1x: lane 0.249% (r33), top 1.841% from the bumps (r29, pass); estimates (typical-only SRAM views and the specification's SRAM power) | runs/flow_clean_2.rst, runs/top_route_18.rst |
-| four-state reset | no unknown control output | both levels' RTL pass (the top's with loads, stores, L1 and tag-controller answers, and core, control and double resets in mid-traffic); the r31 lane and the routed r29 top netlists pass | scripts/reset_sim, runs/lane_route_8.rst, runs/top_route_18.rst |
+| four-state reset | no unknown control output | both levels' RTL pass (the top's with loads, stores, L1 and tag-controller answers, and core, control and double resets in mid-traffic); the r33 lane and the routed r29 top netlists pass | scripts/reset_sim, runs/flow_clean_2.rst, runs/top_route_18.rst |
 
 ## Using the repository
 
@@ -185,12 +186,13 @@ are described in doc/integration.rst with their proofs.
 Open, each with its record in `runs/` and, where sign-off judges it, its
 row in `signoff/pending`:
 
-- The top of the current RTL is placed but not routed (run r33, on r33's
-  final lane, runs/flow_clean_2.rst): setup -71.6 ps at placement against
-  the -62 ps allowed there, worst on the trim register behind the lanes'
-  fault records; hold +6.4 ps. Its tree, routing, ECO, threshold swap,
-  sign-off and own checks were running or not started when this was
-  written, so `make signoff` has not been seen to finish from a clean
+- The top of the current RTL is placed and globally routed but not
+  through its detailed route (run r33, on r33's final lane,
+  runs/flow_clean_2.rst): setup -71.6 ps at placement against the -62 ps
+  allowed there, worst on the trim register behind the lanes' fault
+  records, and -82.7 ps at global route with no overflow. Its detailed
+  route, ECO, threshold swap, sign-off and own checks were running or not
+  started when this was written, so `make signoff` has not been seen to finish from a clean
   checkout; its lane half has (r33), with the lane's ECO stage run by the
   flow's commands after the lane's first sign-off had shown the slew
   pins. The top of r32's RTL (commit 38608bf) was routed (18 violations
